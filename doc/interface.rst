@@ -1,0 +1,501 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``kcal``. It is
+written so that a testbench can be built from it alone, together with the
+arithmetic in :doc:`plan`. Wherever two requests can meet on one address or
+resource, the outcome is given, or the page says that the order is free.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - sample clock, 90 MHz
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 80 MHz
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 50 MHz
+   * - ``tck``
+     - in
+     - 1
+     -
+     - test clock, 25 MHz
+   * - ``smp_rst_n``
+     - in
+     - 1
+     - async
+     - ``clk_smp`` domain reset, active low
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - ``clk_core`` domain reset, active low
+   * - ``adc_data``
+     - in
+     - 12
+     - ``clk_smp``
+     - fringe sample, unsigned offset binary
+   * - ``adc_valid``
+     - in
+     - 1
+     - ``clk_smp``
+     - ``adc_data`` holds a sample
+   * - ``adc_marker``
+     - in
+     - 1
+     - ``clk_smp``
+     - with ``adc_valid``, the first sample of a sweep
+   * - ``map_rd_en``
+     - in
+     - 1
+     - ``clk_core``
+     - map read request
+   * - ``map_rd_addr``
+     - in
+     - 10
+     - ``clk_core``
+     - entry index
+   * - ``map_rd_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - ``map_rd_data`` holds the entry, three cycles after the request
+   * - ``map_rd_data``
+     - out
+     - 16
+     - ``clk_core``
+     - ``{index[9:0], fraction[5:0]}``
+   * - ``map_swap``
+     - out
+     - 1
+     - ``clk_core``
+     - one-cycle pulse when a new map becomes active
+   * - ``map_bank``
+     - out
+     - 1
+     - ``clk_core``
+     - active map bank
+   * - ``map_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - a map has become active since the core reset
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - ``hclk`` domain reset, active low, released synchronously
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``hclk``
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - transfer size; only 2 (word) is served
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ``hclk``
+     - not used; every beat is served as a single transfer
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ``hclk``
+     - not used
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - bus ready, the previous transfer ends
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - slave ready
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``ahb_irq``
+     - out
+     - 1
+     - ``hclk``
+     - interrupt, active high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test modes
+   * - ``scan_en``
+     - in
+     - 1
+     - ``tck``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - ``tck``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``tck``
+     - scan chain outputs, 0 unless ``scan_en`` is 1
+
+ADC stream
+----------
+
+A sample is taken on every ``clk_smp`` edge at which ``adc_valid`` is 1.
+``adc_marker`` counts only together with ``adc_valid``. Samples arriving while
+the ``clk_smp`` domain is in reset are dropped.
+
+Map port
+--------
+
+A read is requested by ``map_rd_en`` with ``map_rd_addr`` at a ``clk_core``
+edge (edge 1). The entry appears on ``map_rd_data`` with ``map_rd_valid`` after
+edge 3, exactly three cycles later. Reads can be issued every cycle.
+``map_rd_valid`` is 0 in every cycle that does not return a read.
+
+``map_swap`` is 1 for one cycle when a new map becomes active, and
+``map_bank`` changes in the same cycle. A read issued in the cycle in which
+``map_swap`` is 1, or later, reads the new map. A read issued earlier returns
+the old map, even when its data appears after the swap. ``map_ready`` rises
+with the first ``map_swap`` after the core reset and stays 1.
+
+Before ``map_ready`` rises a read returns whatever bank 0 holds. While the
+``clk_core`` domain is in reset, ``map_rd_valid``, ``map_swap``,
+``map_ready`` and ``map_bank`` are 0 and requests are ignored.
+
+The swap of the map of a sweep takes place 1,163 to 1,165 ``clk_core`` cycles
+after the sweep's last sample (:doc:`plan`, Map deadline), or not at all if
+the sweep is rejected. A resampler pass over one map must fit between two
+swaps.
+
+AHB-Lite slave
+--------------
+
+A transfer is accepted when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are 1 at an ``hclk`` edge. IDLE and BUSY transfers and unselected cycles get
+a zero-wait OKAY. Only word transfers (``ahb_hsize`` = 2) are served; any
+other size gets an ERROR. Bursts are served beat by beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - wait states
+   * - write to an ``hclk`` register
+     - 0
+   * - write to a ``clk_smp`` or ``clk_core`` register
+     - until the crossing returns, about 8 to 12
+   * - read of an ``hclk`` register
+     - 1
+   * - read of a ``clk_smp`` or ``clk_core`` register
+     - until the crossing returns, about 8 to 12
+   * - basis table read
+     - 2
+   * - basis table write
+     - 0
+   * - phase buffer or map read-back
+     - until the crossing returns, about 8 to 12
+   * - ERROR
+     - 1, then the second ERROR cycle
+
+An ERROR response is two cycles, ``ahb_hreadyout`` low with ``ahb_hresp`` high
+and then both high. An access to a ``clk_smp`` or ``clk_core`` register completes
+only when the target domain has carried it out.
+
+These accesses end with an ERROR:
+
+* an address that maps nothing, or a write to a read-back region;
+* a size other than a word;
+* a basis write or read, or any read-back, while ``STATUS.idle`` is 0;
+* an access to a register or read-back of a domain that is in reset,
+  including one that is waiting on that domain when its reset asserts.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - region
+     - domain
+   * - 0x0000 to 0x003C
+     - ``hclk`` registers
+     - ``hclk``
+   * - 0x0040 to 0x01A4
+     - ``clk_smp`` registers
+     - ``clk_smp``
+   * - 0x0200 to 0x0204
+     - ``clk_core`` registers
+     - ``clk_core``
+   * - 0x1000, 0x1400, 0x1800
+     - basis tables 0 to 2, 256 words each
+     - ``hclk`` (port 0 of ``u_basis``)
+   * - 0x4000, 0x5000
+     - phase buffer banks A and B, 1,024 words each, read only
+     - ``clk_core`` (port 1 of ``u_phase``)
+   * - 0x8000, 0x8800
+     - map banks 0 and 1, 512 words each, read only
+     - ``clk_core`` (port 0 of ``u_map``)
+
+A read-back word holds what the buffer holds: ``{amplitude[11:0],
+phi[19:0]}`` for window sample ``w`` at ``0x4000 + 4 w``, and entries
+``2 i`` (bits 15:0) and ``2 i + 1`` (bits 31:16) at ``0x8000 + 4 i``.
+
+Registers
+---------
+
+Bits that a table does not name read as 0 and ignore writes. Writes to a
+read-only register are ignored with OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x4B43_0100
+     - block identifier
+   * - 0x0004
+     - ``STATUS``
+     - R
+     - 0x0000_0001
+     - 0 ``idle``, 1 ``clk_smp`` domain in reset, 2 ``clk_core`` domain in
+       reset
+   * - 0x0008
+     - ``IRQ_STATUS``
+     - R, W1C
+     - 0
+     - 0 accepted sweep, 1 rejected sweep
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - 0 accepted sweep, 1 rejected sweep
+   * - 0x0010
+     - ``COUNT_ACCEPT``
+     - R, write clears
+     - 0
+     - 15:0 accepted sweeps
+   * - 0x0014
+     - ``COUNT_GATE``
+     - R, write clears
+     - 0
+     - 15:0 sweeps rejected by the gate
+   * - 0x0018
+     - ``COUNT_RESID``
+     - R, write clears
+     - 0
+     - 15:0 sweeps rejected by a residual
+   * - 0x001C
+     - ``COUNT_ABORT``
+     - R, write clears
+     - 0
+     - 15:0 aborted sweeps
+   * - 0x0020
+     - ``COUNT_OVERRUN``
+     - R, write clears
+     - 0
+     - 15:0 sweeps rejected by an overrun
+   * - 0x0040
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``enable``
+   * - 0x0044
+     - ``WINDOW_START``
+     - RW
+     - 388
+     - 10:0
+   * - 0x0048
+     - ``SWEEP_LAST``
+     - RW
+     - 1799
+     - 10:0 index of the sweep's last sample
+   * - 0x004C
+     - ``DC_SHIFT``
+     - RW
+     - 8
+     - 3:0
+   * - 0x0050
+     - ``AMP_FLOOR``
+     - RW
+     - 64
+     - 11:0
+   * - 0x0054
+     - ``SLIP_LIMIT``
+     - RW
+     - 0
+     - 7:0
+   * - 0x0058
+     - ``SLIP_STEP``
+     - RW
+     - 0x6000
+     - 14:0, in ``2**-16`` cycle
+   * - 0x005C
+     - ``RESID_LIMIT``
+     - RW
+     - 0x0100
+     - 15:0, in ``2**-11`` cycle
+   * - 0x0060
+     - ``COEF_SHIFT``
+     - RW
+     - 0
+     - ``s_k`` in bits ``5k+4:5k`` for ``k`` = 0 to 5
+   * - 0x0064
+     - ``LAST_QUALITY``
+     - R
+     - 0
+     - 11:0 smallest amplitude, 19:12 slip count, 27:20 sweep number, of the
+       last completed window
+   * - 0x0100 + 4 (6 j + k)
+     - ``D[j][k]``
+     - RW
+     - 0
+     - 17:0, for ``j`` = 0 to 6 and ``k`` = 0 to 5 (up to 0x01A4)
+   * - 0x0200
+     - ``CORE_STATUS``
+     - R
+     - 0
+     - 0 busy, 1 ``map_ready``, 2 ``map_bank``, 15:8 sweep number of the
+       active map
+   * - 0x0204
+     - ``LAST_RESID``
+     - R
+     - 0
+     - 22:0 largest residual magnitude of the last residual pass
+
+``ahb_irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. Each counter
+stops at 0xFFFF.
+
+``STATUS.idle`` is 1 when the last value written to ``CTRL.enable`` is 0, no
+window, fit, conversion or result is pending in ``clk_smp``, and ``clk_core``
+is not building a map. It is taken from synchronized busy levels and lags the
+domains by up to four ``hclk`` cycles.
+
+The ``clk_smp`` registers from ``WINDOW_START`` to ``D`` are read and written
+in a pending copy, which the sweep takes over at its marker (:doc:`plan`,
+Configuration). A read returns the pending copy.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - basis write against a running fit
+     - cannot meet: a basis access is served only while ``STATUS.idle`` is
+       1, and ends with an ERROR otherwise
+   * - read-back against the residual pass
+     - cannot meet: read-back is served only while idle, else ERROR
+   * - map read against a swap
+     - a read issued in the swap cycle or later returns the new map, one
+       issued earlier the old map
+   * - map read against the map being written
+     - cannot meet: the generator writes only the inactive bank
+   * - configuration write against a sweep in flight
+     - the write lands in the pending copy, and the sweep in flight keeps its
+       active copy until its swap decision; the next marker takes it over
+   * - configuration write during a deferred copy
+     - waits, with AHB wait states, until the copy is done
+   * - clearing ``CTRL.enable`` during a window
+     - the window is aborted at once and counted as aborted
+   * - two events in one ``hclk`` cycle
+     - both are counted, in any order
+   * - ``IRQ_STATUS`` write-one-to-clear against a new event of the same kind
+     - the bit stays set
+   * - a counter write against an event of that counter
+     - the counter is cleared and the event is lost or counted; the order is
+       free
+   * - an AHB access that meets a peer reset
+     - ERROR, see below
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - that domain
+     - the other domains
+   * - ``smp_rst_n``
+     - front end, window, fit and every ``clk_smp`` register return to their
+       reset values, a result not yet acknowledged is lost, both phase banks
+       are free
+     - ``clk_core`` drops a result it has not finished and counts it as
+       aborted, and releases its phase bank; the AHB slave ends a waiting
+       ``clk_smp`` access with ERROR and answers new ones with ERROR until
+       the domain is out of reset
+   * - ``core_rst_n``
+     - the evaluators, walker and map port return to their reset values;
+       ``map_ready`` and ``map_bank`` are 0 and the map contents are kept
+     - ``clk_smp`` takes back both phase banks and drops a result not yet
+       acknowledged, counting it as aborted; the AHB slave ends a waiting
+       ``clk_core`` access or read-back with ERROR
+   * - ``ahb_hresetn``
+     - every ``hclk`` register, counter and interrupt returns to its reset
+       value; the first transfer after the release is served
+     - ``clk_smp`` and ``clk_core`` clear their ends of the register and
+       event channels and keep their registers and their sweep in flight;
+       events during the reset are not counted
+
+The ``clk_smp`` and ``clk_core`` domains stay in reset for 8 of their own
+cycles after the two-flop synchronizer releases them.

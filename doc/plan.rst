@@ -1,0 +1,592 @@
+Songhua-KCAL specification
+==========================
+
+Songhua-KCAL calibrates the sweep of a MEMS-VCSEL swept source on an OCT
+acquisition ASIC. It reads the reference-interferometer fringe from the ADC
+interface, measures the phase of each sweep, fits a polynomial to it, and
+writes a k-space resampling map that the resampler reads on its own port. The
+block is implemented flat as one level, ``kcal``, in sky130hd.
+
+This document is the specification. The ports, registers and the outcome of
+every collision are in :doc:`interface`, and what the chip must provide is in
+:doc:`integration`. The reference model in ``model/`` implements the
+arithmetic below bit for bit, and the testbench compares the map that the
+block writes with it entry by entry.
+
+Operation
+---------
+
+Every sweep lasts 20 us and delivers 1,800 samples of 12 bits on ``clk_smp``,
+one sample per cycle, on a valid-and-marker stream. The marker comes with the
+first sample of a sweep. A window of 1,024 samples starting ``WINDOW_START``
+samples after the marker is calibrated.
+
+#. The front end removes DC, forms the quadrature signal with a 31-tap Hilbert
+   filter and converts each sample to phase and amplitude with a pipelined
+   CORDIC. It runs on every valid sample, across sweep boundaries, so the
+   filter always has real samples on both sides of the window.
+#. The unwrap stage selects the window after the CORDIC, unwraps the phase,
+   counts phase slips and tracks the smallest amplitude. Every window sample
+   is written as ``{amplitude, phase}`` into one bank of the phase buffer.
+#. As the phase arrives, the fit projects every fourth window sample (every
+   eighth with one multiply-accumulate unit) onto six polynomials from the
+   basis table. At the window end the six coefficients are rounded and
+   multiplied by the firmware matrix ``D`` on the same units, which gives six
+   forward-difference seeds and the phase span.
+#. The result crosses to ``clk_core``. There the residual pass reads the
+   stored phase back and compares it with the fitted phase, while the map
+   generator evaluates the fitted phase a second time, walks a uniform grid of
+   phase and divides out the fractional sample position of each grid point.
+   The 1,024 entries go into the inactive map bank, one per cycle.
+#. At a fixed time after the sweep's last sample the bank swaps if the map is
+   complete and no check rejected the sweep. Otherwise the previous map stays
+   in use.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - contents
+   * - ``clk_smp``
+     - 11.111 ns (90 MHz)
+     - ADC interface
+     - front end, fit, phase-buffer writes, basis reads
+   * - ``clk_core``
+     - 12.5 ns (80 MHz)
+     - chip PLL
+     - residual pass, map generator, map port, buffer readback
+   * - ``hclk``
+     - 20 ns (50 MHz)
+     - AHB fabric
+     - AHB-Lite slave, registers, basis load
+   * - ``tck``
+     - 40 ns (25 MHz)
+     - test pad
+     - scan shift in every domain, ``hclk`` capture
+
+The four clocks are mutually asynchronous.
+
+Each domain has its own active-low reset. ``smp_rst_n`` and ``core_rst_n``
+assert asynchronously, are released through a two-flop reset synchronizer,
+and the released reset is then held for 8 more cycles of the domain's clock.
+The hold makes sure that both peers have cleared their ends of every channel
+before the domain acts again, whatever the width of the reset pulse.
+``ahb_hresetn`` is used as it arrives, because the chip releases it
+synchronously to ``hclk``, so the slave answers the first transfer after the
+release.
+
+A domain's state is reset only by its own reset. Each domain also takes every
+peer's raw reset into a "peer in reset" status: two flops that the peer reset
+clears asynchronously, so that a pulse of any width is caught, followed by a
+plain flop, so that the status asserts and releases on the domain's own clock
+edge. The status clears the domain's end of each channel to that peer
+(request, acknowledge and toggle flops) and never the held data or a
+register. The effect of each reset alone is in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocking
+   * - ``func``
+     - 0
+     - 0
+     - every domain on its own clock
+   * - ``shift``
+     - 1
+     - 1
+     - every flop on ``tck`` through the root muxes
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk_smp`` and ``clk_core`` give one launch and one capture pulse at
+       speed, ``hclk`` flops capture on ``tck``
+
+While ``test_mode`` is 1 the reset synchronizers and the reset hold are
+bypassed by the raw reset ports, so the tester controls reset.
+
+Number formats
+--------------
+
+Phase is counted in cycles of the fringe (one cycle is 2 pi). ``Qm.f`` is a
+fixed-point number with ``f`` fractional bits; every value is two's complement
+unless it is called unsigned. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity. Where a width is given, results wrap modulo
+two to that width, and the model wraps the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - format
+   * - ADC sample ``x``
+     - 12
+     - unsigned, offset binary
+   * - DC estimate ``m``
+     - 24
+     - unsigned Q12.12
+   * - high-pass output ``y``
+     - 13
+     - integer
+   * - quadrature pair ``I``, ``Q``
+     - 16 each
+     - integer, ``y`` scaled by 8
+   * - CORDIC phase
+     - 16
+     - unsigned fraction of a cycle, ``2**-16`` cycle
+   * - amplitude
+     - 12
+     - unsigned
+   * - unwrap accumulator
+     - 25
+     - unsigned Q9.16 cycles from the window start
+   * - stored phase ``phi``
+     - 20
+     - unsigned Q9.11 cycles from the window start
+   * - basis value ``P_k(m)``
+     - 16
+     - integer
+   * - fit accumulator ``c_k``
+     - 48
+     - integer
+   * - rounded coefficient ``c24_k``
+     - 24
+     - integer
+   * - matrix entry ``D[j][k]``
+     - 18
+     - integer
+   * - conversion result ``out_j``
+     - 48
+     - integer, ``out_0`` to ``out_5`` seeds, ``out_6`` span
+   * - forward differences ``d_j``
+     - 70
+     - Q11.59 cycles
+   * - grid accumulator ``G``
+     - 70
+     - Q34.36 cycles
+   * - compared phase ``p(n)``, grid point ``g_k``
+     - 36
+     - Q12.24 cycles
+   * - map entry
+     - 16
+     - ``{index[9:0], fraction[5:0]}``
+
+Front end
+---------
+
+**DC removal.** For each valid sample, ``y = x - (m >> 12)`` and
+``m = m + (((x << 12) - m) >>> DC_SHIFT)``, with the difference taken at 25
+bits. ``m`` starts at 0 after reset.
+
+**Hilbert filter.** The filter has 31 taps, of which the 16 at odd distance
+``k`` from the centre are non-zero and antisymmetric. For the centre sample
+``s``, with ``y[s-15]`` to ``y[s+15]`` the 31 latest high-pass outputs in
+stream order, the filter forms ``acc = sum c_k * (y[s-k] - y[s+k])`` over
+``k = 1, 3, ..., 15`` and then ``I = y[s] * 8`` and ``Q`` = ``acc >>> 9``
+saturated to 16 bits. The coefficients are ``round(4096 * 2/(pi k) * w_k)``
+with the Hamming weight ``w_k = 0.54 + 0.46 cos(pi k / 15)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - 1
+     - 3
+     - 5
+     - 7
+     - 9
+     - 11
+     - 13
+     - 15
+   * - c_k
+     - 2581
+     - 793
+     - 402
+     - 219
+     - 115
+     - 55
+     - 24
+     - 14
+
+The pair for sample ``s`` is complete when sample ``s+15`` arrives. The delay
+line holds zeros after reset and is never cleared at a marker.
+
+**CORDIC.** The CORDIC works on 20-bit ``x`` and ``y`` and a 20-bit phase
+``z`` in units of ``2**-20`` cycle. It starts from ``x = I << 2``,
+``y = Q << 2`` and ``z = 0``; if ``I`` is negative, both are negated and ``z``
+starts at ``2**19`` (half a cycle). Iteration ``i`` (0 to 15) then adds
+``y >>> i`` to ``x``, subtracts ``x >>> i`` from ``y`` and adds ``a_i`` to
+``z`` when ``y`` is zero or positive, and does the opposite when ``y`` is
+negative. The angles ``a_i = round(2**20 * atan(2**-i) / (2 pi))`` are 131072,
+77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10
+and 5. The phase is ``z >> 4`` and the amplitude is ``x >> 7`` saturated to
+4095.
+
+Window, unwrap and quality gate
+-------------------------------
+
+The sample index counts valid samples from the marker (0 at the marker) and
+stops at 2047. It is 2047 after a reset, so no window starts before the
+first marker. Sample ``s`` is window sample ``w = s - WINDOW_START`` for
+``w`` from 0 to 1023. ``WINDOW_START`` must lie between 15 and 761, so the
+filter has 15 samples of the same sweep on each side of the window.
+
+At ``w = 0`` the accumulator is set to 0. For each later window sample the
+step ``dphi``, the difference of the new and the previous CORDIC phase taken
+modulo ``2**16`` as a signed number (half a cycle either way), is added to
+the accumulator. The stored phase is ``phi(w) = acc >> 5``.
+
+A step is a slip when ``dphi`` is negative or greater than ``SLIP_STEP``. The
+gate passes a window when its slip count is at most ``SLIP_LIMIT`` and every
+amplitude is at least ``AMP_FLOOR``. The slip count stops at 255. Each window
+sample is written to the phase buffer as ``{amplitude[11:0], phi[19:0]}``, and
+a gate-rejected window still completes, so that its data can be read back.
+
+Fit and seed conversion
+-----------------------
+
+The fit takes window samples ``w = 4m`` for ``m`` = 0 to 255, or with one
+unit (``FIT_MACS`` = 1) only the even ``m``. Basis table ``t`` holds
+``{P_2t+1(m), P_2t(m)}`` in word ``m``. Each coefficient is
+
+``c_k = sum phi(4m) * P_k(m)``, for ``k`` = 0 to 5,
+
+with ``phi`` as a positive 24-bit operand and ``P_k`` as an 18-bit operand of
+the 24 x 18 multiplier, accumulated in 48 bits.
+
+At the window end each coefficient is rounded with its own shift
+``s_k = COEF_SHIFT[k]``: ``c24_k = sat24((c_k + 2**(s_k-1)) >>> s_k)`` for
+``s_k`` above 0 and ``sat24(c_k)`` for ``s_k`` = 0. The same units then form
+``out_j = sum D[j][k] * c24_k`` for ``j`` = 0 to 6, one pass per product,
+accumulated in 48 bits.
+
+The firmware chooses the basis, ``COEF_SHIFT`` and ``D`` so that ``out_j`` for
+``j`` = 0 to 5 is the forward difference ``delta^j phi_fit(0)`` in units of
+``2**-F_j`` cycle, and ``out_6`` is ``phi_fit(1023) - phi_fit(0)`` in units of
+``2**-26`` cycle. The scales follow from the growth of an error in the
+``j``-th difference, which is ``C(n, j)`` after ``n`` steps, so each order
+keeps about 16 fractional bits of margin at ``n`` = 1023:
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - ``F_j``
+     - 16
+     - 26
+     - 35
+     - 43
+     - 51
+     - 59
+
+Evaluation
+----------
+
+Both evaluators in ``clk_core`` start from ``d_j = sext(out_j) << (59 - F_j)``
+at 70 bits. One step is ``d_j = d_j + d_(j+1)`` for ``j`` = 0 to 4, all from
+the old values. After ``n`` steps ``d_0`` is the fitted phase of sample
+``n``. The compared phase is ``p(n) = d_0 >>> 35``, at 36 bits.
+
+The residual evaluator makes one step a cycle. The residual of sample ``n`` is
+``r = phi(n) - (d_0 >>> 48)``, in units of ``2**-11`` cycle. The sweep is
+rejected if any ``r`` is greater than ``RESID_LIMIT`` or less than its
+negative. The largest magnitude is kept for ``LAST_RESID``.
+
+The walker's evaluator can make two steps a cycle, with
+``d_j = d_j + 2 d_(j+1) + d_(j+2)`` (``d_6`` is 0). It gives ``p(2i)`` and
+``p(2i+1) = (d_0 + d_1) >>> 35`` for each pair of samples.
+
+Map generation
+--------------
+
+The grid accumulator starts at ``G = sext(out_0) << 20`` and adds
+``sext(out_6)`` after each entry, so grid point ``k`` is
+``g_k = (G >>> 12)`` at 36 bits. The walker holds the bracket index ``n``,
+which starts at 0, and for each ``k`` from 0 to 1023 applies the first rule
+that holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - entry index
+     - bracket after the entry
+   * - ``g_k < p(n+1)`` or ``n = 1022``
+     - ``n``
+     - ``n``
+   * - ``g_k < p(n+2)`` or ``n+1 = 1022``
+     - ``n+1``
+     - ``n+1``
+   * - ``g_k < p(n+3)`` or ``n+2 = 1022``
+     - ``n+2``
+     - ``n+2``
+   * - otherwise
+     - none; the walker advances two samples and tries again
+     - ``n+2``
+
+For the entry with index ``e``, ``num = g_k - p(e)`` and
+``den = p(e+1) - p(e)``. The fraction is 0 if ``num`` is negative or ``den``
+is not positive, 63 if ``num`` is at least ``den``, and
+``floor(64 num / den)`` otherwise. The entry is ``{e[9:0], fraction[5:0]}``.
+Entry ``k`` is stored in word ``k >> 1`` of the map bank, in bits 15:0 when
+``k`` is even and 31:16 when it is odd.
+
+One entry a cycle holds while the local phase slope stays above half its
+mean, because the walker can then always reach the next bracket in one step
+of two samples. A sinusoidal MEMS sweep keeps 70% of its mean slope at the
+edges of the central 1,024 samples.
+
+Sweep outcome
+-------------
+
+A sweep whose window completes sends its result to ``clk_core``. It is
+rejected for one of these reasons, each with its own counter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - when
+   * - gate
+     - slips above ``SLIP_LIMIT`` or an amplitude below ``AMP_FLOOR``
+   * - residual
+     - a residual beyond ``RESID_LIMIT``
+   * - abort
+     - the next marker reaches the unwrap stage before the window completes,
+       ``CTRL.enable`` is cleared during the window, or a peer reset drops
+       the result
+   * - overrun
+     - the window would start fewer than 64 valid samples after the previous
+       window's last sample, or while no phase bank is free, a result arrives
+       while the previous map is still being built, or the map is not
+       complete at the swap time
+
+A rejected sweep leaves the active map and ``map_bank`` unchanged.
+
+Configuration
+-------------
+
+Configuration registers in ``clk_smp`` are written into a pending copy. The
+pending copy becomes active when the marker of the next sweep reaches the
+unwrap stage, and the sweep then uses that active copy until its swap
+decision. ``RESID_LIMIT`` is sent with the result for that reason.
+``DC_SHIFT`` is the one exception: it is taken over when the marker enters
+the DC removal, because the front end runs across sweeps.
+
+Seed conversion ends within 64 ``clk_smp`` cycles of the window's last
+sample. If it is still running at the marker, which happens when the
+previous window ended near its sweep's end, the copy waits until conversion
+ends, and register writes to ``clk_smp`` wait as well, so the copy still
+holds what was written before the marker. A window may start only 64 valid
+samples or more after the previous window's last sample, so conversion and
+the copy are always done by then. The rule is counted in samples at the
+unwrap stage, which keeps the outcome independent of gaps in ``adc_valid``.
+
+``CTRL.enable`` acts at once. A window starts only while it is 1, and
+clearing it aborts an unfinished window.
+
+Phase buffer
+------------
+
+The phase buffer has two banks of 1,024 words. Bank A is ``u_phase[0]``
+(window samples 0 to 511) and ``u_phase[1]`` (512 to 1023), bank B is
+``u_phase[2]`` and ``u_phase[3]``. Port 0 of each macro is written on
+``clk_smp`` and port 1 is read on ``clk_core``. The first window after reset
+uses bank A, and the bank changes after every completed window. A bank
+belongs to ``clk_core`` from the completed window until the residual pass has
+read it, or until the result is dropped.
+
+Map deadline
+------------
+
+The bank swap takes place at a fixed time after the sweep's last sample, so
+that the resampler knows when each map becomes active whatever
+``WINDOW_START`` is. The sweep's last sample is the valid sample with index
+``SWEEP_LAST`` (1,799 after reset), or the sample before the next marker if
+that comes first. An event crosses to ``clk_core`` and starts a timer there,
+and the swap decision is taken 1,160 ``clk_core`` cycles after the event is
+seen. With the synchronizer, ``map_swap`` pulses 1,163 to 1,165 cycles after
+the sweep's last sample, inside the limit of 1,200.
+
+The latest result is that of a window at ``WINDOW_START`` 761, whose last
+sample is 15 samples (14 ``clk_core`` cycles) before the sweep's end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk_core`` cycles
+   * - front-end, unwrap and fit drain (about 40 ``clk_smp``)
+     - 36
+   * - seed conversion, 42 products on two units and a drain (25 ``clk_smp``)
+     - 23
+   * - result handshake
+     - 4
+   * - evaluator and walker fill
+     - 8
+   * - 1,024 entries at one a cycle
+     - 1,024
+   * - divider and write drain
+     - 12
+   * - total after the window's last sample
+     - 1,107
+   * - less the 14 cycles to the sweep's end
+     - 1,093
+
+The swap time of 1,163 cycles leaves 70 cycles of margin (51 with one unit,
+whose conversion takes 46 ``clk_smp`` cycles). The resampler must read a map
+between two swaps, a window of one sweep period (1,600 ``clk_core`` cycles)
+that starts 1,163 cycles after each sweep's end.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis. Utilization is the
+standard-cell area over the core less the macros and their 20 um keep-outs,
+which gives
+
+``core area = macro area + keep-out area + cell area / 0.45``
+
+as a 1.6:1 rectangle with its long side east to west. The nine macros take
+2.28 mm2 and their keep-outs about 0.38 mm2. The figure from the first
+synthesis is in ``runs/``, and the floorplan script computes the outline from
+the synthesized netlist.
+
+Macros stand in five columns from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - basis
+     - ``u_basis[0..2]`` stacked, R0 and MX alternating, gaps open east; the
+       clock roots, controllers and ADC registers in the southwest corner
+   * - channel A
+     - ``clk_smp`` front end in the south, the fit in the middle, ``hclk``
+       logic under the AHB pins in the north
+   * - phase
+     - ``u_phase[0..2]`` stacked, port 0 facing channel A and port 1 facing
+       channel B, with a south passage of at least 130 um for the result
+       bundle
+   * - channel B
+     - ``clk_core`` logic: evaluators, residual pass, walker, divider, sequencer
+   * - east
+     - ``u_map[0]`` (R0) and ``u_map[1]`` (MX) with their port-1 faces across
+       one gap that opens east to the map pins, ``u_phase[3]`` to the north
+
+No signal crosses a macro, because the macros block met1 to met4 and met5
+belongs to the chip grid.
+
+Clock structure
+---------------
+
+All clocks enter at the southwest corner. The controllers of ``clk_smp`` and
+``clk_core`` sit at their roots. Each has a clock gate on the functional
+clock, open in ``func`` and, in the test modes, opened only by a two-pulse
+counter that a synchronizer of ``scan_en`` arms once per fall of ``scan_en``.
+A root mux follows and selects ``tck`` while ``scan_en`` and ``test_mode``
+are both 1. Both mux inputs are low whenever the select changes, because
+``tck`` is held low at each ``scan_en`` edge and the gate is closed, so no
+runt pulse reaches the tree. The ``hclk`` root is a mux between ``hclk`` and
+``tck`` selected by ``test_mode``.
+
+The two pulses take three ``clk_core`` cycles to arm and two to issue after
+``scan_en`` falls, 62.5 ns in the slower fast domain, so ``scan_en`` must stay
+low for at least 100 ns in capture (:doc:`integration`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the insertion delay (slow corner, estimate)
+     - ns
+   * - root controller or mux
+     - 0.45
+   * - trunk to the farthest macro pin (about 3.6 mm routed)
+     - 1.6 to 2.2
+   * - leaf tree
+     - 0.45
+   * - total, against the 3.5 ns limit
+     - 2.5 to 3.1
+
+Skew is held to 0.6 ns per domain, macro clock pins included, in every mode.
+
+Power grid
+----------
+
+The grid uses met1 rails and met4 straps in the channels, and each macro's
+ring joins it through met3 in the gaps. Supply pins are on met4, and the
+chip's met5 grid joins them from above at an assumed pitch of 200 um. The
+static IR drop is held to 3% per rail with 6 mW per 512x32 macro and 4 mW per
+256x32 macro.
+
+Timing budgets
+--------------
+
+At the slow corner a stage of ``clk_smp`` has about 8.5 ns for logic after
+3% uncertainty, 5% OCV, the scan mux and the flop.
+
+* SRAM read data appears after the falling edge, so every ``dout`` is
+  captured in a register at the macro with no logic before it, except the
+  map port's select. That leaves about 4.9 ns at 90 MHz and 5.6 ns at 80 MHz
+  for the wire.
+* The unwrap accumulator (90 MHz), the walker's compare-and-advance and the
+  forward-difference accumulators (80 MHz, 70 bits) are one-cycle loops, and
+  their adders are parallel-prefix.
+* ADC and map inputs enter a register at the pins and outputs leave from a
+  register. The AHB address-phase decode into ``ahb_hreadyout`` and
+  ``ahb_hresp`` is the one exception, with 8.4 ns after the 11 ns input delay.
+
+Crossings
+---------
+
+Every crossing uses a request and acknowledge handshake with toggle pulse
+synchronizers, as in the thesis *跨时钟域信号同步技术研究* (Research on signal
+synchronization across clock domains), Chapter 3.
+The source holds the data from request to acknowledge, and the destination
+captures it on the synchronized request. Data bits are bounded by
+``set_max_delay`` of one destination period with ``-ignore_clock_latency``,
+and their hold checks are cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - direction
+     - content
+   * - register access
+     - ``hclk`` to ``clk_smp`` and back
+     - write, address, data; read data
+   * - register access and readback
+     - ``hclk`` to ``clk_core`` and back
+     - write, address, data; read data and error
+   * - sweep result
+     - ``clk_smp`` to ``clk_core``
+     - seven conversion results, bank, gate status, sweep number,
+       ``RESID_LIMIT`` (362 bits)
+   * - sweep end
+     - ``clk_smp`` to ``clk_core``
+     - sweep number
+   * - bank release
+     - ``clk_core`` to ``clk_smp``
+     - bank
+   * - events
+     - ``clk_smp`` and ``clk_core`` to ``hclk``
+     - outcome of each sweep
+
+The busy levels of ``clk_smp`` and ``clk_core``, which make up
+``STATUS.idle``, reach ``hclk`` through two-flop synchronizers.

@@ -1,0 +1,134 @@
+// Request and acknowledge channel
+
+module kcal_xchan #(
+  parameter int REQ_WIDTH = 1,
+  parameter int ACK_WIDTH = 1
+) (
+  input  logic                 src_clk,
+  input  logic                 src_rst_n,
+  input  logic                 src_peer_in_reset,
+  input  logic                 src_send,
+  input  logic [REQ_WIDTH-1:0] src_data,
+  output logic                 src_busy,
+  output logic                 src_done,
+  output logic [ACK_WIDTH-1:0] src_ack_data,
+
+  input  logic                 dst_clk,
+  input  logic                 dst_rst_n,
+  input  logic                 dst_peer_in_reset,
+  output logic                 dst_valid,
+  output logic [REQ_WIDTH-1:0] dst_data,
+  input  logic                 dst_ack,
+  input  logic [ACK_WIDTH-1:0] dst_ack_data
+);
+
+  logic                 request_toggle;
+  logic [REQ_WIDTH-1:0] request_data;
+  logic                 ack_toggle_sync;
+  logic                 ack_toggle_seen;
+
+  logic                 request_toggle_sync;
+  logic                 request_toggle_seen;
+  logic                 ack_toggle;
+  logic [ACK_WIDTH-1:0] ack_data;
+  logic                 dst_pending;
+
+  // source: hold the data from request to acknowledge
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      request_data <= '0;
+    end else if (src_send && !src_busy) begin
+      request_data <= src_data;
+    end
+  end
+
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      request_toggle  <= 1'b0;
+      ack_toggle_seen <= 1'b0;
+      src_busy        <= 1'b0;
+      src_done        <= 1'b0;
+    end else if (src_peer_in_reset) begin
+      request_toggle  <= 1'b0;
+      ack_toggle_seen <= 1'b0;
+      src_busy        <= 1'b0;
+      src_done        <= 1'b0;
+    end else begin
+      src_done <= 1'b0;
+      if (src_send && !src_busy) begin
+        request_toggle <= !request_toggle;
+        src_busy       <= 1'b1;
+      end else if (src_busy && (ack_toggle_sync != ack_toggle_seen)) begin
+        ack_toggle_seen <= ack_toggle_sync;
+        src_busy        <= 1'b0;
+        src_done        <= 1'b1;
+      end
+    end
+  end
+
+  // source: acknowledge data, stable since the toggle
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      src_ack_data <= '0;
+    end else if (src_busy && (ack_toggle_sync != ack_toggle_seen)) begin
+      src_ack_data <= ack_data;
+    end
+  end
+
+  kcal_sync u_ack_sync (
+    .clk      (src_clk),
+    .rst_n    (src_rst_n),
+    .async_in (ack_toggle),
+    .sync_out (ack_toggle_sync)
+  );
+
+  kcal_sync u_request_sync (
+    .clk      (dst_clk),
+    .rst_n    (dst_rst_n),
+    .async_in (request_toggle),
+    .sync_out (request_toggle_sync)
+  );
+
+  // destination: capture on the synchronized request
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      dst_data <= '0;
+    end else if (!dst_peer_in_reset && !dst_pending && (request_toggle_sync != request_toggle_seen)) begin
+      dst_data <= request_data;
+    end
+  end
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      request_toggle_seen <= 1'b0;
+      ack_toggle          <= 1'b0;
+      dst_valid           <= 1'b0;
+      dst_pending         <= 1'b0;
+    end else if (dst_peer_in_reset) begin
+      request_toggle_seen <= 1'b0;
+      ack_toggle          <= 1'b0;
+      dst_valid           <= 1'b0;
+      dst_pending         <= 1'b0;
+    end else begin
+      dst_valid <= 1'b0;
+      if (!dst_pending && (request_toggle_sync != request_toggle_seen)) begin
+        request_toggle_seen <= request_toggle_sync;
+        dst_valid           <= 1'b1;
+        dst_pending         <= 1'b1;
+      end else if (dst_pending && dst_ack) begin
+        ack_toggle  <= !ack_toggle;
+        dst_pending <= 1'b0;
+      end
+    end
+  end
+
+  // destination: hold the acknowledge data until the next request
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      ack_data <= '0;
+    end else if (dst_pending && dst_ack) begin
+      ack_data <= dst_ack_data;
+    end
+  end
+
+endmodule
