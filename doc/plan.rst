@@ -268,12 +268,20 @@ At the window end each coefficient is rounded with its own shift
 ``out_j = sum D[j][k] * c24_k`` for ``j`` = 0 to 6, one pass per product,
 accumulated in 48 bits.
 
-The firmware chooses the basis, ``COEF_SHIFT`` and ``D`` so that ``out_j`` for
-``j`` = 0 to 5 is the forward difference ``delta^j phi_fit(0)`` in units of
+The firmware loads the basis, ``COEF_SHIFT`` and ``D``, and chooses them so
+that ``out_j`` for ``j`` = 0 to 5 is the forward difference ``delta^j phi_fit(0)`` in units of
 ``2**-F_j`` cycle, and ``out_6`` is ``phi_fit(1023) - phi_fit(0)`` in units of
 ``2**-26`` cycle. The scales follow from the growth of an error in the
 ``j``-th difference, which is ``C(n, j)`` after ``n`` steps, so each order
-keeps about 16 fractional bits of margin at ``n`` = 1023:
+keeps about 16 fractional bits of margin at ``n`` = 1023. Each seed needs
+about 23 significant bits, which an 18-bit row of ``D`` cannot hold when the
+basis is orthonormal: the reference model measured fitted-phase errors of up
+to about 1,300 units of ``2**-11`` cycle that way. The firmware in ``model/``
+therefore loads the six polynomials whose projections are the forward
+differences at ``n`` = 0 themselves (the dual basis of the forward
+differences over the sampled points), so that ``D`` is diagonal with powers
+of two, apart from the span row. The hardware projects onto whatever six
+functions the tables hold.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +300,11 @@ keeps about 16 fractional bits of margin at ``n`` = 1023:
      - 43
      - 51
      - 59
+
+Against a floating-point least-squares fit, this basis gives fitted phase
+within 0.67 units of ``2**-11`` cycle over 75 model sweeps at
+``WINDOW_START`` 15, 388 and 761 (0.05 rms), and good sweeps show residuals
+of at most 39 units.
 
 Evaluation
 ----------
@@ -374,6 +387,21 @@ rejected for one of these reasons, each with its own counter:
        window's last sample, or while no phase bank is free, a result arrives
        while the previous map is still being built, or the map is not
        complete at the swap time
+
+A sweep whose window never starts, because ``CTRL.enable`` is 0 at the
+window start or the next marker comes first, is not counted. Each sweep is
+counted once, and the gate is judged before an overrun. The 64-sample rule
+counts from the last sample of the previous completed window, including one
+that the gate rejected or a reset dropped, and not from an aborted or skipped
+one. The phase banks alternate strictly, so a window whose bank is still
+owned by ``clk_core`` is skipped as an overrun even when the other bank is
+free.
+
+A sweep in flight when a domain is reset is lost without a count if the
+reset domain held it: a ``clk_smp`` reset before its result crossed, or a
+``clk_core`` reset between the result and the swap. When the ``clk_smp``
+domain is reset, ``clk_core`` drops every map that has not swapped yet and
+counts each one as aborted.
 
 A rejected sweep leaves the active map and ``map_bank`` unchanged.
 

@@ -1,0 +1,343 @@
+"""Songhua-KCAL stream and sweep sequencing model"""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import kcal_model as model
+
+# Outcomes as written to expect.hex
+ACCEPTED = 0
+GATE = 1
+RESIDUAL = 2
+ABORT = 3
+OVERRUN = 4
+NO_WINDOW = 5
+LOST = 6
+OUTCOME_NAMES = ("accepted", "gate", "residual", "abort", "overrun", "no window", "lost")
+COMPLETED = (ACCEPTED, GATE, RESIDUAL, OVERRUN)
+
+# Stream actions
+ACTION_SMP_RESET = 1
+ACTION_CORE_RESET = 2
+ACTION_AHB_RESET = 3
+ACTION_DISABLE = 4
+ACTION_ENABLE = 5
+ACTION_CONFIG2 = 6
+
+T_SMP = 1000.0 / 90.0
+T_CORE = 12.5
+
+
+@dataclass
+class Timing:
+    """Latencies in ns that decide outcomes, and the margin every decision keeps."""
+    fit_macs: int = 2
+    front_end: float = 40 * T_SMP
+    map_build: float = 1050 * T_CORE
+    swap_delay: float = 1163 * T_CORE
+    release: float = 4 * T_SMP
+    write_min: float = 120.0
+    write_max: float = 400.0
+    reset_stop: float = 40000.0
+    margin: float = 60 * T_CORE
+    deadline_margin: float = 20 * T_CORE
+    reset_margin: float = 8 * T_CORE
+
+    @property
+    def result(self):
+        # window's last sample at the pins to the result in clk_core
+        conversion = {1: 91, 2: 70, 3: 63}[self.fit_macs]
+        return conversion * T_SMP + 6 * T_CORE
+
+
+@dataclass
+class Stream:
+    samples: list = field(default_factory=list)
+    markers: list = field(default_factory=list)
+    actions: list = field(default_factory=list)
+
+    def add(self, samples, marker_first=True, actions=None):
+        start = len(self.samples)
+        self.samples.extend(int(v) for v in samples)
+        self.markers.extend([False] * len(samples))
+        self.actions.extend([0] * len(samples))
+        if marker_first:
+            self.markers[start] = True
+        for offset, action in (actions or {}).items():
+            self.actions[start + offset] = action
+        return start
+
+    def words(self):
+        return [(a << 13) | (int(m) << 12) | s
+                for s, m, a in zip(self.samples, self.markers, self.actions)]
+
+
+@dataclass
+class Sweep:
+    number: int
+    marker: int
+    last: int
+    registers: model.Registers
+    outcome: int = NO_WINDOW
+    window_start: int = None
+    window_end: int = None
+    calibration: model.Calibration = None
+    times: dict = field(default_factory=dict)
+    margins: dict = field(default_factory=dict)
+
+    @property
+    def phase_words(self):
+        if self.outcome not in COMPLETED or self.calibration is None:
+            return [0] * model.WINDOW
+        return self.calibration.window.phase_words()
+
+    @property
+    def map_words(self):
+        if self.outcome != ACCEPTED:
+            return [0] * (model.WINDOW // 2)
+        return model.map_words(self.calibration.entries)
+
+
+class TimingError(Exception):
+    pass
+
+
+def decide(name, sweep, value, boundary, timing, margin=None):
+    """True when value lies after boundary, refusing values near it."""
+    margin = timing.margin if margin is None else margin
+    distance = value - boundary
+    sweep.margins[name] = distance / T_CORE
+    if abs(distance) < margin:
+        raise TimingError("sweep at %d: %s is %.0f clk_core cycles from its boundary"
+                          % (sweep.marker, name, distance / T_CORE))
+    return distance > 0
+
+
+def landed(name, sweep, when, time, timing):
+    """True when a register write issued at when has landed by time."""
+    low = when + timing.write_min
+    high = when + timing.write_max
+    if high < time - timing.margin:
+        return True
+    if low > time + timing.margin:
+        return False
+    raise TimingError("sweep at %d: %s lands within %.0f clk_core cycles"
+                      % (sweep.marker, name, timing.margin / T_CORE))
+
+
+class Writes:
+    """Register writes landing somewhere inside known time intervals."""
+
+    def __init__(self):
+        self.pending = []
+
+    def add(self, start_time, writes, timing):
+        for i, (address, data) in enumerate(writes):
+            self.pending.append((start_time + (i + 1) * timing.write_min,
+                                 start_time + (i + 1) * timing.write_max, address, data))
+
+    def state_at(self, base, time, timing):
+        """Register copy as of a time, refusing a changing write near it."""
+        registers = base.copy()
+        for low, high, address, data in self.pending:
+            trial = registers.copy()
+            trial.write(address, data)
+            changes = trial != registers
+            if high < time - timing.margin:
+                registers = trial
+            elif low > time + timing.margin:
+                continue
+            elif changes:
+                raise TimingError("register write at 0x%03X lands too close to a marker" % address)
+        return registers
+
+
+def times_of(stream, timing):
+    times = np.arange(len(stream.samples)) * T_SMP
+    stops = np.cumsum([a == ACTION_SMP_RESET for a in stream.actions])
+    return times + stops * timing.reset_stop
+
+
+def simulate(stream, config, config2, basis, fit_macs, timing=None):
+    """Outcome, phase and map of every sweep, and the final counters."""
+    timing = timing or Timing(fit_macs=fit_macs)
+    times = times_of(stream, timing)
+    samples = np.array(stream.samples, dtype=np.int64)
+    actions = stream.actions
+    positions = {a: [p for p, v in enumerate(actions) if v == a] for a in range(1, 7)}
+    resets = positions[ACTION_SMP_RESET]
+    bounds = [0] + resets + [len(samples)]
+    sweeps = []
+    events = []
+    core_resets = [times[p] for p in positions[ACTION_CORE_RESET]]
+
+    def event(kind, time):
+        events.append((time, kind))
+
+    for start, stop in zip(bounds[:-1], bounds[1:]):
+        cut_by_reset = stop < len(samples)
+
+        # build the pending copy and its later writes
+        pending = model.Registers()
+        for address, data in config:
+            pending.write(address, data)
+        writes = Writes()
+        for p in positions[ACTION_CONFIG2]:
+            if start <= p < stop:
+                writes.add(times[p], config2, timing)
+        switches = [(times[p], actions[p] == ACTION_ENABLE) for p in range(start, stop)
+                    if actions[p] in (ACTION_DISABLE, ACTION_ENABLE)]
+
+        # take the active copy at each marker
+        markers = [p for p in range(start, stop) if stream.markers[p]]
+        active = {p: writes.state_at(pending, times[p], timing) for p in markers}
+        shifts = np.full(stop - start, model.Registers().dc_shift, dtype=np.int64)
+        for p in markers:
+            shifts[p - start:] = active[p].dc_shift
+
+        # run the front end from its reset state
+        y = model.dc_removal(samples[start:stop], shifts)
+        in_phase, quadrature = model.hilbert(y)
+        phase, amplitude = model.cordic(in_phase, quadrature)
+        complete = start + len(phase)
+
+        reset_time = times[stop - 1] + T_SMP if cut_by_reset else None
+        first = len(sweeps)
+        previous_end = None
+        next_bank = 0
+        bank_free = [0.0, 0.0]
+        core_free = None
+        for number, marker in enumerate(markers):
+            registers = active[marker]
+            following = markers[number + 1] if number + 1 < len(markers) else stop
+            last = min(marker + registers.sweep_last, following - 1)
+            if following == stop and not cut_by_reset and marker + registers.sweep_last >= stop:
+                raise ValueError("stream ends before the last sweep's last sample")
+            sweep = Sweep(number % 256, marker, last, registers)
+            sweeps.append(sweep)
+            sweep_end = times[last]
+
+            # start the window
+            begin = marker + registers.window_start
+            if registers.window_start > model.INDEX_LIMIT or begin >= following:
+                sweep.outcome = LOST if following == stop and cut_by_reset else NO_WINDOW
+                continue
+            at_unwrap = times[begin] + timing.front_end
+            enabled = True
+            for when, value in switches:
+                if landed("enable at start", sweep, when, at_unwrap, timing):
+                    enabled = value
+            if not enabled:
+                sweep.outcome = NO_WINDOW
+                continue
+            sweep.window_start = begin
+            if previous_end is not None and begin - previous_end < model.WINDOW_GAP:
+                sweep.outcome = OVERRUN
+                event(OVERRUN, at_unwrap)
+                continue
+            if not decide("bank free", sweep, at_unwrap, bank_free[next_bank], timing):
+                sweep.outcome = OVERRUN
+                event(OVERRUN, at_unwrap)
+                continue
+
+            # complete or abort the window
+            end = begin + model.WINDOW - 1
+            if following <= end:
+                if following == stop and cut_by_reset:
+                    sweep.outcome = LOST
+                else:
+                    sweep.outcome = ABORT
+                    event(ABORT, times[following] + timing.front_end)
+                continue
+            if end >= complete:
+                if not cut_by_reset:
+                    raise ValueError("stream ends before the last window has passed the filter")
+                sweep.outcome = LOST
+                continue
+            end_at_unwrap = times[end] + timing.front_end
+            aborted = False
+            for when, value in switches:
+                if not value and landed("disable at end", sweep, when, end_at_unwrap, timing):
+                    if not landed("disable at start", sweep, when, at_unwrap, timing):
+                        aborted = True
+                        event(ABORT, when + timing.write_max)
+            if aborted:
+                sweep.outcome = ABORT
+                continue
+
+            # fit and build the map
+            sweep.window_end = end
+            previous_end = end
+            bank = next_bank
+            next_bank ^= 1
+            offset = begin - start
+            window = model.unwrap_window(phase[offset:offset + model.WINDOW],
+                                         amplitude[offset:offset + model.WINDOW], registers)
+            sweep.calibration = model.calibrate(window, basis, registers, fit_macs)
+            result = times[end] + timing.result
+            swap = sweep_end + timing.swap_delay
+            sweep.times.update(result=result, swap=swap)
+
+            # lose a result that an smp reset overtakes
+            if cut_by_reset and not decide("smp reset after result", sweep, reset_time, result,
+                                           timing, timing.reset_margin):
+                sweep.outcome = LOST
+                continue
+
+            if not window.gate_ok:
+                sweep.outcome = GATE
+                bank_free[bank] = result + timing.release
+                event(GATE, result)
+                continue
+            if core_free is not None and decide("core busy", sweep, core_free, result, timing):
+                sweep.outcome = OVERRUN
+                bank_free[bank] = result + timing.release
+                event(OVERRUN, result)
+                continue
+            done = result + timing.map_build
+            sweep.times["map"] = done
+            core_free = done
+            bank_free[bank] = done + timing.release
+
+            # lose a map that a core reset meets
+            hit = [t for t in core_resets if times[end] - timing.margin < t < swap + timing.margin]
+            if hit:
+                decide("core reset after result", sweep, hit[0], result, timing)
+                decide("core reset before swap", sweep, swap, hit[0], timing)
+                sweep.outcome = LOST
+                core_free = hit[0]
+                bank_free[bank] = hit[0] + timing.release
+                continue
+
+            if not sweep.calibration.residual_ok:
+                sweep.outcome = RESIDUAL
+                event(RESIDUAL, (done, swap))
+                continue
+            if not decide("map before swap", sweep, swap, done, timing, timing.deadline_margin):
+                sweep.outcome = OVERRUN
+                event(OVERRUN, swap)
+                continue
+            sweep.outcome = ACCEPTED
+            event(ACCEPTED, swap)
+
+        # Refuse an smp reset while clk_core holds a sweep, because the outcome of
+        # a map that waits for its swap is left open there.
+        for sweep in sweeps[first:]:
+            if cut_by_reset and sweep.outcome != LOST and sweep.times:
+                if max(sweep.times.values()) > reset_time - timing.margin:
+                    raise TimingError("smp reset while clk_core holds sweep at %d" % sweep.marker)
+
+    # count events since the last AHB reset
+    ahb_resets = [times[p] for p in positions[ACTION_AHB_RESET]]
+    since = max(ahb_resets) if ahb_resets else -1e30
+    counts = [0] * 5
+    kinds = {ACCEPTED: 0, GATE: 1, RESIDUAL: 2, ABORT: 3, OVERRUN: 4}
+    for when, kind in events:
+        window = when if isinstance(when, tuple) else (when, when)
+        for reset in ahb_resets:
+            if window[0] - timing.margin < reset < window[1] + timing.margin:
+                raise TimingError("an event meets the AHB reset at %.0f ns" % reset)
+        if window[0] > since:
+            counts[kinds[kind]] += 1
+    return sweeps, counts
