@@ -400,8 +400,24 @@ free.
 A sweep in flight when a domain is reset is lost without a count if the
 reset domain held it: a ``clk_smp`` reset before its result crossed, or a
 ``clk_core`` reset between the result and the swap. When the ``clk_smp``
-domain is reset, ``clk_core`` drops every map that has not swapped yet and
-counts each one as aborted.
+domain is reset, ``clk_core`` drops a map that it is still building and
+counts it as aborted, while a complete map that passed its residual pass
+keeps its timer and swaps on time.
+
+In ``clk_core`` the outcome of each result is decided as follows.
+
+* A result that fails the gate is counted as such at once, even while a map
+  is being built, and its bank is released.
+* A result that arrives while a map is being built, or after its own swap
+  time, is counted as an overrun and its bank is released.
+* The residual pass reports a failure when it ends and stops the walk.
+* A map not complete at its swap time is stopped and counted as an overrun.
+* With a small ``WINDOW_START`` the next result can arrive before the swap of
+  the previous map, whose bank is then still the inactive one. Its residual
+  pass starts at once, and its walk waits for the swap decision, which still
+  leaves it 1,035 cycles when sweeps are 1,800 samples apart.
+* Read-back is refused while a map is being built. A complete map waiting
+  for its swap does not hold it off.
 
 A rejected sweep leaves the active map and ``map_bank`` unchanged.
 
