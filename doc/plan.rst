@@ -414,8 +414,8 @@ In ``clk_core`` the outcome of each result is decided as follows.
 * A map not complete at its swap time is stopped and counted as an overrun.
 * With a small ``WINDOW_START`` the next result can arrive before the swap of
   the previous map, whose bank is then still the inactive one. Its residual
-  pass starts at once, and its walk waits for the swap decision, which still
-  leaves it 1,035 cycles when sweeps are 1,800 samples apart.
+  pass starts at once, and its walk waits for the swap decision. This changes
+  no outcome while sweeps are at least 1,035 ``clk_core`` cycles apart.
 * Read-back is refused while a map is being built. A complete map waiting
   for its swap does not hold it off.
 
