@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix in the
+plan, and the test or run that covers it. A covering item that does not yet
+pass says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Map reads took four cycles: with every ``dout`` registered and no
+       logic before it, the bank and half select could only load the output
+       register at edge 4.
+     - serious
+     - A 4:1 select by the registered bank and ``map_rd_addr[0]`` loads one
+       output register at edge 3. The map macros stand R0 and MX with their
+       port-1 faces across one gap that opens east.
+     - bench: exact three-cycle latency on every read of every run, with
+       reads in the cycle before ``map_swap`` and in the swap cycle; map-port
+       timing at sign-off
+   * - DR-2
+     - With every AHB input registered, ``ahb_hreadyout`` in the first data
+       cycle could not depend on the transfer, so an IDLE got a wait state.
+     - serious
+     - The address-phase decode runs from the pins into the
+       ``ahb_hreadyout`` and ``ahb_hresp`` registers.
+     - bench run ``ahb`` with its protocol checker; AHB port timing at
+       sign-off
+   * - DR-3
+     - The first transfer after ``ahb_hresetn`` met logic still held by a
+       reset synchronizer and was lost.
+     - serious
+     - ``ahb_hresetn`` is used directly; the chip releases it synchronously.
+     - bench run ``ahb_reset``: a transfer in the first cycle after release
+   * - DR-4
+     - A reset of one domain stranded its peers: a phase bank stayed owned,
+       or an AHB read hung.
+     - serious
+     - Each domain takes every peer's reset as a synchronized status that
+       clears its channel ends; banks are reclaimed, results dropped, a
+       waiting access ends with ERROR.
+     - bench runs ``smp_reset``, ``core_reset``, ``ahb_reset``
+   * - DR-5
+     - Entering capture could send a runt or extra pulses into a fast domain.
+     - serious
+     - Clock gate on the functional clock ahead of the root mux, opened only
+       by the two-pulse counter; ``tck`` low at ``scan_en`` edges.
+     - gate-level simulation of the controllers in the scan-inserted
+       netlist (not yet run)
+   * - DR-6
+     - A channel cleared asynchronously by the other domain's reset could
+       corrupt a register in the setup window of a load.
+     - serious
+     - The peer reset is caught asynchronously but asserts the status on the
+       receiving domain's edge, and clears only channel control flops.
+     - crossing check at sign-off; bench reset runs read the registers back
+   * - DR-7
+     - A 400-bit result bundle could not pass a 75 um gap under the phase
+       column.
+     - serious
+     - Larger outline and a south passage of at least 130 um; two beats if
+       global routing still overflows.
+     - first global route, recorded in ``runs/``
+   * - DR-8
+     - Seed conversion on narrow units put the swap at about 1,203 cycles.
+     - serious
+     - 24 x 18 units with coefficients rounded to 24 bits, one pass per
+       product.
+     - bench run ``workload``: ``FIGURE swap_cycles``
+   * - DR-9
+     - The outline reached 45% only by counting keep-outs as room for cells.
+     - serious
+     - Utilization is counted over the core less macros and keep-outs.
+     - floorplan check in CI
+   * - DR-10
+     - With the window selected ahead of the Hilbert filter, the first 15
+       window samples used the previous sweep.
+     - serious
+     - The front end runs on every sample; the window is selected after the
+       CORDIC; ``WINDOW_START`` lies between 15 and 761.
+     - bench run ``limits`` at both limits
+   * - DR-11
+     - With the source stopped mid-window, ``STATUS.idle`` never returned.
+     - minor
+     - Clearing ``CTRL.enable`` aborts an unfinished window.
+     - bench run ``disable``
+   * - DR-12
+     - A window starting right after the previous sweep collided with its
+       seed conversion.
+     - minor
+     - A window must start 64 samples or more after the previous window's
+       end, or it is skipped and counted as an overrun.
+     - bench run ``limits`` (a 761 window followed by a 15 window)
+   * - DR-13
+     - The stated east-facing port-1 faces needed a column of 1,446 um.
+     - minor
+     - R0 and MX facing one gap that opens east.
+     - floorplan check in CI: macro orientation
+   * - SR-1
+     - The swap time moved with ``WINDOW_START``, so a resampler pass
+       starting at a sweep boundary could read two maps.
+     - serious
+     - The swap follows at a fixed 1,163 to 1,165 cycles after the sweep's
+       last sample, whatever ``WINDOW_START`` is; a map not ready by then is
+       rejected; the read interval is specified.
+     - bench runs: every swap inside 1,130 to 1,200 cycles of its sweep's
+       end, at ``WINDOW_START`` 15, 388 and 761
+   * - SR-2
+     - A capture with ``scan_en`` low for one ``tck`` cycle cut off the
+       at-speed pulses.
+     - serious
+     - ``scan_en`` stays low for at least 100 ns in capture (integration
+       requirement).
+     - controller simulation at that minimum (not yet run)
+   * - SR-3
+     - A short reset of one domain replayed the last register write, because
+       the peer cleared its toggle too late.
+     - serious
+     - Peer resets are caught asynchronously, ``clk_smp`` and ``clk_core``
+       stay in reset 8 cycles after release, and ``ahb_hresetn`` is held at
+       least 4 ``hclk`` cycles.
+     - bench reset runs with short pulses and toggles at 1
+   * - SR-4
+     - New configuration taking effect at a marker while the previous sweep
+       was still judged could change its residual limit or ``D``.
+     - serious
+     - A sweep uses the configuration taken at its marker until its swap
+       decision; ``RESID_LIMIT`` travels with the result and the copy waits
+       for a running conversion.
+     - bench run ``limits``

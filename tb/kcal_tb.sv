@@ -1,0 +1,1988 @@
+// Songhua-KCAL top-level testbench
+
+`timescale 1ns/1ps
+
+module kcal_tb;
+
+  // case file limits
+  localparam int MAX_SAMPLES = 65536;
+  localparam int MAX_SWEEPS = 64;
+  localparam int EXPECT_LINES = 514 * MAX_SWEEPS + 1;
+  localparam int PHASE_LINES = 1024 * MAX_SWEEPS + 1;
+  localparam int CONFIG_LINES = 512;
+
+  // clock periods in ns; clk_smp comes from +period_ns
+  localparam real CORE_PERIOD = 12.5;
+  localparam real HCLK_PERIOD = 20.0;
+  localparam real TCK_PERIOD = 40.0;
+  localparam real DRIVE_DELAY = 1.0;
+
+  // swap window after the sweep's last sample, in clk_core cycles
+  localparam int SWAP_MIN = 1130;
+  localparam int SWAP_MAX = 1200;
+
+  // register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_IRQ_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h000C;
+  localparam logic [15:0] ADDR_COUNT = 16'h0010;
+  localparam logic [15:0] ADDR_CTRL = 16'h0040;
+  localparam logic [15:0] ADDR_WINDOW_START = 16'h0044;
+  localparam logic [15:0] ADDR_SWEEP_LAST = 16'h0048;
+  localparam logic [15:0] ADDR_DC_SHIFT = 16'h004C;
+  localparam logic [15:0] ADDR_AMP_FLOOR = 16'h0050;
+  localparam logic [15:0] ADDR_SLIP_LIMIT = 16'h0054;
+  localparam logic [15:0] ADDR_SLIP_STEP = 16'h0058;
+  localparam logic [15:0] ADDR_RESID_LIMIT = 16'h005C;
+  localparam logic [15:0] ADDR_COEF_SHIFT = 16'h0060;
+  localparam logic [15:0] ADDR_LAST_QUALITY = 16'h0064;
+  localparam logic [15:0] ADDR_D = 16'h0100;
+  localparam logic [15:0] ADDR_D_LAST = 16'h01A4;
+  localparam logic [15:0] ADDR_CORE_STATUS = 16'h0200;
+  localparam logic [15:0] ADDR_LAST_RESID = 16'h0204;
+  localparam logic [15:0] ADDR_BASIS = 16'h1000;
+  localparam logic [15:0] ADDR_PHASE_A = 16'h4000;
+  localparam logic [15:0] ADDR_PHASE_B = 16'h5000;
+  localparam logic [15:0] ADDR_MAP0 = 16'h8000;
+  localparam logic [15:0] ADDR_MAP1 = 16'h8800;
+  localparam logic [31:0] ID_VALUE = 32'h4B43_0100;
+
+  // AHB response codes seen by the bench
+  localparam logic [1:0] RESP_OKAY = 2'd0;
+  localparam logic [1:0] RESP_ERROR = 2'd1;
+  localparam logic [1:0] RESP_LOST = 2'd2;
+
+  // sweep outcomes in expect.hex
+  localparam int OUTCOME_ACCEPT = 0;
+  localparam int OUTCOME_GATE = 1;
+  localparam int OUTCOME_RESID = 2;
+  localparam int OUTCOME_ABORT = 3;
+  localparam int OUTCOME_OVERRUN = 4;
+  localparam int OUTCOME_NONE = 5;
+  localparam int OUTCOME_LOST = 6;
+
+  // ports
+  logic        clk_smp;
+  logic        clk_core;
+  logic        hclk;
+  logic        tck;
+  logic        smp_rst_n;
+  logic        core_rst_n;
+  logic [11:0] adc_data;
+  logic        adc_valid;
+  logic        adc_marker;
+  logic        map_rd_en;
+  logic [9:0]  map_rd_addr;
+  logic        map_rd_valid;
+  logic [15:0] map_rd_data;
+  logic        map_swap;
+  logic        map_bank;
+  logic        map_ready;
+  logic        ahb_hresetn;
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        ahb_irq;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  kcal dut (
+    .clk_smp       (clk_smp),
+    .clk_core      (clk_core),
+    .hclk          (hclk),
+    .tck           (tck),
+    .smp_rst_n     (smp_rst_n),
+    .core_rst_n    (core_rst_n),
+    .adc_data      (adc_data),
+    .adc_valid     (adc_valid),
+    .adc_marker    (adc_marker),
+    .map_rd_en     (map_rd_en),
+    .map_rd_addr   (map_rd_addr),
+    .map_rd_valid  (map_rd_valid),
+    .map_rd_data   (map_rd_data),
+    .map_swap      (map_swap),
+    .map_bank      (map_bank),
+    .map_ready     (map_ready),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // protocol checkers
+  logic ahb_checks_on = 1'b0;
+  logic map_checks_on = 1'b0;
+
+  kcal_ahb_check u_ahb_check (
+    .hclk      (hclk),
+    .hresetn   (ahb_hresetn),
+    .enable    (ahb_checks_on),
+    .hsel      (ahb_hsel),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata),
+    .irq       (ahb_irq)
+  );
+
+  kcal_map_check u_map_check (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .enable   (map_checks_on),
+    .rd_en    (map_rd_en),
+    .rd_valid (map_rd_valid),
+    .swap     (map_swap),
+    .bank     (map_bank),
+    .ready    (map_ready)
+  );
+
+  // run settings
+  string test_name;
+  string case_dir;
+  real   smp_period;
+  logic  clocks_on = 1'b0;
+  int    errors = 0;
+
+  // case files
+  logic [31:0] basis_mem [0:767];
+  logic [63:0] config_mem [0:CONFIG_LINES-1];
+  logic [63:0] config2_mem [0:CONFIG_LINES-1];
+  logic [15:0] stream_mem [0:MAX_SAMPLES-1];
+  logic [31:0] expect_mem [0:EXPECT_LINES-1];
+  logic [31:0] phase_mem [0:PHASE_LINES-1];
+  logic [31:0] counts_mem [0:4];
+  int          stream_length;
+
+  // sweeps from expect.hex
+  int   sweep_count;
+  int   sweep_outcome [0:MAX_SWEEPS-1];
+  int   sweep_number [0:MAX_SWEEPS-1];
+  int   sweep_last [0:MAX_SWEEPS-1];
+  logic sweep_resolved [0:MAX_SWEEPS-1];
+  int   sweep_swap_cycles [0:MAX_SWEEPS-1];
+
+  // stream progress: clk_core cycle count at each sample's clk_smp edge
+  int   sample_cycle [0:MAX_SAMPLES-1];
+  int   samples_presented = 0;
+  logic stream_done = 1'b0;
+  logic stream_active = 1'b0;
+  real  stream_start_ns = 0.0;
+
+  // failure report
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL at %0.1f ns: %s", $realtime, message);
+    if (errors >= 25) begin
+      $display("BENCH FAIL: too many failures, run stopped");
+      $finish;
+    end
+  endtask
+
+  // pseudo-random numbers for idle bus and stream values
+  logic [31:0] noise_state = 32'h1234_5678;
+
+  function automatic logic [31:0] noise();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
+    return noise_state;
+  endfunction
+
+  // clocks
+
+  initial begin
+    clk_smp = 1'b0;
+    wait (clocks_on === 1'b1);
+    #(0.7);
+    forever #(smp_period / 2.0) clk_smp = ~clk_smp;
+  end
+
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_on === 1'b1);
+    #(2.9);
+    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    wait (clocks_on === 1'b1);
+    #(4.3);
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // run the test clock in the AHB scenario only, to show that it leaves functional mode alone
+  initial begin
+    tck = 1'b0;
+    wait (clocks_on === 1'b1);
+    if (test_name == "ahb") begin
+      #(7.9);
+      forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    end
+  end
+
+  // clk_smp register shadow
+
+  logic [31:0] smp_shadow [0:127];
+
+  function automatic logic is_smp_config(input logic [15:0] address);
+    return address[1:0] == 2'b00
+        && ((address >= ADDR_CTRL && address <= ADDR_COEF_SHIFT)
+            || (address >= ADDR_D && address <= ADDR_D_LAST));
+  endfunction
+
+  function automatic logic [31:0] smp_mask(input logic [15:0] address);
+    case (address)
+      ADDR_CTRL:         return 32'h0000_0001;
+      ADDR_WINDOW_START: return 32'h0000_07FF;
+      ADDR_SWEEP_LAST:   return 32'h0000_07FF;
+      ADDR_DC_SHIFT:     return 32'h0000_000F;
+      ADDR_AMP_FLOOR:    return 32'h0000_0FFF;
+      ADDR_SLIP_LIMIT:   return 32'h0000_00FF;
+      ADDR_SLIP_STEP:    return 32'h0000_7FFF;
+      ADDR_RESID_LIMIT:  return 32'h0000_FFFF;
+      ADDR_COEF_SHIFT:   return 32'h3FFF_FFFF;
+      default:           return is_smp_config(address) ? 32'h0003_FFFF : 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] smp_reset_value(input logic [15:0] address);
+    case (address)
+      ADDR_WINDOW_START: return 32'd388;
+      ADDR_SWEEP_LAST:   return 32'd1799;
+      ADDR_DC_SHIFT:     return 32'd8;
+      ADDR_AMP_FLOOR:    return 32'd64;
+      ADDR_SLIP_STEP:    return 32'h6000;
+      ADDR_RESID_LIMIT:  return 32'h0100;
+      default:           return 32'h0;
+    endcase
+  endfunction
+
+  // fit settings that each sweep took over at its marker
+  logic [29:0] sweep_coef_shift [0:MAX_SWEEPS-1];
+  logic [17:0] sweep_matrix [0:MAX_SWEEPS-1][0:41];
+  logic        sweep_config_known [0:MAX_SWEEPS-1];
+  int          markers_seen = 0;
+  real         marker_ns = -1.0e9;
+  real         config_ns = -1.0e9;
+
+  task automatic reset_shadow();
+    for (int i = 0; i < 128; i++)
+      smp_shadow[i] = smp_reset_value(16'(i * 4));
+    config_ns = $realtime;
+  endtask
+
+  // a write near a marker may or may not reach that sweep
+  task automatic snapshot_config();
+    int sweep;
+    sweep = markers_seen;
+    markers_seen++;
+    marker_ns = $realtime;
+    if (sweep < MAX_SWEEPS) begin
+      sweep_coef_shift[sweep] = smp_shadow[ADDR_COEF_SHIFT[8:2]][29:0];
+      for (int i = 0; i < 42; i++)
+        sweep_matrix[sweep][i] = smp_shadow[ADDR_D[8:2] + i][17:0];
+      sweep_config_known[sweep] = $realtime - config_ns > 500.0;
+    end
+  endtask
+
+  // AHB-Lite master
+
+  typedef struct packed {
+    logic        sel;
+    logic [1:0]  trans;
+    logic        write;
+    logic [2:0]  size;
+    logic [2:0]  burst;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [3:0]  other_waits;
+    logic [63:0] after_ps;
+    logic [31:0] id;
+  } ahb_command_t;
+
+  ahb_command_t ahb_queue [$];
+  int           ahb_next_id;
+
+  // results by id modulo 4096
+  int          result_id [0:4095];
+  logic [1:0]  result_resp [0:4095];
+  logic [31:0] result_data [0:4095];
+  int          result_waits [0:4095];
+  int          accept_id [0:4095];
+  real         accept_time [0:4095];
+  real         result_time [0:4095];
+
+  // bus state
+  ahb_command_t address_phase;
+  logic         address_busy;
+  ahb_command_t data_phase;
+  logic         data_busy;
+  int           data_waits;
+  logic         other_phase;
+  logic         other_ready;
+  int           other_left;
+  logic         take_next;
+
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
+
+  function automatic int ahb_push_command(input ahb_command_t command);
+    command.id = ahb_next_id;
+    ahb_next_id++;
+    ahb_queue.push_back(command);
+    return command.id;
+  endfunction
+
+  function automatic int ahb_push(input logic sel, input logic [1:0] trans, input logic write,
+                                  input logic [2:0] size, input logic [15:0] addr,
+                                  input logic [31:0] wdata);
+    ahb_command_t command;
+    command.sel = sel;
+    command.trans = trans;
+    command.write = write;
+    command.size = size;
+    command.burst = 3'b000;
+    command.addr = addr;
+    command.wdata = wdata;
+    command.other_waits = 4'd0;
+    command.after_ps = 64'd0;
+    command.id = 32'd0;
+    return ahb_push_command(command);
+  endfunction
+
+  // read whose address phase is sampled at the first hclk edge after a given time
+  function automatic int ahb_push_read_after(input logic [15:0] addr, input real after_ns);
+    ahb_command_t command;
+    command.sel = 1'b1;
+    command.trans = 2'b10;
+    command.write = 1'b0;
+    command.size = 3'd2;
+    command.burst = 3'b000;
+    command.addr = addr;
+    command.wdata = 32'h0;
+    command.other_waits = 4'd0;
+    command.after_ps = longint'(after_ns * 1000.0);
+    command.id = 32'd0;
+    return ahb_push_command(command);
+  endfunction
+
+  function automatic int ahb_push_read(input logic [15:0] addr);
+    return ahb_push(1'b1, 2'b10, 1'b0, 3'd2, addr, 32'h0);
+  endfunction
+
+  function automatic int ahb_push_write(input logic [15:0] addr, input logic [31:0] data);
+    return ahb_push(1'b1, 2'b10, 1'b1, 3'd2, addr, data);
+  endfunction
+
+  function automatic void ahb_finish(input int id, input logic [1:0] resp, input logic [31:0] data,
+                                     input int waits);
+    result_resp[id % 4096] = resp;
+    result_data[id % 4096] = data;
+    result_waits[id % 4096] = waits;
+    result_time[id % 4096] = $realtime;
+    result_id[id % 4096] = id;
+  endfunction
+
+  function automatic void shadow_update(input logic [15:0] addr, input logic [31:0] data);
+    if (is_smp_config(addr)) begin
+      smp_shadow[addr[8:2]] = data & smp_mask(addr);
+      config_ns = $realtime;
+      if (markers_seen > 0 && markers_seen <= MAX_SWEEPS && $realtime - marker_ns < 2000.0)
+        sweep_config_known[markers_seen - 1] = 1'b0;
+    end
+  endfunction
+
+  // advance the bus at every hclk edge
+  initial begin
+    address_busy = 1'b0;
+    data_busy = 1'b0;
+    data_waits = 0;
+    other_phase = 1'b0;
+    other_ready = 1'b1;
+    other_left = 0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 16'h0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = 32'h0;
+    wait (clocks_on === 1'b1);
+    forever begin
+      @(posedge hclk);
+      take_next = 1'b0;
+      if (ahb_hresetn !== 1'b1) begin
+        if (data_busy)
+          ahb_finish(data_phase.id, RESP_LOST, 32'h0, data_waits);
+        if (address_busy)
+          ahb_finish(address_phase.id, RESP_LOST, 32'h0, 0);
+        data_busy = 1'b0;
+        address_busy = 1'b0;
+        other_phase = 1'b0;
+        take_next = 1'b1;
+      end else if (ahb_hready === 1'b1) begin
+        if (data_busy) begin
+          if (data_phase.sel && ahb_hresp === 1'b1)
+            ahb_finish(data_phase.id, RESP_ERROR, ahb_hrdata, data_waits);
+          else if (data_phase.sel)
+            ahb_finish(data_phase.id, RESP_OKAY, ahb_hrdata, data_waits);
+          else
+            ahb_finish(data_phase.id, RESP_OKAY, 32'h0, data_waits);
+        end
+        data_busy = address_busy;
+        data_phase = address_phase;
+        data_waits = 0;
+        address_busy = 1'b0;
+        if (data_busy) begin
+          accept_id[data_phase.id % 4096] = data_phase.id;
+          accept_time[data_phase.id % 4096] = $realtime;
+          other_left = data_phase.other_waits;
+        end
+        take_next = 1'b1;
+      end else begin
+        if (data_busy)
+          data_waits++;
+        if (other_left > 0)
+          other_left--;
+        if (data_waits > 400) begin
+          $display("BENCH FAIL: AHB transfer to 0x%04h hangs", data_phase.addr);
+          $finish;
+        end
+      end
+
+      #(DRIVE_DELAY);
+      if (take_next) begin
+        if (ahb_hresetn === 1'b1 && ahb_queue.size() > 0
+            && ahb_queue[0].after_ps < longint'(($realtime + HCLK_PERIOD - DRIVE_DELAY) * 1000.0)) begin
+          address_phase = ahb_queue.pop_front();
+          ahb_hsel = address_phase.sel;
+          ahb_haddr = address_phase.addr;
+          ahb_htrans = address_phase.trans;
+          ahb_hwrite = address_phase.write;
+          ahb_hsize = address_phase.size;
+          ahb_hburst = address_phase.burst;
+          address_busy = address_phase.trans[1];
+          if (!address_busy)
+            ahb_finish(address_phase.id, RESP_OKAY, 32'h0, 0);
+        end else begin
+          ahb_hsel = 1'b0;
+          ahb_haddr = 16'(noise());
+          ahb_htrans = 2'b00;
+          ahb_hwrite = 1'(noise());
+          ahb_hsize = 3'd2;
+          ahb_hburst = 3'd0;
+        end
+        if (data_busy && data_phase.write)
+          ahb_hwdata = data_phase.wdata;
+        else
+          ahb_hwdata = noise();
+        other_phase = data_busy && !data_phase.sel;
+      end
+      other_ready = other_left == 0;
+    end
+  end
+
+  // wait for a transfer and return its response
+  task automatic ahb_wait(input int id, output logic [1:0] resp, output logic [31:0] data,
+                          output int waits);
+    while (result_id[id % 4096] != id)
+      @(posedge hclk);
+    resp = result_resp[id % 4096];
+    data = result_data[id % 4096];
+    waits = result_waits[id % 4096];
+  endtask
+
+  // wait until a transfer has left its address phase
+  task automatic ahb_wait_accepted(input int id);
+    while (accept_id[id % 4096] != id && result_id[id % 4096] != id)
+      @(posedge hclk);
+  endtask
+
+  task automatic ahb_read_resp(input logic [15:0] addr, output logic [31:0] data,
+                               output logic [1:0] resp, output int waits);
+    int id;
+    id = ahb_push_read(addr);
+    ahb_wait(id, resp, data, waits);
+  endtask
+
+  task automatic ahb_write_resp(input logic [15:0] addr, input logic [31:0] data,
+                                output logic [1:0] resp, output int waits);
+    int id;
+    logic [31:0] unused;
+    id = ahb_push_write(addr, data);
+    ahb_wait(id, resp, unused, waits);
+    if (resp == RESP_OKAY)
+      shadow_update(addr, data);
+  endtask
+
+  // read that must end with OKAY
+  task automatic rd(input logic [15:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    int waits;
+    ahb_read_resp(addr, data, resp, waits);
+    if (resp != RESP_OKAY)
+      fail($sformatf("read of 0x%04h ended with response %0d", addr, resp));
+  endtask
+
+  // write that must end with OKAY
+  task automatic wr(input logic [15:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    int waits;
+    ahb_write_resp(addr, data, resp, waits);
+    if (resp != RESP_OKAY)
+      fail($sformatf("write of 0x%04h ended with response %0d", addr, resp));
+  endtask
+
+  task automatic rd_check(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    rd(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  task automatic expect_error(input logic write, input logic [2:0] size, input logic [15:0] addr,
+                              input string what);
+    int id;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    id = ahb_push(1'b1, 2'b10, write, size, addr, noise());
+    ahb_wait(id, resp, data, waits);
+    if (resp != RESP_ERROR)
+      fail($sformatf("%s: %s of 0x%04h size %0d ended with response %0d, expected ERROR",
+                     what, write ? "write" : "read", addr, size, resp));
+    else if (waits != 1)
+      fail($sformatf("%s: ERROR response with %0d wait states, expected 1", what, waits));
+  endtask
+
+  // write a list of {address, data} lines up to the sentinel
+  task automatic apply_config(input int which);
+    logic [63:0] line;
+    int count;
+    count = 0;
+    for (int i = 0; i < CONFIG_LINES; i++) begin
+      line = which == 2 ? config2_mem[i] : config_mem[i];
+      if (line === 64'hFFFF_FFFF_FFFF_FFFF || $isunknown(line))
+        break;
+      wr(line[47:32], line[31:0]);
+      count++;
+    end
+    $display("[%0.1f ns] configuration %0d: %0d register writes", $realtime, which, count);
+  endtask
+
+  // interrupt bookkeeping
+
+  logic [1:0] irq_enable_value;
+  logic       irq_cleared;
+  int         swaps_since_ahb_reset;
+  int         swaps_at_clear;
+  logic       irq_step_request;
+  logic       ahb_reset_active;
+
+  // clear the accepted-sweep interrupt once after the first swap
+  initial begin
+    logic [31:0] status;
+    logic [1:0] resp;
+    int waits;
+    int timeout;
+    irq_step_request = 1'b0;
+    wait (clocks_on === 1'b1);
+    forever begin
+      @(posedge hclk);
+      if (irq_step_request && !ahb_reset_active) begin
+        irq_step_request = 1'b0;
+        timeout = 0;
+        while (ahb_irq !== 1'b1 && timeout < 100) begin
+          @(posedge hclk);
+          timeout++;
+        end
+        if (ahb_irq !== 1'b1)
+          fail("ahb_irq not set within 100 hclk cycles of an accepted sweep's swap");
+
+        // the accepted-sweep bit may follow a rejected-sweep bit that is already set
+        status = 32'h0;
+        resp = RESP_OKAY;
+        for (int i = 0; i < 40 && resp == RESP_OKAY && status[0] !== 1'b1; i++)
+          ahb_read_resp(ADDR_IRQ_STATUS, status, resp, waits);
+        if (resp == RESP_OKAY && status[0] !== 1'b1)
+          fail($sformatf("IRQ_STATUS 0x%08h after an accepted sweep", status));
+        ahb_write_resp(ADDR_IRQ_STATUS, 32'h1, resp, waits);
+        if (resp == RESP_OKAY) begin
+          swaps_at_clear = swaps_since_ahb_reset;
+          irq_cleared = 1'b1;
+          ahb_read_resp(ADDR_IRQ_STATUS, status, resp, waits);
+          if (resp == RESP_OKAY && status[0] !== 1'b0)
+            fail($sformatf("IRQ_STATUS bit 0 not cleared by writing one: 0x%08h", status));
+          @(posedge hclk);
+          @(posedge hclk);
+          if (resp == RESP_OKAY && ahb_irq !== |(status[1:0] & irq_enable_value))
+            fail($sformatf("ahb_irq %b with IRQ_STATUS 0x%08h and IRQ_ENABLE %b", ahb_irq, status,
+                           irq_enable_value));
+          $display("[%0.1f ns] interrupt of the first accepted sweep seen and cleared", $realtime);
+        end
+      end
+    end
+  end
+
+  // map port: reads, swap timing and map contents
+
+  int          core_cycle;
+  int          core_release;
+  logic        core_was_reset;
+  logic        track_bank;
+  logic        track_ready;
+  int          active_sweep;
+  int          bank_sweep [0:1];
+  logic        entry_read [0:1023];
+  int          entries_read;
+  int          swaps_seen;
+  int          last_swap_cycle;
+  int          worst_swap;
+  int          best_swap;
+  real         last_swap_ns;
+  real         first_swap_ns;
+  logic        first_swap_checked;
+
+  // request history by clk_core cycle modulo 8
+  logic        request_en [0:7];
+  logic [9:0]  request_addr [0:7];
+  int          request_kind [0:7];
+  int          request_sweep [0:7];
+
+  // reader state
+  logic        full_read;
+  int          full_read_count;
+  logic [9:0]  next_addr;
+  logic        near_swap;
+  int          probe_sweep;
+  logic [9:0]  probe_addr;
+
+  function automatic logic [15:0] expected_entry(input int sweep, input logic [9:0] addr);
+    logic [31:0] word;
+    word = expect_mem[514 * sweep + 2 + addr[9:1]];
+    return addr[0] ? word[31:16] : word[15:0];
+  endfunction
+
+  task automatic core_edge();
+    int slot;
+    int old_slot;
+    int kind;
+    int age;
+    int candidate;
+    logic [15:0] expected;
+
+    core_cycle++;
+    slot = core_cycle % 8;
+    old_slot = (core_cycle + 5) % 8;
+
+    // count edges since the core reset was released
+    if (core_rst_n !== 1'b1) begin
+      if (!core_was_reset && map_checks_on) begin
+        $display("[%0.1f ns] core reset seen by the map port", $realtime);
+        bank_sweep[!track_bank] = -1;
+        track_bank = 1'b0;
+        track_ready = 1'b0;
+        active_sweep = bank_sweep[0];
+        full_read = 1'b0;
+        entries_read = 0;
+      end
+      core_was_reset = 1'b1;
+      core_release = 0;
+    end else begin
+      core_was_reset = 1'b0;
+      if (core_release < 100000)
+        core_release++;
+    end
+
+    if (map_checks_on) begin
+      // check the response to the request of three cycles ago
+      kind = request_en[old_slot] ? request_kind[old_slot] : 0;
+      if (core_rst_n !== 1'b1 || core_release <= 8)
+        kind = 0;
+      if (kind == 2 && map_rd_valid !== 1'b1)
+        fail($sformatf("map read of entry %0d got no map_rd_valid three cycles later",
+                       request_addr[old_slot]));
+      if (kind == 0 && map_rd_valid === 1'b1)
+        fail("map_rd_valid for a request that must be ignored");
+      if (map_rd_valid === 1'b1 && kind != 0 && request_sweep[old_slot] >= 0) begin
+        expected = expected_entry(request_sweep[old_slot], request_addr[old_slot]);
+        if (map_rd_data !== expected)
+          fail($sformatf("map entry %0d of sweep %0d reads 0x%04h, expected 0x%04h",
+                         request_addr[old_slot], request_sweep[old_slot], map_rd_data, expected));
+        if (request_sweep[old_slot] == active_sweep && !entry_read[request_addr[old_slot]]) begin
+          entry_read[request_addr[old_slot]] = 1'b1;
+          entries_read++;
+        end
+      end
+
+      // swap
+      if (core_rst_n === 1'b1 && map_swap === 1'b1) begin
+        if (map_bank !== !track_bank)
+          fail($sformatf("map_bank %b after a swap from bank %b", map_bank, track_bank));
+        if (map_ready !== 1'b1)
+          fail("map_ready not 1 with map_swap");
+        if (active_sweep >= 0 && track_ready && entries_read < 1024)
+          fail($sformatf("map of sweep %0d was read at only %0d entries before the next swap",
+                         active_sweep, entries_read));
+        if (!request_en[(core_cycle + 7) % 8])
+          fail("bench: no map read in the cycle before map_swap");
+
+        candidate = -1;
+        for (int s = 0; s < sweep_count; s++)
+          if (candidate < 0 && !sweep_resolved[s] && sweep_outcome[s] == OUTCOME_ACCEPT
+              && sweep_last[s] < samples_presented)
+            candidate = s;
+        if (candidate < 0) begin
+          fail("map_swap with no accepted sweep pending");
+          active_sweep = -1;
+        end else begin
+          age = core_cycle - 1 - sample_cycle[sweep_last[candidate]];
+          sweep_swap_cycles[candidate] = age;
+          sweep_resolved[candidate] = 1'b1;
+          if (age < SWAP_MIN || age > SWAP_MAX)
+            fail($sformatf("swap of sweep %0d came %0d clk_core cycles after its last sample",
+                           candidate, age));
+          if (age > worst_swap)
+            worst_swap = age;
+          if (age < best_swap)
+            best_swap = age;
+          $display("[%0.1f ns] sweep %0d (number %0d): map_swap %0d cycles after its last sample, bank %b",
+                   $realtime, candidate, sweep_number[candidate], age, map_bank);
+          active_sweep = candidate;
+        end
+        // with no rejected sweep in the case, nothing may set the interrupt before the first swap
+        if (!first_swap_checked) begin
+          first_swap_checked = 1'b1;
+          candidate = 0;
+          for (int s = 0; s < sweep_count; s++)
+            if (sweep_outcome[s] != OUTCOME_ACCEPT && sweep_outcome[s] != OUTCOME_NONE)
+              candidate = 1;
+          if (candidate == 0 && ahb_irq !== 1'b0)
+            fail("ahb_irq set before the first sweep outcome");
+        end
+        track_bank = !track_bank;
+        track_ready = 1'b1;
+        bank_sweep[track_bank] = active_sweep;
+        for (int i = 0; i < 1024; i++)
+          entry_read[i] = 1'b0;
+        entries_read = 0;
+        swaps_seen++;
+        if (!ahb_reset_active)
+          swaps_since_ahb_reset++;
+        last_swap_cycle = core_cycle;
+        last_swap_ns = $realtime;
+        if (swaps_seen == 1)
+          first_swap_ns = $realtime;
+        if (!irq_cleared && !ahb_reset_active)
+          irq_step_request = 1'b1;
+      end else if (core_rst_n === 1'b1) begin
+        if (map_bank !== track_bank)
+          fail($sformatf("map_bank %b, expected %b", map_bank, track_bank));
+        if (map_ready !== track_ready)
+          fail($sformatf("map_ready %b, expected %b", map_ready, track_ready));
+      end
+
+      // resolve sweeps whose swap time has passed
+      for (int s = 0; s < sweep_count; s++) begin
+        if (!sweep_resolved[s] && sweep_last[s] < samples_presented) begin
+          age = core_cycle - sample_cycle[sweep_last[s]];
+          if (age > SWAP_MAX + 1) begin
+            sweep_resolved[s] = 1'b1;
+            if (sweep_outcome[s] == OUTCOME_ACCEPT)
+              fail($sformatf("no map_swap for accepted sweep %0d", s));
+            else begin
+              if (sweep_outcome[s] != OUTCOME_NONE && sweep_outcome[s] != OUTCOME_ABORT)
+                bank_sweep[!track_bank] = -1;
+              $display("[%0.1f ns] sweep %0d (number %0d): no swap, outcome %0d as expected",
+                       $realtime, s, sweep_number[s], sweep_outcome[s]);
+            end
+          end
+        end
+      end
+    end
+
+    // record the request sampled at this edge
+    if (core_rst_n !== 1'b1 || core_release <= 8)
+      kind = 0;
+    else if (core_release <= 13)
+      kind = 1;
+    else
+      kind = 2;
+    request_en[slot] = map_rd_en === 1'b1;
+    request_addr[slot] = map_rd_addr;
+    request_kind[slot] = kind;
+    request_sweep[slot] = active_sweep;
+    if (map_checks_on && core_rst_n === 1'b1 && map_swap === 1'b1 && !request_en[slot])
+      fail("bench: no map read in the swap cycle");
+
+    // read one entry that differs between the old and the new map near an expected swap
+    near_swap = 1'b0;
+    for (int s = 0; s < sweep_count; s++)
+      if (!sweep_resolved[s] && sweep_outcome[s] == OUTCOME_ACCEPT && sweep_last[s] < samples_presented
+          && core_cycle - sample_cycle[sweep_last[s]] >= SWAP_MIN - 40) begin
+        near_swap = 1'b1;
+        if (probe_sweep != s) begin
+          probe_sweep = s;
+          probe_addr = 10'd512;
+          for (int i = 1023; i >= 0; i--)
+            if (active_sweep >= 0 && expected_entry(s, 10'(512 + i)) !== expected_entry(active_sweep, 10'(512 + i)))
+              probe_addr = 10'(512 + i);
+        end
+      end
+  endtask
+
+  initial begin
+    core_cycle = 0;
+    core_release = 0;
+    core_was_reset = 1'b1;
+    track_bank = 1'b0;
+    track_ready = 1'b0;
+    active_sweep = -1;
+    bank_sweep[0] = -1;
+    bank_sweep[1] = -1;
+    entries_read = 0;
+    swaps_seen = 0;
+    last_swap_cycle = 0;
+    last_swap_ns = 0.0;
+    worst_swap = 0;
+    best_swap = 1000000;
+    first_swap_checked = 1'b0;
+    full_read = 1'b0;
+    full_read_count = 0;
+    next_addr = 10'd0;
+    near_swap = 1'b0;
+    probe_sweep = -1;
+    probe_addr = 10'd512;
+    map_rd_en = 1'b0;
+    map_rd_addr = 10'd0;
+    for (int i = 0; i < 8; i++) begin
+      request_en[i] = 1'b0;
+      request_addr[i] = 10'd0;
+      request_kind[i] = 0;
+      request_sweep[i] = -1;
+    end
+    for (int i = 0; i < 1024; i++)
+      entry_read[i] = 1'b0;
+    wait (clocks_on === 1'b1);
+    forever begin
+      @(posedge clk_core);
+      core_edge();
+      #(DRIVE_DELAY);
+
+      // start a full read of the new map in the swap cycle
+      if (map_swap === 1'b1 && core_rst_n === 1'b1) begin
+        full_read = 1'b1;
+        full_read_count = 0;
+        next_addr = probe_addr;
+      end
+      if (near_swap && !full_read) begin
+        map_rd_en = 1'b1;
+        map_rd_addr = probe_addr;
+      end else if (full_read || core_release < 40 || (noise() & 7) != 0) begin
+        map_rd_en = 1'b1;
+        map_rd_addr = next_addr;
+        next_addr = next_addr + 1;
+        if (full_read) begin
+          full_read_count++;
+          if (full_read_count == 1024)
+            full_read = 1'b0;
+        end
+      end else begin
+        map_rd_en = 1'b0;
+        map_rd_addr = 10'(noise());
+      end
+    end
+  end
+
+  // ADC stream and its actions
+
+  int   action_queue [$];
+  logic action_busy;
+  real  core_reset_ns;
+  int   core_probe_id;
+
+  task automatic stream_idle();
+    adc_valid = 1'b0;
+    adc_marker = 1'(noise());
+    adc_data = 12'(noise());
+  endtask
+
+  // check an access that was waiting on a domain when its reset asserted
+  task automatic check_probe(input int id, input real reset_ns, input string what);
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    ahb_wait(id, resp, data, waits);
+    if (result_time[id % 4096] < reset_ns) begin
+      if (resp != RESP_OKAY)
+        fail($sformatf("%s: access ended with response %0d before the reset", what, resp));
+      else
+        $display("[%0.1f ns] %s: access ended before the reset asserted", $realtime, what);
+    end else if (result_time[id % 4096] > reset_ns + 5.0 * HCLK_PERIOD && resp != RESP_ERROR)
+      fail($sformatf("%s: access waiting at the reset ended with response %0d, expected ERROR",
+                     what, resp));
+    else
+      $display("[%0.1f ns] %s: waiting access ended with response %0d after %0d wait states",
+               $realtime, what, resp, waits);
+  endtask
+
+  // check the access made in the first hclk cycle after a reset ends
+  task automatic check_first(input int id, input real release_ns, input logic [31:0] expected,
+                             input logic [31:0] mask, input string what);
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    ahb_wait(id, resp, data, waits);
+    if (accept_id[id % 4096] == id && accept_time[id % 4096] > release_ns + HCLK_PERIOD)
+      $display("[%0.1f ns] NOTE %s: the bus was still busy, so the first access came %0.1f ns after the release",
+               $realtime, what, accept_time[id % 4096] - release_ns);
+    if (resp == RESP_OKAY && (data & mask) !== expected)
+      fail($sformatf("%s: first access after the reset read 0x%08h, expected 0x%08h", what, data,
+                     expected));
+    else if (resp != RESP_OKAY && resp != RESP_ERROR)
+      fail($sformatf("%s: first access after the reset ended with response %0d", what, resp));
+    else
+      $display("[%0.1f ns] %s: access at the first hclk edge after the release ended with response %0d",
+               $realtime, what, resp);
+  endtask
+
+  // core reset pulse at the sample's clk_smp edge, stream running
+  task automatic core_reset_pulse(input int pos);
+    int first;
+    real release_ns;
+    @(posedge clk_smp);
+    core_rst_n = 1'b0;
+    core_reset_ns = $realtime;
+    release_ns = core_reset_ns + 100.0;
+    $display("[%0.1f ns] core reset at stream line %0d", $realtime, pos);
+    if (core_probe_id >= 0) begin
+      fork
+        check_probe(core_probe_id, core_reset_ns, "core reset");
+      join_none
+    end
+    first = ahb_push_read_after(ADDR_CORE_STATUS, release_ns);
+    #(100.0);
+    core_rst_n = 1'b1;
+    check_first(first, release_ns, 32'h0, 32'h6, "core reset");
+  endtask
+
+  // clk_smp reset with the stream stopped
+  task automatic smp_reset_action(input int pos);
+    int probe;
+    int first;
+    logic [31:0] status;
+    real reset_ns;
+    real release_ns;
+    stream_idle();
+    $display("[%0.1f ns] clk_smp reset at stream line %0d", $realtime, pos);
+    probe = ahb_push_read(ADDR_WINDOW_START);
+    ahb_wait_accepted(probe);
+    @(posedge clk_smp);
+    #(0.2);
+    smp_rst_n = 1'b0;
+    reset_ns = $realtime;
+    repeat (3) @(posedge clk_smp);
+
+    // hold the reset until the waiting access has ended, so that the bus is free for the first cycle
+    while (result_id[probe % 4096] != probe)
+      @(posedge hclk);
+    rd(ADDR_STATUS, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h while clk_smp is in reset", status));
+    @(posedge hclk);
+    #(0.5);
+    first = ahb_push_read(ADDR_WINDOW_START);
+    smp_rst_n = 1'b1;
+    release_ns = $realtime;
+    reset_shadow();
+    check_probe(probe, reset_ns, "clk_smp reset");
+    check_first(first, release_ns, 32'd388, 32'hFFFF_FFFF, "clk_smp reset");
+    repeat (16) @(posedge clk_smp);
+
+    // read reset values, then configure again
+    rd_check(ADDR_CTRL, 32'h0, "CTRL after clk_smp reset");
+    rd_check(ADDR_WINDOW_START, 32'd388, "WINDOW_START after clk_smp reset");
+    rd_check(ADDR_RESID_LIMIT, 32'h100, "RESID_LIMIT after clk_smp reset");
+    rd_check(ADDR_D, 32'h0, "D[0][0] after clk_smp reset");
+    rd_check(ADDR_LAST_QUALITY, 32'h0, "LAST_QUALITY after clk_smp reset");
+    apply_config(1);
+    wr(ADDR_CTRL, 32'h1);
+    @(posedge clk_smp);
+    #(DRIVE_DELAY);
+    $display("[%0.1f ns] stream resumes at line %0d", $realtime, pos);
+  endtask
+
+  // AHB reset while a clk_smp read waits
+  task automatic ahb_reset_action();
+    int probe;
+    int first;
+    int second;
+    int third;
+    real release_ns;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    probe = ahb_push_read(ADDR_WINDOW_START);
+    ahb_wait_accepted(probe);
+    @(posedge hclk);
+    #(0.5);
+    ahb_reset_active = 1'b1;
+    ahb_hresetn = 1'b0;
+    $display("[%0.1f ns] AHB reset", $realtime);
+    repeat (4) @(posedge hclk);
+    #(0.5);
+    irq_enable_value = 2'b00;
+    irq_cleared = 1'b0;
+    swaps_since_ahb_reset = 0;
+    first = ahb_push_write(ADDR_IRQ_ENABLE, 32'h3);
+    second = ahb_push_read(ADDR_IRQ_ENABLE);
+    third = ahb_push_read(ADDR_WINDOW_START);
+    ahb_hresetn = 1'b1;
+    release_ns = $realtime;
+    ahb_wait(probe, resp, data, waits);
+    ahb_wait(first, resp, data, waits);
+    if (accept_time[first % 4096] > release_ns + HCLK_PERIOD)
+      fail("bench: first transfer after the AHB reset not in the first cycle");
+    if (resp != RESP_OKAY)
+      fail($sformatf("first transfer after the AHB reset ended with response %0d", resp));
+    irq_enable_value = 2'b11;
+    ahb_reset_active = 1'b0;
+    ahb_wait(second, resp, data, waits);
+    if (resp != RESP_OKAY || data !== 32'h3)
+      fail($sformatf("IRQ_ENABLE after the AHB reset: response %0d, data 0x%08h", resp, data));
+    ahb_wait(third, resp, data, waits);
+    if (resp != RESP_OKAY || data !== smp_shadow[ADDR_WINDOW_START[8:2]])
+      fail($sformatf("WINDOW_START after the AHB reset: response %0d, data 0x%08h, expected 0x%08h",
+                     resp, data, smp_shadow[ADDR_WINDOW_START[8:2]]));
+    $display("[%0.1f ns] AHB reset released, first transfers served", $realtime);
+
+    // the clk_smp registers keep their values
+    for (int address = ADDR_CTRL; address <= ADDR_D_LAST; address += 4)
+      if (is_smp_config(16'(address)))
+        rd_check(16'(address), smp_shadow[address[8:2]], "clk_smp register after AHB reset");
+    rd_check(ADDR_ID, ID_VALUE, "ID after AHB reset");
+    for (int i = 0; i < 5; i++) begin
+      rd(16'(ADDR_COUNT + 4 * i), data);
+      if (data > 1)
+        fail($sformatf("counter 0x%04h reads %0d just after the AHB reset", ADDR_COUNT + 4 * i, data));
+    end
+  endtask
+
+  // clear CTRL.enable, wait for idle, then check that a basis write is served
+  task automatic disable_action();
+    logic [31:0] status;
+    logic [1:0] resp;
+    int waits;
+    int polls;
+    real start_ns;
+    wr(ADDR_CTRL, 32'h0);
+    start_ns = $realtime;
+    status = 32'h0;
+    polls = 0;
+    while (status[0] !== 1'b1) begin
+      if (polls > 0 && action_queue.size() > 0) begin
+        fail("STATUS.idle did not return to 1 before the next action");
+        return;
+      end
+      rd(ADDR_STATUS, status);
+      polls++;
+    end
+    $display("[%0.1f ns] STATUS.idle returned %0.1f ns after CTRL.enable was cleared", $realtime,
+             $realtime - start_ns);
+    ahb_write_resp(16'(ADDR_BASIS + 4 * 300), basis_mem[300], resp, waits);
+    if (resp != RESP_OKAY || waits != 0)
+      fail($sformatf("basis write while idle: response %0d, %0d wait states", resp, waits));
+    rd_check(16'(ADDR_BASIS + 4 * 300), basis_mem[300], "basis read while idle");
+  endtask
+
+  // carry out queued actions in order
+  initial begin
+    int action;
+    action_busy = 1'b0;
+    wait (clocks_on === 1'b1);
+    forever begin
+      @(posedge hclk);
+      if (action_queue.size() > 0) begin
+        action_busy = 1'b1;
+        action = action_queue.pop_front();
+        $display("[%0.1f ns] action %0d at stream line %0d", $realtime, action % 8, action / 8);
+        case (action % 8)
+          3: ahb_reset_action();
+          4: disable_action();
+          5: wr(ADDR_CTRL, 32'h1);
+          6: apply_config(2);
+          default: ;
+        endcase
+        action_busy = 1'b0;
+      end
+    end
+  end
+
+  task automatic play_stream();
+    int pos;
+    logic [15:0] word;
+    pos = 0;
+    @(posedge clk_smp);
+    #(DRIVE_DELAY);
+    stream_start_ns = $realtime;
+    stream_active = 1'b1;
+    $display("[%0.1f ns] stream of %0d samples starts", $realtime, stream_length);
+    while (pos < stream_length) begin
+      word = stream_mem[pos];
+
+      // start a clk_core read that will wait across the next core reset
+      if (pos + 3 < stream_length && stream_mem[pos + 3][15:13] == 3'd2)
+        core_probe_id = ahb_push_read(ADDR_CORE_STATUS);
+
+      case (word[15:13])
+        3'd1: smp_reset_action(pos);
+        3'd2: begin
+          fork
+            core_reset_pulse(pos);
+          join_none
+        end
+        3'd3, 3'd4, 3'd5, 3'd6: action_queue.push_back(pos * 8 + int'(word[15:13]));
+        default: ;
+      endcase
+
+      adc_valid = 1'b1;
+      adc_marker = word[12];
+      adc_data = word[11:0];
+      if (word[12])
+        snapshot_config();
+      @(posedge clk_smp);
+      sample_cycle[pos] = core_cycle;
+      samples_presented = pos + 1;
+      pos++;
+      #(DRIVE_DELAY);
+    end
+    stream_idle();
+    stream_active = 1'b0;
+    stream_done = 1'b1;
+    $display("[%0.1f ns] stream ends", $realtime);
+  endtask
+
+  // change the idle stream values every cycle outside the stream
+  initial begin
+    wait (clocks_on === 1'b1);
+    forever begin
+      @(posedge clk_smp);
+      #(DRIVE_DELAY);
+      if (!stream_active)
+        stream_idle();
+    end
+  end
+
+  // case files
+
+  function automatic logic file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_cases();
+    string path;
+    string names [0:6];
+    names[0] = "basis.hex";
+    names[1] = "config.hex";
+    names[2] = "config2.hex";
+    names[3] = "stream.hex";
+    names[4] = "expect.hex";
+    names[5] = "phase.hex";
+    names[6] = "counts.hex";
+    for (int i = 0; i < 7; i++) begin
+      path = {case_dir, "/", test_name, "/", names[i]};
+      if (!file_exists(path)) begin
+        $display("BENCH FAIL: case file %s is missing", path);
+        $finish;
+      end
+    end
+    for (int i = 0; i < CONFIG_LINES; i++) begin
+      config_mem[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+      config2_mem[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+    end
+    for (int i = 0; i < MAX_SAMPLES; i++)
+      stream_mem[i] = 16'hFFFF;
+    for (int i = 0; i < EXPECT_LINES; i++)
+      expect_mem[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < PHASE_LINES; i++)
+      phase_mem[i] = 32'hFFFF_FFFF;
+    $readmemh({case_dir, "/", test_name, "/basis.hex"}, basis_mem);
+    $readmemh({case_dir, "/", test_name, "/config.hex"}, config_mem);
+    $readmemh({case_dir, "/", test_name, "/config2.hex"}, config2_mem);
+    $readmemh({case_dir, "/", test_name, "/stream.hex"}, stream_mem);
+    $readmemh({case_dir, "/", test_name, "/expect.hex"}, expect_mem);
+    $readmemh({case_dir, "/", test_name, "/phase.hex"}, phase_mem);
+    $readmemh({case_dir, "/", test_name, "/counts.hex"}, counts_mem);
+
+    stream_length = 0;
+    while (stream_length < MAX_SAMPLES && stream_mem[stream_length] !== 16'hFFFF)
+      stream_length++;
+    sweep_count = 0;
+    while (sweep_count < MAX_SWEEPS && expect_mem[514 * sweep_count] !== 32'hFFFF_FFFF) begin
+      sweep_outcome[sweep_count] = int'(expect_mem[514 * sweep_count][3:0]);
+      sweep_number[sweep_count] = int'(expect_mem[514 * sweep_count][15:8]);
+      sweep_last[sweep_count] = int'(expect_mem[514 * sweep_count + 1]);
+      sweep_resolved[sweep_count] = 1'b0;
+      sweep_swap_cycles[sweep_count] = -1;
+      if (sweep_outcome[sweep_count] > OUTCOME_LOST)
+        fail($sformatf("expect.hex: sweep %0d has outcome %0d", sweep_count,
+                       sweep_outcome[sweep_count]));
+      sweep_count++;
+    end
+    $display("case %s: %0d samples, %0d sweeps", test_name, stream_length, sweep_count);
+    for (int s = 0; s < sweep_count; s++)
+      $display("  sweep %0d: number %0d, outcome %0d, last sample at line %0d", s, sweep_number[s],
+               sweep_outcome[s], sweep_last[s]);
+  endtask
+
+  // largest residual of a sweep's residual pass, from its stored phase and the fit arithmetic
+  function automatic logic [22:0] residual_peak(input int sweep, input int stride);
+    localparam int FRACTION [0:5] = '{16, 26, 35, 43, 51, 59};
+    logic signed [47:0] coefficient [0:5];
+    logic signed [47:0] rounded [0:5];
+    logic signed [47:0] result [0:5];
+    logic signed [69:0] difference [0:5];
+    logic signed [47:0] operand;
+    logic signed [47:0] basis_value;
+    logic signed [47:0] entry;
+    logic [31:0] word;
+    logic [4:0] shift;
+    longint residual;
+    longint peak;
+
+    // project the stored phase onto the basis
+    for (int k = 0; k < 6; k++)
+      coefficient[k] = '0;
+    for (int m = 0; m < 256; m += stride) begin
+      operand = {28'h0, phase_mem[1024 * sweep + 4 * m][19:0]};
+      for (int k = 0; k < 6; k++) begin
+        word = basis_mem[256 * (k / 2) + m];
+        basis_value = (k % 2 == 1) ? {{32{word[31]}}, word[31:16]} : {{32{word[15]}}, word[15:0]};
+        coefficient[k] = coefficient[k] + operand * basis_value;
+      end
+    end
+
+    // round each coefficient to 24 bits
+    for (int k = 0; k < 6; k++) begin
+      shift = sweep_coef_shift[sweep][5 * k +: 5];
+      rounded[k] = coefficient[k];
+      if (shift != 0)
+        rounded[k] = (coefficient[k] + (48'sd1 <<< (shift - 1))) >>> shift;
+      if (rounded[k] > 48'sd8388607)
+        rounded[k] = 48'sd8388607;
+      if (rounded[k] < -48'sd8388608)
+        rounded[k] = -48'sd8388608;
+    end
+
+    // convert to forward-difference seeds
+    for (int j = 0; j < 6; j++) begin
+      result[j] = '0;
+      for (int k = 0; k < 6; k++) begin
+        entry = {{30{sweep_matrix[sweep][6 * j + k][17]}}, sweep_matrix[sweep][6 * j + k]};
+        result[j] = result[j] + entry * rounded[k];
+      end
+      difference[j] = 70'(result[j]) <<< (59 - FRACTION[j]);
+    end
+
+    // step through the window
+    peak = 0;
+    for (int n = 0; n < 1024; n++) begin
+      residual = longint'(phase_mem[1024 * sweep + n][19:0]) - longint'(difference[0] >>> 48);
+      if (residual < 0)
+        residual = -residual;
+      if (residual > peak)
+        peak = residual;
+      for (int j = 0; j < 5; j++)
+        difference[j] = difference[j] + difference[j + 1];
+    end
+    return 23'(peak);
+  endfunction
+
+  // common steps
+
+  task automatic load_basis(input logic check_waits);
+    int ids [0:767];
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    for (int i = 0; i < 768; i++)
+      ids[i] = ahb_push_write(16'(ADDR_BASIS + 4 * i), basis_mem[i]);
+    for (int i = 0; i < 768; i++) begin
+      ahb_wait(ids[i], resp, data, waits);
+      if (resp != RESP_OKAY)
+        fail($sformatf("basis write %0d ended with response %0d", i, resp));
+      else if (check_waits && waits != 0)
+        fail($sformatf("basis write %0d took %0d wait states, expected 0", i, waits));
+    end
+    $display("[%0.1f ns] basis loaded", $realtime);
+  endtask
+
+  task automatic read_basis(input logic check_waits);
+    int ids [0:767];
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    int mismatches;
+    mismatches = 0;
+    for (int i = 0; i < 768; i++)
+      ids[i] = ahb_push_read(16'(ADDR_BASIS + 4 * i));
+    for (int i = 0; i < 768; i++) begin
+      ahb_wait(ids[i], resp, data, waits);
+      if (resp != RESP_OKAY)
+        fail($sformatf("basis read %0d ended with response %0d", i, resp));
+      else if (data !== basis_mem[i]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("basis word %0d reads 0x%08h, expected 0x%08h", i, data, basis_mem[i]));
+      end else if (check_waits && waits != 2)
+        fail($sformatf("basis read %0d took %0d wait states, expected 2", i, waits));
+    end
+    $display("[%0.1f ns] basis read back, %0d mismatches", $realtime, mismatches);
+  endtask
+
+  // basis reads right behind writes, to the same and to other words
+  task automatic check_basis_hazards();
+    int ids [0:7];
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [31:0] expected [0:7];
+    int waits;
+    ids[0] = ahb_push_write(16'(ADDR_BASIS + 4 * 10), 32'hA5A5_0F0F);
+    ids[1] = ahb_push_read(16'(ADDR_BASIS + 4 * 10));
+    ids[2] = ahb_push_write(16'(ADDR_BASIS + 4 * 11), 32'h1234_5678);
+    ids[3] = ahb_push_read(16'(ADDR_BASIS + 4 * 12));
+    ids[4] = ahb_push_read(16'(ADDR_BASIS + 4 * 11));
+    ids[5] = ahb_push_write(16'(ADDR_BASIS + 4 * 10), basis_mem[10]);
+    ids[6] = ahb_push_write(16'(ADDR_BASIS + 4 * 11), basis_mem[11]);
+    ids[7] = ahb_push_read(16'(ADDR_BASIS + 4 * 10));
+    expected[1] = 32'hA5A5_0F0F;
+    expected[3] = basis_mem[12];
+    expected[4] = 32'h1234_5678;
+    expected[7] = basis_mem[10];
+    for (int i = 0; i < 8; i++) begin
+      ahb_wait(ids[i], resp, data, waits);
+      if (resp != RESP_OKAY)
+        fail($sformatf("basis transfer %0d behind a write ended with response %0d", i, resp));
+      else if ((i == 1 || i == 3 || i == 4 || i == 7) && data !== expected[i])
+        fail($sformatf("basis read %0d behind a write gave 0x%08h, expected 0x%08h", i, data,
+                       expected[i]));
+    end
+    rd_check(16'(ADDR_BASIS + 4 * 11), basis_mem[11], "basis word after a rewrite");
+  endtask
+
+  task automatic start_calibration();
+    apply_config(1);
+    wr(ADDR_CTRL, 32'h1);
+    wr(ADDR_IRQ_ENABLE, 32'h3);
+    irq_enable_value = 2'b11;
+  endtask
+
+  // wait until every sweep is decided and the last map has been read in full
+  task automatic wait_for_outcomes();
+    int all_done;
+    all_done = 0;
+    wait (stream_done === 1'b1);
+    while (!all_done) begin
+      @(posedge clk_core);
+      all_done = 1;
+      for (int s = 0; s < sweep_count; s++)
+        if (!sweep_resolved[s]) begin
+          if (sweep_last[s] >= stream_length) begin
+            sweep_resolved[s] = 1'b1;
+            if (sweep_outcome[s] == OUTCOME_ACCEPT)
+              fail($sformatf("expect.hex: accepted sweep %0d ends beyond the stream", s));
+          end else
+            all_done = 0;
+        end
+      if (full_read)
+        all_done = 0;
+    end
+    repeat (8) @(posedge clk_core);
+    repeat (64) @(posedge hclk);
+  endtask
+
+  task automatic final_checks();
+    int last_window;
+    logic [11:0] smallest;
+    logic [31:0] data;
+    logic [31:0] status;
+    int rejects;
+    logic [1:0] expected_irq;
+
+    if (track_ready && active_sweep >= 0 && entries_read < 1024)
+      fail($sformatf("map of sweep %0d was read at only %0d entries", active_sweep, entries_read));
+
+    // event counters
+    for (int i = 0; i < 5; i++) begin
+      rd(16'(ADDR_COUNT + 4 * i), data);
+      if (data !== {16'h0, counts_mem[i][15:0]})
+        fail($sformatf("counter 0x%04h reads %0d, expected %0d", ADDR_COUNT + 4 * i, data,
+                       counts_mem[i]));
+    end
+    $display("[%0.1f ns] counters: accept %0d, gate %0d, residual %0d, abort %0d, overrun %0d",
+             $realtime, counts_mem[0], counts_mem[1], counts_mem[2], counts_mem[3], counts_mem[4]);
+
+    // core status
+    rd(ADDR_CORE_STATUS, data);
+    if (data[2:0] !== {track_bank, track_ready, 1'b0})
+      fail($sformatf("CORE_STATUS 0x%08h, expected bank %b, ready %b and not busy", data,
+                     track_bank, track_ready));
+    if (track_ready && active_sweep >= 0 && data[15:8] !== 8'(sweep_number[active_sweep]))
+      fail($sformatf("CORE_STATUS gives sweep number %0d for the active map, expected %0d",
+                     data[15:8], sweep_number[active_sweep]));
+
+    // quality of the last completed window
+    last_window = -1;
+    for (int s = 0; s < sweep_count; s++)
+      for (int w = 0; w < 1024; w++)
+        if (phase_mem[1024 * s + w] !== 32'h0)
+          last_window = s;
+    if (last_window >= 0) begin
+      smallest = 12'hFFF;
+      for (int w = 0; w < 1024; w++)
+        if (phase_mem[1024 * last_window + w][31:20] < smallest)
+          smallest = phase_mem[1024 * last_window + w][31:20];
+      rd(ADDR_LAST_QUALITY, data);
+      if (data[11:0] !== smallest || data[27:20] !== 8'(sweep_number[last_window]))
+        fail($sformatf("LAST_QUALITY 0x%08h, expected smallest amplitude %0d and sweep number %0d",
+                       data, smallest, sweep_number[last_window]));
+    end
+
+    // largest residual of the last pass, when the last completed window was accepted
+    if (last_window >= 0 && last_window < MAX_SWEEPS && sweep_outcome[last_window] == OUTCOME_ACCEPT
+        && sweep_config_known[last_window]) begin
+      rd(ADDR_LAST_RESID, data);
+      if (data !== {9'h0, residual_peak(last_window, 1)} && data !== {9'h0, residual_peak(last_window, 2)})
+        fail($sformatf("LAST_RESID 0x%08h, expected 0x%06h from the residual pass of sweep %0d",
+                       data, residual_peak(last_window, 1), last_window));
+      else
+        $display("[%0.1f ns] LAST_RESID %0d matches the residual pass of sweep %0d (%0d with half the fit samples)",
+                 $realtime, data, last_window, residual_peak(last_window, 2));
+    end
+
+    // interrupt status against the counters
+    rejects = int'(counts_mem[1]) + int'(counts_mem[2]) + int'(counts_mem[3]) + int'(counts_mem[4]);
+    expected_irq[1] = rejects > 0;
+    expected_irq[0] = irq_cleared ? int'(counts_mem[0]) > swaps_at_clear : counts_mem[0] > 0;
+    rd(ADDR_IRQ_STATUS, status);
+    if (status !== {30'h0, expected_irq})
+      fail($sformatf("IRQ_STATUS 0x%08h, expected 0x%08h", status, {30'h0, expected_irq}));
+    if (ahb_irq !== |(status[1:0] & irq_enable_value))
+      fail($sformatf("ahb_irq %b with IRQ_STATUS 0x%08h", ahb_irq, status));
+    wr(ADDR_IRQ_ENABLE, 32'h1);
+    repeat (2) @(posedge hclk);
+    if (ahb_irq !== status[0])
+      fail($sformatf("ahb_irq %b with only the accepted-sweep interrupt enabled", ahb_irq));
+    wr(ADDR_IRQ_ENABLE, 32'h2);
+    repeat (2) @(posedge hclk);
+    if (ahb_irq !== status[1])
+      fail($sformatf("ahb_irq %b with only the rejected-sweep interrupt enabled", ahb_irq));
+    wr(ADDR_IRQ_STATUS, 32'h3);
+    rd_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones");
+    repeat (2) @(posedge hclk);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq still set after IRQ_STATUS was cleared");
+    wr(ADDR_IRQ_ENABLE, 32'h3);
+
+    // counters clear on write
+    for (int i = 0; i < 5; i++) begin
+      wr(16'(ADDR_COUNT + 4 * i), 32'hFFFF_FFFF);
+      rd_check(16'(ADDR_COUNT + 4 * i), 32'h0, "counter after a write");
+    end
+
+    if (scan_out !== 8'h00)
+      fail($sformatf("scan_out 0x%02h with scan_en 0", scan_out));
+  endtask
+
+  // a sweep that the bench adds after the case, cut short by an early marker
+  task automatic check_early_marker();
+    int length;
+    int second;
+    logic [31:0] data;
+    if (smp_shadow[ADDR_CTRL[8:2]][0] !== 1'b1 || sweep_count == 0
+        || sweep_last[sweep_count - 1] >= stream_length)
+      return;
+    second = 100 + int'(smp_shadow[ADDR_WINDOW_START[8:2]]) + 200;
+    length = second + 100;
+    $display("[%0.1f ns] added sweep with a marker %0d samples into its window", $realtime, 200);
+    stream_active = 1'b1;
+    @(posedge clk_smp);
+    for (int i = 0; i < length; i++) begin
+      #(DRIVE_DELAY);
+      adc_valid = 1'b1;
+      adc_marker = i == 100 || i == second;
+      adc_data = stream_mem[i % stream_length][11:0];
+      @(posedge clk_smp);
+    end
+    #(DRIVE_DELAY);
+    stream_idle();
+    stream_active = 1'b0;
+    repeat (SWAP_MAX + 100) @(posedge clk_core);
+
+    // only the abort is counted
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i), i == 3 ? 32'h1 : 32'h0, "counter after the added sweep");
+    rd_check(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after the added sweep");
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq not set after the added sweep was aborted");
+  endtask
+
+  // AHB scenario
+
+  task automatic check_reset_values();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int waits;
+    int smp_waits_min;
+    int smp_waits_max;
+
+    ahb_read_resp(ADDR_ID, data, resp, waits);
+    if (resp != RESP_OKAY || data !== ID_VALUE || waits != 1)
+      fail($sformatf("ID: response %0d, data 0x%08h, %0d wait states", resp, data, waits));
+    rd_check(ADDR_STATUS, 32'h1, "STATUS reset value");
+    rd_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
+    rd_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset value");
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i), 32'h0, "counter reset value");
+
+    smp_waits_min = 1000;
+    smp_waits_max = 0;
+    for (int address = ADDR_CTRL; address <= ADDR_D_LAST; address += 4) begin
+      if (is_smp_config(16'(address)) || address == ADDR_LAST_QUALITY) begin
+        ahb_read_resp(16'(address), data, resp, waits);
+        if (resp != RESP_OKAY || data !== smp_reset_value(16'(address)))
+          fail($sformatf("reset value of 0x%04h: response %0d, data 0x%08h, expected 0x%08h",
+                         address, resp, data, smp_reset_value(16'(address))));
+        if (waits < smp_waits_min)
+          smp_waits_min = waits;
+        if (waits > smp_waits_max)
+          smp_waits_max = waits;
+      end
+    end
+    rd_check(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS reset value");
+    ahb_read_resp(ADDR_LAST_RESID, data, resp, waits);
+    if (resp != RESP_OKAY || data !== 32'h0)
+      fail($sformatf("LAST_RESID: response %0d, data 0x%08h", resp, data));
+    $display("[%0.1f ns] reset values checked; clk_smp reads take %0d to %0d wait states, clk_core %0d",
+             $realtime, smp_waits_min, smp_waits_max, waits);
+  endtask
+
+  task automatic check_register_fields();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int waits;
+
+    // every clk_smp register holds only its named bits
+    for (int address = ADDR_WINDOW_START; address <= ADDR_D_LAST; address += 4) begin
+      if (is_smp_config(16'(address))) begin
+        wr(16'(address), 32'hFFFF_FFFF);
+        rd_check(16'(address), smp_mask(16'(address)), "register with all bits written");
+        wr(16'(address), 32'h0);
+        rd_check(16'(address), 32'h0, "register written with zero");
+        wr(16'(address), smp_reset_value(16'(address)));
+      end
+    end
+    wr(ADDR_CTRL, 32'hFFFF_FFFE);
+    rd_check(ADDR_CTRL, 32'h0, "CTRL with bit 0 clear");
+
+    // hclk register write takes no wait state
+    ahb_write_resp(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, resp, waits);
+    if (resp != RESP_OKAY || waits != 0)
+      fail($sformatf("IRQ_ENABLE write: response %0d, %0d wait states", resp, waits));
+    rd_check(ADDR_IRQ_ENABLE, 32'h3, "IRQ_ENABLE with all bits written");
+    wr(ADDR_IRQ_ENABLE, 32'h0);
+
+    // writes to read-only registers are ignored
+    wr(ADDR_ID, 32'h0);
+    rd_check(ADDR_ID, ID_VALUE, "ID after a write");
+    wr(ADDR_STATUS, 32'hFFFF_FFFF);
+    rd_check(ADDR_STATUS, 32'h1, "STATUS after a write");
+    wr(ADDR_LAST_QUALITY, 32'hFFFF_FFFF);
+    rd_check(ADDR_LAST_QUALITY, 32'h0, "LAST_QUALITY after a write");
+    wr(ADDR_CORE_STATUS, 32'hFFFF_FFFF);
+    rd_check(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS after a write");
+    wr(ADDR_LAST_RESID, 32'hFFFF_FFFF);
+    rd_check(ADDR_LAST_RESID, 32'h0, "LAST_RESID after a write");
+    wr(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    rd_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones");
+    $display("[%0.1f ns] register fields checked", $realtime);
+  endtask
+
+  task automatic check_bus_patterns();
+    int ids [0:15];
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    ahb_command_t command;
+
+    // parked bus: IDLE with the slave selected and a write pattern on the address lines
+    for (int i = 0; i < 6; i++)
+      ids[i] = ahb_push(1'b1, 2'b00, 1'b1, 3'd2, i[0] ? ADDR_IRQ_ENABLE : ADDR_CTRL, 32'hFFFF_FFFF);
+    ids[6] = ahb_push_read(ADDR_IRQ_ENABLE);
+    ahb_wait(ids[6], resp, data, waits);
+    if (resp != RESP_OKAY || data !== 32'h0)
+      fail($sformatf("IRQ_ENABLE after parked IDLE cycles: response %0d, data 0x%08h", resp, data));
+    rd_check(ADDR_CTRL, 32'h0, "CTRL after parked IDLE cycles");
+
+    // undefined-length burst with BUSY beats
+    command.sel = 1'b1;
+    command.write = 1'b0;
+    command.size = 3'd2;
+    command.burst = 3'b001;
+    command.wdata = 32'h0;
+    command.other_waits = 4'd0;
+    command.after_ps = 64'd0;
+    for (int i = 0; i < 5; i++) begin
+      command.trans = i == 0 ? 2'b10 : (i[0] ? 2'b01 : 2'b11);
+      command.addr = 16'(ADDR_ID + 4 * ((i + 1) / 2));
+      ids[i] = ahb_push_command(command);
+    end
+    ahb_wait(ids[0], resp, data, waits);
+    if (resp != RESP_OKAY || data !== ID_VALUE)
+      fail($sformatf("burst beat 0: response %0d, data 0x%08h", resp, data));
+    ahb_wait(ids[2], resp, data, waits);
+    if (resp != RESP_OKAY || data !== 32'h1)
+      fail($sformatf("burst beat after BUSY: response %0d, data 0x%08h", resp, data));
+    ahb_wait(ids[4], resp, data, waits);
+    if (resp != RESP_OKAY || data !== 32'h0)
+      fail($sformatf("burst beat after BUSY: response %0d, data 0x%08h", resp, data));
+
+    // back-to-back writes and reads, hclk and clk_smp registers mixed
+    ids[0] = ahb_push_write(ADDR_IRQ_ENABLE, 32'h1);
+    ids[1] = ahb_push_read(ADDR_IRQ_ENABLE);
+    ids[2] = ahb_push_write(ADDR_IRQ_ENABLE, 32'h2);
+    ids[3] = ahb_push_read(ADDR_IRQ_ENABLE);
+    ids[4] = ahb_push_write(ADDR_WINDOW_START, 32'd100);
+    ids[5] = ahb_push_write(ADDR_SWEEP_LAST, 32'd1000);
+    ids[6] = ahb_push_read(ADDR_WINDOW_START);
+    ids[7] = ahb_push_read(ADDR_ID);
+    ids[8] = ahb_push_read(ADDR_SWEEP_LAST);
+    ids[9] = ahb_push_write(ADDR_DC_SHIFT, 32'd3);
+    ids[10] = ahb_push_read(ADDR_DC_SHIFT);
+    ids[11] = ahb_push_write(ADDR_IRQ_ENABLE, 32'h0);
+    ids[12] = ahb_push_read(ADDR_IRQ_ENABLE);
+    ids[13] = ahb_push_read(ADDR_CORE_STATUS);
+    ids[14] = ahb_push_read(ADDR_ID);
+    for (int i = 0; i < 15; i++) begin
+      ahb_wait(ids[i], resp, data, waits);
+      if (resp != RESP_OKAY)
+        fail($sformatf("back-to-back transfer %0d ended with response %0d", i, resp));
+      if ((i == 1 && data !== 32'h1) || (i == 3 && data !== 32'h2) || (i == 6 && data !== 32'd100)
+          || (i == 7 && data !== ID_VALUE) || (i == 8 && data !== 32'd1000)
+          || (i == 10 && data !== 32'd3) || (i == 12 && data !== 32'h0)
+          || (i == 13 && data !== 32'h0) || (i == 14 && data !== ID_VALUE))
+        fail($sformatf("back-to-back transfer %0d read 0x%08h", i, data));
+    end
+    wr(ADDR_WINDOW_START, 32'd388);
+    wr(ADDR_SWEEP_LAST, 32'd1799);
+    wr(ADDR_DC_SHIFT, 32'd8);
+
+    // transfers to another slave, with its wait states holding the bus
+    command.sel = 1'b0;
+    command.trans = 2'b10;
+    command.write = 1'b1;
+    command.size = 3'd2;
+    command.burst = 3'b000;
+    command.addr = ADDR_IRQ_ENABLE;
+    command.wdata = 32'h3;
+    command.other_waits = 4'd3;
+    ids[0] = ahb_push_command(command);
+    ids[1] = ahb_push_read(ADDR_ID);
+    command.addr = ADDR_CTRL;
+    command.wdata = 32'h1;
+    command.other_waits = 4'd2;
+    ids[2] = ahb_push_command(command);
+    ids[3] = ahb_push_read(ADDR_IRQ_ENABLE);
+    for (int i = 0; i < 4; i++) begin
+      ahb_wait(ids[i], resp, data, waits);
+      if (resp != RESP_OKAY)
+        fail($sformatf("transfer %0d next to another slave ended with response %0d", i, resp));
+      if ((i == 1 && data !== ID_VALUE) || (i == 3 && data !== 32'h0))
+        fail($sformatf("transfer %0d next to another slave read 0x%08h", i, data));
+    end
+    rd_check(ADDR_CTRL, 32'h0, "CTRL after a write to another slave");
+
+    // error responses
+    expect_error(1'b0, 3'd2, 16'h0300, "unmapped");
+    expect_error(1'b1, 3'd2, 16'h01A8, "unmapped");
+    expect_error(1'b0, 3'd2, 16'h0208, "unmapped");
+    expect_error(1'b0, 3'd2, 16'h2000, "unmapped");
+    expect_error(1'b1, 3'd2, 16'h1C00, "unmapped");
+    expect_error(1'b0, 3'd2, 16'h6000, "unmapped");
+    expect_error(1'b0, 3'd2, 16'h9000, "unmapped");
+    expect_error(1'b1, 3'd2, 16'hC000, "unmapped");
+    expect_error(1'b0, 3'd2, 16'hFFFC, "unmapped");
+    expect_error(1'b0, 3'd0, ADDR_ID, "byte size");
+    expect_error(1'b1, 3'd1, ADDR_IRQ_ENABLE, "halfword size");
+    expect_error(1'b1, 3'd0, ADDR_WINDOW_START, "byte size");
+    expect_error(1'b0, 3'd3, ADDR_BASIS, "doubleword size");
+    expect_error(1'b1, 3'd2, ADDR_PHASE_A, "write to read-back");
+    expect_error(1'b1, 3'd2, 16'(ADDR_MAP1 + 4), "write to read-back");
+
+    // good transfers right behind ERROR responses
+    ids[0] = ahb_push(1'b1, 2'b10, 1'b0, 3'd2, 16'h0300, 32'h0);
+    ids[1] = ahb_push_read(ADDR_ID);
+    ids[2] = ahb_push(1'b1, 2'b10, 1'b1, 3'd1, ADDR_IRQ_ENABLE, 32'h3);
+    ids[3] = ahb_push_read(ADDR_IRQ_ENABLE);
+    for (int i = 0; i < 4; i++) begin
+      ahb_wait(ids[i], resp, data, waits);
+      if (resp != (i[0] ? RESP_OKAY : RESP_ERROR))
+        fail($sformatf("transfer %0d around an ERROR ended with response %0d", i, resp));
+      if ((i == 1 && data !== ID_VALUE) || (i == 3 && data !== 32'h0))
+        fail($sformatf("transfer %0d after an ERROR read 0x%08h", i, data));
+    end
+    rd_check(ADDR_WINDOW_START, 32'd388, "WINDOW_START after a byte write");
+    $display("[%0.1f ns] bus patterns and ERROR responses checked", $realtime);
+  endtask
+
+  task automatic check_busy_errors();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    status = 32'h1;
+    while (status[0] !== 1'b0 && polls < 20) begin
+      rd(ADDR_STATUS, status);
+      polls++;
+    end
+    if (status[0] !== 1'b0)
+      fail("STATUS.idle still 1 with CTRL.enable set");
+    expect_error(1'b1, 3'd2, 16'(ADDR_BASIS + 4 * 5), "basis write while not idle");
+    expect_error(1'b0, 3'd2, 16'(ADDR_BASIS + 4 * 600), "basis read while not idle");
+    expect_error(1'b0, 3'd2, 16'(ADDR_PHASE_A + 4 * 7), "phase read-back while not idle");
+    expect_error(1'b0, 3'd2, 16'(ADDR_PHASE_B), "phase read-back while not idle");
+    expect_error(1'b0, 3'd2, 16'(ADDR_MAP0 + 4 * 3), "map read-back while not idle");
+    expect_error(1'b0, 3'd2, 16'(ADDR_MAP1), "map read-back while not idle");
+    $display("[%0.1f ns] read-back and basis access refused while not idle", $realtime);
+  endtask
+
+  // read one buffer region and compare it with the expected words
+  task automatic read_back(input logic [15:0] base, input int words, input int source,
+                           input string what);
+    int ids [0:1023];
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int waits;
+    int mismatches;
+    int waits_max;
+    mismatches = 0;
+    waits_max = 0;
+    for (int i = 0; i < words; i++)
+      ids[i] = ahb_push_read(16'(base + 4 * i));
+    for (int i = 0; i < words; i++) begin
+      ahb_wait(ids[i], resp, data, waits);
+      expected = base >= ADDR_MAP0 ? expect_mem[514 * source + 2 + i] : phase_mem[1024 * source + i];
+      if (waits > waits_max)
+        waits_max = waits;
+      if (resp != RESP_OKAY)
+        fail($sformatf("%s word %0d ended with response %0d", what, i, resp));
+      else if (data !== expected) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("%s word %0d reads 0x%08h, expected 0x%08h", what, i, data, expected));
+      end
+    end
+    $display("[%0.1f ns] %s of sweep %0d read back, %0d mismatches, up to %0d wait states",
+             $realtime, what, source, mismatches, waits_max);
+  endtask
+
+  task automatic check_read_back();
+    logic [31:0] status;
+    int polls;
+    int completed;
+    int bank_a;
+    int bank_b;
+    logic nonzero;
+
+    wr(ADDR_CTRL, 32'h0);
+    status = 32'h0;
+    polls = 0;
+    while (status[0] !== 1'b1 && polls < 200) begin
+      rd(ADDR_STATUS, status);
+      polls++;
+    end
+    if (status[0] !== 1'b1)
+      fail("STATUS.idle not 1 after CTRL.enable was cleared");
+
+    // windows complete into banks A and B in turn
+    completed = 0;
+    bank_a = -1;
+    bank_b = -1;
+    for (int s = 0; s < sweep_count; s++) begin
+      nonzero = 1'b0;
+      for (int w = 0; w < 1024; w++)
+        if (phase_mem[1024 * s + w] !== 32'h0)
+          nonzero = 1'b1;
+      if (nonzero) begin
+        if (completed % 2 == 0)
+          bank_a = s;
+        else
+          bank_b = s;
+        completed++;
+      end
+    end
+    if (bank_a >= 0)
+      read_back(ADDR_PHASE_A, 1024, bank_a, "phase bank A");
+    if (bank_b >= 0)
+      read_back(ADDR_PHASE_B, 1024, bank_b, "phase bank B");
+    if (bank_sweep[0] >= 0)
+      read_back(ADDR_MAP0, 512, bank_sweep[0], "map bank 0");
+    if (bank_sweep[1] >= 0)
+      read_back(ADDR_MAP1, 512, bank_sweep[1], "map bank 1");
+    read_basis(1'b1);
+  endtask
+
+  // run
+
+  initial begin
+    real limit_ns;
+    int one_resets;
+
+    smp_period = 11.111;
+    test_name = "workload";
+    case_dir = "tests/cases";
+    ahb_next_id = 0;
+    action_busy = 1'b0;
+    ahb_reset_active = 1'b0;
+    irq_enable_value = 2'b00;
+    irq_cleared = 1'b0;
+    swaps_since_ahb_reset = 0;
+    swaps_at_clear = 0;
+    core_probe_id = -1;
+    for (int i = 0; i < 4096; i++) begin
+      result_id[i] = -1;
+      accept_id[i] = -1;
+      result_time[i] = 0.0;
+      accept_time[i] = 0.0;
+    end
+    reset_shadow();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("period_ns=%f", smp_period));
+
+    // fixed pins and resets
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    smp_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    stream_idle();
+
+    load_cases();
+    one_resets = 0;
+    for (int i = 0; i < stream_length; i++)
+      if (stream_mem[i][15:13] == 3'd1)
+        one_resets++;
+    limit_ns = 150000.0 + 1.5 * stream_length * smp_period + 30000.0 * one_resets;
+    if (test_name == "ahb")
+      limit_ns += 1500000.0;
+    fork
+      begin
+        #(limit_ns);
+        $display("BENCH FAIL: watchdog at %0.1f ns", limit_ns);
+        $finish;
+      end
+    join_none
+    $display("run %s, clk_smp period %0.3f ns, watchdog %0.1f us", test_name, smp_period,
+             limit_ns / 1000.0);
+
+    // resets
+    clocks_on = 1'b1;
+    #(200.0);
+    smp_rst_n = 1'b1;
+    #(13.7);
+    core_rst_n = 1'b1;
+    @(posedge hclk);
+    #(0.5);
+    ahb_hresetn = 1'b1;
+    ahb_checks_on = 1'b1;
+    repeat (2) @(posedge clk_core);
+    map_checks_on = 1'b1;
+    repeat (12) @(posedge hclk);
+    $display("[%0.1f ns] resets released", $realtime);
+
+    if (test_name == "ahb") begin
+      check_reset_values();
+      check_register_fields();
+      check_bus_patterns();
+      load_basis(1'b1);
+      check_basis_hazards();
+      read_basis(1'b1);
+      start_calibration();
+      check_busy_errors();
+    end else begin
+      load_basis(1'b0);
+      start_calibration();
+    end
+
+    play_stream();
+    wait_for_outcomes();
+    while (action_busy || action_queue.size() > 0)
+      @(posedge hclk);
+    $display("[%0.1f ns] every sweep decided; %0d swaps, %0d to %0d clk_core cycles after the last sample",
+             $realtime, swaps_seen, best_swap, worst_swap);
+
+    if (test_name == "ahb")
+      check_read_back();
+    final_checks();
+    if (test_name != "workload")
+      check_early_marker();
+
+    // an event channel must count the same after an AHB reset whatever its toggles held before
+    if (test_name == "ahb_reset") begin
+      ahb_reset_action();
+      check_early_marker();
+    end
+
+    if (test_name == "workload") begin
+      $display("FIGURE swap_cycles %0d", worst_swap);
+      $display("FIGURE workload_start_ns %0d", int'(stream_start_ns));
+      $display("FIGURE workload_end_ns %0d", int'(last_swap_ns));
+      if (swaps_seen > 1)
+        $display("FIGURE accepted_sweeps_per_ms %0d",
+                 int'(1.0e6 * (swaps_seen - 1) / (last_swap_ns - first_swap_ns)));
+    end
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d checks failed", errors);
+    $finish;
+  end
+
+endmodule
