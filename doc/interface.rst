@@ -240,7 +240,8 @@ other size gets an ERROR. Bursts are served beat by beat.
    * - read of a ``clk_smp`` or ``clk_core`` register
      - until the crossing returns, about 8 to 12
    * - basis table read
-     - 2
+     - 2, the second exception to registered SRAM read data (see
+       :doc:`plan`)
    * - basis table write
      - 0
    * - phase buffer or map read-back
@@ -254,7 +255,9 @@ only when the target domain has carried it out.
 
 These accesses end with an ERROR:
 
-* an address that maps nothing, or a write to a read-back region;
+* an address that names no register or memory word, including the unused
+  words inside the register regions, a misaligned address, or a write to a
+  read-back region;
 * a size other than a word;
 * a basis write or read, or any read-back, while ``STATUS.idle`` is 0;
 * an access to a register or read-back of a domain that is in reset,
@@ -316,7 +319,7 @@ read-only register are ignored with OKAY.
      - R
      - 0x0000_0001
      - 0 ``idle``, 1 ``clk_smp`` domain in reset, 2 ``clk_core`` domain in
-       reset
+       reset; ``idle`` reads 0 for the first 4 cycles after reset
    * - 0x0008
      - ``IRQ_STATUS``
      - R, W1C
@@ -423,10 +426,16 @@ read-only register are ignored with OKAY.
 ``ahb_irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. Each counter
 stops at 0xFFFF.
 
-``STATUS.idle`` is 1 when the last value written to ``CTRL.enable`` is 0, no
-window, fit, conversion or result is pending in ``clk_smp``, and ``clk_core``
-is not building a map. It is taken from synchronized busy levels and lags the
-domains by up to four ``hclk`` cycles.
+``STATUS.idle`` is 1 when ``CTRL.enable`` is 0, no window, fit, conversion
+or result is pending in ``clk_smp``, and ``clk_core`` is not building a map.
+A complete map that waits for its swap does not hold it off. It is taken from
+synchronized busy levels of both domains, which include ``CTRL.enable``, and
+reads 1 after they have been low for 4 consecutive ``hclk`` cycles. Writing 1
+to ``CTRL.enable`` clears it at once.
+
+``IRQ_STATUS`` bit 0 is set when an accepted map swaps, and bit 1 when a
+rejection is decided. A rejection of a later sweep can therefore be reported
+before the swap of an earlier one.
 
 The ``clk_smp`` registers from ``WINDOW_START`` to ``D`` are read and written
 in a pending copy, which the sweep takes over at its marker (:doc:`plan`,
@@ -480,10 +489,12 @@ Reset of one domain alone
      - front end, window, fit and every ``clk_smp`` register return to their
        reset values, a result not yet acknowledged is lost, both phase banks
        are free
-     - ``clk_core`` drops a result it has not finished and counts it as
-       aborted, and releases its phase bank; the AHB slave ends a waiting
-       ``clk_smp`` access with ERROR and answers new ones with ERROR until
-       the domain is out of reset
+     - ``clk_core`` drops a map it is still building and counts it as
+       aborted, while a complete map that passed its residual pass swaps on
+       time; the AHB slave ends a waiting
+       ``clk_smp`` access with ERROR and answers new ones with ERROR while it
+       sees the domain in reset; an access after that waits until the
+       domain's reset hold has ended
    * - ``core_rst_n``
      - the evaluators, walker and map port return to their reset values;
        ``map_ready`` and ``map_bank`` are 0 and the map contents are kept

@@ -591,6 +591,9 @@ At the slow corner a stage of ``clk_smp`` has about 8.5 ns for logic after
 * The unwrap accumulator (90 MHz), the walker's compare-and-advance and the
   forward-difference accumulators (80 MHz, 70 bits) are one-cycle loops, and
   their adders are parallel-prefix.
+* The basis-table read into ``ahb_hrdata`` passes a 3:1 select after the
+  macro, so that it needs only two wait states. At 50 MHz the half period
+  leaves 10 ns for it, which the synthesized netlist meets with margin.
 * ADC and map inputs enter a register at the pins and outputs leave from a
   register. The AHB address-phase decode into ``ahb_hreadyout`` and
   ``ahb_hresp`` is the one exception, with 8.4 ns after the 11 ns input delay.

@@ -127,13 +127,14 @@ module kcal_regs (
     end
   end
 
-  // idle after four quiet cycles in a row
+  // Count four quiet cycles in a row, from reset too, so that the busy
+  // synchronizer has settled before idle can read 1 after an hclk reset.
   assign quiet = !ctrl_shadow && !smp_busy && !core_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quiet_count <= 2'(QUIET_CYCLES - 1);
-      busy_quiet  <= 1'b1;
+      quiet_count <= '0;
+      busy_quiet  <= 1'b0;
     end else if (!quiet) begin
       quiet_count <= '0;
       busy_quiet  <= 1'b0;

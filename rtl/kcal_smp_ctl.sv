@@ -436,7 +436,7 @@ module kcal_smp_ctl
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= window_active || converting || holding || unacked;
+      busy <= enable || window_active || converting || holding || unacked;
     end
   end
 
