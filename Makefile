@@ -1,0 +1,29 @@
+# Songhua-KCAL build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD   := build
+THREADS ?= 8
+CONFIG  := signoff/kcal.toml
+
+include model/model.mk
+include flow/flow.mk
+
+.PHONY: help test check-lock bench signoff-early signoff clean
+
+help:
+	@echo "make test       what CI runs: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make model      regenerate tests/cases from the reference model"
+	@echo "make bench      run the testbench through sign-off (lock, design, bench)"
+	@echo "make place      synthesis, floorplan, power grid, scan swap and placement"
+	@echo "make signoff    every stage to GDS, then sign-off and the project's own checks"
+
+check-lock:
+	signoff lock
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/*

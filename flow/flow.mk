@@ -1,0 +1,147 @@
+# Layout flow through global placement and a first global route
+
+BUILD ?= build
+TOP := kcal
+ifndef PNR
+include tools/tools.mk
+endif
+
+RTL_FILES := $(shell python3 scripts/design_files.py)
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES) $(BUILD)/kit/views.sha
+
+.PHONY: FORCE kit synth floorplan grid scan place groute layout-image flow flow-ci \
+	check-floorplan check-floorplan-bad equivalence
+
+# A stage runs again when the hash of its inputs changes, not their dates.
+# Each stage compares a fresh list of hashes with the last one and touches
+# its stamp only when they differ.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Run one stage of the router and keep its log and run time
+define run_stage
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	BUILD_DIR=$(BUILD) $(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(1).log; echo "$(1) failed, see $(BUILD)/$(1)/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/time.txt
+	@$(LOG_EXCERPT) pnr $(BUILD)/$(1)/$(1).log --fail-on $(PNR_REFUSED) > $(BUILD)/$(1)/messages.txt \
+	  || { cat $(BUILD)/$(1)/messages.txt; rm -f $(BUILD)/$(1)/$(TOP).odb; exit 1; }
+	@grep -v LPN-0001 $(BUILD)/$(1)/messages.txt | tail -5
+	@cat $(BUILD)/$(1)/time.txt
+endef
+
+# SRAM views without the unmeetable pin limit, with antenna areas
+kit: $(BUILD)/kit/views.sha
+$(BUILD)/kit/views.sha: scripts/sram_views.py
+	python3 scripts/sram_views.py $(BUILD)/kit
+	@sha256sum $(BUILD)/kit/*.lib $(BUILD)/kit/*.lef > $@
+
+# Synthesis, from a copy of the sources that the equivalence check reads too
+SYNTH_SOURCES = $(addprefix $(BUILD)/synth/src/,$(notdir $(RTL_FILES)))
+synth: $(BUILD)/synth/$(TOP).v
+$(BUILD)/synth/inputs.sha: $(BUILD)/kit/views.sha FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(BUILD)/kit/views.sha)
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha $(BUILD)/kit/views.sha
+	@echo "== synthesis"
+	@rm -rf $(BUILD)/synth/src && mkdir -p $(BUILD)/synth/src && cp $(RTL_FILES) $(BUILD)/synth/src/
+	@start=$$(date +%s); \
+	$(SYNTH_RUN) $(BUILD)/synth $(BUILD)/kit constraints/func.sdc $(SYNTH_SOURCES) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" > $(BUILD)/synth/time.txt
+	@$(LOG_EXCERPT) synth $(BUILD)/synth/synth.log --fail-on $(SYNTH_REFUSED) \
+	  || { rm -f $(BUILD)/synth/$(TOP).v; exit 1; }
+	@$(LOG_EXCERPT) synth-area $(BUILD)/synth/cells.rpt $(BUILD)/synth/area.rpt
+	@cat $(BUILD)/synth/time.txt
+
+# Outline, macros and pins
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
+	$(call content_stamp,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON))
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
+	$(call run_stage,floorplan,floorplan)
+	@cat $(BUILD)/floorplan/outline.rpt
+
+# Taps and power grid
+grid: $(BUILD)/grid/$(TOP).odb
+$(BUILD)/grid/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl $(FLOW_COMMON))
+$(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha
+	$(call run_stage,grid,pdn)
+
+# Scan flop swap
+scan: $(BUILD)/scan/$(TOP).odb
+$(BUILD)/scan/inputs.sha: $(BUILD)/grid/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/grid/$(TOP).odb flow/scan_swap.tcl $(FLOW_COMMON))
+$(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
+	$(call run_stage,scan,scan_swap)
+
+# Global placement, chain stitching and detailed placement
+place: $(BUILD)/place/$(TOP).odb
+$(BUILD)/place/inputs.sha: $(BUILD)/scan/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/scan/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(FLOW_COMMON))
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
+	$(call run_stage,place,place)
+	@cat $(BUILD)/place/timing.rpt
+
+# Layout picture from the placed DEF
+layout-image: $(BUILD)/place/layout.png
+$(BUILD)/place/layout.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/place/$(TOP).def IMAGE_FILE=$@ BUILD_DIR=$(BUILD) \
+	  $(IMAGE_RUN) flow/image.tcl > $(BUILD)/place/image.log 2>&1
+
+# First global route and its congestion
+groute: $(BUILD)/groute/$(TOP).odb
+$(BUILD)/groute/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/place/$(TOP).odb flow/route.tcl $(FLOW_COMMON))
+$(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
+	$(call run_stage,groute,route)
+	@$(LOG_EXCERPT) groute $(BUILD)/groute/groute.log > $(BUILD)/groute/congestion.txt
+	@python3 scripts/congestion_map.py $(BUILD)/groute/congestion.rpt $(BUILD)/place/$(TOP).def \
+	  --png $(BUILD)/groute/congestion.png >> $(BUILD)/groute/congestion.txt
+	@cat $(BUILD)/groute/congestion.txt
+
+flow: place layout-image
+
+# What CI runs of the flow
+flow-ci: place layout-image equivalence check-floorplan check-floorplan-bad
+
+# Placed netlist against the RTL. The checker refuses paths through links,
+# so the job runs in the real folder, with its inputs one folder below.
+PDK_DIR := $(if $(PDK_ROOT),$(PDK_ROOT),/opt/pdk)/sky130A
+equivalence: $(BUILD)/equiv/verdict.txt
+$(BUILD)/equiv/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).v tools/equiv.yaml scripts/strip_ports.py)
+$(BUILD)/equiv/verdict.txt: $(BUILD)/equiv/inputs.sha
+	@echo "== equivalence"
+	@work=$$(realpath $(BUILD))/equiv; kit=$$(realpath $(BUILD))/kit; \
+	libs="$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $$kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $$kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"; \
+	rm -rf $$work/golden $$work/revised $$work/stages $$work/verdict.txt; mkdir -p $$work/golden $$work/revised; \
+	$(SYNTH_REF) --top $(TOP) $$(for lib in $$libs; do echo --lib $$lib; done) --remove-port scan_out \
+	  --findings $$work/golden/findings.txt -o $$work/golden/ref.v $(SYNTH_SOURCES) > $$work/ref.log 2>&1 \
+	  || { tail -20 $$work/ref.log; exit 1; }; \
+	python3 scripts/strip_ports.py $(BUILD)/place/$(TOP).v $$work/revised/$(TOP).v --port scan_out; \
+	cp -r $$(realpath $(BUILD))/synth/stages $$work/stages; \
+	sed "s#@LIBERTY_FILES@#$$(for lib in $$libs; do printf "'%s', " $$lib; done | sed 's/, $$//')#" \
+	  tools/equiv.yaml > $$work/job.yaml; \
+	start=$$(date +%s); cd $$work; $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; cd - > /dev/null; \
+	echo "equiv $$(( $$(date +%s) - start )) s" > $$work/time.txt; \
+	$(LOG_EXCERPT) equiv $$work/run.log | tail -3; cat $$work/time.txt; \
+	if [ $$status -ne 0 ]; then echo "equivalence not proved, exit $$status"; exit 1; fi; \
+	echo pass > $$work/verdict.txt
+
+# Floorplan and scan rules on the placed design, and once on a bad case
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def \
+	  --settings flow/settings.tcl --synth-area $(BUILD)/synth/area.rpt
+
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def \
+	  --settings flow/settings.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  cat $(BUILD)/check_floorplan_bad.log; echo "the floorplan check passed a bad layout"; exit 1; \
+	else grep FAIL $(BUILD)/check_floorplan_bad.log; echo "the floorplan check failed the bad layout, as it must"; fi

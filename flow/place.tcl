@@ -1,0 +1,45 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage scan
+
+# Place globally against the clocks
+global_placement -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
+
+# Drop the partial blockages of the gaps, which served the global placer only
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Stitch the chains by location, then buffer long nets and scan_en
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Legalize, keeping conb_1 off its neighbours
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Repair setup on the placement's wires, then legalize what moved
+if {$PLACE_REPAIR_TIMING} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.0
+  detailed_placement
+}
+check_placement -verbose
+optimize_mirroring
+
+# Join the supplies of the cells that placement and repair added
+global_connect
+check_supplies
+check_macros
+check_constrained
+
+estimate_parasitics -placement
+source [file join [file dirname [info script]] timing_report.tcl]
+write_timing_report $BUILD_DIR/place/timing.rpt
+
+write_stage place 1
+write_verilog -remove_cells [list $TAP_CELL_NAME] $BUILD_DIR/place/$DESIGN_NAME.v

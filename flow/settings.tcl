@@ -1,0 +1,108 @@
+# Flow settings
+
+# Design and kit
+set DESIGN_NAME kcal
+set BUILD_DIR build
+if {[info exists ::env(BUILD_DIR)]} {
+  set BUILD_DIR $::env(BUILD_DIR)
+}
+set PDK_DIR /opt/pdk/sky130A
+if {[info exists ::env(PDK_ROOT)]} {
+  set PDK_DIR $::env(PDK_ROOT)/sky130A
+}
+set PLATFORM_DIR /opt/orfs/flow/platforms/sky130hd
+if {[info exists ::env(FLOW_HOME)]} {
+  set PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd
+}
+set KIT_DIR $BUILD_DIR/kit
+
+set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
+set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
+set ADDITIONAL_LEFS [list \
+  $KIT_DIR/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $KIT_DIR/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
+set LIB_FILES [list \
+  $PDK_DIR/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $KIT_DIR/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $KIT_DIR/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+set SDC_FILE constraints/func.sdc
+set RC_FILE $PLATFORM_DIR/setRC.tcl
+set DONT_USE_CELLS {
+  *__probe_p_* *__probec_p_* *__lpflow_* *__dlygate* *__dlymetal*
+  *__dfbb* *__dfrbp* *__dfsbp* *__dfxbp* *__dfrtn* *__edf* *__sedf*
+  *__sdfbb* *__sdfrbp* *__sdfsbp* *__sdfxbp* *__sdfrtn*
+  *__dlx* *__dlr* *__dlclkp* *__einv* *__ebuf*
+}
+
+# Floorplan
+set PLACE_SITE unithd
+set CORE_UTILIZATION 45
+set CORE_ASPECT_RATIO 1.6
+set CORE_MARGIN_BOTTOM 10.88
+set CORE_MARGIN_TOP 10.88
+set CORE_MARGIN_LEFT 20.24
+set CORE_MARGIN_RIGHT 10.12
+set MACRO_PLACE_HALO {20 20}
+set MIN_ROW_WIDTH 14.0
+set MACRO_ROUTE_GRID 6.9
+set MACRO_TOP_OFFSET 0.8
+set CHANNEL_A_SHARE 300
+set CHANNEL_B_SHARE 220
+set CHANNEL_E_WIDTH 40
+set BASIS_TOP_GAP 40
+set BASIS_GAP 60
+set PHASE_TOP_GAP 34
+set PHASE_GAPS {54 27.6}
+set PHASE_PASSAGE_MIN 130
+set EAST_BOTTOM_GAP 40
+set EAST_TOP_GAP 40
+set MAP_GAP 100
+set GAP_BLOCKAGE_MAX 110
+set GAP_MAX_DENSITY 30
+set BASIS_ORIENTATIONS {R0 MX R0}
+set PHASE_ORIENTATIONS {R0 MX R0 MX}
+set MAP_ORIENTATIONS {R0 MX}
+set PIN_SIDES {
+  left {clk_smp clk_core hclk tck smp_rst_n core_rst_n adc_*}
+  right {map_*}
+  top {ahb_*}
+  bottom {test_mode scan_en scan_in* scan_out*}
+}
+set PLACED_UTILIZATION_MAX 70
+set IO_PLACER_H met3
+set IO_PLACER_V met2
+
+# Power grid
+set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
+set TAPCELL_DISTANCE 14
+set PDN_RAIL_WIDTH 0.48
+set PDN_STRAP_LAYER met4
+set PDN_STRAP_WIDTH 1.6
+set PDN_STRAP_PITCH 27.14
+set PDN_STRAP_OFFSET 13.57
+
+# Scan
+set SCAN_CHAIN_COUNT 8
+set SCAN_SKIP_PATTERN {^u_occ_}
+set SCAN_OUT_GATE sky130_fd_sc_hd__and2_1
+set SCAN_ROOT_PATTERN {^u_(?:occ_)?(smp|core|ahb)(?:_root_mux|\.u_root_mux)\.u_cell$}
+set SCAN_FIRST_STAGE_PATTERN {(^|\.)stage1(\\|\[|\$|$)}
+set SCAN_BAND_HEIGHT 40
+
+# Placement
+set PLACE_DENSITY 0.60
+set GLOBAL_PLACEMENT_ARGS {}
+set PLACE_REPAIR_TIMING 1
+set MIN_ROUTING_LAYER met1
+set MAX_ROUTING_LAYER met4
+set MIN_CLK_ROUTING_LAYER met3
+set TIMING_NAMED_PATHS {
+  unwrap_accumulator u_smp.u_unwrap.accumulator* u_smp.u_unwrap.accumulator*
+  walker u_core.u_walker.* u_core.u_walker.*
+  forward_differences u_core.u_*fdiff.* u_core.u_*fdiff.*
+  sram_read g_*.u_macro *
+  map_port_select g_map*.u_macro u_core.u_map_port.*
+}
+
+# Route
+set ROUTING_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
