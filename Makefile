@@ -10,7 +10,7 @@ CONFIG  := signoff/kcal.toml
 include model/model.mk
 include flow/flow.mk
 
-.PHONY: help test check-lock bench signoff-early signoff clean
+.PHONY: help test check-lock bench bench-ci signoff-early signoff clean
 
 help:
 	@echo "make test       what CI runs: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
@@ -23,7 +23,18 @@ check-lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# lock, design, bench and mutants, as CI runs them
+bench-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+
+# constraints and taps on the placed layout
+signoff-early: $(BUILD)/place/$(TOP).odb
+	signoff run $(CONFIG) --early $(BUILD)/place/$(TOP).def -j $(THREADS) --out $(BUILD)/signoff/early
+
+# what CI runs on every landing
+test: model-check bench-ci flow-ci signoff-early
 
 clean:
 	rm -rf $(BUILD)/*
