@@ -1,7 +1,7 @@
 // Songhua-KCAL top
 
 module kcal #(
-  parameter int FIT_MACS = 2
+  parameter int FIT_MACS = 1
 ) (
   input  logic        clk_smp,
   input  logic        clk_core,
