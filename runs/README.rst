@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is a run that decided something. Its record gives the failing
+paths or report lines, the diagnosis and the fix that followed. Slack is the
+worst setup slack at ``ss_100C_1v60`` with uncertainty and 5% derates, hold
+at ``ff_n40C_1v95``. Figures that rest on the typical-only SRAM views are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow (tracks)
+     - DRC
+     - cell area (um2)
+   * - :doc:`synth-1`
+     - ``25e85f4``
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 417,618 (39,640 cells)
+   * - :doc:`place-1`
+     - ``25e85f4``
+     - global route
+     - +1.475 placed, +0.512 after global route
+     - 0
+     - not run
+     - 7,496
+     - not run
+     - 523,196 placed
