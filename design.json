@@ -96,7 +96,9 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=ahb",
-      "+test=disable"
+      "+test=disable",
+      "+test=reject +gaps=1",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

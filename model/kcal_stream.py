@@ -43,6 +43,7 @@ class Timing:
     margin: float = 60 * T_CORE
     deadline_margin: float = 20 * T_CORE
     reset_margin: float = 8 * T_CORE
+    conversion_margin: float = 12 * T_CORE
 
     @property
     def result(self):
@@ -203,7 +204,6 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
         complete = start + len(phase)
 
         reset_time = times[stop - 1] + T_SMP if cut_by_reset else None
-        first = len(sweeps)
         previous_end = None
         next_bank = 0
         bank_free = [0.0, 0.0]
@@ -285,6 +285,21 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                 sweep.outcome = LOST
                 continue
 
+            # A core reset between the window's end and the result's crossing
+            # makes clk_smp drop the result and count it as aborted.
+            completion = times[end] + timing.front_end
+            dropped = [t for t in core_resets if completion - timing.margin < t < result + timing.margin]
+            if dropped:
+                decide("core reset after window end", sweep, dropped[0], completion, timing,
+                       timing.conversion_margin)
+                decide("core reset before result", sweep, result, dropped[0], timing,
+                       timing.conversion_margin)
+                sweep.outcome = ABORT
+                event(ABORT, dropped[0])
+                bank_free = [dropped[0] + timing.release] * 2
+                core_free = dropped[0]
+                continue
+
             if not window.gate_ok:
                 sweep.outcome = GATE
                 bank_free[bank] = result + timing.release
@@ -310,6 +325,16 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                 bank_free[bank] = hit[0] + timing.release
                 continue
 
+            # An smp reset drops a map that is still being built, and a
+            # finished one whose sweep end never reached clk_core. A finished
+            # map keeps its timer.
+            if cut_by_reset and reset_time < swap + timing.margin:
+                ended = following < stop or marker + registers.sweep_last < stop - 1
+                if not ended or not decide("map before smp reset", sweep, reset_time, done, timing):
+                    sweep.outcome = ABORT
+                    event(ABORT, reset_time)
+                    continue
+
             if not sweep.calibration.residual_ok:
                 sweep.outcome = RESIDUAL
                 event(RESIDUAL, (done, swap))
@@ -320,13 +345,6 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                 continue
             sweep.outcome = ACCEPTED
             event(ACCEPTED, swap)
-
-        # Refuse an smp reset while clk_core holds a sweep, because the outcome of
-        # a map that waits for its swap is left open there.
-        for sweep in sweeps[first:]:
-            if cut_by_reset and sweep.outcome != LOST and sweep.times:
-                if max(sweep.times.values()) > reset_time - timing.margin:
-                    raise TimingError("smp reset while clk_core holds sweep at %d" % sweep.marker)
 
     # count events since the last AHB reset
     ahb_resets = [times[p] for p in positions[ACTION_AHB_RESET]]

@@ -56,6 +56,7 @@ class Fringe:
     glitch: tuple = None
     dropout: tuple = None
     surge: tuple = None
+    clip: tuple = None
 
 
 def random_fringe(noise, **fixed):
@@ -115,6 +116,11 @@ def synthesize(noise, fringe):
 
     signal = fringe.offset + envelope * np.cos(2 * math.pi * phase)
     signal += noise.normal(0.0, fringe.noise, fringe.length)
+    if fringe.clip:
+        # full-scale square wave, as from an overdriven input stage
+        first, last, period = fringe.clip
+        square = (i[first:last] - first) % period < period / 2
+        signal[first:last] = np.where(square, 4095.0, 0.0)
     return np.clip(np.rint(signal), 0, 4095).astype(np.int64)
 
 
@@ -135,6 +141,10 @@ FAST_RATE = 0.2858
 # any limit rejects
 MODERATE_GLITCH = 0.07
 GLITCH = 0.5
+
+# Sweep length in samples that puts each window 64 samples after the
+# previous one
+BANK_CYCLE = 1087
 
 
 def configuration(firmware, **fields):
@@ -225,8 +235,17 @@ def reject(firmware):
     build.sweep("good")
     build.sweep("early marker", length=1000)
     build.sweep("good")
+    build.sweep("phase bump near the window end", glitch=(388 + 1000, GLITCH, 6.0))
+    build.sweep("good, square wave at full scale before the window, span row written",
+                clip=(100, 300, 64), actions={1000: ACTION_CONFIG2})
+    build.sweep("good, grid runs past the last sample")
+
+    # A span row half as large again as the firmware's puts the last third of
+    # the grid beyond the window, where the entries clamp to the last bracket.
+    span = [(model.REG_D_BASE + 4 * (36 + k), model.wrap(3 * value // 2, 18) & 0x3FFFF)
+            for k, value in enumerate(firmware.matrix[6])]
     return build.scenario(configuration(firmware, slip_step=REJECT_SLIP_STEP,
-                                        slip_limit=REJECT_SLIP_LIMIT))
+                                        slip_limit=REJECT_SLIP_LIMIT), span)
 
 
 def overrun(firmware):
@@ -238,19 +257,32 @@ def overrun(firmware):
     for i in range(7):
         build.sweep("short sweep" if i % 2 == 0 else "long sweep after a short one",
                     length=1110 if i % 2 == 0 else 1300)
+
+    # At 1,087 samples a window starts exactly 64 samples after the previous
+    # one, and the window after next meets its bank while the residual pass
+    # of the accepted sweep still reads it. Each accepted sweep ends while the
+    # timer of the sweep before it still runs, so both swap timers are in use.
+    build.sweep("long sweep after a short one", length=1300)
+    for i in range(6):
+        build.sweep(("accepted", "result while a map is built", "its bank still owned")[i % 3],
+                    length=BANK_CYCLE)
+    build.sweep("short sweep", length=1110)
     return build.scenario(configuration(firmware, window_start=40, sweep_last=1109))
 
 
 def smp_reset(firmware):
-    build = Builder("smp_reset", 700)
+    build = Builder("smp_reset", 388)
     build.preamble()
+    build.sweep("good, its map dropped while being built")
+    build.sweep("smp reset while the previous map is built", actions={400: ACTION_SMP_RESET})
+    build.sweep("good, its map finished before the reset")
+    build.sweep("smp reset inside the window, between the previous map and its swap",
+                actions={1000: ACTION_SMP_RESET})
     build.sweep("good")
-    build.sweep("smp reset inside the window", actions={1500: ACTION_SMP_RESET})
-    build.sweep("good")
-    build.sweep("smp reset during seed conversion", actions={700 + 1023 + 50: ACTION_SMP_RESET})
+    build.sweep("smp reset during seed conversion", actions={388 + 1023 + 50: ACTION_SMP_RESET})
     build.sweep("good")
     build.sweep("good")
-    return build.scenario(configuration(firmware, window_start=700))
+    return build.scenario(configuration(firmware))
 
 
 def core_reset(firmware):
@@ -259,6 +291,9 @@ def core_reset(firmware):
     build.sweep("good")
     build.sweep("good, core reset during its residual pass")
     build.sweep("good", actions={300: ACTION_CORE_RESET})
+    build.sweep("good")
+    build.sweep("good, core reset during its seed conversion",
+                actions={388 + 1023 + 60: ACTION_CORE_RESET})
     build.sweep("good")
     build.sweep("good")
     return build.scenario(configuration(firmware))
@@ -294,4 +329,13 @@ def disable(firmware):
     return build.scenario(configuration(firmware))
 
 
-SCENARIOS = (workload, limits, reject, overrun, smp_reset, core_reset, ahb_reset, ahb, disable)
+def test_mode(firmware):
+    build = Builder("test_mode", 388)
+    build.preamble()
+    build.sweep("good, after the test-mode sequence")
+    build.sweep("good")
+    return build.scenario(configuration(firmware))
+
+
+SCENARIOS = (workload, limits, reject, overrun, smp_reset, core_reset, ahb_reset, ahb, disable,
+             test_mode)

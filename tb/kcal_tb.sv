@@ -168,6 +168,7 @@ module kcal_tb;
   string test_name;
   string case_dir;
   real   smp_period;
+  int    gaps = 0;
   logic  clocks_on = 1'b0;
   int    errors = 0;
 
@@ -232,22 +233,51 @@ module kcal_tb;
     forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
   end
 
+  // In the test-mode run the bus master follows tck, which clocks hclk flops in test modes.
+  logic hclk_on_tck = 1'b0;
+
   initial begin
     hclk = 1'b0;
     wait (clocks_on === 1'b1);
+    wait (hclk_on_tck === 1'b0);
     #(4.3);
     forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
-  // run the test clock in the AHB scenario only, to show that it leaves functional mode alone
+  always @(tck)
+    if (hclk_on_tck)
+      hclk = tck;
+
+  // Run the test clock in the AHB scenario, to show that it leaves functional
+  // mode alone, and in the test-mode run, where it stops low around each
+  // scan_en edge.
+  logic tck_hold = 1'b0;
+  logic tck_stopped = 1'b1;
+
   initial begin
     tck = 1'b0;
     wait (clocks_on === 1'b1);
     if (test_name == "ahb") begin
       #(7.9);
       forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    end else if (test_name == "test_mode") begin
+      #(7.9);
+      forever begin
+        if (tck_hold) begin
+          tck_stopped = 1'b1;
+          wait (tck_hold === 1'b0);
+        end
+        tck_stopped = 1'b0;
+        #(TCK_PERIOD / 2.0) tck = 1'b1;
+        #(TCK_PERIOD / 2.0) tck = 1'b0;
+      end
     end
   end
+
+  // scan_out stays low outside shift
+  always @(posedge clk_smp or posedge tck)
+    if (clocks_on && scan_en === 1'b0 && scan_out !== 8'h00)
+      fail($sformatf("scan_out 0x%02h with scan_en 0", scan_out));
 
   // clk_smp register shadow
 
@@ -290,6 +320,7 @@ module kcal_tb;
   logic [29:0] sweep_coef_shift [0:MAX_SWEEPS-1];
   logic [17:0] sweep_matrix [0:MAX_SWEEPS-1][0:41];
   logic        sweep_config_known [0:MAX_SWEEPS-1];
+  int          window_end_line [0:MAX_SWEEPS-1];
   int          markers_seen = 0;
   real         marker_ns = -1.0e9;
   real         config_ns = -1.0e9;
@@ -301,12 +332,13 @@ module kcal_tb;
   endtask
 
   // a write near a marker may or may not reach that sweep
-  task automatic snapshot_config();
+  task automatic snapshot_config(input int line);
     int sweep;
     sweep = markers_seen;
     markers_seen++;
     marker_ns = $realtime;
     if (sweep < MAX_SWEEPS) begin
+      window_end_line[sweep] = line + int'(smp_shadow[ADDR_WINDOW_START[8:2]][10:0]) + 1023;
       sweep_coef_shift[sweep] = smp_shadow[ADDR_COEF_SHIFT[8:2]][29:0];
       for (int i = 0; i < 42; i++)
         sweep_matrix[sweep][i] = smp_shadow[ADDR_D[8:2] + i][17:0];
@@ -653,6 +685,69 @@ module kcal_tb;
     end
   end
 
+  // swaps and checked residual passes
+  event swap_event;
+  int   last_resid_checks = 0;
+
+  // In the workload run, write one to IRQ_STATUS bit 0 at a moving offset
+  // around the accepted-sweep event of each swap after the first, whose
+  // latency the first swap gives. The event must never be lost: the bit is
+  // still set afterwards, or ahb_irq was seen high before the write cleared it.
+  int race_trials = 0;
+
+  initial begin
+    int latency;
+    int offset;
+    int edges;
+    logic seen;
+    int id;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    latency = -1;
+    wait (clocks_on === 1'b1);
+    forever begin
+      @(swap_event);
+      if (test_name == "workload" && !ahb_reset_active) begin
+        if (latency < 0) begin
+          edges = 0;
+          while (ahb_irq !== 1'b1 && edges < 100) begin
+            @(posedge hclk);
+            edges++;
+          end
+          latency = edges;
+          $display("[%0.1f ns] ahb_irq rose %0d hclk edges after the swap", $realtime, latency);
+        end else begin
+          offset = latency - 5 + race_trials % 6 - 2;
+          seen = 1'b0;
+          fork
+            begin
+              repeat (40) begin
+                @(posedge hclk);
+                if (ahb_irq === 1'b1)
+                  seen = 1'b1;
+              end
+            end
+            begin
+              repeat (offset) @(posedge hclk);
+              #(DRIVE_DELAY + 0.5);
+              id = ahb_push_write(ADDR_IRQ_STATUS, 32'h1);
+              ahb_wait(id, resp, data, waits);
+            end
+          join
+          ahb_read_resp(ADDR_IRQ_STATUS, data, resp, waits);
+          if (resp == RESP_OKAY && data[0] !== 1'b1 && !seen)
+            fail($sformatf("accepted-sweep event lost to an IRQ_STATUS write %0d hclk cycles after the swap",
+                           offset + 2));
+          $display("[%0.1f ns] IRQ_STATUS bit 0 cleared %0d hclk cycles after the swap: %b afterwards, ahb_irq %0s",
+                   $realtime, offset + 2, data[0], seen ? "seen high" : "low");
+          wr(ADDR_IRQ_STATUS, 32'h1);
+          race_trials++;
+        end
+      end
+    end
+  end
+
   // map port: reads, swap timing and map contents
 
   int          core_cycle;
@@ -804,6 +899,13 @@ module kcal_tb;
           first_swap_ns = $realtime;
         if (!irq_cleared && !ahb_reset_active)
           irq_step_request = 1'b1;
+        if (active_sweep >= 0) begin
+          fork
+            automatic int which = active_sweep;
+            check_last_resid(which);
+          join_none
+        end
+        -> swap_event;
       end else if (core_rst_n === 1'b1) begin
         if (map_bank !== track_bank)
           fail($sformatf("map_bank %b, expected %b", map_bank, track_bank));
@@ -824,6 +926,12 @@ module kcal_tb;
                 bank_sweep[!track_bank] = -1;
               $display("[%0.1f ns] sweep %0d (number %0d): no swap, outcome %0d as expected",
                        $realtime, s, sweep_number[s], sweep_outcome[s]);
+              if (sweep_outcome[s] == OUTCOME_RESID) begin
+                fork
+                  automatic int which = s;
+                  check_last_resid(which);
+                join_none
+              end
             end
           end
         end
@@ -897,6 +1005,8 @@ module kcal_tb;
       @(posedge clk_core);
       core_edge();
       #(DRIVE_DELAY);
+      if (test_mode === 1'b1)
+        continue;
 
       // start a full read of the new map in the swap cycle
       if (map_swap === 1'b1 && core_rst_n === 1'b1) begin
@@ -995,6 +1105,24 @@ module kcal_tb;
     check_first(first, release_ns, 32'h0, 32'h6, "core reset");
   endtask
 
+  // Offer marked samples while clk_smp is held in reset, up to its tenth edge
+  // after the release (two synchronizer stages and a hold of eight). Every one
+  // must be dropped, or the sweep numbers after the reset move.
+  task automatic offer_in_reset();
+    int edges;
+    edges = 0;
+    while (edges < 10) begin
+      adc_valid = 1'b1;
+      adc_marker = 1'b1;
+      adc_data = 12'(noise());
+      @(posedge clk_smp);
+      if (smp_rst_n === 1'b1)
+        edges++;
+      #(DRIVE_DELAY);
+    end
+    stream_idle();
+  endtask
+
   // clk_smp reset with the stream stopped
   task automatic smp_reset_action(input int pos);
     int probe;
@@ -1011,6 +1139,9 @@ module kcal_tb;
     smp_rst_n = 1'b0;
     reset_ns = $realtime;
     repeat (3) @(posedge clk_smp);
+    fork
+      offer_in_reset();
+    join_none
 
     // hold the reset until the waiting access has ended, so that the bus is free for the first cycle
     while (result_id[probe % 4096] != probe)
@@ -1150,7 +1281,11 @@ module kcal_tb;
   task automatic play_stream();
     int pos;
     logic [15:0] word;
+    logic [31:0] gap;
+    int length;
+    int idle_cycles;
     pos = 0;
+    idle_cycles = 0;
     @(posedge clk_smp);
     #(DRIVE_DELAY);
     stream_start_ns = $realtime;
@@ -1158,6 +1293,22 @@ module kcal_tb;
     $display("[%0.1f ns] stream of %0d samples starts", $realtime, stream_length);
     while (pos < stream_length) begin
       word = stream_mem[pos];
+
+      // hold adc_valid low for a few cycles now and then
+      if (gaps) begin
+        gap = noise();
+        length = 0;
+        if (gap[4:0] == 5'd0)
+          length = 1 + int'(gap[7:5]);
+        else if (gap[15:8] == 8'd0)
+          length = 16 + int'(gap[20:16]);
+        repeat (length) begin
+          stream_idle();
+          @(posedge clk_smp);
+          #(DRIVE_DELAY);
+        end
+        idle_cycles += length;
+      end
 
       // start a clk_core read that will wait across the next core reset
       if (pos + 3 < stream_length && stream_mem[pos + 3][15:13] == 3'd2)
@@ -1178,7 +1329,7 @@ module kcal_tb;
       adc_marker = word[12];
       adc_data = word[11:0];
       if (word[12])
-        snapshot_config();
+        snapshot_config(pos);
       @(posedge clk_smp);
       sample_cycle[pos] = core_cycle;
       samples_presented = pos + 1;
@@ -1188,7 +1339,11 @@ module kcal_tb;
     stream_idle();
     stream_active = 1'b0;
     stream_done = 1'b1;
-    $display("[%0.1f ns] stream ends", $realtime);
+    if (gaps)
+      $display("[%0.1f ns] stream ends, with %0d idle cycles between its samples", $realtime,
+               idle_cycles);
+    else
+      $display("[%0.1f ns] stream ends", $realtime);
   endtask
 
   // change the idle stream values every cycle outside the stream
@@ -1331,6 +1486,30 @@ module kcal_tb;
     end
     return 23'(peak);
   endfunction
+
+  // Read LAST_RESID a little after each swap or residual rejection, unless a
+  // later window ended long enough before the read for its residual pass to
+  // be over.
+  task automatic check_last_resid(input int sweep);
+    logic [31:0] data;
+    logic [1:0] resp;
+    int waits;
+    if (sweep >= MAX_SWEEPS || !sweep_config_known[sweep] || ahb_reset_active)
+      return;
+    repeat (60) @(posedge hclk);
+    ahb_read_resp(ADDR_LAST_RESID, data, resp, waits);
+    if (resp != RESP_OKAY)
+      return;
+    for (int s = sweep + 1; s < sweep_count && s < markers_seen; s++)
+      if (window_end_line[s] < samples_presented
+          && core_cycle - sample_cycle[window_end_line[s]] > 900)
+        return;
+    if (data !== {9'h0, residual_peak(sweep, 1)} && data !== {9'h0, residual_peak(sweep, 2)})
+      fail($sformatf("LAST_RESID 0x%08h after the residual pass of sweep %0d, expected 0x%06h", data,
+                     sweep, residual_peak(sweep, 1)));
+    else
+      last_resid_checks++;
+  endtask
 
   // common steps
 
@@ -1498,6 +1677,8 @@ module kcal_tb;
     rejects = int'(counts_mem[1]) + int'(counts_mem[2]) + int'(counts_mem[3]) + int'(counts_mem[4]);
     expected_irq[1] = rejects > 0;
     expected_irq[0] = irq_cleared ? int'(counts_mem[0]) > swaps_at_clear : counts_mem[0] > 0;
+    if (race_trials > 0)
+      expected_irq[0] = 1'b0;
     rd(ADDR_IRQ_STATUS, status);
     if (status !== {30'h0, expected_irq})
       fail($sformatf("IRQ_STATUS 0x%08h, expected 0x%08h", status, {30'h0, expected_irq}));
@@ -1526,6 +1707,32 @@ module kcal_tb;
 
     if (scan_out !== 8'h00)
       fail($sformatf("scan_out 0x%02h with scan_en 0", scan_out));
+  endtask
+
+  // Hold clk_core in reset while idle: STATUS shows it, its registers answer
+  // ERROR, and after the release they read their reset values.
+  task automatic hold_core_reset();
+    logic [31:0] status;
+    core_rst_n = 1'b0;
+    $display("[%0.1f ns] clk_core held in reset", $realtime);
+    repeat (6) @(posedge hclk);
+    rd(ADDR_STATUS, status);
+    if (status[2:1] !== 2'b10)
+      fail($sformatf("STATUS 0x%08h while clk_core is in reset", status));
+    expect_error(1'b0, 3'd2, ADDR_CORE_STATUS, "clk_core in reset");
+    expect_error(1'b0, 3'd2, ADDR_LAST_RESID, "clk_core in reset");
+    expect_error(1'b1, 3'd2, ADDR_LAST_RESID, "clk_core in reset");
+    rd_check(ADDR_WINDOW_START, smp_shadow[ADDR_WINDOW_START[8:2]],
+             "clk_smp register while clk_core is in reset");
+    @(posedge clk_core);
+    #(3.0);
+    core_rst_n = 1'b1;
+    repeat (6) @(posedge hclk);
+    rd(ADDR_STATUS, status);
+    if (status[2:1] !== 2'b00)
+      fail($sformatf("STATUS 0x%08h after clk_core left reset", status));
+    rd_check(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS after a core reset");
+    rd_check(ADDR_LAST_RESID, 32'h0, "LAST_RESID after a core reset");
   endtask
 
   // a sweep that the bench adds after the case, cut short by an early marker
@@ -1559,6 +1766,39 @@ module kcal_tb;
     rd_check(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after the added sweep");
     if (ahb_irq !== 1'b1)
       fail("ahb_irq not set after the added sweep was aborted");
+  endtask
+
+  // With the window disabled, sweeps of 100 samples take SWEEP_LAST down to 3
+  // and then to 0, where every marker is its own sweep's last sample, and a
+  // burst of markers on consecutive samples follows. Nothing may be counted
+  // and no map may swap.
+  task automatic check_short_sweeps();
+    wr(ADDR_CTRL, 32'h0);
+    for (int i = 0; i < 5; i++)
+      wr(16'(ADDR_COUNT + 4 * i), 32'h0);
+    wr(ADDR_SWEEP_LAST, 32'd3);
+    $display("[%0.1f ns] short sweeps with SWEEP_LAST 3, then 0", $realtime);
+    stream_active = 1'b1;
+    for (int i = 0; i < 420; i++) begin
+      @(posedge clk_smp);
+      #(DRIVE_DELAY);
+      adc_valid = 1'b1;
+      adc_marker = i % 100 == 0 || (i >= 400 && i < 412);
+      adc_data = stream_mem[i][11:0];
+      if (i == 160) begin
+        fork
+          wr(ADDR_SWEEP_LAST, 32'd0);
+        join_none
+      end
+    end
+    @(posedge clk_smp);
+    #(DRIVE_DELAY);
+    stream_idle();
+    stream_active = 1'b0;
+    repeat (SWAP_MAX + 100) @(posedge clk_core);
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i), 32'h0, "counter after the short sweeps");
+    wr(ADDR_SWEEP_LAST, 32'd1799);
   endtask
 
   // AHB scenario
@@ -1866,6 +2106,140 @@ module kcal_tb;
     read_basis(1'b1);
   endtask
 
+  // test modes
+
+  // one capture: scan_en up and down with tck held low, then at least 100 ns low
+  task automatic capture();
+    tck_hold = 1'b1;
+    wait (tck_stopped === 1'b1);
+    #(10.0);
+    scan_en = 1'b1;
+    #(50.0);
+    scan_en = 1'b0;
+    #(150.0);
+    tck_hold = 1'b0;
+  endtask
+
+  task automatic check_map_outputs(input logic valid, input string what);
+    if (map_rd_valid !== valid || map_swap !== 1'b0 || map_bank !== 1'b0 || map_ready !== 1'b0)
+      fail($sformatf("%s: map_rd_valid %b, map_swap %b, map_bank %b, map_ready %b, expected %b, 0, 0, 0",
+                     what, map_rd_valid, map_swap, map_bank, map_ready, valid));
+  endtask
+
+  // access a clk_smp or clk_core register with tck running between captures
+  task automatic read_in_capture(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    int id;
+    int captures;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    id = ahb_push_read(addr);
+    captures = 0;
+    while (result_id[id % 4096] != id && captures < 12) begin
+      repeat (6) @(posedge tck);
+      capture();
+      captures++;
+    end
+    repeat (6) @(posedge tck);
+    if (result_id[id % 4096] != id) begin
+      $display("BENCH FAIL: %s: read of 0x%04h not served after %0d captures", what, addr, captures);
+      $finish;
+    end
+    ahb_wait(id, resp, data, waits);
+    if (resp != RESP_OKAY || data !== expected)
+      fail($sformatf("%s: read of 0x%04h gave response %0d, data 0x%08h, expected 0x%08h", what, addr,
+                     resp, data, expected));
+    else
+      $display("[%0.1f ns] %s: 0x%04h read in capture mode after %0d captures", $realtime, what,
+               addr, captures);
+  endtask
+
+  // Test modes, seen at the ports: the reset pins act directly, each capture
+  // gives clk_core exactly two pulses (the map port's three-edge read shows
+  // them) and clk_smp some, and hclk flops run on tck.
+  task automatic test_mode_sequence();
+    logic [31:0] status;
+    hclk_on_tck = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    map_rd_en = 1'b1;
+    map_rd_addr = 10'd5;
+    $display("[%0.1f ns] test mode", $realtime);
+
+    // Assert both resets with an edge: no clock pulse reaches the domains
+    // before a capture, so only the pins' edges reset them.
+    #(100.0);
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    #(10.0);
+    core_rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    #(100.0);
+    check_map_outputs(1'b0, "test mode in reset");
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    #(300.0);
+    check_map_outputs(1'b0, "test mode before the first capture");
+
+    // the map read returns on the third pulse, two pulses a capture
+    capture();
+    check_map_outputs(1'b0, "after the first capture");
+    capture();
+    check_map_outputs(1'b1, "after the second capture");
+    map_rd_en = 1'b0;
+    capture();
+    check_map_outputs(1'b1, "after the third capture");
+    capture();
+    check_map_outputs(1'b0, "after the fourth capture");
+
+    // the core reset pin clears the port at once
+    map_rd_en = 1'b1;
+    capture();
+    capture();
+    check_map_outputs(1'b1, "before a core reset in test mode");
+    core_rst_n = 1'b0;
+    #(5.0);
+    check_map_outputs(1'b0, "core reset in test mode");
+    core_rst_n = 1'b1;
+    map_rd_en = 1'b0;
+    $display("[%0.1f ns] clk_core gave two pulses in each capture", $realtime);
+
+    // the bus runs on tck
+    @(posedge tck);
+    #(0.5);
+    ahb_hresetn = 1'b1;
+    ahb_checks_on = 1'b1;
+    repeat (4) @(posedge tck);
+    rd_check(ADDR_ID, ID_VALUE, "ID in test mode");
+    rd(ADDR_STATUS, status);
+    if (status[2:1] !== 2'b00)
+      fail($sformatf("STATUS 0x%08h in test mode with both resets released", status));
+
+    // clk_smp and clk_core serve register reads from their capture pulses
+    read_in_capture(ADDR_WINDOW_START, 32'd388, "clk_smp register");
+    read_in_capture(ADDR_CORE_STATUS, 32'h0, "clk_core register");
+
+    // the clk_smp reset pin shows at once in STATUS
+    smp_rst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    rd(ADDR_STATUS, status);
+    if (status[2:1] !== 2'b01)
+      fail($sformatf("STATUS 0x%08h in test mode with smp_rst_n low", status));
+    smp_rst_n = 1'b1;
+
+    // back to functional mode with every domain in reset
+    tck_hold = 1'b1;
+    wait (tck_stopped === 1'b1);
+    ahb_checks_on = 1'b0;
+    smp_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    #(20.0);
+    test_mode = 1'b0;
+    hclk_on_tck = 1'b0;
+    $display("[%0.1f ns] functional mode", $realtime);
+  endtask
+
   // run
 
   initial begin
@@ -1893,6 +2267,7 @@ module kcal_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", smp_period));
+    void'($value$plusargs("gaps=%d", gaps));
 
     // fixed pins and resets
     test_mode = 1'b0;
@@ -1911,6 +2286,8 @@ module kcal_tb;
     limit_ns = 150000.0 + 1.5 * stream_length * smp_period + 30000.0 * one_resets;
     if (test_name == "ahb")
       limit_ns += 1500000.0;
+    if (gaps)
+      limit_ns += 0.5 * stream_length * smp_period;
     fork
       begin
         #(limit_ns);
@@ -1918,11 +2295,17 @@ module kcal_tb;
         $finish;
       end
     join_none
-    $display("run %s, clk_smp period %0.3f ns, watchdog %0.1f us", test_name, smp_period,
-             limit_ns / 1000.0);
+    if (gaps)
+      $display("run %s with gaps in adc_valid, clk_smp period %0.3f ns, watchdog %0.1f us", test_name,
+               smp_period, limit_ns / 1000.0);
+    else
+      $display("run %s, clk_smp period %0.3f ns, watchdog %0.1f us", test_name, smp_period,
+               limit_ns / 1000.0);
 
     // resets
     clocks_on = 1'b1;
+    if (test_name == "test_mode")
+      test_mode_sequence();
     #(200.0);
     smp_rst_n = 1'b1;
     #(13.7);
@@ -1956,10 +2339,13 @@ module kcal_tb;
       @(posedge hclk);
     $display("[%0.1f ns] every sweep decided; %0d swaps, %0d to %0d clk_core cycles after the last sample",
              $realtime, swaps_seen, best_swap, worst_swap);
+    $display("[%0.1f ns] LAST_RESID matched after %0d residual passes", $realtime, last_resid_checks);
 
     if (test_name == "ahb")
       check_read_back();
     final_checks();
+    if (test_name == "core_reset")
+      hold_core_reset();
     if (test_name != "workload")
       check_early_marker();
 
@@ -1968,6 +2354,8 @@ module kcal_tb;
       ahb_reset_action();
       check_early_marker();
     end
+    if (test_name == "limits")
+      check_short_sweeps();
 
     if (test_name == "workload") begin
       $display("FIGURE swap_cycles %0d", worst_swap);
