@@ -25,9 +25,9 @@ check-lock:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
-# lock, design, bench and mutants, as CI runs them
+# lock, design, bench, mutants and coverage, as CI runs them
 bench-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 
 # constraints and taps on the placed layout
 signoff-early: $(BUILD)/place/$(TOP).odb
