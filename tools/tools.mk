@@ -13,6 +13,7 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
 # Simulation
 SIM := poppy
+SIM_RUN = $(SIM) sim --timescale 1ns/1ps --seed 1 --top
 
 # Equivalence
 EQUIV := eqcheck
