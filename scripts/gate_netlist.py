@@ -6,6 +6,9 @@ STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)")
 NET = re.compile(r"\\\S+\s|[^,\s{}]+")
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s+)?(\\\S+|[\w$]+)\s*$")
+BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
+ASSIGNMENT = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^=\s]+)\s*$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
@@ -15,6 +18,15 @@ def plain(name):
     if name.startswith("\\"):
         name = name[1:]
     return name
+
+
+def passes_through(cell):
+    # Name the output pin and inversion of a buffer, inverter or assignment
+    if cell == "assign" or BUFFER.search(cell):
+        return "X", 0
+    if INVERTER.search(cell):
+        return "Y", 1
+    return None, 0
 
 
 def read_lef_pins(paths):
@@ -42,12 +54,10 @@ def read_lef_pins(paths):
 
 class Netlist:
     def __init__(self, path):
-        self.path = path
         self.cells = {}
         self.ports = {}
         self.loads = {}
         self.drivers = {}
-        self.module = None
         self.read(path)
 
     def read(self, path):
@@ -62,7 +72,6 @@ class Netlist:
                 continue
             word = stripped.split(None, 1)[0]
             if word == "module":
-                self.module = stripped.split()[1].split("(")[0]
                 continue
             declaration = DECLARATION.match(stripped)
             if declaration:
@@ -75,6 +84,12 @@ class Netlist:
                         step = 1 if int(low) <= int(high) else -1
                         for bit in range(int(low), int(high) + step, step):
                             self.ports[f"{name}[{bit}]"] = kind
+                continue
+            assignment = ASSIGNMENT.match(stripped + " ")
+            if assignment:
+                # Keep a plain assignment as a buffer from the right side to the left
+                target, source = (plain(side) for side in assignment.groups())
+                self.cells[f"assign {target}"] = ("assign", {"A": source, "X": target})
                 continue
             if word in KEYWORDS:
                 raise ValueError(f"unread statement in {path}: {stripped[:80]}")
@@ -97,6 +112,10 @@ class Netlist:
         self.loads = {}
         self.drivers = {}
         for name, (cell, pins) in self.cells.items():
+            if cell == "assign":
+                self.drivers[pins["X"]] = (name, "X")
+                self.loads.setdefault(pins["A"], []).append((name, "A"))
+                continue
             if cell not in outputs:
                 raise ValueError(f"cell {cell} of {name} is in no LEF")
             for pin, net in pins.items():
@@ -104,3 +123,37 @@ class Netlist:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+
+    def fan_out(self, net, parity=0, seen=None):
+        # Every load of a net, through buffers and inverters, with its inversion
+        seen = set() if seen is None else seen
+        if net in seen:
+            return []
+        seen.add(net)
+        found = []
+        for inst, pin in self.loads.get(net, []):
+            cell, pins = self.cells[inst]
+            output, inverts = passes_through(cell)
+            if output and pin == "A":
+                if pins.get(output):
+                    found += self.fan_out(pins[output], parity ^ inverts, seen)
+            else:
+                found.append((inst, pin, parity))
+        return found
+
+    def source_of(self, net):
+        # Walk back through buffers and inverters to the driving cell or input port
+        parity = 0
+        for _ in range(100):
+            if self.ports.get(net) == "input":
+                return ("port", net), parity
+            driver = self.drivers.get(net)
+            if driver is None:
+                return None, parity
+            cell, pins = self.cells[driver[0]]
+            output, inverts = passes_through(cell)
+            if not output:
+                return driver, parity
+            parity ^= inverts
+            net = pins.get("A")
+        return None, parity

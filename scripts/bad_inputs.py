@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Bad inputs for the project's checks, made from the good ones."""
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+import gate_netlist
+import scan_shift
+
+
+def instance_span(text, name):
+    # Find the statement of one cell instance in a netlist
+    for written in (f"\\{name} ", name):
+        match = re.search(rf"^\s*\S+\s+{re.escape(written)}\s*\(", text, re.M)
+        if match:
+            return match.start(), text.index(";", match.end())
+    raise SystemExit(f"no instance {name} in the netlist")
+
+
+def rewire(text, name, pin, net):
+    # Connect one pin of one instance to another net
+    start, end = instance_span(text, name)
+    statement, count = re.subn(rf"\.{pin}\s*\((\\\S+\s|[^()]*)\)", f".{pin}({net})", text[start:end], count=1)
+    if count != 1:
+        raise SystemExit(f"{name} has no pin {pin}")
+    return text[:start] + statement + text[end:]
+
+
+def break_chain(args):
+    # Tie the scan input of the flop halfway along one chain low
+    netlist = gate_netlist.Netlist(args.netlist)
+    netlist.index(gate_netlist.read_lef_pins(args.lef))
+    flops, fault = scan_shift.trace_chain(netlist, args.chain)
+    if fault or len(flops) < 3:
+        raise SystemExit(f"chain {args.chain} cannot be traced: {fault}")
+    victim = flops[len(flops) // 2]
+    text = rewire(open(args.netlist).read(), victim, "SCD", "1'b0")
+    open(args.output, "w").write(text)
+    print(f"bad input: scan input of {victim}, flop {len(flops) // 2 + 1} of chain {args.chain}, tied low")
+
+
+def force_gate(args):
+    # Tie the enable of one controller's clock gate high
+    cell = f"{args.controller}.u_gate.u_cell"
+    text = rewire(open(args.netlist).read(), cell, "GATE", "1'b1")
+    open(args.output, "w").write(text)
+    print(f"bad input: enable of {cell} tied high")
+
+
+def drop_bound(args):
+    # Copy the constraints and delete one set_max_delay line
+    shutil.copytree(args.constraints, args.output, dirs_exist_ok=True)
+    for name in sorted(os.listdir(args.output)):
+        path = os.path.join(args.output, name)
+        lines = open(path).read().splitlines(keepends=True)
+        for index, line in enumerate(lines):
+            if line.startswith("set_max_delay") and args.pattern in line:
+                del lines[index]
+                open(path, "w").write("".join(lines))
+                print(f"bad input: {name} without '{line.strip()}'")
+                return
+    raise SystemExit(f"no set_max_delay line holds {args.pattern}")
+
+
+def drop_reset(args):
+    # Copy one RTL file without the reset value of one register
+    lines = open(args.rtl).read().splitlines(keepends=True)
+    pattern = re.compile(rf"^\s*{re.escape(args.register)}\s*<=\s*[^;]*;\s*$")
+    for index, line in enumerate(lines):
+        if pattern.match(line) and "rst_n" in "".join(lines[max(0, index - 3):index]):
+            del lines[index]
+            open(args.output, "w").write("".join(lines))
+            print(f"bad input: {os.path.basename(args.rtl)} without '{line.strip()}'")
+            return
+    raise SystemExit(f"no reset value of {args.register} in {args.rtl}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    kinds = parser.add_subparsers(dest="kind", required=True)
+
+    chain = kinds.add_parser("chain", help="a netlist with one broken chain link")
+    chain.add_argument("netlist")
+    chain.add_argument("output")
+    chain.add_argument("--lef", action="append", required=True)
+    chain.add_argument("--chain", type=int, default=3)
+    chain.set_defaults(make=break_chain)
+
+    gate = kinds.add_parser("gate", help="a netlist with a clock gate enable forced")
+    gate.add_argument("netlist")
+    gate.add_argument("output")
+    gate.add_argument("--controller", default="u_occ_core")
+    gate.set_defaults(make=force_gate)
+
+    bound = kinds.add_parser("bound", help="constraints with one crossing bound removed")
+    bound.add_argument("constraints")
+    bound.add_argument("output")
+    bound.add_argument("--pattern", default="u_result_chan.u_request_sync.stage1")
+    bound.set_defaults(make=drop_bound)
+
+    reset = kinds.add_parser("reset", help="an RTL file with one reset value removed")
+    reset.add_argument("rtl")
+    reset.add_argument("output")
+    reset.add_argument("--register", default="map_ready")
+    reset.set_defaults(make=drop_reset)
+
+    args = parser.parse_args()
+    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
+    args.make(args)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,92 @@
+# Project checks
+
+BUILD ?= build
+TOP ?= kcal
+ifndef SIM_RUN
+include tools/tools.mk
+endif
+
+# The layout under check. For a later stage give its netlist, chain report,
+# DEF and parasitics, and an empty CHECK_DEPS.
+CHECK_NETLIST ?= $(BUILD)/place/$(TOP).v
+CHECK_CHAINS ?= $(BUILD)/place/scan_chains.rpt
+CHECK_DEF ?= $(BUILD)/place/$(TOP).def
+CHECK_SPEF ?=
+CHECK_SDC ?= constraints/func.sdc
+CHECK_DEPS ?= $(BUILD)/place/$(TOP).odb
+CHECK_DIR := $(BUILD)/checks
+
+# Open tools
+VERILATOR ?= verilator
+YOSYS ?= yosys
+STA_RUN ?= openroad -no_splash -exit
+CHECK_TIMEOUT ?= 300
+
+# Kit views
+CHECK_PDK := $(if $(PDK_ROOT),$(PDK_ROOT),/opt/pdk)/sky130A/libs.ref/sky130_fd_sc_hd
+CHECK_PLATFORM := $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)/platforms/sky130hd
+CHECK_LEFS := --lef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	--lef $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	--lef $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+CHECK_SRAMS := --sram-model tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+	--sram-model tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+CHECK_GATE_ARGS := $(CHECK_LEFS) $(CHECK_SRAMS) --liberty $(CHECK_PDK)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	--verilator "$(VERILATOR)" --yosys "$(YOSYS)" --timeout $(CHECK_TIMEOUT)
+CHECK_RTL_ARGS := --cells $(CHECK_PDK)/verilog/primitives.v --cells $(CHECK_PDK)/verilog/sky130_fd_sc_hd.v \
+	$(CHECK_SRAMS) --sim-run "$(SIM_RUN)" --timeout $(CHECK_TIMEOUT)
+
+# Run the crossing script on one DEF and SDC: $(call crossing_run,DEF,SDC,REPORT)
+crossing_run = CROSSING_DEF=$(1) CROSSING_SDC=$(2) CROSSING_SPEF=$(CHECK_SPEF) CROSSING_REPORT=$(3) \
+	CROSSING_RESETS="smp_rst_n core_rst_n ahb_hresetn" \
+	BUILD_DIR=$(BUILD) timeout $(CHECK_TIMEOUT) $(STA_RUN) scripts/crossing_bounds.tcl
+
+.PHONY: checks check-scan check-occ check-reset check-crossings checks-bad
+
+checks: check-scan check-occ check-reset check-crossings
+
+check-scan: $(CHECK_DEPS)
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_GATE_ARGS) \
+	  --build $(CHECK_DIR)/scan
+
+check-occ: $(CHECK_DEPS)
+	python3 scripts/occ_capture.py $(CHECK_NETLIST) $(CHECK_GATE_ARGS) --build $(CHECK_DIR)/occ
+
+check-reset:
+	python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) --build $(CHECK_DIR)/reset
+
+check-crossings: $(CHECK_DEPS)
+	@mkdir -p $(CHECK_DIR)
+	$(call crossing_run,$(CHECK_DEF),$(CHECK_SDC),$(CHECK_DIR)/crossings.rpt)
+
+# Run one check on a bad input: it must fail, and on the fault put in
+# $(call expect_failure,NAME,COMMAND,PATTERN)
+define expect_failure
+	@echo "== $(1) on a bad input"
+	@if $(2) > $(CHECK_DIR)/bad/$(1).log 2>&1; then \
+	  tail -20 $(CHECK_DIR)/bad/$(1).log; echo "$(1) passed a bad input"; exit 1; \
+	elif ! grep -E -q '$(3)' $(CHECK_DIR)/bad/$(1).log; then \
+	  tail -20 $(CHECK_DIR)/bad/$(1).log; echo "$(1) failed, but not on the fault put in"; exit 1; \
+	else \
+	  grep -E '$(3)' $(CHECK_DIR)/bad/$(1).log | head -4; echo "$(1) failed the bad input, as it must"; \
+	fi
+endef
+
+# Bad inputs made from the good ones, and the check runs on them
+CHECK_BAD := $(CHECK_DIR)/bad
+BAD_SCAN = python3 scripts/scan_shift.py $(CHECK_BAD)/chain_break.v --chains $(CHECK_CHAINS) \
+	$(CHECK_GATE_ARGS) --build $(CHECK_BAD)/scan
+BAD_OCC = python3 scripts/occ_capture.py $(CHECK_BAD)/gate_forced.v $(CHECK_GATE_ARGS) --build $(CHECK_BAD)/occ
+BAD_RESET = python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) \
+	--replace rtl/kcal_map_port.sv=$(CHECK_BAD)/kcal_map_port.sv --build $(CHECK_BAD)/reset
+BAD_CROSSINGS = $(call crossing_run,$(CHECK_DEF),$(CHECK_BAD)/constraints/$(notdir $(CHECK_SDC)),$(CHECK_BAD)/crossings.rpt)
+
+checks-bad: $(CHECK_DEPS)
+	@mkdir -p $(CHECK_BAD)
+	@python3 scripts/bad_inputs.py chain $(CHECK_NETLIST) $(CHECK_BAD)/chain_break.v $(CHECK_LEFS) --chain 3
+	$(call expect_failure,scan,$(BAD_SCAN),^FAIL chain 3[ :])
+	@python3 scripts/bad_inputs.py gate $(CHECK_NETLIST) $(CHECK_BAD)/gate_forced.v --controller u_occ_core
+	$(call expect_failure,occ,$(BAD_OCC),^FAIL clk_core root)
+	@python3 scripts/bad_inputs.py reset rtl/kcal_map_port.sv $(CHECK_BAD)/kcal_map_port.sv --register map_ready
+	$(call expect_failure,reset,$(BAD_RESET),^FAIL map_ready)
+	@python3 scripts/bad_inputs.py bound constraints $(CHECK_BAD)/constraints --pattern u_result_chan.u_request_sync.stage1
+	$(call expect_failure,crossings,$(BAD_CROSSINGS),u_result_chan.u_request_sync.stage1.* has no bound)
