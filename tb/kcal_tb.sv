@@ -452,6 +452,24 @@ module kcal_tb;
     end
   endfunction
 
+  // Count the transfers completed over each register crossing since either
+  // end was last reset. An odd count leaves the crossing's request toggle at 1.
+  int smp_transfers = 0;
+  int core_transfers = 0;
+
+  function automatic void count_crossing(input logic [15:0] addr);
+    if (addr >= ADDR_CTRL && addr <= ADDR_D_LAST)
+      smp_transfers++;
+    else if ((addr >= ADDR_CORE_STATUS && addr <= ADDR_LAST_RESID) || addr >= ADDR_PHASE_A)
+      core_transfers++;
+  endfunction
+
+  always @(negedge smp_rst_n or negedge ahb_hresetn)
+    smp_transfers = 0;
+
+  always @(negedge core_rst_n or negedge ahb_hresetn)
+    core_transfers = 0;
+
   // advance the bus at every hclk edge
   initial begin
     address_busy = 1'b0;
@@ -485,9 +503,10 @@ module kcal_tb;
         if (data_busy) begin
           if (data_phase.sel && ahb_hresp === 1'b1)
             ahb_finish(data_phase.id, RESP_ERROR, ahb_hrdata, data_waits);
-          else if (data_phase.sel)
+          else if (data_phase.sel) begin
             ahb_finish(data_phase.id, RESP_OKAY, ahb_hrdata, data_waits);
-          else
+            count_crossing(data_phase.addr);
+          end else
             ahb_finish(data_phase.id, RESP_OKAY, 32'h0, data_waits);
         end
         data_busy = address_busy;
@@ -2240,6 +2259,304 @@ module kcal_tb;
     $display("[%0.1f ns] functional mode", $realtime);
   endtask
 
+  // short reset pulses
+
+  localparam real SHORT_PULSE = 15.0;
+
+  real smp_edge_ns = 0.0;
+  real core_edge_ns = 0.0;
+  logic [31:0] event_registers [0:5];
+
+  always @(posedge clk_smp)
+    smp_edge_ns = $realtime;
+
+  always @(posedge clk_core)
+    core_edge_ns = $realtime;
+
+  // Pulse smp_rst_n or core_rst_n low for 15 ns between two hclk edges, so
+  // that it is released a given time after an edge of the domain's own clock.
+  // With at_once set, a read of addr has its address phase at the first hclk
+  // edge after the release. Marked samples are offered through a clk_smp
+  // reset and its hold.
+  task automatic short_pulse(input logic in_core, input real offset_ns, input logic at_once,
+                             input logic [15:0] addr, output real release_ns, output int first);
+    real period;
+    real delay;
+    string pin;
+    string domain;
+    period = in_core ? CORE_PERIOD : smp_period;
+    pin = in_core ? "core_rst_n" : "smp_rst_n";
+    domain = in_core ? "clk_core" : "clk_smp";
+    delay = -1.0;
+    while (delay < 0.5 || delay > HCLK_PERIOD - SHORT_PULSE - 0.5) begin
+      @(posedge hclk);
+      delay = offset_ns - ($realtime + SHORT_PULSE - (in_core ? core_edge_ns : smp_edge_ns));
+      delay = delay - period * $floor(delay / period);
+    end
+    first = -1;
+    if (at_once)
+      first = ahb_push_read_after(addr, $realtime + delay + SHORT_PULSE);
+    #(delay);
+    if (in_core) begin
+      core_rst_n = 1'b0;
+    end else begin
+      smp_rst_n = 1'b0;
+      stream_active = 1'b1;
+      fork
+        begin
+          offer_in_reset();
+          stream_active = 1'b0;
+        end
+      join_none
+    end
+    #(SHORT_PULSE);
+    if (in_core)
+      core_rst_n = 1'b1;
+    else
+      smp_rst_n = 1'b1;
+    release_ns = $realtime;
+    $display("[%0.1f ns] %s low for %0.1f ns from %0.1f ns after an hclk edge, released %0.2f ns after a %s edge",
+             $realtime, pin, SHORT_PULSE, delay, $realtime - (in_core ? core_edge_ns : smp_edge_ns),
+             domain);
+  endtask
+
+  // record the event counters and IRQ_STATUS
+  task automatic save_events();
+    for (int i = 0; i < 5; i++)
+      rd(16'(ADDR_COUNT + 4 * i), event_registers[i]);
+    rd(ADDR_IRQ_STATUS, event_registers[5]);
+  endtask
+
+  task automatic check_events(input string what);
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i), event_registers[i], what);
+    rd_check(ADDR_IRQ_STATUS, event_registers[5], what);
+  endtask
+
+  // The first read of a domain after its short reset may end with ERROR while
+  // the slave sees the reset. Otherwise it must wait until the domain has left
+  // reset, 10 of its cycles after the release, and return the reset value. An
+  // earlier end or other data means a stray acknowledge.
+  task automatic check_first_read(input int first, input logic at_once, input logic [15:0] addr,
+                                  input logic [31:0] expected, input real release_ns, input real period,
+                                  input string what);
+    int id;
+    int refused;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    real done_ns;
+    id = first;
+    refused = 0;
+    ahb_wait(id, resp, data, waits);
+    if (at_once && accept_time[id % 4096] > release_ns + HCLK_PERIOD)
+      fail($sformatf("bench: %s: first read not in the first cycle after the release", what));
+    while (resp == RESP_ERROR && refused < 8) begin
+      refused++;
+      id = ahb_push_read(addr);
+      ahb_wait(id, resp, data, waits);
+    end
+    done_ns = result_time[id % 4096] - release_ns;
+    if (resp != RESP_OKAY) begin
+      fail($sformatf("%s: read of 0x%04h ended with response %0d after %0d ERROR responses", what, addr,
+                     resp, refused));
+      return;
+    end
+    if (done_ns < 10.0 * period)
+      fail($sformatf("%s: read of 0x%04h ended %0.1f ns after the release, before the domain left reset",
+                     what, addr, done_ns));
+    if (data !== expected)
+      fail($sformatf("%s: first read of 0x%04h gave 0x%08h, expected 0x%08h", what, addr, data, expected));
+    $display("[%0.1f ns] %s: first read served %0.1f ns after the release, %0d wait states, %0d ERROR before",
+             $realtime, what, done_ns, waits, refused);
+  endtask
+
+  // Write CTRL.enable as the last of an odd number of clk_smp transfers, so
+  // that the crossing holds that write with its toggle at 1, then pulse the
+  // domain reset. Nothing may be replayed or acknowledged twice.
+  task automatic short_smp_reset(input real offset_ns, input logic at_once);
+    int first;
+    real release_ns;
+    logic [31:0] data;
+    save_events();
+    wr(ADDR_WINDOW_START, 32'd600);
+    if (smp_transfers % 2 == 1)
+      rd_check(ADDR_WINDOW_START, 32'd600, "WINDOW_START before a short clk_smp reset");
+    wr(ADDR_CTRL, 32'h1);
+    if (smp_transfers % 2 != 1)
+      fail($sformatf("bench: %0d clk_smp transfers before a short reset", smp_transfers));
+
+    short_pulse(1'b0, offset_ns, at_once, ADDR_WINDOW_START, release_ns, first);
+    reset_shadow();
+    if (!at_once) begin
+      repeat (30) @(posedge hclk);
+      first = ahb_push_read(ADDR_WINDOW_START);
+    end
+    check_first_read(first, at_once, ADDR_WINDOW_START, 32'd388, release_ns, smp_period,
+                     "short clk_smp reset");
+
+    // check reset values and the event registers
+    rd_check(ADDR_CTRL, 32'h0, "CTRL after a short clk_smp reset");
+    rd_check(ADDR_WINDOW_START, 32'd388, "WINDOW_START after a short clk_smp reset");
+    rd_check(ADDR_LAST_QUALITY, 32'h0, "LAST_QUALITY after a short clk_smp reset");
+    check_events("event register across a short clk_smp reset");
+
+    // check that later transfers are served
+    wr(ADDR_SWEEP_LAST, 32'd1500);
+    rd_check(ADDR_SWEEP_LAST, 32'd1500, "SWEEP_LAST written after a short clk_smp reset");
+    wr(ADDR_SWEEP_LAST, 32'd1799);
+    rd(ADDR_CORE_STATUS, data);
+  endtask
+
+  // Read CORE_STATUS as the last of an odd number of clk_core transfers, then
+  // pulse the domain reset.
+  task automatic short_core_reset(input real offset_ns, input logic at_once);
+    int first;
+    real release_ns;
+    logic [31:0] data;
+    save_events();
+    if (core_transfers % 2 == 1)
+      rd(ADDR_LAST_RESID, data);
+    rd(ADDR_CORE_STATUS, data);
+    if (core_transfers % 2 != 1)
+      fail($sformatf("bench: %0d clk_core transfers before a short reset", core_transfers));
+
+    short_pulse(1'b1, offset_ns, at_once, ADDR_CORE_STATUS, release_ns, first);
+    if (!at_once) begin
+      repeat (30) @(posedge hclk);
+      first = ahb_push_read(ADDR_CORE_STATUS);
+    end
+    check_first_read(first, at_once, ADDR_CORE_STATUS, 32'h0, release_ns, CORE_PERIOD,
+                     "short clk_core reset");
+
+    // check reset values and the event registers
+    rd_check(ADDR_LAST_RESID, 32'h0, "LAST_RESID after a short clk_core reset");
+    rd_check(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS after a short clk_core reset");
+    check_events("event register across a short clk_core reset");
+
+    // check that later transfers are served
+    rd_check(ADDR_WINDOW_START, smp_shadow[ADDR_WINDOW_START[8:2]],
+             "WINDOW_START after a short clk_core reset");
+    rd_check(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS read again after a short clk_core reset");
+  endtask
+
+  // Place the release just after, a third and two thirds into, and just
+  // before an edge of the domain's clock, each with the first read at once
+  // and 30 hclk cycles later. The order of the two alternates, so that both
+  // meet the toggle at 1 even if a missed reset has left it one transfer out
+  // of step with the count.
+  task automatic short_resets(input logic in_core);
+    real period;
+    real offset;
+    string domain;
+    period = in_core ? CORE_PERIOD : smp_period;
+    domain = in_core ? "clk_core" : "clk_smp";
+    $display("[%0.1f ns] short %s resets with the register crossing's toggle at 1", $realtime, domain);
+    for (int placement = 0; placement < 4; placement++) begin
+      offset = placement == 0 ? 0.3 : (placement == 3 ? period - 0.3 : placement * period / 3.0);
+      for (int step = 0; step < 2; step++) begin
+        if (in_core)
+          short_core_reset(offset, (placement + step) % 2 == 0);
+        else
+          short_smp_reset(offset, (placement + step) % 2 == 0);
+      end
+    end
+  endtask
+
+  // Run one sweep, rejected by the gate, after the short clk_smp resets. Its
+  // window must carry sweep number 0, as the first marker after a reset, so
+  // no marker offered during a reset or its hold was taken.
+  task automatic check_sweep_after_short_resets();
+    logic [31:0] quality;
+    logic [31:0] count;
+    int polls;
+    save_events();
+    wr(ADDR_AMP_FLOOR, 32'hFFF);
+    wr(ADDR_CTRL, 32'h1);
+    $display("[%0.1f ns] sweep after the short clk_smp resets", $realtime);
+    stream_active = 1'b1;
+    @(posedge clk_smp);
+    for (int i = 0; i < int'(smp_shadow[ADDR_WINDOW_START[8:2]]) + 1100; i++) begin
+      #(DRIVE_DELAY);
+      adc_valid = 1'b1;
+      adc_marker = i == 0;
+      adc_data = stream_mem[i % stream_length][11:0];
+      @(posedge clk_smp);
+    end
+    #(DRIVE_DELAY);
+    stream_idle();
+    stream_active = 1'b0;
+
+    // wait for the gate rejection to be counted
+    count = event_registers[1];
+    polls = 0;
+    while (count == event_registers[1] && polls < 100) begin
+      rd(ADDR_COUNT + 16'h4, count);
+      polls++;
+    end
+    event_registers[1] = event_registers[1] + 1;
+    event_registers[5][1] = 1'b1;
+    check_events("event register after the sweep that follows the short clk_smp resets");
+    rd(ADDR_LAST_QUALITY, quality);
+    if (quality[11:0] === 12'd0)
+      fail($sformatf("LAST_QUALITY 0x%08h after the sweep that follows the short clk_smp resets", quality));
+    else if (quality[27:20] !== 8'd0)
+      fail($sformatf("sweep number %0d after short clk_smp resets, expected 0: a marker in reset was taken",
+                     quality[27:20]));
+    else
+      $display("[%0.1f ns] window after the short clk_smp resets has sweep number 0, LAST_QUALITY 0x%08h",
+               $realtime, quality);
+    wr(ADDR_CTRL, 32'h0);
+    wr(ADDR_AMP_FLOOR, smp_reset_value(ADDR_AMP_FLOOR));
+  endtask
+
+  // Hold ahb_hresetn low for exactly 4 hclk cycles after an odd number of
+  // clk_smp transfers, the last a write, and read that register in the first
+  // cycle after the release.
+  task automatic short_ahb_reset();
+    int first;
+    real release_ns;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    if (smp_transfers % 2 == 1)
+      rd(ADDR_CTRL, data);
+    wr(ADDR_WINDOW_START, 32'd700);
+    if (smp_transfers % 2 != 1)
+      fail($sformatf("bench: %0d clk_smp transfers before the AHB reset", smp_transfers));
+
+    @(posedge hclk);
+    #(0.5);
+    ahb_reset_active = 1'b1;
+    ahb_hresetn = 1'b0;
+    $display("[%0.1f ns] AHB reset for 4 hclk cycles with the clk_smp crossing's toggle at 1", $realtime);
+    repeat (4) @(posedge hclk);
+    #(0.5);
+    first = ahb_push_read(ADDR_WINDOW_START);
+    ahb_hresetn = 1'b1;
+    release_ns = $realtime;
+    irq_enable_value = 2'b00;
+    ahb_wait(first, resp, data, waits);
+    ahb_reset_active = 1'b0;
+    if (accept_time[first % 4096] > release_ns + HCLK_PERIOD)
+      fail("bench: read after the short AHB reset not in the first cycle");
+    if (resp != RESP_OKAY || data !== 32'd700)
+      fail($sformatf("first read after a short AHB reset: response %0d, data 0x%08h, expected 0x%08h",
+                     resp, data, 32'd700));
+    else
+      $display("[%0.1f ns] first read after the short AHB reset served with %0d wait states", $realtime,
+               waits);
+
+    // check that registers are kept, events cleared and later transfers served
+    rd_check(ADDR_CTRL, smp_shadow[ADDR_CTRL[8:2]], "CTRL after a short AHB reset");
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i), 32'h0, "counter after a short AHB reset");
+    rd_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after a short AHB reset");
+    rd(ADDR_CORE_STATUS, data);
+    wr(ADDR_WINDOW_START, 32'd388);
+    rd_check(ADDR_WINDOW_START, 32'd388, "WINDOW_START after a short AHB reset");
+  endtask
+
   // run
 
   initial begin
@@ -2356,6 +2673,13 @@ module kcal_tb;
     end
     if (test_name == "limits")
       check_short_sweeps();
+    if (test_name == "smp_reset") begin
+      short_resets(1'b0);
+      check_sweep_after_short_resets();
+      short_ahb_reset();
+    end
+    if (test_name == "core_reset")
+      short_resets(1'b1);
 
     if (test_name == "workload") begin
       $display("FIGURE swap_cycles %0d", worst_swap);
