@@ -53,8 +53,9 @@ pass says so.
      - serious
      - Clock gate on the functional clock ahead of the root mux, opened only
        by the two-pulse counter; ``tck`` low at ``scan_en`` edges.
-     - gate-level simulation of the controllers in the scan-inserted
-       netlist (not yet run)
+     - ``make check-occ``: gate-level simulation of both controllers in the
+       scan-inserted netlist, 16 phases, functional clock high and low at
+       each ``scan_en`` edge, two full-width pulses per capture, no runt
    * - DR-6
      - A channel cleared asynchronously by the other domain's reset could
        corrupt a register in the setup window of a load.
@@ -119,7 +120,8 @@ pass says so.
      - serious
      - ``scan_en`` stays low for at least 100 ns in capture (integration
        requirement).
-     - controller simulation at that minimum (not yet run)
+     - ``make check-occ`` with ``scan_en`` low for exactly 100 ns, and for
+       250 and 1,000 ns
    * - SR-3
      - A short reset of one domain replayed the last register write, because
        the peer cleared its toggle too late.
@@ -127,7 +129,9 @@ pass says so.
      - Peer resets are caught asynchronously, ``clk_smp`` and ``clk_core``
        stay in reset 8 cycles after release, and ``ahb_hresetn`` is held at
        least 4 ``hclk`` cycles.
-     - bench reset runs with short pulses and toggles at 1
+     - bench runs ``smp_reset`` and ``core_reset``: 15 ns pulses at four
+       clock phases with the toggle at 1, and a 4-cycle AHB reset; a copy
+       whose peer status misses short pulses fails them
    * - SR-4
      - New configuration taking effect at a marker while the previous sweep
        was still judged could change its residual limit or ``D``.
