@@ -70,7 +70,7 @@
     {
       "port": "ahb_hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
