@@ -60,10 +60,12 @@ module kcal #(
   logic ahb_sees_core_reset;
 
   // clock roots
+  // The controllers take their domain's synchronized reset, which the raw
+  // reset replaces in test modes.
   kcal_occ u_occ_smp (
     .clk_func  (clk_smp),
     .tck       (tck),
-    .rst_n     (smp_rst_n),
+    .rst_n     (smp_reset_n),
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .clk_root  (smp_clk)
@@ -72,7 +74,7 @@ module kcal #(
   kcal_occ u_occ_core (
     .clk_func  (clk_core),
     .tck       (tck),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_reset_n),
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .clk_root  (core_clk)

@@ -15,6 +15,7 @@ module kcal_rst_sync #(
   logic                   stage2;
   logic [COUNT_WIDTH-1:0] hold_count;
   logic                   released;
+  logic                   hold_rst_n;
 
   // assert at once, release on the clock
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -28,12 +29,13 @@ module kcal_rst_sync #(
   end
 
   // Keep the domain in reset a few more cycles so that both peers have
-  // cleared their channel ends, however short the reset pulse was.
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      hold_count <= '0;
-      released   <= 1'b0;
-    end else if (!stage2) begin
+  // cleared their channel ends, however short the reset pulse was. The hold
+  // takes the synchronized reset, so that in func mode the raw one reaches
+  // only the two stages; in test modes the pin drives it, as for scan.
+  assign hold_rst_n = test_mode ? rst_in_n : stage2;
+
+  always_ff @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
       hold_count <= '0;
       released   <= 1'b0;
     end else if (hold_count != COUNT_WIDTH'(HOLD_CYCLES)) begin

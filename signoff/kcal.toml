@@ -1,4 +1,5 @@
-include = "signoff/kcal.limits.toml"
+# The supply feed points follow the layout and are generated with it
+include = ["signoff/kcal.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -47,5 +48,55 @@ reason = "scan flops are swapped after the floorplan and chained after global pl
 # The slave serves every burst beat as a single transfer and ignores protection.
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "bursts are served beat by beat and protection attributes do not change any access"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are served beat by beat, so SEQ is taken as NONSEQ and BUSY as IDLE, and protection attributes do not change any access"
+
+# Crossings. In test modes the reset synchronizers are bypassed so that the
+# tester drives every reset from its pin.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["smp_rst_n", "core_rst_n"]
+reason = "test modes bypass the reset synchronizers, so the pins reset the domains directly under tester control"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["smp_rst_n", "core_rst_n"]
+reason = "each raw domain reset enters its own two-flop reset synchronizer and each peer's reset-status chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_core_peer_ahb.stage1", "u_core_peer_ahb.stage2", "u_smp_peer_ahb.stage1", "u_smp_peer_ahb.stage2"]
+reason = "the AHB reset reaches clk_smp and clk_core only through their reset-status chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_reg_chan.request_toggle", "u_smp_reg_chan.ack_toggle",
+        "u_core_reg_chan.request_toggle", "u_core_reg_chan.ack_toggle",
+        "u_result_chan.request_toggle", "u_result_chan.ack_toggle",
+        "u_sweep_end_chan.request_toggle", "u_sweep_end_chan.ack_toggle",
+        "u_release_chan.request_toggle", "u_release_chan.ack_toggle",
+        "u_smp_event_chan.request_toggle", "u_smp_event_chan.ack_toggle",
+        "u_core_event_chan.request_toggle", "u_core_event_chan.ack_toggle"]
+reason = "request and acknowledge toggles of the handshake channels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp.u_ctl.busy", "u_core.u_ctl.build_valid"]
+reason = "busy levels of clk_smp and clk_core into the hclk synchronizer that makes STATUS.idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_reg_chan.request_data", "u_smp_reg_chan.ack_data",
+        "u_core_reg_chan.request_data", "u_core_reg_chan.ack_data",
+        "u_result_chan.request_data", "u_sweep_end_chan.request_data",
+        "u_release_chan.request_data", "u_smp_event_chan.request_data",
+        "u_core_event_chan.request_data"]
+to = ["u_smp_reg_chan.dst_data", "u_smp_reg_chan.src_ack_data",
+      "u_core_reg_chan.dst_data", "u_core_reg_chan.src_ack_data",
+      "u_result_chan.dst_data", "u_sweep_end_chan.dst_data",
+      "u_release_chan.dst_data", "u_smp_event_chan.dst_data",
+      "u_core_event_chan.dst_data"]
+reason = "held data of the handshake channels, captured only on the synchronized request or acknowledge toggle"
