@@ -7,7 +7,19 @@ proc check_constrained {} {
   with_output_to_variable problems {
     check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
   }
-  set problems [join [lsearch -all -inline -not -regexp [split $problems "\n"] {^\s*$|^\[(INFO|WARNING) }] "\n"]
+  set problems [lsearch -all -inline -not -regexp [split $problems "\n"] {^\s*$|^\[(INFO|WARNING) }]
+
+  # Leave out inputs that drive nothing, which the design does not read
+  set block [ord::get_db_block]
+  set kept {}
+  foreach line $problems {
+    set port [$block findBTerm [string trim $line]]
+    if {$port ne "NULL" && [$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]] == 0} {
+      continue
+    }
+    lappend kept $line
+  }
+  set problems [join [lsearch -all -inline -not -regexp $kept {^Warning: There are \d+ unconstrained}] "\n"]
   if {$problems ne ""} {
     puts $problems
     error "checks: the constraints leave endpoints or registers open"

@@ -8,9 +8,10 @@ endif
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES) $(BUILD)/kit/views.sha
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(BUILD)/kit/views.sha
 
 .PHONY: FORCE kit synth floorplan grid scan place groute layout-image flow flow-ci \
+	cts route eco final gds final-image layout power-sources clock-report clock-report-bad signoff \
 	check-floorplan check-floorplan-bad equivalence
 
 # A stage runs again when the hash of its inputs changes, not their dates.
@@ -97,9 +98,9 @@ $(BUILD)/place/layout.png: $(BUILD)/place/$(TOP).odb flow/image.tcl
 # First global route and its congestion
 groute: $(BUILD)/groute/$(TOP).odb
 $(BUILD)/groute/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call content_stamp,$(BUILD)/place/$(TOP).odb flow/route.tcl $(FLOW_COMMON))
+	$(call content_stamp,$(BUILD)/place/$(TOP).odb flow/groute.tcl $(FLOW_COMMON))
 $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
-	$(call run_stage,groute,route)
+	$(call run_stage,groute,groute)
 	@$(LOG_EXCERPT) groute $(BUILD)/groute/groute.log > $(BUILD)/groute/congestion.txt
 	@python3 scripts/congestion_map.py $(BUILD)/groute/congestion.rpt $(BUILD)/place/$(TOP).def \
 	  --png $(BUILD)/groute/congestion.png >> $(BUILD)/groute/congestion.txt
@@ -145,3 +146,86 @@ check-floorplan-bad:
 	  --settings flow/settings.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  cat $(BUILD)/check_floorplan_bad.log; echo "the floorplan check passed a bad layout"; exit 1; \
 	else grep FAIL $(BUILD)/check_floorplan_bad.log; echo "the floorplan check failed the bad layout, as it must"; fi
+
+# Clock trees: trunks from the roots, leaves below the taps, then repair
+cts: $(BUILD)/cts/$(TOP).odb
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/place/$(TOP).odb flow/cts.tcl flow/trunks.tcl flow/timing_report.tcl $(FLOW_COMMON))
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts,cts)
+	@cat $(BUILD)/cts/trunks.rpt | tail -3
+	@grep -E "^(clk_|hclk|worst)" $(BUILD)/cts/timing.rpt; cat $(BUILD)/cts/hold.rpt
+
+# Global and detailed routing, antenna repair and fill
+route: $(BUILD)/route/$(TOP).odb
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(FLOW_COMMON))
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
+	$(call run_stage,route,route)
+	@grep -E "^route:" $(BUILD)/route/route.log
+
+# Repairs on the routed wires
+eco: $(BUILD)/eco/$(TOP).odb
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/route/$(TOP).odb flow/eco.tcl $(FLOW_COMMON))
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco,eco)
+	@cat $(BUILD)/eco/before.rpt $(BUILD)/eco/after.rpt
+
+# Final database, DEF and netlist, then the GDS and the picture
+final: $(BUILD)/final/$(TOP).odb
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/eco/$(TOP).odb flow/final.tcl flow/timing_report.tcl $(FLOW_COMMON))
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
+	$(call run_stage,final,final)
+	@cat $(BUILD)/final/summary.rpt
+
+PLATFORM_DIR := $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)/platforms/sky130hd
+SRAM_GDS := $(PDK_DIR)/libs.ref/sky130_sram_macros/gds
+gds: $(BUILD)/final/$(TOP).gds
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
+	python3 scripts/stream_gds.py $(BUILD)/final/$(TOP).def $@ --top $(TOP) --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach lef,$(wildcard $(BUILD)/kit/*.lef),--lef $(lef)) \
+	  --cells $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+	  --cells $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds --cells $(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+	  > $(BUILD)/final/gds.log 2>&1 || { cat $(BUILD)/final/gds.log; rm -f $@; exit 1; }
+	@tail -2 $(BUILD)/final/gds.log
+
+final-image: $(BUILD)/final/layout.png
+$(BUILD)/final/layout.png: $(BUILD)/final/$(TOP).odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=$@ BUILD_DIR=$(BUILD) \
+	  $(IMAGE_RUN) flow/image.tcl > $(BUILD)/final/image.log 2>&1
+
+layout: gds final-image power-sources
+
+# Supply feed points where the chip's met5 straps are assumed to cross the
+# block's met4 stripes, for the drop analysis
+power-sources: flow/power_sources.toml
+flow/power_sources.toml: $(BUILD)/final/$(TOP).odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/final/$(TOP).def $@ --pitch 200 --offset VDD=100 --offset VSS=200
+
+# Insertion delay and skew of each domain in each mode at the slow corner,
+# and once against a skew limit that no tree meets, with the insertion
+# limit lifted so that the skew alone fails it
+MODES := func shift capture
+clock-report: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
+	@status=0; for mode in $(MODES); do \
+	  CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_MODE=$$mode CLOCK_EXTRACT=1 CLOCK_REPORT=$(BUILD)/final/clock_$$mode.rpt \
+	    BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/final/clock_$$mode.log 2>&1 || status=1; \
+	  tail -n +2 $(BUILD)/final/clock_$$mode.rpt; \
+	done; exit $$status
+
+clock-report-bad: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
+	@if CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_MODE=func CLOCK_INSERTION_MAX=100 CLOCK_SKEW_MAX=0.1 CLOCK_REPORT=$(BUILD)/final/clock_bad.rpt \
+	  BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/final/clock_bad.log 2>&1; then \
+	  cat $(BUILD)/final/clock_bad.rpt; echo "the clock report passed a skew limit of 0.1 ns"; exit 1; \
+	else grep FAIL $(BUILD)/final/clock_bad.rpt; echo "the clock report failed a skew limit of 0.1 ns, as it must"; fi
+
+# Every stage to GDS, then sign-off and the project's own checks. A checks
+# file of the project adds its targets to PROJECT_CHECKS.
+PROJECT_CHECKS := clock-report-bad clock-report
+-include scripts/checks.mk
+signoff: layout
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)

@@ -13,6 +13,26 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Feed the write port of the last phase macro from the north end of channel
+# A, so that its bus runs east along the north edge. Left on the shared nets,
+# it crosses the phase column through the narrow gap between the port-0
+# faces, which the crossing nets already fill.
+set phase [find_macros {^g_phase\\?\[(\d+)\\?\]}]
+set feed_macro [dict get $phase [expr {[dict size $phase] - 1}]]
+set feed_x [expr {[ord::dbu_to_microns [[[dict get $phase 0] getBBox] xMin]] - [lindex $MACRO_PLACE_HALO 0] - $FEED_OFFSET}]
+set feed_y [expr {[ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]] - $FEED_OFFSET}]
+set feeds {}
+foreach iterm [$feed_macro getITerms] {
+  if {![regexp $FEED_PINS [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set pin "[$feed_macro getName]/[[$iterm getMTerm] getName]"
+  lappend feeds [insert_buffer -buffer_cell $FEED_BUFFER -load_pins [get_pins $pin] \
+    -location [list $feed_x [expr {$feed_y - 3 * [llength $feeds]}]] -buffer_name phase_feed -net_name phase_feed]
+}
+set_dont_touch $feeds
+puts "place: [llength $feeds] write pins of [$feed_macro getName] fed from the north"
+
 # Stitch the chains by location, then buffer long nets and scan_en
 source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement

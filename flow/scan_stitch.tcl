@@ -4,26 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Find the clock root that drives a flop, through the buffers of the net
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp $::SCAN_ROOT_PATTERN [$inst getName] -> domain]} {
-      return $domain
-    }
-    if {![regexp {__(clk)?buf|__(clk)?inv} [[$inst getMaster] getName]]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
 # Remove a cell that drives a constant, and its tie once nothing else uses it
 proc remove_driver {inst} {
   set inputs {}
@@ -194,7 +174,10 @@ foreach entry $ordered {
   [$gate findITerm A] connect $scan_enable
   [$gate findITerm B] connect $net
   [$gate findITerm X] connect $out_net
-  lassign [flop_location [lindex $chain end]] x y
+  # Put the gate at its pin, so that the output's long wire is the flop's
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set x [expr {max([[$block getCoreArea] xMin], min([[$block getCoreArea] xMax], [$pin_box xMin]))}]
+  set y [expr {max([[$block getCoreArea] yMin], min([[$block getCoreArea] yMax], [$pin_box yMin]))}]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 

@@ -25,6 +25,10 @@ set LIB_FILES [list \
   $PDK_DIR/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $KIT_DIR/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $KIT_DIR/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+set FAST_LIB_FILES [list \
+  $PDK_DIR/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $KIT_DIR/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  $KIT_DIR/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
 set SDC_FILE constraints/func.sdc
 set RC_FILE $PLATFORM_DIR/setRC.tcl
 set DONT_USE_CELLS {
@@ -39,20 +43,20 @@ set PLACE_SITE unithd
 set CORE_UTILIZATION 45
 set CORE_ASPECT_RATIO 1.6
 set CORE_MARGIN_BOTTOM 10.88
-set CORE_MARGIN_TOP 10.88
+set CORE_MARGIN_TOP 24.48
 set CORE_MARGIN_LEFT 20.24
-set CORE_MARGIN_RIGHT 10.12
+set CORE_MARGIN_RIGHT 20.24
 set MACRO_PLACE_HALO {20 20}
 set MIN_ROW_WIDTH 14.0
 set MACRO_ROUTE_GRID 6.9
 set MACRO_TOP_OFFSET 0.8
 set CHANNEL_A_SHARE 300
 set CHANNEL_B_SHARE 220
-set CHANNEL_E_WIDTH 40
+set CHANNEL_E_WIDTH 20
 set BASIS_TOP_GAP 40
 set BASIS_GAP 60
-set PHASE_TOP_GAP 34
-set PHASE_GAPS {54 27.6}
+set PHASE_TOP_GAP 30
+set PHASE_GAPS {47 31}
 set PHASE_PASSAGE_MIN 130
 set EAST_BOTTOM_GAP 40
 set EAST_TOP_GAP 40
@@ -90,9 +94,12 @@ set SCAN_FIRST_STAGE_PATTERN {(^|\.)stage1(\\|\[|\$|$)}
 set SCAN_BAND_HEIGHT 40
 
 # Placement
-set PLACE_DENSITY 0.60
-set GLOBAL_PLACEMENT_ARGS {}
+set PLACE_DENSITY 0.50
+set GLOBAL_PLACEMENT_ARGS {-random_seed 2}
 set PLACE_REPAIR_TIMING 1
+set FEED_PINS {^(din0|addr0|wmask0)\[}
+set FEED_BUFFER sky130_fd_sc_hd__buf_4
+set FEED_OFFSET 10
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
@@ -104,5 +111,42 @@ set TIMING_NAMED_PATHS {
   map_port_select g_map*.u_macro u_core.u_map_port.*
 }
 
+# Clock trees
+set CLOCK_ROOT_PINS {
+  smp u_occ_smp.u_root_mux.u_cell/X
+  core u_occ_core.u_root_mux.u_cell/X
+  ahb u_ahb_root_mux.u_cell/X
+}
+set CLOCK_PORT_BUFFER sky130_fd_sc_hd__clkbuf_4
+set CLOCK_ROOT_CELLS {
+  u_occ_*.u_gate.u_cell 4
+  u_occ_*.u_root_mux.u_cell 8
+  u_ahb_root_mux.u_cell 8
+}
+set TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_16
+set TAP_BUFFER sky130_fd_sc_hd__clkbuf_16
+set TRUNK_SPACING 600
+set TRUNK_PATH_Y 60
+set TAP_GRID 450
+set TAP_PAD_ROUNDS 6
+set TAP_PAD_CELLS {
+  0.9 sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.5 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.15 sky130_fd_sc_hd__clkbuf_2
+}
+set CTS_BUFFERS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set CTS_MAX_SKEW 0.25
+set CTS_ARGS {}
+set HOLD_MARGIN 0.1
+set SETUP_MARGIN 0.1
+
 # Route
-set ROUTING_LAYER_ADJUSTMENTS {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
+set ROUTING_LAYER_ADJUSTMENTS {met1 0.25 met2 0.2 met3 0 met4 0}
+set GLOBAL_ROUTE_ARGS {-critical_nets_percentage 0}
+set ANTENNA_DIODE sky130_fd_sc_hd__diode_2
+set ANTENNA_MARGIN 30
+set ANTENNA_ROUNDS 3
+set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
+set ECO_SETUP_MARGIN 0.0
+set ECO_HOLD_MARGIN 0.0
+set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -9,9 +9,20 @@ if {[info exists ::env(FLOW_TRIAL_SETTINGS)]} {
 
 source [file join [file dirname [info script]] checks.tcl]
 
-# Read the slow corner, the SRAM views with it
-foreach lib $LIB_FILES {
-  read_liberty $lib
+# Read the slow corner, the SRAM views with it, and the fast corner too for
+# the stages that repair hold
+if {[info exists ::FLOW_CORNERS] && $::FLOW_CORNERS} {
+  define_corners slow fast
+  foreach lib $LIB_FILES {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $FAST_LIB_FILES {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $LIB_FILES {
+    read_liberty $lib
+  }
 }
 
 # Read the constraints and the wire values of the kit
@@ -47,4 +58,24 @@ proc find_macros {pattern} {
     }
   }
   return $found
+}
+
+# Find the clock root that drives a flop, through the buffers of the net
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp $::SCAN_ROOT_PATTERN [$inst getName] -> domain]} {
+      return $domain
+    }
+    if {![regexp {__(clk)?buf|__(clk)?inv} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
 }

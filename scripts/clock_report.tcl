@@ -1,0 +1,120 @@
+# Clock insertion delay and skew
+
+# Settings come from the environment: the database, the mode's SDC, the
+# parasitics if any, the limits and the report file
+set db_file $::env(CLOCK_DB)
+set mode $::env(CLOCK_MODE)
+set report_file $::env(CLOCK_REPORT)
+set insertion_max [expr {[info exists ::env(CLOCK_INSERTION_MAX)] ? $::env(CLOCK_INSERTION_MAX) : 3.5}]
+set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.6}]
+set roots {
+  smp u_occ_smp.u_root_mux.u_cell
+  core u_occ_core.u_root_mux.u_cell
+  ahb u_ahb_root_mux.u_cell
+}
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+foreach lib $LIB_FILES {
+  read_liberty $lib
+}
+read_db $db_file
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+source $RC_FILE
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  puts "clock_report: $mode, parasitics from $::env(CLOCK_SPEF)"
+} elseif {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
+  set_extraction_rules_file $EXTRACTION_RULES
+  extract_parasitics -for_timing
+  puts "clock_report: $mode, parasitics extracted from the routed wires"
+} else {
+  estimate_parasitics -placement
+  puts "clock_report: $mode, parasitics estimated from the placement"
+}
+
+# Walk from a root through buffers, inverters and delay cells to the sinks
+proc tree_sinks {root} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $root]
+  set nets [list [[$inst findITerm X] getNet]]
+  set sinks {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Late arrival of the rising clock edge at a pin, derates included
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 4 $pin}
+  set latest ""
+  foreach {match late} [regexp -all -inline {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text] {
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+    }
+  }
+  return $latest
+}
+
+set report [open $report_file w]
+puts $report [format "%-6s %-8s %6s %6s %12s %9s  %s" mode domain sinks macros insertion_ns skew_ns verdict]
+set failed 0
+foreach {domain root} $roots {
+  set arrivals {}
+  set macros 0
+  foreach iterm [tree_sinks $root] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isSequential]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set arrival [rise_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend arrivals $arrival
+    if {[$master isBlock]} {
+      incr macros
+    }
+  }
+  if {![llength $arrivals]} {
+    puts $report [format "%-6s %-8s %6d %6d %12s %9s  %s" $mode $domain 0 0 - - "FAIL no sink timed"]
+    incr failed
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set skew [expr {$latest - $earliest}]
+  set verdict PASS
+  if {$latest > $insertion_max || $skew > $skew_max} {
+    set verdict "FAIL limits $insertion_max and $skew_max ns"
+    incr failed
+  }
+  set line [format "%-6s %-8s %6d %6d %12.3f %9.3f  %s" $mode $domain [llength $arrivals] $macros $latest $skew $verdict]
+  puts $report $line
+  puts "clock_report: $line"
+}
+close $report
+if {$failed} {
+  puts "clock_report: $failed domains over the limits in $mode"
+  exit 1
+}
