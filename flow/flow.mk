@@ -194,7 +194,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/stream_gds.py
 
 final-image: $(BUILD)/final/layout.png
 $(BUILD)/final/layout.png: $(BUILD)/final/$(TOP).odb flow/image.tcl
-	IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=$@ BUILD_DIR=$(BUILD) \
+	IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=$@ IMAGE_WIRES=1 BUILD_DIR=$(BUILD) \
 	  $(IMAGE_RUN) flow/image.tcl > $(BUILD)/final/image.log 2>&1
 
 layout: gds final-image power-sources

@@ -7,6 +7,10 @@ foreach lef [list $TECH_LEF $SC_LEF {*}$ADDITIONAL_LEFS] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells and macros without the wires and straps
-save_image -width 1600 -display_option {Layers/* false} -display_option {Instances/* true} \
-  $::env(IMAGE_FILE)
+# Draw cells and macros, and the wires once the design is routed
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  save_image -width 1600 $::env(IMAGE_FILE)
+} else {
+  save_image -width 1600 -display_option {Layers/* false} -display_option {Instances/* true} \
+    $::env(IMAGE_FILE)
+}
