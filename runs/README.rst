@@ -37,3 +37,12 @@ estimates.
      - 7,496
      - not run
      - 523,196 placed
+   * - :doc:`signoff-1`
+     - ``7f03b79``
+     - GDS and whole sign-off (FAIL)
+     - +0.327 func; -1.706 capture
+     - -9.6 capture
+     - +0.079 func, -1.305 shift
+     - 0
+     - 98 router, 20 KLayout
+     - 510,938 (44,999 cells)
