@@ -9,29 +9,30 @@ reads on its own port. Four asynchronous clocks (`clk_smp` 90 MHz,
 38,000 cells, three modes (`func`, `shift`, `capture`). The block is one flat
 level, `kcal`.
 
-![placed layout](runs/place-1.png)
+![routed layout](runs/route-1.png)
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
-and the flow through placement are in place; clock trees, routing, GDS and
-the whole sign-off run are still open (see the table below and
-`signoff/pending`).
+and the flow to GDS are in place, and the first whole sign-off has run
+([signoff-1](runs/signoff-1.rst)): 18 checks pass, and the open items stand
+in `signoff/pending` with their figures.
 
 ## Targets and measured results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clocks at ss 1.60 V 100 C with OCV | 11.111 / 12.5 / 20 / 40 ns | placed setup slack +1.475 ns (`clk_smp`), +1.741 ns (`clk_core`), +3.709 ns (`hclk`), estimate | `25e85f4`, [place-1](runs/place-1.rst) |
-| setup uncertainty, hold margin | 3% of period, 50 ps | in the SDC of every mode; early sign-off passes | `25e85f4`, `make signoff-early` |
-| port budgets | ADC 4.4 ns, map 6.0 ns, AHB 11 ns, scan 16 ns | in the SDC by `at_mean_arrival`; early sign-off passes; not yet timed on a routed layout | `25e85f4` |
-| map read latency | data 3 `clk_core` cycles after the address | exactly 3 on every read of every bench run | `bb17f87`, bench |
-| map bank swap | at most 1,200 `clk_core` cycles after the sweep's last sample | 1,165 (worst of the workload) | `bb17f87`, bench run `workload` |
-| insertion delay, skew | 3.5 ns, 0.6 ns per domain and mode | not yet measured (no clock tree) | |
-| crossing data bits | one destination period | bounded by `set_max_delay` in the SDC; delays not yet measured on a layout | |
+| clocks at ss 1.60 V 100 C with OCV | 11.111 / 12.5 / 20 / 40 ns | routed, extracted: func setup +0.327 ns, hold +0.079 ns (ff); capture setup -1.706 ns and shift hold -1.305 ns are open | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
+| setup uncertainty, hold margin | 3% of period, 50 ps | in the SDC of every mode; sign-off's sdc check passes | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
+| port budgets | ADC 4.4 ns, map 6.0 ns, AHB 11 ns, scan 16 ns | in the SDC by `at_mean_arrival`; sign-off's sdc and constrained checks pass; register skew at the ports 1.04 ns | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
+| map read latency | data 3 `clk_core` cycles after the address | exactly 3 on every read of every bench run, also at gate level | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
+| map bank swap | at most 1,200 `clk_core` cycles after the sweep's last sample | 1,165 (worst of the workload) | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
+| insertion delay, skew | 3.5 ns, 0.6 ns per domain and mode | insertion 4.76 / 6.18 / 3.73 ns (smp / core / ahb, func), open; skew 0.25 / 0.45 / 0.22 ns | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
+| crossing data bits | one destination period | 53 crossings, 526 endpoints within their bounds (`make check-crossings`, placed layout) | `6ca2671`, [verification](doc/verification.rst) |
 | outline | 1.6:1, 45% starting utilization | 1.599:1, 44.9% | `25e85f4`, [synth-1](runs/synth-1.rst) |
-| signal and supply layers | met1 to met4 | set in the flow; not yet routed | |
-| static IR drop | 3% per rail | not yet run | |
-| size | about 38,000 cells | 37,208 at synthesis (`FIT_MACS` 1) | [synth-1](runs/synth-1.rst) |
-| sign-off | SIGNOFF PASS in all three modes | lock, design and bench pass; the whole run is not yet made | `bb17f87` |
+| signal and supply layers | met1 to met4 | routed on met1 to met4, nothing on met5 | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
+| static IR drop | 3% per rail | not measured: the SRAM rings are not yet joined to the block grid | [signoff-1](runs/signoff-1.rst) |
+| size | about 38,000 cells | 37,208 at synthesis (`FIT_MACS` 1), 44,999 placed | [synth-1](runs/synth-1.rst), [signoff-1](runs/signoff-1.rst) |
+| function | bench, gate-level runs, mutants, coverage | bench and gate-level runs pass; mutants 29/30 and 17/20; coverage 99.5% lines, 99.1% branches | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
+| sign-off | SIGNOFF PASS in all three modes | SIGNOFF FAIL: 18 checks pass, 12 open | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
 
 Flat timing across a hierarchy does not apply: the block is implemented flat
 as one level.
