@@ -9,7 +9,7 @@ CONFIG  := signoff/kcal.toml
 
 include model/model.mk
 include flow/flow.mk
-include scripts/checks.mk
+include flow/handoff.mk
 
 .PHONY: help test check-lock bench bench-ci signoff-early signoff clean
 

@@ -106,9 +106,46 @@ directly.
 Power
 -----
 
-Supply pins ``VPWR`` and ``VGND`` are straps on met4. The chip's met5 grid
+Supply pins ``VDD`` and ``VSS`` are straps on met4. The chip's met5 grid
 must cross them at a pitch of 200 um or less, with a via stack at every
 crossing. The static IR drop analysis of the block feeds the grid only at
 those crossings and assumes 6 mW for each 512x32 macro and 4 mW for each
 256x32 macro. The block is held to 3% drop per rail on its own, so the chip's
 grid must keep its own drop within what is left of the chip's budget.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into ``build/handoff``
+from the final database, and reads each of them back. It takes about a
+minute; ``make -j3 handoff THREADS=1`` writes the three corners side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``kcal.gds``
+     - layout with the SRAMs and cells merged in
+   * - ``kcal.lef``
+     - abstract with signal pins on met2 and met3, supply pins ``VDD`` and
+       ``VSS`` on met4, and met1 to met4 blocked over the whole block
+   * - ``kcal.v``, ``kcal_pg.v``
+     - routed netlist without and with supply connections, taps and fill
+       left out
+   * - ``kcal_ss_100C_1v60.lib``, ``kcal_tt_025C_1v80.lib``,
+       ``kcal_ff_n40C_1v95.lib``
+     - timing views of the functional mode, with maximum, nominal and
+       minimum RC
+   * - ``kcal_ss_100C_1v60.spef`` and the other corners
+     - extracted parasitics of the netlist
+   * - ``kcal_func.sdc``, ``kcal_shift.sdc``, ``kcal_capture.sdc``
+     - constraints of each mode in one file
+
+Each timing view is written with only its own corner loaded and without
+input drivers, so you must time the block's inputs with the drivers of your
+own top. The SRAMs have a typical view only, so their arcs are estimates at
+every corner. The views leave out the bounds on the crossings and resets and
+give ``scan_out`` no arc, because it is 0 in the functional mode. The mode
+files count port budgets from a named register of the routed netlist, so use
+them to time the block flat with ``kcal.v`` and its parasitics.
