@@ -69,18 +69,20 @@ pass says so.
      - serious
      - Larger outline and a south passage of at least 130 um; two beats if
        global routing still overflows.
-     - first global route, recorded in ``runs/``
+     - first global route (``runs/place-1``): the passage is not among the
+       hot spots; the routed layout (``runs/signoff-1``) has no overflow
    * - DR-8
      - Seed conversion on narrow units put the swap at about 1,203 cycles.
      - serious
      - 24 x 18 units with coefficients rounded to 24 bits, one pass per
        product.
-     - bench run ``workload``: ``FIGURE swap_cycles``
+     - bench run ``workload``: ``FIGURE swap_cycles`` 1,165 with one unit,
+       held to 1,200 by sign-off's goal
    * - DR-9
      - The outline reached 45% only by counting keep-outs as room for cells.
      - serious
      - Utilization is counted over the core less macros and keep-outs.
-     - floorplan check in CI
+     - floorplan check in CI (44.9% at synthesis, 1.599:1)
    * - DR-10
      - With the window selected ahead of the Hilbert filter, the first 15
        window samples used the previous sweep.
@@ -104,7 +106,7 @@ pass says so.
      - The stated east-facing port-1 faces needed a column of 1,446 um.
      - minor
      - R0 and MX facing one gap that opens east.
-     - floorplan check in CI: macro orientation
+     - floorplan check in CI (44.9% at synthesis, 1.599:1): macro orientation
    * - SR-1
      - The swap time moved with ``WINDOW_START``, so a resampler pass
        starting at a sweep boundary could read two maps.
