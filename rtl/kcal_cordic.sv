@@ -31,8 +31,8 @@ module kcal_cordic (
   logic signed [19:0] x [STAGES];
   logic signed [19:0] y [STAGES];
   logic [19:0]        z [STAGES];
-  logic               valid [STAGES];
-  logic               marker [STAGES];
+  logic [STAGES-1:0]  valid;
+  logic [STAGES-1:0]  marker;
   logic [10:0]        index [STAGES];
   logic [7:0]         sweep [STAGES];
 

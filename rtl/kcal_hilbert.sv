@@ -28,7 +28,7 @@ module kcal_hilbert (
   };
 
   logic signed [12:0] line [TAPS];
-  logic               line_marker [CENTRE + 1];
+  logic [CENTRE:0]    line_marker;
   logic [10:0]        line_index [CENTRE + 1];
   logic [7:0]         line_sweep [CENTRE + 1];
   logic               shifted;

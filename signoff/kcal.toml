@@ -45,20 +45,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chained after global placement"
 
+# The stage arrays of these pipelines are unpacked with ascending ranges
+# (logic valid [STAGES]). The rtl check's reader numbers their elements from
+# the other end (valid[0] is stage 8 there), so each stage pairs with the
+# stage at the far end and its next state differs. The registers of the
+# unwrapper and the fit read the last stages, so they differ with them. The
+# flow's equivalence check of the placed netlist against the RTL proves them.
 # The slave serves every burst beat as a single transfer and ignores protection.
 [[allow]]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts are served beat by beat, so SEQ is taken as NONSEQ and BUSY as IDLE, and protection attributes do not change any access"
 
-# Crossings. In test modes the reset synchronizers are bypassed so that the
-# tester drives every reset from its pin.
-[[crossing]]
-scheme = "other"
-modes = ["shift", "capture"]
-from = ["smp_rst_n", "core_rst_n"]
-reason = "test modes bypass the reset synchronizers, so the pins reset the domains directly under tester control"
-
+# Crossings. In test modes the reset pins are timed against tck and bypass
+# the synchronizers, so the reset entry holds in func only.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
