@@ -40,16 +40,18 @@ set_output_delay {*}$tck_outside -max 11.0 $ahb_outputs
 set_output_delay {*}$tck_outside -min 0.0 $ahb_outputs
 
 # Test pins on tck
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$tck_outside -max 16.0 $test_inputs
 set_input_delay {*}$tck_outside -min 0.0 $test_inputs
 set_output_delay {*}$tck_outside -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$tck_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # scan_in feeds only the scan data input of each chain's first flop, which
-# scan_en deselects in this mode. That input is sampled by the domain's own
-# clock, so bound the path, as a crossing from tck, within the longest bound
-# allowed and cut its hold check.
+# scan_en deselects in this mode, so no register samples it. Time it as an
+# asynchronous input, without an input delay, bound within the longest
+# bound allowed and with its hold check cut. With the 16 ns tester budget
+# on tck, counted from the tree of the hclk registers that tck runs here, the
+# bound would leave less than the scan setup time.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 

@@ -116,11 +116,12 @@ for {set round 1} {$round <= $TAP_PAD_ROUNDS} {incr round} {
 set_dont_touch [get_cells -quiet clock_tap_*_pad*]
 detailed_placement
 
-# Time the ports against the built tree
+# Time the ports against the built tree, in every mode
 set ::clock_tree_built 1
-read_constraints
+read_all_modes
 
-# Repair setup at the slow corner and hold at the fast one, then legalize
+# Repair setup at the slow corner and hold at the fast one, in every mode,
+# then legalize
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN

@@ -4,10 +4,9 @@ set FLOW_CORNERS 1
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 read_stage route
-set_propagated_clock [all_clocks]
+read_all_modes
 
-# Time the routed wires at both corners
-set_extraction_rules_file $EXTRACTION_RULES
+# Time the routed wires at both corners and in every mode
 extract_parasitics -for_timing
 file mkdir $BUILD_DIR/eco
 set report [open $BUILD_DIR/eco/before.rpt w]

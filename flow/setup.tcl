@@ -9,6 +9,13 @@ if {[info exists ::env(FLOW_TRIAL_SETTINGS)]} {
 
 source [file join [file dirname [info script]] checks.tcl]
 
+# Take the wire values from the kit's sign-off rules at maximum RC, and the
+# cut resistance that sign-off gives the vias. The platform's rules read
+# about half of sign-off's capacitance. The fast corner gets the same
+# values, since estimates and repairs take one set of rules.
+set EXTRACTION_RULES $PDK_DIR/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set VIA_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # Read the slow corner, the SRAM views with it, and the fast corner too for
 # the stages that repair hold
 if {[info exists ::FLOW_CORNERS] && $::FLOW_CORNERS} {
@@ -29,12 +36,57 @@ if {[info exists ::FLOW_CORNERS] && $::FLOW_CORNERS} {
 proc read_constraints {} {
   read_sdc $::SDC_FILE
   source $::RC_FILE
+  set_extraction_rules_file -flow $::EXTRACTION_RULES
   set_dont_use $::DONT_USE_CELLS
+}
+
+# Read the constraints of every sign-off mode, each with its own scenes, so
+# that repairs see shift and capture paths too. The functional mode takes
+# over the first scenes (slow and fast), and is left as the mode of commands.
+set FLOW_MODES {func constraints/func.sdc capture constraints/capture.sdc shift constraints/shift.sdc}
+proc read_all_modes {} {
+  set corners [lmap scene [get_scenes] {get_name $scene}]
+  set libraries {}
+  foreach corner $corners {
+    set files [expr {$corner eq "fast" ? $::FAST_LIB_FILES : $::LIB_FILES}]
+    dict set libraries $corner [lmap file $files {
+      get_name [lindex [get_libs -filter "filename == $file"] 0]
+    }]
+  }
+  foreach {mode sdc_file} $::FLOW_MODES {
+    set_mode $mode
+    if {$mode ne "func"} {
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
+      }
+    }
+    read_sdc -mode $mode $sdc_file
+    set_propagated_clock [all_clocks]
+  }
+
+  # Read shift once more. On the first reading its tck port budgets found no
+  # arrival at the tree and fell back to the bare clock, 4 ns early.
+  set_mode shift
+  read_sdc -mode shift constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
+  source $::RC_FILE
+  set_extraction_rules_file -flow $::EXTRACTION_RULES
+  set_dont_use $::DONT_USE_CELLS
+}
+
+# Give the cuts sign-off's resistance, in ohms a cut
+proc set_via_resistance {} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::VIA_RESISTANCE {
+    [$tech findLayer $layer] setResistance $ohms
+  }
 }
 
 # Open the database that a stage left
 proc read_stage {stage} {
   read_db $::BUILD_DIR/$stage/$::DESIGN_NAME.odb
+  set_via_resistance
   read_constraints
   set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER \
     -clock $::MIN_CLK_ROUTING_LAYER-$::MAX_ROUTING_LAYER

@@ -13,20 +13,18 @@ set roots {
   ahb u_ahb_root_mux.u_cell
 }
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
-foreach lib $LIB_FILES {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] .. flow setup.tcl]
 read_db $db_file
+set_via_resistance
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $RC_FILE
+set_extraction_rules_file -flow $EXTRACTION_RULES
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   puts "clock_report: $mode, parasitics from $::env(CLOCK_SPEF)"
 } elseif {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
-  set_extraction_rules_file $EXTRACTION_RULES
   extract_parasitics -for_timing
   puts "clock_report: $mode, parasitics extracted from the routed wires"
 } else {
@@ -50,7 +48,7 @@ proc tree_sinks {root} {
       set load [$iterm getInst]
       if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$} [[$load getMaster] getName]]} {
         foreach output [$load getITerms] {
-          if {[$output isOutputSignal]} {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
           }
         }
