@@ -46,3 +46,12 @@ estimates.
      - 0
      - 98 router, 20 KLayout
      - 510,938 (44,999 cells)
+   * - :doc:`clock-1`
+     - ``24a8508``
+     - clock tree, three attempts
+     - see record
+     -
+     -
+     -
+     -
+     -
