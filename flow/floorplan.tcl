@@ -79,7 +79,7 @@ set channel_a [expr {$channels * $CHANNEL_A_SHARE / ($CHANNEL_A_SHARE + $CHANNEL
 if {$channels < 2 * (2 * $halo + $MIN_ROW_WIDTH)} {
   error "floorplan: channels of [format %.1f $channels] um are too narrow"
 }
-set basis_x $core_x0
+set basis_x [expr {$core_x0 + $BASIS_TRACK_SHIFT}]
 set phase_x [expr {$core_x0 + $basis_width + $channel_a}]
 set east_x [expr {$core_x1 - $CHANNEL_E_WIDTH - $phase_width}]
 

@@ -228,4 +228,5 @@ PROJECT_CHECKS := clock-report-bad clock-report
 -include scripts/checks.mk
 signoff: layout
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS)
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) checks checks-bad CHECK_DEPS= \
+	  CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DEF=$(BUILD)/final/$(TOP).def

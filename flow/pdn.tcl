@@ -17,6 +17,46 @@ tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME \
   -halo_width_x $halo -halo_width_y $halo -row_min_width $MIN_ROW_WIDTH
 global_connect
 
+# Stop the straps short of the SRAM port edges, where the router needs room
+# to reach the met4 pins, and out of the corridors of the ring stubs below.
+# pdngen respects these obstructions, which are gone before routing.
+set met4 [[ord::get_db_tech] findLayer met4]
+set strap_gap [ord::microns_to_dbu $SRAM_STRAP_GAP]
+set corridor_depth [ord::microns_to_dbu [expr {$SRAM_BAR_OFFSET_VDD + $SRAM_BAR_WIDTH + 1}]]
+set corridor_margin [ord::microns_to_dbu 0.5]
+set strap_stops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend strap_stops [odb::dbObstruction_create $block $met4 [$box xMin] [expr {[$box yMin] - $strap_gap}] \
+    [$box xMax] [$box yMin]]
+  lappend strap_stops [odb::dbObstruction_create $block $met4 [$box xMin] [$box yMax] \
+    [$box xMax] [expr {[$box yMax] + $strap_gap}]]
+  foreach pin_name {vccd1 vssd1} {
+    foreach mpin [[$master findMTerm $pin_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $met4} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set x1 [$shape xMax]
+        if {[$inst getOrient] in {MY R180}} {
+          lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+        }
+        set x0 [expr {[$box xMin] + $x0 - $corridor_margin}]
+        set x1 [expr {[$box xMin] + $x1 + $corridor_margin}]
+        lappend strap_stops [odb::dbObstruction_create $block $met4 $x0 [expr {[$box yMin] - $corridor_depth}] \
+          $x1 [$box yMin]]
+        lappend strap_stops [odb::dbObstruction_create $block $met4 $x0 [$box yMax] \
+          $x1 [expr {[$box yMax] + $corridor_depth}]]
+      }
+    }
+  }
+}
+
 # Build met1 rails and met4 straps, the straps being the block's supply pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $PDN_STRAP_LAYER
@@ -25,53 +65,156 @@ add_pdn_stripe -grid core -layer $PDN_STRAP_LAYER -width $PDN_STRAP_WIDTH \
   -pitch $PDN_STRAP_PITCH -offset $PDN_STRAP_OFFSET
 add_pdn_connect -grid core -layers [list met1 $PDN_STRAP_LAYER]
 pdngen
+foreach obstruction $strap_stops {
+  odb::dbObstruction_destroy $obstruction
+}
 
-# The SRAM rings lie inside an obstruction that no wire of met4 or below may
-# enter, so only the chip's met5 grid can reach them. Make each ring side on
-# met4 a supply pin of the block, over a wire of its net.
-set strap_layer [[ord::get_db_tech] findLayer $PDN_STRAP_LAYER]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set orient [$inst getOrient]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$net isSpecial]} {
-      continue
+# Tie each SRAM ring to the core straps through the keep-out. The met3 ring
+# sides lie behind thin obstruction strips of the LEF, which have no metal in
+# the GDS, while the met4 ring sides run out to both port edges between the
+# corner and the first signal pin. A met4 stub carries each side out of the
+# macro onto a short met3 bar, which crosses the nearest straps of its net.
+# The bars stay near the corners to leave the gaps' met3 tracks to the buses.
+set tech [ord::get_db_tech]
+set met3 [$tech findLayer met3]
+set via34 [$tech findVia M3M4_PR]
+set bar_width [ord::microns_to_dbu $SRAM_BAR_WIDTH]
+set bar_reach [ord::microns_to_dbu $SRAM_BAR_REACH]
+set ring_width [ord::microns_to_dbu 1.74]
+set spacing [ord::microns_to_dbu 0.4]
+set via_pitch [ord::microns_to_dbu 0.4]
+set via_margin [ord::microns_to_dbu 0.2]
+set core [$block getCoreArea]
+
+# Keep the bars inside the keep-out, clear of the rails' via stacks
+set bar_limit [ord::microns_to_dbu [expr {$halo - 4}]]
+
+# Fill the overlap of two boxes with single via3 cuts
+proc add_vias {wire box_a box_b} {
+  lassign $box_a ax0 ay0 ax1 ay1
+  lassign $box_b bx0 by0 bx1 by1
+  set cuts 0
+  for {set x [expr {max($ax0, $bx0) + $::via_margin}]} {$x <= min($ax1, $bx1) - $::via_margin} {incr x $::via_pitch} {
+    for {set y [expr {max($ay0, $by0) + $::via_margin}]} {$y <= min($ay1, $by1) - $::via_margin} {incr y $::via_pitch} {
+      odb::dbSBox_create $wire $::via34 $x $y STRIPE
+      incr cuts
     }
-    set bterm [$block findBTerm [$net getName]]
-    set wire [odb::dbSWire_create $net ROUTED]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] ne $PDN_STRAP_LAYER} {
-          continue
-        }
-        set x0 [$shape xMin]
-        set x1 [$shape xMax]
-        set y0 [$shape yMin]
-        set y1 [$shape yMax]
-        if {$orient in {MX R180}} {
-          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-        }
-        if {$orient in {MY R180}} {
-          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-        }
-        set x0 [expr {$x0 + [$box xMin]}]
-        set x1 [expr {$x1 + [$box xMin]}]
-        set y0 [expr {$y0 + [$box yMin]}]
-        set y1 [expr {$y1 + [$box yMin]}]
-        odb::dbSBox_create $wire $strap_layer $x0 $y0 $x1 $y1 STRIPE
-        set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $strap_layer $x0 $y0 $x1 $y1
-        $pin setPlacementStatus FIRM
+  }
+  return $cuts
+}
+
+# Tell whether two boxes come closer than the spacing
+proc too_close {box_a box_b} {
+  lassign $box_a ax0 ay0 ax1 ay1
+  lassign $box_b bx0 by0 bx1 by1
+  expr {$bx0 < $ax1 + $::spacing && $bx1 > $ax0 - $::spacing && $by0 < $ay1 + $::spacing && $by1 > $ay0 - $::spacing}
+}
+
+# Collect the core straps
+set straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $met4} {
+        dict lappend straps $net_name [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
       }
     }
   }
 }
+
+set bar_offsets [dict create VDD [ord::microns_to_dbu $SRAM_BAR_OFFSET_VDD] VSS [ord::microns_to_dbu $SRAM_BAR_OFFSET_VSS]]
+set stub_count 0
+set cut_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set height [$master getHeight]
+  set width [$master getWidth]
+  foreach {pin_name net_name} {vccd1 VDD vssd1 VSS} {
+    set net [$block findNet $net_name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    set offset [dict get $bar_offsets $net_name]
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set joined 0
+
+    # Take each upright ring side to both port edges
+    foreach mpin [[$master findMTerm $pin_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $met4} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set x1 [$shape xMax]
+        foreach edge {bottom top} {
+          if {$edge eq "bottom"} {
+            set stub [list $x0 [expr {-$offset - $bar_width}] $x1 [expr {[$shape yMin] + $ring_width}]]
+            set bar_y [list [expr {-$offset - $bar_width}] [expr {-$offset}]]
+          } else {
+            set stub [list $x0 [expr {[$shape yMax] - $ring_width}] $x1 [expr {$height + $offset + $bar_width}]]
+            set bar_y [list [expr {$height + $offset}] [expr {$height + $offset + $bar_width}]]
+          }
+
+          # Move the stub and bar into place
+          set placed {}
+          foreach local [list $stub [list [expr {$x0 - $bar_reach}] [lindex $bar_y 0] [expr {$x1 + $bar_reach}] [lindex $bar_y 1]]] {
+            lassign $local lx0 ly0 lx1 ly1
+            if {$orient in {MX R180}} {
+              lassign [list [expr {$height - $ly1}] [expr {$height - $ly0}]] ly0 ly1
+            }
+            if {$orient in {MY R180}} {
+              lassign [list [expr {$width - $lx1}] [expr {$width - $lx0}]] lx0 lx1
+            }
+            lappend placed [list [expr {max($lx0 + [$box xMin], [$core xMin], [$box xMin] - $bar_limit)}] \
+              [expr {$ly0 + [$box yMin]}] \
+              [expr {min($lx1 + [$box xMin], [$core xMax], [$box xMax] + $bar_limit)}] [expr {$ly1 + [$box yMin]}]]
+          }
+          lassign $placed stub_box bar_box
+
+          # Skip a stub that would meet a strap of the other net
+          set clear 1
+          foreach strap [dict get $straps $other] {
+            if {[too_close $stub_box $strap]} {
+              set clear 0
+            }
+          }
+          if {!$clear} {
+            puts "grid: [$inst getName] $pin_name $edge stub at [ord::dbu_to_microns [lindex $stub_box 0]] skipped beside a $other strap"
+            continue
+          }
+
+          # Join the bar to the straps that cross it
+          lassign $bar_box bx0 by0 bx1 by1
+          set crossings {}
+          foreach strap [dict get $straps $net_name] {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$sx0 >= $bx0 && $sx1 <= $bx1 && $sy0 <= $by0 && $sy1 >= $by1} {
+              lappend crossings $strap
+            }
+          }
+          if {![llength $crossings]} {
+            continue
+          }
+          odb::dbSBox_create $wire $met4 {*}$stub_box STRIPE
+          odb::dbSBox_create $wire $met3 {*}$bar_box STRIPE
+          incr cut_count [add_vias $wire $bar_box $stub_box]
+          foreach strap $crossings {
+            incr cut_count [add_vias $wire $bar_box $strap]
+          }
+          incr stub_count
+          incr joined
+        }
+      }
+    }
+    if {!$joined} {
+      error "grid: no stub joins [$inst getName] $pin_name to the $net_name straps"
+    }
+  }
+}
+puts "grid: $stub_count ring stubs and $cut_count via3 cuts join the SRAM rings to the straps"
 
 check_supplies
 write_stage grid

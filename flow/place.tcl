@@ -22,16 +22,29 @@ set feed_macro [dict get $phase [expr {[dict size $phase] - 1}]]
 set feed_x [expr {[ord::dbu_to_microns [[[dict get $phase 0] getBBox] xMin]] - [lindex $MACRO_PLACE_HALO 0] - $FEED_OFFSET}]
 set feed_y [expr {[ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]] - $FEED_OFFSET}]
 set feeds {}
+set fed_pins {}
 foreach iterm [$feed_macro getITerms] {
   if {![regexp $FEED_PINS [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
     continue
   }
   set pin "[$feed_macro getName]/[[$iterm getMTerm] getName]"
+  lappend fed_pins $pin $iterm
   lappend feeds [insert_buffer -buffer_cell $FEED_BUFFER -load_pins [get_pins $pin] \
     -location [list $feed_x [expr {$feed_y - 3 * [llength $feeds]}]] -buffer_name phase_feed -net_name phase_feed]
 }
+
+# Drive each fed pin again from beside the macro, so that the long feed wire
+# does not set the slew at the pin
+set feed_box [$feed_macro getBBox]
+set near_y [expr {[ord::dbu_to_microns [$feed_box yMax]] + [lindex $MACRO_PLACE_HALO 0] + 2}]
+foreach {pin iterm} $fed_pins {
+  set pin_box [$iterm getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  lappend feeds [insert_buffer -buffer_cell $FEED_BUFFER -load_pins [get_pins $pin] \
+    -location [list $pin_x $near_y] -buffer_name phase_near -net_name phase_near]
+}
 set_dont_touch $feeds
-puts "place: [llength $feeds] write pins of [$feed_macro getName] fed from the north"
+puts "place: [llength $feeds] buffers feed the write pins of [$feed_macro getName] from the north"
 
 # Stitch the chains by location, then buffer long nets and scan_en
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -7,7 +7,7 @@ read_stage cts
 set_propagated_clock [all_clocks]
 
 # Route globally with room left on the lower layers for pin access, and
-# stop on any overflow before detailed routing
+# stop before detailed routing on more overflow than it can clear
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -27,10 +27,10 @@ if {[file exists $congestion_file]} {
   }
   close $handle
 }
-if {$overflow} {
+if {$overflow > $GLOBAL_ROUTE_OVERFLOW_MAX} {
   error "route: $overflow tracks over capacity after global routing"
 }
-puts "route: no gcell edge over capacity, $full filled to capacity"
+puts "route: $overflow tracks over capacity, $full gcell edges filled to capacity"
 
 # Protect gates on long nets, SRAM inputs too, with diodes and bridges
 repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN

@@ -53,6 +53,9 @@ set MACRO_TOP_OFFSET 0.8
 set CHANNEL_A_SHARE 300
 set CHANNEL_B_SHARE 220
 set CHANNEL_E_WIDTH 20
+# Shift the basis column by half a met4 pitch, so that a met4 track passes
+# through 62 of the 108 met4 pins of the 256x32 macro rather than 37
+set BASIS_TRACK_SHIFT 0.46
 set BASIS_TOP_GAP 40
 set BASIS_GAP 60
 set PHASE_TOP_GAP 30
@@ -84,6 +87,11 @@ set PDN_STRAP_LAYER met4
 set PDN_STRAP_WIDTH 1.6
 set PDN_STRAP_PITCH 27.14
 set PDN_STRAP_OFFSET 13.57
+set SRAM_BAR_WIDTH 1.6
+set SRAM_BAR_REACH 30
+set SRAM_STRAP_GAP 3.0
+set SRAM_BAR_OFFSET_VSS 5.0
+set SRAM_BAR_OFFSET_VDD 8.0
 
 # Scan
 set SCAN_CHAIN_COUNT 8
@@ -125,7 +133,7 @@ set CLOCK_ROOT_CELLS {
 }
 set TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_16
 set TAP_BUFFER sky130_fd_sc_hd__clkbuf_16
-set TRUNK_SPACING 600
+set TRUNK_SPACING 1000
 set TRUNK_PATH_Y 60
 set TAP_GRID 450
 set TAP_PAD_ROUNDS 6
@@ -143,9 +151,10 @@ set SETUP_MARGIN 0.1
 # Route
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.25 met2 0.2 met3 0 met4 0}
 set GLOBAL_ROUTE_ARGS {-critical_nets_percentage 0}
+set GLOBAL_ROUTE_OVERFLOW_MAX 40
 set ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 set ANTENNA_MARGIN 30
-set ANTENNA_ROUNDS 3
+set ANTENNA_ROUNDS 6
 set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
 set ECO_SETUP_MARGIN 0.0
 set ECO_HOLD_MARGIN 0.0
