@@ -55,3 +55,12 @@ estimates.
      -
      -
      -
+   * - :doc:`signoff-2`
+     - ``468b73e``
+     - GDS and whole sign-off (FAIL, 4 items open)
+     - +0.384 (all modes)
+     - 0
+     - +0.067 (capture, ff)
+     - 0
+     - 0 router, 0 KLayout
+     - 520,739 (46,263 cells)
