@@ -9,30 +9,40 @@ reads on its own port. Four asynchronous clocks (`clk_smp` 90 MHz,
 38,000 cells, three modes (`func`, `shift`, `capture`). The block is one flat
 level, `kcal`.
 
-![routed layout](runs/route-1.png)
+![routed layout](runs/route-2.png)
 
-**Status: not signed off.** The RTL, testbench, reference model, constraints
-and the flow to GDS are in place, and the first whole sign-off has run
-([signoff-1](runs/signoff-1.rst)): 18 checks pass, and the open items stand
-in `signoff/pending` with their figures.
+**Status: not signed off.** The second whole sign-off
+([signoff-2](runs/signoff-2.rst)) passes 19 checks, timing in every mode
+and corner, DRC, LVS, the power grid and the function checks among them.
+Four items stay open in `signoff/pending` with their figures: one antenna
+net, the VDD drop at one SRAM, the load on the SRAM read-data pins, and the
+port-register skew in shift mode. The clock insertion delay of `clk_smp`
+and `clk_core` misses its target after three attempts
+([clock-1](runs/clock-1.rst)).
+
+**RTL freeze** is declared at commit `7a7a379`. From there on an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Targets and measured results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clocks at ss 1.60 V 100 C with OCV | 11.111 / 12.5 / 20 / 40 ns | routed, extracted: func setup +0.327 ns, hold +0.079 ns (ff); capture setup -1.706 ns and shift hold -1.305 ns are open | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
-| setup uncertainty, hold margin | 3% of period, 50 ps | in the SDC of every mode; sign-off's sdc check passes | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
-| port budgets | ADC 4.4 ns, map 6.0 ns, AHB 11 ns, scan 16 ns | in the SDC by `at_mean_arrival`; sign-off's sdc and constrained checks pass; register skew at the ports 1.04 ns | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
-| map read latency | data 3 `clk_core` cycles after the address | exactly 3 on every read of every bench run, also at gate level | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
-| map bank swap | at most 1,200 `clk_core` cycles after the sweep's last sample | 1,165 (worst of the workload) | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
-| insertion delay, skew | 3.5 ns, 0.6 ns per domain and mode | insertion 4.76 / 6.18 / 3.73 ns (smp / core / ahb, func), open; skew 0.25 / 0.45 / 0.22 ns | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
-| crossing data bits | one destination period | 53 crossings, 526 endpoints within their bounds (`make check-crossings`, placed layout) | `6ca2671`, [verification](doc/verification.rst) |
+| clocks at ss 1.60 V 100 C with OCV, hold at ff | 11.111 / 12.5 / 20 / 40 ns | routed, extracted: worst setup +0.384 ns, worst hold +0.067 ns over all modes and corners | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| setup uncertainty, hold margin | 3% of period, 50 ps | in the SDC of every mode; sign-off's sdc check passes | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| port budgets | ADC 4.4 ns, map 6.0 ns, AHB 11 ns, scan 16 ns | met in every mode; port-register skew within limits in func and capture, 1.33 ns against 1.2 ns on `tck` in shift (open) | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| map read latency | data 3 `clk_core` cycles after the address | exactly 3 on every read of every bench run, RTL and gate level | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| map bank swap | at most 1,200 `clk_core` cycles after the sweep's last sample | 1,165 (worst of the workload) | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| insertion delay | 3.5 ns per domain and mode | 5.48 ns (`clk_smp`), 5.93 ns (`clk_core`), open after three attempts; 3.37 ns (`hclk`) | `468b73e`, [clock-1](runs/clock-1.rst), [signoff-2](runs/signoff-2.rst) |
+| skew | 0.6 ns per domain and mode | 0.598 / 0.537 / 0.172 ns | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| crossing data bits | one destination period | 41 crossings, 506 endpoints within their bounds on the routed layout | `468b73e`, [signoff-2](runs/signoff-2.rst) |
 | outline | 1.6:1, 45% starting utilization | 1.599:1, 44.9% | `25e85f4`, [synth-1](runs/synth-1.rst) |
-| signal and supply layers | met1 to met4 | routed on met1 to met4, nothing on met5 | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
-| static IR drop | 3% per rail | not measured: the SRAM rings are not yet joined to the block grid | [signoff-1](runs/signoff-1.rst) |
-| size | about 38,000 cells | 37,208 at synthesis (`FIT_MACS` 1), 44,999 placed | [synth-1](runs/synth-1.rst), [signoff-1](runs/signoff-1.rst) |
-| function | bench, gate-level runs, mutants, coverage | bench and gate-level runs pass; mutants 29/30 and 17/20; coverage 99.5% lines, 99.1% branches | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
-| sign-off | SIGNOFF PASS in all three modes | SIGNOFF FAIL: 18 checks pass, 12 open | `7f03b79`, [signoff-1](runs/signoff-1.rst) |
+| signal and supply layers | met1 to met4 | routed on met1 to met4, nothing on met5 | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| static IR drop | 3% per rail | VDD 3.97% (open), VSS 2.43% | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| size | about 38,000 cells | 37,208 at synthesis (`FIT_MACS` 1), 46,263 placed | [synth-1](runs/synth-1.rst), [signoff-2](runs/signoff-2.rst) |
+| function | bench, gate-level runs, mutants, coverage | all pass: mutants 29/30 and 17/20, coverage 99.5% of lines and 99.1% of branches | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| controllers, scan, reset | two pulses per capture, chains intact, no unknown output | `make checks` passes on the routed netlist | `468b73e`, [signoff-2](runs/signoff-2.rst) |
+| sign-off | SIGNOFF PASS in all three modes | SIGNOFF FAIL: 19 checks pass, 4 items open | `468b73e`, [signoff-2](runs/signoff-2.rst) |
 
 Flat timing across a hierarchy does not apply: the block is implemented flat
 as one level.
@@ -46,12 +56,14 @@ as one level.
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make signoff` | every stage to GDS, then sign-off and the project's own checks |
+| `make handoff` | the hand-off views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts. The synthesis, layout, simulation and equivalence
 tools, their versions and which one runs each step are listed in
 [tools/README.rst](tools/README.rst). `build/` is scratch and is rebuilt from
-the committed files.
+the committed files. CI (`.ci/run`) runs `make test` and takes about
+10 minutes.
 
 ## Layout of the repository
 
