@@ -64,3 +64,12 @@ estimates.
      - 0
      - 0 router, 0 KLayout
      - 520,739 (46,263 cells)
+   * - :doc:`ir-1`
+     - see record
+     - trial: longer SRAM ring bars
+     - not timed
+     -
+     -
+     - 0
+     - 314 KLayout, 1 short
+     -
