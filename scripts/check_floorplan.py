@@ -286,7 +286,8 @@ def check_chains(check, design, directions, settings):
                 loads[net].append((inst, pin))
     port_net = {name: entry[0] for name, entry in design["pins"].items()}
     buffer = re.compile(r"__(clk)?(buf|inv|dlygate|dlymetal)")
-    inverter = re.compile(r"__(clk)?inv")
+    # bufinv is an inverting buffer, with output Y
+    inverter = re.compile(r"__(clk)?(buf)?inv")
     root = re.compile(settings["SCAN_ROOT_PATTERN"])
     first_stage = re.compile(settings["SCAN_FIRST_STAGE_PATTERN"])
     gate_master = settings["SCAN_OUT_GATE"]
