@@ -15,6 +15,123 @@ add_global_connection -net VSS -pin_pattern {^vssd1$} -ground
 # Cut the rows at the macro keep-outs and place the taps
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME \
   -halo_width_x $halo -halo_width_y $halo -row_min_width $MIN_ROW_WIDTH
+
+# Add rows, with taps, where the cutter left none between stacked macros and
+# beside their port edges. The registers that capture the read data must sit
+# at the pins. Rows keep GAP_ROW_KEEPOUT from a port edge, clear of the ring
+# bars and their vias.
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - [ord::microns_to_dbu $halo]}] \
+      [expr {[$box yMin] - [ord::microns_to_dbu $GAP_ROW_KEEPOUT]}] \
+      [expr {[$box xMax] + [ord::microns_to_dbu $halo]}] \
+      [expr {[$box yMax] + [ord::microns_to_dbu $GAP_ROW_KEEPOUT]}]]
+  }
+}
+set rows_at {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$row getSite]]
+}
+set first_row [lindex [$block getRows] 0]
+set site [$first_row getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set tap_master [[ord::get_db] findMaster $TAP_CELL_NAME]
+set tap_pitch [ord::microns_to_dbu $TAPCELL_DISTANCE]
+set min_row [ord::microns_to_dbu $MIN_ROW_WIDTH]
+set added_rows 0
+set added_taps 0
+for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+  set index [expr {($y - [$core yMin]) / $row_height}]
+  set orient [expr {$index % 2 ? "MX" : "R0"}]
+  # Take the free spans of this row slot
+  set spans [list [list [$core xMin] [$core xMax]]]
+  set taken {}
+  if {[dict exists $rows_at $y]} {
+    foreach entry [dict get $rows_at $y] {
+      lappend taken [lrange $entry 0 1]
+      set orient [lindex $entry 2]
+    }
+  }
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y < $y1 && $y + $row_height > $y0} {
+      lappend taken [list $x0 $x1]
+    }
+  }
+  foreach cut $taken {
+    lassign $cut cut0 cut1
+    set left {}
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$cut1 <= $x0 || $cut0 >= $x1} {
+        lappend left $span
+        continue
+      }
+      if {$cut0 > $x0} {
+        lappend left [list $x0 $cut0]
+      }
+      if {$cut1 < $x1} {
+        lappend left [list $cut1 $x1]
+      }
+    }
+    set spans $left
+  }
+  # Snap each span to the sites and fill it with a row and taps
+  foreach span $spans {
+    lassign $span x0 x1
+    set x0 [expr {[$core xMin] + (($x0 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set x1 [expr {[$core xMin] + (($x1 - [$core xMin]) / $site_width) * $site_width}]
+    if {$x1 - $x0 < $min_row} {
+      continue
+    }
+    set sites [expr {($x1 - $x0) / $site_width}]
+    odb::dbRow_create $block GAP_ROW_${index}_$added_rows $site $x0 $y $orient HORIZONTAL \
+      $sites $site_width
+    incr added_rows
+    set tap_width [$tap_master getWidth]
+    set taps [list $x0]
+    for {set x [expr {$x0 + $tap_pitch}]} {$x < $x1 - $tap_width} {incr x $tap_pitch} {
+      lappend taps [expr {$x - ($x - $x0) % $site_width}]
+    }
+    lappend taps [expr {$x1 - $tap_width}]
+    foreach x [lsort -unique -integer $taps] {
+      set tap [odb::dbInst_create $block $tap_master TAP_GAP_$added_taps]
+      $tap setOrient $orient
+      $tap setLocation $x $y
+      $tap setPlacementStatus FIRM
+      incr added_taps
+    }
+  }
+}
+puts "grid: $added_rows rows with $added_taps taps added beside the macro port edges"
+
+# Bring the keep-outs above and below each macro in to the new rows
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    set margin [ord::microns_to_dbu $halo]
+    if {[$box xMin] == [$macro xMin] - $margin && [$box yMin] == [$macro yMin] - $margin
+        && [$box xMax] == [$macro xMax] + $margin && [$box yMax] == [$macro yMax] + $margin} {
+      set keepout [ord::microns_to_dbu $GAP_ROW_KEEPOUT]
+      odb::dbBlockage_destroy $blockage
+      odb::dbBlockage_create $block [expr {[$macro xMin] - $margin}] [expr {[$macro yMin] - $keepout}] \
+        [expr {[$macro xMax] + $margin}] [expr {[$macro yMax] + $keepout}]
+      break
+    }
+  }
+}
 global_connect
 
 # Stop the straps short of the SRAM port edges, where the router needs room

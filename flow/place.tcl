@@ -13,6 +13,42 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Move each register that captures SRAM read data to the first row beside
+# its pin. The SRAM outputs drive 27.56 fF at most, so the wire must stay
+# within the gap band.
+set keepout [ord::microns_to_dbu [expr {$GAP_ROW_KEEPOUT + 0.5}]]
+set captures 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match dout* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set sinks [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    if {[llength $sinks] != 1} {
+      continue
+    }
+    set register [[lindex $sinks 0] getInst]
+    if {![regexp {__s?df} [[$register getMaster] getName]] || [$register getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set pin_y [expr {[$macro_box yMin] - $keepout - [[$register getMaster] getHeight]}]
+    } else {
+      set pin_y [expr {[$macro_box yMax] + $keepout}]
+    }
+    $register setLocation $pin_x $pin_y
+    incr captures
+  }
+}
+puts "place: $captures read-data registers moved to their SRAM pins"
+
 # Feed the write port of the last phase macro from the north end of channel
 # A, so that its bus runs east along the north edge. Left on the shared nets,
 # it crosses the phase column through the narrow gap between the port-0
@@ -48,6 +84,19 @@ puts "place: [llength $feeds] buffers feed the write pins of [$feed_macro getNam
 
 # Stitch the chains by location, then buffer long nets and scan_en
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffer every switching port, so that no port meets logic directly.
+# Clock ports and ports held constant by the functional mode are skipped.
+# test_mode and scan_en are constant in every mode.
+buffer_ports -inputs -outputs
+
+# Buffer the scan outputs too, which are constant in the functional mode
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^scan_out} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $FEED_BUFFER \
+      -buffer_name scan_out_buffer -net_name scan_out_port
+  }
+}
 estimate_parasitics -placement
 repair_design -case_ports
 

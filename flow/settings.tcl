@@ -82,6 +82,8 @@ set IO_PLACER_V met2
 # Power grid
 set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
 set TAPCELL_DISTANCE 14
+# Rows come within this of a macro's port edge, beyond the ring bars
+set GAP_ROW_KEEPOUT 16
 set PDN_RAIL_WIDTH 0.48
 set PDN_STRAP_LAYER met4
 set PDN_STRAP_WIDTH 1.6
@@ -103,7 +105,9 @@ set SCAN_BAND_HEIGHT 40
 
 # Placement
 set PLACE_DENSITY 0.50
-set GLOBAL_PLACEMENT_ARGS {-random_seed 2}
+# Seed 2 overflowed the gap between the second and third phase macros by
+# 114 tracks once the ports were buffered
+set GLOBAL_PLACEMENT_ARGS {-random_seed 3}
 set PLACE_REPAIR_TIMING 1
 set FEED_PINS {^(din0|addr0|wmask0)\[}
 set FEED_BUFFER sky130_fd_sc_hd__buf_4
@@ -158,4 +162,5 @@ set ANTENNA_ROUNDS 6
 set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
 set ECO_SETUP_MARGIN 0.0
 set ECO_HOLD_MARGIN 0.0
+set ECO_DESIGN_ARGS {-case_ports -slew_margin 10 -cap_margin 10}
 set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -217,12 +217,13 @@ def check_macros(check, design, sizes, settings):
 def check_keepouts(check, design, sizes, settings):
     dbu = design["dbu"]
     halo = float(settings["MACRO_PLACE_HALO"].split()[0]) * dbu
+    edge = float(settings.get("GAP_ROW_KEEPOUT", settings["MACRO_PLACE_HALO"].split()[0])) * dbu
     boxes = []
     for name, (master, status, x, y, orient) in macros_of(design, sizes).items():
         w, h = sizes[master]
         if orient in ("W", "E", "FW", "FE"):
             w, h = h, w
-        boxes.append((name, x - halo, y - halo, x + w * dbu + halo, y + h * dbu + halo))
+        boxes.append((name, x - halo, y - edge, x + w * dbu + halo, y + h * dbu + edge))
     inside = []
     for name, (master, status, x, y, orient) in design["components"].items():
         if master.startswith("sky130_sram_") or master not in sizes:
@@ -233,7 +234,7 @@ def check_keepouts(check, design, sizes, settings):
                 inside.append(f"{name} by {macro}")
                 break
     check.result("keep-outs", not inside,
-                 f"no cell within {halo / dbu:.0f} um of a macro" if not inside
+                 f"no cell within {halo / dbu:.0f} um of a macro side or {edge / dbu:.0f} um of a port edge" if not inside
                  else f"{len(inside)} cells inside, such as {inside[0]}")
 
 
