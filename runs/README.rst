@@ -73,3 +73,12 @@ estimates.
      - 0
      - 314 KLayout, 1 short
      -
+   * - :doc:`signoff-3`
+     - ``3e4d056``
+     - GDS and whole sign-off (FAIL, 2 items open)
+     - +0.143 (all modes)
+     - 0
+     - +0.077 (all modes and corners)
+     - 0
+     - 0 router, 0 KLayout
+     - 520,791 (46,876 cells)
