@@ -120,11 +120,11 @@ sees each of them fail once on a bad input made from the good one.
 
    * - check
      - what it holds
-     - result on the placed netlist of the RTL at ``bb17f87``
+     - result on the routed netlist of ``3e4d056`` (``runs/signoff-3``)
    * - ``check-scan``
      - a pattern longer than every chain shifts intact through each of the
        eight chains, traced from the netlist
-     - pass: chains of 379 to 1,338 flops
+     - pass: 1,404 bits through chains of 379 to 1,340 flops
    * - ``check-occ``
      - two full-width pulses per capture in each fast domain and no runt,
        entering and leaving capture with the functional clock high and low,
@@ -136,7 +136,7 @@ sees each of them fail once on a bad input made from the good one.
    * - ``check-crossings``
      - every crossing bounded by at most one destination period, and its
        delay within the bound
-     - pass: 53 crossings, 526 endpoints
+     - pass: every crossing within its bound
 
 Not tested
 ----------
