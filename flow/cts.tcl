@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set halo [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 0]]
 
 # Buffer the clock ports ahead of the controllers, whose own flops would
-# otherwise hang on the bare port net
-foreach port {clk_smp clk_core} {
+# otherwise hang on the bare port net; tck feeds all three root muxes
+foreach port {clk_smp clk_core tck} {
   insert_buffer -net $port -buffer_cell $CLOCK_PORT_BUFFER \
     -buffer_name ${port}_port_buffer -net_name ${port}_port
 }

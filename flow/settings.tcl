@@ -110,7 +110,7 @@ set PLACE_DENSITY 0.50
 set GLOBAL_PLACEMENT_ARGS {-random_seed 3}
 set PLACE_REPAIR_TIMING 1
 set FEED_PINS {^(din0|addr0|wmask0)\[}
-set FEED_BUFFER sky130_fd_sc_hd__buf_4
+set FEED_BUFFER sky130_fd_sc_hd__buf_16
 set FEED_OFFSET 10
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4

@@ -15,4 +15,4 @@ kcal,power_mw,151.11
 kcal,setup_slack_ns,0.142723
 kcal,synth_cells,37290
 kcal,timed_endpoints,57407
-kcal,wire_length_um,2.9168e+06
+kcal,wire_length_um,2.8565e+06
