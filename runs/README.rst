@@ -82,3 +82,12 @@ estimates.
      - 0
      - 0 router, 0 KLayout
      - 520,791 (46,876 cells)
+   * - :doc:`signoff-4`
+     - ``f12844e``
+     - GDS and whole sign-off (FAIL, 2 items open)
+     - +0.293 (all modes)
+     - 0
+     - +0.076 (all modes and corners)
+     - 0
+     - 0 router, 0 KLayout
+     - 522,771 (46,641 cells)

@@ -1,7 +1,7 @@
 signoff-4: feed buffers and the tck port buffer, fourth whole sign-off
 ======================================================================
 
-Layout of commit ``signoff-4`` below (RTL of ``7a7a379``), ``make layout
+Layout of commit ``f12844e`` (RTL of ``7a7a379``), ``make layout
 THREADS=8``, then ``signoff run signoff/kcal.toml -j 8`` (run folder
 ``build/signoff/full4``), and ``--only routing --record`` to renew the wire
 length in ``runs/signoff.csv``, which moved by 2.1%. Verdict: SIGNOFF FAIL
