@@ -22,7 +22,7 @@ proc cell_library {corner} {
 
 # Inline the files that a committed SDC sources. With a dictionary of
 # resolved clock references, each 'set NAME [at_mean_arrival CLOCK]' is
-# dropped, every '{*}$NAME' takes its words and the outside helper is left
+# dropped, every '{*}$NAME' takes its words and the sourced arrival procedures are left
 # out, so that the file stands alone.
 proc flatten_sdc {path {references {}} {drop {}}} {
   set channel [open $path]
