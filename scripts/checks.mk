@@ -7,18 +7,18 @@ include tools/tools.mk
 endif
 
 # The layout under check. For a later stage give its netlist, chain report,
-# DEF and parasitics, and an empty CHECK_DEPS.
+# DEF and parasitics, and an empty CHECK_DEPS. The timed controller runs
+# need a routed database beside the DEF.
 CHECK_NETLIST ?= $(BUILD)/place/$(TOP).v
 CHECK_CHAINS ?= $(BUILD)/place/scan_chains.rpt
 CHECK_DEF ?= $(BUILD)/place/$(TOP).def
+CHECK_DB ?= $(CHECK_DEF:.def=.odb)
 CHECK_SPEF ?=
 CHECK_SDC ?= constraints/func.sdc
 CHECK_DEPS ?= $(BUILD)/place/$(TOP).odb
 CHECK_DIR := $(BUILD)/checks
 
 # Open tools
-VERILATOR ?= verilator
-YOSYS ?= yosys
 STA_RUN ?= openroad -no_splash -exit
 CHECK_TIMEOUT ?= 300
 
@@ -30,19 +30,24 @@ CHECK_LEFS := --lef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	--lef $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 CHECK_SRAMS := --sram-model tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
 	--sram-model tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
-CHECK_GATE_ARGS := $(CHECK_LEFS) $(CHECK_SRAMS) --liberty $(CHECK_PDK)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	--verilator "$(VERILATOR)" --yosys "$(YOSYS)" --timeout $(CHECK_TIMEOUT)
-CHECK_RTL_ARGS := --cells $(CHECK_PDK)/verilog/primitives.v --cells $(CHECK_PDK)/verilog/sky130_fd_sc_hd.v \
-	$(CHECK_SRAMS) --sim-run "$(SIM_RUN)" --timeout $(CHECK_TIMEOUT)
+CHECK_CELLS := --cells $(CHECK_PDK)/verilog/primitives.v --cells $(CHECK_PDK)/verilog/sky130_fd_sc_hd.v
+CHECK_GATE_ARGS := $(CHECK_LEFS) $(CHECK_CELLS) $(CHECK_SRAMS) \
+	--sim-build "$(SIM_VERILATE)" --sim-options "$(SIM_VERILATE_OPTIONS)" --timeout $(CHECK_TIMEOUT)
+CHECK_RTL_ARGS := $(CHECK_CELLS) $(CHECK_SRAMS) --sim-run "$(SIM_RUN)" --timeout $(CHECK_TIMEOUT)
+CHECK_TIMED_ARGS := --sim-timed "$(SIM_SDF_RUN)" --sim-annotated "$(SIM_SDF_APPLIED)"
+
+# Delays of the routed layout at the slow and fast corners
+CHECK_CORNERS := ss ff
+CHECK_SDF := $(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/sdf/$(TOP)_$(corner).sdf)
 
 # Run the crossing script on one DEF and SDC: $(call crossing_run,DEF,SDC,REPORT)
 crossing_run = CROSSING_DEF=$(1) CROSSING_SDC=$(2) CROSSING_SPEF=$(CHECK_SPEF) CROSSING_REPORT=$(3) \
 	CROSSING_RESETS="smp_rst_n core_rst_n ahb_hresetn" \
 	BUILD_DIR=$(BUILD) timeout $(CHECK_TIMEOUT) $(STA_RUN) scripts/crossing_bounds.tcl
 
-.PHONY: checks check-scan check-occ check-reset check-crossings checks-bad
+.PHONY: checks check-scan check-occ check-occ-delays check-reset check-crossings checks-bad
 
-checks: check-scan check-occ check-reset check-crossings
+checks: check-scan check-occ check-occ-delays check-reset check-crossings
 
 check-scan: $(CHECK_DEPS)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_GATE_ARGS) \
@@ -50,6 +55,19 @@ check-scan: $(CHECK_DEPS)
 
 check-occ: $(CHECK_DEPS)
 	python3 scripts/occ_capture.py $(CHECK_NETLIST) $(CHECK_GATE_ARGS) --build $(CHECK_DIR)/occ
+
+$(CHECK_DIR)/sdf/$(TOP)_%.sdf: $(CHECK_DB) scripts/write_sdf.tcl constraints/clocks.sdc
+	@mkdir -p $(@D)
+	@SDF_DB=$(CHECK_DB) SDF_CORNER=$* SDF_DIR=$(@D) BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/write_sdf.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+	@grep "^sdf:" $(@D)/$*.log
+
+check-occ-delays: $(CHECK_SDF)
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  echo "== clock controllers with the $$corner delays"; \
+	  python3 scripts/occ_capture.py $(CHECK_NETLIST) $(CHECK_GATE_ARGS) $(CHECK_TIMED_ARGS) \
+	    --sdf $(CHECK_DIR)/sdf/$(TOP)_$$corner.sdf --build $(CHECK_DIR)/occ_$$corner || status=1; \
+	done; exit $$status
 
 check-reset:
 	python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) --build $(CHECK_DIR)/reset
@@ -76,16 +94,20 @@ CHECK_BAD := $(CHECK_DIR)/bad
 BAD_SCAN = python3 scripts/scan_shift.py $(CHECK_BAD)/chain_break.v --chains $(CHECK_CHAINS) \
 	$(CHECK_GATE_ARGS) --build $(CHECK_BAD)/scan
 BAD_OCC = python3 scripts/occ_capture.py $(CHECK_BAD)/gate_forced.v $(CHECK_GATE_ARGS) --build $(CHECK_BAD)/occ
+BAD_OCC_TIMED = python3 scripts/occ_capture.py $(CHECK_BAD)/gate_forced.v $(CHECK_GATE_ARGS) $(CHECK_TIMED_ARGS) \
+	--sdf $(CHECK_DIR)/sdf/$(TOP)_$(1).sdf --build $(CHECK_BAD)/occ_$(1)
 BAD_RESET = python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) \
 	--replace rtl/kcal_map_port.sv=$(CHECK_BAD)/kcal_map_port.sv --build $(CHECK_BAD)/reset
 BAD_CROSSINGS = $(call crossing_run,$(CHECK_DEF),$(CHECK_BAD)/constraints/$(notdir $(CHECK_SDC)),$(CHECK_BAD)/crossings.rpt)
 
-checks-bad: $(CHECK_DEPS)
+checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
 	@mkdir -p $(CHECK_BAD)
 	@python3 scripts/bad_inputs.py chain $(CHECK_NETLIST) $(CHECK_BAD)/chain_break.v $(CHECK_LEFS) --chain 3
 	$(call expect_failure,scan,$(BAD_SCAN),^FAIL chain 3[ :])
 	@python3 scripts/bad_inputs.py gate $(CHECK_NETLIST) $(CHECK_BAD)/gate_forced.v --controller u_occ_core
 	$(call expect_failure,occ,$(BAD_OCC),^FAIL clk_core root)
+	$(call expect_failure,occ_ss,$(call BAD_OCC_TIMED,ss),^FAIL clk_core root)
+	$(call expect_failure,occ_ff,$(call BAD_OCC_TIMED,ff),^FAIL clk_core root)
 	@python3 scripts/bad_inputs.py reset rtl/kcal_map_port.sv $(CHECK_BAD)/kcal_map_port.sv --register map_ready
 	$(call expect_failure,reset,$(BAD_RESET),^FAIL map_ready)
 	@python3 scripts/bad_inputs.py bound constraints $(CHECK_BAD)/constraints --pattern u_result_chan.u_request_sync.stage1

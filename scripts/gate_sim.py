@@ -6,6 +6,9 @@ import shlex
 import subprocess
 import time
 
+# Take the functional view of the kit's cell models, without unit delays
+KIT_DEFINES = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
+
 
 class CheckError(Exception):
     pass
@@ -24,20 +27,6 @@ def run_command(command, log_path, timeout, cwd=None):
     return result.returncode, time.time() - start
 
 
-def cell_models(yosys, liberty, out_dir, timeout=120):
-    # Write Verilog models of the kit's cells from their Liberty functions
-    if not os.path.isfile(liberty):
-        raise CheckError(f"no Liberty file {liberty}")
-    os.makedirs(out_dir, exist_ok=True)
-    models = os.path.join(out_dir, "cells_liberty.v")
-    script = f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {models}"
-    command = shlex.split(yosys) + ["-q", "-p", script]
-    status, _ = run_command(command, os.path.join(out_dir, "cells_liberty.log"), timeout)
-    if status != 0 or not os.path.isfile(models):
-        raise CheckError(f"cell models not written from {liberty}, see {out_dir}/cells_liberty.log")
-    return models
-
-
 def file_digest(paths, extra):
     digest = hashlib.sha256(extra.encode())
     for path in paths:
@@ -46,22 +35,19 @@ def file_digest(paths, extra):
     return digest.hexdigest()
 
 
-def build(verilator, top, sources, out_dir, timeout, options=()):
-    # Verilate the netlist with its harness, unless an identical build exists.
-    # The C++ is compiled without optimization, which builds the whole netlist
-    # in a third of the time and still runs each harness in seconds.
+def build(command, top, sources, out_dir, timeout, options=()):
+    # Build the netlist with its harness, unless an identical build exists.
+    # The command names the top as {top} and the build folder as {folder}.
     for path in sources:
         if not os.path.isfile(path):
             raise CheckError(f"missing source {path}")
+    if not command:
+        raise CheckError("no simulator build command given")
     os.makedirs(out_dir, exist_ok=True)
     object_dir = os.path.join(out_dir, "obj")
     binary = os.path.join(object_dir, top)
-    command = shlex.split(verilator) + [
-        "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps",
-        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
-        "--x-initial", "unique", "--x-assign", "unique",
-        "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-        "--top-module", top, "-Mdir", object_dir, "-o", top, *options, *sources]
+    words = [word.format(top=top, folder=object_dir) for word in shlex.split(command)]
+    command = words + [*options, *sources]
     stamp = os.path.join(out_dir, "build.sha")
     digest = file_digest(sources, " ".join(command))
     if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == digest:
@@ -69,7 +55,7 @@ def build(verilator, top, sources, out_dir, timeout, options=()):
         return binary, 0.0
     if os.path.isfile(stamp):
         os.remove(stamp)
-    print(f"build: verilating {top} with {len(sources)} sources")
+    print(f"build: {top} with {len(sources)} sources")
     status, seconds = run_command(command, os.path.join(out_dir, "build.log"), timeout)
     if status != 0 or not os.path.isfile(binary):
         raise CheckError(f"build of {top} failed, see {out_dir}/build.log")
@@ -79,8 +65,8 @@ def build(verilator, top, sources, out_dir, timeout, options=()):
     return binary, seconds
 
 
-def simulate(binary, plusargs, log_path, timeout):
+def simulate(binary, run_options, plusargs, log_path, timeout):
     # Run the harness from a random start state
-    command = [binary, "+verilator+rand+reset+2", "+verilator+seed+7", *plusargs]
+    command = [binary, *shlex.split(run_options), *plusargs]
     status, seconds = run_command(command, log_path, timeout)
     return status, open(log_path).read(), seconds

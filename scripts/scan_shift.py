@@ -13,7 +13,6 @@ import gate_sim
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 HARNESS = os.path.join(ROOT, "tests", "scan", "kcal_scan_tb.sv")
-CLOCK_GATE = os.path.join(ROOT, "tests", "cells", "sky130_clock_gate.v")
 
 SCAN_FLOP = re.compile(r"__sdf\w*_\d+$")
 
@@ -92,11 +91,13 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", required=True, help="chain report of the scan stitch")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the pin directions")
-    parser.add_argument("--liberty", required=True, help="Liberty for the cell models")
+    parser.add_argument("--cells", action="append", required=True, help="kit cell models")
     parser.add_argument("--sram-model", action="append", default=[], help="SRAM simulation models")
     parser.add_argument("--build", required=True, help="work folder")
-    parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
-    parser.add_argument("--yosys", default=os.environ.get("YOSYS", "yosys"))
+    parser.add_argument("--sim-build", default=os.environ.get("SIM_VERILATE", ""),
+                        help="simulator build command, with {top} and {folder}")
+    parser.add_argument("--sim-options", default=os.environ.get("SIM_VERILATE_OPTIONS", ""),
+                        help="options of the built simulation")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -104,7 +105,7 @@ def main():
     failures = []
     os.makedirs(args.build, exist_ok=True)
     try:
-        for path in [args.netlist, args.chains, *args.lef, *args.sram_model]:
+        for path in [args.netlist, args.chains, *args.lef, *args.cells, *args.sram_model]:
             if not os.path.isfile(path):
                 raise gate_sim.CheckError(f"missing input {path}")
 
@@ -140,17 +141,16 @@ def main():
             # that the simulation shows the break too
             lengths.append(len(flops) if not fault else (listed["flops"] if listed else 0))
 
-        # build the netlist with the kit's cells from Liberty
-        models = gate_sim.cell_models(args.yosys, args.liberty, args.build)
-        sources = [models, CLOCK_GATE, *args.sram_model, args.netlist, HARNESS]
-        binary, build_seconds = gate_sim.build(args.verilator, "kcal_scan_tb", sources,
-                                               args.build, args.timeout)
+        # build the netlist with the kit's cell models
+        sources = [*args.cells, *args.sram_model, args.netlist, HARNESS]
+        binary, build_seconds = gate_sim.build(args.sim_build, "kcal_scan_tb", sources, args.build,
+                                               args.timeout, options=gate_sim.KIT_DEFINES)
 
         # shift the patterns
         plusargs = [f"+length{index}={length}" for index, length in enumerate(lengths)]
         print(f"shift: {' '.join(plusargs)}")
-        status, text, run_seconds = gate_sim.simulate(binary, plusargs, os.path.join(args.build, "shift.log"),
-                                                      args.timeout)
+        status, text, run_seconds = gate_sim.simulate(binary, args.sim_options, plusargs,
+                                                      os.path.join(args.build, "shift.log"), args.timeout)
         for line in text.splitlines():
             if line.startswith(("PASS", "FAIL", "shift")):
                 print(line)

@@ -100,7 +100,8 @@ module kcal_occ_tb;
 
   kcal_occ_monitor #(
     .NAME        ("clk_smp root"),
-    .HALF_PERIOD (SMP_PERIOD / 2)
+    .HALF_PERIOD (SMP_PERIOD / 2),
+    .TOLERANCE   (`OCC_TOLERANCE)
   ) u_smp_monitor (
     .root    (smp_root),
     .scan_en (scan_en),
@@ -109,7 +110,8 @@ module kcal_occ_tb;
 
   kcal_occ_monitor #(
     .NAME        ("clk_core root"),
-    .HALF_PERIOD (CORE_PERIOD / 2)
+    .HALF_PERIOD (CORE_PERIOD / 2),
+    .TOLERANCE   (`OCC_TOLERANCE)
   ) u_core_monitor (
     .root    (core_root),
     .scan_en (scan_en),
