@@ -24,8 +24,7 @@ with_output_to_variable limits {report_check_types -max_slew -max_capacitance -v
 set limit_misses [regexp -all -line {VIOLATED} $limits]
 puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limit_misses limit misses"
 if {$setup < $ECO_SETUP_MARGIN || $hold < $ECO_HOLD_MARGIN || $limit_misses} {
-  repair_routed_timing -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN \
-    -extract_args {-for_timing} -design_args $ECO_DESIGN_ARGS
+  routed_repair $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN $ECO_DESIGN_ARGS
 
   filler_placement $FILL_CELLS
   global_connect
@@ -96,7 +95,7 @@ if {$limit_misses} {
   puts "eco: $changed cells new or changed on the test trees"
   global_route -end_incremental
   detailed_route -output_drc $BUILD_DIR/eco/drc.rpt -verbose 1
-  set markers [finish_route]
+  set markers [route_mend]
   puts "eco: $markers markers left"
   for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
     set antennas [check_antennas]
@@ -106,7 +105,7 @@ if {$limit_misses} {
     repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
     detailed_placement
     detailed_route -output_drc $BUILD_DIR/eco/drc.rpt -verbose 1
-    set markers [finish_route]
+    set markers [route_mend]
     puts "eco: round $round, $antennas antenna nets, $markers markers left"
   }
   filler_placement $FILL_CELLS

@@ -39,7 +39,7 @@ check_placement -verbose
 
 # Route in detail, then mend what is left
 detailed_route -output_drc $BUILD_DIR/route/drc.rpt -verbose 1
-set markers [finish_route]
+set markers [route_mend]
 puts "route: $markers markers left"
 
 # Repair the antennas that the detailed wires still break, and route the
@@ -53,7 +53,7 @@ for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
   repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
   detailed_placement
   detailed_route -output_drc $BUILD_DIR/route/drc.rpt -verbose 1
-  set markers [finish_route]
+  set markers [route_mend]
   puts "route: $markers markers left"
 }
 

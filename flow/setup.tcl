@@ -9,6 +9,9 @@ if {[info exists ::env(FLOW_TRIAL_SETTINGS)]} {
 
 source [file join [file dirname [info script]] checks.tcl]
 
+# Take the router's own steps from the tool folder
+source [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
+
 # Take the wire values from the kit's sign-off rules at maximum RC, and the
 # cut resistance that sign-off gives the vias. The platform's rules read
 # about half of sign-off's capacitance. The fast corner gets the same
