@@ -102,3 +102,8 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 [[goal]]
 figure = "bench_swap_cycles"
 max = 1200
+
+# Outline at RTL freeze: 45% starting utilization, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 3690000
