@@ -98,7 +98,8 @@
       "+test=ahb",
       "+test=disable",
       "+test=reject +gaps=1",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=round_trip"
     ],
     "timescale": "1ns/1ps"
   },

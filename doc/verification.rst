@@ -3,7 +3,7 @@ Verification
 
 The design is verified against the reference model in ``model/`` and this
 specification by a self-checking testbench, by sign-off's function checks,
-and by four checks of the project's own. This page says what each covers,
+and by five checks of the project's own. This page says what each covers,
 what was measured and what is still untested.
 
 Reference model and cases
@@ -69,79 +69,225 @@ on every cycle of every run.
      - reset pins acting directly, two capture pulses per capture in
        ``clk_core`` seen through the map port, register reads on capture
        pulses, ``scan_out`` low unless ``scan_en``
+   * - ``round_trip``
+     - after an AHB reset that leaves the acknowledge toggle of the
+       ``clk_smp`` event channel at 1, a result dropped by a core reset two
+       cycles after a window refused by the 64-sample rule; then four gate
+       rejections whose results reach ``clk_core`` within three cycles of
+       the end of the previous sweep's residual pass, so that two bank
+       releases and two ``clk_core`` events fall within one channel round
+       trip
+   * - ``saturate``
+     - 65,557 sweeps of 16 samples at ``WINDOW_START`` 15, each window
+       aborted by the next marker: ``COUNT_ABORT`` counts each abort up to
+       0xFFFE, reaches 0xFFFF, holds it through 20 more aborts with the
+       other counters at 0 and ``IRQ_STATUS`` at 2, and counts from 0 again
+       after a write
 
-The whole bench takes about 6 s in Verilator and also runs in the
+The twelve runs listed in ``design.json``, ``round_trip`` among them, take
+about 9 s together in Verilator. ``saturate`` is listed as an extra bench in
+``signoff/kcal.toml``, because the bench of ``design.json`` holds at most
+twelve runs. Sign-off counts it for mutants and coverage, but not in its
+bench check, at gate level or at a release, and it has not been run in the
 four-state simulator.
+``round_trip`` takes about 1 s. ``saturate`` takes 16 to 19 s on an idle
+machine and 25 to 31 s in ``build/ptests/ci`` on a loaded one, because a
+short sweep every 178 ns is the fastest legal source of events and 65,535
+of them are needed. The runs together therefore come close to the bench's
+budget of 40 s. The other per-cycle processes of the testbench wait while
+the short sweeps play.
 
 Sign-off function figures
 -------------------------
 
-From commit ``b46659b`` (``signoff run --only mutants`` and
-``--only coverage``):
+From ``signoff run --only lock,design,bench,mutants,coverage -j 3`` on
+commit ``c142a08``, without the two runs above (``build/ptests/base``) and
+with them (``build/ptests/ci``):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - bar
-     - measured
+     - without
+     - with
    * - mutants caught, all drawn
      - 26 of 30
      - 29 of 30
+     - 30 of 30
    * - mutants caught, control logic
      - 14 of 20
      - 17 of 20
+     - 19 of 20
    * - line coverage
      - 90%
-     - 99.5%
+     - 99.5% (1,408 of 1,415)
+     - 99.6% (1,410 of 1,415)
    * - branch coverage
      - 90%
-     - 99.1%
+     - 99.1% (574 of 579)
+     - 99.5% (576 of 579)
 
-Four drawn mutants survive. Three are in channel flops whose fault shows
-only when two events or two bank releases fall within one channel round
-trip (``u_release_chan.ack_toggle_seen``, ``u_core_event_chan.src_busy``,
-``u_smp_event_chan.ack_toggle`` after an AHB reset), which no stable case
-produces. The fourth (``u_smp.u_hilbert.in_valid`` stuck at 1 for the sweep
-tag) can only show with ``WINDOW_START`` 0, outside its range. The uncovered
-lines are the CORDIC amplitude saturation (not reachable with 16-bit inputs),
-a default state, a read-back branch that the slave never forwards, counter
-saturation (65,536 events take longer than the bench's time budget) and two
-bank releases within one round trip.
+At a release sign-off counts the bench of ``design.json`` alone, which
+gives the figures without the two runs.
+
+``round_trip`` catches the three channel mutants that survived without it.
+Each was first seen to fail on a copy of the RTL with that change.
+
+* ``u_release_chan.ack_toggle_seen`` stored inverted completes every second
+  release at once. The next release then overwrites the bank number before
+  ``clk_smp`` has captured it, one bank is never released, and every later
+  window meets that bank and is skipped as an overrun. Whether the capture
+  comes before or after the overwrite depends on the phase of the two
+  clocks, so the case puts four pairs one to three cycles on either side of
+  the pass end.
+* ``u_core_event_chan.src_busy`` never set sends each event without
+  waiting for the acknowledge, so an event one to three cycles behind
+  another overwrites it before ``hclk`` has captured it. On the copy the
+  counters read 8 gate and 1 residual rejections instead of 5 and 4.
+* ``u_smp_event_chan.ack_toggle`` not cleared by ``ahb_hresetn`` leaves the
+  source one acknowledge ahead after the AHB reset, so the abort overwrites
+  the overrun in flight. The abort is counted twice and the overrun not at
+  all.
+
+The remaining survivor, ``u_smp.u_hilbert.in_valid`` stuck at 1 as the
+enable of ``line_sweep``, changes no output under any input sequence, with
+any ``WINDOW_START``. Sign-off's proof of that does not finish in its time,
+so it stays drawn. The reasoning is as follows.
+
+#. Without a gap in ``adc_valid`` the sweep tags shift with the samples, as
+   in the design. With gaps, the tag that leaves the delay line with sample
+   ``s`` is the tag of the newest valid sample 15 cycles earlier, because
+   the DC stage holds the tag of its last valid sample. At most 15 valid
+   samples enter in 15 cycles, so that sample is ``s`` or one of the 15
+   valid samples after ``s``, and the two tags differ only when a marker
+   lies among those 15 samples.
+#. The tag is read once, when a window starts at ``s``. It leaves the
+   ``clk_smp`` domain only with a completed window, in ``LAST_QUALITY`` and
+   in the result (and from there ``CORE_STATUS`` and the swap timer).
+#. A marker among the 15 valid samples after a window's first sample
+   reaches the unwrap stage while that window is open, because a window
+   needs 1,024 samples, and aborts it. The sweep number of an aborted window
+   is overwritten at the next window start and never sent.
+
+So every window whose tag differs is aborted, and no output can differ.
+
+The uncovered lines are the CORDIC amplitude saturation (not reachable with
+16-bit inputs), a default state and a read-back branch that the slave never
+forwards. Counter saturation in ``rtl/kcal_regs.sv`` is covered by
+``saturate``, which fails with ``COUNT_ABORT`` at 0x0013 after the 20 extra
+aborts when the saturation is taken out of a copy of that file. Two bank
+releases within one round trip in ``rtl/kcal_core_ctl.sv`` are covered by
+``round_trip``.
 
 Checks of the project's own
 ---------------------------
 
 ``make checks`` runs these on a layout's netlist, and ``make checks-bad``
-sees each of them fail once on a bad input made from the good one.
+sees each of them fail once on a bad input made from the good one. The
+scan shift and the clock controller checks run in the simulator on the
+kit's own cell models. Without delays the netlist and its testbench are
+built into one program from the functional models. With delays the
+simulator runs the timing models in four states from an unknown start and
+annotates the SDF that the router writes from the routed database, with
+parasitics extracted at the same corner (``scripts/write_sdf.tcl``: ss cells
+with the PDK's maximum RC rules, ff cells with its minimum rules). The
+timed run therefore needs a routed layout and fails on a placed one. The
+simulator's commands are listed in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
+     - runs in
      - what it holds
-     - result on the routed netlist of ``3e4d056`` (``runs/signoff-3``)
    * - ``check-scan``
+     - simulator, functional models, no delays
      - a pattern longer than every chain shifts intact through each of the
        eight chains, traced from the netlist
-     - pass: 1,404 bits through chains of 379 to 1,340 flops
    * - ``check-occ``
-     - two full-width pulses per capture in each fast domain and no runt,
+     - simulator, functional models, no delays
+     - two full-width pulses per capture at each fast root and no runt,
        entering and leaving capture with the functional clock high and low,
-       ``scan_en`` low for 100, 250 and 1,000 ns, 16 phases
-     - pass: 96 pulses per domain, widths within 5 ps of the half period
+       ``scan_en`` low for 100, 250 and 1,000 ns, 16 phases, every pulse
+       within 5 ps of the half period
+   * - ``check-occ-delays``
+     - simulator, timing models with the layout's SDF at ss and at ff
+     - the same captures, every SDF entry applied, every pulse within
+       0.5 ns of the half period, the capture pulses of one root within
+       5 ps of each other, and no timing check violation in the controllers
+       except at the first flop of each ``scan_en`` synchronizer, which
+       samples an asynchronous input
    * - ``check-reset``
-     - no output unknown after each reset, in the four-state simulator
-     - pass: 21,475 samples
+     - simulator, four states, RTL
+     - no output unknown after each reset
    * - ``check-crossings``
+     - open timer, on the DEF
      - every crossing bounded by at most one destination period, and its
        delay within the bound
-     - pass: every crossing within its bound
+
+Under delays every pulse at a root widens by the same amount, because the
+root mux rises faster than it falls (``sky130_fd_sc_hd__mux2_8`` from
+``A0``, 0.28 ns rising and 0.57 ns falling at ss, 0.10 and 0.16 ns at ff).
+The 0.5 ns tolerance takes that widening, and the 5 ps spread still catches
+a pulse cut short by the clock gate or by the mux select.
+
+The figures below are from the routed layout of ``c142a08`` with flow
+settings under change, copied to ``build/pgate/layout``, and the runs are
+in ``build/pgate/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - ``check-scan``
+     - pass: 1,403 bits through chains of 379 to 1,339 flops
+     - build 3 s, shift 0.2 s
+   * - ``check-occ``
+     - pass: 96 pulses in 48 captures per root, ``clk_smp`` 5.556 ns,
+       ``clk_core`` 6.250 ns
+     - build 7 s, run 1.7 s
+   * - ``check-occ-delays``, ss
+     - pass: 96 pulses per root, ``clk_smp`` 5.829 ns, ``clk_core``
+       6.527 ns, all equal to 1 ps; 2 setup violations at
+       ``u_occ_smp.u_scan_en_sync.stage1``, none elsewhere in the
+       controllers
+     - SDF 10 s, run 3.9 s
+   * - ``check-occ-delays``, ff
+     - pass: ``clk_smp`` 5.635 ns, ``clk_core`` 6.330 ns, all equal to
+       1 ps; 1 removal violation at ``u_occ_smp.u_scan_en_sync.stage1``,
+       where the testbench releases ``smp_rst_n`` near a clock edge
+     - SDF 10 s, run 3.7 s
+   * - ``check-reset``
+     - pass: 21,475 samples
+     - 0.3 s
+   * - ``check-crossings``
+     - pass: 41 crossings, 506 endpoints
+     - 49 s
+
+Every annotation applied 46,495 cells, 117,685 paths and 133,192 timing
+checks. On the bad input, with the enable of the ``u_occ_core`` clock gate
+tied high, the run without delays and both timed runs fail with 8 pulses in
+a capture and about 1,700 pulses where 96 belong. The narrowest runt is
+0.029 ns without delays, 1.323 ns at ss and 0.388 ns at ff.
+
+``make checks`` took 97 s and ``make checks-bad`` 93 s with three threads.
+On the same netlist the earlier builds, Verilator on cell models that Yosys
+wrote from Liberty, took 60 s for the scan shift and 106 s for the
+controllers, with the same results.
 
 Not tested
 ----------
 
-* Counter saturation at 0xFFFF, and a counter write racing an event.
-* Gate-level pulse widths with delays: the controller simulation runs
-  without delays, so a runt caused by cell or wire delay would not show.
+* A counter write racing an event, and saturation of the four counters
+  other than ``COUNT_ABORT``. They share its code, but only aborts come
+  fast enough to reach 0xFFFF within the bench's time.
+* Pulses at the clock tree leaves: the timed controller runs watch the two
+  root nets only.
+* The scan shift with delays: it runs without them, so a shift hold race
+  would show only in sign-off's hold check.
+* SRAM delays at ff and ss: their views are typical only, so both SDF files
+  give the macros the same delays.
 * The four-state reset check runs on RTL only.

@@ -310,6 +310,50 @@ def ahb_reset(firmware):
     return build.scenario(configuration(firmware))
 
 
+# Sweep lengths after a residual rejection that bring the next sweep's
+# result into the clk_core cycles around the end of that residual pass,
+# within one round trip of the release and event channels
+PASS_PAIRS = (1159, 1157, 1160, 1158)
+
+# Offset into the sweep after a dropped one at which the core reset makes
+# clk_smp drop that result two cycles after it refuses the new window
+DROP_BESIDE_OVERRUN = 62
+
+
+def round_trip(firmware):
+    # A result dropped by a core reset meets a window refused by the
+    # 64-sample rule, so that two clk_smp events follow each other after an
+    # AHB reset. Then each pair puts a gate rejection's result next to the
+    # end of the previous sweep's residual pass, so that two bank releases
+    # and two clk_core events fall within one channel round trip.
+    build = Builder("round_trip", 30)
+    build.preamble()
+    build.sweep("good", length=1300)
+    build.sweep("early marker", length=1000)
+    build.sweep("good, AHB reset inside the window", actions={600: ACTION_AHB_RESET})
+    build.sweep("good", length=1300)
+    build.sweep("amplitude dropout", dropout=(30 + 400, 0.9, 25.0), length=1300)
+    build.sweep("good, its result dropped by the core reset", length=30 + model.WINDOW)
+    build.sweep("window within 64 samples of the last, core reset during the previous conversion",
+                actions={DROP_BESIDE_OVERRUN: ACTION_CORE_RESET}, length=1300)
+    build.sweep("good", length=1300)
+    for i, length in enumerate(PASS_PAIRS):
+        build.sweep("phase bump, next result at the end of its residual pass",
+                    glitch=(30 + 120 + 250 * i, GLITCH, 12.0), length=length)
+        build.sweep("amplitude dropout", dropout=(30 + 300 + 150 * i, 0.9, 25.0), length=1300)
+    build.sweep("good", length=1300)
+    build.sweep("good")
+    return build.scenario(configuration(firmware, window_start=30))
+
+
+def saturate(firmware):
+    # The bench adds the short sweeps that take a counter to its limit.
+    build = Builder("saturate", 15)
+    build.preamble()
+    build.sweep("good")
+    return build.scenario(configuration(firmware, window_start=15))
+
+
 def ahb(firmware):
     build = Builder("ahb", 388)
     build.preamble()
@@ -338,4 +382,4 @@ def test_mode(firmware):
 
 
 SCENARIOS = (workload, limits, reject, overrun, smp_reset, core_reset, ahb_reset, ahb, disable,
-             test_mode)
+             test_mode, round_trip, saturate)

@@ -38,6 +38,15 @@ model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 name = ["g_*.u_*.u_macro/addr0[*]", "g_*.u_*.u_macro/addr1[*]", "g_*.u_*.u_macro/wmask0[*]"]
 reason = "the SRAM view's 0.04 ns transition limit is met by no cell; held to the SDC's max transition"
 
+# A run past the twelve that the bench in design.json may hold: a counter
+# taken to its limit, which alone takes about half the bench's time
+[[extra_bench]]
+top = "kcal_tb"
+files = ["tb/kcal_ahb_check.sv", "tb/kcal_map_check.sv", "tb/kcal_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=saturate"]
+timescale = "1ns/1ps"
+
 # Scan flops, chain stitching and the scan_out gates come after synthesis.
 [[inserted]]
 hold = { scan_en = 0 }
@@ -45,12 +54,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chained after global placement"
 
-# The stage arrays of these pipelines are unpacked with ascending ranges
-# (logic valid [STAGES]). The rtl check's reader numbers their elements from
-# the other end (valid[0] is stage 8 there), so each stage pairs with the
-# stage at the far end and its next state differs. The registers of the
-# unwrapper and the fit read the last stages, so they differ with them. The
-# flow's equivalence check of the placed netlist against the RTL proves them.
 # The slave serves every burst beat as a single transfer and ignores protection.
 [[allow]]
 what = "unread_input"

@@ -170,6 +170,7 @@ module kcal_tb;
   real   smp_period;
   int    gaps = 0;
   logic  clocks_on = 1'b0;
+  logic  background_paused = 1'b0;
   int    errors = 0;
 
   // case files
@@ -488,6 +489,8 @@ module kcal_tb;
     ahb_hwdata = 32'h0;
     wait (clocks_on === 1'b1);
     forever begin
+      if (background_paused)
+        wait (background_paused === 1'b0);
       @(posedge hclk);
       take_next = 1'b0;
       if (ahb_hresetn !== 1'b1) begin
@@ -668,6 +671,8 @@ module kcal_tb;
     irq_step_request = 1'b0;
     wait (clocks_on === 1'b1);
     forever begin
+      if (background_paused)
+        wait (background_paused === 1'b0);
       @(posedge hclk);
       if (irq_step_request && !ahb_reset_active) begin
         irq_step_request = 1'b0;
@@ -1021,6 +1026,10 @@ module kcal_tb;
       entry_read[i] = 1'b0;
     wait (clocks_on === 1'b1);
     forever begin
+      if (background_paused) begin
+        map_rd_en = 1'b0;
+        wait (background_paused === 1'b0);
+      end
       @(posedge clk_core);
       core_edge();
       #(DRIVE_DELAY);
@@ -1280,6 +1289,8 @@ module kcal_tb;
     action_busy = 1'b0;
     wait (clocks_on === 1'b1);
     forever begin
+      if (background_paused)
+        wait (background_paused === 1'b0);
       @(posedge hclk);
       if (action_queue.size() > 0) begin
         action_busy = 1'b1;
@@ -1369,6 +1380,8 @@ module kcal_tb;
   initial begin
     wait (clocks_on === 1'b1);
     forever begin
+      if (background_paused)
+        wait (background_paused === 1'b0);
       @(posedge clk_smp);
       #(DRIVE_DELAY);
       if (!stream_active)
@@ -2557,6 +2570,74 @@ module kcal_tb;
     rd_check(ADDR_WINDOW_START, 32'd388, "WINDOW_START after a short AHB reset");
   endtask
 
+  // counter saturation
+
+  // Play sweeps of 16 samples at WINDOW_START 15. Each window opens on the
+  // last sample of its sweep and the next marker aborts it, which is the
+  // fastest legal way to make events: one every 178 ns, against a round trip
+  // of the event channel of about 110 ns. The other per-cycle processes of
+  // the bench wait meanwhile, because these million samples set the run
+  // time of the bench.
+  task automatic play_short_sweeps(input int count);
+    background_paused = 1'b1;
+    stream_active = 1'b1;
+    for (int sweep = 0; sweep < count; sweep++) begin
+      for (int i = 0; i < 16; i++) begin
+        @(negedge clk_smp);
+        adc_valid = 1'b1;
+        adc_marker = i == 0;
+        adc_data = stream_mem[i][11:0];
+      end
+    end
+    @(negedge clk_smp);
+    stream_idle();
+    stream_active = 1'b0;
+    background_paused = 1'b0;
+    repeat (40) @(posedge hclk);
+  endtask
+
+  // Take COUNT_ABORT to 0xFFFF and hold it there. The first window sample
+  // of the last short sweep waits in the Hilbert filter until the next
+  // sweep's samples push it out, and that sweep's marker then aborts the
+  // window, so n markers give n - 1 aborts.
+  task automatic check_counter_saturation();
+    localparam logic [15:0] ADDR_COUNT_ABORT = ADDR_COUNT + 16'hC;
+    map_checks_on = 1'b0;
+    wr(ADDR_CTRL, 32'h0);
+    wr(ADDR_WINDOW_START, 32'd15);
+    for (int i = 0; i < 5; i++)
+      wr(16'(ADDR_COUNT + 4 * i), 32'h0);
+    wr(ADDR_IRQ_STATUS, 32'h3);
+    wr(ADDR_CTRL, 32'h1);
+    $display("[%0.1f ns] counter saturation: short sweeps at WINDOW_START 15", $realtime);
+
+    // count each abort up to one below the limit
+    play_short_sweeps(1001);
+    rd_check(ADDR_COUNT_ABORT, 32'd1000, "COUNT_ABORT after 1,001 short sweeps");
+    play_short_sweeps(64534);
+    rd_check(ADDR_COUNT_ABORT, 32'hFFFE, "COUNT_ABORT after 65,535 short sweeps");
+    $display("[%0.1f ns] 65,534 aborts counted", $realtime);
+
+    // reach the limit and stay there
+    play_short_sweeps(1);
+    rd_check(ADDR_COUNT_ABORT, 32'hFFFF, "COUNT_ABORT at its limit");
+    play_short_sweeps(20);
+    rd_check(ADDR_COUNT_ABORT, 32'hFFFF, "COUNT_ABORT 20 aborts past its limit");
+    for (int i = 0; i < 5; i++)
+      if (i != 3)
+        rd_check(16'(ADDR_COUNT + 4 * i), 32'h0, "other counter after the short sweeps");
+    rd_check(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after the short sweeps");
+    $display("[%0.1f ns] COUNT_ABORT holds 0xFFFF", $realtime);
+
+    // clear it and count again
+    wr(ADDR_COUNT_ABORT, 32'h0);
+    rd_check(ADDR_COUNT_ABORT, 32'h0, "COUNT_ABORT cleared at its limit");
+    play_short_sweeps(1);
+    rd_check(ADDR_COUNT_ABORT, 32'h1, "COUNT_ABORT after clearing");
+    wr(ADDR_CTRL, 32'h0);
+    wr(ADDR_WINDOW_START, 32'd388);
+  endtask
+
   // run
 
   initial begin
@@ -2605,6 +2686,8 @@ module kcal_tb;
       limit_ns += 1500000.0;
     if (gaps)
       limit_ns += 0.5 * stream_length * smp_period;
+    if (test_name == "saturate")
+      limit_ns += 1.5 * 65600.0 * 16.0 * smp_period;
     fork
       begin
         #(limit_ns);
@@ -2665,6 +2748,8 @@ module kcal_tb;
       hold_core_reset();
     if (test_name != "workload")
       check_early_marker();
+    if (test_name == "saturate")
+      check_counter_saturation();
 
     // an event channel must count the same after an AHB reset whatever its toggles held before
     if (test_name == "ahb_reset") begin
