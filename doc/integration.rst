@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-``kcal`` is a hard block of about 2.4 mm by 1.5 mm with nine SRAM macros. It
-uses met1 to met4 for signals and supplies and leaves met5 to the chip's
+``kcal`` is a hard block of 2420.98 um by 1523.2 um with nine SRAM macros.
+It uses met1 to met4 for signals and supplies and leaves met5 to the chip's
 grid. This page lists what the chip must provide and what it can rely on.
+The figures named by a run come from its record in ``runs/``.
 
 Clocks and resets
 -----------------
@@ -33,14 +34,140 @@ All four clocks are mutually asynchronous. Every functional clock must run
 while its domain is used, because register accesses and the sweep result
 cross between domains by handshake.
 
+The three resets may be asserted and released in any order, and each may be
+asserted alone. What a reset of one domain does to the others is given in
+:doc:`interface`. At power-up, hold all three low until the clocks run,
+because each domain leaves reset on edges of its own clock. In the
+test modes the reset synchronizers are bypassed, so the tester drives the
+reset pins directly and holds ``smp_rst_n`` and ``core_rst_n`` high while it
+shifts and captures.
+
+Clock entry and insertion
+-------------------------
+
+All four clocks enter on the west edge near the southwest corner, beside the
+chip's clock generator (see the pin table below). Each of ``clk_smp`` and
+``clk_core`` passes a port buffer and its capture controller, a clock gate
+and the root mux, before its tree. ``hclk`` passes its root mux, which
+selects ``tck`` in the test modes. The chip must balance its own registers
+on each interface to the block's mean insertion, which is also the point
+that the port budgets count from.
+
+.. warning::
+
+   The figures below come from ``runs/handoff-1`` on the layout of commit
+   ``c142a08``. They will be replaced by those of the final layout, whose
+   clock tree is being rebuilt. The insertion of ``clk_smp``
+   and ``clk_core`` misses its 3.5 ns target (``runs/clock-1``).
+
+Latest clock pin, macros included, and skew at ``ss_100C_1v60`` with
+extracted wires, from ``make clock-report``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - domain
+     - registers and macros
+     - insertion (ns)
+     - skew (ns)
+   * - ``func``, ``capture``
+     - ``clk_smp``
+     - 5,352
+     - 5.444
+     - 0.441
+   * - ``func``, ``capture``
+     - ``clk_core``
+     - 2,701
+     - 6.119
+     - 0.555
+   * - ``func``
+     - ``hclk``
+     - 382
+     - 3.369
+     - 0.162
+   * - ``capture``
+     - ``hclk`` flops on ``tck``
+     - 382
+     - 3.684
+     - 0.162
+   * - ``shift``
+     - ``clk_smp`` tree on ``tck``
+     - 5,352
+     - 5.129
+     - 0.441
+   * - ``shift``
+     - ``clk_core`` tree on ``tck``
+     - 2,701
+     - 5.815
+     - 0.555
+   * - ``shift``
+     - ``hclk`` tree on ``tck``
+     - 382
+     - 3.684
+     - 0.162
+
+Mean insertion to the registers (macros and clock gates left out), by
+corner, from the header of each mode's ``kcal_MODE.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - modes
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``clk_smp``
+     - ``func``, ``capture``
+     - 4.931
+     - 2.663
+     - 1.750
+   * - ``clk_core``
+     - ``func``, ``capture``
+     - 5.689
+     - 3.076
+     - 2.010
+   * - ``hclk``
+     - ``func``
+     - 3.184
+     - 1.755
+     - 1.166
+   * - ``tck``
+     - ``capture`` (``hclk`` flops)
+     - 3.484
+     - 1.916
+     - 1.272
+   * - ``tck``
+     - ``shift`` (every register)
+     - 4.831
+     - 2.631
+     - 1.730
+
+In ``shift`` five controller flops at each fast root stay on ``clk_smp`` and
+``clk_core`` (0.33 ns at ss), and no other register does.
+
 Pins
 ----
 
 The clocks, the resets ``smp_rst_n`` and ``core_rst_n`` and the ADC stream
-are at the southwest corner, beside the chip's clock generator. The map port
-is on the east edge, AHB on the north edge and the test pins on the south
-edge. Every pin is on met2 or met3 (by edge), with the budgets below measured
-from the mean clock arrival at the block's registers.
+are on the west edge, the map port on the east edge, AHB on the north edge
+and the test pins on the south edge. West and east pins are on met3, north
+and south pins on met2. A met3 pin is 0.3 um wide and reaches 0.8 um into
+the block, a met2 pin is 0.14 um wide and reaches 0.485 um. The GDS holds
+each pin as drawn metal, pin shape and label. The table below is generated
+from the abstract by ``make pin-table``, and ``make handoff`` fails if it no
+longer matches.
+
+.. include:: pins.rst
+
+Port timing
+-----------
+
+The block was closed with inputs driven as by ``sky130_fd_sc_hd__buf_4`` and
+outputs loaded with 20 fF. Budgets are counted from the mean clock arrival at
+the block's registers, so that a chip register balanced to that mean sees
+them as written.
 
 .. list-table::
    :header-rows: 1
@@ -61,16 +188,23 @@ from the mean clock arrival at the block's registers.
      - ``tck``
      - 16 ns
 
-Inputs are driven as by ``sky130_fd_sc_hd__buf_4`` and outputs see 20 fF.
-
-Map port
---------
+ADC and map port inputs enter a register at the pins, and every output
+leaves from a register. The one exception is the AHB address-phase decode
+from the pins into the ``ahb_hreadyout`` and ``ahb_hresp`` registers, which
+has 8.4 ns inside the block after the 11 ns input delay. In ``func`` and
+``capture``, ``scan_in`` reaches only the deselected scan input of each
+chain's first flop, and its path is bounded to 20 ns from the pin instead.
 
 A map becomes active 1,163 to 1,165 ``clk_core`` cycles after the last sample
 of its sweep, marked by a one-cycle ``map_swap``. The resampler must read one
 sweep's map between two swaps, that is within 1,600 ``clk_core`` cycles of a
 swap at 1,800 samples per sweep. A sweep that is rejected gives no swap, and
-the previous map stays active.
+the previous map stays active. A read issued in the cycle of ``map_swap``
+already returns the new map.
+
+The AHB slave answers IDLE transfers with zero wait states, serves the
+first transfer after ``ahb_hresetn`` rises, and ends with ERROR an access
+that meets a reset of the domain it addresses.
 
 Test
 ----
@@ -96,29 +230,43 @@ Test
      - one launch and one capture pulse at speed in ``clk_smp`` and
        ``clk_core``, ``hclk`` flops on ``tck``
 
-The tester must hold ``tck`` low whenever ``scan_en`` changes, and keep
-``scan_en`` low for at least 100 ns in each capture, because the controllers
-synchronize its fall and then issue their two pulses, which takes 62.5 ns in
-``clk_core``. ``scan_out`` is 0 unless ``scan_en`` is 1. The reset
-synchronizers are bypassed while ``test_mode`` is 1, so the reset pins act
-directly.
+The tester must follow two rules:
+
+* ``tck`` is low at every edge of ``scan_en``, so that the root muxes switch
+  while both their inputs are low.
+* ``scan_en`` stays low for at least 100 ns in each capture, because the
+  controllers synchronize its fall and then issue their two pulses, which
+  takes 62.5 ns in ``clk_core``.
+
+``scan_out`` is 0 unless ``scan_en`` is 1.
 
 Power
 -----
 
-Supply pins ``VDD`` and ``VSS`` are straps on met4. The chip's met5 grid
-must cross them at a pitch of 200 um or less, with a via stack at every
-crossing. The static IR drop analysis of the block feeds the grid only at
-those crossings and assumes 6 mW for each 512x32 macro and 4 mW for each
-256x32 macro. The block is held to 3% drop per rail on its own, so the chip's
-grid must keep its own drop within what is left of the chip's budget.
+Supply pins ``VDD`` and ``VSS`` are vertical met4 stripes, 1.6 um wide at a
+pitch of 27.14 um, broken where the SRAMs stand. The chip's met5 grid must
+cross them with horizontal straps and a via stack at every crossing. The
+block's drop analysis assumes a pitch of 200 um for each net, with ``VDD``
+straps 100 um and ``VSS`` straps 200 um above the block's south edge and
+every 200 um after that, and feeds the grid only at those crossings
+(``flow/power_sources.toml``, generated by ``make power-sources``). It
+assumes 6 mW for each 512x32 macro and 4 mW for each 256x32 macro.
+
+The block takes 3% static drop per rail of the chip's budget, and measured
+1.92% on ``VDD`` and 2.38% on ``VSS`` (``runs/signoff-4``). Because the
+drops of the two levels add, the chip's grid down to the met5 crossings must
+keep its own drop within what is left of the chip's budget after those 3%.
+If your met5 pitch is wider than 200 um or your straps lie elsewhere, the
+block's figure no longer holds and the analysis must be run again with your
+crossings.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``
-from the final database, and reads each of them back. It takes about a
-minute; ``make -j3 handoff THREADS=1`` writes the three corners side by side.
+from ``build/final/kcal.odb`` and ``kcal.gds``, then reads each of them back
+as a chip top would. ``make -j3 handoff THREADS=1`` writes the three corners
+side by side, in about two minutes.
 
 .. list-table::
    :header-rows: 1
@@ -126,26 +274,79 @@ minute; ``make -j3 handoff THREADS=1`` writes the three corners side by side.
    * - file
      - content
    * - ``kcal.gds``
-     - layout with the SRAMs and cells merged in
+     - layout with the SRAMs and cells merged in, every pin as drawn metal,
+       pin shape and label
    * - ``kcal.lef``
-     - abstract with signal pins on met2 and met3, supply pins ``VDD`` and
-       ``VSS`` on met4, and met1 to met4 blocked over the whole block
+     - abstract with signal pins on met2 and met3 at the edges, supply pins
+       ``VDD`` and ``VSS`` on met4, li1 and met1 to met4 blocked over the
+       whole block, and nothing on met5
    * - ``kcal.v``, ``kcal_pg.v``
-     - routed netlist without and with supply connections, taps and fill
-       left out
+     - scan-inserted routed netlist without and with supply connections,
+       taps and fill left out
    * - ``kcal_ss_100C_1v60.lib``, ``kcal_tt_025C_1v80.lib``,
        ``kcal_ff_n40C_1v95.lib``
-     - timing views of the functional mode, with maximum, nominal and
-       minimum RC
+     - timing views of the ``func`` mode, each written in a session of its
+       own from that corner's parasitics, with maximum, nominal and minimum
+       RC
    * - ``kcal_ss_100C_1v60.spef`` and the other corners
      - extracted parasitics of the netlist
    * - ``kcal_func.sdc``, ``kcal_shift.sdc``, ``kcal_capture.sdc``
-     - constraints of each mode in one file
+     - interface constraints of each mode, with the measured insertion in
+       their header
 
-Each timing view is written with only its own corner loaded and without
-input drivers, so you must time the block's inputs with the drivers of your
-own top. The SRAMs have a typical view only, so their arcs are estimates at
-every corner. The views leave out the bounds on the crossings and resets and
-give ``scan_out`` no arc, because it is 0 in the functional mode. The mode
-files count port budgets from a named register of the routed netlist, so use
-them to time the block flat with ``kcal.v`` and its parasitics.
+The read-back places ``kcal`` from its abstract and each Liberty view as
+the only instance of an empty top, with every port brought out, and fails
+unless the router finds access to every pin and a global route reaches it.
+It then times each port's arcs in the view against the routed block under
+the same constraints at that corner, and compares the abstract's pins with
+the labels and pin shapes of the GDS and with the ports of the netlist.
+``make handoff-readback-bad`` and ``make handoff-check-bad`` show the checks
+failing on an abstract with a pin moved and with a pin removed.
+
+Use the views as follows:
+
+* Time the Liberty views with the same 5% derates on cells and nets, early
+  and late, as sign-off uses. The input checks of the views already contain
+  the block's derates, but their clock-to-output arcs are written without
+  them and take them from your ``set_timing_derate -cell_delay``. Without
+  derates the outputs read about 0.3 ns optimistic at ``ss_100C_1v60``
+  (``runs/handoff-1``).
+* The views were written without input drivers, so time the block's inputs
+  with the drivers of your own top.
+* The views cover ``func`` only. ``scan_out`` has no arc, because it is 0 in
+  that mode. Time ``shift`` and ``capture`` flat, with ``kcal.v``, the SPEF
+  of the corner, the mode's ``kcal_MODE.sdc`` and the block's own
+  constraints (``constraints/resets.sdc``, ``crossings.sdc`` and
+  ``macros.sdc``, as named at the end of each file).
+* The budgets in ``kcal_MODE.sdc`` count from the clock ports. Each is the
+  budget above moved by the mean insertion, at ``ss_100C_1v60`` for ``-max``
+  and at ``ff_n40C_1v95`` for ``-min`` (later for inputs, earlier for
+  outputs). At ``tt_025C_1v80``, shift each figure by the difference of the
+  means in the file's header. The file keeps the block's 20 fF output loads
+  and leaves the input drivers to you. Use it to budget your side of each
+  interface. Sign-off counts the same budgets through the block's own tree,
+  with its derates, from the register nearest the mean, which a constraint
+  at the port cannot follow. Against that count the file reads 0.07 to
+  0.23 ns more input setup slack at ``ss_100C_1v60``, 0.09 to 0.12 ns more
+  input hold slack at ``ff_n40C_1v95``, and output slacks within 0.12 ns
+  (``runs/handoff-1``). Time your top with the Liberty views, which agree
+  with the routed block within 9 ps.
+* The arcs of ``smp_rst_n``, ``core_rst_n`` and ``ahb_hresetn`` into
+  ``clk_smp`` and ``clk_core`` are ordinary recovery checks in the views.
+  Inside the block those paths are bounded by ``set_max_delay`` to one
+  period of the receiving clock instead, which a Liberty view cannot hold.
+
+Estimates
+---------
+
+The SRAMs have a typical view only, which the block times at every corner
+with a 10% derate. Every figure that rests on it is an estimate:
+
+* internal setup and hold of the paths from and to the SRAMs, among them
+  the read-data registers and the map port's select;
+* the clock pin loads of the SRAMs in the insertion and skew above;
+* the SRAM powers (6 mW and 4 mW) of the drop analysis, which are assumed
+  rather than taken from a view.
+
+No port arc of the views passes an SRAM (``runs/handoff-1``), so the
+port timing itself does not rest on the typical view.

@@ -20,11 +20,12 @@ proc cell_library {corner} {
   return $::PDK_DIR/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 }
 
-# Inline the files that a committed SDC sources. With a dictionary of
-# resolved clock references, each 'set NAME [at_mean_arrival CLOCK]' is
-# dropped, every '{*}$NAME' takes its words and the sourced arrival procedures are left
-# out, so that the file stands alone.
-proc flatten_sdc {path {references {}} {drop {}}} {
+# Inline the files that a committed SDC sources, without the input drivers,
+# which the chip provides and which a timing model would count into every
+# arc from an input. Given the clock insertion of each port budget's clock,
+# the result is the block's interface: budgets count from the clock ports,
+# and the constraints on the block's own cells and pins are left out.
+proc flatten_sdc {path {insertion {}}} {
   set channel [open $path]
   set text [read $channel]
   close $channel
@@ -33,39 +34,46 @@ proc flatten_sdc {path {references {}} {drop {}}} {
     if {[regexp {^\s*set\s+constraints_dir\s} $line]} {
       continue
     }
-    if {[regexp {^\s*source\s+\$constraints_dir/(\S+)} $line -> name]} {
-      lappend lines "# Inlined from constraints/$name"
-      lappend lines {*}[flatten_sdc [file join [file dirname $path] $name] $references $drop]
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      lappend lines "# Input drivers are left to the chip"
       continue
     }
-    if {[dict size $references] && [regexp {^\s*source\s} $line]} {
+    if {[regexp {^\s*source\s+\$constraints_dir/(\S+)} $line -> name]} {
+      if {[dict size $insertion] && $name ne "clocks.sdc"} {
+        lappend lines "# constraints/$name holds the block's own cells and pins"
+        continue
+      }
+      lappend lines "# Inlined from constraints/$name"
+      lappend lines {*}[flatten_sdc [file join [file dirname $path] $name] $insertion]
+      continue
+    }
+    if {![dict size $insertion]} {
+      lappend lines $line
+      continue
+    }
+
+    # Count each budget from the clock port: an input arrives and an output
+    # is due later by the mean insertion
+    if {[regexp {^\s*source\s} $line]} {
       continue
     }
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]} $line -> name clock]} {
-      dict set ::ARRIVAL_VARIABLES $name $clock
-      if {[dict exists $references $clock]} {
-        continue
-      }
-    }
-    set skip 0
-    foreach command $drop {
-      if {[regexp "^\\s*$command\\s" $line]} {
-        set skip 1
-      }
-    }
-    if {$skip} {
+      dict set ::BUDGET_CLOCKS $name $clock
       continue
     }
-    dict for {name clock} $::ARRIVAL_VARIABLES {
-      if {[dict exists $references $clock]} {
-        set line [string map [list "{*}\$$name" [dict get $references $clock]] $line]
-      }
+    if {[regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.*)$} \
+        $line -> indent command name side budget objects]} {
+      set clock [dict get $::BUDGET_CLOCKS $name]
+      set latency [dict get $insertion $clock [dict get $::BUDGET_CORNERS $side]]
+      set delay [expr {$command eq "set_input_delay" ? $budget + $latency : $budget - $latency}]
+      set line [format "%s%s -clock %s -%s %.3f %s" $indent $command $clock $side $delay $objects]
     }
     lappend lines $line
   }
   return $lines
 }
-set ARRIVAL_VARIABLES {}
+set BUDGET_CLOCKS {}
+set BUDGET_CORNERS {max ss_100C_1v60 min ff_n40C_1v95}
 
 proc write_lines {path header lines} {
   set text [regsub -all {\n{3,}} [join $lines "\n"] "\n\n"]
@@ -106,7 +114,7 @@ proc abstract_pins {use} {
       continue
     }
     foreach mterm [$master getMTerms] {
-      if {($use eq "SIGNAL") == ([$mterm getSigType] eq "SIGNAL")} {
+      if {($use eq "SUPPLY") == ([$mterm getSigType] in {POWER GROUND})} {
         lappend names [$mterm getName]
       }
     }
@@ -160,8 +168,7 @@ if {$STEP eq "corner"} {
   # counts them.
   set ::clock_tree_built 1
   set model_sdc $HANDOFF_DIR/work/func_$corner.sdc
-  write_lines $model_sdc [list "# Functional constraints for the $corner timing view"] \
-    [flatten_sdc $SDC_FILE {} set_driving_cell]
+  write_lines $model_sdc [list "# Functional constraints for the $corner timing view"] [flatten_sdc $SDC_FILE]
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
 
@@ -194,30 +201,50 @@ if {$STEP eq "mode"} {
   # Read the committed constraints of the mode on the routed layout
   set ::clock_tree_built 1
   set source_sdc constraints/$mode.sdc
-  set scratch_sdc $HANDOFF_DIR/work/$mode.sdc
-  write_lines $scratch_sdc [list "# Constraints of the $mode mode, unresolved"] [flatten_sdc $source_sdc]
-  read_sdc $scratch_sdc
+  read_sdc $source_sdc
   set_propagated_clock [all_clocks]
   read_parasitics
 
-  # Resolve each port budget's reference register at all three corners
-  set references {}
-  dict for {name clock} $ARRIVAL_VARIABLES {
-    set words [at_mean_arrival $clock]
-    set resolved [list -clock $clock]
-    if {[llength $words] == 4} {
-      lappend resolved -reference_pin "\[get_pins {[get_full_name [lindex $words 3]]}\]"
+  # Measure each clock's insertion to its registers at every corner, the
+  # mean and the latest
+  set insertion {}
+  set table {}
+  foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
+    set sinks [::clock_arrival::sinks $clock]
+    foreach corner [dict keys $CORNERS] {
+      if {![dict exists $sinks $corner]} {
+        dict set insertion $clock $corner 0.0
+        lappend table [format "#   %-9s %-13s %s" $clock $corner "reaches no register"]
+        continue
+      }
+      set times [dict values [dict get $sinks $corner]]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict set insertion $clock $corner $mean
+      lappend table [format "#   %-9s %-13s %6.3f %7.3f %6d" $clock $corner $mean \
+        [tcl::mathfunc::max {*}$times] [llength $times]]
+      puts "handoff: $mode $clock at $corner, insertion mean [format %.3f $mean] ns over [llength $times] registers"
     }
-    dict set references $clock [join $resolved " "]
-    puts "handoff: $mode budgets on $clock count from [join $resolved " "]"
   }
 
+  set commit [expr {[info exists ::env(HANDOFF_COMMIT)] ? $::env(HANDOFF_COMMIT) : "unknown"}]
   set header [list \
-    "# Constraints of the $mode mode of $DESIGN_NAME" \
-    "# Generated by flow/handoff.tcl from $source_sdc and the files it sources." \
-    "# Port budgets count from the register nearest the mean clock arrival of" \
-    "# the routed layout at the ss, tt and ff corners, named by -reference_pin."]
-  write_lines $HANDOFF_DIR/${DESIGN_NAME}_$mode.sdc $header [flatten_sdc $source_sdc $references]
+    "# Interface constraints of the $mode mode of $DESIGN_NAME" \
+    "# Generated by flow/handoff.tcl from $source_sdc and [file tail $FINAL_DB] ($commit)." \
+    "#" \
+    "# Clock insertion of the routed block, in ns from the clock port to its" \
+    "# registers (macros and clock gates left out), with 5% derates:" \
+    "#" \
+    [format "#   %-9s %-13s %6s %7s %6s" clock corner mean latest sinks] \
+    {*}$table \
+    "#" \
+    "# The chip balances its own registers to the mean. Every port budget below" \
+    "# counts from the clock port and is the committed budget moved by the mean," \
+    "# at ss_100C_1v60 for -max and at ff_n40C_1v95 for -min. At tt_025C_1v80" \
+    "# shift each figure by the difference of the means. Sign-off counts the" \
+    "# committed budgets through the block's own tree with its derates, so its" \
+    "# port slacks differ from those of these figures by a few percent of the" \
+    "# insertion."]
+  write_lines $HANDOFF_DIR/${DESIGN_NAME}_$mode.sdc $header [flatten_sdc $source_sdc $insertion]
   puts "handoff: wrote the $mode constraints"
 }
 
@@ -233,12 +260,23 @@ if {$STEP eq "check_views"} {
 
   # Check the pin layers and the obstructions of the abstract
   set master [[ord::get_db] findMaster $DESIGN_NAME]
+  set width [$master getWidth]
+  set height [$master getHeight]
   set layers {}
+  set inside {}
   foreach mterm [$master getMTerms] {
+    set use [expr {[$mterm getSigType] in {POWER GROUND} ? "SUPPLY" : "SIGNAL"}]
+    set on_edge 0
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        dict set layers [$mterm getSigType] [[$box getTechLayer] getName] 1
+        dict set layers $use [[$box getTechLayer] getName] 1
+        if {[$box xMin] == 0 || [$box yMin] == 0 || [$box xMax] == $width || [$box yMax] == $height} {
+          set on_edge 1
+        }
       }
+    }
+    if {$use eq "SIGNAL" && !$on_edge} {
+      lappend inside [$mterm getName]
     }
   }
   set blocked {}
@@ -247,8 +285,20 @@ if {$STEP eq "check_views"} {
   }
   puts "handoff: abstract [ord::dbu_to_microns [$master getWidth]] by [ord::dbu_to_microns [$master getHeight]] um,\
     [llength $signal_pins] signal pins on [lsort [dict keys [dict get $layers SIGNAL]]],\
-    supply pins $supply_pins on [lsort [concat [dict keys [dict get $layers POWER]] [dict keys [dict get $layers GROUND]]]],\
+    supply pins $supply_pins on [lsort [dict keys [dict get $layers SUPPLY]]],\
     obstructions on [lsort -unique $blocked]"
+  if {[llength $inside]} {
+    puts "handoff: FAIL [llength $inside] signal pins lie off the block's edges, [lrange $inside 0 9]"
+    exit 1
+  }
+  if {"met5" in [concat $blocked [dict keys [dict get $layers SIGNAL]] [dict keys [dict get $layers SUPPLY]]]} {
+    puts "handoff: FAIL the abstract uses met5, which belongs to the chip's grid"
+    exit 1
+  }
+  if {[dict keys [dict get $layers SUPPLY]] ne "met4"} {
+    puts "handoff: FAIL the supply pins are on [dict keys [dict get $layers SUPPLY]], not met4"
+    exit 1
+  }
   foreach layer {met1 met2 met3 met4} {
     if {$layer ni $blocked} {
       puts "handoff: FAIL the abstract leaves $layer open"
@@ -313,9 +363,21 @@ if {$STEP eq "check_mode"} {
   }
   puts "handoff: every driven net of the netlist has parasitics at $corner, $open_outputs outputs drive nothing"
 
-  # Time the netlist against the mode's constraints
-  read_sdc $HANDOFF_DIR/${DESIGN_NAME}_$mode.sdc
+  # Time the netlist against the mode's interface constraints and the
+  # committed constraints of its own cells and pins. The interface counts
+  # -max budgets at ss_100C_1v60 and -min budgets at ff_n40C_1v95.
+  set interface $HANDOFF_DIR/${DESIGN_NAME}_$mode.sdc
+  read_sdc $interface
+  set channel [open $interface]
+  foreach {line name} [regexp -all -inline -line {^# constraints/(\S+) holds} [read $channel]] {
+    read_sdc constraints/$name
+  }
+  close $channel
   set_propagated_clock [all_clocks]
   read_spef $HANDOFF_DIR/${DESIGN_NAME}_$corner.spef
-  puts "handoff: $mode at $corner from the views, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+  if {$corner eq [dict get $BUDGET_CORNERS max]} {
+    puts "handoff: $mode at $corner from the views, setup [format %.3f [worst_slack -max]] ns"
+  } else {
+    puts "handoff: $mode at $corner from the views, hold [format %.3f [worst_slack -min]] ns"
+  }
 }
