@@ -28,22 +28,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core, long side east to west
-set site_width 0.46
-set row_height 2.72
-set core_area [expr {$macro_area + $keepout_area + $cell_area * 100.0 / $CORE_UTILIZATION}]
-set core_width [expr {ceil(sqrt($core_area * $CORE_ASPECT_RATIO) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set core_x0 $CORE_MARGIN_LEFT
-set core_y0 $CORE_MARGIN_BOTTOM
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $CORE_MARGIN_RIGHT}]
-set die_y1 [expr {$core_y1 + $CORE_MARGIN_TOP}]
+# Take the frozen outline, which the chip top's abstract depends on
+lassign $DIE_AREA die_x0 die_y0 die_x1 die_y1
+lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 initialize_floorplan -site $PLACE_SITE \
-  -die_area [list 0 0 $die_x1 $die_y1] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+  -die_area $DIE_AREA \
+  -core_area $CORE_AREA
 source $PLATFORM_DIR/make_tracks.tcl
 
 file mkdir $BUILD_DIR/floorplan
@@ -167,6 +160,20 @@ foreach column $columns {
     set gap [odb::dbBlockage_create $block [$box xMin] $gap_y0 [$box xMax] $gap_y1]
     $gap setMaxDensity $GAP_MAX_DENSITY
     incr gaps
+
+    # Thin out the cells at both mouths of the gap too, where the buses
+    # leave it beside the side pins of both macros
+    set depth [ord::microns_to_dbu [expr {$halo + $MOUTH_DEPTH}]]
+    set reach [ord::microns_to_dbu $halo]
+    foreach {x0 x1} [list [expr {[$box xMin] - $depth}] [$box xMin] [$box xMax] [expr {[$box xMax] + $depth}]] {
+      set x0 [expr {max($x0, [$core_box xMin])}]
+      set x1 [expr {min($x1, [$core_box xMax])}]
+      if {$x1 > $x0} {
+        set mouth [odb::dbBlockage_create $block $x0 [expr {max($gap_y0 - $reach, [$core_box yMin])}] \
+          $x1 [expr {min($gap_y1 + $reach, [$core_box yMax])}]]
+        $mouth setMaxDensity $MOUTH_MAX_DENSITY
+      }
+    }
   }
 }
 puts $report "partly blocked gaps $gaps"

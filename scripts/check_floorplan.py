@@ -140,7 +140,17 @@ def core_box(design):
 
 def check_outline(check, design, sizes, settings, synth_area):
     dbu = design["dbu"]
+    die = [value / dbu for value in design["die"]]
+    frozen = [float(value) for value in settings["DIE_AREA"].split()]
+    check.result("frozen die", all(abs(a - b) < 0.005 for a, b in zip(die, frozen)),
+                 f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, frozen "
+                 f"{frozen[2] - frozen[0]:.2f} x {frozen[3] - frozen[1]:.2f} um")
     x0, y0, x1, y1 = core_box(design)
+    frozen = [float(value) for value in settings["CORE_AREA"].split()]
+    core = [x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu]
+    check.result("frozen core", all(abs(a - b) < 0.005 for a, b in zip(core, frozen)),
+                 f"rows cover {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f}, frozen core "
+                 + " ".join(f"{value:.2f}" for value in frozen))
     width = (x1 - x0) / dbu
     height = (y1 - y0) / dbu
     aspect = width / height
