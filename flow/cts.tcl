@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 set halo [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 0]]
 
 # Buffer the clock ports ahead of the controllers, whose own flops would
-# otherwise hang on the bare port net; tck feeds all three root muxes
-foreach port {clk_smp clk_core tck} {
+# otherwise hang on the bare port net; tck feeds all three root muxes, and
+# hclk gets the same buffer so that its root sees what tck sees
+foreach port {clk_smp clk_core hclk tck} {
   insert_buffer -net $port -buffer_cell $CLOCK_PORT_BUFFER \
     -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
@@ -24,29 +25,47 @@ foreach {pattern size} $CLOCK_ROOT_CELLS {
   }
 }
 
-source [file join [file dirname [info script]] trunks.tcl]
-detailed_placement
-set_dont_touch [get_cells $trunk_cells]
+# Give the tck branch into the smp and core muxes a buffer that stands for
+# the functional clock gate, so that shift and capture see the same delay
+# as func from the clock pin to each root
+set tck_buffer [[lindex [[$block findNet tck] getITerms] 0] getInst]
+set tck_net [[$tck_buffer findITerm X] getNet]
+set tck_loads {}
+foreach iterm [$tck_net getITerms] {
+  if {[string match u_occ_* [[$iterm getInst] getName]]} {
+    lappend tck_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+insert_buffer -buffer_cell $TCK_MATCH_CELL -load_pins [get_pins $tck_loads] \
+  -buffer_name tck_gate_match -net_name tck_gated
 
-# Give the trunk nets double width and spacing on met3 and met4. The tap
-# nets become the roots of the trees, which take the builder's own rules.
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-foreach net_name $trunk_nets {
+source [file join [file dirname [info script]] clock_tree.tcl]
+detailed_placement
+set_dont_touch [get_cells $tree_cells]
+
+# Keep the trunk and branch nets on met3 and met4 at double spacing. Their
+# drivers' resistance outweighs the wire's, so the width stays single and
+# the spacing takes off the coupling.
+create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
+foreach inst_name $tree_cells {
+  if {![string match clock_leaf_* $inst_name]} {
+    set net [[[$block findInst $inst_name] findITerm A] getNet]
+    lappend trunk_nets [$net getName]
+  }
+}
+foreach net_name [lsort -unique $trunk_nets] {
   assign_ndr -ndr clock_trunk -net $net_name
-  set_net_routing -layers met3-met4 [get_nets $net_name]
+  net_layers $net_name met3-met4
 }
 
-# Build the leaves below each tap, macro clock pins included
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $taps -buf_list $CTS_BUFFERS -root_buf $TRUNK_BUFFER \
-  -max_skew $CTS_MAX_SKEW {*}$CTS_ARGS
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean late arrival at the slow corner over a sample of the sinks below a tap
-proc tap_arrival {tap_net} {
-  set nets [list [[ord::get_db_block] findNet $tap_net]]
+# Mean late arrival at the slow corner over a sample of the sinks below a
+# branch driver
+proc branch_arrival {branch} {
+  set nets [list [[[[ord::get_db_block] findInst $branch] findITerm [expr {[regexp {clkinv} [[[[ord::get_db_block] findInst $branch] getMaster] getName]] ? "Y" : "X"}]] getNet]]
   set sinks {}
   while {[llength $nets] && [llength $sinks] < 16} {
     set net [lindex $nets 0]
@@ -75,45 +94,63 @@ proc tap_arrival {tap_net} {
   expr {$count ? $sum / $count : 0.0}
 }
 
-# Even out the taps of each domain by delay cells ahead of the early ones
-for {set round 1} {$round <= $TAP_PAD_ROUNDS} {incr round} {
+# Bring the early branches of each domain to within a margin of the latest
+# one by delay cells ahead of their drivers. The margin keeps a padded
+# branch from overtaking the latest once the wires are routed. The latest
+# branch of a domain is brought within a wider margin of the latest of all
+# domains, because tck clocks all three in shift, where the port registers
+# of every chain must stand near one mean.
+for {set round 1} {$round <= $PAD_ROUNDS} {incr round} {
   set arrivals {}
-  foreach tap $taps {
-    dict set arrivals $tap [tap_arrival $tap]
+  set domain_latest {}
+  foreach branch $branch_drivers {
+    set arrival [branch_arrival $branch]
+    dict set arrivals $branch $arrival
+    set domain [dict get $branch_domains $branch]
+    if {![dict exists $domain_latest $domain] || $arrival > [dict get $domain_latest $domain]} {
+      dict set domain_latest $domain $arrival
+    }
   }
+  set latest [tcl::mathfunc::max {*}[dict values $domain_latest]]
   set padded 0
-  foreach domain [lsort -unique [dict values $tap_domains]] {
-    set latest 0.0
-    dict for {tap domain_of_tap} $tap_domains {
-      if {$domain_of_tap eq $domain} {
-        set latest [expr {max($latest, [dict get $arrivals $tap])}]
-      }
-    }
-    dict for {tap domain_of_tap} $tap_domains {
-      if {$domain_of_tap ne $domain} {
-        continue
-      }
-      set short [expr {$latest - [dict get $arrivals $tap]}]
-      foreach {least cell} $TAP_PAD_CELLS {
-        if {$short > $least} {
-          set tap_cell [[[[ord::get_db_block] findNet $tap] getFirstOutput] getInst]
-          unset_dont_touch [get_cells [$tap_cell getName]]
-          insert_buffer -buffer_cell $cell -load_pins [get_pins [$tap_cell getName]/A] \
-            -buffer_name ${tap}_pad -net_name ${tap}_pad_in
-          set_dont_touch [get_cells [$tap_cell getName]]
-          incr padded
-          break
-        }
+  dict for {branch arrival} $arrivals {
+    set target [expr {max([dict get $domain_latest [dict get $branch_domains $branch]], $latest - $DOMAIN_MATCH)}]
+    set short [expr {$target - $PAD_BELOW_LATEST - $arrival}]
+    foreach {least cell} $PAD_CELLS {
+      if {$short > $least} {
+        unset_dont_touch [get_cells $branch]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $branch/A] \
+          -buffer_name ${branch}_pad -net_name ${branch}_pad_in
+        set_dont_touch [get_cells $branch]
+
+        # Stand the delay cell at its branch driver, so that it drives no wire
+        set branch_inst [$block findInst $branch]
+        set pad [[[[$branch_inst findITerm A] getNet] getFirstOutput] getInst]
+        $pad setLocation {*}[$branch_inst getLocation]
+        $pad setPlacementStatus PLACED
+        incr padded
+        break
       }
     }
   }
-  puts "cts: round $round padded $padded taps"
+  puts [format "cts: round %d latest %.3f ns, padded %d branches" $round $latest $padded]
   if {!$padded} {
     break
   }
   estimate_parasitics -placement
 }
-set_dont_touch [get_cells -quiet clock_tap_*_pad*]
+set_dont_touch [get_cells -quiet clock_branch_*_pad*]
+
+# Keep the repairs off the tree's nets, which are sized by their drivers
+foreach inst [$block getInsts] {
+  if {[regexp {^(clock_|tck_gate_match)} [$inst getName]] || [$inst getName] in [lmap pin [dict values $CLOCK_ROOT_PINS] {lindex [split $pin /] 0}]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+}
 detailed_placement
 
 # Time the ports against the built tree, in every mode
@@ -123,7 +160,7 @@ read_all_modes
 # Repair setup at the slow corner and hold at the fast one, in every mode,
 # then legalize
 estimate_parasitics -placement
-repair_design
+repair_design {*}$DESIGN_REPAIR_MARGINS
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement

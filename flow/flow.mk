@@ -8,7 +8,7 @@ endif
 
 RTL_FILES := $(shell python3 scripts/design_files.py)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(SDC_FILES) $(BUILD)/kit/views.sha
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl tools/pnr_hooks.tcl $(SDC_FILES) $(BUILD)/kit/views.sha
 
 .PHONY: FORCE kit synth floorplan grid scan place groute layout-image flow flow-ci \
 	cts route eco final gds final-image layout power-sources clock-report clock-report-bad signoff \
@@ -147,13 +147,13 @@ check-floorplan-bad:
 	  cat $(BUILD)/check_floorplan_bad.log; echo "the floorplan check passed a bad layout"; exit 1; \
 	else grep FAIL $(BUILD)/check_floorplan_bad.log; echo "the floorplan check failed the bad layout, as it must"; fi
 
-# Clock trees: trunks from the roots, leaves below the taps, then repair
+# Clock trees: trunk, branches and leaves from the roots, then repair
 cts: $(BUILD)/cts/$(TOP).odb
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call content_stamp,$(BUILD)/place/$(TOP).odb flow/cts.tcl flow/trunks.tcl flow/timing_report.tcl $(FLOW_COMMON))
+	$(call content_stamp,$(BUILD)/place/$(TOP).odb flow/cts.tcl flow/clock_tree.tcl flow/timing_report.tcl $(FLOW_COMMON))
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts,cts)
-	@cat $(BUILD)/cts/trunks.rpt | tail -3
+	@tail -3 $(BUILD)/cts/tree.rpt
 	@grep -E "^(clk_|hclk|worst)" $(BUILD)/cts/timing.rpt; cat $(BUILD)/cts/hold.rpt
 
 # Global and detailed routing, antenna repair and fill

@@ -130,26 +130,40 @@ set CLOCK_ROOT_PINS {
   core u_occ_core.u_root_mux.u_cell/X
   ahb u_ahb_root_mux.u_cell/X
 }
-set CLOCK_PORT_BUFFER sky130_fd_sc_hd__clkbuf_4
+set CLOCK_PORT_BUFFER sky130_fd_sc_hd__clkbuf_16
 set CLOCK_ROOT_CELLS {
   u_occ_*.u_gate.u_cell 4
   u_occ_*.u_root_mux.u_cell 8
   u_ahb_root_mux.u_cell 8
 }
-set TRUNK_BUFFER sky130_fd_sc_hd__clkbuf_16
-set TAP_BUFFER sky130_fd_sc_hd__clkbuf_16
-set TRUNK_SPACING 1000
+set TCK_MATCH_CELL sky130_fd_sc_hd__clkbuf_2
+set TRUNK_CELL sky130_fd_sc_hd__clkinv_16
+set TRUNK_SPAN 1600
+set ROOT_SPAN 150
 set TRUNK_PATH_Y 60
-set TAP_GRID 450
-set TAP_PAD_ROUNDS 6
-set TAP_PAD_CELLS {
-  0.9 sky130_fd_sc_hd__clkdlybuf4s50_2
-  0.5 sky130_fd_sc_hd__clkdlybuf4s25_2
-  0.15 sky130_fd_sc_hd__clkbuf_2
+set SPINE_REACH 250
+set LANE_REACH 300
+set BRANCH_CELL sky130_fd_sc_hd__clkbuf_16
+set BRANCH_LEAVES 8
+set BRANCH_REACH 700
+set SEGMENT_BRANCHES 12
+set FEED_LANES 8
+set LEAF_INVERTER sky130_fd_sc_hd__clkinv_8
+set LEAF_BUFFER sky130_fd_sc_hd__clkbuf_16
+set LEAF_SINKS 20
+set LEAF_REACH 120
+set PAD_ROUNDS 6
+set PAD_BELOW_LATEST 0.2
+set DOMAIN_MATCH 0.5
+set PAD_CELLS {
+  1.0 sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.58 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.42 sky130_fd_sc_hd__clkdlybuf4s15_2
+  0.22 sky130_fd_sc_hd__clkbuf_2
 }
-set CTS_BUFFERS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set CTS_MAX_SKEW 0.25
-set CTS_ARGS {}
+# Sign-off's extraction read slews up to 3% above the flow's on the routed
+# wires, so repairs aim 10% under the slew and capacitance limits
+set DESIGN_REPAIR_MARGINS {-slew_margin 10 -cap_margin 10}
 set HOLD_MARGIN 0.1
 set SETUP_MARGIN 0.1
 
@@ -163,5 +177,5 @@ set ANTENNA_ROUNDS 6
 set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
 set ECO_SETUP_MARGIN 0.0
 set ECO_HOLD_MARGIN 0.0
-set ECO_DESIGN_ARGS {-case_ports -slew_margin 10 -cap_margin 10}
+set ECO_DESIGN_ARGS [concat -case_ports $DESIGN_REPAIR_MARGINS]
 set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
