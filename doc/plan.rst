@@ -553,21 +553,126 @@ The two pulses take three ``clk_core`` cycles to arm and two to issue after
 ``scan_en`` falls, 62.5 ns in the slower fast domain, so ``scan_en`` must stay
 low for at least 100 ns in capture (:doc:`integration`).
 
-.. list-table::
+Each domain's tree is built from the placed sinks by
+``flow/clock_tree.tcl``, without the tree builder. It has three levels below
+the root mux:
+
+* Leaves. The sinks of a domain, flops and SRAM clock pins alike, are split
+  across their longer side into clusters of at most 20 sinks within a
+  half-perimeter of 120 um. Each cluster gets one ``clkbuf_16`` at its
+  centre, or a ``clkinv_8`` where the trunk span above it is inverted, so
+  that a clock pin sees at most about 0.1 pF and a slew well under 150 ps at
+  ``tt_025C_1v80``.
+* Branches. Leaves are split the same way into branches of at most 8 leaves
+  within 700 um. Each branch has one ``clkbuf_16`` that stands on the trunk
+  at the point nearest its leaves, so a trunk span carries 7.5 fF for each
+  branch and never the branch's own wire.
+* Trunk. Every node is a ``clkinv_16``, which has two thirds of the drive
+  resistance of ``clkbuf_16`` and half its intrinsic delay. The root mux
+  drives only the first nodes, 150 um east of it: one for the spine, which
+  runs east along the south edge and takes the branches within 250 um of
+  it, and one feeder for each channel, which runs along the spine to the
+  foot of its channel. There the feeder drives a node of its own for each
+  tooth segment (up the channel, at most 12 branches each) and each lane
+  (up the channel to a gap between macros and along that gap, for branches
+  more than 300 um from the channel). A node drives only its own span, and a
+  run longer than 1,600 um takes another node.
+
+At the slow corner the drive resistance of a ``clkbuf_16`` or ``clkinv_16``
+is several times that of a millimetre of met3 or met4, so one long span
+that drives only the next node costs less than two short ones. The trunk and
+branch nets are therefore routed on met3 and met4 at single width with
+double spacing, which lowers their capacitance, and every stage is sized for
+its load rather than for its length.
+
+Each branch that arrives more than 0.2 ns before the latest branch of its
+domain gets delay cells ahead of its driver and beside it
+(``clkdlybuf4s50_2``, ``s25_2``, ``s15_2`` or ``clkbuf_2``, whichever fits
+the shortfall without passing it). The margin of 0.2 ns keeps a padded
+branch from overtaking the latest one once the wires are routed. The
+target is the latest branch of all three domains, not of the branch's own,
+because ``tck`` clocks all of them in shift, where the port budgets count
+from one mean over the registers of every chain. With ``hclk`` 0.7 ns
+early, the fast-corner hold of the map port inputs in shift missed by
+0.04 ns at sign-off. Every clock port gets a
+``clkbuf_16``, ``hclk`` included, and the ``tck`` input of the ``clk_smp``
+and ``clk_core`` root muxes passes a ``clkbuf_2`` that stands for the clock
+gate, so that shift and capture see about the same insertion as func.
+
+The insertion budget of the longest path of each domain, at
+``ss_100C_1v60`` with the maximum RC and the 5% derates, is given below.
+Load is the capacitance that the stage drives and slew the transition at
+its input. The SRAM pins are at their positions on the macros
+(``g_phase[3]`` ``clk0`` at 1,698 um, 1,415 um and ``clk1`` at 2,352 um,
+1,041 um; ``g_basis[1]`` ``clk0`` at 50 um, 994 um).
+
+.. list-table:: ``clk_core`` to a walker register in the north of channel B
    :header-rows: 1
 
-   * - part of the insertion delay (slow corner, estimate)
-     - ns
-   * - root controller or mux
-     - 0.45
-   * - trunk to the farthest macro pin (about 3.6 mm routed)
-     - 1.6 to 2.2
-   * - leaf tree
-     - 0.45
-   * - total, against the 3.5 ns limit
-     - 2.5 to 3.1
+   * - stage
+     - cell
+     - load (pF)
+     - slew (ns)
+     - delay (ns)
+   * - clock pin and port buffer
+     - ``clkbuf_16``
+     - 0.031
+     - 0.07
+     - 0.30
+   * - clock gate
+     - ``sdlclkp_4``
+     - 0.007
+     - 0.08
+     - 0.32
+   * - root mux, three first nodes
+     - ``mux2_8``
+     - 0.15
+     - 0.08
+     - 0.59
+   * - feeder, 1.5 mm to channel B and its nodes there
+     - ``clkinv_16``
+     - 0.53
+     - 0.41
+     - 0.55
+   * - tooth segment, up channel B, 12 branches
+     - ``clkinv_16``
+     - 0.28
+     - 0.58
+     - 0.67
+   * - branch, 8 leaves
+     - ``clkbuf_16``
+     - 0.16
+     - 0.32
+     - 0.58
+   * - leaf
+     - ``clkbuf_16``
+     - 0.045
+     - 0.27
+     - 0.37
+   * - total
+     -
+     -
+     -
+     - 3.38
 
-Skew is held to 0.6 ns per domain, macro clock pins included, in every mode.
+The farthest SRAM pin of ``clk_core``, ``g_phase[3]`` ``clk1``, is reached
+through the lane above ``g_phase[3]`` in as many stages (3.34 ns).
+``clk_smp`` has the same stages with a feeder to channel A (3.18 ns,
+``g_phase[2]`` ``clk0`` at 3.08 ns). ``hclk`` has no clock gate and is
+padded to the latest branch of the other domains (3.22 ns, ``g_basis[2]``
+``clk0`` at 3.20 ns). In shift the ``tck`` port buffer and the gate's
+stand-in take the place of the port buffer and the gate, and in capture
+``hclk`` takes the ``tck`` path, so each domain's insertion changes by less
+than 0.1 ns from func.
+
+The budget holds each domain within 3.5 ns, ``clk_core`` with 0.12 ns to
+spare. The placement estimate of a tree came within 0.05 ns of its routed
+and extracted figure, and sign-off extracts with the same rules, but a new
+placement of the same netlist moved the latest ``clk_core`` pin by up to
+0.1 ns in the trials of ``runs/clock-2``. The figures are therefore
+measured again on every layout by ``make clock-report``, which fails over
+3.5 ns. Skew is held to 0.6 ns per domain, macro clock pins included, in
+every mode.
 
 Power grid
 ----------

@@ -96,10 +96,10 @@ proc branch_arrival {branch} {
 
 # Bring the early branches of each domain to within a margin of the latest
 # one by delay cells ahead of their drivers. The margin keeps a padded
-# branch from overtaking the latest once the wires are routed. The latest
-# branch of a domain is brought within a wider margin of the latest of all
-# domains, because tck clocks all three in shift, where the port registers
-# of every chain must stand near one mean.
+# branch from overtaking the latest once the wires are routed. Each domain
+# is also brought up to within DOMAIN_MATCH of the latest of all domains,
+# because tck clocks all three in shift, where the port budgets count from
+# one mean over the registers of every chain.
 for {set round 1} {$round <= $PAD_ROUNDS} {incr round} {
   set arrivals {}
   set domain_latest {}

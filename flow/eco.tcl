@@ -6,6 +6,14 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage route
 read_all_modes
 
+# Aim the routed repairs under the slew limit by a margin, since sign-off's
+# extraction reads slews a little above the router's
+foreach mode {func capture shift} {
+  set_mode $mode
+  set_max_transition $ECO_MAX_TRANSITION [current_design]
+}
+set_mode func
+
 # Time the routed wires at both corners and in every mode
 extract_parasitics -for_timing
 file mkdir $BUILD_DIR/eco

@@ -154,7 +154,7 @@ set LEAF_SINKS 20
 set LEAF_REACH 120
 set PAD_ROUNDS 6
 set PAD_BELOW_LATEST 0.2
-set DOMAIN_MATCH 0.5
+set DOMAIN_MATCH 0.0
 set PAD_CELLS {
   1.0 sky130_fd_sc_hd__clkdlybuf4s50_2
   0.58 sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -176,6 +176,7 @@ set ANTENNA_MARGIN 30
 set ANTENNA_ROUNDS 6
 set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
 set ECO_SETUP_MARGIN 0.0
-set ECO_HOLD_MARGIN 0.0
-set ECO_DESIGN_ARGS [concat -case_ports $DESIGN_REPAIR_MARGINS]
+set ECO_HOLD_MARGIN 0.05
+set ECO_MAX_TRANSITION 0.9
+set ECO_DESIGN_ARGS {-case_ports -cap_margin 10}
 set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

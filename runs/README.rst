@@ -91,3 +91,39 @@ estimates.
      - 0
      - 0 router, 0 KLayout
      - 522,771 (46,641 cells)
+   * - :doc:`handoff-1`
+     - ``c142a08``
+     - hand-off views and their read-back
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`clock-2`
+     - ``844f100``
+     - clock trees, trials after the tree and routed
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`congestion-1`
+     - ``63e0e04``
+     - route stage, trials of the gap mouths
+     - not timed
+     -
+     -
+     - 0 (final layout)
+     - 0 router
+     -
+   * - :doc:`signoff-5`
+     - ``844f100``
+     - GDS and whole sign-off (FAIL, hold in shift and 1 slew pin)
+     - +0.895 (all modes)
+     - 0
+     - -0.037 (shift, ff)
+     - 0
+     - 0 router, 0 KLayout
+     - 519,526 (45,965 cells)
