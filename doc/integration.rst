@@ -46,22 +46,18 @@ Clock entry and insertion
 -------------------------
 
 All four clocks enter on the west edge near the southwest corner, beside the
-chip's clock generator (see the pin table below). Each of ``clk_smp`` and
-``clk_core`` passes a port buffer and its capture controller, a clock gate
-and the root mux, before its tree. ``hclk`` passes its root mux, which
-selects ``tck`` in the test modes. The chip must balance its own registers
-on each interface to the block's mean insertion, which is also the point
-that the port budgets count from.
-
-.. warning::
-
-   The figures below come from ``runs/handoff-1`` on the layout of commit
-   ``c142a08``. They will be replaced by those of the final layout, whose
-   clock tree is being rebuilt. The insertion of ``clk_smp``
-   and ``clk_core`` misses its 3.5 ns target (``runs/clock-1``).
+chip's clock generator (see the pin table below). Each clock pin drives one
+``clkbuf_16``. ``clk_smp`` and ``clk_core`` then pass their capture
+controller, a clock gate and the root mux, and ``hclk`` passes its root mux,
+which selects ``tck`` in the test modes. The trees below the roots are
+balanced to one latest branch across the three domains, so that ``tck``
+reaches every register at nearly the same time in shift. The chip must
+balance its own registers on each interface to the block's mean insertion,
+which is also the point that the port budgets count from.
 
 Latest clock pin, macros included, and skew at ``ss_100C_1v60`` with
-extracted wires, from ``make clock-report``:
+extracted wires, from ``make clock-report`` on the released layout
+(``runs/release-1``):
 
 .. list-table::
    :header-rows: 1
@@ -74,41 +70,44 @@ extracted wires, from ``make clock-report``:
    * - ``func``, ``capture``
      - ``clk_smp``
      - 5,352
-     - 5.444
-     - 0.441
+     - 3.181
+     - 0.331
    * - ``func``, ``capture``
      - ``clk_core``
      - 2,701
-     - 6.119
-     - 0.555
+     - 3.383
+     - 0.467
    * - ``func``
      - ``hclk``
      - 382
-     - 3.369
-     - 0.162
+     - 3.219
+     - 0.236
    * - ``capture``
      - ``hclk`` flops on ``tck``
      - 382
-     - 3.684
-     - 0.162
+     - 3.230
+     - 0.236
    * - ``shift``
      - ``clk_smp`` tree on ``tck``
      - 5,352
-     - 5.129
-     - 0.441
+     - 3.117
+     - 0.331
    * - ``shift``
      - ``clk_core`` tree on ``tck``
      - 2,701
-     - 5.815
-     - 0.555
+     - 3.320
+     - 0.467
    * - ``shift``
      - ``hclk`` tree on ``tck``
      - 382
-     - 3.684
-     - 0.162
+     - 3.230
+     - 0.236
 
 Mean insertion to the registers (macros and clock gates left out), by
-corner, from the header of each mode's ``kcal_MODE.sdc``:
+corner, from the header of each mode's ``kcal_MODE.sdc``. These come from
+the parasitics that the views ship (``kcal_CORNER.spef``), while the table
+above comes from the flow's own extraction, so the two differ by up to
+0.15 ns at ``ss_100C_1v60``.
 
 .. list-table::
    :header-rows: 1
@@ -120,32 +119,32 @@ corner, from the header of each mode's ``kcal_MODE.sdc``:
      - ff_n40C_1v95 (ns)
    * - ``clk_smp``
      - ``func``, ``capture``
-     - 4.931
-     - 2.663
-     - 1.750
+     - 2.902
+     - 1.604
+     - 1.077
    * - ``clk_core``
      - ``func``, ``capture``
-     - 5.689
-     - 3.076
-     - 2.010
+     - 3.044
+     - 1.686
+     - 1.135
    * - ``hclk``
      - ``func``
-     - 3.184
-     - 1.755
-     - 1.166
+     - 2.970
+     - 1.646
+     - 1.105
    * - ``tck``
      - ``capture`` (``hclk`` flops)
-     - 3.484
-     - 1.916
-     - 1.272
+     - 2.981
+     - 1.652
+     - 1.108
    * - ``tck``
      - ``shift`` (every register)
-     - 4.831
-     - 2.631
-     - 1.730
+     - 2.897
+     - 1.624
+     - 1.097
 
 In ``shift`` five controller flops at each fast root stay on ``clk_smp`` and
-``clk_core`` (0.33 ns at ss), and no other register does.
+``clk_core`` (0.28 ns at ss), and no other register does.
 
 Pins
 ----

@@ -223,10 +223,12 @@ clock-report-bad: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	else grep FAIL $(BUILD)/final/clock_bad.rpt; echo "the clock report failed a skew limit of 0.1 ns, as it must"; fi
 
 # Every stage to GDS, then sign-off and the project's own checks. A checks
-# file of the project adds its targets to PROJECT_CHECKS.
+# file of the project adds its targets to PROJECT_CHECKS. A release runs
+# with SIGNOFF_ARGS=--release, which fails on any open item.
 PROJECT_CHECKS := clock-report-bad clock-report
 -include scripts/checks.mk
+SIGNOFF_ARGS ?=
 signoff: layout
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) checks checks-bad CHECK_DEPS= \
 	  CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DEF=$(BUILD)/final/$(TOP).def

@@ -6,13 +6,13 @@ kcal,bench_workload_start_ns,27143
 kcal,cell_area_um2,520791
 kcal,core_area_um2,3.5418e+06
 kcal,die_area_um2,3.68764e+06
-kcal,excepted_endpoints,2032
+kcal,excepted_endpoints,2036
 kcal,exceptions,78
-kcal,hold_slack_ns,0.076705
+kcal,hold_slack_ns,0.087906
 kcal,max_delays_ns,43.611
 kcal,period_ns,11.111
-kcal,power_mw,151.11
-kcal,setup_slack_ns,0.142723
+kcal,power_mw,154.88
+kcal,setup_slack_ns,0.860242
 kcal,synth_cells,37290
 kcal,timed_endpoints,57407
 kcal,wire_length_um,2.8565e+06
