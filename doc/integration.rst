@@ -329,7 +329,7 @@ Use the views as follows:
   0.23 ns more input setup slack at ``ss_100C_1v60``, 0.09 to 0.12 ns more
   input hold slack at ``ff_n40C_1v95``, and output slacks within 0.12 ns
   (``runs/handoff-1``). Time your top with the Liberty views, which agree
-  with the routed block within 9 ps.
+  with the routed block within 7 ps (``runs/release-1``).
 * The arcs of ``smp_rst_n``, ``core_rst_n`` and ``ahb_hresetn`` into
   ``clk_smp`` and ``clk_core`` are ordinary recovery checks in the views.
   Inside the block those paths are bounded by ``set_max_delay`` to one
@@ -347,5 +347,5 @@ with a 10% derate. Every figure that rests on it is an estimate:
 * the SRAM powers (6 mW and 4 mW) of the drop analysis, which are assumed
   rather than taken from a view.
 
-No port arc of the views passes an SRAM (``runs/handoff-1``), so the
+No port arc of the views passes an SRAM (``runs/release-1``), so the
 port timing itself does not rest on the typical view.

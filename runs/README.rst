@@ -127,3 +127,12 @@ estimates.
      - 0
      - 0 router, 0 KLayout
      - 519,526 (45,965 cells)
+   * - :doc:`release-1`
+     - ``f81d13c``
+     - release 1.0: clean checkout to GDS, sign-off with release bars (PASS), own checks, hand-off views
+     - +0.860 (all modes)
+     - 0
+     - +0.088 (all modes and corners)
+     - 0
+     - 0 router, 0 KLayout
+     - 519,483 (45,984 cells)
