@@ -312,8 +312,9 @@ read-only register are ignored with OKAY.
    * - 0x0000
      - ``ID``
      - R
-     - 0x4B43_0100
-     - block identifier
+     - 0x4B43_0101
+     - 31:16 block code 0x4B43, 15:8 major and 7:0 minor revision of this
+       page (release 1.0 reads 0x4B43_0100)
    * - 0x0004
      - ``STATUS``
      - R
@@ -324,12 +325,12 @@ read-only register are ignored with OKAY.
      - ``IRQ_STATUS``
      - R, W1C
      - 0
-     - 0 accepted sweep, 1 rejected sweep
+     - 0 accepted sweep, 1 rejected sweep, 2 overrun (not in release 1.0)
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - 0 accepted sweep, 1 rejected sweep
+     - 0 accepted sweep, 1 rejected sweep, 2 overrun (not in release 1.0)
    * - 0x0010
      - ``COUNT_ACCEPT``
      - R, write clears
@@ -435,7 +436,12 @@ to ``CTRL.enable`` clears it at once.
 
 ``IRQ_STATUS`` bit 0 is set when an accepted map swaps, and bit 1 when a
 rejection is decided. A rejection of a later sweep can therefore be reported
-before the swap of an earlier one.
+before the swap of an earlier one. Bit 2 is set by every event that
+``COUNT_OVERRUN`` counts, in the same ``hclk`` cycle as the count, and never
+by a gate or residual rejection or an abort. An overrun also sets bit 1, as
+every rejection does, so firmware that knows only bits 0 and 1 sees no
+change. Bits 0 to 2 are cleared by writing 1 and enabled into ``ahb_irq`` by
+the same bits of ``IRQ_ENABLE``.
 
 The ``clk_smp`` registers from ``WINDOW_START`` to ``D`` are read and written
 in a pending copy, which the sweep takes over at its marker (:doc:`plan`,
@@ -469,7 +475,12 @@ Requests that meet
    * - two events in one ``hclk`` cycle
      - both are counted, in any order
    * - ``IRQ_STATUS`` write-one-to-clear against a new event of the same kind
-     - the bit stays set
+     - the bit stays set; for bit 2 the event is an overrun, which also keeps
+       bit 1 set
+   * - ``smp_rst_n`` or ``core_rst_n`` while ``IRQ_STATUS`` bit 2 is set
+     - the bit stays set until it is cleared by writing 1 or by
+       ``ahb_hresetn``; a peer reset makes no overrun (work dropped by a reset
+       is counted as aborted)
    * - a counter write against an event of that counter
      - the counter is cleared and the event is lost or counted; the order is
        free
@@ -510,3 +521,22 @@ Reset of one domain alone
 
 The ``clk_smp`` and ``clk_core`` domains stay in reset for 8 of their own
 cycles after the two-flop synchronizer releases them.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - change
+   * - 1.0
+     - 0x4B43_0100
+     - first release
+   * - 1.1
+     - 0x4B43_0101
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 2, overrun. An overrun says that
+       the sweep rate and the map deadline no longer fit together, which
+       firmware must act on at once, while a gate or residual rejection is a
+       quality event that can be counted later.
