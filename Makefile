@@ -10,6 +10,7 @@ CONFIG  := signoff/kcal.toml
 include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 .PHONY: help test check-lock bench bench-ci signoff-early signoff clean
 
