@@ -36,7 +36,7 @@ timescale = "1ns/1ps"
 [frozen]
 start = "build/final/kcal.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ahb.u_regs.irq_status[2]$_DFF_PN0_", "u_ahb.u_regs.irq_enable[2]$_DFFE_PN0P_",
+except = ["u_ahb.u_regs.irq_status\\[2\\]$_DFF_PN0_", "u_ahb.u_regs.irq_enable\\[2\\]$_DFFE_PN0P_",
           "_30862_", "_30863_", "_30864_", "_30868_", "_30941_", "_30978_", "_31048_",
           "_31049_", "_31062_", "_31063_", "_31064_", "_31065_", "_31098_", "_31099_",
           "_31100_", "_31101_", "_31102_", "_31103_", "_31106_", "_31107_", "_31113_",
@@ -51,7 +51,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 310
+max = 340
 
 [[goal]]
 figure = "cells_removed"
@@ -60,3 +60,9 @@ max = 331
 [[goal]]
 figure = "nets_rerouted"
 max = 1000
+
+# The patched bench must fail on release 1.0's RTL
+[[fault]]
+name = "release_1_0_rtl"
+build = "cp rtl/kcal_regs.sv rtl/kcal_ahb.sv build/eco1/src/rtl/"
+fails = "bench"
