@@ -38,6 +38,9 @@ EQUIV_RUN = $(EQUIV) --config
 # Open tools for pictures
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# Open tools for the hand-off's parasitics
+EXTRACT_RUN = openroad -threads $(THREADS) -no_splash -exit
+
 # Log excerpts
 LOG_EXCERPT = python3 tools/log_excerpt.py
 
