@@ -55,9 +55,20 @@ reaches every register at nearly the same time in shift. The chip must
 balance its own registers on each interface to the block's mean insertion,
 which is also the point that the port budgets count from.
 
-Latest clock pin, macros included, and skew at ``ss_100C_1v60`` with
-extracted wires, from ``make clock-report`` on the released layout
-(``runs/release-1``):
+Every insertion figure of the block on this page, apart from sign-off's own
+in parentheses, comes from one extraction, the SPEF that the hand-off ships
+for each corner (``kcal_CORNER.spef``). It is extracted from the routed DEF
+by OpenROAD's extractor, which sign-off also uses, with the PDK's rules for
+that corner and sign-off's via resistance. ``make clock-report`` reads the
+one of ``ss_100C_1v60``.
+
+The first table gives the latest clock pin of each domain, SRAM clock pins
+included, and the skew between the earliest and the latest pin. Each pin's
+arrival is the late one, with the 5% clock derate. The figures are from
+``make clock-report`` on the released layout (``runs/handoff-2``), and the
+limits are 3.5 ns of insertion and 0.6 ns of skew. ``clk_core`` misses the
+insertion limit by 0.057 ns in ``func`` and ``capture``, so ``make
+clock-report`` fails on the released layout.
 
 .. list-table::
    :header-rows: 1
@@ -65,49 +76,51 @@ extracted wires, from ``make clock-report`` on the released layout
    * - mode
      - domain
      - registers and macros
-     - insertion (ns)
+     - latest pin (ns)
      - skew (ns)
    * - ``func``, ``capture``
      - ``clk_smp``
      - 5,352
-     - 3.181
-     - 0.331
+     - 3.276
+     - 0.394
    * - ``func``, ``capture``
      - ``clk_core``
      - 2,701
-     - 3.383
-     - 0.467
+     - 3.557 (over 3.5)
+     - 0.569
    * - ``func``
      - ``hclk``
      - 382
-     - 3.219
-     - 0.236
+     - 3.328
+     - 0.297
    * - ``capture``
      - ``hclk`` flops on ``tck``
      - 382
-     - 3.230
-     - 0.236
+     - 3.341
+     - 0.297
    * - ``shift``
      - ``clk_smp`` tree on ``tck``
      - 5,352
-     - 3.117
-     - 0.331
+     - 3.203
+     - 0.394
    * - ``shift``
      - ``clk_core`` tree on ``tck``
      - 2,701
-     - 3.320
-     - 0.467
+     - 3.489
+     - 0.569
    * - ``shift``
      - ``hclk`` tree on ``tck``
      - 382
-     - 3.230
-     - 0.236
+     - 3.341
+     - 0.297
 
-Mean insertion to the registers (macros and clock gates left out), by
-corner, from the header of each mode's ``kcal_MODE.sdc``. These come from
-the parasitics that the views ship (``kcal_CORNER.spef``), while the table
-above comes from the flow's own extraction, so the two differ by up to
-0.15 ns at ``ss_100C_1v60``.
+The second table gives the mean insertion to the registers by corner, from
+the header of each mode's ``kcal_MODE.sdc``. Macros and clock gates are left
+out, and each register's arrival is taken midway between early and late,
+which is how sign-off takes it too. This mean is the point that the port
+budgets count from. Sign-off's own mean of the release run (its
+``clock_arrival`` figure for the same clock, mode and corner) is given in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -119,32 +132,49 @@ above comes from the flow's own extraction, so the two differ by up to
      - ff_n40C_1v95 (ns)
    * - ``clk_smp``
      - ``func``, ``capture``
-     - 2.902
-     - 1.604
-     - 1.077
+     - 2.939 (2.938)
+     - 1.642 (1.642)
+     - 1.105 (1.105)
    * - ``clk_core``
      - ``func``, ``capture``
-     - 3.044
-     - 1.686
-     - 1.135
+     - 3.128 (3.128)
+     - 1.770 (1.770)
+     - 1.203 (1.203)
    * - ``hclk``
      - ``func``
-     - 2.970
-     - 1.646
-     - 1.105
+     - 3.020 (3.018)
+     - 1.692 (1.692)
+     - 1.139 (1.139)
    * - ``tck``
      - ``capture`` (``hclk`` flops)
-     - 2.981
-     - 1.652
-     - 1.108
+     - 3.032 (3.030)
+     - 1.699 (1.699)
+     - 1.143 (1.143)
    * - ``tck``
      - ``shift`` (every register)
-     - 2.897
-     - 1.624
-     - 1.097
+     - 2.942 (2.941)
+     - 1.673 (1.673)
+     - 1.136 (1.136)
 
 In ``shift`` five controller flops at each fast root stay on ``clk_smp`` and
 ``clk_core`` (0.28 ns at ss), and no other register does.
+
+The two tables differ in what they measure, not in their parasitics. The
+latest register of ``clk_core`` (``u_core.u_divider.stage_remainder[76]``)
+lies 3.388 ns from the port midway between early and late, and 3.557 ns
+late, which is 5% more. The latest pin of ``clk_smp`` and ``hclk`` is a
+register too, and the SRAM clock pins arrive earlier.
+
+The hand-off's means agree with sign-off's within 2 ps at every corner. Its
+SPEF of each corner is the same as sign-off's apart from the date line,
+because both extract the same DEF with the same extractor, rules and via
+resistance. The 1 to 2 ps that remain come from the timing runs, not from
+the parasitics, and the budgets of ``kcal_MODE.sdc`` count from the mean
+that sign-off measures. The ``clk_core`` insertion of 3.557 ns in ``func``
+and ``capture`` misses the 3.5 ns target and stays open
+(``runs/handoff-2``). The router's own extractor, which the hand-off used
+before, put the same pin at 3.436 ns, because it gives the clock trunks,
+spines and lanes 5 to 20% less capacitance than OpenROAD's extractor.
 
 Pins
 ----
@@ -264,8 +294,16 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed block into ``build/handoff``
 from ``build/final/kcal.odb`` and ``kcal.gds``, then reads each of them back
-as a chip top would. ``make -j3 handoff THREADS=1`` writes the three corners
-side by side, in about two minutes.
+as a chip top would. ``make -j3 handoff THREADS=1`` writes the corners and
+modes side by side, in under three minutes. To hand off another routed
+database, name its folder, which must hold ``kcal.odb``, ``kcal.def``,
+``kcal.gds`` and ``kcal.v``. The views then go to a ``handoff`` folder
+beside it:
+
+::
+
+   make handoff HANDOFF_SOURCE=build/eco1/final    # writes build/eco1/handoff
+   make clock-report HANDOFF_SOURCE=build/eco1/final
 
 .. list-table::
    :header-rows: 1
@@ -282,28 +320,62 @@ side by side, in about two minutes.
    * - ``kcal.v``, ``kcal_pg.v``
      - scan-inserted routed netlist without and with supply connections,
        taps and fill left out
-   * - ``kcal_ss_100C_1v60.lib``, ``kcal_tt_025C_1v80.lib``,
-       ``kcal_ff_n40C_1v95.lib``
-     - timing views of the ``func`` mode, each written in a session of its
-       own from that corner's parasitics, with maximum, nominal and minimum
-       RC
-   * - ``kcal_ss_100C_1v60.spef`` and the other corners
-     - extracted parasitics of the netlist
+   * - ``kcal_ss_100C_1v60.spef``, ``kcal_tt_025C_1v80.spef``,
+       ``kcal_ff_n40C_1v95.spef``
+     - parasitics of the netlist, extracted once per corner from
+       ``kcal.def`` by OpenROAD's extractor with the PDK's maximum, nominal
+       and minimum RC rules and sign-off's via resistance
+   * - ``kcal_MODE_CORNER.lib``, for the modes ``func``, ``shift`` and
+       ``capture`` at each of the three corners
+     - timing views, each written in a session of its own with only its
+       corner loaded, from the mode's constraints and that corner's SPEF
    * - ``kcal_func.sdc``, ``kcal_shift.sdc``, ``kcal_capture.sdc``
      - interface constraints of each mode, with the measured insertion in
        their header
 
-The read-back places ``kcal`` from its abstract and each Liberty view as
-the only instance of an empty top, with every port brought out, and fails
-unless the router finds access to every pin and a global route reaches it.
-It then times each port's arcs in the view against the routed block under
-the same constraints at that corner, and compares the abstract's pins with
-the labels and pin shapes of the GDS and with the ports of the netlist.
-``make handoff-readback-bad`` and ``make handoff-check-bad`` show the checks
+The Liberty views, the insertion in the constraints and ``make
+clock-report`` all read the shipped SPEF, so the chip sees the parasitics
+that the block's figures were measured with.
+
+The read-back places ``kcal`` from its abstract and each Liberty view, one
+mode and corner at a time, as the only instance of an empty top, with every
+port brought out, and fails unless the router finds access to every pin and
+a global route reaches it. It then times each port's arcs in the view
+against the routed block under the same constraints at that corner, with
+the mode's constant pins, and compares the abstract's pins with the labels
+and pin shapes of the GDS and with the ports of the netlist. ``make
+handoff-readback-bad`` and ``make handoff-check-bad`` show the checks
 failing on an abstract with a pin moved and with a pin removed.
+
+Each view holds the arcs that its mode times. Pins held constant in a mode
+have no arc in its view, and ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]`` have none in any view, because they drive nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - clocks of the port arcs
+     - pins without arcs (constant in the mode)
+   * - ``func``
+     - ``clk_smp`` (ADC), ``clk_core`` (map port), ``hclk`` (AHB, and
+       ``scan_in`` setup into each chain's first flop)
+     - ``test_mode``, ``scan_en``, ``scan_out``
+   * - ``shift``
+     - ``tck`` for every other port, ``scan_in`` to the first flop and the
+       last flop to ``scan_out`` included
+     - ``test_mode``, ``scan_en``, ``smp_rst_n``, ``core_rst_n``
+   * - ``capture``
+     - ``clk_smp`` (ADC), ``clk_core`` (map port), ``tck`` (AHB, and
+       ``scan_in`` setup)
+     - ``test_mode``, ``scan_en``, ``smp_rst_n``, ``core_rst_n``,
+       ``scan_out``
 
 Use the views as follows:
 
+* Load each view only in its own mode and corner of your analysis. A view
+  written with several corners loaded takes the slow corner's
+  clock-to-output arcs into the fast view, which hides hold misses.
 * Time the Liberty views with the same 5% derates on cells and nets, early
   and late, as sign-off uses. The input checks of the views already contain
   the block's derates, but their clock-to-output arcs are written without
@@ -312,11 +384,6 @@ Use the views as follows:
   (``runs/handoff-1``).
 * The views were written without input drivers, so time the block's inputs
   with the drivers of your own top.
-* The views cover ``func`` only. ``scan_out`` has no arc, because it is 0 in
-  that mode. Time ``shift`` and ``capture`` flat, with ``kcal.v``, the SPEF
-  of the corner, the mode's ``kcal_MODE.sdc`` and the block's own
-  constraints (``constraints/resets.sdc``, ``crossings.sdc`` and
-  ``macros.sdc``, as named at the end of each file).
 * The budgets in ``kcal_MODE.sdc`` count from the clock ports. Each is the
   budget above moved by the mean insertion, at ``ss_100C_1v60`` for ``-max``
   and at ``ff_n40C_1v95`` for ``-min`` (later for inputs, earlier for
@@ -328,12 +395,29 @@ Use the views as follows:
   at the port cannot follow. Against that count the file reads 0.07 to
   0.23 ns more input setup slack at ``ss_100C_1v60``, 0.09 to 0.12 ns more
   input hold slack at ``ff_n40C_1v95``, and output slacks within 0.12 ns
-  (``runs/handoff-1``). Time your top with the Liberty views, which agree
-  with the routed block within 7 ps (``runs/release-1``).
-* The arcs of ``smp_rst_n``, ``core_rst_n`` and ``ahb_hresetn`` into
-  ``clk_smp`` and ``clk_core`` are ordinary recovery checks in the views.
-  Inside the block those paths are bounded by ``set_max_delay`` to one
-  period of the receiving clock instead, which a Liberty view cannot hold.
+  (``runs/handoff-1``). Time your top with the Liberty views, whose port
+  arcs agree with the routed block within 8 ps in every mode and corner
+  (``runs/handoff-2``).
+
+The method cannot give the following, which you must time flat with
+``kcal.v``, the corner's SPEF, the mode's ``kcal_MODE.sdc`` and the block's
+own constraints (``constraints/resets.sdc``, ``crossings.sdc`` and
+``macros.sdc``, as named at the end of each file), or cover by the tester's
+rules:
+
+* The changes between modes. ``test_mode`` and ``scan_en`` are constant in
+  every mode, so no view has an arc from them. Their edges are covered by
+  the tester's rules under Test below.
+* The single launch and capture pulses of ``capture``. The view times
+  ``clk_smp`` and ``clk_core`` as periodic clocks at their functional
+  period, as the block's own constraints do.
+* The bounds inside the block. The arcs of ``smp_rst_n`` and ``core_rst_n``
+  (``func``) and of ``ahb_hresetn`` (``func`` and ``capture``) into the
+  peer status flops of the other domains are ordinary recovery checks, and
+  ``scan_in`` in ``func`` and ``capture`` has an ordinary setup check.
+  Inside the block those paths are bounded by ``set_max_delay`` instead
+  (``constraints/resets.sdc``, and 20 ns for ``scan_in``), which a Liberty
+  view cannot hold.
 
 Estimates
 ---------

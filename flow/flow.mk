@@ -211,24 +211,40 @@ flow/power_sources.toml: $(BUILD)/final/$(TOP).odb scripts/power_sources.py
 MODES := func shift capture
 clock-report: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	@status=0; for mode in $(MODES); do \
-	  CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_MODE=$$mode CLOCK_EXTRACT=1 CLOCK_REPORT=$(BUILD)/final/clock_$$mode.rpt \
-	    BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/final/clock_$$mode.log 2>&1 || status=1; \
-	  tail -n +2 $(BUILD)/final/clock_$$mode.rpt; \
+	  rm -f $(HANDOFF_SOURCE)/clock_$$mode.rpt; \
+	  CLOCK_DB=$(HANDOFF_SOURCE)/$(TOP).odb CLOCK_MODE=$$mode CLOCK_SPEF=$(HANDOFF)/$(TOP)_ss_100C_1v60.spef \
+	    CLOCK_REPORT=$(HANDOFF_SOURCE)/clock_$$mode.rpt BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl \
+	    > $(HANDOFF_SOURCE)/clock_$$mode.log 2>&1 || status=1; \
+	  tail -n +2 $(HANDOFF_SOURCE)/clock_$$mode.rpt || status=1; \
 	done; exit $$status
 
 clock-report-bad: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
-	@if CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_MODE=func CLOCK_INSERTION_MAX=100 CLOCK_SKEW_MAX=0.1 CLOCK_REPORT=$(BUILD)/final/clock_bad.rpt \
-	  BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/final/clock_bad.log 2>&1; then \
-	  cat $(BUILD)/final/clock_bad.rpt; echo "the clock report passed a skew limit of 0.1 ns"; exit 1; \
-	else grep FAIL $(BUILD)/final/clock_bad.rpt; echo "the clock report failed a skew limit of 0.1 ns, as it must"; fi
+	@rm -f $(HANDOFF_SOURCE)/clock_bad.rpt
+	@if CLOCK_DB=$(HANDOFF_SOURCE)/$(TOP).odb CLOCK_MODE=func CLOCK_SPEF=$(HANDOFF)/$(TOP)_ss_100C_1v60.spef \
+	  CLOCK_INSERTION_MAX=100 CLOCK_SKEW_MAX=0.1 CLOCK_REPORT=$(HANDOFF_SOURCE)/clock_bad.rpt \
+	  BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl > $(HANDOFF_SOURCE)/clock_bad.log 2>&1; then \
+	  cat $(HANDOFF_SOURCE)/clock_bad.rpt; echo "the clock report passed a skew limit of 0.1 ns"; exit 1; \
+	elif grep "FAIL limits" $(HANDOFF_SOURCE)/clock_bad.rpt; then \
+	  echo "the clock report failed a skew limit of 0.1 ns, as it must"; \
+	else tail -5 $(HANDOFF_SOURCE)/clock_bad.log; echo "the clock report stopped without judging the skew"; exit 1; fi
 
-# Every stage to GDS, then sign-off and the project's own checks. A checks
-# file of the project adds its targets to PROJECT_CHECKS. A release runs
-# with SIGNOFF_ARGS=--release, which fails on any open item.
+# Every stage to GDS, release 1.0 and its ECO, then sign-off of both and the
+# project's own checks on both routed netlists. A checks file of the project
+# adds its targets to PROJECT_CHECKS. A release runs with
+# SIGNOFF_ARGS="--release --record", which fails on any open item and writes
+# runs/signoff.csv from this run.
 PROJECT_CHECKS := clock-report-bad clock-report
 -include scripts/checks.mk
 SIGNOFF_ARGS ?=
-signoff: layout
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) checks checks-bad CHECK_DEPS= \
-	  CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DEF=$(BUILD)/final/$(TOP).def
+signoff: layout eco1-layout
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco1 || status=1; \
+	echo "== own checks on release 1.0"; \
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) checks checks-bad CHECK_DEPS= HANDOFF_SOURCE=$(BUILD)/final \
+	  CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DEF=$(BUILD)/final/$(TOP).def || status=1; \
+	echo "== own checks on the ECO"; \
+	$(MAKE) --no-print-directory -k clock-report checks CHECK_DEPS= HANDOFF_SOURCE=$(ECO1)/final \
+	  CHECK_NETLIST=$(ECO1)/final/$(TOP).v CHECK_DEF=$(ECO1)/final/$(TOP).def CHECK_CHAINS=$(ECO1)/scan_chains.rpt \
+	  CHECK_DIR=$(BUILD)/checks_eco1 CHECK_DESIGN=$(ECO1)/design.json || status=1; \
+	exit $$status

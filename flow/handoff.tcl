@@ -2,19 +2,30 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Read the routed database from the source folder, the final stage unless
+# another folder is named
+set SOURCE_DIR $BUILD_DIR/final
+if {[info exists ::env(HANDOFF_SOURCE)]} {
+  set SOURCE_DIR $::env(HANDOFF_SOURCE)
+}
 set HANDOFF_DIR $BUILD_DIR/handoff
-set FINAL_DB $BUILD_DIR/final/$DESIGN_NAME.odb
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set HANDOFF_DIR $::env(HANDOFF_DIR)
+}
+set SOURCE_DB $SOURCE_DIR/$DESIGN_NAME.odb
 set STEP $::env(HANDOFF_STEP)
 file mkdir $HANDOFF_DIR/work
 
 # Corners of the views, each with its cell library and extraction rules.
 # The rules are the PDK's minimum, nominal and maximum sets, which sign-off
-# also takes, so the views see the parasitics that sign-off judges.
+# also takes. Each corner is extracted once, and every view, the insertion
+# in the constraints and the clock report read that one SPEF.
 set RULES_DIR $PDK_DIR/libs.tech/openlane
 set CORNERS [dict create \
   ss_100C_1v60 max \
   tt_025C_1v80 nom \
   ff_n40C_1v95 min]
+set MODES {func shift capture}
 set SRAM_LIB_FILES [lrange $LIB_FILES 1 end]
 proc cell_library {corner} {
   return $::PDK_DIR/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -134,7 +145,7 @@ proc compare_names {what expected found} {
 }
 
 if {$STEP eq "abstract"} {
-  read_db $FINAL_DB
+  read_db $SOURCE_DB
   set block [ord::get_db_block]
 
   # Write the abstract with every used layer blocked over the die
@@ -147,38 +158,59 @@ if {$STEP eq "abstract"} {
   puts "handoff: wrote the abstract and the netlists of [llength [$block getBTerms]] ports"
 }
 
-if {$STEP eq "corner"} {
+if {$STEP eq "extract"} {
   set corner $::env(HANDOFF_CORNER)
   set rc [dict get $CORNERS $corner]
+
+  # Read the routed layout from its DEF, since the extractor runs in
+  # OpenROAD, which cannot open the router's database
+  read_lef $TECH_LEF
+  read_lef $SC_LEF
+  foreach lef $ADDITIONAL_LEFS {
+    read_lef $lef
+  }
+  read_def $SOURCE_DIR/$DESIGN_NAME.def
+
+  # Give the cuts sign-off's resistance from the flow setup, because the
+  # technology LEF gives via3 and via4 about a tenth of it or less
+  source [file join [file dirname [info script]] setup.tcl]
+  set_via_resistance
+
+  # Extract the routed wires with the corner's rules
+  extract_parasitics -ext_model_file $RULES_DIR/rules.openrcx.sky130A.$rc.calibre
+  write_spef $HANDOFF_DIR/${DESIGN_NAME}_$corner.spef
+  puts "handoff: wrote the $corner parasitics"
+}
+
+if {$STEP eq "liberty"} {
+  set mode $::env(HANDOFF_MODE)
+  set corner $::env(HANDOFF_CORNER)
+  set spef $HANDOFF_DIR/${DESIGN_NAME}_$corner.spef
   read_liberty [cell_library $corner]
   foreach lib $SRAM_LIB_FILES {
     read_liberty $lib
   }
-  read_db $FINAL_DB
-
-  # Extract the routed wires with the corner's rules
-  extract_parasitics -ext_model_file $RULES_DIR/rules.openrcx.sky130A.$rc.calibre
-  set spef $HANDOFF_DIR/${DESIGN_NAME}_$corner.spef
-  write_spef $spef
+  read_db $SOURCE_DB
   read_spef $spef
 
-  # Read the functional constraints without the input drivers, which the
-  # model would otherwise count into every arc from an input. The port
-  # budgets then count from this corner's mean clock arrival, as sign-off
-  # counts them.
+  # Read the mode's constraints without the input drivers, which the model
+  # would otherwise count into every arc from an input. The port budgets
+  # then count from this corner's mean clock arrival, as sign-off counts
+  # them.
   set ::clock_tree_built 1
-  set model_sdc $HANDOFF_DIR/work/func_$corner.sdc
-  write_lines $model_sdc [list "# Functional constraints for the $corner timing view"] [flatten_sdc $SDC_FILE]
+  set model_sdc $HANDOFF_DIR/work/${mode}_$corner.sdc
+  write_lines $model_sdc [list "# Constraints of the $mode mode for the $corner timing view"] \
+    [flatten_sdc constraints/$mode.sdc]
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
 
   # Read the parasitics again, since loads set after them are timed wrongly
   read_spef $spef
-  puts "handoff: $corner setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+  puts "handoff: $mode at $corner, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
-  write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME \
-    $HANDOFF_DIR/${DESIGN_NAME}_$corner.lib
-  puts "handoff: wrote the $corner view and parasitics"
+  write_timing_model -library_name ${DESIGN_NAME}_${mode}_$corner -cell_name $DESIGN_NAME \
+    $HANDOFF_DIR/${DESIGN_NAME}_${mode}_$corner.lib
+  puts "handoff: wrote the $mode view at $corner"
 }
 
 if {$STEP eq "mode"} {
@@ -190,7 +222,7 @@ if {$STEP eq "mode"} {
       read_liberty -corner $corner $lib
     }
   }
-  read_db $FINAL_DB
+  read_db $SOURCE_DB
   proc read_parasitics {} {
     foreach corner [dict keys $::CORNERS] {
       read_spef -corner $corner $::HANDOFF_DIR/${::DESIGN_NAME}_$corner.spef
@@ -229,10 +261,13 @@ if {$STEP eq "mode"} {
   set commit [expr {[info exists ::env(HANDOFF_COMMIT)] ? $::env(HANDOFF_COMMIT) : "unknown"}]
   set header [list \
     "# Interface constraints of the $mode mode of $DESIGN_NAME" \
-    "# Generated by flow/handoff.tcl from $source_sdc and [file tail $FINAL_DB] ($commit)." \
+    "# Generated by flow/handoff.tcl from $source_sdc and $SOURCE_DB ($commit)." \
     "#" \
     "# Clock insertion of the routed block, in ns from the clock port to its" \
-    "# registers (macros and clock gates left out), with 5% derates:" \
+    "# registers (macros and clock gates left out), with the parasitics of" \
+    "# ${DESIGN_NAME}_CORNER.spef and 5% derates. Each register's arrival is taken" \
+    "# midway between early and late, and the table gives their mean and the" \
+    "# latest of them:" \
     "#" \
     [format "#   %-9s %-13s %6s %7s %6s" clock corner mean latest sinks] \
     {*}$table \
@@ -311,9 +346,12 @@ if {$STEP eq "check_views"} {
   }
 
   # Compare the pins of every timing view with the abstract
-  foreach corner [dict keys $CORNERS] {
-    read_liberty $HANDOFF_DIR/${DESIGN_NAME}_$corner.lib
-    compare_names "abstract and $corner view" $signal_pins [liberty_pins ${DESIGN_NAME}_$corner $DESIGN_NAME]
+  foreach mode $MODES {
+    foreach corner [dict keys $CORNERS] {
+      set library ${DESIGN_NAME}_${mode}_$corner
+      read_liberty $HANDOFF_DIR/$library.lib
+      compare_names "abstract and $mode view at $corner" $signal_pins [liberty_pins $library $DESIGN_NAME]
+    }
   }
 }
 
@@ -339,10 +377,13 @@ if {$STEP eq "check_mode"} {
 
   # Read the corner's parasitics against the netlist
   read_spef $HANDOFF_DIR/${DESIGN_NAME}_$corner.spef
-  # Only outputs that drive no net may lack parasitics
+  # Only cell outputs and input ports that reach no other pin may lack
+  # parasitics. The extractor writes no net for an input that drives
+  # nothing.
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set block [ord::get_db_block]
   set open_outputs 0
+  set open_inputs 0
   set missing {}
   foreach line [split $annotation "\n"] {
     set name [string trim $line]
@@ -350,9 +391,15 @@ if {$STEP eq "check_mode"} {
       continue
     }
     set iterm [$block findITerm [string map {\\ ""} $name]]
-    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL"
-        || [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] == 1)} {
-      incr open_outputs
+    set bterm [$block findBTerm [string map {\\ ""} $name]]
+    set term [expr {$iterm ne "NULL" ? $iterm : $bterm}]
+    if {$term ne "NULL" && ([$term getNet] eq "NULL"
+        || [llength [[$term getNet] getITerms]] + [llength [[$term getNet] getBTerms]] == 1)} {
+      if {$iterm ne "NULL"} {
+        incr open_outputs
+      } else {
+        incr open_inputs
+      }
     } else {
       lappend missing $name
     }
@@ -361,7 +408,8 @@ if {$STEP eq "check_mode"} {
     puts "handoff: FAIL [llength $missing] driven nets have no parasitics, [lrange $missing 0 9]"
     exit 1
   }
-  puts "handoff: every driven net of the netlist has parasitics at $corner, $open_outputs outputs drive nothing"
+  puts "handoff: every driven net of the netlist has parasitics at $corner,\
+    $open_outputs outputs and $open_inputs inputs drive nothing"
 
   # Time the netlist against the mode's interface constraints and the
   # committed constraints of its own cells and pins. The interface counts

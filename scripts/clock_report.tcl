@@ -1,9 +1,10 @@
 # Clock insertion delay and skew
 
 # Settings come from the environment: the database, the mode's SDC, the
-# parasitics if any, the limits and the report file
+# parasitics, the limits and the report file
 set db_file $::env(CLOCK_DB)
 set mode $::env(CLOCK_MODE)
+set spef_file $::env(CLOCK_SPEF)
 set report_file $::env(CLOCK_REPORT)
 set insertion_max [expr {[info exists ::env(CLOCK_INSERTION_MAX)] ? $::env(CLOCK_INSERTION_MAX) : 3.5}]
 set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.6}]
@@ -13,24 +14,14 @@ set roots {
   ahb u_ahb_root_mux.u_cell
 }
 
+# Time the routed database with the parasitics that the hand-off ships
 source [file join [file dirname [info script]] .. flow setup.tcl]
 read_db $db_file
-set_via_resistance
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-source $RC_FILE
-set_extraction_rules_file -flow $EXTRACTION_RULES
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-  puts "clock_report: $mode, parasitics from $::env(CLOCK_SPEF)"
-} elseif {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT)} {
-  extract_parasitics -for_timing
-  puts "clock_report: $mode, parasitics extracted from the routed wires"
-} else {
-  estimate_parasitics -placement
-  puts "clock_report: $mode, parasitics estimated from the placement"
-}
+read_spef $spef_file
+puts "clock_report: $mode, parasitics from $spef_file"
 
 # Walk from a root through buffers, inverters and delay cells to the sinks
 proc tree_sinks {root} {
@@ -77,6 +68,7 @@ puts $report [format "%-6s %-8s %6s %6s %12s %9s  %s" mode domain sinks macros i
 set failed 0
 foreach {domain root} $roots {
   set arrivals {}
+  set pins {}
   set macros 0
   foreach iterm [tree_sinks $root] {
     set inst [$iterm getInst]
@@ -90,6 +82,7 @@ foreach {domain root} $roots {
       continue
     }
     lappend arrivals $arrival
+    lappend pins [list $arrival [get_full_name $pin]]
     if {[$master isBlock]} {
       incr macros
     }
@@ -110,6 +103,8 @@ foreach {domain root} $roots {
   set line [format "%-6s %-8s %6d %6d %12.3f %9.3f  %s" $mode $domain [llength $arrivals] $macros $latest $skew $verdict]
   puts $report $line
   puts "clock_report: $line"
+  set order [lsort -real -index 0 $pins]
+  puts "clock_report: $domain latest at [lindex $order end 1], earliest at [lindex $order 0 1]"
 }
 close $report
 if {$failed} {

@@ -2,14 +2,27 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set handoff $BUILD_DIR/handoff
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set handoff $::env(HANDOFF_DIR)
+}
+set source_db $BUILD_DIR/final/$DESIGN_NAME.odb
+if {[info exists ::env(HANDOFF_SOURCE)]} {
+  set source_db $::env(HANDOFF_SOURCE)/$DESIGN_NAME.odb
+}
 set work $handoff/readback
+if {[info exists ::env(READBACK_DIR)]} {
+  set work $::env(READBACK_DIR)
+}
+set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
+set view ${mode}_$corner
+set library ${DESIGN_NAME}_$view
 set lef $handoff/$DESIGN_NAME.lef
 if {[info exists ::env(READBACK_LEF)]} {
   set lef $::env(READBACK_LEF)
 }
-set ports_sdc $work/ports_$corner.sdc
-set model_figures $work/model_$corner.txt
+set ports_sdc $work/ports_$view.sdc
+set model_figures $work/model_$view.txt
 file mkdir $work
 
 # Port arcs of the view and the routed block may differ by this much (ns),
@@ -43,9 +56,9 @@ proc port_slacks {} {
 if {$::env(READBACK_STEP) eq "top"} {
   read_lef $TECH_LEF
   read_lef $lef
-  read_liberty $handoff/${DESIGN_NAME}_$corner.lib
+  read_liberty $handoff/$library.lib
   set master [[ord::get_db] findMaster $DESIGN_NAME]
-  set cell [[sta::find_liberty ${DESIGN_NAME}_$corner] find_liberty_cell $DESIGN_NAME]
+  set cell [[sta::find_liberty $library] find_liberty_cell $DESIGN_NAME]
 
   # List the ports of the timing view by bus and compare them with the abstract
   set bits {}
@@ -79,9 +92,9 @@ if {$::env(READBACK_STEP) eq "top"} {
   set missing [lmap name $names { expr {$name in $abstract_names ? [continue] : $name} }]
   set extra [lmap name $abstract_names { expr {$name in $names ? [continue] : $name} }]
   if {[llength $missing] || [llength $extra]} {
-    fail "the abstract and the $corner view differ, missing from the abstract {[lrange $missing 0 9]}, extra {[lrange $extra 0 9]}"
+    fail "the abstract and the $mode view at $corner differ, missing from the abstract {[lrange $missing 0 9]}, extra {[lrange $extra 0 9]}"
   }
-  puts "readback: abstract and $corner view agree, [llength $names] pins"
+  puts "readback: abstract and $mode view at $corner agree, [llength $names] pins"
   set directions {}
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -100,10 +113,10 @@ if {$::env(READBACK_STEP) eq "top"} {
   }
   set connections [lmap name [dict keys $directions] { format ".%s(%s)" $name $name }]
   lappend lines "  $DESIGN_NAME u_$DESIGN_NAME ([join $connections {, }]);" "endmodule"
-  set channel [open $work/top_$corner.v w]
+  set channel [open $work/top_$view.v w]
   puts $channel [join $lines "\n"]
   close $channel
-  read_verilog $work/top_$corner.v
+  read_verilog $work/top_$view.v
   link_design ${DESIGN_NAME}_top
 
   # Place the block inside a die with a margin for the top's wires
@@ -158,7 +171,8 @@ if {$::env(READBACK_STEP) eq "top"} {
   puts "readback: the top's global route reaches all $reached signal pins of u_$DESIGN_NAME"
 
   # Constrain every port to the clock of its arcs in the view, with no
-  # budget, so that each slack gives the arc itself
+  # budget, so that each slack gives the arc itself. The mode's constant
+  # pins and its cut paths from ports come from its interface constraints.
   set clocked {}
   set clocks {}
   foreach arcs [$cell timing_arc_sets] {
@@ -174,12 +188,13 @@ if {$::env(READBACK_STEP) eq "top"} {
   set channel [open constraints/macros.sdc]
   set derate_lines [lsearch -all -inline -regexp [split [read $channel] "\n"] {^set_timing_derate [^\[]*$}]
   close $channel
-  set channel [open $handoff/${DESIGN_NAME}_func.sdc]
-  set false_lines [lsearch -all -inline -regexp [split [read $channel] "\n"] {^set_false_path .*get_ports}]
+  set channel [open $handoff/${DESIGN_NAME}_$mode.sdc]
+  set mode_lines [split [read $channel] "\n"]
   close $channel
-  set lines [list "# Port arcs of $DESIGN_NAME at $corner, written by scripts/handoff_readback.tcl" {*}$clock_lines \
-    "set_case_analysis 0 \[get_ports test_mode\]" "set_case_analysis 0 \[get_ports scan_en\]" \
-    {*}$derate_lines {*}$false_lines]
+  set case_lines [lsearch -all -inline -regexp $mode_lines {^set_case_analysis }]
+  set false_lines [lsearch -all -inline -regexp $mode_lines {^set_false_path .*get_ports}]
+  set lines [list "# Port arcs of the $mode view of $DESIGN_NAME at $corner, written by scripts/handoff_readback.tcl" \
+    {*}$clock_lines {*}$case_lines {*}$derate_lines {*}$false_lines]
 
   # Time each port's paths to its own clock only
   lappend lines "set_clock_groups -asynchronous [join [lmap clock [dict keys $clocks] { format "-group %s" $clock }]]"
@@ -205,7 +220,7 @@ if {$::env(READBACK_STEP) eq "top"} {
     }
   }
   close $channel
-  puts "readback: timed [dict size $clocked] ports of the $corner view at the top"
+  puts "readback: timed [dict size $clocked] ports of the $mode view at $corner at the top"
 }
 
 if {$::env(READBACK_STEP) eq "routed"} {
@@ -213,7 +228,7 @@ if {$::env(READBACK_STEP) eq "routed"} {
   foreach lib [lrange $LIB_FILES 1 end] {
     read_liberty $lib
   }
-  read_db $BUILD_DIR/final/$DESIGN_NAME.odb
+  read_db $source_db
 
   # Time the routed block with the same port constraints and the SRAM
   # derates, and read the parasitics after the loads
@@ -232,7 +247,7 @@ if {$::env(READBACK_STEP) eq "routed"} {
   }
   close $channel
   set routed [port_slacks]
-  set report [open $work/compare_$corner.txt w]
+  set report [open $work/compare_$view.txt w]
   puts $report [format "%-18s %-5s %9s %9s %7s  %s" port check view routed diff note]
   set worst 0.0
   set failed {}
@@ -273,7 +288,7 @@ if {$::env(READBACK_STEP) eq "routed"} {
     }
   }
   close $report
-  puts "readback: $corner view against the routed block, [llength [dict keys $routed]] ports,\
+  puts "readback: $mode view at $corner against the routed block, [llength [dict keys $routed]] ports,\
     largest difference [format %.3f $worst] ns, $estimates figures through an SRAM"
   if {[llength $failed]} {
     fail "[llength $failed] port figures differ by more than $tolerance ns or are missing, [lrange $failed 0 5]"
