@@ -1,9 +1,10 @@
 # Revision 1.1 as an ECO on the routed database of release 1.0
 
 ECO1 := $(BUILD)/eco1
+ECO1_CONFIG := signoff/kcal_eco1.toml
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco1-src eco1-synth eco1 eco1-layout
+.PHONY: eco1-src eco1-synth eco1 eco1-layout bench-ci-eco1
 
 # Patched copy of the RTL and bench, and its design description
 eco1-src: $(ECO1)/design.json
@@ -85,3 +86,7 @@ $(ECO1)/final/$(TOP).gds: $(ECO1)/final/$(TOP).odb scripts/stream_gds.py
 $(ECO1)/final/layout.png: $(ECO1)/final/$(TOP).odb flow/image.tcl
 	IMAGE_DEF=$(ECO1)/final/$(TOP).def IMAGE_FILE=$@ IMAGE_WIRES=1 BUILD_DIR=$(BUILD) \
 	  $(IMAGE_RUN) flow/image.tcl > $(ECO1)/final/image.log 2>&1
+
+# The patched bench, as CI runs it
+bench-ci-eco1: $(ECO1)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco1

@@ -290,6 +290,69 @@ foreach line $lines {
 }
 close $out
 
+# Repair slew and load on the new and touched nets. The layout's cells and
+# untouched nets are held, so that only new cells are sized or added, and
+# the new buffers are legalized with the layout locked.
+read_all_modes
+foreach mode {func capture shift} {
+  set_mode $mode
+  set_max_transition $ECO_MAX_TRANSITION [current_design]
+}
+set_mode func
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $created [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design {*}$ECO_DESIGN_ARGS -slew_margin 20 -cap_margin 20
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && ![dict exists $created $name]} {
+    dict set repaired $name $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $created $name] && ![dict exists $repaired $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $held {
+  if {[lindex [dict get $before [$inst getName]] 0] ne [$inst getLocation]} {
+    error "eco1: legalizing the repair moved [$inst getName]"
+  }
+}
+puts "eco1: [dict size $repaired] buffers added by the repair of the new nets"
+
 # Route the touched nets again: wires of every net whose pins changed are
 # taken up, the rest of the layout keeps its wiring
 global_connect
@@ -323,12 +386,6 @@ for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
 }
 
 # Time the result in every mode at both corners
-read_all_modes
-foreach mode {func capture shift} {
-  set_mode $mode
-  set_max_transition $ECO_MAX_TRANSITION [current_design]
-}
-set_mode func
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 set setup [worst_slack -max]
 set hold [worst_slack -min]

@@ -16,7 +16,8 @@ CHECK_DB ?= $(CHECK_DEF:.def=.odb)
 CHECK_SPEF ?=
 CHECK_SDC ?= constraints/func.sdc
 CHECK_DEPS ?= $(BUILD)/place/$(TOP).odb
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_DESIGN ?= design.json
 
 # Open tools
 STA_RUN ?= openroad -no_splash -exit
@@ -70,7 +71,7 @@ check-occ-delays: $(CHECK_SDF)
 	done; exit $$status
 
 check-reset:
-	python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) --build $(CHECK_DIR)/reset
+	python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) --design $(CHECK_DESIGN) --build $(CHECK_DIR)/reset
 
 check-crossings: $(CHECK_DEPS)
 	@mkdir -p $(CHECK_DIR)

@@ -763,29 +763,37 @@ def main():
 
 
 def tcl_word(text):
-    if re.search(r"[{}\\]", text):
+    if re.search(r"[{}]|\\[^\[\]]", text):
         raise ValueError(f"name {text} can't be written as a Tcl word")
     return "{" + text + "}"
 
 
+def escaped(name):
+    """A new name as the database keeps it, with its brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def write_tcl(patch, path):
+    def named(kind, net):
+        return tcl_word(escaped(net) if kind == "new" else net)
+
     def pins(cell):
-        return " ".join(f"{{{pin} {kind} {tcl_word(net)}}}" for pin, (kind, net) in sorted(cell["pins"].items()))
+        return " ".join(f"{{{pin} {kind} {named(kind, net)}}}" for pin, (kind, net) in sorted(cell["pins"].items()))
 
     lines = ["# ECO patch, written by scripts/eco_cone.py"]
-    lines.append("set eco_nets [list " + " ".join(tcl_word(net) for net in patch["nets"]) + "]")
+    lines.append("set eco_nets [list " + " ".join(tcl_word(escaped(net)) for net in patch["nets"]) + "]")
     lines.append("set eco_cells {")
     for cell in patch["cells"]:
         lines.append(f"  {{{cell['name']} {cell['master']} {{{cell['anchor'][0]:.2f} {cell['anchor'][1]:.2f}}} {{{pins(cell)}}}}}")
     lines.append("}")
     lines.append("set eco_registers {")
     for cell in patch["registers"]:
-        lines.append(f"  {{{tcl_word(cell['name'])} {cell['master']} {{{cell['anchor'][0]:.2f} {cell['anchor'][1]:.2f}}} {{{pins(cell)}}}}}")
+        lines.append(f"  {{{tcl_word(escaped(cell['name']))} {cell['master']} {{{cell['anchor'][0]:.2f} {cell['anchor'][1]:.2f}}} {{{pins(cell)}}}}}")
     lines.append("}")
     lines.append("set eco_connect {")
     for item in patch["connect"]:
         kind, net = item["net"]
-        lines.append(f"  {{{tcl_word(item['inst'])} {item['pin']} {kind} {tcl_word(net)}}}")
+        lines.append(f"  {{{tcl_word(item['inst'])} {item['pin']} {kind} {named(kind, net)}}}")
     lines.append("}")
     lines.append("set eco_remove [list " + " ".join(tcl_word(name) for name in patch["remove"]) + "]")
     with open(path, "w") as handle:
