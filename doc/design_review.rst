@@ -142,3 +142,17 @@ pass says so.
        decision; ``RESID_LIMIT`` travels with the result and the copy waits
        for a running conversion.
      - bench run ``limits``
+   * - RV-1
+     - Revision 1.1: a write of 1 to ``IRQ_STATUS`` bit 2 in the same
+       ``hclk`` cycle as an overrun event could clear the new overrun.
+     - moderate
+     - The set takes priority over the clear, as for bits 0 and 1, and the
+       overrun also keeps bit 1 set (:doc:`interface`, Requests that meet).
+     - patched bench: write-one-to-clear checks of bit 2
+   * - RV-2
+     - Revision 1.1: a reset of ``clk_smp`` or ``clk_core`` while bit 2 is
+       set could clear it, or report the dropped work as an overrun.
+     - moderate
+     - Bit 2 lives in ``hclk`` and only ``ahb_hresetn`` or a write of 1
+       clears it; work dropped by a reset is counted as aborted.
+     - patched bench runs ``smp_reset`` and ``core_reset``

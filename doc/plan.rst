@@ -742,3 +742,71 @@ and their hold checks are cut.
 
 The busy levels of ``clk_smp`` and ``clk_core``, which make up
 ``STATUS.idle``, reach ``hclk`` through two-flop synchronizers.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 2, which flags every
+overrun (:doc:`interface`, Registers). An overrun says that the sweep rate and
+the map deadline no longer fit together, which firmware must act on at once,
+while a gate or residual rejection is a quality event that it can count
+later. Bit 1 keeps its meaning, so firmware that knows only bits 0 and 1 sees
+no change. ``ID`` reads 0x4B43_0101.
+
+The change is made as an ECO on the routed database of release 1.0, which
+stays as it is: its RTL, scripts and settings are not edited, and ``make``
+still rebuilds it. The RTL and testbench changes are patches in ``eco/``,
+applied to a copy in the build folder (``make eco1-src``). The ECO stage
+(``make eco1``) then works as follows.
+
+#. The patched copy is synthesized with the release's script and settings.
+#. The two syntheses are compared register by register. A register differs
+   when its next-state function differs under random patterns, when it reads
+   a new register, or when the equivalence checker finds a counterexample for
+   it. Three registers differ (``hrdata[0]``, ``hrdata[2]`` and ``irq``) and
+   two are new (``irq_status[2]`` and ``irq_enable[2]``).
+#. The fan-in cones of these five registers are copied from the new netlist
+   into the database, cut at registers, ports and macro outputs, which are
+   matched by name. Each cut signal is taken from the buffer branch that
+   already serves cells nearest the cone, so that a new load sees the delay
+   that its neighbours see (the reset of the new flops needs the removal
+   margin of the reset tree's late branches).
+#. Gates of the old cones that are left without loads are removed.
+#. The new cells start at the mean place of their connections and are
+   legalized into free sites with every other cell locked. The stage stops
+   if any cell of the layout moves.
+#. Each new flop is hung on the nearest ``hclk`` leaf with fewer than 20
+   sinks, takes the scan enable of its nearest chain neighbour, and is
+   inserted into the ``hclk`` chain ahead of its nearest chain flop.
+#. Only the nets whose pins changed lose their wires. Global routing runs
+   incrementally, then detailed routing, antenna repair, fill and the GDS.
+
+The clock tree is not rebuilt and nothing is placed again, because
+``clk_core``'s insertion is close to its 3.5 ns limit and a new placement
+moved it by 0.12 ns in the trials of release 1.0. The release has no spare
+cells, so the patch uses every layer.
+
+The ECO's own targets are bounds on what sign-off counts against the
+release's layout. They are taken from the synthesized cones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_moved``
+     - 0
+     - every cell of the layout is locked
+   * - ``cells_added``
+     - 310
+     - 278 cells in the cones of the changed and new registers, the two new
+       flops, and 10% for hold and antenna repair
+   * - ``cells_removed``
+     - 331
+     - the cells of the three changed registers' cones in the layout, which
+       is the most that the sweep can remove
+   * - ``nets_rerouted``
+     - 1,000
+     - the 494 nets whose pins the patch changes, and as many again for the
+       neighbours that detailed routing rips up and repairs

@@ -281,6 +281,55 @@ On the same netlist the earlier builds, Verilator on cell models that Yosys
 wrote from Liberty, took 60 s for the scan shift and 106 s for the
 controllers, with the same results.
 
+Revision 1.1
+------------
+
+The revision 1.1 checks are a patch of the testbench in ``eco/tb.patch``,
+applied with the RTL patch to a copy (``make eco1-src``), and run under
+``signoff/kcal_eco1.toml``. They sit in the existing twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - runs
+   * - ``ID`` reads 0x4B43_0101 wherever it is read
+     - ``ahb``, ``ahb_reset``, ``test_mode``
+   * - bit 2 is set exactly when ``COUNT_OVERRUN`` has counted an overrun
+       since the last clear, checked 40 ``hclk`` cycles after each decided
+       sweep and at the end of every run, and an overrun also sets bit 1
+     - all twelve; overruns in ``overrun``, ``limits``, ``round_trip``,
+       ``smp_reset`` and ``core_reset``
+   * - bit 2 is never set by a gate or residual rejection or an abort
+     - ``reject``, ``disable``, ``limits``, the reset runs, ``saturate``
+   * - writing 0 or 0x3 leaves bit 2, writing 0x4 clears it and keeps bit 1
+     - ``overrun``, and after each decided sweep
+   * - six clears of bit 2 timed around an overrun: the overrun is never lost
+     - ``overrun``
+   * - ``IRQ_ENABLE`` bit 2 reads back and masks bit 2 from ``ahb_irq``, which
+       rises within two ``hclk`` cycles once it is enabled
+     - ``overrun``, ``ahb``, ``ahb_reset``
+   * - bit 2 stays set through eight short ``smp_rst_n`` or ``core_rst_n``
+       pulses and is cleared by ``ahb_hresetn``
+     - ``smp_reset``, ``core_reset``, ``ahb_reset``
+
+With release 1.0's RTL in the copy, eight of the twelve runs fail (a
+``[[fault]]`` of the ECO configuration shows it at every sign-off run);
+``workload``, ``reject``, ``reject +gaps=1`` and ``disable`` read no ``ID``
+and make no overrun, so they pass on both. On the patched copy the mutants
+were 30 of 30 and 19 of 20 (the survivor is the one of release 1.0 above),
+coverage 99.6% of lines and 99.5% of branches, and all runs together take
+10.5 s of simulation.
+
+The following are weaker than the rest of the bench:
+
+* A clear in the same ``hclk`` cycle as an overrun is inferred from the
+  timing of six clears (kept from 27 to 29 cycles after the marker, cleared
+  from 30 on), which holds only while the overrun's latency is constant.
+* That bit 2 is set in the same cycle as the count is checked only by order,
+  with reads on either side, so a lag of one or two cycles would pass.
+* Peer resets meet bit 2 set only as short pulses with the stream idle.
+
 Not tested
 ----------
 
