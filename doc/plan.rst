@@ -799,9 +799,11 @@ release's layout. They are taken from the synthesized cones.
      - 0
      - every cell of the layout is locked
    * - ``cells_added``
-     - 310
+     - 340
      - 278 cells in the cones of the changed and new registers, the two new
-       flops, and 10% for hold and antenna repair
+       flops, and 20% for the buffers that repair puts on the new nets,
+       since synthesis sizes the cones without the wires of up to 100 um
+       that reach the SRAM outputs and the counters
    * - ``cells_removed``
      - 331
      - the cells of the three changed registers' cones in the layout, which
