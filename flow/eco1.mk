@@ -73,7 +73,7 @@ $(ECO1)/final/$(TOP).odb: $(ECO1)/patch/patch.tcl flow/eco1.tcl $(FLOW_COMMON)
 	@grep "^eco1:" $(ECO1)/eco1.log; cat $(ECO1)/eco.rpt $(ECO1)/time.txt
 
 # GDS and picture of the ECO's layout
-eco1-layout: $(ECO1)/final/$(TOP).gds $(ECO1)/final/layout.png
+eco1-layout: $(ECO1)/final/$(TOP).gds $(ECO1)/final/layout.png $(ECO1)/final/eco_map.png
 $(ECO1)/final/$(TOP).gds: $(ECO1)/final/$(TOP).odb scripts/stream_gds.py
 	python3 scripts/stream_gds.py $(ECO1)/final/$(TOP).def $@ --top $(TOP) --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
@@ -82,6 +82,10 @@ $(ECO1)/final/$(TOP).gds: $(ECO1)/final/$(TOP).odb scripts/stream_gds.py
 	  --cells $(SRAM_GDS)/sky130_sram_2kbyte_1rw1r_32x512_8.gds --cells $(SRAM_GDS)/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
 	  > $(ECO1)/final/gds.log 2>&1 || { cat $(ECO1)/final/gds.log; rm -f $@; exit 1; }
 	@tail -2 $(ECO1)/final/gds.log
+
+# Where the ECO added (red, flops green) and removed (blue) cells
+$(ECO1)/final/eco_map.png: $(ECO1)/final/$(TOP).odb scripts/eco_map.py
+	python3 scripts/eco_map.py $(BUILD)/final/$(TOP).def $(ECO1)/final/$(TOP).def --png $@
 
 $(ECO1)/final/layout.png: $(ECO1)/final/$(TOP).odb flow/image.tcl
 	IMAGE_DEF=$(ECO1)/final/$(TOP).def IMAGE_FILE=$@ IMAGE_WIRES=1 BUILD_DIR=$(BUILD) \

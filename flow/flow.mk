@@ -12,7 +12,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl tools/pnr_hooks.
 
 .PHONY: FORCE kit synth floorplan grid scan place groute layout-image flow flow-ci \
 	cts route eco final gds final-image layout power-sources clock-report clock-report-bad signoff \
-	check-floorplan check-floorplan-bad equivalence
+	check-floorplan check-floorplan-bad equivalence record
 
 # A stage runs again when the hash of its inputs changes, not their dates.
 # Each stage compares a fresh list of hashes with the last one and touches
@@ -231,8 +231,8 @@ clock-report-bad: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 # Every stage to GDS, release 1.0 and its ECO, then sign-off of both and the
 # project's own checks on both routed netlists. A checks file of the project
 # adds its targets to PROJECT_CHECKS. A release runs with
-# SIGNOFF_ARGS="--release --record", which fails on any open item and writes
-# runs/signoff.csv from this run.
+# SIGNOFF_ARGS=--release, which fails on any open item, and make record then
+# writes the run's figures into runs/signoff.csv.
 PROJECT_CHECKS := clock-report-bad clock-report
 -include scripts/checks.mk
 SIGNOFF_ARGS ?=
@@ -248,3 +248,8 @@ signoff: layout eco1-layout
 	  CHECK_NETLIST=$(ECO1)/final/$(TOP).v CHECK_DEF=$(ECO1)/final/$(TOP).def CHECK_CHAINS=$(ECO1)/scan_chains.rpt \
 	  CHECK_DIR=$(BUILD)/checks_eco1 CHECK_DESIGN=$(ECO1)/design.json || status=1; \
 	exit $$status
+
+# The record of figures, from the two sign-off runs of make signoff
+record:
+	python3 scripts/record_figures.py $(BUILD)/signoff/full/report.json
+	python3 scripts/record_figures.py $(BUILD)/signoff/eco1/report.json

@@ -8,7 +8,7 @@ THREADS=2``, ``make handoff-readback-bad`` and ``make handoff-check-bad`` in
 the same checkout (run folder ``build/signoff/full`` of that checkout). The
 project's own checks ran as part of ``make signoff`` and passed, and every
 check that the project writes failed on its bad input. The release commit,
-tagged ``v1.0``, changes no design, constraint or flow file of ``f81d13c``
+``ef6b293``, changes no design, constraint or flow file of ``f81d13c``
 but the picture-width option of ``flow/image.tcl``; it adds this record,
 the README, ``runs/route-5.png`` and the references of the integration
 notes. The routed DEF of this run is identical to the one of
@@ -131,3 +131,12 @@ with a moved pin and one with a missing pin, as it must.
 What was not run: DRC and LVS of the hand-off GDS as a file of its own
 (it is a copy of the final GDS that sign-off checked), a detailed route of
 the chip top, and Liberty views of shift and capture.
+
+Later finding
+-------------
+
+The insertion figures above came from the router's own extraction, which
+reads the large clock nets 5 to 20% below sign-off's extraction of the same
+layout. On sign-off's parasitics ``clk_core``'s latest register clock pin is
+3.557 ns in ``func`` and ``capture``, over the 3.5 ns target, so release 1.0
+does not meet it (:doc:`handoff-2`). The item stands in ``signoff/pending``.
