@@ -65,10 +65,11 @@ one of ``ss_100C_1v60``.
 The first table gives the latest clock pin of each domain, SRAM clock pins
 included, and the skew between the earliest and the latest pin. Each pin's
 arrival is the late one, with the 5% clock derate. The figures are from
-``make clock-report`` on the released layout (``runs/handoff-2``), and the
-limits are 3.5 ns of insertion and 0.6 ns of skew. ``clk_core`` misses the
-insertion limit by 0.057 ns in ``func`` and ``capture``, so ``make
-clock-report`` fails on the released layout.
+``make clock-report`` on release 1.1's layout in its release run
+(``runs/release-2``), and the limits are 3.5 ns of insertion and 0.6 ns of
+skew. ``clk_core`` misses the insertion limit by 0.058 ns in ``func`` and
+``capture``, so ``make clock-report`` fails. Release 1.0's layout reads the
+same within 4 ps (``runs/handoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -81,28 +82,28 @@ clock-report`` fails on the released layout.
    * - ``func``, ``capture``
      - ``clk_smp``
      - 5,352
-     - 3.276
-     - 0.394
+     - 3.279
+     - 0.396
    * - ``func``, ``capture``
      - ``clk_core``
      - 2,701
-     - 3.557 (over 3.5)
-     - 0.569
+     - 3.558 (over 3.5)
+     - 0.568
    * - ``func``
      - ``hclk``
-     - 382
-     - 3.328
-     - 0.297
+     - 384
+     - 3.332
+     - 0.302
    * - ``capture``
      - ``hclk`` flops on ``tck``
-     - 382
-     - 3.341
-     - 0.297
+     - 384
+     - 3.345
+     - 0.302
    * - ``shift``
      - ``clk_smp`` tree on ``tck``
      - 5,352
-     - 3.203
-     - 0.394
+     - 3.206
+     - 0.396
    * - ``shift``
      - ``clk_core`` tree on ``tck``
      - 2,701
@@ -110,9 +111,9 @@ clock-report`` fails on the released layout.
      - 0.569
    * - ``shift``
      - ``hclk`` tree on ``tck``
-     - 382
-     - 3.341
-     - 0.297
+     - 384
+     - 3.345
+     - 0.302
 
 The second table gives the mean insertion to the registers by corner, from
 the header of each mode's ``kcal_MODE.sdc``. Macros and clock gates are left
@@ -132,27 +133,27 @@ parentheses.
      - ff_n40C_1v95 (ns)
    * - ``clk_smp``
      - ``func``, ``capture``
-     - 2.939 (2.938)
+     - 2.940 (2.939)
      - 1.642 (1.642)
      - 1.105 (1.105)
    * - ``clk_core``
      - ``func``, ``capture``
-     - 3.128 (3.128)
-     - 1.770 (1.770)
+     - 3.128 (3.129)
+     - 1.771 (1.771)
      - 1.203 (1.203)
    * - ``hclk``
      - ``func``
-     - 3.020 (3.018)
-     - 1.692 (1.692)
-     - 1.139 (1.139)
+     - 3.030 (3.028)
+     - 1.697 (1.697)
+     - 1.143 (1.142)
    * - ``tck``
      - ``capture`` (``hclk`` flops)
-     - 3.032 (3.030)
-     - 1.699 (1.699)
-     - 1.143 (1.143)
+     - 3.041 (3.040)
+     - 1.704 (1.704)
+     - 1.146 (1.146)
    * - ``tck``
      - ``shift`` (every register)
-     - 2.942 (2.941)
+     - 2.943 (2.943)
      - 1.673 (1.673)
      - 1.136 (1.136)
 
@@ -161,7 +162,7 @@ In ``shift`` five controller flops at each fast root stay on ``clk_smp`` and
 
 The two tables differ in what they measure, not in their parasitics. The
 latest register of ``clk_core`` (``u_core.u_divider.stage_remainder[76]``)
-lies 3.388 ns from the port midway between early and late, and 3.557 ns
+lies 3.388 ns from the port midway between early and late, and 3.558 ns
 late, which is 5% more. The latest pin of ``clk_smp`` and ``hclk`` is a
 register too, and the SRAM clock pins arrive earlier.
 
@@ -170,7 +171,7 @@ SPEF of each corner is the same as sign-off's apart from the date line,
 because both extract the same DEF with the same extractor, rules and via
 resistance. The 1 to 2 ps that remain come from the timing runs, not from
 the parasitics, and the budgets of ``kcal_MODE.sdc`` count from the mean
-that sign-off measures. The ``clk_core`` insertion of 3.557 ns in ``func``
+that sign-off measures. The ``clk_core`` insertion of 3.558 ns in ``func``
 and ``capture`` misses the 3.5 ns target and stays open
 (``runs/handoff-2``). The router's own extractor, which the hand-off used
 before, put the same pin at 3.436 ns, because it gives the clock trunks,
@@ -292,18 +293,18 @@ crossings.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into ``build/handoff``
-from ``build/final/kcal.odb`` and ``kcal.gds``, then reads each of them back
-as a chip top would. ``make -j3 handoff THREADS=1`` writes the corners and
-modes side by side, in under three minutes. To hand off another routed
-database, name its folder, which must hold ``kcal.odb``, ``kcal.def``,
-``kcal.gds`` and ``kcal.v``. The views then go to a ``handoff`` folder
-beside it:
+``make handoff`` writes the views of release 1.1 into ``build/eco1/handoff``
+from the ECO's database (``build/eco1/final/kcal.odb``, ``kcal.def``,
+``kcal.gds`` and ``kcal.v``), then reads each of them back as a chip top
+would. ``make -j3 handoff THREADS=1`` writes the corners and modes side by
+side, in under three minutes. To hand off another routed database, name its
+folder, which must hold the same four files. The views then go to a
+``handoff`` folder beside it, for release 1.0:
 
 ::
 
-   make handoff HANDOFF_SOURCE=build/eco1/final    # writes build/eco1/handoff
-   make clock-report HANDOFF_SOURCE=build/eco1/final
+   make handoff HANDOFF_SOURCE=build/final    # writes build/handoff
+   make clock-report HANDOFF_SOURCE=build/final
 
 .. list-table::
    :header-rows: 1

@@ -136,3 +136,30 @@ estimates.
      - 0
      - 0 router, 0 KLayout
      - 519,483 (45,984 cells)
+   * - :doc:`handoff-2`
+     - ``27d8ba5``
+     - hand-off views of every mode from one extraction, equal to sign-off's
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`eco-1`
+     - ``db92171``
+     - revision 1.1 as an ECO on release 1.0's database, whole sign-off (PASS)
+     - +0.860 (all modes)
+     - 0
+     - +0.088 (all modes and corners)
+     - 0
+     - 0 router, 0 KLayout
+     - 521,095 (46,273 cells)
+   * - :doc:`release-2`
+     - ``f1ecf28``
+     - release 1.1: clean checkout, both layouts to GDS, sign-off of both with release bars (PASS, PASS), own checks (clock report fails on ``clk_core``), hand-off views of the ECO
+     - +0.860 (all modes)
+     - 0
+     - +0.088 (all modes and corners)
+     - 0
+     - 0 router, 0 KLayout
+     - 521,095 (46,273 cells)

@@ -3,7 +3,7 @@ kcal,bench_accepted_sweeps_per_ms,50
 kcal,bench_swap_cycles,1165
 kcal,bench_workload_end_ns,257284
 kcal,bench_workload_start_ns,27143
-kcal,cell_area_um2,520791
+kcal,cell_area_um2,519483
 kcal,core_area_um2,3.5418e+06
 kcal,die_area_um2,3.68764e+06
 kcal,excepted_endpoints,2036
@@ -14,8 +14,8 @@ kcal,period_ns,11.111
 kcal,power_mw,154.88
 kcal,setup_slack_ns,0.860242
 kcal,synth_cells,37290
-kcal,timed_endpoints,57407
-kcal,wire_length_um,2.8565e+06
+kcal,timed_endpoints,57409
+kcal,wire_length_um,2.86782e+06
 kcal_eco1,bench_accepted_sweeps_per_ms,50
 kcal_eco1,bench_swap_cycles,1165
 kcal_eco1,bench_workload_end_ns,257284
