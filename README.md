@@ -11,9 +11,13 @@ level, `kcal`.
 
 ![release 1.1 layout](runs/route-6.png)
 
-**Release 1.1** is revision 1.1 of the specification (an interrupt bit for
-overruns, `IRQ_STATUS` and `IRQ_ENABLE` bit 2, and `ID` 0x4B43_0101), made
-as an ECO on release 1.0's routed database ([eco-1](runs/eco-1.rst)).
+**Release 1.1** is commit `f40db4f`: revision 1.1 of the specification (an
+interrupt bit for overruns, `IRQ_STATUS` and `IRQ_ENABLE` bit 2, and `ID`
+0x4B43_0101), made as an ECO on release 1.0's routed database
+([eco-1](runs/eco-1.rst)). It differs from `f1ecf28`, where the release
+run was made, only in CI's install lines, the wording of the open item in
+`signoff/pending`, the records, this README and the integration notes'
+figures.
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
 `f1ecf28` with an empty `build/` gave **SIGNOFF PASS** for `kcal` (release
 1.0's layout) and for `kcal_eco1` (the ECO), with `frozen` and `goals`
