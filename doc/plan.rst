@@ -810,5 +810,6 @@ release's layout. They are taken from the synthesized cones.
        is the most that the sweep can remove
    * - ``nets_rerouted``
      - 1,000
-     - the 494 nets whose pins the patch changes, and as many again for the
-       neighbours that detailed routing rips up and repairs
+     - the nets whose pins the patch changes (494 before repair, 535 with
+       the repair's buffers), and about as many again for the neighbours
+       that detailed routing rips up and repairs
