@@ -85,8 +85,43 @@ and the 35 swept cells.
 Before and after
 ----------------
 
-Release 1.0 is the release run :doc:`release-1`; the ECO is the run above.
-Slack includes uncertainty and the 5% derates.
+Release 1.0 is the release run :doc:`release-1`; the ECO is the release
+run :doc:`release-2`, whose figures equal those of the run above. Slack
+includes uncertainty and the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - release 1.0, setup / hold (ns)
+     - ECO, setup / hold (ns)
+   * - ``func``, ``ss_100C_1v60``
+     - +0.860 / +0.301
+     - +0.860 / +0.301
+   * - ``func``, ``tt_025C_1v80``
+     - +2.958 / +0.149
+     - +2.958 / +0.149
+   * - ``func``, ``ff_n40C_1v95``
+     - +3.351 / +0.088
+     - +3.351 / +0.088
+   * - ``shift``, ``ss_100C_1v60``
+     - +9.076 / +0.558
+     - +9.076 / +0.558
+   * - ``shift``, ``tt_025C_1v80``
+     - +9.949 / +0.258
+     - +9.949 / +0.258
+   * - ``shift``, ``ff_n40C_1v95``
+     - +10.264 / +0.126
+     - +10.264 / +0.126
+   * - ``capture``, ``ss_100C_1v60``
+     - +0.860 / +0.558
+     - +0.860 / +0.558
+   * - ``capture``, ``tt_025C_1v80``
+     - +3.566 / +0.258
+     - +3.567 / +0.258
+   * - ``capture``, ``ff_n40C_1v95``
+     - +4.047 / +0.126
+     - +4.046 / +0.126
 
 .. list-table::
    :header-rows: 1
@@ -94,24 +129,15 @@ Slack includes uncertainty and the 5% derates.
    * - figure
      - release 1.0
      - ECO
-   * - setup, ``func`` and ``capture`` at ss (ns)
-     - +0.860
-     - +0.860
-   * - setup, ``func`` at tt / ff (ns)
-     - +2.958 / +3.351
-     - +2.958 / +3.351
-   * - setup, ``shift`` at ss (ns)
-     - +9.076
-     - +9.076
-   * - hold, ``func`` at ss / tt / ff (ns)
-     - +0.301 / +0.149 / +0.088
-     - +0.301 / +0.149 / +0.088
-   * - hold, ``shift`` and ``capture`` at ff (ns)
-     - +0.126
-     - +0.126
    * - mean insertion at ss, ``clk_smp`` / ``clk_core`` / ``hclk`` (ns)
      - 2.938 / 3.128 / 3.018
      - 2.939 / 3.129 / 3.028
+   * - latest clock pin at ss, ``func`` (ns)
+     - 3.276 / 3.557 / 3.328
+     - 3.279 / 3.558 / 3.332
+   * - skew at ss, ``func`` (ns)
+     - 0.394 / 0.569 / 0.297
+     - 0.396 / 0.568 / 0.302
    * - clock-pin slew at tt (ps)
      - 122
      - 122
@@ -131,8 +157,9 @@ Slack includes uncertainty and the 5% derates.
      - 2,867,818
      - 2,892,622
 
-The latest clock pins and skew of ``make clock-report`` on the ECO layout are
-in :doc:`release-2`.
+The latest clock pins are those of ``make clock-report`` on sign-off's
+parasitics; ``clk_core`` is over its 3.5 ns limit on both layouts
+(``signoff/pending``).
 
 Trials
 ------
