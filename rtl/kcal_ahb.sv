@@ -396,7 +396,7 @@ module kcal_ahb (
     .rst_n            (rst_n),
     .write_enable     (reg_write),
     .write_index      (reg_write_index),
-    .write_data       (wdata_q[1:0]),
+    .write_data       (wdata_q[2:0]),
     .read_index       (addr_q[5:2]),
     .read_data        (reg_read_data),
     .ctrl_update      (ctrl_update),
