@@ -36,7 +36,7 @@ signoff-early: $(BUILD)/place/$(TOP).odb
 	signoff run $(CONFIG) --early $(BUILD)/place/$(TOP).def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what CI runs on every landing
-test: model-check bench-ci bench-ci-eco1 flow-ci signoff-early
+test: model-check bench-ci flow-ci signoff-early
 
 clean:
 	rm -rf $(BUILD)/*

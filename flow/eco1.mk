@@ -1,8 +1,14 @@
-# Revision 1.1 as an ECO on the routed database of release 1.0
+# A functional change as an ECO on a routed database
+#
+# Release 1.1 (commit f40db4f) applied revision 1.1 this way to release
+# 1.0's database. Its patches and sign-off configuration stay in eco/rev1.1
+# and apply only to release 1.0's RTL, so no target of the main build calls
+# these. A later change gives its own folder of inputs in ECO1_INPUTS.
 
 ECO1 := $(BUILD)/eco1
-ECO1_CONFIG := signoff/kcal_eco1.toml
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_INPUTS ?= eco/rev1.1
+ECO1_CONFIG := $(ECO1_INPUTS)/kcal_eco1.toml
+ECO1_PATCHES := $(sort $(wildcard $(ECO1_INPUTS)/*.patch))
 
 .PHONY: eco1-src eco1-synth eco1 eco1-layout bench-ci-eco1
 

@@ -228,28 +228,22 @@ clock-report-bad: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	  echo "the clock report failed a skew limit of 0.1 ns, as it must"; \
 	else tail -5 $(HANDOFF_SOURCE)/clock_bad.log; echo "the clock report stopped without judging the skew"; exit 1; fi
 
-# Every stage to GDS, release 1.0 and its ECO, then sign-off of both and the
-# project's own checks on both routed netlists. A checks file of the project
-# adds its targets to PROJECT_CHECKS. A release runs with
-# SIGNOFF_ARGS=--release, which fails on any open item, and make record then
-# writes the run's figures into runs/signoff.csv.
+# Every stage to GDS, then sign-off and the project's own checks on the
+# routed netlist. A checks file of the project adds its targets to
+# PROJECT_CHECKS. A release runs with SIGNOFF_ARGS=--release, which fails on
+# any open item, and make record then writes the run's figures into
+# runs/signoff.csv.
 PROJECT_CHECKS := clock-report-bad clock-report
 -include scripts/checks.mk
 SIGNOFF_ARGS ?=
-signoff: layout eco1-layout
+signoff: layout
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco1 || status=1; \
-	echo "== own checks on release 1.0"; \
+	echo "== own checks"; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) checks checks-bad CHECK_DEPS= HANDOFF_SOURCE=$(BUILD)/final \
 	  CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DEF=$(BUILD)/final/$(TOP).def || status=1; \
-	echo "== own checks on the ECO"; \
-	$(MAKE) --no-print-directory -k clock-report checks CHECK_DEPS= HANDOFF_SOURCE=$(ECO1)/final \
-	  CHECK_NETLIST=$(ECO1)/final/$(TOP).v CHECK_DEF=$(ECO1)/final/$(TOP).def CHECK_CHAINS=$(ECO1)/scan_chains.rpt \
-	  CHECK_DIR=$(BUILD)/checks_eco1 CHECK_DESIGN=$(ECO1)/design.json || status=1; \
 	exit $$status
 
-# The record of figures, from the two sign-off runs of make signoff
+# The record of figures, from the sign-off run of make signoff
 record:
 	python3 scripts/record_figures.py $(BUILD)/signoff/full/report.json
-	python3 scripts/record_figures.py $(BUILD)/signoff/eco1/report.json

@@ -1,5 +1,6 @@
 # Revision 1.1 as an ECO on the database of release 1.0. The patched RTL
 # and bench are copies in the build folder (make eco1-src).
+name = "kcal_eco1"
 include = ["signoff/kcal.limits.toml", "signoff/kcal.design.toml", "flow/power_sources.toml"]
 design = "$eco1/design.json"
 
