@@ -290,6 +290,18 @@ If your met5 pitch is wider than 200 um or your straps lie elsewhere, the
 block's figure no longer holds and the analysis must be run again with your
 crossings.
 
+Spare cells
+-----------
+
+From release 1.2 the block holds 13 groups of spare cells (208 cells named
+``spare_*``), so that a later fix can come as a change of met1 to met4 and
+their vias alone, with the block's base layers and its abstract unchanged.
+Their inputs are tied and their outputs unconnected, and each spare flop is
+clocked by a leaf of its domain's tree. The hand-off netlist and the GDS
+hold them as they are. Do not remove them, and expect a netlist lint at the
+chip level to report their unconnected outputs. The plan's sections on spare
+cells and on the ECO method say what they hold and how a fix uses them.
+
 Hand-off views
 --------------
 

@@ -683,6 +683,154 @@ chip's met5 grid joins them from above at an assumed pitch of 200 um. The
 static IR drop is held to 3% per rail with 6 mW per 512x32 macro and 4 mW per
 256x32 macro.
 
+Spare cells
+-----------
+
+From release 1.2 the layout holds groups of spare cells, so that a later
+fix to the control logic can be made by changing metal and vias alone.
+Releases 1.0 and 1.1 have none, which is why revision 1.1 needed new cells
+on the base layers.
+
+Each group has the cells below. A tie cell feeds every data input from its
+low output and the flops' ``RESET_B`` from its high output. Outputs are left
+unconnected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - width (um)
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - 2.30
+   * - ``and2_2``, ``or2_2``
+     - 1 each
+     - 2.76, 2.30
+   * - ``inv_2``
+     - 2
+     - 1.38
+   * - ``xor2_1``, ``a21oi_2``
+     - 1 each
+     - 3.22
+   * - ``a22o_2``
+     - 1
+     - 3.68
+   * - ``mux2_2``
+     - 1
+     - 4.14
+   * - ``buf_4``
+     - 1
+     - 2.76
+   * - ``dfrtp_1``, on the group's clock domain
+     - 2
+     - 9.20
+   * - ``conb_1`` (tie)
+     - 1
+     - 1.38
+
+A group is 16 cells in 53.82 um of row, or 146.4 um2. The mix follows from
+revision 1.1 written as its smallest logic difference, counted by hand from
+its RTL change: two ``hclk`` flops with an asynchronous reset
+(``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]``), the overrun set term (an ``a22o``),
+the write-one-to-clear term (a ``nand2``), the status bit's next state (an
+``a21oi`` and an inverter), the enable's write (a ``mux2``), the third term
+of ``irq`` (an ``a21oi`` and an inverter), two terms of read data bit 2
+(three ``nand2``) and the ``ID`` bit (an ``or2``). That is 2 flops and 12
+gates, about one group, with two more ``nand2`` and one more ``a21oi`` than
+a group holds. The registers of all three domains have an asynchronous
+active-low reset, an asynchronous set or neither (``sdfrtp``, ``sdfstp``,
+``sdfxtp`` after the scan swap), and the control registers mostly have the
+reset. The spare flop is therefore ``dfrtp``, which also serves as a flop
+without reset while its ``RESET_B`` stays tied high, and as a flop with a
+set between two inverters. The ``xor2`` serves counters and compares, and
+``buf_4`` drives the longest new wire of a fix, since a metal-only change
+cannot add a buffer.
+
+The groups stand in each channel among the registers of each domain that
+has registers there. The regions are found from the first macro of each
+column: the corner below the basis column, channel A up to the middle of
+the phase column, channel B up to the map column, and the east column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - domain
+     - registers at placement
+     - groups
+   * - corner (controllers, ADC registers)
+     - ``clk_smp``
+     - 575
+     - 1
+   * - channel A
+     - ``clk_smp``
+     - 3,983
+     - 3
+   * - channel A (AHB slave and registers)
+     - ``hclk``
+     - 381
+     - 2
+   * - channel A (crossing destinations)
+     - ``clk_core``
+     - 412
+     - 1
+   * - channel B
+     - ``clk_core``
+     - 2,026
+     - 3
+   * - channel B
+     - ``clk_smp``
+     - 787
+     - 1
+   * - east column (map port)
+     - ``clk_core``
+     - 255
+     - 2
+
+The groups of one region and domain split its registers by height into equal
+slices, and each group starts at the register nearest the middle of its
+slice. In the first layout with spares half of each domain's registers lie
+within 150 to 180 um of a group of their domain and nine in ten within 360
+um, counted along x and y. The revision 1.1 fix would have used the two
+``hclk`` groups, which stand about 290 um apart under the AHB pins, and
+gates of the ``clk_smp`` group beside them, since gates serve any domain.
+
+The set is 13 groups, 208 cells and 1,903 um2. It counts against the cell
+ceiling of 76,000 and against the placed utilization limit of 70%
+(``PLACED_UTILIZATION_MAX``). The first layout with spares
+(``runs/spares-1``) placed 45,877 cells and reached 58.1% of the 0.879 mm2
+placeable area, where the same flow without spares reached 58.0%. The
+outline is still sized from the synthesized cells, which hold no spares,
+so the outline rule of the floorplan check (45%) does not change.
+
+``flow/spares.tcl`` adds the groups after global placement, because the
+groups are placed among the placed registers and the global placer would
+otherwise pull the unconnected cells anywhere. Detailed placement then
+legalizes them with the rest, and a group spreads over 9 to 17 um. The gates
+and tie cells are ``dont_touch``, so that repair and sweeps keep them. Names
+are ``spare_REGION_DOMAIN_N_CELL_I`` (for example
+``spare_a_ahb_1_mux2_1``), and tie nets are ``spare_REGION_DOMAIN_N_low``
+and ``_high``.
+
+Each spare flop's clock pin is connected to its domain's root net before the
+tree is built, so ``flow/clock_tree.tcl`` hangs it on the nearest leaf like
+any other sink. Its clock is therefore balanced and timed from the start,
+and a fix only moves its ``D``, ``Q`` and ``RESET_B``. The flops are not
+``dont_touch``, because the tree builder must move their clock pins. They
+are plain flops, created after the scan swap, and the chain stitching takes
+only scan flops, so no spare is in a chain. A spare flop that a fix uses
+stays outside the chains, and the fix must list it as a register that
+scan does not reach.
+
+``scripts/spare_table.py`` lists the groups of a DEF with their cells,
+position, domain, region and the leaf that clocks their flops. It fails on
+a missing group or cell, an input off its tie cell, an output with a load,
+or a flop that does not reach its own domain's root. ``make check-spares``
+runs it on the layout under check, and ``make checks-bad`` runs it on
+``tests/cases/spares/missing_group.def``, an excerpt of a final DEF without
+group ``spare_b_core_2``, where it must fail.
+
 Timing budgets
 --------------
 
@@ -813,3 +961,76 @@ release's layout. They are taken from the synthesized cones.
      - the nets whose pins the patch changes (494 before repair, 535 with
        the repair's buffers), and about as many again for the neighbours
        that detailed routing rips up and repairs
+
+ECO method
+----------
+
+The next functional change is made on the routed database of the release
+that carries spare cells, by changing metal and vias alone. Release 1.1 did
+it differently: it copied the whole fan-in cones of the changed registers
+from the new synthesis (278 cells for ``hrdata[0]`` and ``hrdata[2]``,
+whose only changes were one bit of ``ID`` and two terms of the read
+select), and its bounds were written after trial runs. A metal-only change
+has no room for that, so the next ECO works as follows.
+
+#. Synthesize the patched RTL with the release's script and settings, and
+   compare the two syntheses register by register as in revision 1.1
+   (random patterns, new registers read, and the equivalence checker's
+   counterexamples). This gives the changed and the new registers.
+#. Inside each changed cone, find the smallest cut. Match the signals of
+   the old and new cone that are equal: first by structure (the same cell
+   on the same matched inputs, from the registers and ports inward), then
+   by random patterns that propose pairs, each pair then proved by the
+   equivalence checker. A pair that cannot be proved is not used. The
+   matched signals closest to the changed register whose new function
+   differs form the cut, and only the gates between the cut and the
+   register are rebuilt. For ``hrdata[0]`` of revision 1.1 this is the one
+   term that adds the ``ID`` bit, not the 241 cells of its cone.
+#. Map the rebuilt logic onto the spare cell types (``nand2``, ``nor2``,
+   ``and2``, ``or2``, ``inv``, ``xor2``, ``a21oi``, ``a22o``, ``mux2``,
+   ``buf_4``, ``dfrtp``). Synthesis restricted to those cells does it, and
+   its result is proved equal to the rebuilt logic before it is used.
+#. Assign each patch cell to the nearest free spare of its type, by its
+   distance to the cut signals and loads that it joins. New flops take
+   spare flops of their own domain only, because only those are on that
+   domain's clock tree. Remove ``dont_touch`` from the spares used, connect
+   them, and return each input that the patch leaves unused to its tie
+   cell. A flop's ``RESET_B`` moves from the tie's high output to the
+   domain's reset net, on the buffer branch that serves its neighbours.
+#. Cells of the old cone that are left without loads stay where they are,
+   with their inputs tied, since removing them would change the base
+   layers. They become spares of their own kind.
+#. Destroy the wires of the nets whose pins changed, route them
+   incrementally on met1 to met4 with every cell locked, and repair
+   antennas by a jump to a higher layer, because a new diode would change
+   the base layers. Then check that the base layers of the GDS (wells,
+   diffusion, implants, poly, licon and li1) equal the release's.
+
+No spare is added, moved or resized, so the base layers do not change. If a
+patch cannot be mapped within reach of its cut, the change is not
+metal-only and falls back to the revision 1.1 method.
+
+Before its first run, the ECO's sign-off configuration gets its bounds from
+steps 1 to 4, written into its ``[frozen]`` table and goals with the
+derivation in this plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+   * - cells changed
+     - the patch cells of step 3
+   * - spares used
+     - the spares assigned in step 4, listed by name
+   * - ``nets_rerouted``
+     - the nets whose pins change in steps 4 and 5, and as many again for
+       the neighbours that detailed routing rips up and repairs (the
+       ratio that revision 1.1 measured, 928 against 494)
+   * - layers touched
+     - met1 to met4, mcon and via to via3, and no base layer
+
+The spare flops are on their domain's tree already, so the change adds no
+clock sink and the tree stays as it is.

@@ -82,6 +82,9 @@ foreach {pin iterm} $fed_pins {
 set_dont_touch $feeds
 puts "place: [llength $feeds] buffers feed the write pins of [$feed_macro getName] from the north"
 
+# Add the spare cell groups among the placed registers
+source [file join [file dirname [info script]] spares.tcl]
+
 # Stitch the chains by location, then buffer long nets and scan_en
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -180,3 +180,30 @@ set ECO_HOLD_MARGIN 0.05
 set ECO_MAX_TRANSITION 0.9
 set ECO_DESIGN_ARGS {-case_ports -cap_margin 10}
 set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Spare cells
+set SPARE_PREFIX spare
+set SPARE_TIE sky130_fd_sc_hd__conb_1
+set SPARE_CELLS {
+  sky130_fd_sc_hd__nand2_2 2
+  sky130_fd_sc_hd__nor2_2 2
+  sky130_fd_sc_hd__and2_2 1
+  sky130_fd_sc_hd__or2_2 1
+  sky130_fd_sc_hd__inv_2 2
+  sky130_fd_sc_hd__xor2_1 1
+  sky130_fd_sc_hd__a21oi_2 1
+  sky130_fd_sc_hd__a22o_2 1
+  sky130_fd_sc_hd__mux2_2 1
+  sky130_fd_sc_hd__buf_4 1
+  sky130_fd_sc_hd__dfrtp_1 2
+}
+# Groups by region and domain, as region, domain and count
+set SPARE_GROUPS {
+  corner smp 1
+  a smp 3
+  a ahb 2
+  a core 1
+  b core 3
+  b smp 1
+  east core 2
+}

@@ -46,9 +46,9 @@ crossing_run = CROSSING_DEF=$(1) CROSSING_SDC=$(2) CROSSING_SPEF=$(CHECK_SPEF) C
 	CROSSING_RESETS="smp_rst_n core_rst_n ahb_hresetn" \
 	BUILD_DIR=$(BUILD) timeout $(CHECK_TIMEOUT) $(STA_RUN) scripts/crossing_bounds.tcl
 
-.PHONY: checks check-scan check-occ check-occ-delays check-reset check-crossings checks-bad
+.PHONY: checks check-scan check-occ check-occ-delays check-reset check-crossings check-spares checks-bad
 
-checks: check-scan check-occ check-occ-delays check-reset check-crossings
+checks: check-scan check-occ check-occ-delays check-reset check-crossings check-spares
 
 check-scan: $(CHECK_DEPS)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_GATE_ARGS) \
@@ -77,6 +77,10 @@ check-crossings: $(CHECK_DEPS)
 	@mkdir -p $(CHECK_DIR)
 	$(call crossing_run,$(CHECK_DEF),$(CHECK_SDC),$(CHECK_DIR)/crossings.rpt)
 
+# Spare cell groups, as a table for the run record
+check-spares: $(CHECK_DEPS)
+	python3 scripts/spare_table.py $(CHECK_DEF) --settings flow/settings.tcl
+
 # Run one check on a bad input: it must fail, and on the fault put in
 # $(call expect_failure,NAME,COMMAND,PATTERN)
 define expect_failure
@@ -99,6 +103,7 @@ BAD_OCC_TIMED = python3 scripts/occ_capture.py $(CHECK_BAD)/gate_forced.v $(CHEC
 	--sdf $(CHECK_DIR)/sdf/$(TOP)_$(1).sdf --build $(CHECK_BAD)/occ_$(1)
 BAD_RESET = python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) \
 	--replace rtl/kcal_map_port.sv=$(CHECK_BAD)/kcal_map_port.sv --build $(CHECK_BAD)/reset
+BAD_SPARES = python3 scripts/spare_table.py tests/cases/spares/missing_group.def --settings flow/settings.tcl
 BAD_CROSSINGS = $(call crossing_run,$(CHECK_DEF),$(CHECK_BAD)/constraints/$(notdir $(CHECK_SDC)),$(CHECK_BAD)/crossings.rpt)
 
 checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
@@ -113,3 +118,4 @@ checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
 	$(call expect_failure,reset,$(BAD_RESET),^FAIL map_ready)
 	@python3 scripts/bad_inputs.py bound constraints $(CHECK_BAD)/constraints --pattern u_result_chan.u_request_sync.stage1
 	$(call expect_failure,crossings,$(BAD_CROSSINGS),u_result_chan.u_request_sync.stage1.* has no bound)
+	$(call expect_failure,spares,$(BAD_SPARES),^FAIL spare_b_core_2 missing)
