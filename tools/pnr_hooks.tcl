@@ -5,13 +5,22 @@ proc route_mend {} {
   finish_route
 }
 
-# Repair setup, hold and limits on the routed wires, and route the edits
-proc routed_repair {setup_margin hold_margin design_args} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args {-for_timing} -design_args $design_args
+# Have the estimates foretell extraction from a rules file in place of the
+# wire values, also after the platform's script sets its own
+proc estimate_rules {rules_file} {
+  set_extraction_rules_file -flow $rules_file
 }
 
 # Keep one net on a range of layers
 proc net_layers {net_name layers} {
   set_net_routing -layers $layers [get_nets $net_name]
+}
+
+# Take wire values fitted to the extraction for some layers, with the rules
+# file still in force for the rest
+proc estimate_fitted {layer_values} {
+  dict for {layer values} $layer_values {
+    lassign $values capacitance resistance
+    set_layer_rc -layer $layer -capacitance $capacitance -resistance $resistance -fitted
+  }
 }
