@@ -47,17 +47,23 @@ on every cycle of every run.
        pauses ``adc_valid`` at random
    * - ``overrun``
      - short sweeps: results during a build, a window without a free bank,
-       both swap timers in use
+       both swap timers in use; nine clears of ``IRQ_STATUS`` bit 2 timed
+       around overruns
    * - ``smp_reset``
      - ``clk_smp`` reset mid-window, during conversion, during a build and
        between map completion and swap; an AHB access waiting on the domain
-       ends with ERROR; an access in the first cycle after release
+       ends with ERROR; an access in the first cycle after release; two
+       windows at ``WINDOW_START`` 2 right after a reset, compared word by
+       word; a reset held for 2,000 cycles in mid-traffic
    * - ``core_reset``
      - ``clk_core`` reset during a residual pass and during conversion;
-       map-port outputs low in reset; a read in the first cycles after
+       map-port outputs low in reset; a read in the first cycles after; a
+       reset held for 2,000 cycles in mid-traffic
    * - ``ahb_reset``
      - an AHB reset with an access in flight and a transfer in the first
-       cycle after release; ``clk_smp`` registers unchanged
+       cycle after release; ``clk_smp`` registers unchanged; ``STATUS.idle``
+       in the first cycle after an AHB reset; sweep numbers past 255; a
+       result that arrives after its own swap time
    * - ``ahb``
      - reset values, IDLE, BUSY, parked and back-to-back transfers, exact
        wait states, every ERROR cause, basis load, read-back of phase
@@ -68,7 +74,8 @@ on every cycle of every run.
    * - ``test_mode``
      - reset pins acting directly, two capture pulses per capture in
        ``clk_core`` seen through the map port, register reads on capture
-       pulses, ``scan_out`` low unless ``scan_en``
+       pulses with the ``hclk`` pin held low, ``scan_out`` low unless
+       ``scan_en``
    * - ``round_trip``
      - after an AHB reset that leaves the acknowledge toggle of the
        ``clk_smp`` event channel at 1, a result dropped by a core reset two
@@ -83,56 +90,95 @@ on every cycle of every run.
        0xFFFE, reaches 0xFFFF, holds it through 20 more aborts with the
        other counters at 0 and ``IRQ_STATUS`` at 2, and counts from 0 again
        after a write
+   * - ``overrun`` with ``tb/kcal_irq_check.sv``
+     - the ``overrun`` run with ``IRQ_STATUS`` checked at the register
+       (Revision 1.1, Register check)
 
-The twelve runs listed in ``design.json``, ``round_trip`` among them, take
-about 9 s together in Verilator. ``saturate`` is listed as an extra bench in
-``signoff/kcal.toml``, because the bench of ``design.json`` holds at most
-twelve runs. Sign-off counts it for mutants and coverage, but not in its
-bench check, at gate level or at a release, and it has not been run in the
+``saturate`` and the ``overrun`` run with the register check are listed as
+extra benches in ``signoff/kcal.toml``, because the bench of
+``design.json`` holds at most twelve runs and may not reach into the
+design. Sign-off counts them for mutants and coverage, but not in its bench
+check, at gate level or at a release, and they have not been run in the
 four-state simulator.
-``round_trip`` takes about 1 s. ``saturate`` takes 16 to 19 s on an idle
-machine and 25 to 31 s in ``build/ptests/ci`` on a loaded one, because a
-short sweep every 178 ns is the fastest legal source of events and 65,535
-of them are needed. The runs together therefore come close to the bench's
-budget of 40 s. The other per-cycle processes of the testbench wait while
-the short sweeps play.
+
+The table gives the simulation time of each run, the CPU time that
+Verilator reports, for the bench before and after the checks described
+under Revision 1.1 and Mutant draws. Both were built alike and run one after the other on
+the same machine, which other jobs loaded (load 3 to 6 on 15 cores), so the
+figures vary by about 20% from one run to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (s)
+     - after (s)
+   * - ``smp_reset``
+     - 1.03
+     - 1.61
+   * - ``core_reset``
+     - 0.78
+     - 1.09
+   * - ``ahb_reset``
+     - 0.61
+     - 1.03
+   * - the other nine of ``design.json``
+     - 8.52
+     - 8.70
+   * - the twelve of ``design.json``
+     - 10.93
+     - 12.43
+   * - ``overrun`` with the register check
+     -
+     - 1.08
+   * - ``saturate``
+     - 27.0
+     - 26.1 and 31.7
+
+``saturate`` takes 16 to 19 s on an idle machine and 21 to 33 s on a
+loaded one, because a short sweep every 178 ns is the fastest legal source
+of events and 65,535 of them are needed. On the loaded machine above all
+runs together take 39 to 45 s, at or over the bench's budget of 40 s, of
+which ``saturate`` is two thirds. The other per-cycle processes of the
+testbench wait while the short sweeps play.
 
 Sign-off function figures
 -------------------------
 
-From ``signoff run --only lock,design,bench,mutants,coverage -j 3`` on
-commit ``c142a08``, without the two runs above (``build/ptests/base``) and
-with them (``build/ptests/ci``):
+From ``signoff run signoff/kcal.toml --only
+lock,design,bench,coverage,mutants -j 3`` on commit ``36912cf`` with this
+bench, in which all five checks passed:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - bar
-     - without
-     - with
-   * - mutants caught, all drawn
+     - result
+   * - bench runs of ``design.json``
+     - all pass
+     - 12 of 12, 11.9 s of simulation on a loaded machine
+   * - mutants caught, all drawn (seed 1)
      - 26 of 30
-     - 29 of 30
      - 30 of 30
-   * - mutants caught, control logic
+   * - mutants caught, control logic (seed 1)
      - 14 of 20
-     - 17 of 20
      - 19 of 20
    * - line coverage
      - 90%
-     - 99.5% (1,408 of 1,415)
-     - 99.6% (1,410 of 1,415)
+     - 99.6% (1,410 of 1,415), 99.6% by ``design.json`` alone
    * - branch coverage
      - 90%
-     - 99.1% (574 of 579)
-     - 99.5% (576 of 579)
+     - 99.5% (576 of 579), 99.3% by ``design.json`` alone
 
-At a release sign-off counts the bench of ``design.json`` alone, which
-gives the figures without the two runs.
+The same command with the register check added as an extra bench gave the
+same figures, and its ``overrun`` run met the same-cycle case twice in the
+coverage check. At a release sign-off counts the bench of ``design.json``
+alone.
 
-``round_trip`` catches the three channel mutants that survived without it.
-Each was first seen to fail on a copy of the RTL with that change.
+In the draws of release 1.0, ``round_trip`` caught the three channel
+mutants that survived without it. Each was first seen to fail on a copy of
+the RTL with that change.
 
 * ``u_release_chan.ack_toggle_seen`` stored inverted completes every second
   release at once. The next release then overwrites the bank number before
@@ -150,18 +196,114 @@ Each was first seen to fail on a copy of the RTL with that change.
   the overrun in flight. The abort is counted twice and the overrun not at
   all.
 
-The remaining survivor, ``u_smp.u_hilbert.in_valid`` stuck at 1 as the
-enable of ``line_sweep``, changes no output under any input sequence, with
-any ``WINDOW_START``. Sign-off's proof of that does not finish in its time,
-so it stays drawn. The reasoning is as follows.
+Mutant draws
+~~~~~~~~~~~~
 
-#. Without a gap in ``adc_valid`` the sweep tags shift with the samples, as
-   in the design. With gaps, the tag that leaves the delay line with sample
-   ``s`` is the tag of the newest valid sample 15 cycles earlier, because
-   the DC stage holds the tag of its last valid sample. At most 15 valid
-   samples enter in 15 cycles, so that sample is ``s`` or one of the 15
-   valid samples after ``s``, and the two tags differ only when a marker
-   lies among those 15 samples.
+Sign-off draws its mutants from the text of each expression, so a draw
+stays the same while the RTL does. Revision 1.1 changed
+``rtl/kcal_regs.sv`` and ``rtl/kcal_ahb.sv``, and both draws of the RTL of
+record were taken again with ``signoff run signoff/kcal.toml --only
+lock,design,bench,mutants -j 3``, once with the default draw (seed 1) and
+once with ``--seed 2``, before and after the tests below. The draws before
+and after hold the same mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench
+     - all, bar 26 of 30
+     - control, bar 14 of 20
+     - survivors
+   * - seed 1
+     - before
+     - 30 of 30
+     - 19 of 20
+     - 101
+   * - seed 1
+     - after
+     - 30 of 30
+     - 19 of 20
+     - 101
+   * - seed 2
+     - before
+     - 27 of 30
+     - 16 of 20
+     - 11, 13, 22; 90, 96, 100, 105
+   * - seed 2
+     - after
+     - 29 of 30
+     - 18 of 20
+     - 22; 90, 100
+
+Sign-off proved two mutants of seed 1 and one of seed 2 equivalent and drew
+others in their place. Every survivor is answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, number
+     - mutant
+     - answer
+   * - 1, 101
+     - ``u_smp.u_hilbert.in_valid`` stuck at 1 as the enable of
+       ``line_sweep``
+     - proof below, unchanged from release 1.0
+   * - 2, 11
+     - ``u_ahb_root_mux.select_test`` stuck at 0, so the ``hclk`` root never
+       takes ``tck``
+     - caught by ``test_mode``. The testbench drove the ``hclk`` pin from
+       ``tck`` in the test modes, which hid the mux. It now holds the pin
+       low there, and every register read in test mode fails on the mutant
+   * - 2, 13
+     - ``u_smp.u_hilbert.line`` never reset
+     - caught by ``smp_reset``. Two windows at ``WINDOW_START`` 2, each with
+       its marker on the first sample after a ``clk_smp`` reset and after
+       different samples, must store the same phase words. On the mutant
+       words 1, 3, 5 and 7 differ
+   * - 2, 22
+     - ``u_smp.u_dc.out_valid`` never reset
+     - proof below
+   * - 2, 90
+     - ``u_result_chan.dst_pending`` inverted where it holds its value
+     - not answered, see below
+   * - 2, 96
+     - ``u_ahb.u_regs.quiet_count`` never reset
+     - caught by ``ahb_reset``. ``STATUS`` read in the first cycle after an
+       AHB reset of the idle block must read 0, because ``idle`` reads 0
+       for the first 4 cycles after reset. The mutant reads 1
+   * - 2, 100
+     - ``u_smp.u_fit.g_unit[0].u_mac.partial_valid`` stuck at 1 where the
+       span slot takes its sum
+     - proof below
+   * - 2, 105
+     - ``expire && !pending_hit`` stuck at 0 in ``u_core.u_ctl``, so a swap
+       time that passes without a map is never remembered
+     - caught by ``ahb_reset``. With ``SWEEP_LAST`` 50 a sweep's swap time
+       passes about 100 ``clk_core`` cycles before its result arrives, and
+       :doc:`plan` counts such a result as an overrun. The mutant builds the
+       map instead and counts nothing
+
+While hunting 105, ``ahb_reset`` also gained a check of sweep numbers past
+255. After a ``clk_smp`` reset, 255 short sweeps take the number to 254,
+sweep 255 is rejected by the gate so that its swap time passes with no
+map, and the next sweep, number 0, must still be accepted and swap. It
+does not catch 105, which stops remembering the passed swap time as well
+as its number, but it covers the comparison of a remembered number after
+the wrap.
+
+Sign-off's own proof does not finish on 22, 100 and 101 in its time, so it
+keeps them drawn. The proofs below are by hand.
+
+Survivor 101. Without a gap in ``adc_valid`` the sweep tags shift with the
+samples, as in the design. The other steps are these.
+
+#. With gaps, the tag that leaves the delay line with sample ``s`` is the
+   tag of the newest valid sample 15 cycles earlier, because the DC stage
+   holds the tag of its last valid sample. At most 15 valid samples enter
+   in 15 cycles, so that sample is ``s`` or one of the 15 valid samples
+   after ``s``, and the two tags differ only when a marker lies among those
+   15 samples.
 #. The tag is read once, when a window starts at ``s``. It leaves the
    ``clk_smp`` domain only with a completed window, in ``LAST_QUALITY`` and
    in the result (and from there ``CORE_STATUS`` and the swap timer).
@@ -170,7 +312,63 @@ so it stays drawn. The reasoning is as follows.
    needs 1,024 samples, and aborts it. The sweep number of an aborted window
    is overwritten at the next window start and never sent.
 
-So every window whose tag differs is aborted, and no output can differ.
+So every window whose tag differs is aborted, and no output can differ,
+with any ``WINDOW_START``.
+
+Survivor 22. ``out_valid`` of the DC stage takes ``in_valid`` at every
+``clk_smp`` edge, and only its reset is lost. ``in_valid`` comes from
+``kcal_adc_in``, which the same reset clears.
+
+#. In ``func`` the domain reset asserts at once and releases only after the
+   two synchronizer stages and a hold of 8, so at least 10 edges pass in
+   reset. The first of them loads 0, as the reset would, and until then
+   every later stage is held in reset and ignores the flag.
+#. In the test modes the pin acts directly, and a reset with no edge can
+   leave a 1 for the first edge after the release. The DC stage's data,
+   marker, index and tag are reset to 0, 0, 2047 and 0xFF, which are also
+   the reset contents of every Hilbert delay line entry, so the extra shift
+   leaves all delay lines as they are. It only sends one more valid flag
+   down the filter and the CORDIC, with index 2047.
+#. At the unwrap stage that flag meets ``CTRL.enable`` at 0, which the same
+   reset cleared, and no open window, so it starts, takes and aborts
+   nothing and makes no overrun. The 64-sample count is still at its reset
+   value, which is full. The stage registers it loads are overwritten by
+   the next valid sample before they are used, because the step of a
+   window's first sample is never accumulated or judged for a slip. A
+   basis read that it may start (only at ``WINDOW_START`` above 1,023) is
+   read again before a fit sample uses it.
+
+Survivor 100. With one multiply-accumulate unit the unit has seven slots,
+and slot 6 holds the span row of the seed conversion, which leaves the fit
+only through ``span_out``. The mutant lets slot 6 take the adder's sum in
+every cycle in which the partial product stage names slot 6, valid or not.
+
+#. Outside a valid issue the unit is given the conversion's operands, and
+   its slot is ``row``. ``row`` is 0 from reset to the first conversion and
+   6 from the last conversion step until the next conversion sets it to 0.
+   The fit itself issues only to slots 0 to 5, so slots 0 to 5, which the
+   result takes directly, are never touched.
+#. The conversion issues in every cycle from row 0 to the end of row 6, so
+   no extra sum lands in slot 6 while it is built, and its first product
+   (column 0) starts from zero.
+#. In the drain the last valid product lands in slot 6 two cycles after its
+   issue. ``span_out`` is loaded in the next cycle, the first with the unit
+   idle, and the first extra sum lands in slot 6 at that same edge, so
+   ``span_out`` takes the correct span.
+
+Slot 6 is next read after the next conversion has rebuilt it from zero, so
+no output changes.
+
+Survivor 90 is not equivalent and is not caught. While the channel is
+idle the mutant's ``dst_pending`` toggles every ``clk_core`` cycle, so a
+result whose synchronized request arrives on an odd cycle is taken one
+cycle later. The acknowledge and the data follow the design. A result's
+crossing already varies by a cycle with the phase of the two clocks, and
+the outcome of a result changes only when it arrives within one cycle of
+the end of a build or of its own swap time. The specification gives the
+crossing no exact latency, and the model keeps every decision at least 60
+cycles from its boundary, so no test held to the specification can tell
+the mutant from the design. It stays a survivor.
 
 The uncovered lines are the CORDIC amplitude saturation (not reachable with
 16-bit inputs), a default state and a read-back branch that the slave never
@@ -284,9 +482,8 @@ controllers, with the same results.
 Revision 1.1
 ------------
 
-The revision 1.1 checks are a patch of the testbench in ``eco/tb.patch``,
-applied with the RTL patch to a copy (``make eco1-src``), and run under
-``signoff/kcal_eco1.toml``. They sit in the existing twelve runs.
+The checks of revision 1.1 sit in the twelve runs of the bench of record,
+and one more run checks ``IRQ_STATUS`` at the register.
 
 .. list-table::
    :header-rows: 1
@@ -299,36 +496,164 @@ applied with the RTL patch to a copy (``make eco1-src``), and run under
        since the last clear, checked 40 ``hclk`` cycles after each decided
        sweep and at the end of every run, and an overrun also sets bit 1
      - all twelve; overruns in ``overrun``, ``limits``, ``round_trip``,
-       ``smp_reset`` and ``core_reset``
+       ``smp_reset``, ``core_reset`` and ``ahb_reset``
    * - bit 2 is never set by a gate or residual rejection or an abort
      - ``reject``, ``disable``, ``limits``, the reset runs, ``saturate``
    * - writing 0 or 0x3 leaves bit 2, writing 0x4 clears it and keeps bit 1
      - ``overrun``, and after each decided sweep
-   * - six clears of bit 2 timed around an overrun: the overrun is never lost
+   * - nine clears of bit 2 timed around an overrun: the overrun is never
+       lost
      - ``overrun``
+   * - in the cycle after every overrun, bits 1 and 2 are set and
+       ``COUNT_OVERRUN`` has counted it; a write of one to bit 2 in the
+       cycle of an overrun leaves both bits set, and the run fails if that
+       cycle never came
+     - ``overrun`` with ``tb/kcal_irq_check.sv``
    * - ``IRQ_ENABLE`` bit 2 reads back and masks bit 2 from ``ahb_irq``, which
        rises within two ``hclk`` cycles once it is enabled
      - ``overrun``, ``ahb``, ``ahb_reset``
    * - bit 2 stays set through eight short ``smp_rst_n`` or ``core_rst_n``
        pulses and is cleared by ``ahb_hresetn``
      - ``smp_reset``, ``core_reset``, ``ahb_reset``
+   * - bit 2 and ``ahb_irq`` stay set through a ``clk_smp`` or ``clk_core``
+       reset held for 2,000 cycles in mid-traffic, which makes no overrun
+     - ``smp_reset``, ``core_reset``
 
-With release 1.0's RTL in the copy, eight of the twelve runs fail (a
-``[[fault]]`` of the ECO configuration shows it at every sign-off run);
-``workload``, ``reject``, ``reject +gaps=1`` and ``disable`` read no ``ID``
-and make no overrun, so they pass on both. On the patched copy the mutants
-were 30 of 30 and 19 of 20 (the survivor is the one of release 1.0 above),
-coverage 99.6% of lines and 99.5% of branches, and all runs together take
-10.5 s of simulation.
+Register check
+~~~~~~~~~~~~~~
 
-The following are weaker than the rest of the bench:
+``tb/kcal_irq_check.sv`` is bound into ``kcal_regs`` and reads its inputs
+and ``irq_status`` and ``count[4]``. It decodes a write of one to bit 2 and
+each overrun event from the register's inputs, not from the register's own
+set and clear terms, and checks the cycle after every overrun: bits 1 and 2
+set, and ``COUNT_OVERRUN`` up by the overruns of that cycle unless it was
+written. It counts and prints each cycle in which a write of one to bit 2
+meets an overrun, and the ``overrun`` run fails when there is none.
 
-* A clear in the same ``hclk`` cycle as an overrun is inferred from the
-  timing of six clears (kept from 27 to 29 cycles after the marker, cleared
-  from 30 on), which holds only while the overrun's latency is constant.
-* That bit 2 is set in the same cycle as the count is checked only by order,
-  with reads on either side, so a lag of one or two cycles would pass.
-* Peer resets meet bit 2 set only as short pulses with the stream idle.
+The bench of ``design.json`` may not reach into the design, so the check
+runs as an extra bench of ``signoff/kcal.toml``, the ``overrun`` run with
+this file added. Sign-off runs it in its coverage check, which builds the
+RTL with its hierarchy, and a failure there fails that check. Its mutant
+check simulates a flattened copy of the RTL, in which the bind finds no
+``kcal_regs``, so there the run is a plain ``overrun`` run. It does not run
+at gate level or at a release.
+
+The ``overrun`` run makes the same-cycle case with nine clears of bit 2,
+placed from the latency of the first overrun to ``ahb_irq``: six at
+successive ``hclk`` cycles and three more at the middle ones. The
+``hclk`` phase of each overrun moves from one to the next, so the case is
+met at two of them, 29 cycles after the marker::
+
+   [338034.3 ns] IRQ_STATUS bit 2 written with one in the cycle of an overrun (1 so far)
+   [399154.3 ns] IRQ_STATUS bit 2 written with one in the cycle of an overrun (2 so far)
+   IRQ_STATUS bit 2: 19 overrun cycles, 2 of them with a write of one to the bit
+
+Long peer resets
+~~~~~~~~~~~~~~~~
+
+At the end of ``smp_reset`` and ``core_reset``, with ``IRQ_STATUS`` bit 2
+left set by an overrun and only ``IRQ_ENABLE`` bit 2 set, the bench plays
+the case's first four sweeps again and holds ``smp_rst_n`` or
+``core_rst_n`` low for 2,000 cycles of the domain's clock (22 us and
+25 us), longer than a sweep. A read of the domain's register waits when the
+reset asserts. The ``clk_core`` reset asserts 600 samples after the first
+window ends, inside its residual pass. The ``clk_smp`` reset asserts 123
+samples into the second window, while the first map is built, and the
+stream runs on through it, markers included. After the release a read is
+issued in the first ``hclk`` cycle, and for ``clk_smp`` the configuration
+and ``CTRL.enable`` are written again before the stream goes on.
+
+The bench checks that ``ahb_irq`` is 1 at every ``hclk`` edge from before
+the reset until the last swap, and every 50 ``hclk`` cycles during the
+reset that ``IRQ_STATUS`` bit 2 is set, ``STATUS`` shows the domain in
+reset, ``COUNT_OVERRUN`` has not moved and an access to the domain ends
+with ERROR. At the end it checks each counter against the outcome that
+:doc:`plan` gives each sweep for where the reset fell, and fails if a
+sweep lies within 100 samples of a boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - ``clk_core`` held
+     - ``clk_smp`` held
+   * - 0
+     - map lost in the build, not counted
+     - map dropped in the build, counted as aborted
+   * - 1
+     - window ends in the reset, result dropped and counted as aborted
+     - window cut by the reset, not counted
+   * - 2
+     - accepted
+     - marker in the reset, no sweep
+   * - 3
+     - accepted
+     - accepted
+
+Each accepted sweep must swap 1,130 to 1,200 ``clk_core`` cycles after its
+last sample, as in the rest of the bench, and ``IRQ_STATUS`` must read 0x7
+afterwards.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was run once on a copy of one RTL file with a fault, built
+in the build folder with the bench of record and the register check. The
+never-hit check was run on a copy of the bench whose clears all come after
+the overrun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - runs
+     - first failure
+   * - ``kcal_regs.sv``: a write of one clears a bit set in the same cycle
+     - ``overrun``
+     - ``IRQ_STATUS 0x2 in the cycle after an overrun that met a write of
+       one to bit 2`` at 338,054 ns
+   * - ``kcal_regs.sv``: bit 2 set one cycle after the count
+     - ``overrun``
+     - ``IRQ_STATUS 0x2 in the cycle after an overrun`` at 67,954 ns
+   * - the bench's nine clears moved 9 cycles later
+     - ``overrun``
+     - ``no write of one to IRQ_STATUS bit 2 met an overrun in the same
+       hclk cycle``, after ``BENCH PASS``
+   * - ``kcal_regs.sv``: ``ahb_irq`` held low while a peer domain is in
+       reset
+     - ``smp_reset``, ``core_reset``
+     - ``ahb_irq 0 at replayed line 3721`` (``clk_smp``) and ``3420``
+       (``clk_core``), 1,114 and 1,253 low edges
+   * - ``kcal_regs.sv``: bit 2 cleared once a peer has been in reset for
+       64 ``hclk`` cycles
+     - ``smp_reset``, ``core_reset``
+     - ``ahb_irq 0``, then ``IRQ_STATUS 0x00000002 in the reset, bit 2
+       lost`` at every poll
+   * - ``kcal_smp_ctl.sv``: no window starts while ``clk_core`` is in reset
+     - ``core_reset``
+     - ``COUNT_OVERRUN 2 in the reset, 1 before it``; ``smp_reset`` passes
+   * - ``kcal_smp_ctl.sv``: a result dropped by a ``clk_core`` reset is not
+       counted
+     - ``core_reset``
+     - the case's own abort count first, then ``counter after the long
+       clk_core reset: 0x001c reads 0x00000000, expected 0x00000001``
+
+The bit-2 lag passes all twelve runs of ``design.json``; only the register
+check finds it. The same-cycle fault also fails the ``overrun`` run without
+the register check, at the two clears that meet the overrun. Only the long
+reset finds a window refused while ``clk_core`` is in reset, because the
+short pulses of the case never meet a window start.
+
+Weaknesses
+~~~~~~~~~~
+
+* The register check runs only on RTL, in one run. At gate level and at a
+  release the same-cycle case is checked only by the order of the reads
+  around the nine clears.
+* The same-cycle case is met at two of the nine clears. A change that
+  moves the overrun's ``hclk`` phase so that no clear lands on it makes the
+  run fail, not pass unchecked.
+* Each long reset falls at one place in the stream and lasts 2,000 cycles.
 
 Not tested
 ----------
@@ -343,3 +668,10 @@ Not tested
 * SRAM delays at ff and ss: their views are typical only, so both SDF files
   give the macros the same delays.
 * The four-state reset check runs on RTL only.
+* The checks described under Revision 1.1 and Mutant draws (long peer
+  resets, the front end after a reset, ``STATUS.idle`` after an AHB reset, sweep
+  numbers past 255, a late result, the ``hclk`` pin held low in test mode)
+  have run on RTL in Verilator only, not at gate level and not in the
+  four-state simulator.
+* Survivor 90 of the seed 2 draw, a result taken one ``clk_core`` cycle
+  late, for the reason given under Mutant draws.

@@ -27,3 +27,12 @@ files = ["tb/kcal_ahb_check.sv", "tb/kcal_map_check.sv", "tb/kcal_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=saturate"]
 timescale = "1ns/1ps"
+
+# The overrun run again, with IRQ_STATUS checked at the register. It reaches
+# into the design, which the bench of design.json may not do.
+[[extra_bench]]
+top = "kcal_tb"
+files = ["tb/kcal_ahb_check.sv", "tb/kcal_map_check.sv", "tb/kcal_tb.sv", "tb/kcal_irq_check.sv"]
+inc = ["tb"]
+plusargs = ["+test=overrun"]
+timescale = "1ns/1ps"

@@ -66,6 +66,7 @@ module kcal_tb;
   logic        clk_smp;
   logic        clk_core;
   logic        hclk;
+  logic        hclk_pin;
   logic        tck;
   logic        smp_rst_n;
   logic        core_rst_n;
@@ -101,7 +102,7 @@ module kcal_tb;
   kcal dut (
     .clk_smp       (clk_smp),
     .clk_core      (clk_core),
-    .hclk          (hclk),
+    .hclk          (hclk_pin),
     .tck           (tck),
     .smp_rst_n     (smp_rst_n),
     .core_rst_n    (core_rst_n),
@@ -248,6 +249,10 @@ module kcal_tb;
   always @(tck)
     if (hclk_on_tck)
       hclk = tck;
+
+  // Hold the hclk pin low in the test modes, where the hclk flops must run on
+  // tck alone.
+  assign hclk_pin = hclk_on_tck ? 1'b0 : hclk;
 
   // Run the test clock in the AHB scenario, to show that it leaves functional
   // mode alone, and in the test-mode run, where it stops low around each
@@ -2014,7 +2019,9 @@ module kcal_tb;
   // that one, which is skipped as an overrun, and a marker 60 samples later
   // starts the next pair. The first overrun gives the latency to ahb_irq, the
   // next ones each race a clear of bit 2, and the last leaves IRQ_STATUS at
-  // 0x4 with bits 0 and 1 cleared.
+  // 0x4 with bits 0 and 1 cleared. The clears step through six offsets, and
+  // any more repeat the middle ones, where the clear meets the overrun in
+  // the same hclk cycle.
   task automatic make_overruns(input int races);
     localparam int SECOND_MARKER = 1040;
     localparam int PAIR_LENGTH = 1100;
@@ -2050,7 +2057,7 @@ module kcal_tb;
           join_none
         end else if (i == SECOND_MARKER && pair <= races) begin
           fork
-            automatic int offset = overrun_latency - 9 + pair;
+            automatic int offset = overrun_latency - 9 + (pair <= 6 ? pair : pair - 5);
             race_overrun(offset);
           join_none
         end
@@ -2862,6 +2869,664 @@ module kcal_tb;
     rd_check(ADDR_WINDOW_START, 32'd388, "WINDOW_START after a short AHB reset");
   endtask
 
+  // long peer resets
+
+  localparam int LONG_RESET_CYCLES = 2000;
+  localparam int LONG_RESET_SWEEPS = 4;
+  localparam int PLACEMENT_MARGIN = 100;
+
+  int   replay_line = 0;
+  logic replay_hold = 1'b0;
+  logic replay_done = 1'b0;
+  int   long_assert_line;
+  int   long_release_line;
+
+  // Play the case's first four sweeps again from its first line, with the
+  // action codes left out. While replay_hold is set the stream stops and
+  // adc_valid is low. The core cycle of each sweep's last sample is kept.
+  task automatic replay_sweeps(input int end_line, input int last_lines [0:LONG_RESET_SWEEPS-1],
+                               output int last_cycles [0:LONG_RESET_SWEEPS-1]);
+    replay_line = 0;
+    stream_active = 1'b1;
+    @(posedge clk_smp);
+    #(DRIVE_DELAY);
+    while (replay_line < end_line) begin
+      while (replay_hold) begin
+        stream_idle();
+        @(posedge clk_smp);
+        #(DRIVE_DELAY);
+      end
+      adc_valid = 1'b1;
+      adc_marker = stream_mem[replay_line][12];
+      adc_data = stream_mem[replay_line][11:0];
+      @(posedge clk_smp);
+      for (int s = 0; s < LONG_RESET_SWEEPS; s++)
+        if (last_lines[s] == replay_line)
+          last_cycles[s] = core_cycle;
+      replay_line++;
+      #(DRIVE_DELAY);
+    end
+    stream_idle();
+    stream_active = 1'b0;
+  endtask
+
+  // Assert the domain's reset with a read of one of its registers waiting,
+  // hold it for LONG_RESET_CYCLES of its clock while polling the hclk
+  // registers, and read the register again in the first hclk cycle after the
+  // release. A clk_smp domain is configured and enabled again before the
+  // stream goes on.
+  task automatic hold_long_reset(input logic in_core, input logic [31:0] overruns_before);
+    localparam logic [15:0] ADDR_COUNT_OVERRUN = ADDR_COUNT + 16'h10;
+    logic [15:0] addr;
+    string what;
+    real period;
+    real reset_ns;
+    real release_ns;
+    real poll_until;
+    int probe;
+    int first;
+    int polls;
+    logic [31:0] data;
+    addr = in_core ? ADDR_CORE_STATUS : ADDR_WINDOW_START;
+    what = in_core ? "long clk_core reset" : "long clk_smp reset";
+    period = in_core ? CORE_PERIOD : smp_period;
+
+    // assert with an access waiting on the domain
+    probe = ahb_push_read(addr);
+    ahb_wait_accepted(probe);
+    if (in_core) begin
+      @(posedge clk_core);
+      #(0.2);
+      core_rst_n = 1'b0;
+    end else begin
+      @(posedge clk_smp);
+      #(0.2);
+      smp_rst_n = 1'b0;
+    end
+    reset_ns = $realtime;
+    long_assert_line = replay_line;
+    $display("[%0.1f ns] %s asserted at replayed line %0d for %0d cycles", $realtime, what, replay_line,
+             LONG_RESET_CYCLES);
+    fork
+      check_probe(probe, reset_ns, what);
+    join_none
+
+    // poll the hclk registers while the domain is held
+    poll_until = reset_ns + LONG_RESET_CYCLES * period - 60.0 * HCLK_PERIOD;
+    polls = 0;
+    repeat (10) @(posedge hclk);
+    while ($realtime < poll_until) begin
+      rd(ADDR_IRQ_STATUS, data);
+      if (data[2] !== 1'b1)
+        fail($sformatf("%s: IRQ_STATUS 0x%08h in the reset, bit 2 lost", what, data));
+      rd(ADDR_STATUS, data);
+      if (data[in_core ? 2 : 1] !== 1'b1)
+        fail($sformatf("%s: STATUS 0x%08h in the reset", what, data));
+      rd(ADDR_COUNT_OVERRUN, data);
+      if (data !== overruns_before)
+        fail($sformatf("%s: COUNT_OVERRUN %0d in the reset, %0d before it", what, data, overruns_before));
+      expect_error(1'b0, 3'd2, addr, what);
+      polls++;
+      repeat (50) @(posedge hclk);
+    end
+
+    // release just after an hclk edge, with a read in the first cycle after it
+    while ($realtime < reset_ns + LONG_RESET_CYCLES * period)
+      @(posedge hclk);
+    #(0.5);
+    first = ahb_push_read(addr);
+    if (in_core) begin
+      core_rst_n = 1'b1;
+    end else begin
+      replay_hold = 1'b1;
+      smp_rst_n = 1'b1;
+    end
+    release_ns = $realtime;
+    long_release_line = replay_line;
+    $display("[%0.1f ns] %s released at replayed line %0d after %0.1f us, %0d polls of the hclk registers",
+             $realtime, what, replay_line, (release_ns - reset_ns) / 1000.0, polls);
+    if (!in_core)
+      reset_shadow();
+    check_first_read(first, 1'b1, addr, in_core ? 32'h0 : 32'd388, release_ns, period, what);
+
+    // configure clk_smp again, then let the stream go on
+    if (!in_core) begin
+      apply_config(1);
+      wr(ADDR_CTRL, 32'h1);
+      replay_hold = 1'b0;
+      $display("[%0.1f ns] stream goes on at replayed line %0d", $realtime, replay_line);
+    end
+  endtask
+
+  // Hold smp_rst_n or core_rst_n low for 2,000 cycles of its clock in the
+  // middle of the case's first four sweeps, played again with IRQ_STATUS
+  // bit 2 set and only IRQ_ENABLE bit 2 set. The bit and ahb_irq stay set
+  // throughout, the reset makes no overrun, the work it drops is counted as
+  // aborted, and the sweeps after it are calibrated.
+  task automatic long_peer_reset(input logic in_core);
+    string what;
+    int markers [0:LONG_RESET_SWEEPS-1];
+    int last_lines [0:LONG_RESET_SWEEPS-1];
+    int last_cycles [0:LONG_RESET_SWEEPS-1];
+    int outcome [0:LONG_RESET_SWEEPS-1];
+    int found;
+    int window_start;
+    int end_line;
+    int assert_at;
+    int window_end;
+    int map_done;
+    int swap_line;
+    int a;
+    int r;
+    int expect_accept;
+    int expect_abort;
+    int swap_cycles [0:7];
+    int swaps;
+    int irq_low;
+    int matched;
+    logic [31:0] counts_before [0:4];
+    logic [31:0] status_before;
+    logic [31:0] data;
+    logic [2:0] expected_irq;
+    what = in_core ? "long clk_core reset" : "long clk_smp reset";
+
+    // find the sweeps of the case
+    found = 0;
+    for (int i = 0; i < stream_length && found < LONG_RESET_SWEEPS; i++)
+      if (stream_mem[i][12]) begin
+        markers[found] = i;
+        found++;
+      end
+    if (found < LONG_RESET_SWEEPS) begin
+      fail($sformatf("bench: %s needs %0d sweeps in the case, it has %0d", what, LONG_RESET_SWEEPS, found));
+      return;
+    end
+    apply_config(1);
+    window_start = int'(smp_shadow[ADDR_WINDOW_START[8:2]][10:0]);
+    for (int s = 0; s < LONG_RESET_SWEEPS; s++)
+      last_lines[s] = markers[s] + int'(smp_shadow[ADDR_SWEEP_LAST[8:2]][10:0]);
+    end_line = last_lines[LONG_RESET_SWEEPS - 1] + 1;
+
+    // Assert inside the first sweep's residual pass (clk_core) or 123 samples
+    // into the second sweep's window, while the first map is built (clk_smp).
+    assert_at = markers[0] + window_start + 1023 + (in_core ? 600 : 900);
+
+    rd(ADDR_IRQ_STATUS, status_before);
+    if (status_before[2] !== 1'b1)
+      fail($sformatf("bench: IRQ_STATUS 0x%08h before the %s, bit 2 not set", status_before, what));
+    for (int i = 0; i < 5; i++)
+      rd(16'(ADDR_COUNT + 4 * i), counts_before[i]);
+    map_checks_on = 1'b0;
+    wr(ADDR_IRQ_ENABLE, 32'h4);
+    irq_enable_value = 3'b100;
+    wr(ADDR_CTRL, 32'h1);
+    repeat (2) @(posedge hclk);
+    $display("[%0.1f ns] %s: %0d sweeps played again, IRQ_STATUS 0x%08h, only IRQ_ENABLE bit 2 set",
+             $realtime, what, LONG_RESET_SWEEPS, status_before);
+
+    // play, reset and watch ahb_irq and map_swap
+    swaps = 0;
+    irq_low = 0;
+    replay_done = 1'b0;
+    replay_hold = 1'b0;
+    fork
+      begin
+        replay_sweeps(end_line, last_lines, last_cycles);
+        repeat (SWAP_MAX + 100) @(posedge clk_core);
+        replay_done = 1'b1;
+      end
+      begin
+        wait (replay_line >= assert_at);
+        hold_long_reset(in_core, counts_before[4]);
+      end
+      begin
+        while (!replay_done) begin
+          @(posedge hclk);
+          if (ahb_irq !== 1'b1) begin
+            if (irq_low == 0)
+              fail($sformatf("%s: ahb_irq %b at replayed line %0d with IRQ_STATUS bit 2 set and enabled",
+                             what, ahb_irq, replay_line));
+            irq_low++;
+          end
+        end
+      end
+      begin
+        while (!replay_done) begin
+          @(posedge clk_core);
+          if (map_swap === 1'b1 && core_rst_n === 1'b1) begin
+            if (swaps < 8)
+              swap_cycles[swaps] = core_cycle;
+            swaps++;
+          end
+        end
+      end
+    join
+
+    // expected outcome of each sweep, from where the reset fell
+    a = long_assert_line;
+    r = long_release_line;
+    expect_accept = 0;
+    expect_abort = 0;
+    for (int s = 0; s < LONG_RESET_SWEEPS; s++) begin
+      window_end = markers[s] + window_start + 1023;
+      map_done = window_end + int'(1107.0 * CORE_PERIOD / smp_period);
+      swap_line = last_lines[s] + int'(1165.0 * CORE_PERIOD / smp_period);
+      outcome[s] = -1;
+      if (swap_line < a - PLACEMENT_MARGIN)
+        outcome[s] = OUTCOME_ACCEPT;
+      else if (in_core && window_end + 2 * PLACEMENT_MARGIN < a && swap_line > a + PLACEMENT_MARGIN)
+        outcome[s] = OUTCOME_LOST;
+      else if (in_core && window_end > a + PLACEMENT_MARGIN && window_end < r - PLACEMENT_MARGIN)
+        outcome[s] = OUTCOME_ABORT;
+      else if (in_core && window_end > r + PLACEMENT_MARGIN)
+        outcome[s] = OUTCOME_ACCEPT;
+      else if (!in_core && window_end + 2 * PLACEMENT_MARGIN < a && map_done > a + PLACEMENT_MARGIN)
+        outcome[s] = OUTCOME_ABORT;
+      else if (!in_core && markers[s] < a - PLACEMENT_MARGIN && window_end > a + PLACEMENT_MARGIN)
+        outcome[s] = OUTCOME_LOST;
+      else if (!in_core && markers[s] > a + PLACEMENT_MARGIN && markers[s] < r - PLACEMENT_MARGIN)
+        outcome[s] = OUTCOME_NONE;
+      else if (!in_core && markers[s] > r + PLACEMENT_MARGIN)
+        outcome[s] = OUTCOME_ACCEPT;
+      if (outcome[s] < 0)
+        fail($sformatf("bench: %s at lines %0d to %0d falls too close to an event of sweep %0d", what, a, r, s));
+      expect_accept += outcome[s] == OUTCOME_ACCEPT;
+      expect_abort += outcome[s] == OUTCOME_ABORT;
+      $display("  sweep %0d: marker at line %0d, window end %0d, expected outcome %0d", s, markers[s],
+               window_end, outcome[s]);
+    end
+
+    // counters, swaps and the interrupt
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i),
+               counts_before[i] + (i == 0 ? expect_accept : (i == 3 ? expect_abort : 0)),
+               $sformatf("counter after the %s", what));
+    if (swaps != expect_accept)
+      fail($sformatf("%s: %0d map swaps, expected %0d", what, swaps, expect_accept));
+    for (int s = 0; s < LONG_RESET_SWEEPS; s++)
+      if (outcome[s] == OUTCOME_ACCEPT && last_lines[s] > r) begin
+        matched = 0;
+        for (int i = 0; i < swaps && i < 8; i++)
+          if (swap_cycles[i] - 1 - last_cycles[s] >= SWAP_MIN && swap_cycles[i] - 1 - last_cycles[s] <= SWAP_MAX)
+            matched = 1;
+        if (matched == 0)
+          fail($sformatf("%s: no map_swap %0d to %0d clk_core cycles after the last sample of sweep %0d",
+                         what, SWAP_MIN, SWAP_MAX, s));
+      end
+    expected_irq[2] = 1'b1;
+    expected_irq[1] = status_before[1] || expect_abort > 0;
+    expected_irq[0] = status_before[0] || expect_accept > 0;
+    rd_check(ADDR_IRQ_STATUS, {29'h0, expected_irq}, $sformatf("IRQ_STATUS after the %s", what));
+    if (ahb_irq !== 1'b1 || irq_low != 0)
+      fail($sformatf("%s: ahb_irq low at %0d hclk edges with IRQ_STATUS bit 2 set and enabled", what, irq_low));
+    $display("[%0.1f ns] %s: IRQ_STATUS bit 2 and ahb_irq held, %0d accepted and %0d aborted sweeps, %0d swaps, no overrun",
+             $realtime, what, expect_accept, expect_abort, swaps);
+
+    wr(ADDR_CTRL, 32'h0);
+    wr(ADDR_IRQ_ENABLE, 32'h7);
+    irq_enable_value = 3'b111;
+  endtask
+
+  // STATUS.idle after an AHB reset
+
+  // With the block idle for a while, hold ahb_hresetn low for 4 hclk cycles
+  // and read STATUS from the first cycle after the release until idle
+  // returns. It must read 0 for the first 4 cycles.
+  task automatic check_idle_after_ahb_reset();
+    int first;
+    int polls;
+    real release_ns;
+    real idle_ns;
+    logic [31:0] status;
+    logic [1:0] resp;
+    int waits;
+    wr(ADDR_CTRL, 32'h0);
+    status = 32'h0;
+    polls = 0;
+    while (status[0] !== 1'b1 && polls < 200) begin
+      rd(ADDR_STATUS, status);
+      polls++;
+    end
+    if (status[0] !== 1'b1) begin
+      fail("STATUS.idle not 1 before the AHB reset of the idle check");
+      return;
+    end
+    repeat (10) @(posedge hclk);
+
+    @(posedge hclk);
+    #(0.5);
+    ahb_reset_active = 1'b1;
+    ahb_hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #(0.5);
+    first = ahb_push_read(ADDR_STATUS);
+    ahb_hresetn = 1'b1;
+    release_ns = $realtime;
+    irq_enable_value = 3'b000;
+    $display("[%0.1f ns] AHB reset for 4 hclk cycles with the block idle", $realtime);
+    ahb_wait(first, resp, status, waits);
+    ahb_reset_active = 1'b0;
+    if (accept_time[first % 4096] > release_ns + HCLK_PERIOD)
+      fail("bench: STATUS read after the AHB reset not in the first cycle");
+    if (resp != RESP_OKAY || status !== 32'h0)
+      fail($sformatf("STATUS in the first cycle after an AHB reset: response %0d, data 0x%08h, expected 0",
+                     resp, status));
+
+    // idle returns once the quiet count is full
+    polls = 0;
+    idle_ns = release_ns;
+    while (status[0] !== 1'b1 && polls < 20) begin
+      first = ahb_push_read(ADDR_STATUS);
+      ahb_wait(first, resp, status, waits);
+      idle_ns = result_time[first % 4096];
+      polls++;
+    end
+    if (status[0] !== 1'b1)
+      fail("STATUS.idle did not return after the AHB reset");
+    else if (idle_ns - release_ns < 4.0 * HCLK_PERIOD)
+      fail($sformatf("STATUS.idle read 1 %0.1f ns after the AHB reset", idle_ns - release_ns));
+    else
+      $display("[%0.1f ns] STATUS.idle read 0 after the AHB reset and 1 again %0.1f ns after it", $realtime,
+               idle_ns - release_ns);
+  endtask
+
+  // sweep numbers past 255
+
+  // After a clk_smp reset, 255 sweeps of 16 samples take the sweep number to
+  // 254 without a window. Sweep 255, a whole sweep of the case, is rejected
+  // by the gate, so its swap time passes with no map. The next sweep, number 0
+  // again, plays the same samples with the gate open, and its result arrives
+  // about 140 clk_core cycles after sweep 255's swap time. That result is not
+  // late: it must be accepted and swap.
+  task automatic check_sweep_number_wrap();
+    localparam int SHORT_SWEEPS = 255;
+    int marker;
+    int length;
+    int swaps;
+    int swap_cycle;
+    int last_cycle;
+    logic done;
+    logic [31:0] counts_before [0:4];
+    logic [31:0] data;
+
+    // take a whole sweep of the case, with the preamble before it
+    marker = -1;
+    for (int i = 0; i < stream_length && marker < 0; i++)
+      if (stream_mem[i][12])
+        marker = i;
+    length = int'(smp_reset_value(ADDR_SWEEP_LAST)) + 1;
+    if (marker < 400 || marker + length > stream_length) begin
+      fail("bench: the case has no whole sweep after a preamble for the sweep number check");
+      return;
+    end
+
+    // restart the sweep numbers
+    wr(ADDR_CTRL, 32'h0);
+    map_checks_on = 1'b0;
+    stream_idle();
+    @(posedge clk_smp);
+    #(0.2);
+    smp_rst_n = 1'b0;
+    repeat (4) @(posedge clk_smp);
+    smp_rst_n = 1'b1;
+    reset_shadow();
+    repeat (20) @(posedge clk_smp);
+    apply_config(1);
+    wr(ADDR_WINDOW_START, smp_reset_value(ADDR_WINDOW_START));
+    wr(ADDR_SWEEP_LAST, smp_reset_value(ADDR_SWEEP_LAST));
+    wr(ADDR_AMP_FLOOR, 32'hFFF);
+    for (int i = 0; i < 5; i++)
+      rd(16'(ADDR_COUNT + 4 * i), counts_before[i]);
+    wr(ADDR_CTRL, 32'h1);
+    $display("[%0.1f ns] sweep numbers: %0d short sweeps, then sweeps 255 and 0 from line %0d of the case",
+             $realtime, SHORT_SWEEPS, marker);
+
+    // play the sweeps and count the swaps
+    swaps = 0;
+    swap_cycle = 0;
+    last_cycle = 0;
+    done = 1'b0;
+    fork
+      begin
+        stream_active = 1'b1;
+        @(posedge clk_smp);
+        for (int i = 0; i < 16 * SHORT_SWEEPS; i++) begin
+          #(DRIVE_DELAY);
+          adc_valid = 1'b1;
+          adc_marker = i % 16 == 0;
+          adc_data = stream_mem[i % marker][11:0];
+          @(posedge clk_smp);
+        end
+        for (int sweep = 0; sweep < 2; sweep++) begin
+          for (int i = 0; i < length; i++) begin
+            #(DRIVE_DELAY);
+            adc_valid = 1'b1;
+            adc_marker = stream_mem[marker + i][12];
+            adc_data = stream_mem[marker + i][11:0];
+            @(posedge clk_smp);
+            if (i == 600 && sweep == 0) begin
+              fork
+                wr(ADDR_AMP_FLOOR, smp_reset_value(ADDR_AMP_FLOOR));
+              join_none
+            end
+          end
+        end
+        last_cycle = core_cycle;
+        #(DRIVE_DELAY);
+        stream_idle();
+        stream_active = 1'b0;
+        repeat (SWAP_MAX + 100) @(posedge clk_core);
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          @(posedge clk_core);
+          if (map_swap === 1'b1) begin
+            swaps++;
+            swap_cycle = core_cycle;
+          end
+        end
+      end
+    join
+
+    // sweep 255 rejected by the gate, sweep 0 accepted on time
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i), counts_before[i] + ((i == 0 || i == 1) ? 1 : 0),
+               "counter after the sweep numbers wrapped");
+    if (swaps != 1)
+      fail($sformatf("%0d map swaps after the sweep numbers wrapped, expected 1", swaps));
+    else if (swap_cycle - 1 - last_cycle < SWAP_MIN || swap_cycle - 1 - last_cycle > SWAP_MAX)
+      fail($sformatf("sweep 0 after the wrap swapped %0d clk_core cycles after its last sample",
+                     swap_cycle - 1 - last_cycle));
+    rd(ADDR_LAST_QUALITY, data);
+    if (data[27:20] !== 8'd0)
+      fail($sformatf("LAST_QUALITY 0x%08h after the sweep numbers wrapped, expected sweep number 0", data));
+    rd(ADDR_CORE_STATUS, data);
+    if (data[15:8] !== 8'd0 || data[1] !== 1'b1)
+      fail($sformatf("CORE_STATUS 0x%08h after the sweep numbers wrapped, expected the map of sweep 0", data));
+    $display("[%0.1f ns] sweep 0 after the wrap accepted, swap %0d clk_core cycles after its last sample",
+             $realtime, swap_cycle - 1 - last_cycle);
+    wr(ADDR_CTRL, 32'h0);
+  endtask
+
+  // a result after its own swap time
+
+  // With SWEEP_LAST 50 a sweep's swap time falls about 100 clk_core cycles
+  // before the result of its window at WINDOW_START 388 arrives. The result
+  // is late: it is counted as an overrun, and no map swaps.
+  task automatic check_late_result();
+    int marker;
+    int swaps;
+    logic done;
+    logic [31:0] counts_before [0:4];
+
+    marker = -1;
+    for (int i = 0; i < stream_length && marker < 0; i++)
+      if (stream_mem[i][12])
+        marker = i;
+    if (marker < 0 || marker + 1500 > stream_length) begin
+      fail("bench: the case has no sweep for the late result check");
+      return;
+    end
+    wr(ADDR_CTRL, 32'h0);
+    map_checks_on = 1'b0;
+    wr(ADDR_WINDOW_START, smp_reset_value(ADDR_WINDOW_START));
+    wr(ADDR_SWEEP_LAST, 32'd50);
+    wr(ADDR_AMP_FLOOR, smp_reset_value(ADDR_AMP_FLOOR));
+    for (int i = 0; i < 5; i++)
+      rd(16'(ADDR_COUNT + 4 * i), counts_before[i]);
+    wr(ADDR_IRQ_STATUS, 32'h7);
+    wr(ADDR_CTRL, 32'h1);
+    $display("[%0.1f ns] late result: a sweep with SWEEP_LAST 50 and WINDOW_START 388", $realtime);
+
+    swaps = 0;
+    done = 1'b0;
+    fork
+      begin
+        stream_active = 1'b1;
+        @(posedge clk_smp);
+        for (int i = 0; i < 1500; i++) begin
+          #(DRIVE_DELAY);
+          adc_valid = 1'b1;
+          adc_marker = i == 0;
+          adc_data = stream_mem[marker + i][11:0];
+          @(posedge clk_smp);
+        end
+        #(DRIVE_DELAY);
+        stream_idle();
+        stream_active = 1'b0;
+        repeat (SWAP_MAX + 100) @(posedge clk_core);
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          @(posedge clk_core);
+          if (map_swap === 1'b1)
+            swaps++;
+        end
+      end
+    join
+
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i), counts_before[i] + (i == 4 ? 1 : 0), "counter after a late result");
+    if (swaps != 0)
+      fail($sformatf("%0d map swaps after a late result", swaps));
+    rd_check(ADDR_IRQ_STATUS, 32'h6, "IRQ_STATUS after a late result");
+    $display("[%0.1f ns] late result counted as an overrun, no swap", $realtime);
+    wr(ADDR_CTRL, 32'h0);
+    wr(ADDR_SWEEP_LAST, smp_reset_value(ADDR_SWEEP_LAST));
+  endtask
+
+  // filter state after a clk_smp reset
+
+  // A window at WINDOW_START 2 takes the quadrature of its first 13 samples
+  // partly from the Hilbert filter's state at the marker. With the marker on
+  // the first sample after a clk_smp reset, that state is the reset state, so
+  // the stored window must not depend on the samples before the reset. Two
+  // windows after different samples are compared word by word through
+  // read-back of phase bank A. WINDOW_START 2 lies below the range that
+  // firmware may use, and is taken only because no start in that range shows
+  // the filter's state at reset. A smaller start opens no window in the first
+  // sweep, because the first sample behind the marker is still placed by the
+  // copy that the marker replaces.
+  task automatic check_front_end_reset();
+    localparam logic [15:0] ADDR_COUNT_GATE = ADDR_COUNT + 16'h4;
+    localparam int WORDS = 32;
+    logic [31:0] words [0:1][0:WORDS-1];
+    logic [31:0] quality [0:1];
+    logic [31:0] status;
+    logic [31:0] gates_before;
+    logic [31:0] gates_after;
+    int marker;
+    int polls;
+    int mismatches;
+
+    marker = -1;
+    for (int i = 0; i < stream_length && marker < 0; i++)
+      if (stream_mem[i][12])
+        marker = i;
+    if (marker < 0 || marker + 1100 > stream_length) begin
+      fail("bench: the case has no sweep for the front end reset check");
+      return;
+    end
+    $display("[%0.1f ns] front end after a clk_smp reset: two windows at WINDOW_START 2", $realtime);
+
+    for (int trial = 0; trial < 2; trial++) begin
+      // feed samples that differ between the trials, then reset
+      wr(ADDR_CTRL, 32'h0);
+      stream_active = 1'b1;
+      @(posedge clk_smp);
+      for (int i = 0; i < 200; i++) begin
+        #(DRIVE_DELAY);
+        adc_valid = 1'b1;
+        adc_marker = 1'b0;
+        adc_data = trial == 0 ? stream_mem[i][11:0] : 12'(noise());
+        @(posedge clk_smp);
+      end
+      #(DRIVE_DELAY);
+      stream_idle();
+      @(posedge clk_smp);
+      #(0.2);
+      smp_rst_n = 1'b0;
+      repeat (4) @(posedge clk_smp);
+      smp_rst_n = 1'b1;
+      reset_shadow();
+      repeat (20) @(posedge clk_smp);
+
+      // the marker is the first sample after the reset
+      rd(ADDR_COUNT_GATE, gates_before);
+      wr(ADDR_WINDOW_START, 32'd2);
+      wr(ADDR_AMP_FLOOR, 32'hFFF);
+      wr(ADDR_CTRL, 32'h1);
+      @(posedge clk_smp);
+      for (int i = 0; i < 1100; i++) begin
+        #(DRIVE_DELAY);
+        adc_valid = 1'b1;
+        adc_marker = i == 0;
+        adc_data = stream_mem[marker + i][11:0];
+        @(posedge clk_smp);
+      end
+      #(DRIVE_DELAY);
+      stream_idle();
+      stream_active = 1'b0;
+
+      // read the window back once idle
+      wr(ADDR_CTRL, 32'h0);
+      status = 32'h0;
+      polls = 0;
+      while (status[0] !== 1'b1 && polls < 200) begin
+        rd(ADDR_STATUS, status);
+        polls++;
+      end
+      if (status[0] !== 1'b1)
+        fail("STATUS.idle not 1 after the window of the front end reset check");
+      rd(ADDR_COUNT_GATE, gates_after);
+      if (gates_after != gates_before + 1)
+        fail($sformatf("bench: the window of the front end reset check was not rejected by the gate (COUNT_GATE %0d, %0d before)",
+                       gates_after, gates_before));
+      for (int w = 0; w < WORDS; w++)
+        rd(16'(ADDR_PHASE_A + 4 * w), words[trial][w]);
+      rd(ADDR_LAST_QUALITY, quality[trial]);
+    end
+
+    // compare the two windows
+    mismatches = 0;
+    for (int w = 0; w < WORDS; w++)
+      if (words[0][w] !== words[1][w]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("phase word %0d after a clk_smp reset depends on the samples before it: 0x%08h and 0x%08h",
+                         w, words[0][w], words[1][w]));
+      end
+    if (quality[0] !== quality[1])
+      fail($sformatf("LAST_QUALITY after a clk_smp reset depends on the samples before it: 0x%08h and 0x%08h",
+                     quality[0], quality[1]));
+    $display("[%0.1f ns] front end after a clk_smp reset: %0d of %0d phase words differ, LAST_QUALITY 0x%08h",
+             $realtime, mismatches, WORDS, quality[0]);
+    wr(ADDR_WINDOW_START, smp_reset_value(ADDR_WINDOW_START));
+    wr(ADDR_AMP_FLOOR, smp_reset_value(ADDR_AMP_FLOOR));
+  endtask
+
   // counter saturation
 
   // Play sweeps of 16 samples at WINDOW_START 15. Each window opens on the
@@ -2980,6 +3645,10 @@ module kcal_tb;
       limit_ns += 0.5 * stream_length * smp_period;
     if (test_name == "saturate")
       limit_ns += 1.5 * 65600.0 * 16.0 * smp_period;
+    if (test_name == "smp_reset" || test_name == "core_reset")
+      limit_ns += 250000.0;
+    if (test_name == "ahb_reset")
+      limit_ns += 200000.0;
     fork
       begin
         #(limit_ns);
@@ -3050,11 +3719,14 @@ module kcal_tb;
     if (test_name == "ahb_reset") begin
       ahb_reset_action();
       check_early_marker();
+      check_idle_after_ahb_reset();
+      check_sweep_number_wrap();
+      check_late_result();
     end
     if (test_name == "limits")
       check_short_sweeps();
     if (test_name == "overrun")
-      make_overruns(6);
+      make_overruns(9);
 
     // IRQ_STATUS bit 2 is left set through the short peer resets
     if (test_name == "smp_reset" || test_name == "core_reset")
@@ -3062,10 +3734,14 @@ module kcal_tb;
     if (test_name == "smp_reset") begin
       short_resets(1'b0);
       check_sweep_after_short_resets();
+      check_front_end_reset();
+      long_peer_reset(1'b0);
       short_ahb_reset();
     end
-    if (test_name == "core_reset")
+    if (test_name == "core_reset") begin
       short_resets(1'b1);
+      long_peer_reset(1'b1);
+    end
 
     if (test_name == "workload") begin
       $display("FIGURE swap_cycles %0d", worst_swap);
