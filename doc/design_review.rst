@@ -156,3 +156,114 @@ pass says so.
      - Bit 2 lives in ``hclk`` and only ``ahb_hresetn`` or a write of 1
        clears it; work dropped by a reset is counted as aborted.
      - patched bench runs ``smp_reset`` and ``core_reset``
+   * - CR-1
+     - Release 1.2: the second, routed padding pass was written but no make
+       stage ran it, so the routed tree kept the placement estimate's
+       padding (``clk_core`` skew 0.651 ns before the pass).
+     - serious
+     - A ``trim`` stage between routing and the ECO extracts the routed
+       DEF and runs ``flow/clock_trim.tcl``, the ECO reads its layout, and
+       the clock tree stage's inputs name ``flow/clock_pad.tcl``.
+     - ``make clock-report`` in the release run (``runs/release-3``)
+   * - CR-2
+     - Release 1.2: the routed padding moves clock arrivals after the last
+       hold repair; on one trial layout ``u_smp.u_adc_in.pin_valid`` went
+       from -0.05 to -0.11 ns of hold at ``ff_n40C_1v95`` before any repair.
+     - moderate
+     - The ECO follows the trim and repairs setup and hold in every mode at
+       both corners on the trimmed layout's extraction, and the trim's
+       cells are ``dont_touch`` (plan, Clock structure).
+     - sign-off slack in the release run
+   * - CR-3
+     - Release 1.2: the tree of ``runs/clock-4`` and the first layout with
+       spare cells read 3.465 ns for ``clk_core``, 35 ps under the limit and
+       above the plan's 3.35 ns budget.
+     - serious
+     - A ``clkinv_16`` at each root mux drives the first nodes, so the mux
+       drives one input (0.2 ns earlier on the routed extraction), and each
+       domain is padded to within 0.1 ns of the latest of all
+       (``DOMAIN_MATCH``) rather than to it.
+     - ``runs/clock-5``; ``make clock-report`` in the release run
+   * - CR-4
+     - Release 1.2: the plan said that every branch more than 0.08 ns early
+       gets a further delay cell, while the smallest cell needs 0.28 ns of
+       shortfall.
+     - minor
+     - The plan gives the real rule.
+     - plan text
+   * - CR-5
+     - Release 1.2: padding an unpadded branch routes its trunk span again,
+       which could move the latest pin, and a legalized delay cell far from
+       its branch would drive a wire.
+     - moderate
+     - The trim never routes the span of a domain's latest branch again,
+       fails on a new cell more than 25 um from its branch driver, on a
+       router marker or an antenna violation, and the ECO and the final
+       stage extract the result again.
+     - trim stage log and ``make clock-report`` in the release run
+   * - CR-6
+     - Release 1.2: the Floorplan section said that the outline follows the
+       synthesized netlist, while it is frozen, and a new revision's netlist
+       moved the pin placer's pins, so ``doc/pins.rst`` no longer matched.
+     - moderate
+     - The plan states the frozen outline and its utilization, and the
+       floorplan holds every pin at its ``doc/pins.rst`` position.
+     - ``make check-floorplan``; the pin table check of ``make handoff``
+   * - CR-7
+     - Release 1.2: spare flops are plain flops, so a fix that uses one adds
+       a register that no chain reaches.
+     - moderate
+     - Kept: the spares are outside scan by the release's requirement. A
+       fix that uses one must list it as a register that scan does not
+       reach (plan, Spare cells).
+     - open; not covered by a check
+   * - CR-8
+     - Release 1.2: ``make check-spares`` fails on any spare with a load, so
+       it would fail on the layout of a metal-only ECO that uses spares.
+     - moderate
+     - The check must take the ECO's list of used spares (plan, Spare
+       cells).
+     - open; to be written with the next ECO
+   * - CR-9
+     - Release 1.2: the hand count of revision 1.1's logic difference gave
+       12 gates where the terms listed make 11.
+     - minor
+     - Corrected in the plan.
+     - plan text
+   * - CR-10
+     - Release 1.2: in shift, ``tck`` clocks all three trees, and no report
+       gives the skew over all of them.
+     - minor
+     - Open. Each domain is padded to within 0.1 ns of the latest of all,
+       which bounds it with the domains' own skew.
+     - open
+   * - CR-11
+     - Release 1.2: the root muxes select on ``test_mode``, and a change of
+       ``test_mode`` while ``tck`` or ``hclk`` is high can cut a pulse.
+     - minor
+     - Tester rule: ``test_mode`` changes only with ``scan_en`` at 0 and
+       ``tck`` low, and ``ahb_hresetn`` is asserted after it falls
+       (:doc:`integration`).
+     - integration rule; not simulated
+   * - CR-12
+     - Release 1.2: the first padding pass's margin of 0.15 ns was smaller
+       than the estimate's recorded error of up to 0.25 ns on the east
+       lanes.
+     - minor
+     - The clock tree stage prices met3 and met4 at values fitted to the
+       extraction, which read the branches within about 0.05 ns.
+     - ``make clock-estimate``
+   * - CR-13
+     - Release 1.2: the plan gave 20 um keep-outs on every side and the
+       phase macros' port faces as facing the channels, which the flow does
+       not do.
+     - minor
+     - The plan gives the 16 um keep-out at data pin faces and the faces as
+       built.
+     - plan text; ``make check-floorplan``
+   * - CR-14
+     - Release 1.2: the Power grid section gave neither the feed offsets nor
+       a measured drop.
+     - minor
+     - Both are in the plan.
+     - plan text; sign-off ``ir`` in the release run

@@ -260,13 +260,17 @@ Test
      - one launch and one capture pulse at speed in ``clk_smp`` and
        ``clk_core``, ``hclk`` flops on ``tck``
 
-The tester must follow two rules:
+The tester must follow three rules:
 
 * ``tck`` is low at every edge of ``scan_en``, so that the root muxes switch
   while both their inputs are low.
 * ``scan_en`` stays low for at least 100 ns in each capture, because the
   controllers synchronize its fall and then issue their two pulses, which
   takes 62.5 ns in ``clk_core``.
+* ``test_mode`` changes only while ``scan_en`` is 0 and ``tck`` is low, and
+  ``ahb_hresetn`` is asserted after ``test_mode`` falls. The ``hclk`` root
+  mux selects on ``test_mode`` alone while ``hclk`` runs, so its tree can
+  see a short pulse at either edge of ``test_mode``.
 
 ``scan_out`` is 0 unless ``scan_en`` is 1.
 

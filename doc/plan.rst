@@ -499,16 +499,25 @@ that starts 1,163 cycles after each sweep's end.
 Floorplan
 ---------
 
-The outline follows from the first synthesis. Utilization is the
-standard-cell area over the core less the macros and their 20 um keep-outs,
-which gives
+The outline was set from the first synthesis and frozen with the RTL.
+Utilization is the standard-cell area over the core less the macros and
+their keep-outs, which gives
 
 ``core area = macro area + keep-out area + cell area / 0.45``
 
 as a 1.6:1 rectangle with its long side east to west. The nine macros take
-2.28 mm2 and their keep-outs about 0.38 mm2. The figure from the first
-synthesis is in ``runs/``, and the floorplan script computes the outline from
-the synthesized netlist.
+2.28 mm2 and their keep-outs about 0.38 mm2, which leaves 0.879 mm2 for
+cells. The die is 2,420.98 x 1,523.20 um and the core 2,380.50 x
+1,487.84 um; both stand as fixed coordinates in ``flow/settings.tcl``, and
+``make check-floorplan`` fails a layout whose outline differs or whose
+synthesized cell area falls outside 44 to 46% of the space for cells
+(393,572 um2, 44.8%, for revision 1.1). The pins keep their order and
+positions, which ``doc/pins.rst`` lists and ``make handoff`` checks against
+the abstract.
+
+The keep-out is 20 um round each macro, except at the faces that carry a
+macro's data pins, where rows come within 16 um so that the read-capture
+registers stand at their pins.
 
 Macros stand in five columns from west to east:
 
@@ -524,9 +533,11 @@ Macros stand in five columns from west to east:
      - ``clk_smp`` front end in the south, the fit in the middle, ``hclk``
        logic under the AHB pins in the north
    * - phase
-     - ``u_phase[0..2]`` stacked, port 0 facing channel A and port 1 facing
-       channel B, with a south passage of at least 130 um for the result
-       bundle
+     - ``u_phase[0..2]`` stacked R0, MX and R0, so that the port-1 read
+       buses of the first two face each other across one 47 um gap and
+       their port-0 write buses across one 31 um gap, and the port 1 of
+       ``u_phase[2]`` faces the 30 um gap at the north edge, with a south
+       passage of at least 130 um for the result bundle
    * - channel B
      - ``clk_core`` logic: evaluators, residual pass, walker, divider, sequencer
    * - east
@@ -558,55 +569,84 @@ Each domain's tree is built from the placed sinks by
 the root mux:
 
 * Leaves. The sinks of a domain, flops and SRAM clock pins alike, are split
-  across their longer side into clusters of at most 20 sinks within a
-  half-perimeter of 120 um. Each cluster gets one ``clkbuf_16`` at its
-  centre, or a ``clkinv_8`` where the trunk span above it is inverted, so
-  that a clock pin sees at most about 0.1 pF and a slew well under 150 ps at
-  ``tt_025C_1v80``.
+  across their longer side into clusters of at most 14 sinks within a
+  half-perimeter of 120 um. Each cluster gets one ``clkbuf_8`` at its
+  centre, or a ``clkinv_8`` where the trunk span above it is inverted. A
+  leaf then drives about 0.05 pF, and its delay is 0.12 to 0.30 ns at
+  ``ss_100C_1v60``.
 * Branches. Leaves are split the same way into branches of at most 8 leaves
-  within 700 um. Each branch has one ``clkbuf_16`` that stands on the trunk
+  within 350 um. Each branch has one ``clkbuf_16`` that stands on the trunk
   at the point nearest its leaves, so a trunk span carries 7.5 fF for each
-  branch and never the branch's own wire.
+  branch and never the branch's own wire, and a branch drives 0.10 to
+  0.15 pF.
 * Trunk. Every node is a ``clkinv_16``, which has two thirds of the drive
   resistance of ``clkbuf_16`` and half its intrinsic delay. The root mux
-  drives only the first nodes, 150 um east of it: one for the spine, which
+  drives only the first nodes, 30 um east of it: one for the spine, which
   runs east along the south edge and takes the branches within 250 um of
-  it, and one feeder for each channel, which runs along the spine to the
-  foot of its channel. There the feeder drives a node of its own for each
-  tooth segment (up the channel, at most 12 branches each) and each lane
-  (up the channel to a gap between macros and along that gap, for branches
-  more than 300 um from the channel). A node drives only its own span, and a
-  run longer than 1,600 um takes another node.
+  it, and feeders along the spine to the foot of each channel. At the foot
+  each feeder drives a node of its own for each of at most four tooth
+  segments (up the channel, at most 12 branches each) and lanes (up the
+  channel to a gap between macros and along that gap, for branches more
+  than 300 um from the channel). A node drives only its own span, and a run
+  longer than 1,600 um takes another node.
 
-At the slow corner the drive resistance of a ``clkbuf_16`` or ``clkinv_16``
-is several times that of a millimetre of met3 or met4, so one long span
-that drives only the next node costs less than two short ones. The trunk and
-branch nets are therefore routed on met3 and met4 at single width with
-double spacing, which lowers their capacitance, and every stage is sized for
-its load rather than for its length.
+At the slow corner a trunk stage is priced by its load more than by its
+wire. On sign-off's extraction of release 1.1, scaling the trunk wires'
+resistance by one half took 0.10 ns off the latest ``clk_core`` pin, while
+scaling their capacitance by 0.8 took off 0.18 ns, and a ``clkinv_16`` node
+loads its span with 38 fF against 7.5 fF for a ``clkbuf_16`` branch driver.
+The feeders therefore end in at most four nodes, and the trunk and branch
+nets are routed on met3 and met4 at single width with double spacing,
+which lowers their capacitance.
 
-Each branch that arrives more than 0.2 ns before the latest branch of its
-domain gets delay cells ahead of its driver and beside it
-(``clkdlybuf4s50_2``, ``s25_2``, ``s15_2`` or ``clkbuf_2``, whichever fits
-the shortfall without passing it). The margin of 0.2 ns keeps a padded
-branch from overtaking the latest one once the wires are routed. The
-target is the latest branch of all three domains, not of the branch's own,
-because ``tck`` clocks all of them in shift, where the port budgets count
-from one mean over the registers of every chain. With ``hclk`` 0.7 ns
-early, the fast-corner hold of the map port inputs in shift missed by
-0.04 ns at sign-off. Every clock port gets a
-``clkbuf_16``, ``hclk`` included, and the ``tck`` input of the ``clk_smp``
-and ``clk_core`` root muxes passes a ``clkbuf_2`` that stands for the clock
-gate, so that shift and capture see about the same insertion as func.
+Sinks of one domain must be clocked within 0.5 ns of each other, and
+``tck`` clocks all three domains in shift, where the port budgets count
+from one mean over the registers of every chain. Every branch is therefore
+brought up to its domain's latest sink, and each domain to within 0.1 ns of
+the latest sink of all three (``DOMAIN_MATCH``), by delay cells ahead of its
+driver (``clkdlybuf4s50_2``, ``s25_2``, ``s15_2`` or ``clkbuf_2``, 1.0,
+0.58, 0.42 and 0.22 ns, the largest that fits). The latest of all is
+called the latest below. This is done twice:
 
-The insertion budget of the longest path of each domain, at
-``ss_100C_1v60`` with the maximum RC and the 5% derates, is given below.
-Load is the capacitance that the stage drives and slew the transition at
-its input. The SRAM pins are at their positions on the macros
-(``g_phase[3]`` ``clk0`` at 1,698 um, 1,415 um and ``clk1`` at 2,352 um,
-1,041 um; ``g_basis[1]`` ``clk0`` at 50 um, 994 um).
+#. After the tree is built, on the placement estimate, each branch's
+   earliest sink is brought to within 0.25 ns of the latest, and no branch's
+   latest sink comes within 0.15 ns of it. The estimate prices the clock
+   wires on met3 and met4 at values fitted to sign-off's extraction of a
+   routed layout (``ESTIMATE_LAYER_RC``), which read the branch arrivals
+   within about 0.05 ns of it, where the rules file alone read them up to
+   0.2 ns early. The margins keep a padded branch from overtaking the latest
+   once it is routed.
+#. After routing, on sign-off's extraction of the routed layout at
+   ``ss_100C_1v60`` (``flow/clock_trim.tcl``), a branch whose earliest sink
+   is more than 0.08 ns before the latest gets a further delay cell, the
+   largest whose nominal delay, raised by a quarter, fits both the shortfall
+   and the room left before its latest sink passes the latest. The smallest
+   cell (``clkbuf_2``) therefore needs 0.28 ns of shortfall and room, and a
+   branch short by less keeps its shortfall. A padded branch gets the cell
+   behind its last one, so that only the short net to its driver is routed
+   again. An unpadded branch gets it at its driver and the trunk span is
+   routed again, except on the span that carries a domain's latest branch.
+   The stage fails if a new cell stands more than 25 um from its branch
+   driver, or if the router leaves a marker or an antenna violation.
 
-.. list-table:: ``clk_core`` to a walker register in the north of channel B
+The trim moves clock arrivals after the placement's hold repair, so the
+routed repair (``flow/eco.tcl``) follows it and repairs setup and hold in
+every mode at both corners on the extraction of the trimmed layout.
+
+Every clock port gets a ``clkbuf_16``, ``hclk`` included, and the ``tck``
+input of the ``clk_smp`` and ``clk_core`` root muxes passes a ``clkbuf_2``
+that stands for the clock gate, so that shift and capture see about the
+same insertion as func.
+
+The insertion budget of the latest ``clk_core`` pin, at ``ss_100C_1v60``
+on sign-off's extraction with the late 5% derate, is given below. Load is
+the capacitance that the stage drives, slew the transition at its input,
+and delay includes the wire to the next stage. The path runs east along the
+spine to channel B and north and east along the lane above ``g_map[1]`` to
+the divider (``u_core.u_divider.stage_quotient[18]``, layout of
+``runs/clock-5``).
+
+.. list-table:: ``clk_core`` to the latest divider register
    :header-rows: 1
 
    * - stage
@@ -616,72 +656,72 @@ its input. The SRAM pins are at their positions on the macros
      - delay (ns)
    * - clock pin and port buffer
      - ``clkbuf_16``
-     - 0.031
-     - 0.07
-     - 0.30
+     - 0.025
+     - 0.08
+     - 0.29
    * - clock gate
      - ``sdlclkp_4``
      - 0.007
-     - 0.08
+     - 0.07
      - 0.32
-   * - root mux, three first nodes
+   * - root mux, four first nodes
      - ``mux2_8``
-     - 0.15
+     - 0.18
      - 0.08
-     - 0.59
-   * - feeder, 1.5 mm to channel B and its nodes there
+     - 0.64
+   * - feeder, 1.5 mm to channel B and four nodes there
      - ``clkinv_16``
-     - 0.53
-     - 0.41
-     - 0.55
-   * - tooth segment, up channel B, 12 branches
-     - ``clkinv_16``
-     - 0.28
-     - 0.58
+     - 0.45
+     - 0.46
      - 0.67
-   * - branch, 8 leaves
-     - ``clkbuf_16``
-     - 0.16
+   * - lane, north up channel B
+     - ``clkinv_16``
+     - 0.22
+     - 0.57
+     - 0.48
+   * - lane, east above ``g_map[1]``
+     - ``clkinv_16``
+     - 0.21
      - 0.32
-     - 0.58
-   * - leaf
+     - 0.36
+   * - branch, 4 leaves
      - ``clkbuf_16``
-     - 0.045
-     - 0.27
-     - 0.37
+     - 0.12
+     - 0.26
+     - 0.47
+   * - leaf
+     - ``clkinv_8``
+     - 0.026
+     - 0.15
+     - 0.13
    * - total
      -
      -
      -
-     - 3.38
+     - 3.35
 
-The farthest SRAM pin of ``clk_core``, ``g_phase[3]`` ``clk1``, is reached
-through the lane above ``g_phase[3]`` in as many stages (3.34 ns).
-``clk_smp`` has the same stages with a feeder to channel A (3.18 ns,
-``g_phase[2]`` ``clk0`` at 3.08 ns). ``hclk`` has no clock gate and is
-padded to the latest branch of the other domains (3.22 ns, ``g_basis[2]``
-``clk0`` at 3.20 ns). In shift the ``tck`` port buffer and the gate's
-stand-in take the place of the port buffer and the gate, and in capture
-``hclk`` takes the ``tck`` path, so each domain's insertion changes by less
-than 0.1 ns from func.
-
-The budget holds each domain within 3.5 ns, ``clk_core`` with 0.12 ns to
-spare. The placement estimate of a tree came within 0.05 ns of its routed
-and extracted figure, and sign-off extracts with the same rules, but a new
-placement of the same netlist moved the latest ``clk_core`` pin by up to
-0.1 ns in the trials of ``runs/clock-2``. The figures are therefore
-measured again on every layout by ``make clock-report``, which fails over
-3.5 ns. Skew is held to 0.6 ns per domain, macro clock pins included, in
-every mode.
+The budget for every domain in every mode is 3.35 ns of insertion and
+0.50 ns of skew, macro clock pins included, against the limits of 3.5 ns and
+0.6 ns. The margin is for a later ECO or the new placement of a leaf, which
+moved the latest pin by up to 0.1 ns in the trials. ``clk_smp`` has the same
+stages with a feeder to channel A, and ``hclk`` has no clock gate and is
+padded to the latest of the other domains. In shift the ``tck`` port buffer
+and the gate's stand-in take the place of the port buffer and the gate, and
+in capture ``hclk`` takes the ``tck`` path, so each domain's insertion
+changes by less than 0.1 ns from func. ``make clock-report`` measures the
+figures on every layout on the SPEF that the flow extracts from the final
+DEF, which is sign-off's, and fails over the limits.
 
 Power grid
 ----------
 
 The grid uses met1 rails and met4 straps in the channels, and each macro's
 ring joins it through met3 in the gaps. Supply pins are on met4, and the
-chip's met5 grid joins them from above at an assumed pitch of 200 um. The
+chip's met5 grid joins them from above at an assumed pitch of 200 um, with
+the VDD straps 100 um and the VSS straps 200 um from the west edge
+(``flow/power_sources.toml``, written by ``make power-sources``). The
 static IR drop is held to 3% per rail with 6 mW per 512x32 macro and 4 mW per
-256x32 macro.
+256x32 macro. Release 1.0 measured 1.90% on VDD and 2.43% on VSS.
 
 Spare cells
 -----------
@@ -736,7 +776,7 @@ its RTL change: two ``hclk`` flops with an asynchronous reset
 the write-one-to-clear term (a ``nand2``), the status bit's next state (an
 ``a21oi`` and an inverter), the enable's write (a ``mux2``), the third term
 of ``irq`` (an ``a21oi`` and an inverter), two terms of read data bit 2
-(three ``nand2``) and the ``ID`` bit (an ``or2``). That is 2 flops and 12
+(three ``nand2``) and the ``ID`` bit (an ``or2``). That is 2 flops and 11
 gates, about one group, with two more ``nand2`` and one more ``a21oi`` than
 a group holds. The registers of all three domains have an asynchronous
 active-low reset, an asynchronous set or neither (``sdfrtp``, ``sdfstp``,
@@ -829,7 +869,10 @@ a missing group or cell, an input off its tie cell, an output with a load,
 or a flop that does not reach its own domain's root. ``make check-spares``
 runs it on the layout under check, and ``make checks-bad`` runs it on
 ``tests/cases/spares/missing_group.def``, an excerpt of a final DEF without
-group ``spare_b_core_2``, where it must fail.
+group ``spare_b_core_2``, where it must fail. On the layout of a
+metal-only ECO the spares that the fix uses carry logic and would fail
+these rules, so the check must then take the ECO's list of used spares and
+hold only the others to them. That option is not written yet.
 
 Timing budgets
 --------------

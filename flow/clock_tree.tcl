@@ -183,6 +183,7 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
   set root_inst [$block findInst $inst_name]
   set root_net [[$root_inst findITerm $term_name] getNet]
   set root_x [lindex [sink_location [$root_inst findITerm $term_name]] 0]
+  set root_parity [inverting [[$root_inst getMaster] getName]]
 
   # Cluster the sinks into leaves and the leaves into branches
   set sinks {}
@@ -258,7 +259,7 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
   # segments there. The root mux drives only these first nodes.
   set root_span [ord::microns_to_dbu $ROOT_SPAN]
   set runs [dict create spine [add_run clock_spine_$domain [list $root_x $path_y $spine_end $path_y] \
-    $root_net 0 [list $root_span]]]
+    $root_net $root_parity [list $root_span]]]
   set feeds {}
   foreach tooth [dict keys $tooth_tops] {
     set lanes {}
@@ -270,7 +271,7 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
     set count [expr {max(1, int(ceil(double([llength $lanes]) / $FEED_LANES)))}]
     for {set feed 0} {$feed < $count} {incr feed} {
       set spans [add_run clock_feed_${domain}_[expr {$tooth / 1000}]_$feed \
-        [list $root_x $path_y $tooth $path_y] $root_net 0 [list $root_span]]
+        [list $root_x $path_y $tooth $path_y] $root_net $root_parity [list $root_span]]
       foreach lane [lrange $lanes [expr {[llength $lanes] * $feed / $count}] [expr {[llength $lanes] * ($feed + 1) / $count - 1}]] {
         dict set feeds $lane [lindex $spans end]
       }

@@ -39,6 +39,28 @@ foreach iterm [$tck_net getITerms] {
 insert_buffer -buffer_cell $TCK_MATCH_CELL -load_pins [get_pins $tck_loads] \
   -buffer_name tck_gate_match -net_name tck_gated
 
+# Stand an inverter at each root mux to drive the first nodes of its tree.
+# A mux2_8 drove them with 0.58 ns and 0.47 ns of slew, and with the
+# inverter the latest pin came 0.2 ns earlier on the routed extraction. The
+# tree then starts inverted, and its leaves restore the polarity.
+set root_muxes {}
+dict for {domain pin_name} $CLOCK_ROOT_PINS {
+  lassign [split $pin_name /] inst_name term_name
+  set mux [$block findInst $inst_name]
+  set root_net [[$mux findITerm $term_name] getNet]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $ROOT_INVERTER] clock_root_$domain]
+  $inverter setLocation {*}[$mux getLocation]
+  $inverter setPlacementStatus PLACED
+  set mux_net [odb::dbNet_create $block clock_root_${domain}_in]
+  $mux_net setSigType CLOCK
+  [$mux findITerm $term_name] disconnect
+  [$mux findITerm $term_name] connect $mux_net
+  [$inverter findITerm A] connect $mux_net
+  [$inverter findITerm Y] connect $root_net
+  dict set CLOCK_ROOT_PINS $domain clock_root_$domain/Y
+  lappend root_muxes $inst_name
+}
+
 source [file join [file dirname [info script]] clock_tree.tcl]
 detailed_placement
 set_dont_touch [get_cells $tree_cells]
@@ -59,65 +81,26 @@ foreach net_name [lsort -unique $trunk_nets] {
 }
 
 
+# Pad on clock wires priced at the values fitted to sign-off's extraction
 set_propagated_clock [all_clocks]
+estimate_fitted $ESTIMATE_LAYER_RC
 estimate_parasitics -placement
 
-# Mean late arrival at the slow corner over a sample of the sinks below a
-# branch driver
-proc branch_arrival {branch} {
-  set nets [list [[[[ord::get_db_block] findInst $branch] findITerm [expr {[regexp {clkinv} [[[[ord::get_db_block] findInst $branch] getMaster] getName]] ? "Y" : "X"}]] getNet]]
-  set sinks {}
-  while {[llength $nets] && [llength $sinks] < 16} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
-      } else {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  set sum 0.0
-  set count 0
-  foreach sink $sinks {
-    with_output_to_variable text {report_arrival -scene slow -digits 4 [get_pins $sink]}
-    if {[regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
-      set sum [expr {$sum + $late}]
-      incr count
-    }
-  }
-  expr {$count ? $sum / $count : 0.0}
-}
+source [file join [file dirname [info script]] clock_pad.tcl]
 
-# Bring the early branches of each domain to within a margin of the latest
-# one by delay cells ahead of their drivers. The margin keeps a padded
-# branch from overtaking the latest once the wires are routed. Each domain
-# is also brought up to within DOMAIN_MATCH of the latest of all domains,
-# because tck clocks all three in shift, where the port budgets count from
-# one mean over the registers of every chain.
+# Bring the early branches to their domain's target by delay cells ahead of
+# their drivers, measured on every sink, so that the skew is the margin plus
+# the spread inside a branch. tck clocks all three domains in shift, where
+# the port budgets count from one mean over the registers of every chain,
+# so every domain is raised to the latest of all.
 for {set round 1} {$round <= $PAD_ROUNDS} {incr round} {
-  set arrivals {}
-  set domain_latest {}
-  foreach branch $branch_drivers {
-    set arrival [branch_arrival $branch]
-    dict set arrivals $branch $arrival
-    set domain [dict get $branch_domains $branch]
-    if {![dict exists $domain_latest $domain] || $arrival > [dict get $domain_latest $domain]} {
-      dict set domain_latest $domain $arrival
-    }
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $domain_latest]]
+  set spreads [measure_branches]
+  set targets [domain_targets $spreads]
   set padded 0
-  dict for {branch arrival} $arrivals {
-    set target [expr {max([dict get $domain_latest [dict get $branch_domains $branch]], $latest - $DOMAIN_MATCH)}]
-    set short [expr {$target - $PAD_BELOW_LATEST - $arrival}]
+  dict for {branch spread} $spreads {
+    set room [pad_room $spread [dict get $targets [dict get $branch_domains $branch]] $PAD_BELOW_LATEST $PAD_ROOM_MARGIN]
     foreach {least cell} $PAD_CELLS {
-      if {$short > $least} {
+      if {$room > $least} {
         unset_dont_touch [get_cells $branch]
         insert_buffer -buffer_cell $cell -load_pins [get_pins $branch/A] \
           -buffer_name ${branch}_pad -net_name ${branch}_pad_in
@@ -133,17 +116,19 @@ for {set round 1} {$round <= $PAD_ROUNDS} {incr round} {
       }
     }
   }
-  puts [format "cts: round %d latest %.3f ns, padded %d branches" $round $latest $padded]
+  puts [format "cts: round %d latest %.3f ns, padded %d branches" $round \
+    [tcl::mathfunc::max {*}[dict values $targets]] $padded]
   if {!$padded} {
     break
   }
   estimate_parasitics -placement
 }
+
 set_dont_touch [get_cells -quiet clock_branch_*_pad*]
 
 # Keep the repairs off the tree's nets, which are sized by their drivers
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_|tck_gate_match)} [$inst getName]] || [$inst getName] in [lmap pin [dict values $CLOCK_ROOT_PINS] {lindex [split $pin /] 0}]} {
+  if {[regexp {^(clock_|tck_gate_match)} [$inst getName]] || [$inst getName] in $root_muxes} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set_dont_touch [get_nets [[$iterm getNet] getName]]
@@ -160,7 +145,7 @@ read_all_modes
 # Repair setup at the slow corner and hold at the fast one, in every mode,
 # then legalize
 estimate_parasitics -placement
-repair_design {*}$DESIGN_REPAIR_MARGINS
+repair_design -max_wire_length $MAX_WIRE_LENGTH {*}$DESIGN_REPAIR_MARGINS
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement

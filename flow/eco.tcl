@@ -3,123 +3,179 @@
 set FLOW_CORNERS 1
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-read_stage route
+
+# Judge the clock trim's layout in the first round and the ECO's own
+# result in the later ones, each on the parasitics extracted from its DEF
+set round $::env(ECO_ROUND)
+set stage [expr {$round == 1 ? "trim" : "eco"}]
+read_stage $stage
 read_all_modes
 
-# Aim the routed repairs under the slew limit by a margin, since sign-off's
-# extraction reads slews a little above the router's
-foreach mode {func capture shift} {
-  set_mode $mode
-  set_max_transition $ECO_MAX_TRANSITION [current_design]
-}
-set_mode func
-
-# Time the routed wires at both corners and in every mode
-extract_parasitics -for_timing
+# Take the global routes for what the repairs change, since they follow the
+# detours round the macros that the extraction sees, and the extraction
+# for every other net
+estimate_parasitics -global_routing
+read_extracted $stage
 file mkdir $BUILD_DIR/eco
-set report [open $BUILD_DIR/eco/before.rpt w]
-puts $report "setup_ns [format %.3f [worst_slack -max]]"
-puts $report "hold_ns [format %.3f [worst_slack -min]]"
-puts $report "setup_tns_ns [format %.3f [total_negative_slack -max]]"
-puts $report "hold_tns_ns [format %.3f [total_negative_slack -min]]"
-close $report
+set block [ord::get_db_block]
 
-# Repair setup, hold and slew where the routed wires miss, route the changes
-# and time again. A routed design that meets every check is left untouched.
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
-set limit_misses [regexp -all -line {VIOLATED} $limits]
-puts "eco: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $limit_misses limit misses"
-if {$setup < $ECO_SETUP_MARGIN || $hold < $ECO_HOLD_MARGIN || $limit_misses} {
-  routed_repair $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN $ECO_DESIGN_ARGS
-
-  filler_placement $FILL_CELLS
-  global_connect
-  check_supplies
-  check_antennas -report_file $BUILD_DIR/eco/antenna.rpt
-} else {
-  puts "eco: no edit needed"
+# Count the slew and load misses, and list them in the round's report
+proc limit_misses {report} {
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+  foreach line [split $limits "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      puts $report "  $line"
+    }
+  }
+  regexp -all -line {VIOLATED} $limits
 }
 
-set report [open $BUILD_DIR/eco/after.rpt w]
-puts $report "setup_ns [format %.3f [worst_slack -max]]"
-puts $report "hold_ns [format %.3f [worst_slack -min]]"
-puts $report "setup_tns_ns [format %.3f [total_negative_slack -max]]"
-puts $report "hold_tns_ns [format %.3f [total_negative_slack -min]]"
-close $report
+# Write setup and hold of every scene and the limit misses
+set report [open $BUILD_DIR/eco/round_$round.rpt w]
+puts $report "# round $round, $stage parasitics"
+set timing_misses 0
+set setup_worst ""
+set hold_worst ""
+foreach scene [get_scenes] {
+  set name [get_name $scene]
+  set setup [worst_slack -max -scene $scene]
+  set hold [worst_slack -min -scene $scene]
+  puts $report [format "%-14s setup_ns %7.3f  setup_tns_ns %7.3f  hold_ns %7.3f  hold_tns_ns %7.3f" $name \
+    $setup [total_negative_slack -max -scene $scene] $hold [total_negative_slack -min -scene $scene]]
+  if {$setup < 0 || $hold < $ECO_HOLD_FLOOR} {
+    incr timing_misses
+  }
+  set setup_worst [expr {$setup_worst eq "" ? $setup : min($setup, $setup_worst)}]
+  set hold_worst [expr {$hold_worst eq "" ? $hold : min($hold, $hold_worst)}]
+}
+set misses [limit_misses $report]
+puts $report "limit_misses $misses"
+puts "eco: round $round, [expr {$timing_misses + $misses}] misses on the $stage parasitics,\
+  setup [format %.3f $setup_worst] ns, hold [format %.3f $hold_worst] ns"
 
-# Repair slew and load on the scan enable and test mode trees. Both ports
-# are constant in every mode, so the timer gives their nets no slew and the
-# pass above leaves them alone, while sign-off holds them to the limits.
-# Setup and hold stay as they are.
+# Note every cell's place and master, so that only what the repairs change
+# is legalized and routed again
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set repairs [expr {$round <= $ECO_ROUNDS}]
+set edited 0
+
+# Leave room on the lower layers for pin access, as the route stage does
+foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Repair only what is short of its margin, so that a miss of one kind does
+# not pad every path that meets the others
+if {($timing_misses || $misses) && $repairs} {
+  remove_fillers
+  global_route -start_incremental {*}$GLOBAL_ROUTE_ARGS
+  set edited 1
+  if {$misses} {
+    repair_design {*}$ECO_DESIGN_ARGS
+  }
+  if {$setup_worst < $ECO_SETUP_MARGIN} {
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+  }
+  if {$hold_worst < $ECO_HOLD_MARGIN} {
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  }
+}
+
+# Judge slew and load on the scan enable and test mode trees too. Both
+# ports are constant in every mode, so the timer gives their nets no slew
+# until the case analysis is taken off, while sign-off holds them to the
+# limits.
 foreach mode {func capture shift} {
   set_mode $mode
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 set_mode func
-extract_parasitics -for_timing
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
-set limit_misses [regexp -all -line {VIOLATED} $limits]
-puts "eco: $limit_misses limit misses on the test trees"
-if {$limit_misses} {
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+set test_misses [limit_misses $report]
+puts $report "test_tree_limit_misses $test_misses"
+close $report
+puts "eco: round $round, $test_misses limit misses on the test trees"
+if {$test_misses && $repairs} {
+  if {!$edited} {
+    remove_fillers
+    global_route -start_incremental {*}$GLOBAL_ROUTE_ARGS
+    set edited 1
   }
-  remove_fillers
-  global_route -start_incremental
   repair_design {*}$ECO_DESIGN_ARGS
-
-  # Legalize only the new and resized cells, then unroute their nets
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "eco: $changed cells new or changed on the test trees"
-  global_route -end_incremental
-  detailed_route -output_drc $BUILD_DIR/eco/drc.rpt -verbose 1
-  set markers [route_mend]
-  puts "eco: $markers markers left"
-  for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
-    set antennas [check_antennas]
-    if {!$antennas} {
-      break
-    }
-    repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
-    detailed_placement
-    detailed_route -output_drc $BUILD_DIR/eco/drc.rpt -verbose 1
-    set markers [route_mend]
-    puts "eco: round $round, $antennas antenna nets, $markers markers left"
-  }
-  filler_placement $FILL_CELLS
-  global_connect
-  check_supplies
-  check_antennas -report_file $BUILD_DIR/eco/antenna.rpt
 }
 
-write_stage eco
+# Keep a layout that meets every check as it is. A miss in the last round
+# fails the stage.
+set verdict [open $BUILD_DIR/eco/verdict.txt w]
+if {!$timing_misses && !$misses && !$test_misses} {
+  puts $verdict met
+  close $verdict
+  puts "eco: round $round meets every check on the $stage parasitics"
+  if {$stage ne "eco"} {
+    write_stage eco 1
+  }
+  exit
+}
+if {!$edited} {
+  puts $verdict missed
+  close $verdict
+  puts "eco: FAIL round $round still misses on the $stage parasitics, and no round is left"
+  exit 1
+}
+puts $verdict repaired
+close $verdict
+
+# Legalize only the new and resized cells, then unroute their nets
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: round $round, $changed cells new or changed"
+
+# Route the changes, then repair the antennas that they break
+global_route -end_incremental
+detailed_route -output_drc $BUILD_DIR/eco/drc.rpt -verbose 1
+set markers [route_mend]
+puts "eco: round $round, $markers markers left"
+for {set antenna_round 1} {$antenna_round <= $ANTENNA_ROUNDS} {incr antenna_round} {
+  set antennas [check_antennas]
+  if {!$antennas} {
+    break
+  }
+  repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
+  detailed_placement
+  detailed_route -output_drc $BUILD_DIR/eco/drc.rpt -verbose 1
+  set markers [route_mend]
+  puts "eco: round $round, $antennas antenna nets, $markers markers left"
+}
+filler_placement $FILL_CELLS
+global_connect
+check_supplies
+check_antennas -report_file $BUILD_DIR/eco/antenna.rpt
+
+write_stage eco 1

@@ -202,4 +202,36 @@ dict for {side names} $PIN_SIDES {
 }
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
 
+# Hold every pin where the released abstract has it. The pin placer follows
+# the netlist, and a new revision would otherwise move pins by a few tracks.
+set die [ord::get_db_block]
+set die_width [ord::dbu_to_microns [[$die getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$die getDieArea] yMax]]
+set held_pins 0
+set pin_table [open $PIN_TABLE]
+set edge ""
+foreach line [split [read $pin_table] "\n"] {
+  if {[regexp {^(West|East|North|South) edge$} $line -> edge]} {
+    continue
+  }
+  if {![regexp {^``([^`]+)``\s+\S+\s+(met\d)\s+([\d.]+)$} $line -> name layer position]} {
+    continue
+  }
+  lassign [dict get $PIN_SIZES $layer] width height
+  switch -- $edge {
+    West {set location [list [expr {$width / 2}] $position]}
+    East {set location [list [expr {$die_width - $width / 2}] $position]}
+    North {set location [list $position [expr {$die_height - $height / 2}]]}
+    South {set location [list $position [expr {$height / 2}]]}
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+  incr held_pins
+}
+close $pin_table
+set signal_ports [llength [lmap bterm [$die getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]
+if {$held_pins != $signal_ports} {
+  error "floorplan: $held_pins pins held from $PIN_TABLE, $signal_ports signal ports"
+}
+puts "floorplan: $held_pins pins held at the positions of $PIN_TABLE"
+
 write_stage floorplan

@@ -11,7 +11,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl tools/pnr_hooks.tcl $(SDC_FILES) $(BUILD)/kit/views.sha
 
 .PHONY: FORCE kit synth floorplan grid scan place groute layout-image flow flow-ci \
-	cts route eco final gds final-image layout power-sources clock-report clock-report-bad signoff \
+	cts route trim eco final gds final-image layout power-sources clock-report clock-report-bad clock-estimate signoff \
 	check-floorplan check-floorplan-bad equivalence record
 
 # A stage runs again when the hash of its inputs changes, not their dates.
@@ -62,7 +62,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha $(BUILD)/kit/views.sha
 # Outline, macros and pins
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	$(call content_stamp,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON))
+	$(call content_stamp,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl doc/pins.rst $(FLOW_COMMON))
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call run_stage,floorplan,floorplan)
 	@cat $(BUILD)/floorplan/outline.rpt
@@ -150,7 +150,7 @@ check-floorplan-bad:
 # Clock trees: trunk, branches and leaves from the roots, then repair
 cts: $(BUILD)/cts/$(TOP).odb
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call content_stamp,$(BUILD)/place/$(TOP).odb flow/cts.tcl flow/clock_tree.tcl flow/timing_report.tcl $(FLOW_COMMON))
+	$(call content_stamp,$(BUILD)/place/$(TOP).odb flow/cts.tcl flow/clock_tree.tcl flow/clock_pad.tcl flow/timing_report.tcl $(FLOW_COMMON))
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts,cts)
 	@tail -3 $(BUILD)/cts/tree.rpt
@@ -164,21 +164,86 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(call run_stage,route,route)
 	@grep -E "^route:" $(BUILD)/route/route.log
 
-# Repairs on the routed wires
-eco: $(BUILD)/eco/$(TOP).odb
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
-	$(call content_stamp,$(BUILD)/route/$(TOP).odb flow/eco.tcl $(FLOW_COMMON))
-$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
-	$(call run_stage,eco,eco)
-	@cat $(BUILD)/eco/before.rpt $(BUILD)/eco/after.rpt
+# Parasitics of a routed stage at one corner, extracted from its DEF as
+# sign-off extracts the final layout
+EXTRACT_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+%/$(TOP).def: %/$(TOP).odb
+	@test -f $@ || { echo "$@ is missing beside its database"; exit 1; }
 
-# Final database, DEF and netlist, then the GDS and the picture
-final: $(BUILD)/final/$(TOP).odb
+define extract_corner
+%/extract_$(1).sha: %/$(TOP).def FORCE
+	$$(call content_stamp,$$< flow/extract.tcl flow/settings.tcl $(BUILD)/kit/views.sha)
+%/$(TOP)_$(1).spef: %/extract_$(1).sha
+	@echo "== $$* parasitics at $(1)"
+	@start=$$$$(date +%s); \
+	EXTRACT_DEF=$$*/$(TOP).def EXTRACT_CORNER=$(1) EXTRACT_SPEF=$$@ BUILD_DIR=$(BUILD) \
+	  $(EXTRACT_RUN) flow/extract.tcl > $$*/extract_$(1).log 2>&1 \
+	  || { tail -20 $$*/extract_$(1).log; echo "extraction of $$* at $(1) failed"; rm -f $$@; exit 1; }; \
+	echo "extract $(1) $$$$(( $$$$(date +%s) - start )) s" > $$*/extract_$(1).time
+	@$(LOG_EXCERPT) pnr $$*/extract_$(1).log > $$*/extract_$(1).messages \
+	  || { cat $$*/extract_$(1).messages; rm -f $$@; exit 1; }
+	@cat $$*/extract_$(1).time
+endef
+$(foreach corner,$(EXTRACT_CORNERS),$(eval $(call extract_corner,$(corner))))
+# Keep the DEF and each corner's files, which make counts as intermediate
+# when a later target reaches them through these patterns
+.PRECIOUS: %/$(TOP).def $(foreach corner,$(EXTRACT_CORNERS),%/$(TOP)_$(corner).spef %/extract_$(corner).sha)
+
+# Clock padding on the routed wires, timed on their extraction at the slow
+# corner
+trim: $(BUILD)/trim/$(TOP).odb
+$(BUILD)/trim/inputs.sha: $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP)_ss_100C_1v60.spef FORCE
+	$(call content_stamp,$(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP)_ss_100C_1v60.spef flow/clock_trim.tcl flow/clock_pad.tcl $(FLOW_COMMON))
+$(BUILD)/trim/$(TOP).odb: $(BUILD)/trim/inputs.sha
+	$(call run_stage,trim,clock_trim)
+	@grep -E "^trim:" $(BUILD)/trim/trim.log
+
+# Repairs on the routed wires, judged on their extraction at the slow and
+# fast corners. Each round extracts the layout that it judges and repairs
+# what misses; the stage fails when a miss outlasts the rounds. The inner
+# make only extracts, and takes the database that it judges as it stands.
+ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
+eco: $(BUILD)/eco/$(TOP).odb
+$(BUILD)/eco/inputs.sha: $(BUILD)/trim/$(TOP).odb FORCE
+	$(call content_stamp,$(BUILD)/trim/$(TOP).odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON))
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	@echo "== eco"
+	@rm -f $@ $(BUILD)/eco/verdict.txt $(BUILD)/eco/round_*.rpt
+	@# make -n runs a line that calls make, so the rounds check for a dry run
+	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then echo "eco: rounds left out of a dry run"; exit 0; fi; \
+	start=$$(date +%s); stage=trim; round=1; : > $(BUILD)/eco/eco.log; \
+	while :; do \
+	  $(MAKE) --no-print-directory -o $(BUILD)/$$stage/$(TOP).odb \
+	    $(foreach corner,$(ECO_CORNERS),$(BUILD)/$$stage/$(TOP)_$(corner).spef) || exit 1; \
+	  ECO_ROUND=$$round BUILD_DIR=$(BUILD) $(PNR_RUN) flow/eco.tcl >> $(BUILD)/eco/eco.log 2>&1; status=$$?; \
+	  grep "^eco: round $$round" $(BUILD)/eco/eco.log; \
+	  if [ $$status -ne 0 ]; then tail -30 $(BUILD)/eco/eco.log; echo "eco failed, see $(BUILD)/eco/eco.log"; rm -f $@; exit 1; fi; \
+	  if [ "$$(cat $(BUILD)/eco/verdict.txt)" = met ]; then break; fi; \
+	  stage=eco; round=$$((round + 1)); \
+	done; \
+	cp $(BUILD)/eco/round_1.rpt $(BUILD)/eco/before.rpt; cp $(BUILD)/eco/round_$$round.rpt $(BUILD)/eco/after.rpt; \
+	echo "eco $$(( $$(date +%s) - start )) s, $$round rounds" > $(BUILD)/eco/time.txt
+	@$(LOG_EXCERPT) pnr $(BUILD)/eco/eco.log --fail-on $(PNR_REFUSED) > $(BUILD)/eco/messages.txt \
+	  || { cat $(BUILD)/eco/messages.txt; rm -f $@; exit 1; }
+	@grep -v LPN-0001 $(BUILD)/eco/messages.txt | tail -5
+	@cat $(BUILD)/eco/after.rpt $(BUILD)/eco/time.txt
+
+# Final database, DEF and netlist, their timing on the extraction of the
+# DEF, then the GDS and the picture
+final: $(BUILD)/final/summary.rpt
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call content_stamp,$(BUILD)/eco/$(TOP).odb flow/final.tcl flow/timing_report.tcl $(FLOW_COMMON))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	$(call run_stage,final,final)
-	@cat $(BUILD)/final/summary.rpt
+
+$(BUILD)/final/summary.rpt: $(BUILD)/final/$(TOP).odb $(foreach corner,$(ECO_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef)
+	@echo "== final timing"
+	@rm -f $@
+	@FINAL_STEP=timing BUILD_DIR=$(BUILD) $(PNR_RUN) flow/final.tcl > $(BUILD)/final/timing.log 2>&1 \
+	  || { tail -30 $(BUILD)/final/timing.log; echo "final timing failed, see $(BUILD)/final/timing.log"; rm -f $@; exit 1; }
+	@$(LOG_EXCERPT) pnr $(BUILD)/final/timing.log --fail-on $(PNR_REFUSED) > $(BUILD)/final/timing_messages.txt \
+	  || { cat $(BUILD)/final/timing_messages.txt; rm -f $@; exit 1; }
+	@cat $@
 
 PLATFORM_DIR := $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)/platforms/sky130hd
 SRAM_GDS := $(PDK_DIR)/libs.ref/sky130_sram_macros/gds
@@ -197,7 +262,7 @@ $(BUILD)/final/layout.png: $(BUILD)/final/$(TOP).odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/final/$(TOP).def IMAGE_FILE=$@ IMAGE_WIRES=1 BUILD_DIR=$(BUILD) \
 	  $(IMAGE_RUN) flow/image.tcl > $(BUILD)/final/image.log 2>&1
 
-layout: gds final-image power-sources
+layout: final gds final-image power-sources
 
 # Supply feed points where the chip's met5 straps are assumed to cross the
 # block's met4 stripes, for the drop analysis
@@ -205,14 +270,15 @@ power-sources: flow/power_sources.toml
 flow/power_sources.toml: $(BUILD)/final/$(TOP).odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/final/$(TOP).def $@ --pitch 200 --offset VDD=100 --offset VSS=200
 
-# Insertion delay and skew of each domain in each mode at the slow corner,
-# and once against a skew limit that no tree meets, with the insertion
-# limit lifted so that the skew alone fails it
+# Insertion delay and skew of each domain in each mode at the slow corner
+# on the extraction of the final DEF, and once against a skew limit that no
+# tree meets, with the insertion limit lifted so that the skew alone fails
+# it
 MODES := func shift capture
 clock-report: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	@status=0; for mode in $(MODES); do \
 	  rm -f $(HANDOFF_SOURCE)/clock_$$mode.rpt; \
-	  CLOCK_DB=$(HANDOFF_SOURCE)/$(TOP).odb CLOCK_MODE=$$mode CLOCK_SPEF=$(HANDOFF)/$(TOP)_ss_100C_1v60.spef \
+	  CLOCK_DB=$(HANDOFF_SOURCE)/$(TOP).odb CLOCK_MODE=$$mode CLOCK_SPEF=$(HANDOFF_SOURCE)/$(TOP)_ss_100C_1v60.spef \
 	    CLOCK_REPORT=$(HANDOFF_SOURCE)/clock_$$mode.rpt BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl \
 	    > $(HANDOFF_SOURCE)/clock_$$mode.log 2>&1 || status=1; \
 	  tail -n +2 $(HANDOFF_SOURCE)/clock_$$mode.rpt || status=1; \
@@ -220,13 +286,24 @@ clock-report: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 
 clock-report-bad: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	@rm -f $(HANDOFF_SOURCE)/clock_bad.rpt
-	@if CLOCK_DB=$(HANDOFF_SOURCE)/$(TOP).odb CLOCK_MODE=func CLOCK_SPEF=$(HANDOFF)/$(TOP)_ss_100C_1v60.spef \
+	@if CLOCK_DB=$(HANDOFF_SOURCE)/$(TOP).odb CLOCK_MODE=func CLOCK_SPEF=$(HANDOFF_SOURCE)/$(TOP)_ss_100C_1v60.spef \
 	  CLOCK_INSERTION_MAX=100 CLOCK_SKEW_MAX=0.1 CLOCK_REPORT=$(HANDOFF_SOURCE)/clock_bad.rpt \
 	  BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl > $(HANDOFF_SOURCE)/clock_bad.log 2>&1; then \
 	  cat $(HANDOFF_SOURCE)/clock_bad.rpt; echo "the clock report passed a skew limit of 0.1 ns"; exit 1; \
 	elif grep "FAIL limits" $(HANDOFF_SOURCE)/clock_bad.rpt; then \
 	  echo "the clock report failed a skew limit of 0.1 ns, as it must"; \
 	else tail -5 $(HANDOFF_SOURCE)/clock_bad.log; echo "the clock report stopped without judging the skew"; exit 1; fi
+
+# Clock arrivals of the clock tree stage's estimate against the extraction
+# of the final DEF, at every branch driver and the latest sink of each
+# domain
+clock-estimate: $(BUILD)/final/clock_estimate.rpt
+$(BUILD)/final/clock_estimate.rpt: $(BUILD)/cts/$(TOP).odb $(BUILD)/final/$(TOP)_ss_100C_1v60.spef scripts/clock_estimate.tcl
+	@rm -f $@
+	@ESTIMATE_DB=$(BUILD)/cts/$(TOP).odb ESTIMATE_SPEF=$(BUILD)/final/$(TOP)_ss_100C_1v60.spef ESTIMATE_TABLE=$@ \
+	  BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_estimate.tcl > $(BUILD)/final/clock_estimate.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/clock_estimate.log; echo "clock estimate comparison failed"; rm -f $@; exit 1; }
+	@grep "^clock_estimate: \(insertion\|stage\|values\)" $(BUILD)/final/clock_estimate.log
 
 # Every stage to GDS, then sign-off and the project's own checks on the
 # routed netlist. A checks file of the project adds its targets to
@@ -241,7 +318,8 @@ signoff: layout
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	echo "== own checks"; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) checks checks-bad CHECK_DEPS= HANDOFF_SOURCE=$(BUILD)/final \
-	  CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DEF=$(BUILD)/final/$(TOP).def || status=1; \
+	  CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DEF=$(BUILD)/final/$(TOP).def \
+	  CHECK_SPEF=$(BUILD)/final/$(TOP)_ss_100C_1v60.spef || status=1; \
 	exit $$status
 
 # The record of figures, from the sign-off run of make signoff

@@ -20,11 +20,11 @@ HANDOFF_ENV = HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF) BUILD_DIR=
 
 .PHONY: handoff handoff-check handoff-check-bad handoff-readback handoff-readback-bad pin-table
 
-# Run one step of the hand-off script, in the router unless another command
-# is given, keep its log and stop on a constraint that matches nothing
+# Run one step of the hand-off script in the router, keep its log and stop
+# on a constraint that matches nothing
 define handoff_step
 	@mkdir -p $(HANDOFF)/logs
-	@HANDOFF_STEP=$(1) $(2) HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(HANDOFF_ENV) $(or $(4),$(PNR_RUN)) flow/handoff.tcl > $(HANDOFF)/logs/$(3).log 2>&1 \
+	@HANDOFF_STEP=$(1) $(2) HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$(3).log; echo "handoff: $(3) failed, see $(HANDOFF)/logs/$(3).log"; exit 1; }
 	@$(LOG_EXCERPT) pnr $(HANDOFF)/logs/$(3).log --fail-on $(PNR_REFUSED) > $(HANDOFF)/logs/$(3).messages \
 	  || { cat $(HANDOFF)/logs/$(3).messages; echo "handoff: $(3) refused, see $(HANDOFF)/logs/$(3).log"; exit 1; }
@@ -46,12 +46,10 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_pg.v &: $(HANDOFF_IN
 	@echo "== handoff abstract and netlists"
 	$(call handoff_step,abstract,,abstract)
 
-# Extract each corner from the routed DEF with OpenROAD's extractor, which
-# sign-off also uses. The router's own extractor gave the large clock nets
-# 5 to 20% less capacitance than sign-off's.
-$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_SOURCE)/$(TOP).def $(HANDOFF_INPUTS) flow/setup.tcl
-	@echo "== handoff $* parasitics"
-	$(call handoff_step,extract,HANDOFF_CORNER=$*,spef_$*,$(EXTRACT_RUN))
+# Ship the parasitics that the flow extracted from the routed DEF
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_SOURCE)/$(TOP)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SPEFS)
 	@echo "== handoff $* constraints"
@@ -132,11 +130,5 @@ handoff-check-bad: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS)
 	  echo "the hand-off check failed an abstract without adc_valid, as it must"; \
 	else tail -5 $(HANDOFF)/logs/check_bad.log; echo "the hand-off check stopped without naming adc_valid"; exit 1; fi
 
-# The clock report reads the slow corner's SPEF of the views
-clock-report clock-report-bad: $(HANDOFF_SOURCE)/$(TOP).odb $(HANDOFF)/$(TOP)_ss_100C_1v60.spef
-
-# The final stages write the DEF beside the database
-$(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).odb
-	@test -f $@ || { echo "$@ is missing beside its database"; exit 1; }
-$(BUILD)/eco1/final/$(TOP).def: $(BUILD)/eco1/final/$(TOP).odb
-	@test -f $@ || { echo "$@ is missing beside its database"; exit 1; }
+# The clock report reads the slow corner's extraction of the routed DEF
+clock-report clock-report-bad: $(HANDOFF_SOURCE)/$(TOP).odb $(HANDOFF_SOURCE)/$(TOP)_ss_100C_1v60.spef

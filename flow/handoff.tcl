@@ -16,15 +16,10 @@ set SOURCE_DB $SOURCE_DIR/$DESIGN_NAME.odb
 set STEP $::env(HANDOFF_STEP)
 file mkdir $HANDOFF_DIR/work
 
-# Corners of the views, each with its cell library and extraction rules.
-# The rules are the PDK's minimum, nominal and maximum sets, which sign-off
-# also takes. Each corner is extracted once, and every view, the insertion
-# in the constraints and the clock report read that one SPEF.
-set RULES_DIR $PDK_DIR/libs.tech/openlane
-set CORNERS [dict create \
-  ss_100C_1v60 max \
-  tt_025C_1v80 nom \
-  ff_n40C_1v95 min]
+# Corners of the views, each with its cell library. Each corner was
+# extracted once by the flow, and every view, the insertion in the
+# constraints and the clock report read that one SPEF.
+set CORNERS $EXTRACTION_CORNERS
 set MODES {func shift capture}
 set SRAM_LIB_FILES [lrange $LIB_FILES 1 end]
 proc cell_library {corner} {
@@ -156,30 +151,6 @@ if {$STEP eq "abstract"} {
   write_verilog -remove_cells $physical_only $HANDOFF_DIR/$DESIGN_NAME.v
   write_verilog -include_pwr_gnd -remove_cells $physical_only $HANDOFF_DIR/${DESIGN_NAME}_pg.v
   puts "handoff: wrote the abstract and the netlists of [llength [$block getBTerms]] ports"
-}
-
-if {$STEP eq "extract"} {
-  set corner $::env(HANDOFF_CORNER)
-  set rc [dict get $CORNERS $corner]
-
-  # Read the routed layout from its DEF, since the extractor runs in
-  # OpenROAD, which cannot open the router's database
-  read_lef $TECH_LEF
-  read_lef $SC_LEF
-  foreach lef $ADDITIONAL_LEFS {
-    read_lef $lef
-  }
-  read_def $SOURCE_DIR/$DESIGN_NAME.def
-
-  # Give the cuts sign-off's resistance from the flow setup, because the
-  # technology LEF gives via3 and via4 about a tenth of it or less
-  source [file join [file dirname [info script]] setup.tcl]
-  set_via_resistance
-
-  # Extract the routed wires with the corner's rules
-  extract_parasitics -ext_model_file $RULES_DIR/rules.openrcx.sky130A.$rc.calibre
-  write_spef $HANDOFF_DIR/${DESIGN_NAME}_$corner.spef
-  puts "handoff: wrote the $corner parasitics"
 }
 
 if {$STEP eq "liberty"} {

@@ -101,7 +101,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 estimate_parasitics -placement
-repair_design -case_ports {*}$DESIGN_REPAIR_MARGINS
+repair_design -case_ports -max_wire_length $MAX_WIRE_LENGTH {*}$DESIGN_REPAIR_MARGINS
 
 # Legalize, keeping conb_1 off its neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -57,6 +57,10 @@ for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
   puts "route: $markers markers left"
 }
 
+if {$markers} {
+  error "route: $markers router markers left"
+}
+
 # Fill the rows and join the fill to the supplies
 filler_placement $FILL_CELLS
 global_connect

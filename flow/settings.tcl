@@ -79,6 +79,8 @@ set PIN_SIDES {
 set PLACED_UTILIZATION_MAX 70
 set IO_PLACER_H met3
 set IO_PLACER_V met2
+set PIN_TABLE doc/pins.rst
+set PIN_SIZES {met2 {0.14 0.49} met3 {0.8 0.3}}
 
 # Power grid
 set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -137,49 +139,98 @@ set CLOCK_ROOT_CELLS {
   u_ahb_root_mux.u_cell 8
 }
 set TCK_MATCH_CELL sky130_fd_sc_hd__clkbuf_2
+set ROOT_INVERTER sky130_fd_sc_hd__clkinv_16
 set TRUNK_CELL sky130_fd_sc_hd__clkinv_16
 set TRUNK_SPAN 1600
-set ROOT_SPAN 150
+set ROOT_SPAN 30
 set TRUNK_PATH_Y 60
 set SPINE_REACH 250
 set LANE_REACH 300
 set BRANCH_CELL sky130_fd_sc_hd__clkbuf_16
 set BRANCH_LEAVES 8
-set BRANCH_REACH 700
+set BRANCH_REACH 350
 set SEGMENT_BRANCHES 12
-set FEED_LANES 8
+set FEED_LANES 4
 set LEAF_INVERTER sky130_fd_sc_hd__clkinv_8
-set LEAF_BUFFER sky130_fd_sc_hd__clkbuf_16
-set LEAF_SINKS 20
+set LEAF_BUFFER sky130_fd_sc_hd__clkbuf_8
+set LEAF_SINKS 14
 set LEAF_REACH 120
 set PAD_ROUNDS 6
-set PAD_BELOW_LATEST 0.2
-set DOMAIN_MATCH 0.0
+set PAD_BELOW_LATEST 0.25
+set PAD_ROOM_MARGIN 0.15
+set DOMAIN_MATCH 0.1
 set PAD_CELLS {
   1.0 sky130_fd_sc_hd__clkdlybuf4s50_2
   0.58 sky130_fd_sc_hd__clkdlybuf4s25_2
   0.42 sky130_fd_sc_hd__clkdlybuf4s15_2
   0.22 sky130_fd_sc_hd__clkbuf_2
 }
+set TRIM_ROUNDS 3
+set TRIM_BELOW_LATEST 0.08
+set TRIM_PAD_FACTOR 1.25
+set TRIM_MOVE_MAX 25
 # Sign-off's extraction read slews up to 3% above the flow's on the routed
 # wires, so repairs aim 10% under the slew and capacitance limits
 set DESIGN_REPAIR_MARGINS {-slew_margin 10 -cap_margin 10}
+# A net that crosses a macro column is routed round it, up to twice its
+# straight length, and once routed the repair no longer cuts it: a 750 um
+# test-mode net, routed over 1.6 mm through the phase column's passage, kept
+# 1.07 ns of slew through every ECO round. Nets are therefore cut at 600 um
+# before routing.
+set MAX_WIRE_LENGTH 600
 set HOLD_MARGIN 0.1
 set SETUP_MARGIN 0.1
 
 # Route
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.15 met2 0.2 met3 0 met4 0}
 set GLOBAL_ROUTE_ARGS {-critical_nets_percentage 0}
-set GLOBAL_ROUTE_OVERFLOW_MAX 0
+# The report counts usage over the adjusted capacity, which holds back 15
+# and 20% of met1 and met2 for pin access. One or two edges a track over it
+# came and went with each new placement in channel A's north, with free
+# tracks on every edge, so a few tracks are let through and the route stage
+# fails on any marker that detailed routing leaves.
+set GLOBAL_ROUTE_OVERFLOW_MAX 4
 set ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 set ANTENNA_MARGIN 30
 set ANTENNA_ROUNDS 6
-set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
-set ECO_SETUP_MARGIN 0.0
-set ECO_HOLD_MARGIN 0.05
-set ECO_MAX_TRANSITION 0.9
-set ECO_DESIGN_ARGS {-case_ports -cap_margin 10}
 set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Extraction and routed repair
+# Every routed stage is timed on OpenROAD's extraction of its DEF with the
+# PDK's sign-off rules of each corner and sign-off's cut resistance (ohms a
+# cut), exactly as sign-off extracts the final layout
+set EXTRACTION_RULES_DIR $PDK_DIR/libs.tech/openlane
+set EXTRACTION_CORNERS {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set EXTRACTION_RULES $EXTRACTION_RULES_DIR/rules.openrcx.sky130A.max.calibre
+set VIA_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+# The ECO judges setup at zero and the limits as they stand, on that
+# extraction. Hold must keep a floor, because on the same SPEF the router
+# read hold at ff_n40C_1v95 3 ps above sign-off's timer. The repairs aim
+# above these because the nets that they change are timed on global-route
+# estimates until the next round extracts them: with placement estimates,
+# slews of 1.05 to 1.20 ns against the 1.0 ns limit were left at the far
+# end of the repaired long nets.
+set ECO_ROUNDS 3
+set ECO_HOLD_FLOOR 0.01
+set ECO_SETUP_MARGIN 0.05
+set ECO_HOLD_MARGIN 0.05
+set ECO_DESIGN_ARGS {-slew_margin 10 -cap_margin 10}
+
+# Wire values proposed for the placement estimates, in pF and kohm per um,
+# over the platform's. They were fitted to OpenROAD's extraction of a routed
+# layout at ss_100C_1v60: signal nets by the ratio of all extracted to all
+# estimated totals, and met3 and met4, which price the clock trunk and
+# branch nets, by the late clock arrival at every branch driver and at the
+# latest sink of each domain. There they read the arrivals 0 ps early on
+# the mean, between 54 ps early and 50 ps late, where the router's forecast
+# from the rules file reads them 58 ps early on the mean and up to 208 ps
+# early. The stages still estimate by that forecast (estimate_rules), and
+# scripts/clock_estimate.tcl compares both with the routed arrivals.
+set ESTIMATE_SIGNAL_RC {2.027e-4 1.290e-3}
+set ESTIMATE_LAYER_RC {
+  met3 {1.946e-4 4.527e-4}
+  met4 {1.904e-4 2.892e-4}
+}
 
 # Spare cells
 set SPARE_PREFIX spare

@@ -12,13 +12,6 @@ source [file join [file dirname [info script]] checks.tcl]
 # Take the router's own steps from the tool folder
 source [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
 
-# Take the wire values from the kit's sign-off rules at maximum RC, and the
-# cut resistance that sign-off gives the vias. The platform's rules read
-# about half of sign-off's capacitance. The fast corner gets the same
-# values, since estimates and repairs take one set of rules.
-set EXTRACTION_RULES $PDK_DIR/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set VIA_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-
 # Read the slow corner, the SRAM views with it, and the fast corner too for
 # the stages that repair hold
 if {[info exists ::FLOW_CORNERS] && $::FLOW_CORNERS} {
@@ -35,11 +28,12 @@ if {[info exists ::FLOW_CORNERS] && $::FLOW_CORNERS} {
   }
 }
 
-# Read the constraints and the wire values of the kit
+# Read the constraints and the wire values of the kit. The router's
+# estimates then foretell the slow corner's extraction from its rules file.
 proc read_constraints {} {
   read_sdc $::SDC_FILE
   source $::RC_FILE
-  set_extraction_rules_file -flow $::EXTRACTION_RULES
+  estimate_rules $::EXTRACTION_RULES
   set_dont_use $::DONT_USE_CELLS
 }
 
@@ -74,8 +68,42 @@ proc read_all_modes {} {
   set_propagated_clock [all_clocks]
   set_mode func
   source $::RC_FILE
-  set_extraction_rules_file -flow $::EXTRACTION_RULES
+  estimate_rules $::EXTRACTION_RULES
   set_dont_use $::DONT_USE_CELLS
+}
+
+# Read the parasitics that were extracted from a stage's DEF, each corner's
+# into the scenes of every mode at that corner, and stop where a net that
+# drives a pin has none
+set SCENE_CORNERS {slow ss_100C_1v60 fast ff_n40C_1v95}
+proc read_extracted {stage} {
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    set corner [dict get $::SCENE_CORNERS [lindex [split $name _] end]]
+    read_spef -corner $name $::BUILD_DIR/$stage/${::DESIGN_NAME}_$corner.spef
+  }
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set block [ord::get_db_block]
+  set missing {}
+  foreach line [split $annotation "\n"] {
+    set name [string map {\\ ""} [string trim $line]]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set term [$block findITerm $name]
+    if {$term eq "NULL"} {
+      set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL"} {
+      lappend missing $name
+    } elseif {[$term getNet] ne "NULL"
+        && [llength [[$term getNet] getITerms]] + [llength [[$term getNet] getBTerms]] > 1} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] driven nets of $stage have no parasitics, [lrange $missing 0 9]"
+  }
 }
 
 # Give the cuts sign-off's resistance, in ohms a cut

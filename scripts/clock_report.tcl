@@ -14,7 +14,7 @@ set roots {
   ahb u_ahb_root_mux.u_cell
 }
 
-# Time the routed database with the parasitics that the hand-off ships
+# Time the routed database on the parasitics extracted from its DEF
 source [file join [file dirname [info script]] .. flow setup.tcl]
 read_db $db_file
 set ::clock_tree_built 1

@@ -62,7 +62,8 @@ max = 331
 figure = "nets_rerouted"
 max = 1000
 
-# The patched bench must fail on release 1.0's RTL
+# The patched bench must fail on release 1.0's RTL, which rtl/ holds only
+# at the commits of releases 1.0 and 1.1
 [[fault]]
 name = "release_1_0_rtl"
 build = "cp rtl/kcal_regs.sv rtl/kcal_ahb.sv build/eco1/src/rtl/"

@@ -1,0 +1,178 @@
+# Clock padding on the routed wires
+
+set FLOW_CORNERS 1
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+read_stage route
+set_propagated_clock [all_clocks]
+
+# Time the clock tree on sign-off's extraction of the routed layout
+read_spef -corner slow $BUILD_DIR/route/${DESIGN_NAME}_ss_100C_1v60.spef
+source [file join [file dirname [info script]] clock_pad.tcl]
+
+set block [ord::get_db_block]
+set branch_drivers {}
+set branch_domains {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_branch_([a-z]+)_\d+$} [$inst getName] -> domain]} {
+    lappend branch_drivers [$inst getName]
+    dict set branch_domains [$inst getName] $domain
+  }
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Report every branch as extracted, then add delay cells ahead of each
+# branch driver that is still early. A branch that already has one gets
+# the new cell behind it, so that only the short net to its driver
+# changes. Otherwise the new cell stands at the driver and the trunk span
+# is routed again to reach it.
+proc write_spreads {file_name} {
+  set spreads [measure_branches]
+  set targets [domain_targets $spreads]
+  set report [open $file_name w]
+  puts $report [format "%-24s %-5s %9s %9s %9s %s" branch domain earliest latest target padded]
+  dict for {branch spread} $spreads {
+    set pads [llength [get_cells -quiet ${branch}_pad*]]
+    puts $report [format "%-24s %-5s %9.3f %9.3f %9.3f %d" $branch [dict get $::branch_domains $branch] \
+      {*}$spread [dict get $targets [dict get $::branch_domains $branch]] $pads]
+  }
+  close $report
+  list $spreads $targets
+}
+
+file mkdir $BUILD_DIR/trim
+lassign [write_spreads $BUILD_DIR/trim/before.rpt] spreads targets
+remove_fillers
+global_route -start_incremental
+set added 0
+set rerouted {}
+# Never route again the span that carries a domain's latest branch
+set held_spans {}
+dict for {domain target} $targets {
+  set latest_branch ""
+  dict for {branch spread} $spreads {
+    if {[dict get $branch_domains $branch] eq $domain
+        && ($latest_branch eq "" || [lindex $spread 1] > [lindex [dict get $spreads $latest_branch] 1])} {
+      set latest_branch $branch
+    }
+  }
+  set net [[[$block findInst $latest_branch] findITerm A] getNet]
+  while {[string match ${latest_branch}_pad* [[[$net getFirstOutput] getInst] getName]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  lappend held_spans [$net getName]
+}
+
+for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
+  set padded 0
+  dict for {branch spread} $spreads {
+    set branch_inst [$block findInst $branch]
+    set input [[$branch_inst findITerm A] getNet]
+    set driver [[$input getFirstOutput] getInst]
+    set room [pad_room $spread [dict get $targets [dict get $branch_domains $branch]] $TRIM_BELOW_LATEST 0.0]
+    foreach {least cell} $PAD_CELLS {
+      if {$room > $least * $TRIM_PAD_FACTOR} {
+        set cells [list $branch]
+        if {[string match ${branch}_pad* [$driver getName]]} {
+          lappend cells [$driver getName]
+        } elseif {[$input getName] in $held_spans} {
+          break
+        } else {
+          lappend rerouted [$input getName]
+        }
+        unset_dont_touch [get_cells $cells]
+        unset_dont_touch [get_nets [$input getName]]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $branch/A] \
+          -buffer_name ${branch}_pad_trim -net_name ${branch}_pad_trim_in
+        set pad [[[[$branch_inst findITerm A] getNet] getFirstOutput] getInst]
+        $pad setLocation {*}[$branch_inst getLocation]
+        $pad setPlacementStatus PLACED
+        set_dont_touch [get_cells [concat $cells [list [$pad getName]]]]
+        set_dont_touch [get_nets [$input getName]]
+        incr padded
+        break
+      }
+    }
+  }
+  incr added $padded
+  puts "trim: round $round, $padded delay cells added"
+  if {!$padded} {
+    break
+  }
+
+  # The new cells' nets are a cell apart; time them without wires
+  set spreads [measure_branches]
+  set targets [domain_targets $spreads]
+}
+
+# Legalize only the new cells, then route their nets
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      incr moved
+    }
+    continue
+  }
+
+  # A delay cell placed away from its branch driver would drive a wire
+  if {![regexp {_pad_trim\d*$} $name]} {
+    continue
+  }
+  set branch_inst [$block findInst [regsub {_pad_trim\d*$} $name ""]]
+  set distance [expr {abs([lindex [$inst getLocation] 0] - [lindex [$branch_inst getLocation] 0])
+    + abs([lindex [$inst getLocation] 1] - [lindex [$branch_inst getLocation] 1])}]
+  if {$distance > [ord::microns_to_dbu $TRIM_MOVE_MAX]} {
+    error "trim: $name stands [ord::dbu_to_microns $distance] um from its branch driver"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {$moved} {
+  error "trim: $moved cells of the routed layout moved"
+}
+foreach net_name [lsort -unique $rerouted] {
+  set net [$block findNet $net_name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "trim: [llength [lsort -unique $rerouted]] trunk spans routed again"
+puts "trim: $added delay cells added in all"
+global_route -end_incremental
+if {$added} {
+  detailed_route -output_drc $BUILD_DIR/trim/drc.rpt -verbose 1
+  set markers [route_mend]
+  puts "trim: $markers markers left"
+  if {$markers} {
+    error "trim: $markers router markers left"
+  }
+}
+filler_placement $FILL_CELLS
+global_connect
+check_supplies
+set antennas [check_antennas -report_file $BUILD_DIR/trim/antenna.rpt]
+if {$antennas} {
+  error "trim: $antennas nets break an antenna rule"
+}
+
+write_stage trim 1
