@@ -19,12 +19,18 @@ read_extracted $stage
 file mkdir $BUILD_DIR/eco
 set block [ord::get_db_block]
 
-# Count the slew and load misses, and list them in the round's report
-proc limit_misses {report} {
+# Count the slew and load misses, list them in the round's report, and
+# keep the nets that they are on
+set slow_nets {}
+proc limit_misses {report {list_name slow_nets}} {
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   foreach line [split $limits "\n"] {
     if {[string match "*VIOLATED*" $line]} {
       puts $report "  $line"
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {[llength $pin]} {
+        lappend ::$list_name [get_full_name [get_nets -of_objects $pin]]
+      }
     }
   }
   regexp -all -line {VIOLATED} $limits
@@ -93,7 +99,10 @@ foreach mode {func capture shift} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 set_mode func
-set test_misses [limit_misses $report]
+set test_nets {}
+set test_misses [limit_misses $report test_nets]
+set test_nets [lmap net_name $test_nets {expr {$net_name in $slow_nets ? [continue] : $net_name}}]
+lappend slow_nets {*}$test_nets
 puts $report "test_tree_limit_misses $test_misses"
 close $report
 puts "eco: round $round, $test_misses limit misses on the test trees"
@@ -156,6 +165,35 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: round $round, $changed cells new or changed"
+
+# Route the nets that missed their slew or load limit in the last round too
+# on met3 and met4, and those of the test trees at once, since their timing
+# does not count. A net that crosses a macro column is routed round it, and
+# the repair does not cut a routed net for its length, so a lower layer's
+# resistance is what is left to take off.
+set slow_file [open $BUILD_DIR/eco/slow_nets_$round.txt w]
+puts $slow_file [join [lsort -unique $slow_nets] "\n"]
+close $slow_file
+set earlier {}
+if {[file exists $BUILD_DIR/eco/slow_nets_[expr {$round - 1}].txt]} {
+  set earlier_file [open $BUILD_DIR/eco/slow_nets_[expr {$round - 1}].txt]
+  set earlier [split [string trim [read $earlier_file]] "\n"]
+  close $earlier_file
+}
+set lifted 0
+foreach net_name [lsort -unique $slow_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+      || ($net_name ni $earlier && $net_name ni $test_nets)} {
+    continue
+  }
+  net_layers $net_name met3-met4
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr lifted
+}
+puts "eco: round $round, $lifted nets that miss a limit routed again on met3 and met4"
 
 # Route the changes, then repair the antennas that they break
 global_route -end_incremental

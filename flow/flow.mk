@@ -208,7 +208,7 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/trim/$(TOP).odb FORCE
 	$(call content_stamp,$(BUILD)/trim/$(TOP).odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON))
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	@echo "== eco"
-	@rm -f $@ $(BUILD)/eco/verdict.txt $(BUILD)/eco/round_*.rpt
+	@rm -f $@ $(BUILD)/eco/verdict.txt $(BUILD)/eco/round_*.rpt $(BUILD)/eco/slow_nets_*.txt
 	@# make -n runs a line that calls make, so the rounds check for a dry run
 	@if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then echo "eco: rounds left out of a dry run"; exit 0; fi; \
 	start=$$(date +%s); stage=trim; round=1; : > $(BUILD)/eco/eco.log; \

@@ -210,11 +210,14 @@ set VIA_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # estimates until the next round extracts them: with placement estimates,
 # slews of 1.05 to 1.20 ns against the 1.0 ns limit were left at the far
 # end of the repaired long nets.
-set ECO_ROUNDS 3
+set ECO_ROUNDS 6
 set ECO_HOLD_FLOOR 0.01
 set ECO_SETUP_MARGIN 0.05
 set ECO_HOLD_MARGIN 0.05
-set ECO_DESIGN_ARGS {-slew_margin 10 -cap_margin 10}
+# The repairs aim 20% under the slew and load limits, since the nets that
+# they add are timed on global routes, and those of release 1.2 came out of
+# detailed routing up to 0.4 ns slower than estimated
+set ECO_DESIGN_ARGS {-slew_margin 20 -cap_margin 20}
 
 # Wire values proposed for the placement estimates, in pF and kohm per um,
 # over the platform's. They were fitted to OpenROAD's extraction of a routed

@@ -163,3 +163,39 @@ estimates.
      - 0
      - 0 router, 0 KLayout
      - 521,095 (46,273 cells)
+   * - :doc:`clock-3`
+     - ``36912cf`` and working tree
+     - where ``clk_core``'s insertion goes on sign-off's extraction; first new tree (3.381 ns, skew 0.587 ns)
+     - not timed
+     -
+     -
+     - 0
+     - not run
+     -
+   * - :doc:`clock-4`
+     - ``36912cf`` and working tree
+     - padding on every sink, then again on the routed extraction (3.458 ns, skew 0.454 ns)
+     - not timed
+     -
+     -
+     - 0
+     - 0 router
+     -
+   * - :doc:`spares-1`
+     - ``36912cf`` and working tree
+     - first layout with spare cells; equivalence and nine sign-off checks (PASS)
+     - +0.720
+     - 0
+     - +0.089
+     - 0
+     - 0 router, 0 KLayout
+     - 518,624 (45,877 cells)
+   * - :doc:`clock-5`
+     - ``8841095`` and working tree
+     - leaves of 14 sinks, spare cells, an inverter at each root (3.252 ns routed before the trim)
+     - not timed
+     -
+     -
+     -
+     - 0 router
+     -
