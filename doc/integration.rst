@@ -49,27 +49,26 @@ All four clocks enter on the west edge near the southwest corner, beside the
 chip's clock generator (see the pin table below). Each clock pin drives one
 ``clkbuf_16``. ``clk_smp`` and ``clk_core`` then pass their capture
 controller, a clock gate and the root mux, and ``hclk`` passes its root mux,
-which selects ``tck`` in the test modes. The trees below the roots are
-balanced to one latest branch across the three domains, so that ``tck``
-reaches every register at nearly the same time in shift. The chip must
+which selects ``tck`` in the test modes. An inverter at each root drives
+its tree, and each domain's tree is balanced to within 0.1 ns of the latest
+register of all three, so that ``tck`` reaches every register at nearly the
+same time in shift. The chip must
 balance its own registers on each interface to the block's mean insertion,
 which is also the point that the port budgets count from.
 
 Every insertion figure of the block on this page, apart from sign-off's own
 in parentheses, comes from one extraction, the SPEF that the hand-off ships
-for each corner (``kcal_CORNER.spef``). It is extracted from the routed DEF
-by OpenROAD's extractor, which sign-off also uses, with the PDK's rules for
-that corner and sign-off's via resistance. ``make clock-report`` reads the
-one of ``ss_100C_1v60``.
+for each corner (``kcal_CORNER.spef``). The flow extracts it from the final
+DEF with OpenROAD's extractor, which sign-off also uses, with the PDK's
+rules for that corner and sign-off's via resistance. ``make clock-report``
+reads the one of ``ss_100C_1v60``.
 
 The first table gives the latest clock pin of each domain, SRAM clock pins
 included, and the skew between the earliest and the latest pin. Each pin's
 arrival is the late one, with the 5% clock derate. The figures are from
-``make clock-report`` on release 1.1's layout in its release run
-(``runs/release-2``), and the limits are 3.5 ns of insertion and 0.6 ns of
-skew. ``clk_core`` misses the insertion limit by 0.058 ns in ``func`` and
-``capture``, so ``make clock-report`` fails. Release 1.0's layout reads the
-same within 4 ps (``runs/handoff-2``).
+``make clock-report`` on release 1.2's layout in its release run
+(``runs/release-3``). The limits are 3.5 ns of insertion and 0.6 ns of
+skew, and the plan's budget is 3.35 ns and 0.50 ns.
 
 .. list-table::
    :header-rows: 1
@@ -81,39 +80,42 @@ same within 4 ps (``runs/handoff-2``).
      - skew (ns)
    * - ``func``, ``capture``
      - ``clk_smp``
-     - 5,352
-     - 3.279
-     - 0.396
+     - 5,362
+     - 3.108
+     - 0.392
    * - ``func``, ``capture``
      - ``clk_core``
-     - 2,701
-     - 3.558 (over 3.5)
-     - 0.568
+     - 2,713
+     - 3.203
+     - 0.361
    * - ``func``
      - ``hclk``
-     - 384
-     - 3.332
-     - 0.302
+     - 388
+     - 2.977
+     - 0.202
    * - ``capture``
      - ``hclk`` flops on ``tck``
-     - 384
-     - 3.345
-     - 0.302
+     - 388
+     - 3.001
+     - 0.202
    * - ``shift``
      - ``clk_smp`` tree on ``tck``
-     - 5,352
-     - 3.206
-     - 0.396
+     - 5,362
+     - 3.042
+     - 0.392
    * - ``shift``
      - ``clk_core`` tree on ``tck``
-     - 2,701
-     - 3.489
-     - 0.569
+     - 2,713
+     - 3.145
+     - 0.361
    * - ``shift``
      - ``hclk`` tree on ``tck``
-     - 384
-     - 3.345
-     - 0.302
+     - 388
+     - 3.001
+     - 0.202
+
+The register counts include the spare flops (plan, Spare cells), which
+hang on the trees like any other register.
 
 The second table gives the mean insertion to the registers by corner, from
 the header of each mode's ``kcal_MODE.sdc``. Macros and clock gates are left
@@ -133,49 +135,43 @@ parentheses.
      - ff_n40C_1v95 (ns)
    * - ``clk_smp``
      - ``func``, ``capture``
-     - 2.940 (2.939)
-     - 1.642 (1.642)
-     - 1.105 (1.105)
+     - 2.742 (2.741)
+     - 1.533 (1.532)
+     - 1.036 (1.036)
    * - ``clk_core``
      - ``func``, ``capture``
-     - 3.128 (3.129)
-     - 1.771 (1.771)
-     - 1.203 (1.203)
+     - 2.857 (2.856)
+     - 1.611 (1.611)
+     - 1.099 (1.100)
    * - ``hclk``
      - ``func``
-     - 3.030 (3.028)
-     - 1.697 (1.697)
-     - 1.143 (1.142)
+     - 2.749 (2.748)
+     - 1.553 (1.553)
+     - 1.056 (1.056)
    * - ``tck``
      - ``capture`` (``hclk`` flops)
-     - 3.041 (3.040)
-     - 1.704 (1.704)
-     - 1.146 (1.146)
+     - 2.772 (2.770)
+     - 1.567 (1.566)
+     - 1.064 (1.064)
    * - ``tck``
      - ``shift`` (every register)
-     - 2.943 (2.943)
-     - 1.673 (1.673)
-     - 1.136 (1.136)
+     - 2.725 (2.724)
+     - 1.551 (1.551)
+     - 1.059 (1.059)
 
 In ``shift`` five controller flops at each fast root stay on ``clk_smp`` and
-``clk_core`` (0.28 ns at ss), and no other register does.
+``clk_core`` (0.27 ns at ss), and no other register does.
 
 The two tables differ in what they measure, not in their parasitics. The
-latest register of ``clk_core`` (``u_core.u_divider.stage_remainder[76]``)
-lies 3.388 ns from the port midway between early and late, and 3.558 ns
-late, which is 5% more. The latest pin of ``clk_smp`` and ``hclk`` is a
-register too, and the SRAM clock pins arrive earlier.
+latest register of ``clk_core`` lies 3.051 ns from the port midway between
+early and late, and 3.203 ns late, which is 5% more.
 
 The hand-off's means agree with sign-off's within 2 ps at every corner. Its
-SPEF of each corner is the same as sign-off's apart from the date line,
-because both extract the same DEF with the same extractor, rules and via
-resistance. The 1 to 2 ps that remain come from the timing runs, not from
-the parasitics, and the budgets of ``kcal_MODE.sdc`` count from the mean
-that sign-off measures. The ``clk_core`` insertion of 3.558 ns in ``func``
-and ``capture`` misses the 3.5 ns target and stays open
-(``runs/handoff-2``). The router's own extractor, which the hand-off used
-before, put the same pin at 3.436 ns, because it gives the clock trunks,
-spines and lanes 5 to 20% less capacitance than OpenROAD's extractor.
+SPEF of each corner is the one that the flow extracted from the final DEF,
+the same as sign-off's apart from the date line, because both extract the
+same DEF with the same extractor, rules and via resistance. The 1 to 2 ps
+that remain come from the timing runs, not from the parasitics, and the
+budgets of ``kcal_MODE.sdc`` count from the mean that sign-off measures.
 
 Pins
 ----
@@ -309,18 +305,19 @@ cells and on the ECO method say what they hold and how a fix uses them.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 into ``build/eco1/handoff``
-from the ECO's database (``build/eco1/final/kcal.odb``, ``kcal.def``,
-``kcal.gds`` and ``kcal.v``), then reads each of them back as a chip top
-would. ``make -j3 handoff THREADS=1`` writes the corners and modes side by
-side, in under three minutes. To hand off another routed database, name its
-folder, which must hold the same four files. The views then go to a
-``handoff`` folder beside it, for release 1.0:
+``make handoff`` writes the views of release 1.2 into ``build/handoff``
+from the final database (``build/final/kcal.odb``, ``kcal.def``,
+``kcal.gds``, ``kcal.v`` and the SPEF of each corner that the flow
+extracted from the DEF), then reads each of them back as a chip top would.
+``make -j3 handoff THREADS=2`` writes the corners and modes side by side,
+in under three minutes. To hand off another routed database, name its
+folder, which must hold the same files. The views then go to a ``handoff``
+folder beside it, for example for an ECO's layout:
 
 ::
 
-   make handoff HANDOFF_SOURCE=build/final    # writes build/handoff
-   make clock-report HANDOFF_SOURCE=build/final
+   make handoff HANDOFF_SOURCE=build/eco1/final    # writes build/eco1/handoff
+   make clock-report HANDOFF_SOURCE=build/eco1/final
 
 .. list-table::
    :header-rows: 1

@@ -944,11 +944,12 @@ while a gate or residual rejection is a quality event that it can count
 later. Bit 1 keeps its meaning, so firmware that knows only bits 0 and 1 sees
 no change. ``ID`` reads 0x4B43_0101.
 
-The change is made as an ECO on the routed database of release 1.0, which
-stays as it is: its RTL, scripts and settings are not edited, and ``make``
-still rebuilds it. The RTL and testbench changes are patches in ``eco/``,
-applied to a copy in the build folder (``make eco1-src``). The ECO stage
-(``make eco1``) then works as follows.
+Release 1.1 made the change as an ECO on the routed database of release
+1.0, which stayed as it was. Its RTL and testbench changes were patches,
+now kept in ``eco/rev1.1`` with the ECO's sign-off configuration, applied
+to a copy in the build folder (``make eco1-src``). From release 1.2 the
+RTL and testbench of record hold revision 1.1, and the layout is built from
+them. The ECO stage of release 1.1 (``make eco1``) worked as follows.
 
 #. The patched copy is synthesized with the release's script and settings.
 #. The two syntheses are compared register by register. A register differs
