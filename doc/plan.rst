@@ -639,14 +639,14 @@ that stands for the clock gate, so that shift and capture see about the
 same insertion as func.
 
 The insertion budget of the latest ``clk_core`` pin, at ``ss_100C_1v60``
-on sign-off's extraction with the late 5% derate, is given below. Load is
-the capacitance that the stage drives, slew the transition at its input,
-and delay includes the wire to the next stage. The path runs east along the
-spine to channel B and north and east along the lane above ``g_map[1]`` to
-the divider (``u_core.u_divider.stage_quotient[18]``, layout of
-``runs/clock-5``).
+on sign-off's extraction with the late 5% derate, is given below for
+release 1.2's layout (``runs/release-3``). Load is the capacitance that the
+stage drives, slew the transition at its input, and delay includes the wire
+to the next stage. The path runs east along the spine to channel B, north
+up the channel and east in the gap above ``g_map[1]`` to the map writer
+(``u_core.u_map_wr.captured[43]``).
 
-.. list-table:: ``clk_core`` to the latest divider register
+.. list-table:: ``clk_core`` to the latest map writer register
    :header-rows: 1
 
    * - stage
@@ -657,53 +657,59 @@ the divider (``u_core.u_divider.stage_quotient[18]``, layout of
    * - clock pin and port buffer
      - ``clkbuf_16``
      - 0.025
-     - 0.08
+     - 0.07
      - 0.29
    * - clock gate
      - ``sdlclkp_4``
      - 0.007
      - 0.07
-     - 0.32
-   * - root mux, four first nodes
+     - 0.31
+   * - root mux
      - ``mux2_8``
-     - 0.18
+     - 0.042
      - 0.08
-     - 0.64
+     - 0.38
+   * - root inverter, four first nodes
+     - ``clkinv_16``
+     - 0.157
+     - 0.15
+     - 0.23
    * - feeder, 1.5 mm to channel B and four nodes there
      - ``clkinv_16``
-     - 0.45
-     - 0.46
-     - 0.67
-   * - lane, north up channel B
+     - 0.469
+     - 0.18
+     - 0.50
+   * - lane, first span up channel B
      - ``clkinv_16``
-     - 0.22
-     - 0.57
-     - 0.48
-   * - lane, east above ``g_map[1]``
+     - 0.194
+     - 0.54
+     - 0.44
+   * - lane, second span east in the gap above ``g_map[1]``
      - ``clkinv_16``
-     - 0.21
+     - 0.195
+     - 0.29
      - 0.32
-     - 0.36
-   * - branch, 4 leaves
+   * - branch, 8 leaves
      - ``clkbuf_16``
-     - 0.12
-     - 0.26
-     - 0.47
-   * - leaf
-     - ``clkinv_8``
-     - 0.026
-     - 0.15
-     - 0.13
+     - 0.099
+     - 0.23
+     - 0.41
+   * - leaf, 7 sinks
+     - ``clkbuf_8``
+     - 0.029
+     - 0.18
+     - 0.32
    * - total
      -
      -
      -
-     - 3.35
+     - 3.20
 
 The budget for every domain in every mode is 3.35 ns of insertion and
 0.50 ns of skew, macro clock pins included, against the limits of 3.5 ns and
 0.6 ns. The margin is for a later ECO or the new placement of a leaf, which
-moved the latest pin by up to 0.1 ns in the trials. ``clk_smp`` has the same
+moved the latest pin by up to 0.1 ns in the trials (``runs/clock-5``).
+Release 1.2 reads 3.20 ns and 0.39 ns at most. ``clk_smp`` has the same
 stages with a feeder to channel A, and ``hclk`` has no clock gate and is
 padded to the latest of the other domains. In shift the ``tck`` port buffer
 and the gate's stand-in take the place of the port buffer and the gate, and

@@ -196,6 +196,24 @@ estimates.
      - not timed
      -
      -
-     -
+     - 0
      - 0 router
      -
+   * - :doc:`extract-1`
+     - ``36912cf`` and working tree
+     - routed stages on OpenROAD's extraction, the flow's clock figures against sign-off's (0 ps apart), fitted clock wire values
+     - +0.885 (slack, clocks, electrical only)
+     - 0
+     - +0.059
+     - 0
+     - not run
+     -
+   * - :doc:`release-3`
+     - ``5dfad8a``
+     - release 1.2: clean checkout to GDS, sign-off with release bars, own checks (clock report passes), hand-off views
+     - +0.338 (all modes)
+     - 0
+     - +0.033 (all modes and corners)
+     - 1 over the adjusted capacity, none physical
+     - 0 router, 0 KLayout
+     - 516,527 (46,017 cells)
