@@ -179,7 +179,7 @@ and the bad abstract failed as they must.
 Not run
 -------
 
-CI (``.ci/run``) ran on a clean checkout of ``3997169`` with an empty
-``HOME`` and without the locked limits beside it, and passed in 602 s;
-CINOTE. No DRC or LVS was run on the hand-off GDS beyond sign-off's on the
+CI (``.ci/run``) ran on clean checkouts with an empty ``HOME`` and without
+the locked limits beside them, and passed in 602 s on ``3997169`` and in
+570 s on ``3ca12ba``, the release commit. No DRC or LVS was run on the hand-off GDS beyond sign-off's on the
 final GDS, which is the same file.

@@ -11,7 +11,7 @@ level, `kcal`.
 
 ![release 1.2 layout](runs/route-7.png)
 
-**Release 1.2** is the commit that carries this README. It rebuilds the layout from the
+**Release 1.2** is commit `3ca12ba`. It rebuilds the layout from the
 committed RTL, which now holds revision 1.1 of the specification (an
 interrupt bit for overruns and `ID` 0x4B43_0101), with a clock tree built
 to a budget of 3.35 ns and 0.50 ns, 13 groups of spare cells for
@@ -19,9 +19,10 @@ metal-only fixes, and every routed stage timed on sign-off's own
 extraction. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
 commit `5dfad8a` with an empty `build/` gave **SIGNOFF PASS**, and every
 check of the project's own passed, `make clock-report` included
-([release-3](runs/release-3.rst)). Later commits change only the records,
-the documents, this README and `signoff/pending`, which no longer holds the
-clock insertion row. Nothing is open.
+([release-3](runs/release-3.rst)). The release commit differs from
+`5dfad8a` only in the records, the documents and this README, and in
+removing `signoff/pending`, whose one row, the clock insertion, is met.
+Nothing is open.
 
 **Release 1.1** is commit `f40db4f` and **release 1.0** is commit
 `ef6b293`. Both still rebuild from their commits:
