@@ -11,6 +11,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 .PHONY: help test check-lock bench bench-ci signoff-early signoff clean
 

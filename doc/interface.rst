@@ -231,7 +231,7 @@ other size gets an ERROR. Bursts are served beat by beat.
 
    * - access
      - wait states
-   * - write to an ``hclk`` register
+   * - write to an ``hclk`` register, ``IRQ_SET`` included
      - 0
    * - write to a ``clk_smp`` or ``clk_core`` register
      - until the crossing returns, about 8 to 12
@@ -312,9 +312,10 @@ read-only register are ignored with OKAY.
    * - 0x0000
      - ``ID``
      - R
-     - 0x4B43_0101
+     - 0x4B43_0102
      - 31:16 block code 0x4B43, 15:8 major and 7:0 minor revision of this
-       page (release 1.0 reads 0x4B43_0100)
+       page (see Revisions: releases 1.1 and 1.2 read 0x4B43_0101, release
+       1.0 0x4B43_0100)
    * - 0x0004
      - ``STATUS``
      - R
@@ -356,11 +357,18 @@ read-only register are ignored with OKAY.
      - R, write clears
      - 0
      - 15:0 sweeps rejected by an overrun
+   * - 0x0024
+     - ``IRQ_SET``
+     - W, reads 0
+     - 0
+     - 0 to 2: a 1 sets the same bit of ``IRQ_STATUS``, a 0 leaves it (not
+       before revision 1.2)
    * - 0x0040
      - ``CTRL``
      - RW
      - 0
-     - 0 ``enable``
+     - 0 ``enable``; 1 ``irq_mask`` (not before revision 1.2), held in
+       ``hclk``, see below
    * - 0x0044
      - ``WINDOW_START``
      - RW
@@ -424,8 +432,13 @@ read-only register are ignored with OKAY.
      - 0
      - 22:0 largest residual magnitude of the last residual pass
 
-``ahb_irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. Each counter
-stops at 0xFFFF.
+``ahb_irq`` is a register in ``hclk``. At each ``hclk`` edge it takes 1 if
+``IRQ_STATUS & IRQ_ENABLE`` is not zero and ``CTRL.irq_mask`` is 0, from the
+values that the three registers held before that edge, so it follows them
+one cycle later. While ``irq_mask`` is 1, ``ahb_irq`` stays 0 and
+``IRQ_STATUS`` still records every event; one cycle after ``irq_mask``
+returns to 0, ``ahb_irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` again. Each
+counter stops at 0xFFFF.
 
 ``STATUS.idle`` is 1 when ``CTRL.enable`` is 0, no window, fit, conversion
 or result is pending in ``clk_smp``, and ``clk_core`` is not building a map.
@@ -442,6 +455,24 @@ by a gate or residual rejection or an abort. An overrun also sets bit 1, as
 every rejection does, so firmware that knows only bits 0 and 1 sees no
 change. Bits 0 to 2 are cleared by writing 1 and enabled into ``ahb_irq`` by
 the same bits of ``IRQ_ENABLE``.
+
+Writing 1 to bit ``n`` of ``IRQ_SET`` sets ``IRQ_STATUS`` bit ``n`` (``n`` = 0
+to 2), as an event of that kind would, so that firmware can test its handler
+and the interrupt wiring without running sweeps. The write takes effect at
+the same edge as every ``hclk`` register write, the end of the cycle after
+its data phase, and a read of ``IRQ_STATUS`` right behind it sees the bit. It
+changes no counter and no other bit, and is served whatever state the
+``clk_smp`` and ``clk_core`` domains are in. Bits of ``IRQ_SET`` that the
+table does not name are ignored; a read returns 0 with one wait state.
+
+``CTRL.irq_mask`` lives in ``hclk``, while ``CTRL.enable`` lives in
+``clk_smp``. A ``CTRL`` write is carried to ``clk_smp`` as before, and
+``irq_mask`` takes bit 1 of its data at the edge at which the write completes
+with OKAY (the edge at which ``ahb_hreadyout`` rises). A ``CTRL`` write that
+ends with ERROR, because ``clk_smp`` is in reset, leaves ``irq_mask`` as it
+was. A ``CTRL`` read returns ``enable`` from ``clk_smp`` and ``irq_mask``
+from ``hclk``. Only ``ahb_hresetn`` resets ``irq_mask``; resets of
+``clk_smp`` and ``clk_core`` keep it.
 
 The ``clk_smp`` registers from ``WINDOW_START`` to ``D`` are read and written
 in a pending copy, which the sweep takes over at its marker (:doc:`plan`,
@@ -481,6 +512,34 @@ Requests that meet
      - the bit stays set until it is cleared by writing 1 or by
        ``ahb_hresetn``; a peer reset makes no overrun (work dropped by a reset
        is counted as aborted)
+   * - ``IRQ_SET`` bit ``n`` written against an event that sets bit ``n``
+       in the same cycle
+     - the bit is set; the event is counted as usual
+   * - ``IRQ_SET`` bit ``n`` written while ``IRQ_ENABLE`` bit ``n`` is 0
+     - ``IRQ_STATUS`` bit ``n`` is set and ``ahb_irq`` does not rise for it;
+       it rises one cycle after the bit is enabled, unless cleared first
+   * - ``IRQ_SET`` written while ``CTRL.irq_mask`` is 1
+     - ``IRQ_STATUS`` is set and ``ahb_irq`` stays 0; it rises one cycle
+       after ``irq_mask`` returns to 0 if the bit is set and enabled then
+   * - ``IRQ_SET`` written while ``smp_rst_n`` or ``core_rst_n`` holds its
+       domain in reset, or in the first cycle after that reset ends
+     - served with no wait state, and the bit is set; neither reset clears
+       ``IRQ_STATUS`` or ``irq_mask``
+   * - ``IRQ_SET`` written while ``ahb_hresetn`` is 0, or in the cycle in
+       which it asserts
+     - lost: the reset holds ``IRQ_STATUS`` at 0 and the slave takes no
+       transfer
+   * - ``IRQ_SET`` written in the first cycle after ``ahb_hresetn`` is
+       released
+     - served, like the first transfer after every release: the bit is set
+       at the end of the cycle after the data phase
+   * - ``CTRL`` written with ``irq_mask`` 1 while ``IRQ_STATUS &
+       IRQ_ENABLE`` is not 0
+     - ``ahb_irq`` falls one cycle after the write completes, and
+       ``IRQ_STATUS`` keeps its bits
+   * - ``CTRL`` written with ``irq_mask`` 0 while ``IRQ_STATUS &
+       IRQ_ENABLE`` is not 0
+     - ``ahb_irq`` rises one cycle after the write completes
    * - a counter write against an event of that counter
      - the counter is cleared and the event is lost or counted; the order is
        free
@@ -498,7 +557,7 @@ Reset of one domain alone
      - the other domains
    * - ``smp_rst_n``
      - front end, window, fit and every ``clk_smp`` register return to their
-       reset values, a result not yet acknowledged is lost, both phase banks
+       reset values (``CTRL.irq_mask``, held in ``hclk``, is kept), a result not yet acknowledged is lost, both phase banks
        are free
      - ``clk_core`` drops a map it is still building and counts it as
        aborted, while a complete map that passed its residual pass swaps on
@@ -513,8 +572,9 @@ Reset of one domain alone
        acknowledged, counting it as aborted; the AHB slave ends a waiting
        ``clk_core`` access or read-back with ERROR
    * - ``ahb_hresetn``
-     - every ``hclk`` register, counter and interrupt returns to its reset
-       value; the first transfer after the release is served
+     - every ``hclk`` register, counter and interrupt, ``CTRL.irq_mask``
+       included, returns to its reset value; the first transfer after the
+       release is served
      - ``clk_smp`` and ``clk_core`` clear their ends of the register and
        event channels and keep their registers and their sweep in flight;
        events during the reset are not counted
@@ -540,3 +600,10 @@ Revisions
        the sweep rate and the map deadline no longer fit together, which
        firmware must act on at once, while a gate or residual rejection is a
        quality event that can be counted later.
+   * - 1.2
+     - 0x4B43_0102
+     - ``IRQ_SET`` at 0x0024 and ``CTRL.irq_mask``, both in ``hclk``, so
+       that firmware can test its interrupt handler and wiring without
+       sweeps, and hold ``ahb_irq`` low while it works through
+       ``IRQ_STATUS``. Releases 1.1 and 1.2 carry revision 1.1; release 1.3
+       carries revision 1.2.
