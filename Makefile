@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco2_layout.mk
 
 .PHONY: help test check-lock bench bench-ci signoff-early signoff clean
 

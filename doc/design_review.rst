@@ -221,9 +221,10 @@ pass says so.
      - Release 1.2: ``make check-spares`` fails on any spare with a load, so
        it would fail on the layout of a metal-only ECO that uses spares.
      - moderate
-     - The check must take the ECO's list of used spares (plan, Spare
-       cells).
-     - open; to be written with the next ECO
+     - The check takes the ECO's list of used spares, each with its reason,
+       and holds only the others to the rules (plan, Spare cells).
+     - ``make check-spares SPARES_USED=...``; ``make checks-bad`` fails a
+       used spare that is not listed and a listed one that is still tied
    * - CR-9
      - Release 1.2: the hand count of revision 1.1's logic difference gave
        12 gates where the terms listed make 11.

@@ -875,10 +875,21 @@ a missing group or cell, an input off its tie cell, an output with a load,
 or a flop that does not reach its own domain's root. ``make check-spares``
 runs it on the layout under check, and ``make checks-bad`` runs it on
 ``tests/cases/spares/missing_group.def``, an excerpt of a final DEF without
-group ``spare_b_core_2``, where it must fail. On the layout of a
-metal-only ECO the spares that the fix uses carry logic and would fail
-these rules, so the check must then take the ECO's list of used spares and
-hold only the others to them. That option is not written yet.
+group ``spare_b_core_2``, where it must fail.
+
+On the layout of a metal-only ECO the spares that the fix uses carry logic,
+so you give the check the ECO's list of used spares (``make check-spares
+SPARES_USED=build/eco2/final/spares_used.txt``), one instance a line with
+its reason after the name. The unlisted spares are held to the rules above,
+and one with an input off its tie or a load on its output fails as used but
+not listed. A listed spare fails if every input is still on its tie or if
+its output drives nothing. Other inputs of a listed spare may stay tied,
+such as the unused term of an ``a21oi`` or the ``RESET_B`` of a flop
+without reset. ``make checks-bad`` runs both faults on
+``tests/cases/spares/eco_used.def``, an excerpt of an ECO layout with four
+spares used, with one used spare left off the list
+(``used_unlisted.txt``) and with a tied spare added to it
+(``used_tied.txt``).
 
 Timing budgets
 --------------
@@ -1084,3 +1095,45 @@ derivation in this plan:
 
 The spare flops are on their domain's tree already, so the change adds no
 clock sink and the tree stays as it is.
+
+The layout step runs from the patch in ``build/eco2/patch/patch.tcl``
+(``ECO2_PATCH`` names another, such as
+``tests/cases/eco2/toy_patch.tcl``). The patch sets ``ECO_NEW_NETS``,
+``ECO_CONNECT`` (instance, pin and net), ``ECO_DISCONNECT`` (instance and
+pin) and ``ECO_SPARES``. Its targets are listed below, and each writes into
+``build/eco2/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``eco2``
+     - the database, DEF and netlist, ``eco.rpt``, the nets whose pins
+       changed (``edited_nets.txt``), the nets whose wiring differs from
+       release 1.2's DEF (``rerouted_nets.txt``) and the used spares with
+       their connections (``spares_used.txt``)
+   * - ``eco2-spef``, ``eco2-timing``
+     - the parasitics at each corner, and setup and hold in every mode at
+       both corners beside release 1.2's in ``timing.rpt``
+   * - ``eco2-layout``
+     - the GDS, ``layout.png``, and ``eco2_map.png`` with its close-up
+       ``eco2_zoom.png`` (used spares red, other spares green, nets whose
+       pins changed blue, neighbours that the router moved orange)
+   * - ``eco2-base``, ``eco2-base-bad``
+     - the base layers of the GDS against release 1.2's, and the same check
+       on a copy with one cell moved by a site and on one with a li1 square
+       added, where it must fail
+
+``flow/eco2.tcl`` locks every cell, routes the changed nets on met1 to met4
+and stops on a moved, added, removed or resized cell, on global routing
+overflow or a router marker beyond release 1.2's, and on an antenna that
+layer jumps do not mend. Antennas are mended by the router's bridges, and
+then by routing the nets that still break a rule on met3 and met4. Diodes
+are never used, because a new cell would change the base layers.
+
+``scripts/base_layers.py`` compares every layer below mcon, li1 included.
+The two GDS must hold the same cell instances at the same places in the
+top, the same cell definitions, and the same shapes in the routing's own
+cells. A via's li1 landing that is new must lie inside li1 that is already
+there, which it checks on the flat layer where the routing differs.

@@ -78,6 +78,39 @@ def drop_reset(args):
     raise SystemExit(f"no reset value of {args.register} in {args.rtl}")
 
 
+def read_gds(path, top_name):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(top_name)
+    if top is None:
+        raise SystemExit(f"no cell {top_name} in {path}")
+    return db, layout, top
+
+
+def move_cell(args):
+    # Shift one standard cell of the top by a site
+    db, layout, top = read_gds(args.gds, args.top)
+    found = next((inst for inst in top.each_inst() if layout.cell(inst.cell_index).name == args.cell), None)
+    if found is None:
+        raise SystemExit(f"no {args.cell} in the top of {args.gds}")
+    found.transform(db.Trans(int(round(args.dx / layout.dbu)), 0))
+    layout.update()
+    layout.write(args.output)
+    print(f"bad input: one {args.cell} moved by {args.dx} um to {found.trans}")
+
+
+def add_li1(args):
+    # Draw one li1 square where the die has none
+    db, layout, top = read_gds(args.gds, args.top)
+    layer = layout.layer(67, 20)
+    x, y = (int(round(value / layout.dbu)) for value in args.at)
+    side = int(round(0.17 / layout.dbu))
+    top.shapes(layer).insert(db.Box(x, y, x + side, y + side))
+    layout.write(args.output)
+    print(f"bad input: a li1 square at ({args.at[0]}, {args.at[1]}) um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -106,6 +139,21 @@ def main():
     reset.add_argument("output")
     reset.add_argument("--register", default="map_ready")
     reset.set_defaults(make=drop_reset)
+
+    move = kinds.add_parser("gds-move", help="a GDS with one cell moved")
+    move.add_argument("gds")
+    move.add_argument("output")
+    move.add_argument("--top", default="kcal")
+    move.add_argument("--cell", default="sky130_fd_sc_hd__inv_2")
+    move.add_argument("--dx", type=float, default=0.46)
+    move.set_defaults(make=move_cell)
+
+    li1 = kinds.add_parser("gds-li1", help="a GDS with one li1 shape added")
+    li1.add_argument("gds")
+    li1.add_argument("output")
+    li1.add_argument("--top", default="kcal")
+    li1.add_argument("--at", type=float, nargs=2, default=[5.0, 5.0], help="lower left corner in um")
+    li1.set_defaults(make=add_li1)
 
     args = parser.parse_args()
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)

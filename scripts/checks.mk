@@ -77,9 +77,11 @@ check-crossings: $(CHECK_DEPS)
 	@mkdir -p $(CHECK_DIR)
 	$(call crossing_run,$(CHECK_DEF),$(CHECK_SDC),$(CHECK_DIR)/crossings.rpt)
 
-# Spare cell groups, as a table for the run record
+# Spare cell groups, as a table for the run record. On the layout of a
+# metal-only ECO, SPARES_USED names the spares that it connected.
+SPARES_USED ?=
 check-spares: $(CHECK_DEPS)
-	python3 scripts/spare_table.py $(CHECK_DEF) --settings flow/settings.tcl
+	python3 scripts/spare_table.py $(CHECK_DEF) --settings flow/settings.tcl $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Run one check on a bad input: it must fail, and on the fault put in
 # $(call expect_failure,NAME,COMMAND,PATTERN)
@@ -104,6 +106,8 @@ BAD_OCC_TIMED = python3 scripts/occ_capture.py $(CHECK_BAD)/gate_forced.v $(CHEC
 BAD_RESET = python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) \
 	--replace rtl/kcal_map_port.sv=$(CHECK_BAD)/kcal_map_port.sv --build $(CHECK_BAD)/reset
 BAD_SPARES = python3 scripts/spare_table.py tests/cases/spares/missing_group.def --settings flow/settings.tcl
+BAD_SPARES_USED = python3 scripts/spare_table.py tests/cases/spares/eco_used.def --settings flow/settings.tcl \
+	--used tests/cases/spares/$(1).txt
 BAD_CROSSINGS = $(call crossing_run,$(CHECK_DEF),$(CHECK_BAD)/constraints/$(notdir $(CHECK_SDC)),$(CHECK_BAD)/crossings.rpt)
 
 checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
@@ -119,3 +123,5 @@ checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
 	@python3 scripts/bad_inputs.py bound constraints $(CHECK_BAD)/constraints --pattern u_result_chan.u_request_sync.stage1
 	$(call expect_failure,crossings,$(BAD_CROSSINGS),u_result_chan.u_request_sync.stage1.* has no bound)
 	$(call expect_failure,spares,$(BAD_SPARES),^FAIL spare_b_core_2 missing)
+	$(call expect_failure,spares_unlisted,$(call BAD_SPARES_USED,used_unlisted),^FAIL spare_a_ahb_1_inv_2 is used but not listed)
+	$(call expect_failure,spares_tied,$(call BAD_SPARES_USED,used_tied),^FAIL spare_a_ahb_1_or2_1 is listed as used but still tied)

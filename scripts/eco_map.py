@@ -71,17 +71,24 @@ def main():
         _, x, y = added[name]
         dot(x, y, (20, 160, 40), 5)
 
+    write_png(args.png, pixels)
+    print(f"eco_map: picture in {args.png}")
+
+
+def write_png(path, pixels):
+    # Rows of RGB tuples, the first row at the bottom of the picture
+    height = len(pixels)
+    width = len(pixels[0])
     raw = b"".join(b"\x00" + bytes(sum(pixels[height - 1 - row], ())) for row in range(height))
 
     def chunk(kind, data):
         return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
 
-    with open(args.png, "wb") as handle:
+    with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
         handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         handle.write(chunk(b"IEND", b""))
-    print(f"eco_map: picture in {args.png}")
 
 
 if __name__ == "__main__":

@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--excerpt", help="write the spare cells and their clock paths as a small DEF")
     parser.add_argument("--drop", action="append", default=[], help="group to leave out of the excerpt")
+    parser.add_argument("--used", help="spares that a metal-only ECO connected, one a line with the reason after it")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -157,7 +158,20 @@ def main():
             net = pin_net.get((source, "A"))
         return path, None
 
+    # Spares that an ECO connected, each with its reason
     problems = []
+    used = None
+    if args.used:
+        used = {}
+        for line in open(args.used):
+            words = line.split(maxsplit=1)
+            if not words or words[0].startswith("#"):
+                continue
+            used[words[0]] = words[1].strip() if len(words) > 1 else ""
+            if not used[words[0]]:
+                problems.append(f"{words[0]} is listed as used without a reason")
+        print(f"spare_table: {len(used)} spares listed as used in {args.used}")
+
     rows = []
     seen = set()
     keep = set()
@@ -177,17 +191,22 @@ def main():
             elif components[present[kind]][0] != master:
                 problems.append(f"{group}_{kind} is {components[present[kind]][0]}, planned {master}")
 
-        # Inputs on the group's tie, clocks on the domain's tree, outputs free
+        # Inputs on the group's tie, clocks on the domain's tree, outputs
+        # free. A spare on the used list must instead have an input off its
+        # tie and a load on its output, though other inputs may stay tied.
         tie = present.get("tie")
         leaves = set()
+        group_used = 0
         for kind, name in present.items():
             master = components[name][0]
+            off_tie = []
+            loaded = []
             for pin, direction in directions.get(master, {}).items():
                 net = pin_net.get((name, pin))
                 if direction == "OUTPUT":
                     loads = [entry for entry in nets.get(net, []) if entry != (name, pin)]
                     if kind != "tie" and loads:
-                        problems.append(f"{name}/{pin} drives {len(loads)} pins")
+                        loaded.append(f"{name}/{pin} drives {len(loads)} pins")
                 elif direction == "INPUT" and pin == "CLK":
                     path, root = clock_path(name)
                     if root != roots.get(domain):
@@ -198,19 +217,38 @@ def main():
                 elif direction == "INPUT":
                     wanted = "HI" if pin in ("RESET_B", "SET_B") else "LO"
                     if net is None or drivers.get(net) != (tie, wanted):
-                        problems.append(f"{name}/{pin} is not on {group}_tie {wanted}")
+                        off_tie.append(f"{name}/{pin} is not on {group}_tie {wanted}")
+            if used is not None and name in used:
+                group_used += 1
+                if kind == "tie":
+                    problems.append(f"{name} is listed as used, but it is the group's tie cell")
+                    continue
+                if not off_tie:
+                    problems.append(f"{name} is listed as used but still tied: every input is on {group}_tie")
+                if not loaded:
+                    problems.append(f"{name} is listed as used but still tied: its output drives nothing")
+            elif used is not None and (off_tie or loaded):
+                problems.append(f"{name} is used but not listed: {'; '.join(off_tie + loaded)}")
+            else:
+                problems.extend(off_tie + loaded)
         xs = [components[name][2] / dbu for name in present.values()]
         ys = [components[name][3] / dbu for name in present.values()]
         spread = max(max(xs) - min(xs), max(ys) - min(ys))
-        rows.append((group, region, domain, f"{len(present)}/{len(cells)}", f"{sum(xs) / len(xs):.1f}",
-                     f"{sum(ys) / len(ys):.1f}", f"{spread:.1f}", ", ".join(sorted(leaves)) or "-"))
+        rows.append((group, region, domain, f"{len(present)}/{len(cells)}", str(group_used),
+                     f"{sum(xs) / len(xs):.1f}", f"{sum(ys) / len(ys):.1f}", f"{spread:.1f}",
+                     ", ".join(sorted(leaves)) or "-"))
 
     extra = sorted(name for name in components if name.startswith(prefix + "_") and name not in seen)
     if extra:
         problems.append(f"{len(extra)} spare cells outside the plan, such as {extra[0]}")
+    for name in sorted(set(used or {}) - seen):
+        problems.append(f"{name} is listed as used but is no spare cell of the layout")
 
     # Print the table for the run record
-    head = ("group", "channel", "domain", "cells", "x (um)", "y (um)", "spread (um)", "flop clock driver")
+    head = ("group", "channel", "domain", "cells", "used", "x (um)", "y (um)", "spread (um)", "flop clock driver")
+    if used is None:
+        head = head[:4] + head[5:]
+        rows = [row[:4] + row[5:] for row in rows]
     widths = [max(len(str(row[column])) for row in rows + [head]) for column in range(len(head))]
     rule = "  ".join("=" * width for width in widths)
     print()
@@ -225,7 +263,11 @@ def main():
     if args.excerpt:
         names = {name for name in components if name.startswith(prefix + "_")
                  and not any(name.startswith(group + "_") for group in args.drop)} | keep
-        write_excerpt(args.excerpt, design, names, args.def_file, args.drop)
+        for name in used or {}:
+            for net, connections in nets.items():
+                if any(inst == name for inst, _ in connections) and not re.match(rf"{prefix}_.*_(low|high)$", net):
+                    names.update(inst for inst, _ in connections if inst in components)
+        write_excerpt(args.excerpt, design, names, args.def_file, args.drop, bool(used))
         print(f"spare_table: wrote {len(names)} components to {args.excerpt}")
 
     total = sum(int(row[3].split("/")[0]) for row in rows)
@@ -234,14 +276,20 @@ def main():
     if problems:
         print(f"spare_table: {len(problems)} problems in {len(groups)} planned groups")
         return 1
+    if used is not None:
+        print(f"spare_table: all {len(groups)} groups and {total} cells present, {len(used)} used spares connected, "
+              f"the others with inputs tied and outputs free, flops on their domain's tree")
+        return 0
     print(f"spare_table: all {len(groups)} groups and {total} cells present, inputs tied, outputs free, "
           f"flops on their domain's tree")
     return 0
 
 
-def write_excerpt(path, design, names, source, dropped):
+def write_excerpt(path, design, names, source, dropped, with_used=False):
     with open(path, "w") as out:
         out.write(f"# Spare cells of {os.path.basename(source)} and the clock paths of their flops")
+        if with_used:
+            out.write(", the cells on the nets of the used spares")
         out.write(f", without {', '.join(dropped)}\n" if dropped else "\n")
         for line in design["header"]:
             out.write(line + "\n")
