@@ -297,7 +297,7 @@ puts "eco2: no global routing overflow beyond release 1.2's [dict size $release_
 
 # Route in detail on met1 to met4. Bridges alone mend antennas here, since
 # the router would otherwise add repeaters or diodes on the base layers.
-detailed_route -output_drc $ECO_DIR/drc_route.rpt -verbose 1 -bridge_antennas \
+route_bridged -output_drc $ECO_DIR/drc_route.rpt -verbose 1 \
   -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 set markers [route_mend]
 if {$markers} {
@@ -335,7 +335,7 @@ for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
       lappend lifted [$net getName]
     }
     global_route -end_incremental
-    detailed_route -output_drc $ECO_DIR/drc_route.rpt -verbose 1 -bridge_antennas \
+    route_bridged -output_drc $ECO_DIR/drc_route.rpt -verbose 1 \
       -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
   }
   set markers [route_mend]
