@@ -951,6 +951,46 @@ and their hold checks are cut.
 The busy levels of ``clk_smp`` and ``clk_core``, which make up
 ``STATUS.idle``, reach ``hclk`` through two-flop synchronizers.
 
+Every crossing in the table is an instance of the same channel
+(``u_smp_reg_chan``, ``u_core_reg_chan``, ``u_result_chan``,
+``u_sweep_end_chan``, ``u_release_chan``, ``u_smp_event_chan`` and
+``u_core_event_chan``), so all seven have the latencies below. Each step is
+counted in edges of the named clock from the edge that ends the step before
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock
+     - edges
+   * - request toggle to the output of the request synchronizer
+     - destination
+     - 2, or 3 when the first stage misses the toggle
+   * - synchronizer output to the take (``dst_data`` loaded, ``dst_valid``
+       high for the next cycle)
+     - destination
+     - exactly 1
+   * - take to the acknowledge toggle
+     - destination
+     - the first edge with ``dst_ack`` high, which is 1 for the sweep
+       result, sweep end and events
+   * - acknowledge toggle to the output of the acknowledge synchronizer
+     - source
+     - 2, or 3 when the first stage misses the toggle
+   * - synchronizer output to the take (``src_ack_data`` loaded,
+       ``src_done`` high for the next cycle)
+     - source
+     - exactly 1
+
+Both takes are exact because the receiving end is always free when a toggle
+arrives. The source sends again only after the acknowledge of its previous
+request, and the destination clears its pending flag at the edge that sends
+that acknowledge. While an end's peer-in-reset status is asserted it takes
+nothing, and a toggle still waiting when the status releases is taken at the
+first edge after the release. That case arises in the test modes, where a
+domain can see its peer leave reset only at a capture pulse after the toggle.
+
 Revision 1.1
 ------------
 

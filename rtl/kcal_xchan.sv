@@ -131,4 +131,13 @@ module kcal_xchan #(
     end
   end
 
+  // handshake latency checks
+  // Allow a toggle that waited through a peer reset to be taken in the first
+  // cycle after the status releases, because in the test modes a domain can
+  // see its peer leave reset only at a capture pulse after the toggle.
+  // verilator lint_off SYNCASYNCNET
+  request_latency: assert property (@(posedge dst_clk) disable iff (!dst_rst_n) !dst_peer_in_reset && (request_toggle_sync != request_toggle_seen) |-> !dst_pending && ($changed(request_toggle_sync) || $past(dst_peer_in_reset)));
+  ack_latency: assert property (@(posedge src_clk) disable iff (!src_rst_n) !src_peer_in_reset && (ack_toggle_sync != ack_toggle_seen) |-> src_busy && ($changed(ack_toggle_sync) || $past(src_peer_in_reset)));
+  // verilator lint_on SYNCASYNCNET
+
 endmodule
