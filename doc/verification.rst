@@ -235,45 +235,16 @@ and after hold the same mutants.
      - 29 of 30
      - 18 of 20
      - 22; 90, 100
-   Every crossing in the table is an instance of the same channel
-   (``u_smp_reg_chan``, ``u_core_reg_chan``, ``u_result_chan``,
-   ``u_sweep_end_chan``, ``u_release_chan``, ``u_smp_event_chan`` and
-   ``u_core_event_chan``), so all seven have the latencies below. Each step is
-   counted in edges of the named clock from the edge that ends the step before
-   it.
-
-   .. list-table::
-      :header-rows: 1
-
-      * - step
-        - clock
-        - edges
-      * - request toggle to the output of the request synchronizer
-        - destination
-        - 2, or 3 when the first stage misses the toggle
-      * - synchronizer output to the take (``dst_data`` loaded, ``dst_valid``
-          high for the next cycle)
-        - destination
-        - exactly 1
-      * - take to the acknowledge toggle
-        - destination
-        - the first edge with ``dst_ack`` high, which is 1 for the sweep
-          result, sweep end and events
-      * - acknowledge toggle to the output of the acknowledge synchronizer
-        - source
-        - 2, or 3 when the first stage misses the toggle
-      * - synchronizer output to the take (``src_ack_data`` loaded,
-          ``src_done`` high for the next cycle)
-        - source
-        - exactly 1
-
-   Both takes are exact because the receiving end is always free when a toggle
-   arrives. The source sends again only after the acknowledge of its previous
-   request, and the destination clears its pending flag at the edge that sends
-   that acknowledge. While an end's peer-in-reset status is asserted it takes
-   nothing, and a toggle still waiting when the status releases is taken at the
-   first edge after the release. That case arises in the test modes, where a
-   domain can see its peer leave reset only at a capture pulse after the toggle.
+   * - seed 1
+     - with the latency assertions
+     - 30 of 30
+     - 19 of 20
+     - 101
+   * - seed 2
+     - with the latency assertions
+     - 29 of 30
+     - 18 of 20
+     - 22; 90, 100
 
 Sign-off proved two mutants of seed 1 and one of seed 2 equivalent and drew
 others in their place. Every survivor is answered as follows.
@@ -303,16 +274,10 @@ others in their place. Every survivor is answered as follows.
    * - 2, 22
      - ``u_smp.u_dc.out_valid`` never reset
      - proof below
-   * - seed 1
-     - with the latency assertions
-     - 30 of 30
-     - 19 of 20
-     - 101
-   * - seed 2
-     - with the latency assertions
-     - 29 of 30
-     - 18 of 20
-     - 22; 90, 100
+   * - 2, 90
+     - ``u_result_chan.dst_pending`` inverted where it holds its value
+     - caught by the latency assertions in a simulation of the RTL, but not
+       by the mutant check, which removes assertions. See below
    * - 2, 96
      - ``u_ahb.u_regs.quiet_count`` never reset
      - caught by ``ahb_reset``. ``STATUS`` read in the first cycle after an
@@ -405,10 +370,43 @@ every cycle in which the partial product stage names slot 6, valid or not.
 Slot 6 is next read after the next conversion has rebuilt it from zero, so
 no output changes.
 
-* - 2, 90
-  - ``u_result_chan.dst_pending`` inverted where it holds its value
-  - caught by the latency assertions in a simulation of the RTL, but not
-    by the mutant check, which removes assertions. See below
+Survivor 90 is not equivalent, and the mutant check still does not catch
+it. While the channel is idle the mutant's ``dst_pending`` toggles every
+``clk_core`` cycle, so a result whose synchronized request arrives on an
+odd cycle is taken one cycle late. :doc:`plan` (Crossings) gives the take
+exactly one destination cycle after the synchronizer output changes, and
+two concurrent assertions at the end of ``rtl/kcal_xchan.sv`` hold every
+channel to it, ``request_latency`` at the destination and ``ack_latency``
+at the source. Each fails when a toggle is still untaken after that cycle
+or arrives while its end is busy. A toggle that waited through a peer
+reset may be taken in the first cycle after the status releases. The
+``test_mode`` run needs that allowance, because without it the request
+check failed on ``u_smp_reg_chan`` at 3,107 ns, where ``clk_smp`` saw the
+AHB reset end at a capture pulse after the toggle.
+
+The assertions run in the bench check, in which all twelve runs pass, and
+in the four-state reset check. Sign-off builds each mutant from the RTL as
+its synthesis front end reads it, with assertions removed, and simulates
+that netlist in place of the RTL. No RTL assertion therefore takes part in
+the mutant check, and the bus protocol checks of ``rtl/kcal_ahb.sv`` do
+not either. On a copy of the RTL with the mutant written into
+``u_result_chan`` by hand, eleven of the twelve runs stop at a result,
+``workload`` first at 79,372 ns with
+
+.. code-block:: text
+
+   %Error: kcal_xchan.sv:143: Assertion failed in kcal_tb.dut.u_result_chan.request_latency: 'assert' failed.
+
+(line 140 in the file of record). Both results of ``test_mode`` arrive on
+even cycles, and that run passes. On a copy in which
+``u_core_event_chan.src_busy`` is never set, ``ack_latency`` fails in
+``workload`` and ``round_trip``.
+
+With the assertions taken out of both copies, the design and the mutant
+give the same outputs at every time in eleven of the twelve runs. In
+``smp_reset`` one register poll reads its new value one poll later, which
+no check of the testbench holds to a cycle. The mutant stays a survivor of
+the mutant check.
 
 The uncovered lines are the CORDIC amplitude saturation (not reachable with
 16-bit inputs), a default state and a read-back branch that the slave never
@@ -713,40 +711,9 @@ Not tested
   numbers past 255, a late result, the ``hclk`` pin held low in test mode)
   have run on RTL in Verilator only, not at gate level and not in the
   four-state simulator.
-Survivor 90 is not equivalent, and the mutant check still does not catch
-it. While the channel is idle the mutant's ``dst_pending`` toggles every
-``clk_core`` cycle, so a result whose synchronized request arrives on an
-odd cycle is taken one cycle late. :doc:`plan` (Crossings) gives the take
-exactly one destination cycle after the synchronizer output changes, and
-two concurrent assertions at the end of ``rtl/kcal_xchan.sv`` hold every
-channel to it, ``request_latency`` at the destination and ``ack_latency``
-at the source. Each fails when a toggle is still untaken after that cycle
-or arrives while its end is busy. A toggle that waited through a peer
-reset may be taken in the first cycle after the status releases. The
-``test_mode`` run needs that allowance, because without it the request
-check failed on ``u_smp_reg_chan`` at 3,107 ns, where ``clk_smp`` saw the
-AHB reset end at a capture pulse after the toggle.
-
-The assertions run in the bench check, in which all twelve runs pass, and
-in the four-state reset check. Sign-off builds each mutant from the RTL as
-its synthesis front end reads it, with assertions removed, and simulates
-that netlist in place of the RTL. No RTL assertion therefore takes part in
-the mutant check, and the bus protocol checks of ``rtl/kcal_ahb.sv`` do
-not either. On a copy of the RTL with the mutant written into
-``u_result_chan`` by hand, eleven of the twelve runs stop at a result,
-``workload`` first at 79,372 ns with
-
-.. code-block:: text
-
-   %Error: kcal_xchan.sv:143: Assertion failed in kcal_tb.dut.u_result_chan.request_latency: 'assert' failed.
-
-(line 140 in the file of record). Both results of ``test_mode`` arrive on
-even cycles, and that run passes. On a copy in which
-``u_core_event_chan.src_busy`` is never set, ``ack_latency`` fails in
-``workload`` and ``round_trip``.
-
-With the assertions taken out of both copies, the design and the mutant
-give the same outputs at every time in eleven of the twelve runs. In
-``smp_reset`` one register poll reads its new value one poll later, which
-no check of the testbench holds to a cycle. The mutant stays a survivor of
-the mutant check.
+* Survivor 90 of the seed 2 draw, a result taken one ``clk_core`` cycle
+  late. The latency assertions catch it in a simulation of the RTL, but
+  the mutant check runs without assertions (Mutant draws).
+* The latency assertions have not run at gate level, where the netlist
+  holds none of them, and they ran in the four-state simulator only in
+  the reset check.
