@@ -717,3 +717,304 @@ Not tested
 * The latency assertions have not run at gate level, where the netlist
   holds none of them, and they ran in the four-state simulator only in
   the reset check.
+
+Revision 1.2
+------------
+
+The bench of revision 1.2 is the patch ``eco/rev1.2/tb.patch``. ``make
+eco2-src`` applies it with the RTL patch to a copy of ``rtl/`` and ``tb/``
+in ``build/eco2/src``, and ``signoff/kcal_eco2.toml`` runs that copy. Every
+check sits in the twelve runs of ``design.json``, whose names are
+unchanged, so all of them bind at a release. No run was added, and only
+``tb/kcal_tb.sv`` changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - runs
+   * - ``ID`` reads 0x4B43_0102 wherever it is read, and at the end of
+       every run
+     - all twelve
+   * - ``IRQ_SET`` reads 0 with one wait state. A write takes no wait state,
+       sets only the bits written 1, leaves the others, ignores bits 31 to
+       3, moves no counter, ``IRQ_ENABLE`` or ``CTRL``, and a read of
+       ``IRQ_STATUS`` right behind it sees the bit
+     - ``ahb``
+   * - ``IRQ_SET`` of all three bits under ``irq_mask``, the mask cleared,
+       and no counter moved
+     - all twelve, at the end of each run
+   * - ``IRQ_SET`` and a clear of the same bit in consecutive cycles, in
+       both orders, for each bit
+     - ``ahb``
+   * - 0x0028 and 0x003C, a misaligned address and byte or halfword
+       transfers to ``IRQ_SET`` end with ERROR and change nothing, and an
+       ``IRQ_SET`` or ``CTRL`` write to another slave changes nothing
+     - ``ahb``
+   * - ``CTRL`` reads ``enable`` and ``irq_mask`` in all four
+       combinations
+     - ``ahb``, and after every peer reset of revision 1.2
+   * - ``irq_mask`` written 1 and 0 while ``IRQ_STATUS & IRQ_ENABLE`` is
+       not 0, alone and together with ``enable``. ``ahb_irq`` falls or
+       rises exactly one cycle after the edge at which ``ahb_hreadyout``
+       rises, and ``IRQ_STATUS`` keeps its bits
+     - ``ahb``, all twelve at the end of each run
+   * - ``IRQ_SET`` and ``IRQ_ENABLE`` written while masked, a bit set and
+       cleared while masked, the mask set and cleared with nothing pending
+     - ``ahb``
+   * - ``IRQ_SET`` of a disabled bit gives no ``ahb_irq`` until the bit is
+       enabled, then exactly one cycle after, and none if the bit was
+       cleared first
+     - ``ahb``
+   * - a byte or halfword ``CTRL`` write leaves ``irq_mask``
+     - ``ahb``
+   * - an overrun while masked is recorded, and ``ahb_irq`` rises one cycle
+       after the mask is cleared
+     - ``overrun``
+   * - ``IRQ_SET`` bit 2 and bit 1 written in the cycle of an overrun leave
+       both bits set, and the overrun is counted once
+     - ``overrun``
+   * - ``IRQ_SET`` is served in a ``clk_smp`` or ``clk_core`` reset in
+       mid-window and from the first cycle after its release, with
+       ``irq_mask`` set and clear. ``irq_mask`` is kept through the reset.
+       A ``CTRL`` write refused with ERROR in a ``clk_smp`` reset leaves
+       ``irq_mask``, and ``CTRL`` is served in a ``clk_core`` reset
+     - ``smp_reset``, ``core_reset``
+   * - ``irq_mask`` set before an AHB reset in mid-traffic reads 0 after
+       it, and ``ahb_irq`` then rises for the next accepted sweep
+     - ``ahb_reset``, ``round_trip``
+   * - ``IRQ_SET`` in the data phase of the cycle in which ``ahb_hresetn``
+       asserts, and on the pins while it is low, is lost. An ``IRQ_SET``
+       write in the first cycle after the release is served and seen by a
+       read right behind it
+     - ``ahb_reset``
+
+Interrupt timing
+~~~~~~~~~~~~~~~~
+
+The bench records ``ahb_irq`` and ``ahb_hreadyout`` half a cycle after every
+``hclk`` edge and checks the interrupt against the edge at which each
+transfer's address phase was sampled. The rules come from
+:doc:`interface`, Registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - register changes at
+     - ``ahb_irq`` follows at
+   * - ``IRQ_SET``, ``IRQ_STATUS`` or ``IRQ_ENABLE``, address phase at edge
+       A
+     - A + 2, the end of the cycle after the data phase
+     - A + 3
+   * - ``CTRL``, with ``ahb_hreadyout`` rising at edge X
+     - X (``irq_mask``)
+     - X + 1
+
+A check fails if ``ahb_irq`` has not taken the old value after the edge
+before and the new value after the edge given. A hold check follows
+``ahb_irq`` over 8 to 12 edges.
+
+IRQ_SET against an overrun
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of ``overrun``, four sweeps with ``SWEEP_LAST`` 50 and
+``WINDOW_START`` 388 each give a late result, an overrun that sets
+``IRQ_STATUS`` bits 1 and 2 at one edge with no other event near it. The
+first sweep times that edge from its marker with only bit 2 enabled. The
+second plays with ``irq_mask`` set. The third and fourth write ``IRQ_SET``
+in 20 consecutive cycles from 8 edges before the expected event, bit 2
+with only bit 1 enabled and then bit 1 with only bit 2 enabled. The
+enabled bit shows the edge of the overrun, and the run fails unless it
+falls on one of the 20 writes and within 3 edges of the first sweep's
+time. In every sweep ``COUNT_OVERRUN`` must count one and ``IRQ_STATUS``
+must read 0x6.
+
+You must end an open sweep before the first late sweep. ``make_overruns``
+leaves one open, which ends at the next marker. Its last sample then comes
+50 samples before that of the late sweep, closer than the 1,035
+``clk_core`` cycles for which :doc:`plan` keeps outcomes fixed, and the
+late sweep became a residual rejection. A short sweep with ``CTRL.enable``
+at 0 and a wait of 1,300 ``clk_core`` cycles now closes it.
+
+::
+
+   [482694.3 ns] ahb_irq rose 838 hclk edges after the marker of a late result
+   [517934.3 ns] overrun recorded while irq_mask was 1
+   [552954.3 ns] IRQ_SET bit 2 and an overrun landed at one edge, write 7 of 20
+   [587994.3 ns] IRQ_SET bit 1 and an overrun landed at one edge, write 7 of 20
+
+Resets
+~~~~~~
+
+At the end of ``smp_reset`` and ``core_reset`` the bench plays the case's
+sweeps from the first marker with the first configuration, ``CTRL.enable``
+set and only ``IRQ_ENABLE`` bit 2 set. From sample 600, inside the first
+window, it resets the domain twice, first with ``irq_mask`` set and then
+clear. Each pass goes as follows.
+
+#. ``CTRL`` is written with ``enable`` and the mask, and ``IRQ_SET`` bit 2
+   is written. ``ahb_irq`` rises at A + 3, or stays 0 under the mask.
+#. The reset asserts at an edge of the domain's clock, with a read of a
+   register of the domain waiting, which must end with ERROR.
+#. In the reset, ``STATUS`` shows the domain in reset. For ``clk_smp`` a
+   ``CTRL`` write with the mask inverted ends with ERROR after one wait
+   state, ``ahb_irq`` holds its value, and a ``CTRL`` read ends with ERROR.
+   For ``clk_core`` the mask is written inverted and back, and ``ahb_irq``
+   follows at X + 1 each time. Bit 2 is then cleared and set with
+   ``IRQ_SET``, with no wait state and a read right behind it.
+#. After 40 cycles of the domain's clock the reset is released just after
+   an ``hclk`` edge. From the first ``hclk`` cycle after the release,
+   ``IRQ_SET`` and clears of bit 2 alternate for 16 cycles, which outlast
+   the domain's reset hold. ``ahb_irq`` must read 1, 0, 1, 0 from A + 3, or
+   0 throughout under the mask.
+#. The domain's register then reads its reset value (``WINDOW_START`` 388,
+   or ``CORE_STATUS`` bits 2 and 1 at 0) after at most 8 ERROR responses,
+   and ``CTRL`` reads the mask as it was before the reset.
+
+The AHB reset that the ``ahb_reset`` and ``round_trip`` cases place in
+mid-traffic now comes with ``irq_mask`` set a few cycles before it. Its
+first transfer after the release is unchanged, and ``CTRL`` must then read
+``enable`` alone.
+
+Results
+~~~~~~~
+
+The figures come from ``signoff/kcal_eco2.toml`` on ``build/eco2/src``,
+made by ``make eco2-src`` with both patches, with four threads on a loaded
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``signoff run signoff/kcal_eco2.toml --only lock,design,bench -j 4
+       --out build/signoff/b2``
+     - 12 of 12 runs pass, 14.6 s of simulation (12.7 s for the bench of
+       revision 1.1 on the same copy)
+   * - the same, with ``rtl/kcal_regs.sv`` and ``rtl/kcal_ahb.sv`` copied
+       into ``build/eco2/src/rtl``
+     - 0 of 12 runs pass
+   * - ``signoff run signoff/kcal_eco2.toml --only faults -j 4``
+     - ``release_1_2_rtl`` caught by ``bench``
+   * - ``signoff run signoff/kcal_eco2.toml --only
+       lock,design,bench,mutants,coverage -j 4``
+     - mutants 30 of 30 and 19 of 20, lines 99.6% (1,417 of 1,422),
+       branches 99.5% (581 of 584)
+   * - the same with ``--seed 2``
+     - mutants 28 of 30 and 18 of 20, and the same coverage
+   * - ``signoff run signoff/kcal.toml --only lock,design,bench -j 4``
+     - 12 of 12 runs pass, the bench of revision 1.1 on ``rtl/``
+
+On the RTL of release 1.2 every run fails. ``IRQ_SET`` at 0x0024 is an
+unused word there and ends with ERROR, and ``ID`` reads 0x4B43_0101, which
+``ahb``, ``ahb_reset``, ``test_mode`` and ``round_trip`` report first. The
+other runs fail at their end-of-run checks (``IRQ_SET while masked: write
+of 0x00000007 to 0x0024 ended with response 1``). ``overrun``,
+``smp_reset``, ``core_reset`` and ``ahb`` stop after 25 failures.
+
+The coverage check also ran the ``overrun`` run with
+``tb/kcal_irq_check.sv`` bound into ``kcal_regs``. It passed with 23
+overrun cycles, 2 of them met by a write of one to ``IRQ_STATUS`` bit 2.
+No line or branch of ``kcal_regs`` or ``kcal_ahb`` is left uncovered.
+
+Two mutants of each draw fall in the new logic, and all four are caught:
+``ctrl_write`` stuck at 1 where ``irq_mask`` is loaded (seed 1, caught by
+``round_trip``) and ``!irq_mask`` inverted in ``ahb_irq`` (seed 2, caught by
+``test_mode``). No survivor lies in ``kcal_regs`` or ``kcal_ahb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, number
+     - mutant
+     - answer
+   * - 1, 102
+     - ``u_smp.u_hilbert.in_valid`` stuck at 1 as the enable of
+       ``line_sweep``
+     - the proof of survivor 101 under Mutant draws, unchanged
+   * - 2, 22
+     - ``u_smp.u_dc.out_valid`` never reset
+     - the proof under Mutant draws, unchanged
+   * - 2, 30
+     - ``!take_1`` stuck at 0 in ``take_2`` of ``u_core.u_walker``, so the
+       third candidate is never taken
+     - not answered. It is new to this draw, because the changed RTL moves
+       the draw. Where the third rule of the walker (:doc:`plan`, Map
+       generation) holds, the mutant takes the last rule and advances two
+       samples, and the first rule then gives the same entry one cycle
+       later. The map is the same, and the build only ends a cycle later
+       for each such entry, which the fixed swap time hides. Only
+       ``CORE_STATUS`` bit 0 and ``STATUS.idle`` would show it, a few
+       cycles late. This has not been proved
+   * - 2, 90
+     - ``u_result_chan.dst_pending`` inverted where it holds its value
+     - not answered, as under Mutant draws
+   * - 2, 100
+     - ``u_smp.u_fit.g_unit[0].u_mac.partial_valid`` stuck at 1
+     - the proof under Mutant draws, unchanged
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The new checks were also run on a copy of the RTL of record extended to
+revision 1.2 from :doc:`interface` alone, without the RTL patch, with one
+fault at a time. The copy without a fault passes all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+   * - ``irq_mask`` cleared by a ``clk_smp`` reset
+     - ``smp_reset``
+   * - ``irq_mask`` cleared by a ``clk_core`` reset
+     - ``core_reset``
+   * - ``irq_mask`` loaded at the first data-phase edge of every ``CTRL``
+       write, ERROR included
+     - all twelve
+   * - ``irq_mask`` not reset by ``ahb_hresetn``
+     - ``ahb_reset``, ``round_trip``
+   * - ``irq_mask`` acting one cycle late
+     - all twelve
+   * - an ``IRQ_SET`` write that drops the events of its cycle
+     - ``overrun``
+   * - ``ahb_irq`` taken from the next register values, one cycle early
+     - all twelve
+   * - ``IRQ_SET`` bit 0 counted as an accepted sweep
+     - all twelve
+   * - ``IRQ_SET`` read returning ``IRQ_STATUS``
+     - ``ahb``
+   * - 0x0028 decoded as a register
+     - ``ahb``
+   * - one wait state on an ``IRQ_SET`` write
+     - all twelve
+   * - ``IRQ_SET`` landing one cycle late
+     - ``ahb``, ``smp_reset``, ``core_reset``, ``ahb_reset``
+   * - ``IRQ_SET`` ignored while a peer domain is in reset
+     - ``smp_reset``, ``core_reset``
+
+The end-of-run check compares the counters before and after its
+``IRQ_SET`` writes. It was added after the other twelve faults had run, and
+the counter fault was run again with it.
+
+Weaknesses
+~~~~~~~~~~
+
+* ``IRQ_SET`` is made to meet a hardware event in the same cycle only for
+  bits 1 and 2, against an overrun. An accepted sweep sets bit 0 alone, so
+  no other bit shows its edge, and bit 0 is not raced.
+* Each peer reset of revision 1.2 falls at one place, 600 samples after
+  the first marker, and lasts 40 cycles of the domain's clock. The second
+  ``clk_smp`` pass runs with the reset configuration.
+* The AHB reset meets an ``IRQ_SET`` write in its data phase. An address
+  phase cut by the reset in mid-cycle is not tested apart from the pins
+  driven while the reset is low.
+* The interrupt is sampled half a cycle after each edge, so a glitch
+  inside a half cycle would not be seen.
+* The checks have run on RTL in Verilator only, not at gate level and not
+  in the four-state simulator.
+* ``make eco2-src`` does not restore ``build/eco2/src`` after files are
+  copied into it by hand, because its stamp covers only the sources.
+  Delete ``build/eco2/src.sha`` first.
