@@ -271,9 +271,11 @@ flow/power_sources.toml: $(BUILD)/final/$(TOP).odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD)/final/$(TOP).def $@ --pitch 200 --offset VDD=100 --offset VSS=200
 
 # Insertion delay and skew of each domain in each mode at the slow corner
-# on the extraction of the final DEF, and once against a skew limit that no
-# tree meets, with the insertion limit lifted so that the skew alone fails
-# it
+# on the extraction of the final DEF, and of tck over the trees that it
+# drives in the test modes. The bad runs judge func against a skew limit
+# that no tree meets, with the insertion limit lifted so that the skew alone
+# fails it, and shift against one that each tree meets but tck over all
+# three does not.
 MODES := func shift capture
 clock-report: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	@status=0; for mode in $(MODES); do \
@@ -293,6 +295,14 @@ clock-report-bad: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	elif grep "FAIL limits" $(HANDOFF_SOURCE)/clock_bad.rpt; then \
 	  echo "the clock report failed a skew limit of 0.1 ns, as it must"; \
 	else tail -5 $(HANDOFF_SOURCE)/clock_bad.log; echo "the clock report stopped without judging the skew"; exit 1; fi
+	@rm -f $(HANDOFF_SOURCE)/clock_bad_shift.rpt
+	@if CLOCK_DB=$(HANDOFF_SOURCE)/$(TOP).odb CLOCK_MODE=shift CLOCK_SPEF=$(HANDOFF_SOURCE)/$(TOP)_ss_100C_1v60.spef \
+	  CLOCK_SKEW_MAX=0.45 CLOCK_REPORT=$(HANDOFF_SOURCE)/clock_bad_shift.rpt \
+	  BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl > $(HANDOFF_SOURCE)/clock_bad_shift.log 2>&1; then \
+	  cat $(HANDOFF_SOURCE)/clock_bad_shift.rpt; echo "the clock report passed tck in shift against a skew limit of 0.45 ns"; exit 1; \
+	elif grep -E "^shift +tck .*FAIL limits" $(HANDOFF_SOURCE)/clock_bad_shift.rpt; then \
+	  echo "the clock report failed tck over all trees in shift against a skew limit of 0.45 ns, as it must"; \
+	else tail -5 $(HANDOFF_SOURCE)/clock_bad_shift.log; echo "the clock report did not judge tck over all trees in shift"; exit 1; fi
 
 # Clock arrivals of the clock tree stage's estimate against the extraction
 # of the final DEF, at every branch driver and the latest sink of each

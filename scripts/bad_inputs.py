@@ -50,6 +50,46 @@ def force_gate(args):
     print(f"bad input: enable of {cell} tied high")
 
 
+def clear_wins(args):
+    # Let a write of one to a W1C bit clear it even when the bit is set in
+    # the same cycle: the flop's next state is gated by a decode of the write
+    text = open(args.netlist).read()
+    match = re.search(rf"^\s*\S+\s+\\({re.escape(args.register)}\$\S*)\s*\(", text, re.M)
+    if not match:
+        raise SystemExit(f"no flop {args.register} in the netlist")
+    flop = match.group(1)
+    start, end = instance_span(text, flop)
+    data = re.search(r"\.D\((\\\S+\s|[^()]*)\)", text[start:end])
+    if not data:
+        raise SystemExit(f"{flop} has no D pin")
+    ones = [bit for bit in range(args.index_width) if args.index_value >> bit & 1]
+    zeros = [bit for bit in range(args.index_width) if not args.index_value >> bit & 1]
+    if len(ones) != 1 or len(zeros) != 3:
+        raise SystemExit("the decode takes an index of four bits with exactly one bit set")
+
+    def index_bit(bit):
+        return f"\\{args.index}[{bit}] "
+
+    text = rewire(text, flop, "D", "bad_w1c_next")
+    cells = (
+        f" sky130_fd_sc_hd__nor3_1 bad_w1c_index (.A({index_bit(zeros[0])}), .B({index_bit(zeros[1])}), "
+        f".C({index_bit(zeros[2])}), .Y(bad_w1c_other));\n"
+        f" sky130_fd_sc_hd__nand4_1 bad_w1c_clear (.A(\\{args.write} ), .B({index_bit(ones[0])}), "
+        f".C(\\{args.data} ), .D(bad_w1c_other), .Y(bad_w1c_clear_n));\n"
+        f" sky130_fd_sc_hd__and2_1 bad_w1c_gate (.A({data.group(1).strip()} ), .B(bad_w1c_clear_n), .X(bad_w1c_next));\n"
+    )
+    header = re.search(r"^module\s+\S+\s*\([^;]*\);\s*\n", text, re.M)
+    if not header:
+        raise SystemExit("no module header in the netlist")
+    wires = " wire bad_w1c_other;\n wire bad_w1c_clear_n;\n wire bad_w1c_next;\n"
+    text = text[:header.end()] + wires + text[header.end():]
+    last = text.rindex("endmodule")
+    text = text[:last] + cells + text[last:]
+    open(args.output, "w").write(text)
+    print(f"bad input: {flop} cleared by a one in {args.data} written to index {args.index_value}, "
+          "even when an event sets it in the same cycle")
+
+
 def drop_bound(args):
     # Copy the constraints and delete one set_max_delay line
     shutil.copytree(args.constraints, args.output, dirs_exist_ok=True)
@@ -127,6 +167,17 @@ def main():
     gate.add_argument("output")
     gate.add_argument("--controller", default="u_occ_core")
     gate.set_defaults(make=force_gate)
+
+    w1c = kinds.add_parser("w1c", help="a netlist whose W1C bit loses a set to a clear in the same cycle")
+    w1c.add_argument("netlist")
+    w1c.add_argument("output")
+    w1c.add_argument("--register", default="u_ahb.u_regs.irq_status[2]")
+    w1c.add_argument("--write", default="u_ahb.reg_write")
+    w1c.add_argument("--index", default="u_ahb.reg_write_index")
+    w1c.add_argument("--index-value", type=int, default=2)
+    w1c.add_argument("--index-width", type=int, default=4)
+    w1c.add_argument("--data", default="u_ahb.wdata_q[2]")
+    w1c.set_defaults(make=clear_wins)
 
     bound = kinds.add_parser("bound", help="constraints with one crossing bound removed")
     bound.add_argument("constraints")

@@ -19,6 +19,12 @@ CHECK_DEPS ?= $(BUILD)/place/$(TOP).odb
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_DESIGN ?= design.json
 
+# The testbench, the package that its checks import and the test cases. A
+# metal-only ECO gives the patched copies.
+CHECK_BENCH ?= tb
+CHECK_PACKAGE ?= $(patsubst ./%,%,$(dir $(CHECK_BENCH))rtl/kcal_pkg.sv)
+CHECK_CASES ?= tests/cases
+
 # Open tools
 STA_RUN ?= openroad -no_splash -exit
 CHECK_TIMEOUT ?= 300
@@ -29,26 +35,39 @@ CHECK_PLATFORM := $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)/platforms/sky13
 CHECK_LEFS := --lef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	--lef $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	--lef $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-CHECK_SRAMS := --sram-model tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
-	--sram-model tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+CHECK_SRAMS := --sram-model $(CHECK_BENCH)/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+	--sram-model $(CHECK_BENCH)/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 CHECK_CELLS := --cells $(CHECK_PDK)/verilog/primitives.v --cells $(CHECK_PDK)/verilog/sky130_fd_sc_hd.v
 CHECK_GATE_ARGS := $(CHECK_LEFS) $(CHECK_CELLS) $(CHECK_SRAMS) \
 	--sim-build "$(SIM_VERILATE)" --sim-options "$(SIM_VERILATE_OPTIONS)" --timeout $(CHECK_TIMEOUT)
 CHECK_RTL_ARGS := $(CHECK_CELLS) $(CHECK_SRAMS) --sim-run "$(SIM_RUN)" --timeout $(CHECK_TIMEOUT)
 CHECK_TIMED_ARGS := --sim-timed "$(SIM_SDF_RUN)" --sim-annotated "$(SIM_SDF_APPLIED)"
+TEST_MODE_ARGS := $(CHECK_LEFS) $(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_TIMED_ARGS) \
+	--bench $(CHECK_BENCH)/kcal_tb.sv --timeout $(CHECK_TIMEOUT)
 
-# Delays of the routed layout at the slow and fast corners
+# The overrun run takes about three minutes without delays
+OVERRUN_TIMEOUT ?= 900
+OVERRUN_ARGS := --bench $(CHECK_BENCH) --package $(CHECK_PACKAGE) --cases $(CHECK_CASES) \
+	$(CHECK_LEFS) $(CHECK_CELLS) $(CHECK_SRAMS) --sim-build "$(SIM_VERILATE)" --sim-options "$(SIM_VERILATE_OPTIONS)" \
+	--timeout $(OVERRUN_TIMEOUT)
+
+# Delays of the routed layout at the slow and fast corners, from the
+# parasitics that sign-off extracts beside its DEF
 CHECK_CORNERS := ss ff
 CHECK_SDF := $(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/sdf/$(TOP)_$(corner).sdf)
+CHECK_SPEF_DIR ?= $(patsubst %/,%,$(dir $(CHECK_DEF)))
+CHECK_SPEF_ss := $(CHECK_SPEF_DIR)/$(TOP)_ss_100C_1v60.spef
+CHECK_SPEF_ff := $(CHECK_SPEF_DIR)/$(TOP)_ff_n40C_1v95.spef
 
 # Run the crossing script on one DEF and SDC: $(call crossing_run,DEF,SDC,REPORT)
 crossing_run = CROSSING_DEF=$(1) CROSSING_SDC=$(2) CROSSING_SPEF=$(CHECK_SPEF) CROSSING_REPORT=$(3) \
 	CROSSING_RESETS="smp_rst_n core_rst_n ahb_hresetn" \
 	BUILD_DIR=$(BUILD) timeout $(CHECK_TIMEOUT) $(STA_RUN) scripts/crossing_bounds.tcl
 
-.PHONY: checks check-scan check-occ check-occ-delays check-reset check-crossings check-spares checks-bad
+.PHONY: checks check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings \
+	check-spares checks-bad
 
-checks: check-scan check-occ check-occ-delays check-reset check-crossings check-spares
+checks: check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings check-spares
 
 check-scan: $(CHECK_DEPS)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_GATE_ARGS) \
@@ -57,11 +76,14 @@ check-scan: $(CHECK_DEPS)
 check-occ: $(CHECK_DEPS)
 	python3 scripts/occ_capture.py $(CHECK_NETLIST) $(CHECK_GATE_ARGS) --build $(CHECK_DIR)/occ
 
-$(CHECK_DIR)/sdf/$(TOP)_%.sdf: $(CHECK_DB) scripts/write_sdf.tcl constraints/clocks.sdc
-	@mkdir -p $(@D)
-	@SDF_DB=$(CHECK_DB) SDF_CORNER=$* SDF_DIR=$(@D) BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/write_sdf.tcl \
-	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
-	@grep "^sdf:" $(@D)/$*.log
+define sdf_corner
+$(CHECK_DIR)/sdf/$(TOP)_$(1).sdf: $(CHECK_DB) $(CHECK_SPEF_$(1)) scripts/write_sdf.tcl constraints/clocks.sdc
+	@mkdir -p $$(@D)
+	@SDF_DB=$(CHECK_DB) SDF_CORNER=$(1) SDF_SPEF=$(CHECK_SPEF_$(1)) SDF_DIR=$$(@D) BUILD_DIR=$(BUILD) \
+	  $(PNR_RUN) scripts/write_sdf.tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; rm -f $$@; exit 1; }
+	@grep "^sdf:" $$(@D)/$(1).log
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call sdf_corner,$(corner))))
 
 check-occ-delays: $(CHECK_SDF)
 	@status=0; for corner in $(CHECK_CORNERS); do \
@@ -69,6 +91,20 @@ check-occ-delays: $(CHECK_SDF)
 	  python3 scripts/occ_capture.py $(CHECK_NETLIST) $(CHECK_GATE_ARGS) $(CHECK_TIMED_ARGS) \
 	    --sdf $(CHECK_DIR)/sdf/$(TOP)_$$corner.sdf --build $(CHECK_DIR)/occ_$$corner || status=1; \
 	done; exit $$status
+
+# Enter and leave test mode under the tester's rule, every clock stopped
+# low around each change of test_mode, with the delays at both corners
+check-test-mode: $(CHECK_SDF)
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  echo "== test mode entry and exit with the $$corner delays"; \
+	  python3 scripts/occ_test_mode.py $(CHECK_NETLIST) $(TEST_MODE_ARGS) \
+	    --sdf $(CHECK_DIR)/sdf/$(TOP)_$$corner.sdf --build $(CHECK_DIR)/test_mode_$$corner || status=1; \
+	done; exit $$status
+
+# The testbench's overrun run on the netlist, with IRQ_STATUS checked at the
+# register
+check-overrun: $(CHECK_DEPS)
+	python3 scripts/overrun_gate.py $(CHECK_NETLIST) $(OVERRUN_ARGS) --build $(CHECK_DIR)/overrun
 
 check-reset:
 	python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) --design $(CHECK_DESIGN) --build $(CHECK_DIR)/reset
@@ -103,6 +139,9 @@ BAD_SCAN = python3 scripts/scan_shift.py $(CHECK_BAD)/chain_break.v --chains $(C
 BAD_OCC = python3 scripts/occ_capture.py $(CHECK_BAD)/gate_forced.v $(CHECK_GATE_ARGS) --build $(CHECK_BAD)/occ
 BAD_OCC_TIMED = python3 scripts/occ_capture.py $(CHECK_BAD)/gate_forced.v $(CHECK_GATE_ARGS) $(CHECK_TIMED_ARGS) \
 	--sdf $(CHECK_DIR)/sdf/$(TOP)_$(1).sdf --build $(CHECK_BAD)/occ_$(1)
+BAD_TEST_MODE = python3 scripts/occ_test_mode.py $(CHECK_NETLIST) $(TEST_MODE_ARGS) --break-rule $(2) \
+	--sdf $(CHECK_DIR)/sdf/$(TOP)_$(1).sdf --build $(CHECK_BAD)/test_mode_$(2)_$(1)
+BAD_OVERRUN = python3 scripts/overrun_gate.py $(CHECK_BAD)/w1c_clear_wins.v $(OVERRUN_ARGS) --build $(CHECK_BAD)/overrun
 BAD_RESET = python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) \
 	--replace rtl/kcal_map_port.sv=$(CHECK_BAD)/kcal_map_port.sv --build $(CHECK_BAD)/reset
 BAD_SPARES = python3 scripts/spare_table.py tests/cases/spares/missing_group.def --settings flow/settings.tcl
@@ -118,6 +157,13 @@ checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
 	$(call expect_failure,occ,$(BAD_OCC),^FAIL clk_core root)
 	$(call expect_failure,occ_ss,$(call BAD_OCC_TIMED,ss),^FAIL clk_core root)
 	$(call expect_failure,occ_ff,$(call BAD_OCC_TIMED,ff),^FAIL clk_core root)
+	$(call expect_failure,test_mode_clocks_ss,$(call BAD_TEST_MODE,ss,clocks),^FAIL timing check .* at clock gate u_occ_)
+	$(call expect_failure,test_mode_clocks_ff,$(call BAD_TEST_MODE,ff,clocks),^FAIL timing check .* at clock gate u_occ_)
+	$(call expect_failure,test_mode_gap_ss,$(call BAD_TEST_MODE,ss,gap),^FAIL timing check .* at clock gate u_occ_)
+	$(call expect_failure,test_mode_shift_ss,$(call BAD_TEST_MODE,ss,shift),^FAIL clk_core root saw a runt)
+	$(call expect_failure,test_mode_shift_ff,$(call BAD_TEST_MODE,ff,shift),^FAIL clk_core root saw a runt)
+	@python3 scripts/bad_inputs.py w1c $(CHECK_NETLIST) $(CHECK_BAD)/w1c_clear_wins.v
+	$(call expect_failure,overrun,$(BAD_OVERRUN),Assertion failed in kcal_tb.dut.u_irq_check: IRQ_STATUS)
 	@python3 scripts/bad_inputs.py reset rtl/kcal_map_port.sv $(CHECK_BAD)/kcal_map_port.sv --register map_ready
 	$(call expect_failure,reset,$(BAD_RESET),^FAIL map_ready)
 	@python3 scripts/bad_inputs.py bound constraints $(CHECK_BAD)/constraints --pattern u_result_chan.u_request_sync.stage1

@@ -8,10 +8,18 @@ set spef_file $::env(CLOCK_SPEF)
 set report_file $::env(CLOCK_REPORT)
 set insertion_max [expr {[info exists ::env(CLOCK_INSERTION_MAX)] ? $::env(CLOCK_INSERTION_MAX) : 3.5}]
 set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.6}]
+set skew_plan [expr {[info exists ::env(CLOCK_SKEW_PLAN)] ? $::env(CLOCK_SKEW_PLAN) : 0.5}]
 set roots {
   smp u_occ_smp.u_root_mux.u_cell
   core u_occ_core.u_root_mux.u_cell
   ahb u_ahb_root_mux.u_cell
+}
+
+# Trees that one clock drives together in a test mode, each clock reported
+# over all of them as a row of its own
+set shared_trees {
+  shift {smp core ahb}
+  capture {ahb}
 }
 
 # Time the routed database on the parasitics extracted from its DEF
@@ -51,16 +59,17 @@ proc tree_sinks {root} {
   return $sinks
 }
 
-# Late arrival of the rising clock edge at a pin, derates included
-proc rise_arrival {pin} {
+# Late arrival of the rising clock edge at a pin for each clock, derates
+# included
+proc rise_arrivals {pin} {
   with_output_to_variable text {report_arrival -digits 4 $pin}
-  set latest ""
-  foreach {match late} [regexp -all -inline {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text] {
-    if {$latest eq "" || $late > $latest} {
-      set latest $late
+  set arrivals {}
+  foreach {match clock late} [regexp -all -inline {\((\S+) \^\) r [-\d.]+:([-\d.]+)} $text] {
+    if {![dict exists $arrivals $clock] || $late > [dict get $arrivals $clock]} {
+      dict set arrivals $clock $late
     }
   }
-  return $latest
+  return $arrivals
 }
 
 set report [open $report_file w]
@@ -77,10 +86,13 @@ foreach {domain root} $roots {
       continue
     }
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set arrival [rise_arrival $pin]
-    if {$arrival eq ""} {
+    set by_clock [rise_arrivals $pin]
+    if {![dict size $by_clock]} {
+      incr untimed($domain)
       continue
     }
+    set arrival [tcl::mathfunc::max {*}[dict values $by_clock]]
+    lappend timed($domain) [list [get_full_name $pin] [$master isBlock] $by_clock]
     lappend arrivals $arrival
     lappend pins [list $arrival [get_full_name $pin]]
     if {[$master isBlock]} {
@@ -105,6 +117,65 @@ foreach {domain root} $roots {
   puts "clock_report: $line"
   set order [lsort -real -index 0 $pins]
   puts "clock_report: $domain latest at [lindex $order end 1], earliest at [lindex $order 0 1]"
+}
+
+# Report each clock over the trees that it drives together in this mode
+if {[dict exists $shared_trees $mode]} {
+  set trees [dict get $shared_trees $mode]
+  set sinks {}
+  set untimed_sinks 0
+  foreach domain $trees {
+    if {[info exists timed($domain)]} {
+      lappend sinks {*}$timed($domain)
+    }
+    if {[info exists untimed($domain)]} {
+      incr untimed_sinks $untimed($domain)
+    }
+  }
+  set clocks {}
+  foreach sink $sinks {
+    foreach clock [dict keys [lindex $sink 2]] {
+      if {$clock ni $clocks} {
+        lappend clocks $clock
+      }
+    }
+  }
+  if {![llength $clocks]} {
+    puts $report [format "%-6s %-8s %6d %6d %12s %9s  %s" $mode [join $trees +] 0 0 - - "FAIL no sink timed"]
+    incr failed
+  }
+  foreach clock [lsort $clocks] {
+    set name [expr {[llength $trees] == 1 ? "[lindex $trees 0]/$clock" : $clock}]
+    set pins {}
+    set macros 0
+    set missed $untimed_sinks
+    foreach sink $sinks {
+      lassign $sink pin is_macro by_clock
+      if {![dict exists $by_clock $clock]} {
+        incr missed
+        continue
+      }
+      lappend pins [list [dict get $by_clock $clock] $pin]
+      incr macros $is_macro
+    }
+    set order [lsort -real -index 0 $pins]
+    set latest [lindex $order end 0]
+    set skew [expr {$latest - [lindex $order 0 0]}]
+    set verdict PASS
+    if {$latest > $insertion_max || $skew > $skew_max} {
+      set verdict "FAIL limits $insertion_max and $skew_max ns"
+      incr failed
+    } elseif {$missed} {
+      set verdict "FAIL $missed sinks of [join $trees ,] not on $clock"
+      incr failed
+    } elseif {$skew > $skew_plan} {
+      set verdict [format "PASS thin margin, skew over the plan's %.2f ns, limit %s ns" $skew_plan $skew_max]
+    }
+    set line [format "%-6s %-8s %6d %6d %12.3f %9.3f  %s" $mode $name [llength $pins] $macros $latest $skew $verdict]
+    puts $report $line
+    puts "clock_report: $line"
+    puts "clock_report: $name latest at [lindex $order end 1], earliest at [lindex $order 0 1]"
+  }
 }
 close $report
 if {$failed} {
