@@ -235,17 +235,31 @@ pass says so.
      - Release 1.2: in shift, ``tck`` clocks all three trees, and no report
        gives the skew over all of them.
      - minor
-     - Open. Each domain is padded to within 0.1 ns of the latest of all,
-       which bounds it with the domains' own skew.
-     - open
+     - ``make clock-report`` gives ``tck`` in ``shift`` as one row over
+       every sink of the three trees, and the clock of the ``hclk``
+       registers in ``capture`` as a row of its own. A row above the plan's
+       0.50 ns reads ``thin margin``, and fails at the 0.6 ns limit.
+     - ``make clock-report`` and ``clock-report-bad`` (a 0.45 ns limit fails
+       the ``tck`` row). Release 1.2: 3.145 ns and 0.496 ns over 8,463
+       sinks; ``tck`` alone clocks the ``hclk`` registers in ``capture``,
+       3.001 ns and 0.202 ns
    * - CR-11
      - Release 1.2: the root muxes select on ``test_mode``, and a change of
        ``test_mode`` while ``tck`` or ``hclk`` is high can cut a pulse.
      - minor
-     - Tester rule: ``test_mode`` changes only with ``scan_en`` at 0 and
-       ``tck`` low, and ``ahb_hresetn`` is asserted after it falls
-       (:doc:`integration`).
-     - integration rule; not simulated
+     - Tester rule revised after simulation: ``test_mode`` changes only
+       with ``scan_en`` at 0 and ``tck``, ``clk_smp``, ``clk_core`` and
+       ``hclk`` held low from 20 ns before to 20 ns after the change, and all
+       three resets are asserted after it falls (:doc:`integration`). Under
+       the earlier rule the setup checks of the ``clk_smp`` and
+       ``clk_core`` clock gates fired (8 times at ss, 3 at ff, short by 2 to
+       105 ps), because ``test_mode`` reaches them without a synchronizer,
+       and cut ``hclk`` pulses down to 0.363 ns reached the basis SRAMs'
+       write clocks at ff.
+     - ``make check-test-mode``: 114 entries and exits at ss and ff with the
+       routed delays, no runt at any root and no timing check fired within
+       50 ns of a change; ``make checks-bad`` fails the earlier rule, a
+       1 ns stop and an exit in ``shift`` with ``tck`` high
    * - CR-12
      - Release 1.2: the first padding pass's margin of 0.15 ns was smaller
        than the estimate's recorded error of up to 0.25 ns on the east

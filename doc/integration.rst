@@ -263,10 +263,39 @@ The tester must follow three rules:
 * ``scan_en`` stays low for at least 100 ns in each capture, because the
   controllers synchronize its fall and then issue their two pulses, which
   takes 62.5 ns in ``clk_core``.
-* ``test_mode`` changes only while ``scan_en`` is 0 and ``tck`` is low, and
-  ``ahb_hresetn`` is asserted after ``test_mode`` falls. The ``hclk`` root
-  mux selects on ``test_mode`` alone while ``hclk`` runs, so its tree can
-  see a short pulse at either edge of ``test_mode``.
+* ``test_mode`` changes only while ``scan_en`` is 0 and ``tck``,
+  ``clk_smp``, ``clk_core`` and ``hclk`` are held low, each from at least
+  20 ns before the change until at least 20 ns after it. After
+  ``test_mode`` falls, assert ``smp_rst_n``, ``core_rst_n`` and
+  ``ahb_hresetn`` before the block is used again, because every register
+  still holds scan data.
+
+``test_mode`` reaches the clock gates of ``clk_smp`` and ``clk_core``, the
+``hclk`` root mux and the reset bypass of each domain without a
+synchronizer. A change close to a rising edge of a running clock can
+therefore violate the setup time of a clock gate or cut a pulse at the
+``hclk`` root, and a cut ``hclk`` pulse also reaches the write clocks of
+the basis SRAMs. With every clock stopped the gates and the mux switch
+while their clock inputs are low. The gates need about 2.3 ns at ss
+between the change and the first clock edge (2.15 ns from the pin to the
+gate and 0.47 ns of setup, less 0.28 ns of clock insertion). When
+``test_mode`` falls, a domain whose reset synchronizer holds 0 from the
+scan load enters reset at once. In simulation at ss this still upset the
+first clock edge after a stop of 8 ns, but not after one of 12 ns. The
+20 ns of the rule cover both. The chip must stop the clocks at the block's
+pins without a glitch; a ``clk_core`` taken from a PLL needs a clock gate
+at chip level for it.
+
+A gate-level simulation with the routed delays at ss and ff (``make
+check-test-mode``) entered and left test mode 114 times under the rule. The
+change and the restart of the clocks lay 0 to 2.4 ns beyond the rule's
+limit for ``clk_smp`` and ``clk_core``, in 0.05 ns steps, and 0.31 to
+19.06 ns beyond it for ``hclk``. No runt reached a clock root, no timing
+check fired at the clock gates or anywhere in the block within 50 ns after
+a change, and the bus read ``ID`` correctly after every exit. Under the
+earlier rule, which let ``test_mode`` change while the functional clocks
+ran, the clock gates' setup checks fired and ``hclk`` pulses down to
+0.363 ns reached the basis SRAMs at ff.
 
 ``scan_out`` is 0 unless ``scan_en`` is 1.
 

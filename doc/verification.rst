@@ -98,7 +98,9 @@ on every cycle of every run.
 extra benches in ``signoff/kcal.toml``, because the bench of
 ``design.json`` holds at most twelve runs and may not reach into the
 design. Sign-off counts them for mutants and coverage, but not in its bench
-check, at gate level or at a release, and they have not been run in the
+check, at gate level or at a release. The ``overrun`` run with the register
+check also runs at gate level on every layout's netlist as ``make
+check-overrun``, part of ``make checks``; neither has been run in the
 four-state simulator.
 
 The table gives the simulation time of each run, the CPU time that
@@ -425,9 +427,10 @@ scan shift and the clock controller checks run in the simulator on the
 kit's own cell models. Without delays the netlist and its testbench are
 built into one program from the functional models. With delays the
 simulator runs the timing models in four states from an unknown start and
-annotates the SDF that the router writes from the routed database, with
-parasitics extracted at the same corner (``scripts/write_sdf.tcl``: ss cells
-with the PDK's maximum RC rules, ff cells with its minimum rules). The
+annotates the SDF that the router writes from the routed database and the
+SPEF that sign-off extracts from the same layout at that corner
+(``kcal_ss_100C_1v60.spef`` with ss cells, ``kcal_ff_n40C_1v95.spef`` with
+ff cells, beside the DEF, read by ``scripts/write_sdf.tcl``). The
 timed run therefore needs a routed layout and fails on a placed one. The
 simulator's commands are listed in ``tools/README.rst``.
 
@@ -512,6 +515,105 @@ tied high, the run without delays and both timed runs fail with 8 pulses in
 a capture and about 1,700 pulses where 96 belong. The narrowest runt is
 0.029 ns without delays, 1.323 ns at ss and 0.388 ns at ff.
 
+Release 1.3 added two checks to ``make checks``. They run on every layout
+that ``make signoff`` builds, with the SPEF beside the layout's DEF.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - runs in
+     - what it holds
+   * - ``check-test-mode``
+     - simulator, timing models with the layout's SDF at ss and at ff
+     - 114 entries and exits of test mode under the tester's rule, with
+       ``scan_en`` 0 and the four clocks stopped low for 20 ns before and
+       after each change: 16 rounds with the change 0.31 to 19.06 ns beyond
+       the limit after the last fall of ``hclk`` in 1.25 ns steps, and 49
+       rounds each for ``clk_smp`` and ``clk_core`` with the change and the
+       restart 0 to 2.4 ns beyond the limit in 0.05 ns steps. Every high
+       phase at each of the three roots matches the functional or the
+       ``tck`` half period within 0.5 ns and no low phase is shorter than
+       the functional half period. Every SDF entry applied, no timing check
+       violation at a clock gate, in the controllers (except at the first
+       flop of each ``scan_en`` synchronizer) or anywhere in the block
+       within 50 ns after a ``test_mode`` edge, the bench's own record of
+       the gaps, edges, entries and exits complete, and ``ID`` read back
+       after every exit. A violation table or log that cannot be read fails
+       the check
+   * - ``check-overrun``
+     - simulator, functional models, no delays
+     - the bench's ``overrun`` run on the netlist, with the check of
+       ``tb/kcal_irq_check.sv`` bound to the registers of the netlist
+
+Results on release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - ``check-occ-delays``, ss
+     - pass: ``clk_smp`` 5.843 ns, ``clk_core`` 6.539 ns, 2 setup
+       violations at the ``scan_en`` synchronizer inputs
+     - 5 s
+   * - ``check-occ-delays``, ff
+     - pass: 5.637 and 6.332 ns, 1 violation at a synchronizer input
+     - 4 s
+   * - ``check-test-mode``, ss
+     - pass: 114 entries and exits, no runt at the three roots, no timing
+       check violation after the first 10 ns of the run (7 while the block
+       settles from its unknown start), every clock low 20.000 ns before
+       and after a change at the least (``hclk`` 20.310 ns before)
+     - 26 s
+   * - ``check-test-mode``, ff
+     - pass: the same, with no timing check violation at all
+     - 27 s
+   * - ``check-overrun``
+     - pass: ``BENCH PASS``, 19 overrun cycles, 2 of them with a write of
+       one to bit 2
+     - build 5 s, run 147 s
+
+Bad inputs added to ``make checks-bad``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``clock-report-bad``, second run
+     - ``shift`` with a skew limit of 0.45 ns
+     - the three trees pass, ``tck`` fails at 0.496 ns
+   * - ``check-test-mode``, ss and ff, ``--break-rule clocks``
+     - the earlier rule: ``test_mode`` changes with ``scan_en`` 0 and
+       ``tck`` low while the functional clocks run, 16 times over the phase
+       of ``hclk`` and 49 times each from 2.0 ns before to 0.4 ns after a
+       rising edge of ``clk_smp`` and of ``clk_core``
+     - ss: 8 setup violations at the clock gates (4 at ``u_occ_smp``, 4 at
+       ``u_occ_core``, all 1.75 to 1.80 ns after a fall, short by 2 to
+       105 ps), 125 setup violations elsewhere in the block within 50 ns
+       after a change, 79 runts at the ``hclk`` root (narrowest 1.243 ns).
+       ff: 3 at the clock gates (two 0.61 to 0.63 ns after a fall, one
+       0.69 ns after a rise, short by 2 to 47 ps), 139 in the block, 24 of
+       them ``$width`` at the basis SRAMs' write clocks (short by up to
+       560 ps of 0.896 ns), 73 runts at the ``hclk`` root (0.363 ns)
+   * - ``check-test-mode``, ss, ``--break-rule gap``
+     - the clocks stopped 20 ns before each change, as the rule asks, but
+       restarted 1 ns after it
+     - 16 setup violations at the clock gates, 98 in the block, 12 runts at
+       the ``hclk`` root (narrowest 0.933 ns)
+   * - ``check-test-mode``, ss and ff, ``--break-rule shift``
+     - ``test_mode`` falls 1.5 ns after a rise of ``tck`` in ``shift``, 16
+       times, the functional clocks stopped as the rule asks
+     - a runt at each exit at all three roots: ss 3.606 ns at the fast
+       roots and 3.380 ns at ``hclk``, ff 2.145, 2.146 and 2.076 ns
+   * - ``check-overrun``
+     - the ``w1c`` netlist above
+     - fails on the assertion at 338,044.3 ns
+
 ``make checks`` took 97 s and ``make checks-bad`` 93 s with three threads.
 On the same netlist the earlier builds, Verilator on cell models that Yosys
 wrote from Liberty, took 60 s for the scan shift and 106 s for the
@@ -573,8 +675,33 @@ runs as an extra bench of ``signoff/kcal.toml``, the ``overrun`` run with
 this file added. Sign-off runs it in its coverage check, which builds the
 RTL with its hierarchy, and a failure there fails that check. Its mutant
 check simulates a flattened copy of the RTL, in which the bind finds no
-``kcal_regs``, so there the run is a plain ``overrun`` run. It does not run
-at gate level or at a release.
+``kcal_regs``, so there the run is a plain ``overrun`` run.
+
+``make check-overrun`` runs the same ``overrun`` run on a layout's
+netlist, so it runs in every ``make signoff``. In the flat netlist the
+register is the flop ``u_ahb.u_regs.irq_status[2]$_DFF_PN0_``, and
+``tb/kcal_irq_gate_bind.sv`` binds the check into ``kcal`` with the
+registers that feed ``kcal_regs`` there (``u_ahb.reg_write``,
+``u_ahb.reg_write_index``, ``u_ahb.wdata_q``, the event channels'
+``dst_valid`` and ``dst_data``, ``u_ahb.u_regs.irq_status`` and
+``count[79:64]``). ``scripts/overrun_gate.py`` takes the check module
+from ``tb/kcal_irq_check.sv`` without its bind into ``kcal_regs``, so
+the RTL file stays the one that sign-off's coverage build reads, and it
+fails if any bound net is not the output of a flop. The gate-level check
+samples on the falling edge of ``hclk``. Without delays every leaf of the
+tree rises at the same time as the port, so the registers could change
+while the check reads them. Each cycle is therefore reported half a
+period before the edge that the RTL run reports: the two same-cycle
+writes show at 338,024.3 and 399,144.3 ns against 338,034.3 and
+399,154.3 ns, with the same count of 19 overrun cycles.
+
+``make checks-bad`` runs it on a netlist in which a decode of the write
+gates the flop's next state, so that a write of one clears bit 2 even
+when an overrun sets it in the same cycle. The check then fails at the
+first such cycle::
+
+   [338044300] %Error: kcal_irq_check.sv:70: Assertion failed in kcal_tb.dut.u_irq_check:
+     IRQ_STATUS 0x2 in the cycle after an overrun that met a write of one to bit 2
 
 The ``overrun`` run makes the same-cycle case with nine clears of bit 2,
 placed from the latency of the first overrun to ``ahb_irq``: six at
