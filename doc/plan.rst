@@ -1063,6 +1063,37 @@ release's layout. They are taken from the synthesized cones.
        the repair's buffers), and about as many again for the neighbours
        that detailed routing rips up and repairs
 
+Open for the next rebuilt layout
+--------------------------------
+
+Two weaknesses of release 1.2 can only be removed by changing the base
+layers, so a metal-only ECO leaves them. Both are to be fixed at the next
+layout that is built from placement on.
+
+The worst setup path of release 1.2 (``u_core.u_ctl.readback_map`` to
+``reg_ack_data[6]``, +0.338 ns at ss) runs through two long wires that the
+routed ECO's slew repair left behind a strong driver. ``load_slew16580``
+(``buf_12``) drives 0.32 pF of wire into ``load_slew16581`` (``buf_2``),
+and ``load_slew16703`` (``buf_12``) drives 0.36 pF into ``load_slew16704``
+(``buf_1``). Each far-end input sees about 0.9 ns of transition, and each
+receiving buffer takes 0.91 and 0.93 ns. Release 1.1's layout met the same
+path with +0.860 ns, so the repair cost 0.52 ns. The repair met the slew
+limit at the far end with a strong driver and a weak receiver instead of
+repeaters along the wire. It ran without ``-max_wire_length`` and before
+any setup repair of its round. The planned fix is to give the routed ECO's
+``repair_design`` the same ``-max_wire_length`` of 600 um that placement
+and the tree stage use (``ECO_DESIGN_ARGS``), so that a long net gets
+repeaters along its route, and to run a setup repair in the same round.
+
+The route stage lets up to four tracks over the adjusted global-route
+capacity through (``GLOBAL_ROUTE_OVERFLOW_MAX`` in ``flow/settings.tcl``).
+The adjusted capacity holds back 15% of met1 and 20% of met2 for pin
+access, and one edge at the north of channel A went a track or two over it
+with some placements and not with others, while detailed routing then left
+no marker. The planned fix is a partial placement blockage of 60% over the
+200 um of channel A's north end, like those at the mouths of the macro
+gaps, and a return of ``GLOBAL_ROUTE_OVERFLOW_MAX`` to 0.
+
 ECO method
 ----------
 
