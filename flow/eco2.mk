@@ -11,7 +11,7 @@ ECO2_INPUTS := eco/rev1.2
 ECO2_CONFIG := signoff/kcal_eco2.toml
 ECO2_PATCHES := $(sort $(wildcard $(ECO2_INPUTS)/*.patch))
 
-.PHONY: eco2-src eco2-synth eco2-diff bench-ci-eco2
+.PHONY: eco2-src eco2-synth eco2-diff eco2-patch bench-ci-eco2
 
 # Patched copy of the RTL and bench, and its design description
 eco2-src: $(ECO2)/design.json
@@ -57,3 +57,21 @@ $(ECO2)/diff/differences.json: $(ECO2)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v
 # The revision 1.2 bench, as CI runs it
 bench-ci-eco2: $(ECO2)/design.json
 	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco2
+
+# The patch on spares: changed sinks, the cut of eco/rev1.2/cut.txt, its
+# mapping onto spare types (mapped.v) and the nearest free spares, proved
+# sink by sink by the solver
+ECO2_PATCH_LIBS = $(ECO1_LIBS)
+eco2-patch: $(ECO2)/patch/patch.tcl
+$(ECO2)/patch/inputs.sha: $(ECO2)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb FORCE
+	$(call content_stamp,$(ECO2)/synth/$(TOP).v $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def scripts/eco_spare.py scripts/eco_cone.py tools/spare_map.tcl $(ECO2_INPUTS)/cut.txt $(ECO2_INPUTS)/mapped.v)
+$(ECO2)/patch/patch.tcl: $(ECO2)/patch/inputs.sha
+	@echo "== eco2 patch"
+	@start=$$(date +%s); \
+	python3 scripts/eco_spare.py $(BUILD)/final/$(TOP).v $(ECO2)/synth/$(TOP).v --def $(BUILD)/final/$(TOP).def \
+	  $(foreach lib,$(ECO2_PATCH_LIBS),--liberty $(lib)) --sat "$(EQUIV_SAT)" --map "$(SPARE_MAP_RUN)" \
+	  --suspect u_ahb. --suspect ahb_ --recipe $(ECO2_INPUTS)/cut.txt --mapped $(ECO2_INPUTS)/mapped.v \
+	  --out $(ECO2)/patch > $(ECO2)/patch/patch.log 2>&1 \
+	  || { tail -30 $(ECO2)/patch/patch.log; rm -f $@; exit 1; }; \
+	echo "eco2 patch $$(( $$(date +%s) - start )) s" > $(ECO2)/patch/time.txt
+	@tail -4 $(ECO2)/patch/patch.log; cat $(ECO2)/patch/time.txt
