@@ -5,6 +5,7 @@ THREADS ?= 4
 # Synthesis
 SYNTH := gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SPARE_MAP_RUN = $(SYNTH) tools/spare_map.tcl
 SYNTH_REF = $(SYNTH) ref
 
 # Place and route
@@ -34,6 +35,7 @@ SIM_SDF_APPLIED := ^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTY
 # Equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
+EQUIV_SAT = $(EQUIV) sat
 
 # Open tools for pictures
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
