@@ -1063,6 +1063,92 @@ release's layout. They are taken from the synthesized cones.
        the repair's buffers), and about as many again for the neighbours
        that detailed routing rips up and repairs
 
+Revision 1.2
+------------
+
+Revision 1.2 adds ``IRQ_SET`` at 0x0024 and ``CTRL.irq_mask``, both held in
+``hclk`` (:doc:`interface`, Registers), so that firmware can test its
+interrupt handler and the chip's interrupt wiring without running sweeps,
+and hold ``ahb_irq`` low while it works through ``IRQ_STATUS``. ``ID`` reads
+0x4B43_0102. The RTL and bench of revision 1.2 are patches in
+``eco/rev1.2`` on the RTL and bench of record, as revision 1.1's were.
+
+Release 1.3 makes the change as a metal-only ECO on release 1.2's routed
+database, by the method of the next section. ``make eco2-patch`` runs steps
+1 to 4 with ``scripts/eco_spare.py``, and ``make eco2`` the layout step.
+
+#. The two syntheses differ at 39 register inputs: ``hrdata[31:0]``,
+   ``hreadyout``, ``hresp``, ``reg_write``, ``irq`` and ``irq_status[2:0]``.
+   ``irq_mask`` is new. Random patterns found 5 of them; the rest differ
+   only for an access to index 9, which the solver found when it compared
+   each of the 425 ``hclk`` register inputs and ports of the two netlists.
+#. The cut is in ``eco/rev1.2/cut.txt``. The search of the script found its
+   first step, one input of the data-phase region decode moved to a net
+   that admits index 9 (``_30714_``), which puts 30 register inputs right
+   with no cell. For the others it proposed cones of 9 to 11 cells for the
+   ``IRQ_STATUS`` bits and tables whose inputs rested on the patterns, of
+   which the solver refuted 36. The cut was therefore written from its
+   findings by reading the cones. It moves two inputs, gives seven nets a
+   new function of nets that the layout holds, and gives ``irq_mask`` its
+   data. Its signals ``_01461_`` (an ``hclk`` read of index 0),
+   ``net8628`` (its complement) and ``_29707_`` (low when ``clk_smp``'s
+   answer to a ``CTRL`` access ends the wait) were matched by the patterns,
+   and the solver proved the patched netlist equal to the new synthesis at
+   all 426 compared inputs and at ``irq_mask``'s data.
+#. Synthesis restricted to the spare types (``tools/spare_map.tcl``) mapped
+   the cut onto 7 ``and2`` and 6 ``or2``, where the groups within 350 um
+   hold three of each. With those two types left out it needed 8 ``nor2``
+   against six and reached spares 730 um away. The mapping in
+   ``eco/rev1.2/mapped.v`` was therefore written by hand on the types that
+   the three nearest groups hold, and the solver proves it with the cut:
+   18 gates and one flop.
+#. Each cell takes the nearest free spare of its type, the flop one of an
+   ``hclk`` group, and ``irq_mask`` takes the reset branch whose loads lie
+   nearest it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - spares used
+     - farthest from its nets
+   * - 3 ``a22o``, 3 ``and2``, 6 ``nor2``, 2 ``nand2``, 1 ``or2``, 2 ``inv``,
+       1 ``mux2``, 1 ``dfrtp``
+     - ``spare_a_ahb_2`` (9), ``spare_a_ahb_1`` (5), ``spare_a_smp_3`` (5)
+     - 352 um
+
+The configuration ``signoff/kcal_eco2.toml`` was committed with these
+bounds before the layout step first ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - spares only, every cell locked
+   * - ``nets_rerouted``
+     - 91
+     - 48 nets change pins (step 4, the groups' tie nets included), times 928/494
+       for the neighbours that detailed routing rips up, the ratio of
+       release 1.1's ECO
+   * - layers
+     - met1 to met4, mcon and via to via3
+     - ``[frozen]`` keeps the base layers, met5 and via4
+
+No cell of the old cones is left without loads: each old driver of a net
+with a new function feeds the patch, and the two moved inputs leave their
+old nets with other loads.
+
+``irq_mask`` is the flop ``spare_a_ahb_2_dfrtp_1``. Spare flops are made
+after the scan swap and are in no chain (Spare cells), so scan reaches
+neither it nor the ``mux2`` and ``nor2`` that only feed its data. Their
+stuck-at faults (the flop's ``D``, ``Q``, ``RESET_B`` and ``CLK``, and the
+inputs and output of those two gates) are left to functional patterns,
+which observe the flop through ``CTRL`` reads and ``ahb_irq``.
+
 Open for the next rebuilt layout
 --------------------------------
 
