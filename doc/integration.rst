@@ -331,6 +331,22 @@ hold them as they are. Do not remove them, and expect a netlist lint at the
 chip level to report their unconnected outputs. The plan's sections on spare
 cells and on the ECO method say what they hold and how a fix uses them.
 
+Release 1.3 (revision 1.2 of the registers) is such a fix on release 1.2's
+layout. It connects 19 spares of groups ``spare_a_ahb_1``, ``spare_a_ahb_2``
+and ``spare_a_smp_3`` (listed in ``signoff/kcal_eco2.toml``) and changes
+only met1 to met4 and the cuts mcon and via to via3. The masks of the wells,
+diffusion, implants, poly, licon and li1, met5 and via4 are release 1.2's,
+and so are the LEF footprint, the pins and the abstract's obstructions: a
+chip top built on release 1.2's LEF takes release 1.3's GDS without change.
+The Liberty views, the netlist and the SPEF are new.
+
+``CTRL.irq_mask`` is the spare flop ``spare_a_ahb_2_dfrtp_1``. Spare flops
+are in no scan chain, so scan neither loads nor observes it, and the stuck-at
+faults of its pins and of the ``mux2`` and ``nor2`` that feed only its data
+are not covered by the scan patterns. Functional patterns that write and read
+``CTRL`` and watch ``ahb_irq`` cover them. The chains keep release 1.2's
+length and order.
+
 Hand-off views
 --------------
 

@@ -1145,3 +1145,15 @@ Weaknesses
 * ``make eco2-src`` does not restore ``build/eco2/src`` after files are
   copied into it by hand, because its stamp covers only the sources.
   Delete ``build/eco2/src.sha`` first.
+
+Scan of the ECO's spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 ``CTRL.irq_mask`` lives in the spare flop
+``spare_a_ahb_2_dfrtp_1``, which no chain reaches. ``make check-scan`` on
+the ECO's netlist flushes the eight chains of release 1.2 and does not load
+or observe it. The stuck-at faults of its ``D``, ``Q``, ``RESET_B`` and
+``CLK`` and of the ``mux2`` and ``nor2`` that feed only its data are left to
+functional patterns. The revision 1.2 bench writes and reads ``CTRL`` and
+checks ``ahb_irq`` to the cycle, at RTL and, in sign-off's gate-level
+check, on the ECO's netlist.
