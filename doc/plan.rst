@@ -1101,10 +1101,21 @@ database, by the method of the next section. ``make eco2-patch`` runs steps
    against six and reached spares 730 um away. The mapping in
    ``eco/rev1.2/mapped.v`` was therefore written by hand on the types that
    the three nearest groups hold, and the solver proves it with the cut:
-   18 gates and one flop.
+   19 gates and one flop. Bit 2 of ``IRQ_STATUS`` takes an ``a21oi`` and an
+   inverter of ``spare_a_ahb_2`` rather than an ``a22o``, because the
+   third ``a22o`` lay 250 um from its old data, whose driver is an
+   ``or2_0``, and the first trial of the layout failed the slew and load
+   limits there (``_57844_`` 94 fF against 49 fF).
 #. Each cell takes the nearest free spare of its type, the flop one of an
-   ``hclk`` group, and ``irq_mask`` takes the reset branch whose loads lie
-   nearest it.
+   ``hclk`` group. Spares of one type are then swapped, or a cell moved to
+   a free spare, while that shortens the wire that the patch adds, counted
+   from each input's driver (three times for a weak one) and between patch
+   cells. An old driver of size 0 or 1 whose net now reaches a spare more
+   than 120 um away drives it through a free ``buf_4`` beside it (one
+   here). ``irq_mask`` takes the reset branch whose loads lie nearest it.
+   The second trial, before the swaps, still failed the slew limit on a
+   ``nor2`` that drove 310 um; after them sign-off's electrical check
+   passes.
 
 .. list-table::
    :header-rows: 1
@@ -1112,10 +1123,10 @@ database, by the method of the next section. ``make eco2-patch`` runs steps
    * - cells
      - spares used
      - farthest from its nets
-   * - 3 ``a22o``, 3 ``and2``, 6 ``nor2``, 2 ``nand2``, 1 ``or2``, 2 ``inv``,
-       1 ``mux2``, 1 ``dfrtp``
-     - ``spare_a_ahb_2`` (9), ``spare_a_ahb_1`` (5), ``spare_a_smp_3`` (5)
-     - 352 um
+   * - 2 ``a22o``, 1 ``a21oi``, 3 ``and2``, 6 ``nor2``, 2 ``nand2``,
+       1 ``or2``, 3 ``inv``, 1 ``mux2``, 1 ``buf_4``, 1 ``dfrtp``
+     - ``spare_a_ahb_2`` (13), ``spare_a_ahb_1`` (4), ``spare_a_smp_3`` (4)
+     - 305 um
 
 The configuration ``signoff/kcal_eco2.toml`` was committed with these
 bounds before the layout step first ran.
@@ -1131,14 +1142,16 @@ bounds before the layout step first ran.
      - spares only, every cell locked
    * - ``nets_rerouted``
      - 91
-     - 48 nets change pins (step 4, the groups' tie nets included), times 928/494
+     - 48 nets changed pins in the assignment from which the bound was
+       derived (step 4, the groups' tie nets included), times 928/494
        for the neighbours that detailed routing rips up, the ratio of
        release 1.1's ECO
    * - layers
      - met1 to met4, mcon and via to via3
      - ``[frozen]`` keeps the base layers, met5 and via4
 
-No cell of the old cones is left without loads: each old driver of a net
+The buffer of step 4 came after the bound and adds a 49th net; the bound
+was not changed. No cell of the old cones is left without loads: each old driver of a net
 with a new function feeds the patch, and the two moved inputs leave their
 old nets with other loads.
 

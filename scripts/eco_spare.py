@@ -1224,6 +1224,7 @@ def tcl_item(text):
 
 
 PHYSICAL = re.compile(r"__(fill|decap|tapvpwrvgnd|diode)")
+WEAK = re.compile(r"_[01]$")
 
 
 # Each patch cell on the nearest free spare of its type, by the places of
@@ -1279,6 +1280,83 @@ def assign_spares(old, library, design, points, edits, spares, args, differing, 
         assignment[cell["name"]] = {"spare": best, "anchor": anchor,
                                     "distance": distance(spares[best]["place"], anchor)}
 
+    # Swap spares of one type, or move a cell to a free spare, while that
+    # shortens the wires that the patch adds: from each input's layout driver
+    # (three times for a weak combinational one) and between patch cells
+    driver_place = {}
+    weak = {}
+    for net, (name, _) in old.driver.items():
+        if name in locations:
+            driver_place[net] = locations[name]
+            cell_name = old.instances[name]["cell"]
+            weak[net] = 3.0 if WEAK.search(cell_name) and not library[cell_name]["sequential"] else 1.0
+    for name, pin, net in edits["connect"]:
+        if name in locations and name in old.instances and pin in library[old.instances[name]["cell"]]["outputs"]:
+            driver_place[net] = locations[name]
+            cell_name = old.instances[name]["cell"]
+            weak[net] = 3.0 if WEAK.search(cell_name) and not library[cell_name]["sequential"] else 1.0
+    output_of = {}
+    for cell in cells:
+        for pin, net in cell["resolved"].items():
+            if pin in ("X", "Y", "Q"):
+                output_of[net] = cell["name"]
+
+    def place_of(cell_name):
+        return spares[assignment[cell_name]["spare"]]["place"]
+
+    def wire(cell):
+        total = 0.0
+        here = place_of(cell["name"])
+        for pin, net in cell["resolved"].items():
+            if pin == "CLK" or is_constant(net):
+                continue
+            if pin in ("X", "Y", "Q"):
+                for other in cells:
+                    if other is not cell and net in [value for key, value in other["resolved"].items()
+                                                      if key not in ("X", "Y", "Q", "CLK")]:
+                        total += 2.0 * distance(here, place_of(other["name"]))
+                continue
+            if net in output_of:
+                total += 2.0 * distance(here, place_of(output_of[net]))
+            elif net in driver_place:
+                total += weak.get(net, 1.0) * distance(here, driver_place[net])
+        return total
+
+    def cost():
+        return sum(wire(cell) for cell in cells)
+
+    current = cost()
+    improved = True
+    while improved:
+        improved = False
+        for first in cells:
+            options = [second for second in cells if second is not first and second["master"] == first["master"]]
+            free = [name for name, spare in spares.items() if name not in taken and (
+                spare["master"] == first["master"] if "df" not in first["master"] else False)]
+            for second in options + free:
+                mine = assignment[first["name"]]["spare"]
+                if isinstance(second, dict):
+                    theirs = assignment[second["name"]]["spare"]
+                    assignment[first["name"]]["spare"], assignment[second["name"]]["spare"] = theirs, mine
+                else:
+                    assignment[first["name"]]["spare"] = second
+                trial = cost()
+                if trial < current - 1e-6:
+                    current = trial
+                    improved = True
+                    if not isinstance(second, dict):
+                        taken.discard(mine)
+                        taken.add(second)
+                    break
+                if isinstance(second, dict):
+                    assignment[first["name"]]["spare"], assignment[second["name"]]["spare"] = mine, theirs
+                else:
+                    assignment[first["name"]]["spare"] = mine
+    for cell in cells:
+        entry = assignment[cell["name"]]
+        entry["distance"] = distance(spares[entry["spare"]]["place"], entry["anchor"])
+    log(f"patch wire after the swaps: {current:.0f} um, weighted")
+
     if check_only:
         return {cell["name"]: (cell["master"], assignment[cell["name"]]["distance"]) for cell in cells}
 
@@ -1317,6 +1395,43 @@ def assign_spares(old, library, design, points, edits, spares, args, differing, 
                 net = f"{group}_{'high' if constant_value(net) else 'low'}"
             connect.append((spare, pin, net))
     disconnect = list(edits["disconnect"])
+
+    # a weak driver whose net now reaches a spare far away drives it through
+    # a free spare buffer beside the driver
+    free_buffers = [name for name, spare in spares.items() if name not in taken and "__buf_" in spare["master"]]
+    buffered = []
+    drivers = {net: old.driver[net][0] for net in old.driver}
+    for name, pin, net in edits["connect"]:
+        if name in old.instances and pin in library[old.instances[name]["cell"]]["outputs"]:
+            drivers[net] = name
+    for net in sorted({net for _, _, net in connect if net in drivers}):
+        driver = drivers[net]
+        cell = old.instances[driver]["cell"] if driver in old.instances else ""
+        if not WEAK.search(cell) or library[cell]["sequential"] or driver not in locations:
+            continue
+        home = locations[driver]
+        far = [(name, pin) for name, pin, target in connect if target == net and name in spares
+               and pin not in ("X", "Y", "Q") and distance(spares[name]["place"], home) > args.weak_reach]
+        if not far or not free_buffers:
+            continue
+        buffer = min(free_buffers, key=lambda name: distance(spares[name]["place"], home))
+        if distance(spares[buffer]["place"], home) > args.weak_reach:
+            log(f"no free spare buffer within {args.weak_reach:.0f} um of {driver}, which drives {net} to "
+                f"{', '.join(name for name, _ in far)}")
+            continue
+        free_buffers.remove(buffer)
+        taken.add(buffer)
+        branch = f"eco2_{net.strip('_')}_far"
+        edits["new_nets"].append(branch)
+        group = spares[buffer]["group"]
+        connect = [(name, pin, branch if (name, pin) in far else target) for name, pin, target in connect]
+        connect += [(buffer, "A", net), (buffer, "X", branch)]
+        assignment[f"buffer_{net}"] = {"spare": buffer, "anchor": home,
+                                       "distance": distance(spares[buffer]["place"], home)}
+        cells.append({"name": f"buffer_{net}", "master": spares[buffer]["master"],
+                      "resolved": {"A": net, "X": branch}})
+        buffered.append((net, driver, buffer, [name for name, _ in far]))
+        log(f"{net} of {driver} reaches {', '.join(name for name, _ in far)} through {buffer}")
 
     # old cells that the patch leaves without loads keep their place, inputs tied
     renamed = {cell["name"]: assignment[cell["name"]]["spare"] for cell in cells}
@@ -1397,7 +1512,9 @@ def assign_spares(old, library, design, points, edits, spares, args, differing, 
     for cell in cells:
         spare = assignment[cell["name"]]["spare"]
         output = [net for pin, net in cell["resolved"].items() if pin in ("X", "Y", "Q")]
-        if "register" in cell:
+        if cell["name"].startswith("buffer_"):
+            reason = f"{cell['master'].split('__')[1]}, carrying {cell['resolved']['A']} from its weak driver to far patch cells"
+        elif "register" in cell:
             reason = f"register {cell['register']}, which scan does not reach"
         elif output and output[0] in data_of:
             reason = f"{cell['master'].split('__')[1]}, the new data of {data_of[output[0]]}"
@@ -1529,6 +1646,8 @@ def main():
     parser.add_argument("--recipe", help="the cut written by hand, in place of the search")
     parser.add_argument("--reach", type=float, default=350.0, help="farthest spare, um, before a type is dropped")
     parser.add_argument("--mapped", help="the patch already mapped onto spare types, to be proved in place of mapping")
+    parser.add_argument("--weak-reach", type=float, default=120.0,
+                        help="farthest spare, um, that a size-0 or size-1 driver feeds without a spare buffer")
     parser.add_argument("--out", required=True, help="folder for the patch and its report")
     args = parser.parse_args()
 

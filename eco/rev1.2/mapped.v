@@ -9,7 +9,7 @@ module eco_patch (i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i1
                   o2, o3, o4, o5, o6, o7, o8);
   input i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, i16, i17, i18, i19;
   output o2, o3, o4, o5, o6, o7, o8;
-  wire index_low, write_high, index_nine, set_write;
+  wire index_low, write_high, index_nine, set_write, status2_low;
   wire irq_low, read_low, ctrl_or_read, ctrl_data_low, ctrl_term, held, mask_write;
 
   // a write of IRQ_SET
@@ -18,10 +18,12 @@ module eco_patch (i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i1
   sky130_fd_sc_hd__and2_2 u_index_nine (.A(index_low), .B(i5), .X(index_nine));
   sky130_fd_sc_hd__and2_2 u_set_write (.A(write_high), .B(index_nine), .X(set_write));
 
-  // IRQ_STATUS bits
+  // IRQ_STATUS bits. The third groups' a22o lie far from bit 2's old data,
+  // whose driver is weak, so bit 2 takes the a21oi and an inverter beside it
   sky130_fd_sc_hd__a22o_2 u_status0 (.A1(set_write), .A2(i6), .B1(i0), .B2(1'b1), .X(o2));
   sky130_fd_sc_hd__a22o_2 u_status1 (.A1(set_write), .A2(i8), .B1(i7), .B2(1'b1), .X(o3));
-  sky130_fd_sc_hd__a22o_2 u_status2 (.A1(set_write), .A2(i10), .B1(i9), .B2(1'b1), .X(o4));
+  sky130_fd_sc_hd__a21oi_2 u_status2_low (.A1(set_write), .A2(i10), .B1(i9), .Y(status2_low));
+  sky130_fd_sc_hd__inv_2 u_status2 (.A(status2_low), .Y(o4));
 
   // ahb_irq held by irq_mask
   sky130_fd_sc_hd__inv_2 u_irq_low (.A(i11), .Y(irq_low));
