@@ -1125,7 +1125,7 @@ database, by the method of the next section. ``make eco2-patch`` runs steps
      - farthest from its nets
    * - 2 ``a22o``, 1 ``a21oi``, 3 ``and2``, 6 ``nor2``, 2 ``nand2``,
        1 ``or2``, 3 ``inv``, 1 ``mux2``, 1 ``buf_4``, 1 ``dfrtp``
-     - ``spare_a_ahb_2`` (13), ``spare_a_ahb_1`` (4), ``spare_a_smp_3`` (4)
+     - ``spare_a_ahb_2`` (12), ``spare_a_ahb_1`` (4), ``spare_a_smp_3`` (5)
      - 305 um
 
 The configuration ``signoff/kcal_eco2.toml`` was committed with these
