@@ -343,4 +343,4 @@ signoff: layout eco2-layout eco2-timing
 # The record of figures, from the sign-off run of make signoff
 record:
 	python3 scripts/record_figures.py $(BUILD)/signoff/full/report.json
-	python3 scripts/record_figures.py $(BUILD)/signoff/eco2/report.json
+	python3 scripts/record_figures.py $(BUILD)/signoff/eco2/report.json --like kcal

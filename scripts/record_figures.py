@@ -11,6 +11,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="report.json of the run that the README cites")
     parser.add_argument("--csv", default="runs/signoff.csv")
+    parser.add_argument("--like", help="a design whose recorded figures a design new to the record takes")
     args = parser.parse_args()
 
     with open(args.report) as handle:
@@ -27,6 +28,9 @@ def main():
 
     # The figures that the record keeps for this design, from this run
     kept = [row for row in rows if row["name"] == name]
+    if not kept and args.like:
+        kept = [{"name": name, "figure": row["figure"], "value": ""} for row in rows if row["name"] == args.like]
+        rows += kept
     if not kept:
         sys.exit(f"record_figures: {args.csv} has no figures of {name}; record them once with signoff --record")
     missing = [row["figure"] for row in kept if row["figure"] not in figures]
