@@ -25,11 +25,11 @@ kcal_eco2,core_area_um2,3.5418e+06
 kcal_eco2,die_area_um2,3.68764e+06
 kcal_eco2,excepted_endpoints,2036
 kcal_eco2,exceptions,78
-kcal_eco2,hold_slack_ns,0.032559
+kcal_eco2,hold_slack_ns,0.03253
 kcal_eco2,max_delays_ns,43.611
 kcal_eco2,period_ns,11.111
-kcal_eco2,power_mw,152.971
-kcal_eco2,setup_slack_ns,0.337605
+kcal_eco2,power_mw,152.969
+kcal_eco2,setup_slack_ns,0.338177
 kcal_eco2,synth_cells,37819
 kcal_eco2,timed_endpoints,57433
-kcal_eco2,wire_length_um,2.82504e+06
+kcal_eco2,wire_length_um,2.82237e+06
