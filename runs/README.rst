@@ -217,3 +217,21 @@ estimates.
      - 1 over the adjusted capacity, none physical
      - 0 router, 0 KLayout
      - 516,527 (46,017 cells)
+   * - :doc:`eco-2`
+     - ``5c848bf``
+     - revision 1.2 as a metal-only ECO on release 1.2: 21 spares, 0 cells added, removed, resized or moved, 82 nets rerouted (bound 91)
+     - +0.338 (all modes)
+     - 0
+     - +0.033 (all modes and corners)
+     - none beyond release 1.2's
+     - 0 router beyond release 1.2's
+     - 516,527 (46,017 cells)
+   * - :doc:`release-4`
+     - ``5c848bf``
+     - release 1.3: clean checkout, release 1.2 rebuilt byte for byte, the ECO, sign-off of both with release bars, own checks on both, hand-off views of 1.3
+     - +0.338 (all modes)
+     - 0
+     - +0.033 (all modes and corners)
+     - none beyond release 1.2's
+     - 0 router, 0 KLayout
+     - 516,527 (46,017 cells)

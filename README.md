@@ -9,7 +9,28 @@ reads on its own port. Four asynchronous clocks (`clk_smp` 90 MHz,
 38,000 cells, three modes (`func`, `shift`, `capture`). The block is one flat
 level, `kcal`.
 
-![release 1.2 layout](runs/route-7.png)
+![release 1.3 layout](runs/route-8.png)
+
+**Release 1.3** describes the block as it stands: revision 1.2 of the
+specification (`IRQ_SET` at 0x0024, `CTRL.irq_mask`, `ID` 0x4B43_0102),
+made as a metal-only ECO on release 1.2's routed database with 21 of its
+spare cells ([eco-2](runs/eco-2.rst)). Its RTL and bench are the patches
+in `eco/rev1.2` on `rtl/` and `tb/`, which hold revision 1.1 and stay
+release 1.2's sources. `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit `5c848bf` gave **SIGNOFF PASS** for `kcal` (release
+1.2's layout, rebuilt byte for byte) and for `kcal_eco2` (release 1.3:
+frozen base layers, placement, pins and clock tree; no cell added,
+removed, resized or moved; 82 nets rerouted against a bound of 91), and
+every check of the project's own passed on both
+([release-4](runs/release-4.rst)). Masks changed: li1, mcon, met1 to met4
+and via to via3; the LEF footprint and pins are release 1.2's.
+
+Open: the two weaknesses that need a rebuilt layout (a slew repair that
+cost 0.52 ns of setup, and a global-route overflow allowance of 4 tracks;
+plan, Open for the next rebuilt layout); the `tck` spread in `shift` is
+0.496 ns, 0.004 ns inside the plan's 0.50 ns (limit 0.6 ns); the
+`irq_mask` flop is a spare outside scan (integration notes); mutant
+survivors are listed in [doc/verification.rst](doc/verification.rst).
 
 **Release 1.2** is commit `3ca12ba`. It rebuilds the layout from the
 committed RTL, which now holds revision 1.1 of the specification (an
@@ -25,8 +46,10 @@ removing `signoff/pending`, whose one row, the clock insertion, is met.
 Nothing is open.
 
 **Release 1.1** is commit `f40db4f` and **release 1.0** is commit
-`ef6b293`. Both still rebuild from their commits:
+`ef6b293`. Release 1.2 is rebuilt by `make layout` in any later checkout
+(the release run of 1.3 does it), and each still rebuilds from its commit:
 
+    git checkout 3ca12ba && make signoff THREADS=8   # release 1.2
     git checkout f40db4f && make signoff THREADS=8   # releases 1.0 and 1.1, each signed off
     git checkout ef6b293 && make layout THREADS=8    # release 1.0 alone
 
@@ -45,7 +68,12 @@ with it (2,420.98 x 1,523.2 um); the pins keep the positions of
 Figures are those of release 1.2's release run
 ([release-3](runs/release-3.rst), commit `5dfad8a`, run folder
 `build/signoff/full`) unless another run is named. Release 1.1's figure is
-given where it changed.
+given where it changed. Release 1.3's release run
+([release-4](runs/release-4.rst), commit `5c848bf`, run folder
+`build/signoff/eco2`) gave the same figures to the stated digits: setup
++0.338 ns, hold +0.033 ns, insertion 3.110 / 3.203 / 3.001 ns, skew 0.393 /
+0.361 / 0.201 ns, IR 1.90% / 2.47%, power 152.97 mW, 37,819 cells at
+synthesis of revision 1.2, SIGNOFF PASS.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -102,7 +130,7 @@ the committed files. CI (`.ci/run`) runs `make test`.
 | `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), integration notes and pin table, the design review, verification |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench and the SRAM simulation models |
-| `eco/` | the inputs of release 1.1's ECO on release 1.0 (patches and sign-off configuration), kept as the record of that method |
+| `eco/` | `rev1.1` and `rev1.2`: the RTL and bench patches (with the cut and mapping of revision 1.2) of releases 1.1 and 1.3 |
 | `model/` | the bit-exact reference model, the firmware basis and the case generator |
 | `tests/` | generated test cases, the floorplan check's bad case, and the harnesses of the own checks |
 | `constraints/` | SDC by mode |
