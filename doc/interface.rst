@@ -605,5 +605,7 @@ Revisions
      - ``IRQ_SET`` at 0x0024 and ``CTRL.irq_mask``, both in ``hclk``, so
        that firmware can test its interrupt handler and wiring without
        sweeps, and hold ``ahb_irq`` low while it works through
-       ``IRQ_STATUS``. Releases 1.1 and 1.2 carry revision 1.1; release 1.3
-       carries revision 1.2.
+       ``IRQ_STATUS``. Releases 1.1 and 1.2 carry revision 1.1. Release
+       1.3 carries revision 1.2 as a metal-only change of release 1.2, and
+       release 1.4 carries it in a layout rebuilt from synthesis, with no
+       change at the ports or registers.

@@ -315,32 +315,23 @@ $(BUILD)/final/clock_estimate.rpt: $(BUILD)/cts/$(TOP).odb $(BUILD)/final/$(TOP)
 	  || { tail -20 $(BUILD)/final/clock_estimate.log; echo "clock estimate comparison failed"; rm -f $@; exit 1; }
 	@grep "^clock_estimate: \(insertion\|stage\|values\)" $(BUILD)/final/clock_estimate.log
 
-# Every stage to GDS and the metal-only ECO of revision 1.2 on it, then
-# sign-off of both layouts and the project's own checks on both routed
-# netlists. A checks file of the project adds its targets to
+# Every stage to GDS, then sign-off and the project's own checks on the
+# routed netlist. A checks file of the project adds its targets to
 # PROJECT_CHECKS. A release runs with SIGNOFF_ARGS=--release, which fails on
-# any open item, and make record then writes the runs' figures into
+# any open item, and make record then writes the run's figures into
 # runs/signoff.csv.
 PROJECT_CHECKS := clock-report-bad clock-report
 -include scripts/checks.mk
 SIGNOFF_ARGS ?=
-ECO2_CHECKS = CHECK_DEPS= HANDOFF_SOURCE=$(ECO2)/final CHECK_NETLIST=$(ECO2)/final/$(TOP).v \
-	CHECK_DEF=$(ECO2)/final/$(TOP).def CHECK_SPEF=$(ECO2)/final/$(TOP)_ss_100C_1v60.spef \
-	CHECK_DIR=$(BUILD)/checks_eco2 CHECK_DESIGN=$(ECO2)/design.json CHECK_BENCH=$(ECO2)/src/tb \
-	SPARES_USED=$(ECO2)/patch/spares_used.txt
-signoff: layout eco2-layout eco2-timing
+signoff: layout
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco2 || status=1; \
-	echo "== own checks on release 1.2"; \
+	echo "== own checks on the routed layout"; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) checks checks-bad CHECK_DEPS= HANDOFF_SOURCE=$(BUILD)/final \
 	  CHECK_NETLIST=$(BUILD)/final/$(TOP).v CHECK_DEF=$(BUILD)/final/$(TOP).def \
 	  CHECK_SPEF=$(BUILD)/final/$(TOP)_ss_100C_1v60.spef || status=1; \
-	echo "== own checks on the ECO of revision 1.2"; \
-	$(MAKE) --no-print-directory -k clock-report checks eco2-base eco2-base-bad $(ECO2_CHECKS) || status=1; \
 	exit $$status
 
 # The record of figures, from the sign-off run of make signoff
 record:
 	python3 scripts/record_figures.py $(BUILD)/signoff/full/report.json
-	python3 scripts/record_figures.py $(BUILD)/signoff/eco2/report.json --like kcal

@@ -1,8 +1,7 @@
 # Hand-off views for chip integration
 
 # The routed database that the views are built from, and their folder
-# beside it. An ECO's layout is handed off with, for example,
-# HANDOFF_SOURCE=$(BUILD)/eco1/final, which writes $(BUILD)/eco1/handoff.
+# beside it
 HANDOFF_SOURCE ?= $(BUILD)/final
 HANDOFF ?= $(dir $(patsubst %/,%,$(HANDOFF_SOURCE)))handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -77,7 +77,7 @@ module kcal_ahb (
     region_t region;
     region = REGION_NONE;
     if (index[15:6] == 10'h000) begin
-      if (index[5:2] <= 4'd8) begin
+      if (index[5:2] <= 4'd9) begin
         region = REGION_HCLK;
       end
     end else if (index[15:8] == 8'h00) begin
@@ -148,6 +148,7 @@ module kcal_ahb (
   logic [31:0] reg_read_data;
   logic        ctrl_update;
   logic        ctrl_enable;
+  logic        irq_mask;
 
   // basis port
   logic        basis_write;
@@ -372,7 +373,8 @@ module kcal_ahb (
     end else if (state == STATE_BASIS) begin
       hrdata <= basis_forward ? wdata_q : basis_word;
     end else if ((state == STATE_WAIT) && finish && !dp_write) begin
-      hrdata <= chan_response[31:0];
+      // CTRL.irq_mask is held in hclk and joins the clk_smp domain's answer
+      hrdata <= chan_response[31:0] | {30'd0, ctrl_update && irq_mask, 1'b0};
     end
   end
 
@@ -401,6 +403,8 @@ module kcal_ahb (
     .read_data        (reg_read_data),
     .ctrl_update      (ctrl_update),
     .ctrl_enable      (ctrl_enable),
+    .ctrl_write       (dp_write),
+    .ctrl_mask        (wdata_q[1]),
     .smp_in_reset     (smp_in_reset),
     .core_in_reset    (core_in_reset),
     .smp_busy         (smp_busy),
@@ -410,6 +414,7 @@ module kcal_ahb (
     .core_event_valid (core_event_valid),
     .core_event_data  (core_event_data),
     .idle             (idle),
+    .irq_mask         (irq_mask),
     .irq              (irq)
   );
 

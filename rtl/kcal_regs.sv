@@ -12,6 +12,8 @@ module kcal_regs (
 
   input  logic                             ctrl_update,
   input  logic                             ctrl_enable,
+  input  logic                             ctrl_write,
+  input  logic                             ctrl_mask,
   input  logic                             smp_in_reset,
   input  logic                             core_in_reset,
   input  logic                             smp_busy,
@@ -23,18 +25,20 @@ module kcal_regs (
   input  logic [kcal_pkg::EVENT_WIDTH-1:0] core_event_data,
 
   output logic                             idle,
+  output logic                             irq_mask,
   output logic                             irq
 );
 
   import kcal_pkg::*;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4B43_0101;
+  localparam logic [31:0] BLOCK_ID = 32'h4B43_0102;
 
   localparam logic [3:0] INDEX_ID         = 4'd0;
   localparam logic [3:0] INDEX_STATUS     = 4'd1;
   localparam logic [3:0] INDEX_IRQ_STATUS = 4'd2;
   localparam logic [3:0] INDEX_IRQ_ENABLE = 4'd3;
   localparam logic [3:0] INDEX_COUNT      = 4'd4;
+  localparam logic [3:0] INDEX_IRQ_SET    = 4'd9;
 
   localparam int QUIET_CYCLES = 4;
 
@@ -61,6 +65,7 @@ module kcal_regs (
 
   logic                         write_irq_status;
   logic                         write_irq_enable;
+  logic                         write_irq_set;
 
   // event bits of this cycle
   assign smp_hits  = smp_event_valid ? smp_event_data : '0;
@@ -73,6 +78,7 @@ module kcal_regs (
   // interrupt status and enable
   assign write_irq_status = write_enable && (write_index == INDEX_IRQ_STATUS);
   assign write_irq_enable = write_enable && (write_index == INDEX_IRQ_ENABLE);
+  assign write_irq_set    = write_enable && (write_index == INDEX_IRQ_SET);
 
   always_comb begin
     irq_status_next = irq_status;
@@ -80,6 +86,11 @@ module kcal_regs (
       irq_status_next = irq_status & ~write_data;
     end
     irq_status_next = irq_status_next | irq_set;
+    // IRQ_SET: a 1 sets the bit, a 0 leaves it, and an event of the same
+    // cycle sets it too
+    if (write_irq_set) begin
+      irq_status_next = irq_status_next | write_data;
+    end
   end
 
   assign irq_enable_next = write_irq_enable ? write_data : irq_enable;
@@ -107,12 +118,23 @@ module kcal_regs (
     end
   end
 
-  // register the interrupt output
+  // CTRL.irq_mask is held here in hclk. It takes bit 1 of a CTRL write when
+  // the write completes, at the edge at which the clk_smp domain's answer
+  // ends the wait; a CTRL write that ends with ERROR leaves it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_mask <= 1'b0;
+    end else if (ctrl_update && ctrl_write) begin
+      irq_mask <= ctrl_mask;
+    end
+  end
+
+  // register the interrupt output, held at 0 while irq_mask is 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(irq_status & irq_enable);
+      irq <= |(irq_status & irq_enable) && !irq_mask;
     end
   end
 

@@ -19,8 +19,7 @@ CHECK_DEPS ?= $(BUILD)/place/$(TOP).odb
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_DESIGN ?= design.json
 
-# The testbench, the package that its checks import and the test cases. A
-# metal-only ECO gives the patched copies.
+# The testbench, the package that its checks import and the test cases
 CHECK_BENCH ?= tb
 CHECK_PACKAGE ?= $(patsubst ./%,%,$(dir $(CHECK_BENCH))rtl/kcal_pkg.sv)
 CHECK_CASES ?= tests/cases
