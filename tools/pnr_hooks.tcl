@@ -24,9 +24,3 @@ proc estimate_fitted {layer_values} {
     set_layer_rc -layer $layer -capacitance $capacitance -resistance $resistance -fitted
   }
 }
-
-# Route in detail and mend antennas by bridges on higher layers, which add
-# no cell
-proc route_bridged {args} {
-  detailed_route {*}$args -bridge_antennas
-}

@@ -5,7 +5,6 @@ THREADS ?= 4
 # Synthesis
 SYNTH := gatesyn
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
-SPARE_MAP_RUN = $(SYNTH) tools/spare_map.tcl
 SYNTH_REF = $(SYNTH) ref
 
 # Place and route
@@ -35,7 +34,6 @@ SIM_SDF_APPLIED := ^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTY
 # Equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
-EQUIV_SAT = $(EQUIV) sat
 
 # Open tools for pictures
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
@@ -49,9 +47,3 @@ LOG_EXCERPT = python3 tools/log_excerpt.py
 # Messages that fail a stage: a constraint that matches nothing or is dropped
 SYNTH_REFUSED := SDC-002,OUT-015
 PNR_REFUSED := STA-0349,STA-0351,STA-0354,STA-0361,STA-0363,STA-0366,STA-0471,STA-0473,STA-3294
-
-# Compare two synthesized netlists register by register, in folder $(1),
-# with the libraries $(2) and the clocks $(3). It reports the registers that
-# differ by a counterexample; new registers leave it without a full answer.
-equiv_diff = cd $(1) && $(EQUIV) in/golden.v in/revised.v --top $(TOP) $(foreach lib,$(2),--lib $(lib)) --paired \
-	$(foreach clock,$(3),--clock $(clock)) --threads $(THREADS) --report report.json --log eqcheck.log > run.log 2>&1
