@@ -73,18 +73,23 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Repair only what is short of its margin, so that a miss of one kind does
-# not pad every path that meets the others
-if {($timing_misses || $misses) && $repairs} {
+# Take setup up to its goal in the first rounds too, though a shortfall
+# alone does not fail the stage
+set setup_short [expr {$setup_worst < $ECO_SETUP_GOAL && $round <= $ECO_SETUP_ROUNDS}]
+if {$setup_short} {
+  puts "eco: round $round, setup [format %.3f $setup_worst] ns is short of the goal of $ECO_SETUP_GOAL ns"
+}
+
+# Repair the limits, then setup in the same round, since a slew repair can
+# slow the paths that it buffers. Hold comes last and only where short.
+if {($timing_misses || $misses || $setup_short) && $repairs} {
   remove_fillers
   global_route -start_incremental {*}$GLOBAL_ROUTE_ARGS
   set edited 1
   if {$misses} {
     repair_design {*}$ECO_DESIGN_ARGS
   }
-  if {$setup_worst < $ECO_SETUP_MARGIN} {
-    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-  }
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   if {$hold_worst < $ECO_HOLD_MARGIN} {
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
   }
@@ -118,7 +123,7 @@ if {$test_misses && $repairs} {
 # Keep a layout that meets every check as it is. A miss in the last round
 # fails the stage.
 set verdict [open $BUILD_DIR/eco/verdict.txt w]
-if {!$timing_misses && !$misses && !$test_misses} {
+if {!$timing_misses && !$misses && !$test_misses && !$setup_short} {
   puts $verdict met
   close $verdict
   puts "eco: round $round meets every check on the $stage parasitics"

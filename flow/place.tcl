@@ -110,7 +110,7 @@ detailed_placement
 # Repair setup on the placement's wires, then legalize what moved
 if {$PLACE_REPAIR_TIMING} {
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.0
+  repair_timing -setup -setup_margin $SETUP_MARGIN
   detailed_placement
 }
 check_placement -verbose

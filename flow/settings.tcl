@@ -179,17 +179,17 @@ set DESIGN_REPAIR_MARGINS {-slew_margin 10 -cap_margin 10}
 # before routing.
 set MAX_WIRE_LENGTH 600
 set HOLD_MARGIN 0.1
-set SETUP_MARGIN 0.1
+# Setup is repaired with 0.9 ns in hand at placement and after the clock
+# tree, since the routed wires and the ECO's slew repairs took up to 0.5 ns
+# of it on the slow corner, and the release aims at 0.8 ns
+set SETUP_MARGIN 0.9
 
 # Route
 set ROUTING_LAYER_ADJUSTMENTS {met1 0.15 met2 0.2 met3 0 met4 0}
 set GLOBAL_ROUTE_ARGS {-critical_nets_percentage 0}
 # The report counts usage over the adjusted capacity, which holds back 15
-# and 20% of met1 and met2 for pin access. One or two edges a track over it
-# came and went with each new placement in channel A's north, with free
-# tracks on every edge, so a few tracks are let through and the route stage
-# fails on any marker that detailed routing leaves.
-set GLOBAL_ROUTE_OVERFLOW_MAX 4
+# and 20% of met1 and met2 for pin access
+set GLOBAL_ROUTE_OVERFLOW_MAX 0
 set ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 set ANTENNA_MARGIN 30
 set ANTENNA_ROUNDS 6
@@ -212,12 +212,16 @@ set VIA_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # end of the repaired long nets.
 set ECO_ROUNDS 6
 set ECO_HOLD_FLOOR 0.01
-set ECO_SETUP_MARGIN 0.05
+set ECO_SETUP_MARGIN 0.85
+set ECO_SETUP_GOAL 0.8
+set ECO_SETUP_ROUNDS 2
 set ECO_HOLD_MARGIN 0.05
 # The repairs aim 20% under the slew and load limits, since the nets that
 # they add are timed on global routes, and those of release 1.2 came out of
-# detailed routing up to 0.4 ns slower than estimated
-set ECO_DESIGN_ARGS {-slew_margin 20 -cap_margin 20}
+# detailed routing up to 0.4 ns slower than estimated. Long nets are cut at
+# the same length as before routing, so that the repair puts repeaters
+# along them instead of a strong driver into a weak receiver.
+set ECO_DESIGN_ARGS [list -slew_margin 20 -cap_margin 20 -max_wire_length $MAX_WIRE_LENGTH]
 
 # Wire values proposed for the placement estimates, in pF and kohm per um,
 # over the platform's. They were fitted to OpenROAD's extraction of a routed
