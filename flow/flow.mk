@@ -12,7 +12,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl tools/pnr_hooks.
 
 .PHONY: FORCE kit synth floorplan grid scan place groute layout-image flow flow-ci \
 	cts route trim eco final gds final-image layout power-sources clock-report clock-report-bad clock-estimate signoff \
-	check-floorplan check-floorplan-bad equivalence record
+	check-floorplan check-floorplan-bad equivalence record long-nets
 
 # A stage runs again when the hash of its inputs changes, not their dates.
 # Each stage compares a fresh list of hashes with the last one and touches
@@ -274,8 +274,8 @@ flow/power_sources.toml: $(BUILD)/final/$(TOP).odb scripts/power_sources.py
 # on the extraction of the final DEF, and of tck over the trees that it
 # drives in the test modes. The bad runs judge func against a skew limit
 # that no tree meets, with the insertion limit lifted so that the skew alone
-# fails it, and shift against one that each tree meets but tck over all
-# three does not.
+# fails it, and tck over the three trees in shift against a skew limit of
+# 0.1 ns, with each tree judged against the usual one.
 MODES := func shift capture
 clock-report: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	@status=0; for mode in $(MODES); do \
@@ -297,12 +297,21 @@ clock-report-bad: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	else tail -5 $(HANDOFF_SOURCE)/clock_bad.log; echo "the clock report stopped without judging the skew"; exit 1; fi
 	@rm -f $(HANDOFF_SOURCE)/clock_bad_shift.rpt
 	@if CLOCK_DB=$(HANDOFF_SOURCE)/$(TOP).odb CLOCK_MODE=shift CLOCK_SPEF=$(HANDOFF_SOURCE)/$(TOP)_ss_100C_1v60.spef \
-	  CLOCK_SKEW_MAX=0.45 CLOCK_REPORT=$(HANDOFF_SOURCE)/clock_bad_shift.rpt \
+	  CLOCK_SHARED_SKEW_MAX=0.1 CLOCK_REPORT=$(HANDOFF_SOURCE)/clock_bad_shift.rpt \
 	  BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl > $(HANDOFF_SOURCE)/clock_bad_shift.log 2>&1; then \
-	  cat $(HANDOFF_SOURCE)/clock_bad_shift.rpt; echo "the clock report passed tck in shift against a skew limit of 0.45 ns"; exit 1; \
+	  cat $(HANDOFF_SOURCE)/clock_bad_shift.rpt; echo "the clock report passed tck in shift against a skew limit of 0.1 ns"; exit 1; \
 	elif grep -E "^shift +tck .*FAIL limits" $(HANDOFF_SOURCE)/clock_bad_shift.rpt; then \
-	  echo "the clock report failed tck over all trees in shift against a skew limit of 0.45 ns, as it must"; \
+	  echo "the clock report failed tck over all trees in shift against a skew limit of 0.1 ns, as it must"; \
 	else tail -5 $(HANDOFF_SOURCE)/clock_bad_shift.log; echo "the clock report did not judge tck over all trees in shift"; exit 1; fi
+
+# The longest signal nets of the final layout with their driver, receivers,
+# load and far-end slew at the slow corner, for the run record
+long-nets: $(BUILD)/final/$(TOP).odb scripts/long_nets.tcl
+	@rm -f $(HANDOFF_SOURCE)/long_nets.rpt
+	@LONG_NETS_DB=$(HANDOFF_SOURCE)/$(TOP).odb LONG_NETS_SPEF=$(HANDOFF_SOURCE)/$(TOP)_ss_100C_1v60.spef \
+	  LONG_NETS_REPORT=$(HANDOFF_SOURCE)/long_nets.rpt BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/long_nets.tcl \
+	  > $(HANDOFF_SOURCE)/long_nets.log 2>&1 || { tail -20 $(HANDOFF_SOURCE)/long_nets.log; echo "long net report failed"; exit 1; }
+	@cat $(HANDOFF_SOURCE)/long_nets.rpt
 
 # Clock arrivals of the clock tree stage's estimate against the extraction
 # of the final DEF, at every branch driver and the latest sink of each
@@ -320,7 +329,7 @@ $(BUILD)/final/clock_estimate.rpt: $(BUILD)/cts/$(TOP).odb $(BUILD)/final/$(TOP)
 # PROJECT_CHECKS. A release runs with SIGNOFF_ARGS=--release, which fails on
 # any open item, and make record then writes the run's figures into
 # runs/signoff.csv.
-PROJECT_CHECKS := clock-report-bad clock-report
+PROJECT_CHECKS := clock-report-bad clock-report long-nets
 -include scripts/checks.mk
 SIGNOFF_ARGS ?=
 signoff: layout

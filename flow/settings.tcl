@@ -169,6 +169,13 @@ set TRIM_ROUNDS 3
 set TRIM_BELOW_LATEST 0.08
 set TRIM_PAD_FACTOR 1.25
 set TRIM_MOVE_MAX 25
+# Delay cells for tck's branches into the root muxes, and how far they may
+# raise the latest tck sink in shift
+set TCK_BALANCE_CELLS {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_1
+}
+set TCK_LATEST_RISE 0.0
 # Sign-off's extraction read slews up to 3% above the flow's on the routed
 # wires, so repairs aim 10% under the slew and capacitance limits
 set DESIGN_REPAIR_MARGINS {-slew_margin 10 -cap_margin 10}

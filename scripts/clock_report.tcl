@@ -8,7 +8,12 @@ set spef_file $::env(CLOCK_SPEF)
 set report_file $::env(CLOCK_REPORT)
 set insertion_max [expr {[info exists ::env(CLOCK_INSERTION_MAX)] ? $::env(CLOCK_INSERTION_MAX) : 3.5}]
 set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.6}]
-set skew_plan [expr {[info exists ::env(CLOCK_SKEW_PLAN)] ? $::env(CLOCK_SKEW_PLAN) : 0.5}]
+set shared_skew_max [expr {[info exists ::env(CLOCK_SHARED_SKEW_MAX)] ? $::env(CLOCK_SHARED_SKEW_MAX) : $skew_max}]
+
+# The plan's own figures, which a row may miss with its limits still met
+set insertion_plan 3.40
+set skew_plan 0.50
+set shared_skew_plan 0.45
 set roots {
   smp u_occ_smp.u_root_mux.u_cell
   core u_occ_core.u_root_mux.u_cell
@@ -111,6 +116,8 @@ foreach {domain root} $roots {
   if {$latest > $insertion_max || $skew > $skew_max} {
     set verdict "FAIL limits $insertion_max and $skew_max ns"
     incr failed
+  } elseif {$latest > $insertion_plan || $skew > $skew_plan} {
+    set verdict "PASS over the plan's $insertion_plan and $skew_plan ns"
   }
   set line [format "%-6s %-8s %6d %6d %12.3f %9.3f  %s" $mode $domain [llength $arrivals] $macros $latest $skew $verdict]
   puts $report $line
@@ -162,14 +169,14 @@ if {[dict exists $shared_trees $mode]} {
     set latest [lindex $order end 0]
     set skew [expr {$latest - [lindex $order 0 0]}]
     set verdict PASS
-    if {$latest > $insertion_max || $skew > $skew_max} {
-      set verdict "FAIL limits $insertion_max and $skew_max ns"
+    if {$latest > $insertion_max || $skew > $shared_skew_max} {
+      set verdict "FAIL limits $insertion_max and $shared_skew_max ns"
       incr failed
     } elseif {$missed} {
       set verdict "FAIL $missed sinks of [join $trees ,] not on $clock"
       incr failed
-    } elseif {$skew > $skew_plan} {
-      set verdict [format "PASS thin margin, skew over the plan's %.2f ns, limit %s ns" $skew_plan $skew_max]
+    } elseif {$latest > $insertion_plan || $skew > $shared_skew_plan} {
+      set verdict "PASS over the plan's $insertion_plan and $shared_skew_plan ns"
     }
     set line [format "%-6s %-8s %6d %6d %12.3f %9.3f  %s" $mode $name [llength $pins] $macros $latest $skew $verdict]
     puts $report $line
