@@ -178,6 +178,24 @@ foreach column $columns {
 }
 puts $report "partly blocked gaps $gaps"
 
+# Thin out the north end of channel A, where the phase column's shared
+# write buses and the feed of the last phase macro turn west. Its edges
+# went a track or two over the adjusted route capacity with some
+# placements.
+lassign $CHANNEL_A_NORTH_BLOCKAGE north_depth north_density
+set north [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$core_x0 + $basis_width}]] [ord::microns_to_dbu [expr {$core_y1 - $north_depth}]] \
+  [ord::microns_to_dbu $phase_x] [ord::microns_to_dbu $core_y1]]
+$north setMaxDensity $north_density
+
+# Thin out the south end of channel B too, where the result bundle comes
+# out of the south passage and turns north
+lassign $CHANNEL_B_SOUTH_BLOCKAGE south_depth south_density
+set south [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$phase_x + $phase_width}]] [ord::microns_to_dbu $core_y0] \
+  [ord::microns_to_dbu $east_x] [ord::microns_to_dbu [expr {$core_y0 + $south_depth}]]]
+$south setMaxDensity $south_density
+
 puts $report [format "channel_a_um %.1f" $channel_a]
 puts $report [format "channel_b_um %.1f" [expr {$east_x - $phase_x - $phase_width}]]
 puts $report [format "south_passage_um %.1f" $passage]

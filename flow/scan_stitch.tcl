@@ -110,6 +110,11 @@ while {$left > 0} {
 # Cut each domain into strips by x, one a chain, and run each strip in
 # bands that turn at every end
 set band [ord::microns_to_dbu $SCAN_BAND_HEIGHT]
+set column_middles {}
+foreach pattern [list {^g_phase\\?\[(\d+)\\?\]} {^g_map\\?\[(\d+)\\?\]}] {
+  set box [[dict get [find_macros $pattern] 0] getBBox]
+  lappend column_middles [expr {([$box xMin] + [$box xMax]) / 2}]
+}
 set ordered {}
 foreach domain $domains {
   set list [lsort -integer -index 0 [dict get $units $domain]]
@@ -117,20 +122,46 @@ foreach domain $domains {
   set size [expr {int(ceil(double([llength $list]) / $count))}]
   for {set strip 0} {$strip < $count} {incr strip} {
     set members [lrange $list [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    set rows {}
+
+    # Split the strip at the middle of each macro column between its flops.
+    # Banded across a column, the chain crossed it at every turn, and the
+    # hops filled the narrow gaps between the stacked macros.
+    set parts {}
     foreach member $members {
-      dict lappend rows [expr {[lindex $member 1] / $band}] $member
+      set side 0
+      foreach split_x $column_middles {
+        if {[lindex $member 0] > $split_x} {
+          incr side
+        }
+      }
+      dict lappend parts $side $member
     }
+    set clusters [lmap side [lsort -integer [dict keys $parts]] {dict get $parts $side}]
+
+    # Run each part in bands, every second part from the top down, so that
+    # each part starts near where the last one ended
     set chain {}
     set flip 0
-    foreach row [lsort -integer [dict keys $rows]] {
-      set row_members [lsort -integer -index 0 [dict get $rows $row]]
-      if {$flip} {
-        set row_members [lreverse $row_members]
+    set downward 0
+    foreach cluster $clusters {
+      set rows {}
+      foreach member $cluster {
+        dict lappend rows [expr {[lindex $member 1] / $band}] $member
       }
-      set flip [expr {!$flip}]
-      foreach member $row_members {
-        lappend chain {*}[lindex $member 2]
+      set row_order [lsort -integer [dict keys $rows]]
+      if {$downward} {
+        set row_order [lreverse $row_order]
+      }
+      set downward [expr {!$downward}]
+      foreach row $row_order {
+        set row_members [lsort -integer -index 0 [dict get $rows $row]]
+        if {$flip} {
+          set row_members [lreverse $row_members]
+        }
+        set flip [expr {!$flip}]
+        foreach member $row_members {
+          lappend chain {*}[lindex $member 2]
+        }
       }
     }
     lappend ordered [list $domain $chain]

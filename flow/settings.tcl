@@ -58,7 +58,12 @@ set BASIS_TRACK_SHIFT 0.46
 set BASIS_TOP_GAP 40
 set BASIS_GAP 60
 set PHASE_TOP_GAP 30
-set PHASE_GAPS {47 31}
+# The port-0 gap carries the shared write bus of the two macros and the
+# core's readback and register channels, which cross the phase column at
+# its height. At 31 um its west mouth went a few tracks over the adjusted
+# route capacity, so it takes 6 um from the read gap, whose capture rows
+# still clear each other.
+set PHASE_GAPS {41 37}
 set PHASE_PASSAGE_MIN 130
 set EAST_BOTTOM_GAP 40
 set EAST_TOP_GAP 40
@@ -67,6 +72,8 @@ set GAP_BLOCKAGE_MAX 110
 set GAP_MAX_DENSITY 30
 set MOUTH_DEPTH 80
 set MOUTH_MAX_DENSITY 25
+set CHANNEL_A_NORTH_BLOCKAGE {200 60}
+set CHANNEL_B_SOUTH_BLOCKAGE {200 60}
 set BASIS_ORIENTATIONS {R0 MX R0}
 set PHASE_ORIENTATIONS {R0 MX R0 MX}
 set MAP_ORIENTATIONS {R0 MX}
@@ -211,7 +218,8 @@ set EXTRACTION_CORNERS {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 set EXTRACTION_RULES $EXTRACTION_RULES_DIR/rules.openrcx.sky130A.max.calibre
 set VIA_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # The ECO judges setup at zero and the limits as they stand, on that
-# extraction. Hold must keep a floor, because on the same SPEF the router
+# extraction, and repairs setup towards a goal of 0.8 ns in its first two
+# rounds. Hold must keep a floor, because on the same SPEF the router
 # read hold at ff_n40C_1v95 3 ps above sign-off's timer. The repairs aim
 # above these because the nets that they change are timed on global-route
 # estimates until the next round extracts them: with placement estimates,
