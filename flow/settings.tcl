@@ -249,7 +249,7 @@ set SPARE_CELLS {
   sky130_fd_sc_hd__a22o_2 1
   sky130_fd_sc_hd__mux2_2 1
   sky130_fd_sc_hd__buf_4 1
-  sky130_fd_sc_hd__dfrtp_1 2
+  sky130_fd_sc_hd__sdfrtp_1 2
 }
 # Groups by region and domain, as region, domain and count
 set SPARE_GROUPS {

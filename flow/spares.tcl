@@ -46,8 +46,11 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
 
 # Add one group at a point: a tie cell, the gates and the flops. Inputs go
 # to the tie cell's low output, resets and sets to its high output, and
-# clock pins to the domain's root, where the tree builder finds them.
+# clock pins to the domain's root, where the tree builder finds them. The
+# flops are scan flops on scan_en, each with an output net of its own, and
+# their scan inputs wait on the tie until the chains are stitched.
 set tie_master [$db findMaster $SPARE_TIE]
+set scan_enable [[$block findBTerm scan_en] getNet]
 proc add_spare_group {name x y root_net} {
   set tie [odb::dbInst_create $::block $::tie_master ${name}_tie]
   $tie setLocation $x $y
@@ -71,8 +74,12 @@ proc add_spare_group {name x y root_net} {
         switch -- [[$iterm getMTerm] getName] {
           CLK {$iterm connect $root_net}
           RESET_B - SET_B {$iterm connect $high}
+          SCE {$iterm connect $::scan_enable}
           default {$iterm connect $low}
         }
+      }
+      if {[$inst findITerm SCD] ne "NULL"} {
+        [$inst findITerm Q] connect [odb::dbNet_create $::block ${name}_${kind}_${index}_q]
       }
       lappend cells $inst
     }
@@ -117,8 +124,8 @@ foreach {region domain count} $SPARE_GROUPS {
 close $report
 
 # Join the supplies now, since a dont_touch cell refuses new connections.
-# The flops stay free, so that the tree builder can move their clock pins
-# to a leaf.
+# The flops stay free, so that the chain stitching can move their scan
+# inputs and the tree builder their clock pins.
 global_connect
 set_dont_touch [get_cells $gates]
 puts "spares: $group_count groups, [llength $gates] gates and tie cells held"
