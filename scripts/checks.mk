@@ -115,8 +115,11 @@ check-crossings: $(CHECK_DEPS)
 # Spare cell groups, as a table for the run record. On the layout of a
 # metal-only ECO, SPARES_USED names the spares that it connected.
 SPARES_USED ?=
+SPARE_CASES := tests/cases/spares
 check-spares: $(CHECK_DEPS)
 	python3 scripts/spare_table.py $(CHECK_DEF) --settings flow/settings.tcl $(if $(SPARES_USED),--used $(SPARES_USED))
+	@echo "== the used-spare rule on a small ECO"
+	python3 scripts/spare_table.py $(SPARE_CASES)/eco_used.def --settings flow/settings.tcl --used $(SPARE_CASES)/used.txt
 
 # Run one check on a bad input: it must fail, and on the fault put in
 # $(call expect_failure,NAME,COMMAND,PATTERN)
@@ -143,9 +146,8 @@ BAD_TEST_MODE = python3 scripts/occ_test_mode.py $(CHECK_NETLIST) $(TEST_MODE_AR
 BAD_OVERRUN = python3 scripts/overrun_gate.py $(CHECK_BAD)/w1c_clear_wins.v $(OVERRUN_ARGS) --build $(CHECK_BAD)/overrun
 BAD_RESET = python3 scripts/reset_xcheck.py $(CHECK_RTL_ARGS) \
 	--replace rtl/kcal_map_port.sv=$(CHECK_BAD)/kcal_map_port.sv --build $(CHECK_BAD)/reset
-BAD_SPARES = python3 scripts/spare_table.py tests/cases/spares/missing_group.def --settings flow/settings.tcl
-BAD_SPARES_USED = python3 scripts/spare_table.py tests/cases/spares/eco_used.def --settings flow/settings.tcl \
-	--used tests/cases/spares/$(1).txt
+BAD_SPARES = python3 scripts/spare_table.py $(SPARE_CASES)/$(1).def --settings flow/settings.tcl \
+	$(if $(2),--used $(SPARE_CASES)/$(2).txt)
 BAD_CROSSINGS = $(call crossing_run,$(CHECK_DEF),$(CHECK_BAD)/constraints/$(notdir $(CHECK_SDC)),$(CHECK_BAD)/crossings.rpt)
 
 checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
@@ -167,6 +169,9 @@ checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
 	$(call expect_failure,reset,$(BAD_RESET),^FAIL map_ready)
 	@python3 scripts/bad_inputs.py bound constraints $(CHECK_BAD)/constraints --pattern u_result_chan.u_request_sync.stage1
 	$(call expect_failure,crossings,$(BAD_CROSSINGS),u_result_chan.u_request_sync.stage1.* has no bound)
-	$(call expect_failure,spares,$(BAD_SPARES),^FAIL spare_b_core_2 missing)
-	$(call expect_failure,spares_unlisted,$(call BAD_SPARES_USED,used_unlisted),^FAIL spare_a_ahb_1_inv_2 is used but not listed)
-	$(call expect_failure,spares_tied,$(call BAD_SPARES_USED,used_tied),^FAIL spare_a_ahb_1_or2_1 is listed as used but still tied)
+	$(call expect_failure,spares,$(call BAD_SPARES,missing_group),^FAIL spare_b_core_2 missing)
+	$(call expect_failure,spares_unstitched,$(call BAD_SPARES,unstitched),^FAIL spare_east_core_1_sdfrtp_1 is not stitched)
+	$(call expect_failure,spares_unlisted,$(call BAD_SPARES,eco_used,used_unlisted),^FAIL spare_a_ahb_1_inv_2 is used but not listed)
+	$(call expect_failure,spares_tied,$(call BAD_SPARES,eco_used,used_tied),^FAIL spare_a_ahb_1_or2_1 is listed as used but still tied)
+	$(call expect_failure,spares_flop_tied,$(call BAD_SPARES,eco_used,used_flop_tied),^FAIL spare_a_ahb_1_sdfrtp_2 is listed as used but still tied)
+	$(call expect_failure,spares_off_chain,$(call BAD_SPARES,eco_off_chain,used),^FAIL spare_a_ahb_1_sdfrtp_1 is not stitched)
