@@ -68,9 +68,11 @@ crossing_run = CROSSING_DEF=$(1) CROSSING_SDC=$(2) CROSSING_SPEF=$(CHECK_SPEF) C
 
 checks: check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings check-spares
 
+SPARE_PREFIX := $(shell sed -n 's/^set SPARE_PREFIX //p' flow/settings.tcl)
+
 check-scan: $(CHECK_DEPS)
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS) $(CHECK_GATE_ARGS) \
-	  --build $(CHECK_DIR)/scan
+	  --spare-prefix $(SPARE_PREFIX) --build $(CHECK_DIR)/scan
 
 check-occ: $(CHECK_DEPS)
 	python3 scripts/occ_capture.py $(CHECK_NETLIST) $(CHECK_GATE_ARGS) --build $(CHECK_DIR)/occ

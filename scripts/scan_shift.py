@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--sim-options", default=os.environ.get("SIM_VERILATE_OPTIONS", ""),
                         help="options of the built simulation")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--spare-prefix", help="name prefix of the spare flops, counted on each chain")
     args = parser.parse_args()
 
     start = time.time()
@@ -121,7 +122,8 @@ def main():
             failures.append(f"report lists chains {sorted(report)}, the netlist has {count}")
 
         lengths = []
-        print(f"{'chain':>5} {'traced':>7} {'report':>7}  first / last flop")
+        spares = 0
+        print(f"{'chain':>5} {'traced':>7} {'report':>7} {'spares':>7}  first / last flop")
         for index in range(count):
             flops, fault = trace_chain(netlist, index)
             listed = report.get(index)
@@ -135,11 +137,17 @@ def main():
                 if flops and (listed["first"] != flops[0] or listed["last"] != flops[-1]):
                     failures.append(f"chain {index}: ends {flops[0]} / {flops[-1]} differ from the report")
             ends = f"{flops[0]} / {flops[-1]}" if flops else "-"
-            print(f"{index:>5} {len(flops):>7} {listed['flops'] if listed else '-':>7}  {ends}")
+            on_chain = len([flop for flop in flops if args.spare_prefix and flop.startswith(args.spare_prefix + "_")])
+            spares += on_chain
+            print(f"{index:>5} {len(flops):>7} {listed['flops'] if listed else '-':>7} "
+                  f"{on_chain if args.spare_prefix else '-':>7}  {ends}")
 
             # A broken chain is still shifted at its reported length, so
             # that the simulation shows the break too
             lengths.append(len(flops) if not fault else (listed["flops"] if listed else 0))
+
+        if args.spare_prefix:
+            print(f"scan shift: {spares} spare flops on the traced chains")
 
         # build the netlist with the kit's cell models
         sources = [*args.cells, *args.sram_model, args.netlist, HARNESS]
