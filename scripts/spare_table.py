@@ -11,7 +11,7 @@ KIT_PREFIX = "sky130_fd_sc_hd__"
 
 # Cells that pass a signal on from A, unchanged to X or inverted to Y
 BUFFER_CELL = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
-INVERTER_CELL = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+INVERTER_CELL = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 
 # Pins of a scan flop that are not its functional inputs
 SCAN_PINS = ("SCD", "SCE")
@@ -175,7 +175,7 @@ class Layout:
             net = self.pin_net.get((inst, "A"))
         return None, path, parity
 
-    def sinks(self, net, path=None, parity=0):
+    def sinks(self, net, path=None, parity=0, depth=0):
         # Loads of a net forward through buffers and inverters, each with its
         # inversion, and the cells passed
         path = [] if path is None else path
@@ -184,9 +184,9 @@ class Layout:
             if self.drivers.get(net) == (inst, pin):
                 continue
             output, inverts = self.passes(inst) if inst != "PIN" else (None, 0)
-            if output and pin == "A" and len(path) < 64:
+            if output and pin == "A" and depth < 64 and inst not in path:
                 path.append(inst)
-                found.extend(self.sinks(self.pin_net.get((inst, output)), path, parity ^ inverts)[0])
+                found.extend(self.sinks(self.pin_net.get((inst, output)), path, parity ^ inverts, depth + 1)[0])
             else:
                 found.append((inst, pin, parity))
         return found, path
