@@ -738,8 +738,9 @@ Releases 1.0 and 1.1 have none, which is why revision 1.1 needed new cells
 on the base layers.
 
 Each group has the cells below. A tie cell feeds every data input from its
-low output and the flops' ``RESET_B`` from its high output. Outputs are left
-unconnected.
+low output and the flops' ``RESET_B`` from its high output. Gate outputs are
+left unconnected. The flops are scan flops in a chain of their own domain,
+as described below.
 
 .. list-table::
    :header-rows: 1
@@ -768,28 +769,29 @@ unconnected.
    * - ``buf_4``
      - 1
      - 2.76
-   * - ``dfrtp_1``, on the group's clock domain
+   * - ``sdfrtp_1``, on the group's clock domain and one of its chains
      - 2
-     - 9.20
+     - 11.50
    * - ``conb_1`` (tie)
      - 1
      - 1.38
 
-A group is 16 cells in 53.82 um of row, or 146.4 um2. The mix follows from
-revision 1.1 written as its smallest logic difference, counted by hand from
-its RTL change: two ``hclk`` flops with an asynchronous reset
-(``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]``), the overrun set term (an ``a22o``),
-the write-one-to-clear term (a ``nand2``), the status bit's next state (an
-``a21oi`` and an inverter), the enable's write (a ``mux2``), the third term
-of ``irq`` (an ``a21oi`` and an inverter), two terms of read data bit 2
-(three ``nand2``) and the ``ID`` bit (an ``or2``). That is 2 flops and 11
-gates, about one group, with two more ``nand2`` and one more ``a21oi`` than
-a group holds. The registers of all three domains have an asynchronous
-active-low reset, an asynchronous set or neither (``sdfrtp``, ``sdfstp``,
-``sdfxtp`` after the scan swap), and the control registers mostly have the
-reset. The spare flop is therefore ``dfrtp``, which also serves as a flop
-without reset while its ``RESET_B`` stays tied high, and as a flop with a
-set between two inverters. The ``xor2`` serves counters and compares, and
+A group is 16 cells in 58.42 um of row, or 158.9 um2, as measured on the
+placed layout. The mix follows from revision 1.1 written as its smallest
+logic difference, counted by hand from its RTL change: two ``hclk`` flops
+with an asynchronous reset (``IRQ_STATUS[2]``, ``IRQ_ENABLE[2]``), the
+overrun set term (an ``a22o``), the write-one-to-clear term (a ``nand2``),
+the status bit's next state (an ``a21oi`` and an inverter), the enable's
+write (a ``mux2``), the third term of ``irq`` (an ``a21oi`` and an
+inverter), two terms of read data bit 2 (three ``nand2``) and the ``ID`` bit
+(an ``or2``). That is 2 flops and 11 gates, about one group, with two more
+``nand2`` and one more ``a21oi`` than a group holds. The registers of all
+three domains have an asynchronous active-low reset, an asynchronous set or
+neither (``sdfrtp``, ``sdfstp``, ``sdfxtp`` after the scan swap), and the
+control registers mostly have the reset. The spare flop is therefore
+``sdfrtp``, the scan twin of ``dfrtp``, which also serves as a flop without
+reset while its ``RESET_B`` stays tied high, and as a flop with a set
+between two inverters. The ``xor2`` serves counters and compares, and
 ``buf_4`` drives the longest new wire of a fix, since a metal-only change
 cannot add a buffer.
 
@@ -842,54 +844,160 @@ um, counted along x and y. The revision 1.1 fix would have used the two
 ``hclk`` groups, which stand about 290 um apart under the AHB pins, and
 gates of the ``clk_smp`` group beside them, since gates serve any domain.
 
-The set is 13 groups, 208 cells and 1,903 um2. It counts against the cell
+The set is 13 groups, 208 cells and 2,066 um2. It counts against the cell
 ceiling of 76,000 and against the placed utilization limit of 70%
 (``PLACED_UTILIZATION_MAX``). The first layout with spares
 (``runs/spares-1``) placed 45,877 cells and reached 58.1% of the 0.879 mm2
-placeable area, where the same flow without spares reached 58.0%. The
-outline is still sized from the synthesized cells, which hold no spares,
-so the outline rule of the floorplan check (45%) does not change.
+placeable area, where the same flow without spares reached 58.0%. With scan
+flops as spares, ``make place`` placed 45,511 cells at 58.7% (commit
+``626e86f``), where the same stage with the plain ``dfrtp_1`` spares of
+releases 1.2 and 1.3 placed 45,622 cells at 58.9% (commit ``f9236ca``). The
+difference is the repair's own scatter, since the scan flops add only 163
+um2 of cells. The outline is still sized from the synthesized cells, which
+hold no spares, so the outline rule of the floorplan check (45%) does not
+change.
 
 ``flow/spares.tcl`` adds the groups after global placement, because the
 groups are placed among the placed registers and the global placer would
 otherwise pull the unconnected cells anywhere. Detailed placement then
-legalizes them with the rest, and a group spreads over 9 to 17 um. The gates
-and tie cells are ``dont_touch``, so that repair and sweeps keep them. Names
-are ``spare_REGION_DOMAIN_N_CELL_I`` (for example
-``spare_a_ahb_1_mux2_1``), and tie nets are ``spare_REGION_DOMAIN_N_low``
-and ``_high``.
+legalizes them with the rest, and in the placed layout a group spreads over
+11 to 24 um. The gates and tie cells are ``dont_touch``, so that repair and
+sweeps keep them. Names are ``spare_REGION_DOMAIN_N_CELL_I`` (for example
+``spare_a_ahb_1_mux2_1`` or ``spare_b_core_2_sdfrtp_1``), tie nets are
+``spare_REGION_DOMAIN_N_low`` and ``_high``, and a flop's output net is its
+name followed by ``_q``.
 
 Each spare flop's clock pin is connected to its domain's root net before the
 tree is built, so ``flow/clock_tree.tcl`` hangs it on the nearest leaf like
-any other sink. Its clock is therefore balanced and timed from the start,
-and a fix only moves its ``D``, ``Q`` and ``RESET_B``. The flops are not
-``dont_touch``, because the tree builder must move their clock pins. They
-are plain flops, created after the scan swap, and the chain stitching takes
-only scan flops, so no spare is in a chain. A spare flop that a fix uses
-stays outside the chains, and the fix must list it as a register that
-scan does not reach.
+any other sink. Its clock is therefore balanced and timed from the start.
+Its ``SCE`` is on ``scan_en`` and its ``SCD`` waits on the tie, and
+``flow/place.tcl`` adds the groups before the chain stitching, which takes
+every ``sdf*`` flop by domain and location. Each spare flop therefore lies
+in a chain of its own domain between the registers around its group, and the
+shift runs through it like any other scan flop. The flops are not
+``dont_touch``, because the stitching moves their ``SCD`` and the tree
+builder their clock pins. In releases 1.2 and 1.3 the spare flops were plain
+``dfrtp_1`` outside the chains.
+
+The spare flops lengthen the chains as below. Both columns are from the
+chain report of ``make place`` on this flow, with the plain spare flops
+(commit ``f9236ca``) and with the scan spare flops (commit ``626e86f``). The
+release records give only the ``hclk`` chain, 381 flops in release 1.2,
+which release 1.3 keeps because its metal-only fix adds no cell. That is one
+flop fewer than the first column, whose RTL holds ``CTRL.irq_mask`` as a
+register of its own. The stitching cuts each domain into strips of equal
+size by x, so a spare moves the strip edges, and a chain can grow by more or
+fewer flops than the spares on it. The longest chain, which sets the shift
+time, grows by two flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - domain
+     - spare flops on it
+     - flops, plain spare flops
+     - flops, scan spare flops
+   * - 0
+     - ``hclk``
+     - 4
+     - 382
+     - 386
+   * - 1
+     - ``clk_core``
+     - 2
+     - 903
+     - 907
+   * - 2
+     - ``clk_core``
+     - 6
+     - 895
+     - 899
+   * - 3
+     - ``clk_core``
+     - 4
+     - 895
+     - 899
+   * - 4
+     - ``clk_smp``
+     - 2
+     - 1,339
+     - 1,341
+   * - 5
+     - ``clk_smp``
+     - 4
+     - 1,336
+     - 1,338
+   * - 6
+     - ``clk_smp``
+     - 2
+     - 1,337
+     - 1,339
+   * - 7
+     - ``clk_smp``
+     - 2
+     - 1,333
+     - 1,337
+   * - all
+     -
+     - 26
+     - 8,420
+     - 8,446
 
 ``scripts/spare_table.py`` lists the groups of a DEF with their cells,
-position, domain, region and the leaf that clocks their flops. It fails on
-a missing group or cell, an input off its tie cell, an output with a load,
-or a flop that does not reach its own domain's root. ``make check-spares``
-runs it on the layout under check, and ``make checks-bad`` runs it on
-``tests/cases/spares/missing_group.def``, an excerpt of a final DEF without
-group ``spare_b_core_2``, where it must fail.
+position, domain, region, the leaf that clocks their flops and the chain of
+each flop. Each spare is held to these rules:
+
+* A gate has every input on its group's tie cell and drives nothing.
+* A flop has ``D`` on the tie's low output, ``RESET_B`` on its high output
+  and ``CLK`` on its own domain's tree.
+* Its ``SCE`` reaches the ``scan_en`` port, and its ``SCD`` is driven by a
+  scan flop's ``Q`` or a ``scan_in`` port.
+* Its ``Q`` drives the next scan input or a scan output gate, and nothing
+  else.
+
+``SCE``, ``SCD`` and ``Q`` are followed through buffers, inverter pairs and
+hold delay cells. A flop whose ``SCD`` is still on the tie, or whose ``Q``
+reaches no scan input, fails as not stitched. The check also fails on a
+missing group or cell. The chain column follows each flop's chain to its
+scan output gate and shows a dash where the DEF holds only part of the
+chain, as in the test excerpts. ``make check-spares`` runs it on the layout
+under check, and ``make checks-bad`` runs it where it must fail, on
+``tests/cases/spares/missing_group.def`` (group ``spare_b_core_2`` left out)
+and on ``unstitched.def`` (``spare_east_core_1_sdfrtp_1`` with its ``SCD``
+on the tie and the chain closed around it).
+
+A fix uses a spare flop by connecting its functional input ``D`` (and its
+enable, on a cell that has one) and hanging the new logic on ``Q``. Its scan
+connection is left as it is: ``SCE`` on ``scan_en``, ``SCD`` on the chain
+and ``Q`` still driving the next scan input beside its new loads. A metal
+fix therefore keeps the flop on its chain, and the chain lengths and the
+scan shift do not change. ``RESET_B`` may stay tied high for a flop without
+reset.
 
 On the layout of a metal-only ECO the spares that the fix uses carry logic,
 so you give the check the ECO's list of used spares (``make check-spares
-SPARES_USED=build/eco2/final/spares_used.txt``), one instance a line with
-its reason after the name. The unlisted spares are held to the rules above,
-and one with an input off its tie or a load on its output fails as used but
-not listed. A listed spare fails if every input is still on its tie or if
-its output drives nothing. Other inputs of a listed spare may stay tied,
-such as the unused term of an ``a21oi`` or the ``RESET_B`` of a flop
-without reset. ``make checks-bad`` runs both faults on
-``tests/cases/spares/eco_used.def``, an excerpt of an ECO layout with four
-spares used, with one used spare left off the list
-(``used_unlisted.txt``) and with a tied spare added to it
-(``used_tied.txt``).
+SPARES_USED=FILE``), one instance a line with its reason after the name. The
+unlisted spares are held to the rules above, and one with an input off its
+tie or a load on its output (off the chain, for a flop) fails as used but
+not listed. A listed gate fails if every input is still on its tie or if its
+output drives nothing. A listed flop fails if ``D`` is still on its tie or
+if its ``Q`` drives only the chain, and it is still held to its scan
+connection. Other inputs of a listed spare may stay tied, such as the unused
+term of an ``a21oi`` or the ``RESET_B`` of a flop without reset.
+
+``tests/cases/spares/eco_used.def`` is an excerpt of the placed layout with
+a small fix in ``spare_a_ahb_1``: a buffer and an inverter pair ahead of two
+logic pins, and a ``nand2`` feeding a spare flop whose ``Q`` takes over a
+third pin. ``make check-spares`` runs the check on it with the fix's list
+(``used.txt``), where it must pass. ``make checks-bad`` runs it with one
+used spare left off the list (``used_unlisted.txt``), with a tied gate added
+(``used_tied.txt``) and with a tied flop added (``used_flop_tied.txt``), and
+on ``eco_off_chain.def``, the same fix with the used flop taken off its
+chain. Every case is made from a placed DEF that passes the rules by
+``tests/cases/spares/make_cases.py`` (``python3
+tests/cases/spares/make_cases.py build/place/kcal.def``), which you run
+again whenever the spare plan changes.
 
 Timing budgets
 --------------
