@@ -123,9 +123,9 @@ def main():
     write_case(os.path.join(args.out, "unstitched.def"), editor.design, names, source,
                f"Spare cells and the cells that their rules reach, with {UNSTITCHED_FLOP} left out of its chain")
 
-    # A small ECO on one group: a buffer and an inverter pair ahead of two
-    # logic pins, and a nand2 feeding a spare flop whose output takes over a
-    # third pin, with the flop still on its chain
+    # Make a small ECO in one group: a buffer and an inverter pair ahead of
+    # two logic pins, and a nand2 feeding a spare flop whose output takes
+    # over a third pin, with the flop still on its chain
     registers = logic_registers(design, directions, ECO_GROUP)
     if len(registers) < 4:
         print(f"FAIL fewer than four {ECO_DOMAIN_PREFIX} registers with logic loads near {ECO_GROUP}")
@@ -174,9 +174,9 @@ def main():
                f"Spares used by the small ECO, and {ECO_GROUP}_sdfrtp_2, which it leaves tied",
                used + [(f"{ECO_GROUP}_sdfrtp_2", "named as used, though only its scan connection is made")])
 
-    # The same ECO with the used flop taken off its chain, which closes
-    # around it: its scan input on the tie and the next scan input on the
-    # flop's old scan input net
+    # Take the used flop of the same ECO off its chain, which closes around
+    # it: its scan input on the tie and the next scan input on the flop's old
+    # scan input net
     scan_net = editor.net_of(flop, "SCD")
     editor.move(flop, "SCD", f"{ECO_GROUP}_low")
     for inst, pin in list(editor.nets[editor.net_of(flop, "Q")]):
