@@ -4253,6 +4253,147 @@ module kcal_tb;
     irq_enable_value = 3'b111;
   endtask
 
+  // IRQ_SET against an accepted sweep
+
+  // An accepted sweep sets IRQ_STATUS bit 0 alone, so no other bit can show
+  // the edge of its event. The first sweep of the case, played again with
+  // its first configuration, times that edge from the marker with bit 0
+  // enabled alone. The next two write IRQ_SET bit 0 in 20 consecutive cycles
+  // across the expected edge, and read COUNT_ACCEPT right behind the last
+  // write. ahb_irq still low one edge after the first write lands shows that
+  // the event came no earlier, and the read, which sees the last write's
+  // edge, shows that it came no later. The event must be counted once.
+  task automatic check_set_against_accept();
+    localparam int WRITES = 20;
+    int marker;
+    int sweep_end;
+    int marker_entry;
+    int latency;
+    int rise;
+    int first;
+    int read_id;
+    int ids [0:WRITES-1];
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [31:0] count_after;
+    int waits;
+    logic seen;
+    logic [31:0] counts_before [0:4];
+
+    marker = -1;
+    for (int i = 0; i < stream_length && marker < 0; i++)
+      if (stream_mem[i][12])
+        marker = i;
+    sweep_end = sweep_count > 0 ? sweep_last[0] + 1 - marker : 0;
+    if (marker < 0 || sweep_count == 0 || sweep_outcome[0] != OUTCOME_ACCEPT || marker + sweep_end > stream_length) begin
+      fail("bench: the case has no accepted first sweep for IRQ_SET against an accepted sweep");
+      return;
+    end
+    map_checks_on = 1'b0;
+    latency = -1;
+    $display("[%0.1f ns] IRQ_SET against an accepted sweep: sweep 0 played again, %0d samples", $realtime,
+             sweep_end);
+
+    for (int trial = 0; trial < 3; trial++) begin
+      wr(ADDR_CTRL, 32'h0);
+      apply_config(0);
+      wr(ADDR_IRQ_STATUS, 32'h7);
+      wr(ADDR_IRQ_ENABLE, 32'h1);
+      irq_enable_value = 3'b001;
+      for (int i = 0; i < 5; i++)
+        rd(16'(ADDR_COUNT + 4 * i), counts_before[i]);
+      wr(ADDR_CTRL, 32'h1);
+
+      // play the sweep while the interrupt is followed
+      marker_entry = -1;
+      rise = -1;
+      first = -1;
+      read_id = -1;
+      fork
+        begin
+          stream_active = 1'b1;
+          @(posedge clk_smp);
+          for (int i = 0; i < sweep_end; i++) begin
+            #(DRIVE_DELAY);
+            adc_valid = 1'b1;
+            adc_marker = i == 0;
+            adc_data = stream_mem[marker + i][11:0];
+            @(posedge clk_smp);
+            if (i == 0)
+              marker_entry = trace_count;
+          end
+          #(DRIVE_DELAY);
+          stream_idle();
+          stream_active = 1'b0;
+          repeat (SWAP_MAX + 100) @(posedge clk_core);
+        end
+        begin
+          wait (marker_entry >= 0);
+
+          // write IRQ_SET in every cycle from 10 or 6 edges before the expected event
+          if (trial > 0) begin
+            while (trace_count < marker_entry + latency - (trial == 1 ? 14 : 10))
+              @(posedge hclk);
+            #(DRIVE_DELAY + 0.5);
+            for (int i = 0; i < WRITES; i++)
+              ids[i] = ahb_push_write(ADDR_IRQ_SET, 32'h1);
+            read_id = ahb_push_read(ADDR_COUNT);
+            for (int i = 0; i < WRITES; i++) begin
+              ahb_wait(ids[i], resp, data, waits);
+              if (resp != RESP_OKAY || waits != 0)
+                fail($sformatf("IRQ_SET write %0d around an accepted sweep: response %0d, %0d wait states", i,
+                               resp, waits));
+            end
+            ahb_wait(read_id, resp, count_after, waits);
+            if (resp != RESP_OKAY)
+              fail($sformatf("COUNT_ACCEPT read behind the IRQ_SET writes ended with response %0d", resp));
+            first = accept_entry(ids[0]);
+            if (accept_entry(ids[WRITES - 1]) != first + WRITES - 1 || accept_entry(read_id) != first + WRITES)
+              fail("bench: the IRQ_SET writes and the read around the accepted sweep were not back to back");
+          end
+
+          // find the edge at which ahb_irq rises
+          for (int n = marker_entry; rise < 0 && n < marker_entry + 4000; n++) begin
+            irq_at(n, seen);
+            if (seen === 1'b1)
+              rise = n;
+          end
+        end
+      join
+
+      // the accepted sweep is counted once and sets bit 0 alone
+      for (int i = 0; i < 5; i++)
+        rd_check(16'(ADDR_COUNT + 4 * i), counts_before[i] + (i == 0 ? 1 : 0), "counter after an accepted sweep");
+      rd_check(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after an accepted sweep");
+      if (rise < 0) begin
+        fail("ahb_irq did not rise for an accepted sweep");
+        break;
+      end
+      if (trial == 0) begin
+        latency = rise - marker_entry;
+        $display("[%0.1f ns] ahb_irq rose %0d hclk edges after the marker of an accepted sweep", $realtime,
+                 latency);
+      end else if (rise != first + 3) begin
+        fail($sformatf("bench: ahb_irq rose %0d edges after the first IRQ_SET write, so the accepted sweep came before the writes",
+                       rise - first));
+      end else if (count_after !== counts_before[0] + 1) begin
+        if (count_after === counts_before[0])
+          fail($sformatf("COUNT_ACCEPT %0d right behind the IRQ_SET writes, expected %0d: the accepted sweep was lost or came after the writes",
+                         count_after, counts_before[0] + 1));
+        else
+          fail($sformatf("COUNT_ACCEPT %0d right behind the IRQ_SET writes, expected %0d", count_after,
+                         counts_before[0] + 1));
+      end else begin
+        $display("[%0.1f ns] IRQ_SET bit 0 and an accepted sweep landed at one edge, expected at write %0d of %0d",
+                 $realtime, marker_entry + latency - 1 - first - 2, WRITES);
+      end
+    end
+    wr(ADDR_CTRL, 32'h0);
+    wr(ADDR_IRQ_STATUS, 32'h7);
+    wr(ADDR_IRQ_ENABLE, 32'h7);
+    irq_enable_value = 3'b111;
+  endtask
+
   // filter state after a clk_smp reset
 
   // A window at WINDOW_START 2 takes the quadrature of its first 13 samples
@@ -4486,7 +4627,7 @@ module kcal_tb;
     if (test_name == "ahb_reset")
       limit_ns += 200000.0;
     if (test_name == "overrun")
-      limit_ns += 200000.0;
+      limit_ns += 300000.0;
     fork
       begin
         #(limit_ns);
@@ -4569,6 +4710,7 @@ module kcal_tb;
     if (test_name == "overrun") begin
       make_overruns(9);
       check_set_against_overrun();
+      check_set_against_accept();
     end
 
     // IRQ_STATUS bit 2 is left set through the short peer resets
