@@ -4394,6 +4394,144 @@ module kcal_tb;
     irq_enable_value = 3'b111;
   endtask
 
+  // walker rate against the deadline
+
+  // The first sweep of the case is played again with its configuration and
+  // its last sample 33 samples before the window's last sample, so that the
+  // swap comes about 1,135 clk_core cycles after that sample. With one fit
+  // unit the plan budgets a complete map 1,126 cycles after the window's last
+  // sample (Map deadline), one more for each step in which the walker only
+  // advances, and 1,024 entries then take 1,024 cycles only while the walker
+  // gives one entry a cycle wherever one of its first three rules holds. The
+  // sweep must be accepted.
+  task automatic check_walk_deadline();
+    localparam int EARLY_END = 33;
+    localparam int BASE_BUDGET = 1126;
+    int window;
+    int budget;
+    int advances;
+    int step;
+    int previous;
+    logic [15:0] entry;
+    logic [31:0] data;
+    int marker;
+    int last_cycle;
+    int window_cycle;
+    int swap_cycle;
+    int swaps;
+    logic done;
+    logic [31:0] counts_before [0:4];
+
+    marker = -1;
+    for (int i = 0; i < stream_length && marker < 0; i++)
+      if (stream_mem[i][12])
+        marker = i;
+    if (marker < 0 || sweep_count == 0 || sweep_outcome[0] != OUTCOME_ACCEPT) begin
+      fail("bench: the case has no accepted first sweep for the walker deadline check");
+      return;
+    end
+
+    // count the steps of the expected map in which the walker only advances
+    advances = 0;
+    previous = 0;
+    for (int k = 0; k < 1024; k++) begin
+      entry = expected_entry(0, 10'(k));
+      step = int'(entry[15:6]) - previous;
+      previous = int'(entry[15:6]);
+      if (step > 2)
+        advances += (step - 1) / 2;
+    end
+    budget = BASE_BUDGET + advances;
+
+    map_checks_on = 1'b0;
+    wr(ADDR_CTRL, 32'h0);
+    apply_config(0);
+    rd(ADDR_WINDOW_START, data);
+    window = int'(data);
+    if (marker + window + 1100 > stream_length) begin
+      fail("bench: the first sweep of the case is too short for the walker deadline check");
+      return;
+    end
+    wr(ADDR_SWEEP_LAST, window + 1023 - EARLY_END);
+    $display("[%0.1f ns] walker deadline: WINDOW_START %0d, SWEEP_LAST %0d, map due %0d clk_core cycles after the window (%0d advances)",
+             $realtime, window, window + 1023 - EARLY_END, budget, advances);
+
+    // close the open sweep with the calibration off
+    stream_active = 1'b1;
+    @(posedge clk_smp);
+    for (int i = 0; i < 100; i++) begin
+      #(DRIVE_DELAY);
+      adc_valid = 1'b1;
+      adc_marker = i == 0;
+      adc_data = stream_mem[marker + i][11:0];
+      @(posedge clk_smp);
+    end
+    #(DRIVE_DELAY);
+    stream_idle();
+    stream_active = 1'b0;
+    repeat (SWAP_MAX + 100) @(posedge clk_core);
+
+    for (int i = 0; i < 5; i++)
+      rd(16'(ADDR_COUNT + 4 * i), counts_before[i]);
+    wr(ADDR_IRQ_STATUS, 32'h7);
+    wr(ADDR_CTRL, 32'h1);
+
+    swaps = 0;
+    swap_cycle = 0;
+    last_cycle = 0;
+    window_cycle = 0;
+    done = 1'b0;
+    fork
+      begin
+        stream_active = 1'b1;
+        @(posedge clk_smp);
+        for (int i = 0; i < window + 1100; i++) begin
+          #(DRIVE_DELAY);
+          adc_valid = 1'b1;
+          adc_marker = i == 0;
+          adc_data = stream_mem[marker + i][11:0];
+          @(posedge clk_smp);
+          if (i == window + 1023 - EARLY_END)
+            last_cycle = core_cycle;
+          if (i == window + 1023)
+            window_cycle = core_cycle;
+        end
+        #(DRIVE_DELAY);
+        stream_idle();
+        stream_active = 1'b0;
+        repeat (SWAP_MAX + 100) @(posedge clk_core);
+        done = 1'b1;
+      end
+      begin
+        while (!done) begin
+          @(posedge clk_core);
+          if (map_swap === 1'b1) begin
+            swaps++;
+            #(0.1);
+            swap_cycle = core_cycle - 1;
+          end
+        end
+      end
+    join
+
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i), counts_before[i] + (i == 0 ? 1 : 0), "counter after the walker deadline sweep");
+    rd_check(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after the walker deadline sweep");
+    if (swaps != 1) begin
+      fail($sformatf("%0d map swaps for a sweep whose map is due %0d clk_core cycles after its window", swaps,
+                     budget));
+    end else begin
+      if (swap_cycle - window_cycle < budget)
+        fail($sformatf("bench: the swap came %0d clk_core cycles after the window's last sample, before the budget of %0d",
+                       swap_cycle - window_cycle, budget));
+      $display("[%0.1f ns] walker deadline: map_swap %0d cycles after the sweep's last sample, %0d after the window's",
+               $realtime, swap_cycle - last_cycle, swap_cycle - window_cycle);
+    end
+    wr(ADDR_CTRL, 32'h0);
+    wr(ADDR_SWEEP_LAST, smp_reset_value(ADDR_SWEEP_LAST));
+    wr(ADDR_WINDOW_START, smp_reset_value(ADDR_WINDOW_START));
+  endtask
+
   // filter state after a clk_smp reset
 
   // A window at WINDOW_START 2 takes the quadrature of its first 13 samples
@@ -4705,8 +4843,10 @@ module kcal_tb;
       check_late_result();
       check_irq_set_across_ahb_reset();
     end
-    if (test_name == "limits")
+    if (test_name == "limits") begin
       check_short_sweeps();
+      check_walk_deadline();
+    end
     if (test_name == "overrun") begin
       make_overruns(9);
       check_set_against_overrun();
