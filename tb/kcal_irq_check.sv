@@ -1,4 +1,4 @@
-// IRQ_STATUS checks at the register
+// Register and crossing checks in the RTL
 
 `timescale 1ns/1ps
 
@@ -107,3 +107,82 @@ bind kcal_regs kcal_irq_check u_irq_check (
   .irq_status       (irq_status),
   .count_overrun    (count[4])
 );
+
+// Each crossing takes a toggle exactly one edge after its synchronizer output
+// changes, or at the first edge after a peer-in-reset status releases, and
+// shows the take by dst_valid or src_done for the next cycle (plan,
+// Crossings). The RTL asserts the same, but the mutant check strips its
+// assertions, so the bench holds the takes here as well.
+module kcal_xchan_check (
+  input logic src_clk,
+  input logic src_rst_n,
+  input logic src_peer_in_reset,
+  input logic src_done,
+  input logic ack_toggle_sync,
+  input logic ack_toggle_seen,
+  input logic dst_clk,
+  input logic dst_rst_n,
+  input logic dst_peer_in_reset,
+  input logic dst_valid,
+  input logic request_toggle_sync,
+  input logic request_toggle_seen
+);
+
+  logic request_sync_before = 1'b0;
+  logic request_peer_before = 1'b0;
+  logic request_due = 1'b0;
+  logic request_armed = 1'b0;
+  int   request_takes = 0;
+
+  logic ack_sync_before = 1'b0;
+  logic ack_peer_before = 1'b0;
+  logic ack_due = 1'b0;
+  logic ack_armed = 1'b0;
+  int   ack_takes = 0;
+
+  // destination end
+  always @(posedge dst_clk) begin
+    if (dst_rst_n !== 1'b1) begin
+      request_armed = 1'b0;
+      request_due = 1'b0;
+    end else begin
+      if (request_armed && dst_valid !== request_due)
+        $error("dst_valid %b one cycle after a request %0s", dst_valid,
+               request_due ? "was due" : "was not due");
+      request_due = !dst_peer_in_reset && request_toggle_sync != request_toggle_seen;
+      if (request_armed && request_due && request_toggle_sync == request_sync_before && !request_peer_before)
+        $error("request toggle still untaken one edge after the synchronizer output changed");
+      if (request_due)
+        request_takes++;
+      request_armed = 1'b1;
+    end
+    request_sync_before = request_toggle_sync;
+    request_peer_before = dst_peer_in_reset;
+  end
+
+  // source end
+  always @(posedge src_clk) begin
+    if (src_rst_n !== 1'b1) begin
+      ack_armed = 1'b0;
+      ack_due = 1'b0;
+    end else begin
+      if (ack_armed && src_done !== ack_due)
+        $error("src_done %b one cycle after an acknowledge %0s", src_done,
+               ack_due ? "was due" : "was not due");
+      ack_due = !src_peer_in_reset && ack_toggle_sync != ack_toggle_seen;
+      if (ack_armed && ack_due && ack_toggle_sync == ack_sync_before && !ack_peer_before)
+        $error("acknowledge toggle still untaken one edge after the synchronizer output changed");
+      if (ack_due)
+        ack_takes++;
+      ack_armed = 1'b1;
+    end
+    ack_sync_before = ack_toggle_sync;
+    ack_peer_before = src_peer_in_reset;
+  end
+
+  final
+    $display("%m: %0d requests and %0d acknowledges taken on time", request_takes, ack_takes);
+
+endmodule
+
+bind kcal_xchan kcal_xchan_check u_xchan_check (.*);
