@@ -282,3 +282,65 @@ pass says so.
      - minor
      - Both are in the plan.
      - plan text; sign-off ``ir`` in the release run
+   * - CR-15
+     - Revision 1.2 bench: :doc:`interface` specifies an ``IRQ_SET`` write
+       of bit 0 in the ``hclk`` cycle in which an accepted sweep sets
+       ``IRQ_STATUS`` bit 0 (the bit is set and the sweep counted), but no
+       run drove it. Bits 1 and 2 were raced against an overrun, whose
+       other bit shows its edge, while an accepted sweep sets bit 0 alone.
+       A design that drops the event on such a write passed every run.
+     - moderate
+     - The ``overrun`` run writes ``IRQ_SET`` bit 0 in 20 consecutive
+       cycles across an accepted sweep's event, bracketed by ``ahb_irq``
+       before the first write lands and by ``COUNT_ACCEPT`` read right
+       behind the last, and checks the count.
+     - bench run ``overrun`` (:doc:`verification`, IRQ_SET against an
+       accepted sweep); a copy that drops the event fails it
+   * - CR-16
+     - Revision 1.2 bench: mutant 30 of the second draw (``!take_1`` stuck
+       at 0 in ``take_2`` of ``u_core.u_walker``) survived. The walker
+       then spends an extra cycle on each entry of its third rule, 55 a
+       sweep, and no run held the end of a map build to the plan's budget.
+     - moderate
+     - The ``limits`` run plays a sweep whose swap comes 9 cycles after the
+       plan's budget for a complete map (Map deadline), so it must be
+       accepted.
+     - bench run ``limits``; mutant check with ``--seed 2``, in which
+       mutant 30 is caught
+   * - CR-17
+     - Revision 1.2 bench: survivor 90 of the second draw (a sweep result
+       taken one ``clk_core`` cycle late) was caught only by the latency
+       assertions in ``rtl/kcal_xchan.sv``, which the mutant check strips.
+     - minor
+     - A checker in the testbench, outside the RTL, holds both takes of
+       every crossing to the plan's cycle. No port shows the result's take
+       to the cycle, and the mutant check flattens the RTL, so the checker
+       binds to nothing there and 90 stays a survivor with this answer.
+     - ``overrun`` run with the register check, in sign-off's coverage
+       check; a copy with the mutant written in fails it. The mutant check
+       itself still leaves 90
+   * - CR-18
+     - Release 1.3: the ECO's sign-off configuration listed 19 spares by
+       their assignment before the swaps, while 21 were used and three of
+       the names differ.
+     - minor
+     - A record error, not a design fault. ``runs/eco-2.rst`` notes the
+       difference, and release 1.3's configuration stays as committed (it
+       is no longer in this checkout).
+     - ``runs/eco-2.rst``; the note is not yet in this checkout
+   * - CR-19
+     - Release 1.3: the plan's ECO method said that the cut is found by
+       matched signals, while the search did not converge and the cut was
+       written by hand and proved by the solver.
+     - minor
+     - The ECO method in the plan says what the method did: a hand-written
+       cut with the solver's proof.
+     - plan text, ECO method; not yet changed in this checkout
+   * - CR-20
+     - Revision 1.2: the README's function row did not give the figures of
+       the bench of record with both mutant draws.
+     - minor
+     - The README row gives the figures of :doc:`verification`, Revision
+       1.2, Results.
+     - :doc:`verification`, Revision 1.2, Results; the README row is not
+       yet changed in this checkout

@@ -40,7 +40,8 @@ on every cycle of every run.
    * - ``limits``
      - ``WINDOW_START`` 15 and 761, a configuration written during a sweep,
        a window skipped by the 64-sample rule, a residual limit changed
-       between sweeps, short sweeps and back-to-back markers
+       between sweeps, short sweeps and back-to-back markers, a map due 9
+       cycles before its swap time
    * - ``reject``, and ``reject`` with ``+gaps=1``
      - gate rejections by amplitude and by slips, residual rejections, an
        early marker, a saturating fringe and a clamped map; the second run
@@ -48,7 +49,8 @@ on every cycle of every run.
    * - ``overrun``
      - short sweeps: results during a build, a window without a free bank,
        both swap timers in use; nine clears of ``IRQ_STATUS`` bit 2 timed
-       around overruns
+       around overruns; ``IRQ_SET`` raced against an overrun and against an
+       accepted sweep
    * - ``smp_reset``
      - ``clk_smp`` reset mid-window, during conversion, during a build and
        between map completion and swap; an AHB access waiting on the domain
@@ -408,7 +410,9 @@ With the assertions taken out of both copies, the design and the mutant
 give the same outputs at every time in eleven of the twelve runs. In
 ``smp_reset`` one register poll reads its new value one poll later, which
 no check of the testbench holds to a cycle. The mutant stays a survivor of
-the mutant check.
+the mutant check. The testbench now holds each crossing's take
+to its cycle from outside the RTL as well (Revision 1.2, Crossing takes),
+which the mutant check cannot see either.
 
 The uncovered lines are the CORDIC amplitude saturation (not reachable with
 16-bit inputs), a default state and a read-back branch that the slave never
@@ -839,8 +843,9 @@ Not tested
   have run on RTL in Verilator only, not at gate level and not in the
   four-state simulator.
 * Survivor 90 of the seed 2 draw, a result taken one ``clk_core`` cycle
-  late. The latency assertions catch it in a simulation of the RTL, but
-  the mutant check runs without assertions (Mutant draws).
+  late. The latency assertions and the crossing check of the testbench
+  catch it in a simulation of the RTL, but the mutant check runs a
+  flattened copy without assertions (Revision 1.2, Crossing takes).
 * The latency assertions have not run at gate level, where the netlist
   holds none of them, and they ran in the four-state simulator only in
   the reset check.
@@ -848,12 +853,12 @@ Not tested
 Revision 1.2
 ------------
 
-The bench of revision 1.2 is the patch ``eco/rev1.2/tb.patch``. ``make
-eco2-src`` applies it with the RTL patch to a copy of ``rtl/`` and ``tb/``
-in ``build/eco2/src``, and ``signoff/kcal_eco2.toml`` runs that copy. Every
+Revision 1.2 is the RTL of record in ``rtl/``, and its checks are part of
+the bench of record in ``tb/``, which ``signoff/kcal.toml`` runs. Every
 check sits in the twelve runs of ``design.json``, whose names are
-unchanged, so all of them bind at a release. No run was added, and only
-``tb/kcal_tb.sv`` changes.
+unchanged, so all of them bind at a release. The crossing check described
+under Crossing takes is the one exception. It is bound into the RTL and runs
+in the ``overrun`` run of the register check.
 
 .. list-table::
    :header-rows: 1
@@ -901,6 +906,17 @@ unchanged, so all of them bind at a release. No run was added, and only
    * - ``IRQ_SET`` bit 2 and bit 1 written in the cycle of an overrun leave
        both bits set, and the overrun is counted once
      - ``overrun``
+   * - ``IRQ_SET`` bit 0 written in the cycle in which an accepted sweep
+       sets ``IRQ_STATUS`` bit 0 leaves the bit set, and the sweep is counted
+       once
+     - ``overrun``
+   * - a sweep whose swap comes 1,135 ``clk_core`` cycles after its
+       window's last sample, 9 cycles past the plan's budget for a complete
+       map, is accepted
+     - ``limits``
+   * - each crossing takes a toggle one edge after its synchronizer output
+       changes, and shows the take for one cycle
+     - ``overrun`` with the register check
    * - ``IRQ_SET`` is served in a ``clk_smp`` or ``clk_core`` reset in
        mid-window and from the first cycle after its release, with
        ``irq_mask`` set and clear. ``irq_mask`` is kept through the reset.
@@ -1004,52 +1020,134 @@ mid-traffic now comes with ``irq_mask`` set a few cycles before it. Its
 first transfer after the release is unchanged, and ``CTRL`` must then read
 ``enable`` alone.
 
+IRQ_SET against an accepted sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted sweep sets ``IRQ_STATUS`` bit 0 alone, so no other bit can show
+the edge of its event while ``IRQ_SET`` writes bit 0. At the end of
+``overrun`` the case's first sweep (1,110 samples, accepted) is played three
+more times with its first configuration and only ``IRQ_ENABLE`` bit 0 set.
+The first time, the bench counts the ``hclk`` edges from the marker to the
+rise of ``ahb_irq``. The second and third times it writes ``IRQ_SET`` bit 0
+in 20 consecutive cycles around that edge, starting 4 edges apart, and
+reads ``COUNT_ACCEPT`` in the cycle right behind the last write.
+
+The writes land at 20 consecutive edges. ``ahb_irq`` must still be 0 one
+edge after the first write lands and 1 an edge later, so the event came no
+earlier than the first write. The read samples the counter after the last
+write's edge and must already show the sweep, so the event came no later.
+The event therefore lands on one of the writes. The read must show
+``COUNT_ACCEPT`` one higher, every other counter must be unchanged, and
+``IRQ_STATUS`` must read 0x1.
+
+::
+
+   [629594.3 ns] ahb_irq rose 1349 hclk edges after the marker of an accepted sweep
+   [670614.3 ns] IRQ_SET bit 0 and an accepted sweep landed at one edge, expected at write 9 of 20
+   [711654.3 ns] IRQ_SET bit 0 and an accepted sweep landed at one edge, expected at write 5 of 20
+
+Walker against the deadline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of ``limits`` the case's first sweep is played again with its
+first configuration (``WINDOW_START`` 15) and ``SWEEP_LAST`` 33 samples
+before the window's last sample, so that the swap time comes about 1,135
+``clk_core`` cycles after that sample. :doc:`plan`, Map deadline, budgets
+1,126 cycles from the window's last sample to a complete map with one fit
+unit, which includes 1,024 cycles for 1,024 entries. The bench adds one
+cycle for each step of the expected map in which the walker only advances
+(a bracket that moves by three samples or more), which is none in this
+sweep. A map complete within the budget must swap, so the sweep must be
+accepted and counted once, with ``IRQ_STATUS`` at 0x1. The run fails
+without testing anything if the swap comes before the budget.
+
+On the RTL of record the map is complete about 1,114 cycles after the
+window's last sample, 21 cycles before the swap decision (seen with a probe
+bound into ``kcal_core_ctl`` in a build under ``build/``), and the swap
+comes 1,135 cycles after that sample (1,164 after the sweep's last
+sample). The third rule of the walker gives 55 of the sweep's
+1,024 entries, and a walker that spends an extra cycle on each of them,
+such as mutant 30 of the second draw, misses the swap.
+
+::
+
+   [251534.3 ns] walker deadline: WINDOW_START 15, SWEEP_LAST 1005, map due 1126 clk_core cycles after the window (0 advances)
+   [298714.3 ns] walker deadline: map_swap 1164 cycles after the sweep's last sample, 1135 after the window's
+
+Crossing takes
+~~~~~~~~~~~~~~
+
+:doc:`plan`, Crossings, gives each channel's take exactly one edge after its
+synchronizer output changes, or the first edge after a peer-in-reset status
+releases, and the take shows as ``dst_valid`` or ``src_done`` for the next
+cycle. The RTL asserts this, but the mutant check removes assertions.
+``kcal_xchan_check`` in ``tb/kcal_irq_check.sv`` holds both takes of every
+channel to that rule from the testbench. It is bound into ``kcal_xchan``
+and reads the synchronizer outputs, the taken toggles, the peer-in-reset
+status, ``dst_valid`` and ``src_done``. It reports a toggle still untaken
+one edge after its synchronizer output changed, and a ``dst_valid`` or
+``src_done`` that does not follow a due take. At the end of the run it
+prints the takes that it checked for each channel.
+
+No port shows the take of the sweep result to the cycle. The map is the
+same, the swap is timed by the sweep-end channel, and a take one cycle late
+moves only the end of the build, which no register reads to the cycle. The
+check therefore has to read the channel. The bench of ``design.json`` may
+not reach into the design, so the check rides with the register check in
+the ``overrun`` run that ``signoff/kcal.toml`` lists as an extra bench.
+Sign-off runs that bench in its coverage check, on the RTL with its
+hierarchy. With the register check added to the twelve runs of
+``design.json``, run by hand in Verilator on ``37ccdb1``, every run passes
+with no error from the check. In ``overrun``:
+
+::
+
+   kcal_tb.dut.u_result_chan.u_xchan_check: 31 requests and 31 acknowledges taken on time
+   kcal_tb.dut.u_sweep_end_chan.u_xchan_check: 47 requests and 47 acknowledges taken on time
+
+The mutant check cannot see this check either. It builds each mutant from
+a flattened copy of the RTL, one module ``kcal`` in ``mutants/mutated.v``,
+so the bind finds no instance of ``kcal_xchan`` and the run is a plain
+``overrun`` run. The line of its script that shows it is in
+``mutants/read_slang.ys``, right after the RTL is read with
+``--ignore-assertions``::
+
+   flatten
+
+The mutant's log of the ``overrun`` run carries no line of
+``kcal_xchan_check``, where the RTL run prints one for each channel.
+
 Results
 ~~~~~~~
 
-The figures come from ``signoff/kcal_eco2.toml`` on ``build/eco2/src``,
-made by ``make eco2-src`` with both patches, with four threads on a loaded
-machine.
+Every command below ran on commit ``37ccdb1``, the bench of record with
+the three checks above, with four threads on a machine that other jobs
+loaded. Simulation time is the CPU time that Verilator reports for the
+twelve runs of ``design.json``.
 
 .. list-table::
    :header-rows: 1
 
    * - command
      - result
-   * - ``signoff run signoff/kcal_eco2.toml --only lock,design,bench -j 4
-       --out build/signoff/b2``
-     - 12 of 12 runs pass, 14.6 s of simulation (12.7 s for the bench of
-       revision 1.1 on the same copy)
-   * - the same, with ``rtl/kcal_regs.sv`` and ``rtl/kcal_ahb.sv`` copied
-       into ``build/eco2/src/rtl``
-     - 0 of 12 runs pass
-   * - ``signoff run signoff/kcal_eco2.toml --only faults -j 4``
-     - ``release_1_2_rtl`` caught by ``bench``
-   * - ``signoff run signoff/kcal_eco2.toml --only
-       lock,design,bench,mutants,coverage -j 4``
-     - mutants 30 of 30 and 19 of 20, lines 99.6% (1,417 of 1,422),
-       branches 99.5% (581 of 584)
-   * - the same with ``--seed 2``
-     - mutants 28 of 30 and 18 of 20, and the same coverage
-   * - ``signoff run signoff/kcal.toml --only lock,design,bench -j 4``
-     - 12 of 12 runs pass, the bench of revision 1.1 on ``rtl/``
+   * - ``signoff run signoff/kcal.toml --only lock,design,bench -j 4
+       --out build/signoff/bench_rec``
+     - 12 of 12 runs pass, 6.7 s of simulation (7.5 s on ``f9236ca``,
+       before the three checks, in ``build/signoff/base``)
+   * - ``signoff run signoff/kcal.toml --only
+       lock,design,bench,mutants,coverage -j 4 --out build/signoff/mut1``
+     - 12 of 12 runs pass. Mutants 30 of 30 (bar 26) and 19 of 20 in
+       control logic (bar 14), one of each proved equivalent and drawn
+       again, survivor 102. Lines 99.6% (1,417 of 1,422), branches 99.5%
+       (581 of 584), and 99.6% and 99.3% by ``design.json`` alone
+   * - the same with ``--seed 2 --out build/signoff/mut2``
+     - 12 of 12 runs pass. Mutants 29 of 30 and 18 of 20, one of the first
+       proved equivalent, survivors 22, 90 and 100. The same coverage
 
-On the RTL of release 1.2 every run fails. ``IRQ_SET`` at 0x0024 is an
-unused word there and ends with ERROR, and ``ID`` reads 0x4B43_0101, which
-``ahb``, ``ahb_reset``, ``test_mode`` and ``round_trip`` report first. The
-other runs fail at their end-of-run checks (``IRQ_SET while masked: write
-of 0x00000007 to 0x0024 ended with response 1``). ``overrun``,
-``smp_reset``, ``core_reset`` and ``ahb`` stop after 25 failures.
-
-The coverage check also ran the ``overrun`` run with
-``tb/kcal_irq_check.sv`` bound into ``kcal_regs``. It passed with 23
-overrun cycles, 2 of them met by a write of one to ``IRQ_STATUS`` bit 2.
-No line or branch of ``kcal_regs`` or ``kcal_ahb`` is left uncovered.
-
-Two mutants of each draw fall in the new logic, and all four are caught:
-``ctrl_write`` stuck at 1 where ``irq_mask`` is loaded (seed 1, caught by
-``round_trip``) and ``!irq_mask`` inverted in ``ahb_irq`` (seed 2, caught by
-``test_mode``). No survivor lies in ``kcal_regs`` or ``kcal_ahb``.
+On ``f9236ca`` the second draw gave 28 of 30 and 18 of 20 with survivors
+22, 30, 90 and 100 (``build/signoff/base_s2``). Mutant 30 is now caught by
+``limits``. The draws hold the same mutants as before, because the RTL did
+not change. Every survivor is answered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1064,30 +1162,62 @@ Two mutants of each draw fall in the new logic, and all four are caught:
    * - 2, 22
      - ``u_smp.u_dc.out_valid`` never reset
      - the proof under Mutant draws, unchanged
-   * - 2, 30
-     - ``!take_1`` stuck at 0 in ``take_2`` of ``u_core.u_walker``, so the
-       third candidate is never taken
-     - not answered. It is new to this draw, because the changed RTL moves
-       the draw. Where the third rule of the walker (:doc:`plan`, Map
-       generation) holds, the mutant takes the last rule and advances two
-       samples, and the first rule then gives the same entry one cycle
-       later. The map is the same, and the build only ends a cycle later
-       for each such entry, which the fixed swap time hides. Only
-       ``CORE_STATUS`` bit 0 and ``STATUS.idle`` would show it, a few
-       cycles late. This has not been proved
    * - 2, 90
      - ``u_result_chan.dst_pending`` inverted where it holds its value
-     - not answered, as under Mutant draws
+     - caught by the crossing check in a simulation of the RTL (Crossing
+       takes), and by the latency assertions. The mutant check sees
+       neither, because it runs a flattened copy of the RTL without
+       assertions, and no port shows the result's take to the cycle
    * - 2, 100
      - ``u_smp.u_fit.g_unit[0].u_mac.partial_valid`` stuck at 1
      - the proof under Mutant draws, unchanged
 
+The coverage check also ran the ``overrun`` run with the register and
+crossing checks bound into the RTL. It passed, and its log holds a line of
+``kcal_xchan_check`` for each of the seven channels. The mutant's log of
+the same run (``mutants/runs/90.log`` of the second draw) holds none, and
+no line of the register check either.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-The new checks were also run on a copy of the RTL of record extended to
-revision 1.2 from :doc:`interface` alone, without the RTL patch, with one
-fault at a time. The copy without a fault passes all twelve runs.
+Each of the three checks above was run once on a copy of the RTL of
+record under ``build/faults/`` with one fault, built with the bench of
+record and ``tb/kcal_irq_check.sv`` and run in the simulator on the twelve
+runs of ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+     - first failure
+   * - ``kcal_regs.sv``: an ``IRQ_SET`` write of bit 0 drops the accepted
+       sweep of its cycle from ``COUNT_ACCEPT`` and from its event bit
+     - ``overrun``
+     - ``COUNT_ACCEPT 1 right behind the IRQ_SET writes, expected 2: the
+       accepted sweep was lost or came after the writes``, in both racing
+       sweeps
+   * - ``kcal_walker.sv``: mutant 30 of the second draw written in
+     - ``limits``
+     - ``0 map swaps for a sweep whose map is due 1126 clk_core cycles
+       after its window``, the sweep counted as an overrun
+   * - ``kcal_xchan.sv``: survivor 90 written into the result channel alone,
+       and the two latency assertions removed
+     - eleven runs, all but ``test_mode``
+     - ``Assertion failed in kcal_tb.dut.u_result_chan.u_xchan_check: dst_valid 0
+       one cycle after a request was due``, in ``workload`` at 79,384 ns
+
+The first fault leaves bits 1 and 2 alone, and only the new race finds it.
+The earlier fault that drops every event of an ``IRQ_SET`` write's cycle
+fails ``overrun`` at the race against an overrun, as listed below. Every
+other run passes on the first two copies. On the third, the bench of
+``design.json`` without the crossing check passes all twelve runs, as the
+mutant check found.
+
+The checks below were run while revision 1.2 was a patch, on a copy of the
+RTL of revision 1.1 extended to revision 1.2 from :doc:`interface` alone,
+with one fault at a time. The copy without a fault passes all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -1129,9 +1259,16 @@ the counter fault was run again with it.
 Weaknesses
 ~~~~~~~~~~
 
-* ``IRQ_SET`` is made to meet a hardware event in the same cycle only for
-  bits 1 and 2, against an overrun. An accepted sweep sets bit 0 alone, so
-  no other bit shows its edge, and bit 0 is not raced.
+* ``IRQ_SET`` bit 0 meets an accepted sweep in two sweeps of one run, and
+  the edge of the event is shown only to lie within the 20 writes, not
+  which of them it met.
+* The walker is held to its rate by one sweep, 21 cycles inside the swap
+  time on the RTL of record. A walker that loses fewer than about 20
+  cycles over a map would still pass, and the sweep has no step in which
+  the walker only advances.
+* The crossing check runs in one run, ``overrun``, and only where the RTL
+  keeps its hierarchy. It does not run at gate level, at a release or in
+  the mutant check, so survivor 90 stays a survivor of the second draw.
 * Each peer reset of revision 1.2 falls at one place, 600 samples after
   the first marker, and lasts 40 cycles of the domain's clock. The second
   ``clk_smp`` pass runs with the reset configuration.
@@ -1142,9 +1279,6 @@ Weaknesses
   inside a half cycle would not be seen.
 * The checks have run on RTL in Verilator only, not at gate level and not
   in the four-state simulator.
-* ``make eco2-src`` does not restore ``build/eco2/src`` after files are
-  copied into it by hand, because its stamp covers only the sources.
-  Delete ``build/eco2/src.sha`` first.
 
 Scan of the ECO's spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
