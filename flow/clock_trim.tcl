@@ -49,23 +49,6 @@ remove_fillers
 global_route -start_incremental
 set added 0
 set rerouted {}
-# Never route again the span that carries a domain's latest branch
-set held_spans {}
-dict for {domain target} $targets {
-  set latest_branch ""
-  dict for {branch spread} $spreads {
-    if {[dict get $branch_domains $branch] eq $domain
-        && ($latest_branch eq "" || [lindex $spread 1] > [lindex [dict get $spreads $latest_branch] 1])} {
-      set latest_branch $branch
-    }
-  }
-  set net [[[$block findInst $latest_branch] findITerm A] getNet]
-  while {[string match ${latest_branch}_pad* [[[$net getFirstOutput] getInst] getName]]} {
-    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  }
-  lappend held_spans [$net getName]
-}
-
 for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
   set padded 0
   dict for {branch spread} $spreads {
@@ -78,8 +61,6 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
         set cells [list $branch]
         if {[string match ${branch}_pad* [$driver getName]]} {
           lappend cells [$driver getName]
-        } elseif {[$input getName] in $held_spans} {
-          break
         } else {
           lappend rerouted [$input getName]
         }
@@ -108,190 +89,6 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
   set targets [domain_targets $spreads]
 }
 
-# Balance tck over the three trees in shift by delay cells on its branch
-# into each early root mux. The functional clock takes the other mux input,
-# so the functional insertion does not move.
-read_all_modes
-read_spef -corner shift_slow $BUILD_DIR/route/${DESIGN_NAME}_ss_100C_1v60.spef
-set TCK_SCENE shift_slow
-
-proc tree_sinks {inst} {
-  set nets [list [[$inst findITerm X] getNet]]
-  set sinks {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set master [$load getMaster]
-      if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$} [$master getName]]} {
-        foreach output [$load getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[$master isBlock] || [$master isSequential]} {
-        lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
-# Late arrival of tck's rising edge at a pin in shift, derates included
-proc tck_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene $::TCK_SCENE -digits 4 [get_pins $pin]}
-  set late ""
-  foreach {match value} [regexp -all -inline {\(tck \^\) r [-\d.]+:([-\d.]+)} $text] {
-    if {$late eq "" || $value > $late} {
-      set late $value
-    }
-  }
-  return $late
-}
-
-# Skew of tck over all trees once each tree moves by its offset
-proc tck_skew {spans offsets} {
-  set earliest ""
-  set latest ""
-  dict for {domain span} $spans {
-    lassign $span early late
-    set offset [dict get $offsets $domain]
-    set early [expr {$early + $offset}]
-    set late [expr {$late + $offset}]
-    set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
-    set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
-  }
-  list [expr {$latest - $earliest}] $latest
-}
-
-set spans {}
-set mux_pins {}
-set offsets {}
-dict for {domain pin_name} $CLOCK_ROOT_PINS {
-  set mux [$block findInst [lindex [split $pin_name /] 0]]
-  set arrivals {}
-  foreach pin [tree_sinks $mux] {
-    set late [tck_arrival $pin]
-    if {$late eq ""} {
-      error "trim: $pin has no tck arrival in shift"
-    }
-    lappend arrivals $late
-  }
-  dict set spans $domain [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  dict set mux_pins $domain "[$mux getName]/[lindex [split $pin_name /] 1]"
-  dict set offsets $domain 0.0
-}
-lassign [tck_skew $spans $offsets] skew latest
-set report [open $BUILD_DIR/trim/tck.rpt w]
-puts $report [format "%-5s %9s %9s %9s  %s" tree earliest latest offset cells]
-puts "trim: tck in shift [format %.3f $skew] ns over the trees before balancing, latest [format %.3f $latest] ns"
-
-# Find the mux input that tck reaches, through the match buffer or not
-proc tck_input {mux} {
-  foreach iterm [$mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-      if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "tck"} {
-        return $iterm
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set driver_input [[$driver getInst] findITerm A]
-      if {$driver_input eq "NULL"} {
-        break
-      }
-      set net [$driver_input getNet]
-    }
-  }
-  error "trim: no tck input found on [$mux getName]"
-}
-
-# Put one delay cell ahead of a mux's tck input, standing at the mux, and
-# take it out again
-proc add_tck_cell {domain master_name index} {
-  set mux_pin [dict get $::mux_pins $domain]
-  set mux [[ord::get_db_block] findInst [lindex [split $mux_pin /] 0]]
-  set input [tck_input $mux]
-  set pin "[$mux getName]/[[$input getMTerm] getName]"
-  set net_name [[$input getNet] getName]
-  unset_dont_touch [get_cells [$mux getName]]
-  unset_dont_touch [get_nets $net_name]
-  insert_buffer -buffer_cell $master_name -load_pins [get_pins $pin] \
-    -buffer_name tck_balance_${domain}_$index -net_name tck_balance_${domain}_${index}_out
-  set cell [[[$input getNet] getFirstOutput] getInst]
-  $cell setLocation {*}[$mux getLocation]
-  $cell setPlacementStatus PLACED
-  return [list $cell $net_name]
-}
-proc remove_tck_cell {cell} {
-  set input_net [[$cell findITerm A] getNet]
-  set output_net [[$cell findITerm X] getNet]
-  set loads [lsearch -all -inline -not -exact [$output_net getITerms] [$cell findITerm X]]
-  odb::dbInst_destroy $cell
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbNet_destroy $output_net
-}
-
-# Pad each early tree with the cell that leaves the least skew, one at a
-# time, while a cell still takes some off
-set tck_cells {}
-set index 0
-for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
-  set improved 0
-  dict for {domain span} $spans {
-    set mux_out [dict get $mux_pins $domain]
-    set base [tck_arrival $mux_out]
-    set best_skew $skew
-    set best_cell ""
-    foreach master_name $TCK_BALANCE_CELLS {
-      lassign [add_tck_cell $domain $master_name [incr index]] cell net_name
-      set moved [expr {[tck_arrival $mux_out] - $base}]
-      set trial [dict replace $offsets $domain [expr {[dict get $offsets $domain] + $moved}]]
-      lassign [tck_skew $spans $trial] trial_skew trial_latest
-      remove_tck_cell $cell
-      if {$trial_skew < $best_skew - 0.005 && $trial_latest <= $latest + $TCK_LATEST_RISE} {
-        set best_skew $trial_skew
-        set best_cell $master_name
-      }
-    }
-    if {$best_cell ne ""} {
-      lassign [add_tck_cell $domain $best_cell [incr index]] cell net_name
-      dict set offsets $domain [expr {[dict get $offsets $domain] + [tck_arrival $mux_out] - $base}]
-      lassign [tck_skew $spans $offsets] skew latest_now
-      set_dont_touch [get_cells [$cell getName]]
-      lappend tck_cells [$cell getName]
-      lappend rerouted $net_name
-      set improved 1
-      puts [format "trim: tck into the %s root takes %s, skew %.3f ns" $domain $best_cell $skew]
-    }
-  }
-  if {!$improved} {
-    break
-  }
-}
-dict for {domain span} $spans {
-  set cells [lsearch -all -inline -glob $tck_cells tck_balance_${domain}_*]
-  puts $report [format "%-5s %9.3f %9.3f %9.3f  %s" $domain {*}$span [dict get $offsets $domain] [join $cells]]
-}
-lassign [tck_skew $spans $offsets] skew latest
-puts $report [format "skew %.3f latest %.3f (estimated from each root's shift)" $skew $latest]
-close $report
-puts "trim: tck in shift [format %.3f $skew] ns over the trees after [llength $tck_cells] delay cells"
-incr added [llength $tck_cells]
-set_mode func
-
 # Legalize only the new cells, then route their nets
 set held {}
 foreach inst [$block getInsts] {
@@ -315,13 +112,10 @@ foreach inst [$block getInsts] {
   }
 
   # A delay cell placed away from its branch driver would drive a wire
-  if {[regexp {^tck_balance_(\w+?)_\d+$} $name -> domain]} {
-    set branch_inst [$block findInst [lindex [split [dict get $mux_pins $domain] /] 0]]
-  } elseif {[regexp {_pad_trim\d*$} $name]} {
-    set branch_inst [$block findInst [regsub {_pad_trim\d*$} $name ""]]
-  } else {
+  if {![regexp {_pad_trim\d*$} $name]} {
     continue
   }
+  set branch_inst [$block findInst [regsub {_pad_trim\d*$} $name ""]]
   set distance [expr {abs([lindex [$inst getLocation] 0] - [lindex [$branch_inst getLocation] 0])
     + abs([lindex [$inst getLocation] 1] - [lindex [$branch_inst getLocation] 1])}]
   if {$distance > [ord::microns_to_dbu $TRIM_MOVE_MAX]} {

@@ -3,6 +3,7 @@
 set FLOW_CORNERS 1
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tck_balance.tcl]
 
 # Judge the clock trim's layout in the first round and the ECO's own
 # result in the later ones, each on the parasitics extracted from its DEF
@@ -73,6 +74,18 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Balance tck over the trees in shift in the first round, on the trimmed
+# layout's extraction. The clock trim's own estimate, with its new cells
+# timed without wires, read the padded tree up to 0.16 ns early against the
+# others.
+set tck_cells {}
+if {$round == 1} {
+  remove_fillers
+  global_route -start_incremental {*}$GLOBAL_ROUTE_ARGS
+  set edited 1
+  set tck_cells [balance_tck $BUILD_DIR/eco/tck.rpt eco]
+}
+
 # Take setup up to its goal in the first rounds too, though a shortfall
 # alone does not fail the stage
 set setup_short [expr {$setup_worst < $ECO_SETUP_GOAL && $round <= $ECO_SETUP_ROUNDS}]
@@ -83,9 +96,11 @@ if {$setup_short} {
 # Repair the limits, then setup in the same round, since a slew repair can
 # slow the paths that it buffers. Hold comes last and only where short.
 if {($timing_misses || $misses || $setup_short) && $repairs} {
-  remove_fillers
-  global_route -start_incremental {*}$GLOBAL_ROUTE_ARGS
-  set edited 1
+  if {!$edited} {
+    remove_fillers
+    global_route -start_incremental {*}$GLOBAL_ROUTE_ARGS
+    set edited 1
+  }
   if {$misses} {
     repair_design {*}$ECO_DESIGN_ARGS
   }
@@ -123,7 +138,7 @@ if {$test_misses && $repairs} {
 # Keep a layout that meets every check as it is. A miss in the last round
 # fails the stage.
 set verdict [open $BUILD_DIR/eco/verdict.txt w]
-if {!$timing_misses && !$misses && !$test_misses && !$setup_short} {
+if {!$timing_misses && !$misses && !$test_misses && !$setup_short && ![llength $tck_cells]} {
   puts $verdict met
   close $verdict
   puts "eco: round $round meets every check on the $stage parasitics"

@@ -205,7 +205,7 @@ $(BUILD)/trim/$(TOP).odb: $(BUILD)/trim/inputs.sha
 ECO_CORNERS := ss_100C_1v60 ff_n40C_1v95
 eco: $(BUILD)/eco/$(TOP).odb
 $(BUILD)/eco/inputs.sha: $(BUILD)/trim/$(TOP).odb FORCE
-	$(call content_stamp,$(BUILD)/trim/$(TOP).odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON))
+	$(call content_stamp,$(BUILD)/trim/$(TOP).odb flow/eco.tcl flow/tck_balance.tcl flow/extract.tcl $(FLOW_COMMON))
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	@echo "== eco"
 	@rm -f $@ $(BUILD)/eco/verdict.txt $(BUILD)/eco/round_*.rpt $(BUILD)/eco/slow_nets_*.txt

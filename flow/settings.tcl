@@ -176,13 +176,14 @@ set TRIM_ROUNDS 3
 set TRIM_BELOW_LATEST 0.08
 set TRIM_PAD_FACTOR 1.25
 set TRIM_MOVE_MAX 25
-# Delay cells for tck's branches into the root muxes, and how far they may
-# raise the latest tck sink in shift
+# Delay cells for tck's branches into the root muxes, and how far a padded
+# tree's latest sink may pass the latest of all
 set TCK_BALANCE_CELLS {
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
   sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_1
 }
-set TCK_LATEST_RISE 0.0
+set TCK_LATEST_RISE 0.05
 # Sign-off's extraction read slews up to 3% above the flow's on the routed
 # wires, so repairs aim 10% under the slew and capacitance limits
 set DESIGN_REPAIR_MARGINS {-slew_margin 10 -cap_margin 10}
@@ -218,8 +219,8 @@ set EXTRACTION_CORNERS {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 set EXTRACTION_RULES $EXTRACTION_RULES_DIR/rules.openrcx.sky130A.max.calibre
 set VIA_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # The ECO judges setup at zero and the limits as they stand, on that
-# extraction, and repairs setup towards a goal of 0.8 ns in its first two
-# rounds. Hold must keep a floor, because on the same SPEF the router
+# extraction, and repairs setup towards a goal of 0.85 ns in its first
+# four rounds, since the release aims at 0.8 ns on sign-off's own timer. Hold must keep a floor, because on the same SPEF the router
 # read hold at ff_n40C_1v95 3 ps above sign-off's timer. The repairs aim
 # above these because the nets that they change are timed on global-route
 # estimates until the next round extracts them: with placement estimates,
@@ -228,8 +229,8 @@ set VIA_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set ECO_ROUNDS 6
 set ECO_HOLD_FLOOR 0.01
 set ECO_SETUP_MARGIN 0.85
-set ECO_SETUP_GOAL 0.8
-set ECO_SETUP_ROUNDS 2
+set ECO_SETUP_GOAL 0.85
+set ECO_SETUP_ROUNDS 4
 set ECO_HOLD_MARGIN 0.05
 # The repairs aim 20% under the slew and load limits, since the nets that
 # they add are timed on global routes, and those of release 1.2 came out of
