@@ -327,20 +327,21 @@ pass says so.
      - A record error, not a design fault. ``runs/eco-2.rst`` notes the
        difference, and release 1.3's configuration stays as committed (it
        is no longer in this checkout).
-     - ``runs/eco-2.rst``; the note is not yet in this checkout
+     - ``runs/eco-2.rst``, Spares assigned, last paragraph
    * - CR-19
      - Release 1.3: the plan's ECO method said that the cut is found by
        matched signals, while the search did not converge and the cut was
        written by hand and proved by the solver.
      - minor
      - The ECO method in the plan says what the method did: a hand-written
-       cut with the solver's proof.
-     - plan text, ECO method; not yet changed in this checkout
+       cut with the solver's proof, and a hand-written mapping where the
+       restricted synthesis asked for more of a type than the groups held.
+     - :doc:`plan`, ECO method, steps 2 and 3
    * - CR-20
      - Revision 1.2: the README's function row did not give the figures of
        the bench of record with both mutant draws.
      - minor
      - The README row gives the figures of :doc:`verification`, Revision
        1.2, Results.
-     - :doc:`verification`, Revision 1.2, Results; the README row is not
-       yet changed in this checkout
+     - :doc:`verification`, Revision 1.2, Results, and the function row of
+       the README

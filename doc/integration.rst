@@ -322,47 +322,45 @@ crossings.
 Spare cells
 -----------
 
-From release 1.2 the block holds 13 groups of spare cells (208 cells named
-``spare_*``), so that a later fix can come as a change of met1 to met4 and
-their vias alone, with the block's base layers and its abstract unchanged.
-Their inputs are tied and their outputs unconnected, and each spare flop is
-clocked by a leaf of its domain's tree. The hand-off netlist and the GDS
-hold them as they are. Do not remove them, and expect a netlist lint at the
-chip level to report their unconnected outputs. The plan's sections on spare
-cells and on the ECO method say what they hold and how a fix uses them.
+The block holds 13 groups of spare cells (208 cells named ``spare_*``), so
+that a later fix can come as a change of met1 to met4 and their vias alone,
+with the block's base layers and its abstract unchanged. The gates have
+their inputs tied and their outputs unconnected. The two flops of each
+group are scan flops, clocked by a leaf of their domain's tree, with their
+data input tied and their scan input and output stitched into a chain of
+their domain, so a flop that a fix uses stays on its chain. The hand-off
+netlist and the GDS hold them as they are. Do not remove them, and expect a
+netlist lint at the chip level to report the unconnected outputs of the
+gates. The plan's sections on spare cells and on the ECO method say what
+they hold and how a fix uses them.
 
-Release 1.3 (revision 1.2 of the registers) is such a fix on release 1.2's
-layout. It connects 19 spares of groups ``spare_a_ahb_1``, ``spare_a_ahb_2``
-and ``spare_a_smp_3`` (listed in ``signoff/kcal_eco2.toml``) and changes
-only met1 to met4 and the cuts mcon and via to via3. The masks of the wells,
-diffusion, implants, poly, licon and li1, met5 and via4 are release 1.2's,
-and so are the LEF footprint, the pins and the abstract's obstructions: a
-chip top built on release 1.2's LEF takes release 1.3's GDS without change.
-The Liberty views, the netlist and the SPEF are new.
-
-``CTRL.irq_mask`` is the spare flop ``spare_a_ahb_2_dfrtp_1``. Spare flops
-are in no scan chain, so scan neither loads nor observes it, and the stuck-at
-faults of its pins and of the ``mux2`` and ``nor2`` that feed only its data
-are not covered by the scan patterns. Functional patterns that write and read
-``CTRL`` and watch ``ahb_irq`` cover them. The chains keep release 1.2's
-length and order.
+Release 1.4 is an all-layer respin. It carries revision 1.2 of the
+registers, the same as release 1.3, with no change at the ports or
+registers, and rebuilds the layout from synthesis, so every mask changes.
+The die, the LEF footprint and the pins are release 1.3's (the pin table
+check of ``make handoff``), so a chip top built on release 1.3's LEF takes
+release 1.4's views without change. Every register is on a scan chain,
+``CTRL.irq_mask`` included, which release 1.3 held in a spare flop outside
+scan. The chains are longer than release 1.3's by that register and the 26
+spare flops (:doc:`plan`, Spare cells), so the tester's pattern length
+changes with them.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.2 into ``build/handoff``
+``make handoff`` writes the block's views into ``build/handoff``
 from the final database (``build/final/kcal.odb``, ``kcal.def``,
 ``kcal.gds``, ``kcal.v`` and the SPEF of each corner that the flow
 extracted from the DEF), then reads each of them back as a chip top would.
 ``make -j3 handoff THREADS=2`` writes the corners and modes side by side,
 in under three minutes. To hand off another routed database, name its
 folder, which must hold the same files. The views then go to a ``handoff``
-folder beside it, for example for an ECO's layout:
+folder beside it, for example for a layout built in another folder:
 
 ::
 
-   make handoff HANDOFF_SOURCE=build/eco1/final    # writes build/eco1/handoff
-   make clock-report HANDOFF_SOURCE=build/eco1/final
+   make handoff HANDOFF_SOURCE=build/trial/final    # writes build/trial/handoff
+   make clock-report HANDOFF_SOURCE=build/trial/final
 
 .. list-table::
    :header-rows: 1

@@ -534,8 +534,9 @@ Macros stand in five columns from west to east:
        logic under the AHB pins in the north
    * - phase
      - ``u_phase[0..2]`` stacked R0, MX and R0, so that the port-1 read
-       buses of the first two face each other across one 47 um gap and
-       their port-0 write buses across one 31 um gap, and the port 1 of
+       buses of the first two face each other across one 41 um gap and
+       their port-0 write buses across one 37 um gap (47 and 31 um up to
+       release 1.3), and the port 1 of
        ``u_phase[2]`` faces the 30 um gap at the north edge, with a south
        passage of at least 130 um for the result bundle
    * - channel B
@@ -546,6 +547,19 @@ Macros stand in five columns from west to east:
 
 No signal crosses a macro, because the macros block met1 to met4 and met5
 belongs to the chip grid.
+
+Signals between channels A and B cross the phase column in its gaps and
+the south passage. The core's readback and register channels run between
+the AHB logic in channel A's north and the core's control logic in channel
+B at the height of the port-0 gap, beside the shared write bus of the
+second and third phase macros. At 31 um that gap's west mouth went up to
+nine tracks over the adjusted global-route capacity, so from release 1.4
+it is 37 um and the read gap 41 um, which still leaves the two rows of
+read-capture registers apart. The scan stitch, which cuts each domain
+into strips by x and runs each strip in bands of 40 um, splits a strip at
+the middle of each macro column that it spans and runs each part on its
+own, so that a chain crosses a column once. Banded across the column it
+had crossed at every turn (16 hops).
 
 Clock structure
 ---------------
@@ -625,7 +639,10 @@ called the latest below. This is done twice:
    branch short by less keeps its shortfall. A padded branch gets the cell
    behind its last one, so that only the short net to its driver is routed
    again. An unpadded branch gets it at its driver and the trunk span is
-   routed again, except on the span that carries a domain's latest branch.
+   routed again. Up to release 1.3 the span that carried a domain's latest
+   branch was never routed again, which left an early branch on the same
+   lane unpadded (``g_phase[3]``'s clock pin 0.48 ns before the latest
+   ``clk_smp`` pin in a trial of release 1.4).
    The stage fails if a new cell stands more than 25 um from its branch
    driver, or if the router leaves a marker or an antenna violation.
 
@@ -637,6 +654,19 @@ Every clock port gets a ``clkbuf_16``, ``hclk`` included, and the ``tck``
 input of the ``clk_smp`` and ``clk_core`` root muxes passes a ``clkbuf_2``
 that stands for the clock gate, so that shift and capture see about the
 same insertion as func.
+
+In shift ``tck`` clocks all three trees, and the port budgets count from
+one mean over every chain, so its skew is taken over the three trees
+together. The routed repair's first round measures each tree in shift on
+the extraction of the trimmed layout and puts a delay cell ahead of an
+early tree's root mux on its ``tck`` input (``flow/tck_balance.tcl``), the
+cell of ``TCK_BALANCE_CELLS`` that leaves the least skew, provided that
+the tree's latest sink passes the latest of all by no more than 0.05 ns.
+The functional clock takes the other mux input, so the functional
+insertion does not move. The smallest cell moves a tree by about 0.16 ns.
+The clock trim first did this on its own estimate, in which its new cells
+are timed without wires, and that read the padded tree up to 0.16 ns early
+against the others (0.472 ns of skew where it foresaw 0.382 ns).
 
 The insertion budget of the latest ``clk_core`` pin, at ``ss_100C_1v60``
 on sign-off's extraction with the late 5% derate, is given below for
@@ -1110,11 +1140,12 @@ later. Bit 1 keeps its meaning, so firmware that knows only bits 0 and 1 sees
 no change. ``ID`` reads 0x4B43_0101.
 
 Release 1.1 made the change as an ECO on the routed database of release
-1.0, which stayed as it was. Its RTL and testbench changes were patches,
-now kept in ``eco/rev1.1`` with the ECO's sign-off configuration, applied
-to a copy in the build folder (``make eco1-src``). From release 1.2 the
-RTL and testbench of record hold revision 1.1, and the layout is built from
-them. The ECO stage of release 1.1 (``make eco1``) worked as follows.
+1.0, which stayed as it was. Its RTL and testbench changes were patches in
+``eco/rev1.1`` with the ECO's sign-off configuration, applied to a copy in
+the build folder (``make eco1-src`` and ``make eco1`` in commit
+``f40db4f``, up to release 1.3). From release 1.2 the RTL and testbench of
+record hold revision 1.1, and the layout is built from them. The ECO stage
+of release 1.1 worked as follows.
 
 #. The patched copy is synthesized with the release's script and settings.
 #. The two syntheses are compared register by register. A register differs
@@ -1178,12 +1209,15 @@ Revision 1.2 adds ``IRQ_SET`` at 0x0024 and ``CTRL.irq_mask``, both held in
 ``hclk`` (:doc:`interface`, Registers), so that firmware can test its
 interrupt handler and the chip's interrupt wiring without running sweeps,
 and hold ``ahb_irq`` low while it works through ``IRQ_STATUS``. ``ID`` reads
-0x4B43_0102. The RTL and bench of revision 1.2 are patches in
-``eco/rev1.2`` on the RTL and bench of record, as revision 1.1's were.
+0x4B43_0102. From release 1.4 revision 1.2 is the RTL and bench of record
+in ``rtl/`` and ``tb/``, built with every stage from synthesis.
 
-Release 1.3 makes the change as a metal-only ECO on release 1.2's routed
-database, by the method of the next section. ``make eco2-patch`` runs steps
-1 to 4 with ``scripts/eco_spare.py``, and ``make eco2`` the layout step.
+Release 1.3 made the change as a metal-only ECO on release 1.2's routed
+database, by the method of ECO method below. Its patches, stages and
+scripts (``eco/rev1.2``, ``flow/eco2.mk``, ``scripts/eco_spare.py``) are
+in commit ``009e38b`` and not in later checkouts, because release 1.2's
+layout, their start, is no longer built from this RTL. The steps were as
+follows.
 
 #. The two syntheses differ at 39 register inputs: ``hrdata[31:0]``,
    ``hreadyout``, ``hresp``, ``reg_write``, ``irq`` and ``irq_status[2:0]``.
@@ -1263,12 +1297,14 @@ was not changed. No cell of the old cones is left without loads: each old driver
 with a new function feeds the patch, and the two moved inputs leave their
 old nets with other loads.
 
-``irq_mask`` is the flop ``spare_a_ahb_2_dfrtp_1``. Spare flops are made
-after the scan swap and are in no chain (Spare cells), so scan reaches
-neither it nor the ``mux2`` and ``nor2`` that only feed its data. Their
-stuck-at faults (the flop's ``D``, ``Q``, ``RESET_B`` and ``CLK``, and the
-inputs and output of those two gates) are left to functional patterns,
-which observe the flop through ``CTRL`` reads and ``ahb_irq``.
+In release 1.3 ``irq_mask`` is the flop ``spare_a_ahb_2_dfrtp_1``. Spare
+flops of that release are made after the scan swap and are in no chain, so
+scan reaches neither it nor the ``mux2`` and ``nor2`` that only feed its
+data. Their stuck-at faults are left to functional patterns, which observe
+the flop through ``CTRL`` reads and ``ahb_irq``. From release 1.4
+``irq_mask`` is an ordinary ``hclk`` register, swapped to a scan flop and
+stitched into the ``hclk`` chain like its neighbours, and the spare flops
+are scan flops on their domain's chains (Spare cells).
 
 Open for the next rebuilt layout
 --------------------------------
@@ -1324,11 +1360,21 @@ has no room for that, so the next ECO works as follows.
    matched signals closest to the changed register whose new function
    differs form the cut, and only the gates between the cut and the
    register are rebuilt. For ``hrdata[0]`` of revision 1.1 this is the one
-   term that adds the ``ID`` bit, not the 241 cells of its cone.
+   term that adds the ``ID`` bit, not the 241 cells of its cone. In release
+   1.3 the search found only the first step of the cut and then proposed
+   pairs that the solver refuted, so it did not converge. The cut was
+   written by hand from its findings, by reading the cones, and the solver
+   proved the patched netlist equal to the new synthesis at every register
+   input and port. Until the search converges, that is the method: the
+   search proposes, a hand-written cut is used where it stops, and nothing
+   is used without the solver's proof.
 #. Map the rebuilt logic onto the spare cell types (``nand2``, ``nor2``,
    ``and2``, ``or2``, ``inv``, ``xor2``, ``a21oi``, ``a22o``, ``mux2``,
-   ``buf_4``, ``dfrtp``). Synthesis restricted to those cells does it, and
-   its result is proved equal to the rebuilt logic before it is used.
+   ``buf_4`` and the scan flop ``sdfrtp``). Synthesis restricted to those
+   cells proposes the mapping. In release 1.3 it asked for more of one type
+   than the nearby groups held, so the mapping was written by hand on the
+   types of the nearest groups. Either way it is proved equal to the
+   rebuilt logic before it is used.
 #. Assign each patch cell to the nearest free spare of its type, by its
    distance to the cut signals and loads that it joins. New flops take
    spare flops of their own domain only, because only those are on that
@@ -1336,6 +1382,8 @@ has no room for that, so the next ECO works as follows.
    them, and return each input that the patch leaves unused to its tie
    cell. A flop's ``RESET_B`` moves from the tie's high output to the
    domain's reset net, on the buffer branch that serves its neighbours.
+   Its ``D`` takes the new data, and its ``SCD``, ``SCE`` and ``Q`` stay on
+   the chain, so that the new register is scanned (Spare cells).
 #. Cells of the old cone that are left without loads stay where they are,
    with their inputs tied, since removing them would change the base
    layers. They become spares of their own kind.
@@ -1374,44 +1422,12 @@ derivation in this plan:
 The spare flops are on their domain's tree already, so the change adds no
 clock sink and the tree stays as it is.
 
-The layout step runs from the patch in ``build/eco2/patch/patch.tcl``
-(``ECO2_PATCH`` names another, such as
-``tests/cases/eco2/toy_patch.tcl``). The patch sets ``ECO_NEW_NETS``,
-``ECO_CONNECT`` (instance, pin and net), ``ECO_DISCONNECT`` (instance and
-pin) and ``ECO_SPARES``. Its targets are listed below, and each writes into
-``build/eco2/final``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - target
-     - result
-   * - ``eco2``
-     - the database, DEF and netlist, ``eco.rpt``, the nets whose pins
-       changed (``edited_nets.txt``), the nets whose wiring differs from
-       release 1.2's DEF (``rerouted_nets.txt``) and the used spares with
-       their connections (``spares_used.txt``)
-   * - ``eco2-spef``, ``eco2-timing``
-     - the parasitics at each corner, and setup and hold in every mode at
-       both corners beside release 1.2's in ``timing.rpt``
-   * - ``eco2-layout``
-     - the GDS, ``layout.png``, and ``eco2_map.png`` with its close-up
-       ``eco2_zoom.png`` (used spares red, other spares green, nets whose
-       pins changed blue, neighbours that the router moved orange)
-   * - ``eco2-base``, ``eco2-base-bad``
-     - the base layers of the GDS against release 1.2's, and the same check
-       on a copy with one cell moved by a site and on one with a li1 square
-       added, where it must fail
-
-``flow/eco2.tcl`` locks every cell, routes the changed nets on met1 to met4
-and stops on a moved, added, removed or resized cell, on global routing
-overflow or a router marker beyond release 1.2's, and on an antenna that
-layer jumps do not mend. Antennas are mended by the router's bridges, and
-then by routing the nets that still break a rule on met3 and met4. Diodes
-are never used, because a new cell would change the base layers.
-
-``scripts/base_layers.py`` compares every layer below mcon, li1 included.
-The two GDS must hold the same cell instances at the same places in the
-top, the same cell definitions, and the same shapes in the routing's own
-cells. A via's li1 landing that is new must lie inside li1 that is already
-there, which it checks on the flat layer where the routing differs.
+Release 1.3's layout step (``flow/eco2.tcl`` in commit ``009e38b``) locked
+every cell, routed the changed nets on met1 to met4, and stopped on a
+moved, added, removed or resized cell, on global-route overflow or a
+router marker beyond the start's, and on an antenna that layer jumps did
+not mend. Antennas were mended by the router's bridges, never by diodes.
+Its check of the base layers compared every layer below mcon, li1
+included, between the GDS of the start and of the ECO. The next metal-only
+change starts from those scripts, with the start's commit named in its
+sign-off configuration.

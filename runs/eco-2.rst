@@ -104,6 +104,17 @@ used spares passes on the ECO layout (21 used connected, 187 tied, flops on
 their domain's tree) and fails on a used spare that is not listed and on a
 listed spare that is still tied.
 
+The comment in ``signoff/kcal_eco2.toml`` that lists the spares used
+(commit ``d7846b8``, kept unchanged at release 1.3) was written from the
+assignment before the swaps and names 19 spares. The layout uses the 21
+above. Listed but not used are ``spare_a_ahb_1_a22o_1``, whose function
+(bit 2 of ``IRQ_STATUS``) went to ``spare_a_ahb_2_a21oi_1`` and
+``spare_a_ahb_2_inv_2`` beside its old driver, and
+``spare_a_ahb_1_nand2_1``, swapped for ``spare_a_ahb_1_nand2_2``.
+``spare_a_ahb_2_buf_1`` was added for the weak driver. The list that the
+check read (``build/eco2/patch/spares_used.txt``) is the layout's, so the
+check and the figures above are not affected. Only the comment is wrong.
+
 Nets rerouted and layers changed
 --------------------------------
 
