@@ -4271,6 +4271,7 @@ module kcal_tb;
     int latency;
     int rise;
     int first;
+    int search_start;
     int read_id;
     int ids [0:WRITES-1];
     logic [1:0] resp;
@@ -4352,8 +4353,14 @@ module kcal_tb;
               fail("bench: the IRQ_SET writes and the read around the accepted sweep were not back to back");
           end
 
-          // find the edge at which ahb_irq rises
-          for (int n = marker_entry; rise < 0 && n < marker_entry + 4000; n++) begin
+          // find the edge at which ahb_irq rises. After the writes the
+          // marker's edge can be older than the trace holds, and an entry
+          // read from outside it is unknown, which a two-state simulator
+          // turns into 0 or 1, so the search starts at the oldest edge held.
+          search_start = marker_entry;
+          if (trial > 0 && trace_count - TRACE_EDGES + 1 > search_start)
+            search_start = trace_count - TRACE_EDGES + 1;
+          for (int n = search_start; rise < 0 && n < marker_entry + 4000; n++) begin
             irq_at(n, seen);
             if (seen === 1'b1)
               rise = n;
