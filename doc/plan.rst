@@ -735,9 +735,11 @@ up the channel and east in the gap above ``g_map[1]`` to the map writer
      -
      - 3.20
 
-The budget for every domain in every mode is 3.35 ns of insertion and
-0.50 ns of skew, macro clock pins included, against the limits of 3.5 ns and
-0.6 ns. The margin is for a later ECO or the new placement of a leaf, which
+The budget for every domain in every mode was 3.35 ns of insertion and
+0.50 ns of skew up to release 1.3, macro clock pins included, against the
+limits of 3.5 ns and 0.6 ns. From release 1.4 it is 3.40 ns and 0.50 ns,
+and 0.45 ns for ``tck`` over the three trees in ``shift``. ``make
+clock-report`` marks a row over these figures. The margin is for a later ECO or the new placement of a leaf, which
 moved the latest pin by up to 0.1 ns in the trials (``runs/clock-5``).
 Release 1.2 reads 3.20 ns and 0.39 ns at most. ``clk_smp`` has the same
 stages with a feeder to channel A, and ``hclk`` has no clock gate and is
@@ -1306,36 +1308,40 @@ the flop through ``CTRL`` reads and ``ahb_irq``. From release 1.4
 stitched into the ``hclk`` chain like its neighbours, and the spare flops
 are scan flops on their domain's chains (Spare cells).
 
-Open for the next rebuilt layout
---------------------------------
+Release 1.4
+-----------
 
-Two weaknesses of release 1.2 can only be removed by changing the base
-layers, so a metal-only ECO leaves them. Both are to be fixed at the next
-layout that is built from placement on.
+Release 1.4 is an all-layer respin of revision 1.2, rebuilt from
+synthesis with the die, the pins and the LEF footprint of release 1.3. It
+removes the three weaknesses that a metal-only change had to leave
+(``runs/respin-1``).
 
-The worst setup path of release 1.2 (``u_core.u_ctl.readback_map`` to
-``reg_ack_data[6]``, +0.338 ns at ss) runs through two long wires that the
-routed ECO's slew repair left behind a strong driver. ``load_slew16580``
-(``buf_12``) drives 0.32 pF of wire into ``load_slew16581`` (``buf_2``),
-and ``load_slew16703`` (``buf_12``) drives 0.36 pF into ``load_slew16704``
-(``buf_1``). Each far-end input sees about 0.9 ns of transition, and each
-receiving buffer takes 0.91 and 0.93 ns. Release 1.1's layout met the same
-path with +0.860 ns, so the repair cost 0.52 ns. The repair met the slew
-limit at the far end with a strong driver and a weak receiver instead of
-repeaters along the wire. It ran without ``-max_wire_length`` and before
-any setup repair of its round. The planned fix is to give the routed ECO's
-``repair_design`` the same ``-max_wire_length`` of 600 um that placement
-and the tree stage use (``ECO_DESIGN_ARGS``), so that a long net gets
-repeaters along its route, and to run a setup repair in the same round.
+The routed ECO of release 1.2 met the slew limit on long nets with a
+strong driver into a weak receiver, before any setup repair of its round,
+and took the worst path (``u_core.u_ctl.readback_map`` to
+``reg_ack_data[6]``) from +0.860 to +0.338 ns. Setup is now repaired with
+0.9 ns in hand at placement and after the clock tree, and the routed ECO
+cuts long nets at the same 600 um, repairs setup in the same round as its
+slew repair, and aims at 0.85 ns in its first four rounds. A net that is
+already routed is not cut by the repair, so the margin kept before routing
+is what holds the setup.
 
-The route stage lets up to four tracks over the adjusted global-route
-capacity through (``GLOBAL_ROUTE_OVERFLOW_MAX`` in ``flow/settings.tcl``).
-The adjusted capacity holds back 15% of met1 and 20% of met2 for pin
-access, and one edge at the north of channel A went a track or two over it
-with some placements and not with others, while detailed routing then left
-no marker. The planned fix is a partial placement blockage of 60% over the
-200 um of channel A's north end, like those at the mouths of the macro
-gaps, and a return of ``GLOBAL_ROUTE_OVERFLOW_MAX`` to 0.
+The route stage let up to four tracks over the adjusted global-route
+capacity through. The full edges moved with each placement, but the
+port-0 gap of the phase column was the worst in every trial, where the
+core's readback and register channels cross the column beside the write
+bus. That gap is now 37 um (Floorplan), partial blockages thin out channel
+A's north end and channel B's south end, and ``GLOBAL_ROUTE_OVERFLOW_MAX``
+is 0.
+
+``tck`` in ``shift`` spread 0.496 ns over the three trees. A delay cell
+ahead of the early trees' root muxes now balances it in the routed repair
+(Clock structure), and the trim pads every early branch, so the target is
+at most 0.45 ns over the three trees, with insertion at most 3.40 ns and
+skew at most 0.50 ns for every domain and mode.
+
+The spare flops are scan flops on their domain's chains, and
+``CTRL.irq_mask`` is an ordinary scanned register (Spare cells).
 
 ECO method
 ----------

@@ -623,6 +623,74 @@ On the same netlist the earlier builds, Verilator on cell models that Yosys
 wrote from Liberty, took 60 s for the scan shift and 106 s for the
 controllers, with the same results.
 
+Release 1.4 changes three checks and adds one report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - change
+   * - ``check-scan``
+     - the spare flops are scan flops on their domain's chains, and the
+       trace counts them on each chain (``--spare-prefix``, from
+       ``SPARE_PREFIX`` in ``flow/settings.tcl``)
+   * - ``check-spares``
+     - each spare flop must have ``D`` and ``RESET_B`` on its tie, ``CLK``
+       on its domain's tree, ``SCE`` reaching ``scan_en``, ``SCD`` driven
+       from a scan flop or ``scan_in`` and ``Q`` loading only the next scan
+       input or a scan output gate, through buffers. A spare on the used
+       list of a metal fix must have its functional input off the tie and
+       a load on its output, with its scan connection left as it is. The
+       check also runs a correct used list on ``eco_used.def``, where it
+       must pass
+   * - ``clock-report-bad``, second run
+     - ``tck`` over the three trees in ``shift`` judged against 0.1 ns,
+       each tree against its usual limit, since the balanced ``tck`` now
+       passes 0.45 ns. The report marks a row over the plan's 3.40 ns,
+       0.50 ns or, for ``tck`` over all trees, 0.45 ns
+   * - ``long-nets``
+     - a report, not a check: the ten longest routed signal nets of the
+       final layout with driver, receivers, wire and total load and the
+       slowest transition at a receiver, at ss in ``func``
+
+The bad inputs of ``check-spares`` are made from a layout by
+``tests/cases/spares/make_cases.py``. Each fails on its own fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - result
+   * - ``missing_group.def``
+     - group ``spare_b_core_2`` left out
+     - ``spare_b_core_2 missing``
+   * - ``unstitched.def``
+     - ``SCD`` of ``spare_east_core_1_sdfrtp_1`` on the tie, its ``Q``
+       unloaded
+     - ``spare_east_core_1_sdfrtp_1 is not stitched``
+   * - ``eco_used.def`` with ``used_unlisted.txt``
+     - a connected ``inv_2`` left off the used list
+     - ``spare_a_ahb_1_inv_2 is used but not listed``
+   * - ``eco_used.def`` with ``used_tied.txt``
+     - a listed ``or2_2`` still tied
+     - ``spare_a_ahb_1_or2_1 is listed as used but still tied``
+   * - ``eco_used.def`` with ``used_flop_tied.txt``
+     - a listed spare flop still tied
+     - ``spare_a_ahb_1_sdfrtp_2 is listed as used but still tied``
+   * - ``eco_off_chain.def`` with ``used.txt``
+     - a used spare flop taken off its chain
+     - ``spare_a_ahb_1_sdfrtp_1 is not stitched``
+
+The gate-level ``overrun`` run first failed on the netlist where the
+simulator's run of the RTL passed: the search for the interrupt's rising
+edge in the ``IRQ_SET`` bit 0 case against an accepted sweep read trace
+entries older than the trace's 1,024 edges, which return unknown, and the
+gate-level build (``--x-assign unique``) turned that unknown into 1. The
+search now starts at the oldest edge held. Other callers of ``irq_at`` ask
+only for recent edges, but the function still returns an unknown for an
+old one, so a new caller must keep to the trace's depth.
+
 Revision 1.1
 ------------
 
