@@ -66,9 +66,10 @@ reads the one of ``ss_100C_1v60``.
 The first table gives the latest clock pin of each domain, SRAM clock pins
 included, and the skew between the earliest and the latest pin. Each pin's
 arrival is the late one, with the 5% clock derate. The figures are from
-``make clock-report`` on release 1.2's layout in its release run
-(``runs/release-3``). The limits are 3.5 ns of insertion and 0.6 ns of
-skew, and the plan's budget is 3.35 ns and 0.50 ns.
+``make clock-report`` on release 1.4's layout in its release run
+(``runs/release-5``). The limits are 3.5 ns of insertion and 0.6 ns of
+skew, and the plan's budget is 3.40 ns and 0.50 ns, and 0.45 ns for
+``tck`` over the three trees in ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -81,41 +82,48 @@ skew, and the plan's budget is 3.35 ns and 0.50 ns.
    * - ``func``, ``capture``
      - ``clk_smp``
      - 5,362
-     - 3.108
-     - 0.392
+     - 3.249
+     - 0.323
    * - ``func``, ``capture``
      - ``clk_core``
      - 2,713
-     - 3.203
-     - 0.361
+     - 3.369
+     - 0.362
    * - ``func``
      - ``hclk``
-     - 388
-     - 2.977
-     - 0.202
+     - 389
+     - 3.232
+     - 0.285
    * - ``capture``
      - ``hclk`` flops on ``tck``
-     - 388
-     - 3.001
-     - 0.202
+     - 389
+     - 3.252
+     - 0.285
    * - ``shift``
      - ``clk_smp`` tree on ``tck``
      - 5,362
-     - 3.042
-     - 0.392
+     - 3.337
+     - 0.323
    * - ``shift``
      - ``clk_core`` tree on ``tck``
      - 2,713
-     - 3.145
+     - 3.261
      - 0.361
    * - ``shift``
      - ``hclk`` tree on ``tck``
-     - 388
-     - 3.001
-     - 0.202
+     - 389
+     - 3.252
+     - 0.285
+   * - ``shift``
+     - all three trees on ``tck``
+     - 8,464
+     - 3.337
+     - 0.437
 
 The register counts include the spare flops (plan, Spare cells), which
-hang on the trees like any other register.
+hang on the trees like any other register. In ``shift`` the ``clk_smp``
+tree takes ``tck`` through one more buffer than the others, which balances
+``tck`` over the three trees (plan, Clock structure).
 
 The second table gives the mean insertion to the registers by corner, from
 the header of each mode's ``kcal_MODE.sdc``. Macros and clock gates are left
@@ -135,36 +143,36 @@ parentheses.
      - ff_n40C_1v95 (ns)
    * - ``clk_smp``
      - ``func``, ``capture``
-     - 2.742 (2.741)
-     - 1.533 (1.532)
-     - 1.036 (1.036)
+     - 2.907 (2.906)
+     - 1.618 (1.618)
+     - 1.092 (1.092)
    * - ``clk_core``
      - ``func``, ``capture``
-     - 2.857 (2.856)
-     - 1.611 (1.611)
-     - 1.099 (1.100)
+     - 3.009 (3.008)
+     - 1.701 (1.701)
+     - 1.157 (1.157)
    * - ``hclk``
      - ``func``
-     - 2.749 (2.748)
-     - 1.553 (1.553)
-     - 1.056 (1.056)
+     - 2.895 (2.893)
+     - 1.629 (1.629)
+     - 1.108 (1.108)
    * - ``tck``
      - ``capture`` (``hclk`` flops)
-     - 2.772 (2.770)
-     - 1.567 (1.566)
-     - 1.064 (1.064)
+     - 2.914 (2.912)
+     - 1.640 (1.639)
+     - 1.114 (1.114)
    * - ``tck``
      - ``shift`` (every register)
-     - 2.725 (2.724)
-     - 1.551 (1.551)
-     - 1.059 (1.059)
+     - 2.963 (2.962)
+     - 1.677 (1.677)
+     - 1.141 (1.141)
 
 In ``shift`` five controller flops at each fast root stay on ``clk_smp`` and
-``clk_core`` (0.27 ns at ss), and no other register does.
+``clk_core`` (0.28 ns at ss), and no other register does.
 
 The two tables differ in what they measure, not in their parasitics. The
-latest register of ``clk_core`` lies 3.051 ns from the port midway between
-early and late, and 3.203 ns late, which is 5% more.
+latest register of ``clk_core`` lies 3.208 ns from the port midway between
+early and late, and 3.369 ns late, which is 5% more.
 
 The hand-off's means agree with sign-off's within 2 ps at every corner. Its
 SPEF of each corner is the one that the flow extracted from the final DEF,

@@ -976,6 +976,11 @@ time, grows by two flops.
      - 8,420
      - 8,446
 
+Release 1.4's stitch also splits each strip at the macro columns
+(Floorplan), which moves flops between the chains of a domain but not their
+number per domain. Its release run holds 386, 907, 899, 899, 1,338, 1,338,
+1,342 and 1,337 flops in chains 0 to 7, 8,446 in all.
+
 ``scripts/spare_table.py`` lists the groups of a DEF with their cells,
 position, domain, region, the leaf that clocks their flops and the chain of
 each flop. Each spare is held to these rules:

@@ -235,3 +235,21 @@ estimates.
      - none beyond release 1.2's
      - 0 router, 0 KLayout
      - 516,527 (46,017 cells)
+   * - :doc:`respin-1`
+     - ``f7cf320`` to ``88d8436``
+     - routed, eleven trials of the respin: setup margins, overflow, ``tck`` balance
+     - +0.547 (trial 1) to +0.861 (trial 11)
+     - 0
+     - +0.103 to +0.090
+     - 3 (trial 1), 1 to 9 in trials 2 to 6, 0 from trial 7
+     - 0 router
+     - 531,397 (49,728 cells, trial 11)
+   * - :doc:`release-5`
+     - ``adecf21``
+     - release 1.4: clean checkout, every stage from synthesis, sign-off with release bars, own checks, hand-off views
+     - +0.864 (all modes)
+     - 0
+     - +0.091 (all modes and corners)
+     - 0
+     - 0 router, 0 KLayout
+     - 531,397 (49,728 cells)

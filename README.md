@@ -9,55 +9,50 @@ reads on its own port. Four asynchronous clocks (`clk_smp` 90 MHz,
 38,000 cells, three modes (`func`, `shift`, `capture`). The block is one flat
 level, `kcal`.
 
-![release 1.3 layout](runs/route-8.png)
+![release 1.4 layout](runs/route-9.png)
 
-**Release 1.3** describes the block as it stands: revision 1.2 of the
-specification (`IRQ_SET` at 0x0024, `CTRL.irq_mask`, `ID` 0x4B43_0102),
-made as a metal-only ECO on release 1.2's routed database with 21 of its
-spare cells ([eco-2](runs/eco-2.rst)). Its RTL and bench are the patches
-in `eco/rev1.2` on `rtl/` and `tb/`, which hold revision 1.1 and stay
-release 1.2's sources. `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of commit `5c848bf` gave **SIGNOFF PASS** for `kcal` (release
-1.2's layout, rebuilt byte for byte) and for `kcal_eco2` (release 1.3:
-frozen base layers, placement, pins and clock tree; no cell added,
-removed, resized or moved; 82 nets rerouted against a bound of 91), and
-every check of the project's own passed on both
-([release-4](runs/release-4.rst)). Masks changed: li1, mcon, met1 to met4
-and via to via3; the LEF footprint and pins are release 1.2's.
+**Release 1.4** describes the block as it stands: revision 1.2 of the
+specification (`IRQ_SET` at 0x0024, `CTRL.irq_mask`, `ID` 0x4B43_0102) in
+the RTL and bench of record, in a layout rebuilt from synthesis with the
+die, the pins and the LEF footprint of release 1.3. It is an all-layer
+respin, so every mask changes; a chip top built on release 1.3's LEF takes
+it without change. `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit `adecf21` gave **SIGNOFF PASS** for `kcal`, and every
+check of the project's own passed ([release-5](runs/release-5.rst)). Against
+release 1.3 it removes the weaknesses that a metal-only fix had to leave
+([respin-1](runs/respin-1.rst)): worst setup +0.864 ns (was +0.338 ns), no
+global-route overflow (4 tracks were allowed), `tck` spread in `shift`
+0.437 ns (was 0.496 ns). `CTRL.irq_mask` and the 26 spare flops are on the
+scan chains, so no register is outside scan.
 
-Open: the two weaknesses that need a rebuilt layout (a slew repair that
-cost 0.52 ns of setup, and a global-route overflow allowance of 4 tracks;
-plan, Open for the next rebuilt layout); the `tck` spread in `shift` is
-0.496 ns, 0.004 ns inside the plan's 0.50 ns (limit 0.6 ns); the
-`irq_mask` flop is a spare outside scan (integration notes); mutant
-survivors are listed in [doc/verification.rst](doc/verification.rst).
+Open: `clk_core` insertion is 3.369 ns, inside this release's 3.40 ns but
+over the 3.35 ns budget of release 1.2 (its latest pin moved to a divider
+register in the north-east corner); the port-0 gap of the phase column
+still carries about 50 nets of the core's readback and register channels
+across the column, and 50 global-route edges stand exactly at capacity;
+survivors of the mutant draws are answered in
+[doc/verification.rst](doc/verification.rst), and survivor 90 of the second
+draw is caught by a bench check that the mutant check cannot see (it
+flattens the RTL).
 
-**Release 1.2** is commit `3ca12ba`. It rebuilds the layout from the
-committed RTL, which now holds revision 1.1 of the specification (an
-interrupt bit for overruns and `ID` 0x4B43_0101), with a clock tree built
-to a budget of 3.35 ns and 0.50 ns, 13 groups of spare cells for
-metal-only fixes, and every routed stage timed on sign-off's own
-extraction. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit `5dfad8a` with an empty `build/` gave **SIGNOFF PASS**, and every
-check of the project's own passed, `make clock-report` included
-([release-3](runs/release-3.rst)). The release commit differs from
-`5dfad8a` only in the records, the documents and this README, and in
-removing `signoff/pending`, whose one row, the clock insertion, is met.
-Nothing is open.
+Earlier releases rebuild from their commits:
 
-**Release 1.1** is commit `f40db4f` and **release 1.0** is commit
-`ef6b293`. Release 1.2 is rebuilt by `make layout` in any later checkout
-(the release run of 1.3 does it), and each still rebuilds from its commit:
-
+    git checkout 009e38b && make signoff THREADS=8   # release 1.3 (revision 1.2 as an ECO on release 1.2)
     git checkout 3ca12ba && make signoff THREADS=8   # release 1.2
     git checkout f40db4f && make signoff THREADS=8   # releases 1.0 and 1.1, each signed off
     git checkout ef6b293 && make layout THREADS=8    # release 1.0 alone
 
-Release 1.1 was made as an ECO on release 1.0's routed database
-([eco-1](runs/eco-1.rst)); its inputs stay in `eco/rev1.1` and
-`flow/eco1.mk` keeps the method. Both miss the clock insertion target on
-sign-off's parasitics (`clk_core` 3.557 and 3.558 ns against 3.5 ns,
-[release-2](runs/release-2.rst)), which release 1.2 closes.
+Release 1.3 (commit `009e38b`; its release run was of `5c848bf`, which
+differs only in records) made revision 1.2 as a metal-only ECO on release
+1.2's routed database with 21 spare cells ([eco-2](runs/eco-2.rst),
+[release-4](runs/release-4.rst)). Release 1.2 rebuilt the layout from
+revision 1.1 with a clock tree built to a budget, spare cells and every
+routed stage timed on sign-off's extraction ([release-3](runs/release-3.rst)).
+Release 1.1 was an ECO on release 1.0 ([eco-1](runs/eco-1.rst)); both miss
+the clock insertion target on sign-off's parasitics
+([release-2](runs/release-2.rst)), which release 1.2 closed. The ECO
+scripts and patches of releases 1.1 and 1.3 are in those commits, not in
+this checkout, because their start is no longer built from this RTL.
 
 **RTL freeze** is declared at commit `7a7a379`, and the outline is frozen
 with it (2,420.98 x 1,523.2 um); the pins keep the positions of
@@ -65,38 +60,34 @@ with it (2,420.98 x 1,523.2 um); the pins keep the positions of
 
 ## Targets and measured results
 
-Figures are those of release 1.2's release run
-([release-3](runs/release-3.rst), commit `5dfad8a`, run folder
-`build/signoff/full`) unless another run is named. Release 1.1's figure is
-given where it changed. Release 1.3's release run
-([release-4](runs/release-4.rst), commit `5c848bf`, run folder
-`build/signoff/eco2`) gave the same figures to the stated digits: setup
-+0.338 ns, hold +0.033 ns, insertion 3.110 / 3.203 / 3.001 ns, skew 0.393 /
-0.361 / 0.201 ns, IR 1.90% / 2.47%, power 152.97 mW, 37,819 cells at
-synthesis of revision 1.2, SIGNOFF PASS.
+Figures are those of release 1.4's release run
+([release-5](runs/release-5.rst), commit `adecf21`, run folder
+`build/signoff/full`) unless another run is named. Release 1.3's figure
+([release-4](runs/release-4.rst)) is given where it changed.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clocks at ss 1.60 V 100 C with OCV, hold at ff | 11.111 / 12.5 / 20 / 40 ns | routed, extracted: worst setup +0.338 ns (release 1.1: +0.860), worst hold +0.033 ns (+0.088) over all modes and corners | release-3 |
-| setup uncertainty, hold margin | 3% of period, 50 ps | in the SDC of every mode; sign-off's sdc check passes | release-3 |
-| port budgets | ADC 4.4 ns, map 6.0 ns, AHB 11 ns, scan 16 ns | met in every mode and corner; port-register skew at most 0.16 ns (limit 1.2 ns) | release-3 |
-| map read latency | data 3 `clk_core` cycles after the address | exactly 3 on every read of every bench run, RTL and gate level | release-3 |
-| map bank swap | at most 1,200 `clk_core` cycles after the sweep's last sample | 1,165 (worst of the workload) | release-3 |
-| insertion delay | 3.5 ns per domain and mode (plan: 3.35 ns) | `clk_core` 3.203 ns in `func` and `capture`, 3.145 ns in `shift`; `clk_smp` 3.108, `hclk` 3.001 ns (release 1.1: `clk_core` 3.558 ns); `make clock-report`, latest pin on sign-off's parasitics | release-3 |
-| skew | 0.6 ns per domain and mode (plan: 0.50 ns) | 0.392 / 0.361 / 0.202 ns in every mode | release-3 |
-| clock-pin slew | 150 ps at tt | 114 ps | release-3 |
-| crossing data bits | one destination period | every crossing within its bound on the routed layout (`make check-crossings`) | release-3 |
-| outline | 1.6:1, 45% starting utilization, die at most 3,690,000 um2 | 1.600:1, 44.8%, 3,687,637 um2 (frozen); pins unchanged (`doc/pins.rst` check) | release-3 |
-| routing | met1 to met4, no overflow | nothing on met5; 0 DRC | release-3 |
-| static IR drop | 3% per rail | VDD 1.90%, VSS 2.47% (release 1.1: 2.43%) | release-3 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | all met | release-3 |
-| power | none set | 153.0 mW on the workload run, `func` mode, at `tt_025C_1v80`; an estimate, since 83.9 mW of it is the SRAMs' stated allowance | release-3 |
-| size | about 38,000 cells | 36,868 at synthesis of revision 1.1, 46,017 placed, 208 of them spare cells | release-3 |
-| function | bench, gate-level runs, mutants, coverage | all pass on revision 1.1: mutants 30/30 and 19/20 (a second draw, `--seed 2`: 29/30 and 18/20), coverage 99.6% of lines and 99.5% of branches (99.3% of branches by the design's bench alone, which binds at a release) | release-3, [verification](doc/verification.rst) |
-| spare cells | groups in each channel, for metal-only fixes | 13 groups, 208 cells, 1,903 um2, all present, tied and on their domain's tree (`make check-spares`) | release-3 |
-| controllers, scan, reset | two pulses per capture, chains intact, no unknown output | `make checks` passes on the routed netlist, the controllers also with the routed delays at ss and ff | release-3 |
-| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | built from the final database and read back as the chip top reads them | release-3 |
-| sign-off | SIGNOFF PASS in all three modes | SIGNOFF PASS | release-3 |
+| clocks at ss 1.60 V 100 C with OCV, hold at ff | 11.111 / 12.5 / 20 / 40 ns | routed, extracted: worst setup +0.864 ns (release 1.3: +0.338), worst hold +0.091 ns (+0.033) over all modes and corners | release-5 |
+| setup uncertainty, hold margin | 3% of period, 50 ps | in the SDC of every mode; sign-off's sdc check passes | release-5 |
+| port budgets | ADC 4.4 ns, map 6.0 ns, AHB 11 ns, scan 16 ns | met in every mode and corner; port-register skew at most 0.19 ns (limit 1.2 ns; 0.16) | release-5 |
+| map read latency | data 3 `clk_core` cycles after the address | exactly 3 on every read of every bench run, RTL and gate level | release-5 |
+| map bank swap | at most 1,200 `clk_core` cycles after the sweep's last sample | 1,165 (worst of the workload) | release-5 |
+| insertion delay | 3.5 ns per domain and mode (plan: 3.40 ns) | `func` and `capture`: `clk_smp` 3.249, `clk_core` 3.369, `hclk` 3.232 (3.252 on `tck` in `capture`); `shift`: 3.337 / 3.261 / 3.252 ns (release 1.3: `clk_core` 3.203 ns); `make clock-report`, latest pin on sign-off's parasitics | release-5 |
+| skew | 0.6 ns per domain and mode (plan: 0.50 ns; `tck` over the three trees in `shift`: 0.45 ns) | 0.323 / 0.362 / 0.285 ns in every mode; `tck` in `shift` over all three trees 0.437 ns (0.496) | release-5 |
+| clock-pin slew | 150 ps at tt | 116 ps | release-5 |
+| crossing data bits | one destination period | every crossing within its bound on the routed layout (`make check-crossings`) | release-5 |
+| outline | 1.6:1, 45% starting utilization, die at most 3,690,000 um2 | 1.600:1, 44.8%, 3,687,637 um2 (frozen); pins and LEF footprint unchanged (`doc/pins.rst` check of `make handoff`) | release-5 |
+| routing | met1 to met4, no overflow | global route 0 tracks over the adjusted capacity (4 were allowed); nothing on met5; 0 DRC | release-5 |
+| static IR drop | 3% per rail | VDD 1.90%, VSS 2.51% (2.47%) | release-5 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | all met | release-5 |
+| power | none set | 153.7 mW on the workload run, `func` mode, at `tt_025C_1v80` (153.0); an estimate, since 83.9 mW of it is the SRAMs' stated allowance | release-5 |
+| size | about 38,000 cells | 37,819 at synthesis of revision 1.2, 49,728 placed (46,017), 208 of them spare cells; cell area 531,397 um2, 60.5% of the 0.879 mm2 left for cells (516,527 um2, 58.8%) | release-5 |
+| function | bench, gate-level runs, mutants, coverage | the bench of record (revision 1.2) passes 12 of 12 runs, and sign-off's gate-level check passes (24 of 24); mutants 30/30 and 19/20; a second draw (`--seed 2`, run on commit `37ccdb1`) 29/30 and 18/20; coverage 99.6% of lines and 99.3% of branches by the design's bench (99.5% with the extra overrun bench) | release-5, [verification](doc/verification.rst) |
+| spare cells | groups in each channel, for metal-only fixes | 13 groups, 208 cells, all present and tied; the 26 spare flops are scan flops on their domain's chains (`make check-spares`) | release-5 |
+| scan | every register on a chain | 8 chains of 386 to 1,342 flops, 8,446 in all with `CTRL.irq_mask` and the spare flops (release 1.3: `irq_mask` and the spare flops outside scan); `make check-scan` shifts every chain | release-5 |
+| controllers, scan, reset | two pulses per capture, chains intact, no unknown output | `make checks` passes on the routed netlist, the controllers also with the routed delays at ss and ff | release-5 |
+| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | built from the final database and read back as the chip top reads them | release-5 |
+| sign-off | SIGNOFF PASS in all three modes | SIGNOFF PASS | release-5 |
 
 Flat timing across a hierarchy does not apply: the block is implemented flat
 as one level. Figures that rest on the SRAMs' typical-only views are
@@ -110,10 +101,11 @@ estimates (see the integration notes).
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement, spare cells and chain stitching |
-| `make layout` | every stage to the routed database: clock tree, routing, the clock trim and the ECO on the extraction of each routed stage, the GDS and the picture |
+| `make layout` | every stage to the routed database: clock tree, routing, the clock trim and the routed repairs (with the `tck` balance) on the extraction of each routed stage, the GDS and the picture |
 | `make signoff` | the layout, then sign-off and the project's own checks (`SIGNOFF_ARGS=--release` for a release) |
 | `make record` | writes the figures of the last `make signoff` into `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of each domain in each mode, on the final layout's extraction |
+| `make long-nets` | the ten longest signal nets of the final layout with driver, receivers, load and far-end slew |
 | `make clock-estimate` | the clock tree stage's estimate against the routed extraction, branch by branch |
 | `make handoff` | the hand-off views, GDS, LEF, Liberty per mode and corner, SPEF per corner, netlists, SDC per mode, and their read-back |
 
@@ -130,7 +122,6 @@ the committed files. CI (`.ci/run`) runs `make test`.
 | `doc/` | the specification (`plan.rst`), the ports and registers (`interface.rst`), integration notes and pin table, the design review, verification |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench and the SRAM simulation models |
-| `eco/` | `rev1.1` and `rev1.2`: the RTL and bench patches (with the cut and mapping of revision 1.2) of releases 1.1 and 1.3 |
 | `model/` | the bit-exact reference model, the firmware basis and the case generator |
 | `tests/` | generated test cases, the floorplan check's bad case, and the harnesses of the own checks |
 | `constraints/` | SDC by mode |
