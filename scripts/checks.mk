@@ -64,7 +64,7 @@ crossing_run = CROSSING_DEF=$(1) CROSSING_SDC=$(2) CROSSING_SPEF=$(CHECK_SPEF) C
 	BUILD_DIR=$(BUILD) timeout $(CHECK_TIMEOUT) $(STA_RUN) scripts/crossing_bounds.tcl
 
 .PHONY: checks check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings \
-	check-spares checks-bad
+	check-spares checks-bad power-report power-report-bad
 
 checks: check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings check-spares
 
@@ -177,3 +177,22 @@ checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
 	$(call expect_failure,spares_tied,$(call BAD_SPARES,eco_used,used_tied),^FAIL spare_a_ahb_1_or2_1 is listed as used but still tied)
 	$(call expect_failure,spares_flop_tied,$(call BAD_SPARES,eco_used,used_flop_tied),^FAIL spare_a_ahb_1_sdfrtp_2 is listed as used but still tied)
 	$(call expect_failure,spares_off_chain,$(call BAD_SPARES,eco_off_chain,used),^FAIL spare_a_ahb_1_sdfrtp_1 is not stitched)
+
+# Power of a sign-off run by group, clock domain and unit, from its power
+# table, activity and routed netlist
+POWER_RUN ?= $(BUILD)/signoff/full
+POWER_REPORT ?= $(BUILD)/power/power_report.rst
+POWER_SRAM_LEF := $(dir $(CHECK_PDK))sky130_sram_macros/lef
+POWER_ARGS := --lef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	--lef $(POWER_SRAM_LEF)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	--lef $(POWER_SRAM_LEF)/sky130_sram_1kbyte_1rw1r_32x256_8.lef --spare-prefix $(SPARE_PREFIX)
+PROJECT_CHECKS += power-report power-report-bad
+
+power-report:
+	python3 scripts/power_report.py $(POWER_RUN) $(POWER_ARGS) --out $(POWER_REPORT)
+
+# A run whose power table holds a cell that drives nothing and is driven by nothing
+BAD_POWER = python3 scripts/power_report.py tests/cases/power/bad $(POWER_ARGS) --out $(CHECK_BAD)/power_report.rst
+power-report-bad:
+	@mkdir -p $(CHECK_BAD)
+	$(call expect_failure,power,$(BAD_POWER),^FAIL _00004_ .*cannot be placed in a row)

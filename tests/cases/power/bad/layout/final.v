@@ -1,0 +1,27 @@
+module kcal (adc_valid,
+    clk_smp,
+    tck);
+ input adc_valid;
+ input clk_smp;
+ input tck;
+
+ wire _00001_;
+ wire _00003_;
+ wire _00005_;
+ wire clock_port;
+ wire clock_leaf;
+ wire \u_smp.u_adc_in.valid_q ;
+
+ sky130_fd_sc_hd__clkbuf_16 clk_smp_port_buffer1 (.A(clk_smp),
+    .X(clock_port));
+ sky130_fd_sc_hd__clkbuf_8 clock_leaf_smp_1_1 (.A(clock_port),
+    .X(clock_leaf));
+ sky130_fd_sc_hd__dfxtp_1 \u_smp.u_adc_in.valid_q$_DFF_P_  (.CLK(clock_leaf),
+    .D(_00001_),
+    .Q(\u_smp.u_adc_in.valid_q ));
+ sky130_fd_sc_hd__inv_1 _00002_ (.A(adc_valid),
+    .Y(_00001_));
+ sky130_fd_sc_hd__nand2_1 _00004_ (.A(_00003_),
+    .B(_00003_),
+    .Y(_00005_));
+endmodule
