@@ -253,3 +253,12 @@ estimates.
      - 0
      - 0 router, 0 KLayout
      - 531,397 (49,728 cells)
+   * - :doc:`power-1`
+     - ``adecf21`` (report of ``f952a9c``)
+     - power of release 1.4's sign-off run by domain, unit, SRAM port and idle bank: 153.65 mW, 105.65 mW of it from the instances
+     - not re-run (the layout of release-5)
+     -
+     -
+     -
+     -
+     - 531,397 (49,728 cells)
