@@ -761,6 +761,159 @@ the VDD straps 100 um and the VSS straps 200 um from the west edge
 static IR drop is held to 3% per rail with 6 mW per 512x32 macro and 4 mW per
 256x32 macro. Release 1.0 measured 1.90% on VDD and 2.43% on VSS.
 
+Power
+-----
+
+On the workload run of release 1.4 (``func``, ``tt_025C_1v80``, zero-delay
+activity) the block takes 153.7 mW (``runs/power-1``). Of that, 48.0 mW is
+the SRAM power that the sign-off configuration states for the IR-drop
+analysis (6 mW a 512x32 macro, 4 mW a 256x32 macro), which sign-off adds
+whatever the activity. The other 105.7 mW follows the activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``clk_smp`` (mW)
+     - ``clk_core`` (mW)
+     - ``hclk`` (mW)
+   * - clock tree
+     - 13.8
+     - 8.6
+     - 1.1
+   * - SRAM clock edges
+     - 15.2
+     - 17.8
+     - 2.9
+   * - registers and logic
+     - 31.1
+     - 13.8
+     - 1.2
+   * - total
+     - 60.1
+     - 40.2
+     - 5.3
+
+The spare cells take the remaining 0.1 mW. Most of the power goes into
+the clock. The SRAM Liberty is typical only and charges every clock edge
+the same energy whether the port is selected or not, so the macros' figure
+follows their clock edges, and it is an estimate. The registers' clock pins
+take 31.2 mW and the leaf buffers 11.9 mW, while the registers keep their
+value in 90% (``clk_smp``), 93% (``clk_core``) and 97% (``hclk``) of their
+cycles. The largest units are the smp domain's control (``u_smp.u_ctl``,
+7.9 mW), which holds the firmware matrix, the Hilbert filter (7.7 mW), the
+CORDIC (6.2 mW) and the fit (4.7 mW).
+
+A sweep lasts 20 us, which is 1,800 ``clk_smp``, 1,600 ``clk_core`` and
+1,000 ``hclk`` cycles. The front end runs on every valid sample, so it has
+no idle cycles, and its registers hold only where a bit of the data does not
+change, which a gate on an enable cannot use. The fit works through the
+1,024-sample window and the seed conversion, and the map build takes about
+1,100 ``clk_core`` cycles, so the evaluators, walker, divider and residual
+pass stand idle for about 500 ``clk_core`` cycles of each sweep. Every bank
+in the table below keeps its value in more than 90% of its cycles.
+
+The most that gating each idle part can save is its clock power in the
+cycles in which it is idle. For an SRAM port that is the port's share of
+the macro's clock-edge power times one less its access duty. For a register
+bank it is the clock-pin power of its registers, with their share of the
+leaf buffers, times their hold share. The idle cycles below are those
+shares of a sweep, as the workload's 13.8 sweeps measure them. The workload
+also loads the basis and leaves gaps between its sweeps, so in steady
+operation the phase and map ports are busier than here: each phase macro is
+written for 512 cycles every second sweep, 256 a sweep on average against
+185 here. The cost of the gates is not deducted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - idle part
+     - clock
+     - idle cycles of a sweep
+     - clock power (mW)
+     - most saved (mW)
+   * - phase buffer writes, port 0 of ``g_phase[0..3]``
+     - ``clk_smp``
+     - 1,615 of 1,800
+     - 9.94
+     - 8.92
+   * - phase buffer reads, port 1 of ``g_phase[0..3]``
+     - ``clk_core``
+     - 1,415 of 1,600
+     - 8.84
+     - 7.81
+   * - map writes, port 0 of ``g_map[0..1]``
+     - ``clk_core``
+     - 1,415 of 1,600
+     - 4.42
+     - 3.91
+   * - basis reads, port 1 of ``g_basis[0..2]``
+     - ``clk_smp``
+     - 1,244 of 1,800
+     - 5.18
+     - 3.58
+   * - basis load, port 0 of ``g_basis[0..2]``
+     - ``hclk``
+     - 981 of 1,000, all after the load
+     - 2.88
+     - 2.82
+   * - map reads, port 1 of ``g_map[0..1]``
+     - ``clk_core``
+     - 100 of 1,600, as the resampler reads
+     - 4.42
+     - 0.28
+   * - firmware matrix, pending and active copies (``u_smp.u_ctl``, 1,512
+       flops)
+     - ``clk_smp``
+     - 1,800 of 1,800, loaded on a register write and copied at a marker
+     - 8.61
+     - 8.61
+   * - result bundle, both ends of ``u_result_chan`` (658 flops)
+     - ``clk_smp``, ``clk_core``
+     - all but the one load of a sweep
+     - 3.59
+     - 3.59
+   * - evaluator differences (``u_walk_fdiff``, ``u_resid_fdiff``, 840
+       flops)
+     - ``clk_core``
+     - 1,466 of 1,600, about 500 with the evaluators stopped
+     - 3.75
+     - 3.43 (1.17 on the evaluators' step)
+   * - walker queues, divider stages, residual and map-writer captures (696
+       flops)
+     - ``clk_core``
+     - 1,482 of 1,600
+     - 3.20
+     - 2.97
+   * - fit accumulators (``u_mac``, 336 flops)
+     - ``clk_smp``
+     - 1,773 of 1,800
+     - 1.69
+     - 1.66
+   * - event counters (``u_ahb.u_regs``, 80 flops)
+     - ``hclk``
+     - 1,000 of 1,000
+     - 0.28
+     - 0.28
+   * - total
+     -
+     -
+     - 56.80
+     - 47.86
+
+Gating the idle SRAM ports could save at most 27.3 mW of the macros'
+35.9 mW, and the banks above at most 20.5 mW of the 39.2 mW that every
+register's clock takes in its held cycles. The figure that sign-off reports
+would then fall from 153.7 mW towards 106 mW at best, because the stated
+48.0 mW does not move. The SRAM part rests on the Liberty's charge for an
+idle edge, and a macro whose select is deasserted may well take less on
+silicon. You can measure these figures on any sign-off run with ``make
+power-report POWER_RUN=<run folder>``, which also counts the clock gates and
+the registers and SRAM clock pins behind each.
+
+The clock gates that are built from this table, with what each one clocks,
+are listed in the Clock gates table under Clock structure.
+
 Spare cells
 -----------
 
