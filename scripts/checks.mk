@@ -192,7 +192,8 @@ power-report:
 	python3 scripts/power_report.py $(POWER_RUN) $(POWER_ARGS) --out $(POWER_REPORT)
 
 # A run whose power table holds a cell that drives nothing and is driven by nothing
-BAD_POWER = python3 scripts/power_report.py tests/cases/power/bad $(POWER_ARGS) --out $(CHECK_BAD)/power_report.rst
+BAD_POWER = python3 scripts/power_report.py $(CHECK_BAD)/power_case $(POWER_ARGS) --out $(CHECK_BAD)/power_report.rst
 power-report-bad:
 	@mkdir -p $(CHECK_BAD)
+	@python3 tests/cases/power/make_case.py $(CHECK_BAD)/power_case
 	$(call expect_failure,power,$(BAD_POWER),^FAIL _00004_ .*cannot be placed in a row)
