@@ -14,7 +14,7 @@ include flow/handoff.mk
 .PHONY: help test check-lock bench bench-ci signoff-early signoff clean
 
 help:
-	@echo "make test       what CI runs: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test       what CI runs: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check, power report bad case"
 	@echo "make model      regenerate tests/cases from the reference model"
 	@echo "make bench      run the testbench through sign-off (lock, design, bench)"
 	@echo "make place      synthesis, floorplan, power grid, scan swap and placement"
@@ -35,7 +35,7 @@ signoff-early: $(BUILD)/place/$(TOP).odb
 	signoff run $(CONFIG) --early $(BUILD)/place/$(TOP).def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # what CI runs on every landing
-test: model-check bench-ci flow-ci signoff-early
+test: model-check bench-ci flow-ci signoff-early power-report-bad
 
 clean:
 	rm -rf $(BUILD)/*
