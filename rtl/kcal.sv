@@ -238,6 +238,7 @@ module kcal #(
   ) u_smp (
     .clk                 (smp_clk),
     .rst_n               (smp_reset_n),
+    .scan_en             (scan_en),
     .core_in_reset       (smp_sees_core_reset),
     .ahb_in_reset        (smp_sees_ahb_reset),
     .adc_data            (adc_data),
@@ -274,6 +275,7 @@ module kcal #(
   kcal_core u_core (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .smp_in_reset        (core_sees_smp_reset),
     .ahb_in_reset        (core_sees_ahb_reset),
     .map_rd_en           (map_rd_en),
@@ -327,6 +329,7 @@ module kcal #(
   kcal_ahb u_ahb (
     .clk                 (ahb_clk),
     .rst_n               (ahb_hresetn),
+    .scan_en             (scan_en),
     .smp_in_reset        (ahb_sees_smp_reset),
     .core_in_reset       (ahb_sees_core_reset),
     .hsel                (ahb_hsel),
@@ -384,7 +387,8 @@ module kcal #(
     .dst_valid         (smp_reg_valid),
     .dst_data          (smp_reg_data),
     .dst_ack           (smp_reg_ack),
-    .dst_ack_data      (smp_reg_ack_data)
+    .dst_ack_data      (smp_reg_ack_data),
+    .scan_en           (scan_en)
   );
 
   kcal_xchan #(
@@ -405,7 +409,8 @@ module kcal #(
     .dst_valid         (core_reg_valid),
     .dst_data          (core_reg_data),
     .dst_ack           (core_reg_ack),
-    .dst_ack_data      (core_reg_ack_data)
+    .dst_ack_data      (core_reg_ack_data),
+    .scan_en           (scan_en)
   );
 
   kcal_xchan #(
@@ -426,7 +431,8 @@ module kcal #(
     .dst_valid         (result_valid),
     .dst_data          (result_data),
     .dst_ack           (result_ack),
-    .dst_ack_data      (1'b0)
+    .dst_ack_data      (1'b0),
+    .scan_en           (scan_en)
   );
 
   kcal_xchan #(
@@ -447,7 +453,8 @@ module kcal #(
     .dst_valid         (sweep_end_valid),
     .dst_data          (sweep_end_data),
     .dst_ack           (sweep_end_ack),
-    .dst_ack_data      (1'b0)
+    .dst_ack_data      (1'b0),
+    .scan_en           (scan_en)
   );
 
   kcal_xchan #(
@@ -468,7 +475,8 @@ module kcal #(
     .dst_valid         (release_valid),
     .dst_data          (release_data),
     .dst_ack           (release_ack),
-    .dst_ack_data      (1'b0)
+    .dst_ack_data      (1'b0),
+    .scan_en           (scan_en)
   );
 
   kcal_xchan #(
@@ -489,7 +497,8 @@ module kcal #(
     .dst_valid         (smp_event_valid),
     .dst_data          (smp_event_data),
     .dst_ack           (smp_event_ack),
-    .dst_ack_data      (1'b0)
+    .dst_ack_data      (1'b0),
+    .scan_en           (scan_en)
   );
 
   kcal_xchan #(
@@ -510,7 +519,8 @@ module kcal #(
     .dst_valid         (core_event_valid),
     .dst_data          (core_event_data),
     .dst_ack           (core_event_ack),
-    .dst_ack_data      (1'b0)
+    .dst_ack_data      (1'b0),
+    .scan_en           (scan_en)
   );
 
   // phase buffer: bank A is 0 and 1, bank B is 2 and 3
@@ -526,7 +536,8 @@ module kcal #(
       .clk1   (core_clk),
       .csb1   (phase_csb1[i]),
       .addr1  (phase_addr1),
-      .dout1  (phase_dout1[i])
+      .dout1  (phase_dout1[i]),
+      .scan_en (scan_en)
     );
   end
 
@@ -543,7 +554,8 @@ module kcal #(
       .clk1   (smp_clk),
       .csb1   (basis_csb1),
       .addr1  (basis_addr1),
-      .dout1  (basis_dout1[i])
+      .dout1  (basis_dout1[i]),
+      .scan_en (scan_en)
     );
   end
 
@@ -560,7 +572,8 @@ module kcal #(
       .clk1   (core_clk),
       .csb1   (map_csb1),
       .addr1  (map_addr1),
-      .dout1  (map_dout1[i])
+      .dout1  (map_dout1[i]),
+      .scan_en (scan_en)
     );
   end
 

@@ -3,6 +3,7 @@
 module kcal_ahb (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               smp_in_reset,
   input  logic                               core_in_reset,
 
@@ -158,6 +159,10 @@ module kcal_ahb (
   logic [31:0] basis_word;
   logic        basis_forward;
 
+  // transfer registers
+  logic        access;
+  logic        access_clk;
+
   // decode the address phase from the pins
   assign pin_request = hsel && hready && htrans[1];
   assign pin_region  = region_of(haddr[15:2]);
@@ -212,9 +217,20 @@ module kcal_ahb (
     end
   end
 
+  // Clock the transfer's data, index and read data only while a transfer
+  // or a staged basis write is in progress.
+  assign access = request || (state != STATE_IDLE) || basis_write || !rst_n;
+
+  kcal_cg u_access_cg (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
   // Write data is valid in the first data-phase cycle and is held here until
   // the next write, because a basis write can be kept back by one cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (request && write_q) begin
       wdata_q <= hwdata;
     end
@@ -240,11 +256,8 @@ module kcal_ahb (
   // data-phase state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state    <= STATE_IDLE;
-      send     <= 1'b0;
-      to_smp   <= 1'b0;
-      dp_write <= 1'b0;
-      dp_index <= '0;
+      state <= STATE_IDLE;
+      send  <= 1'b0;
     end else begin
       send <= 1'b0;
       case (state)
@@ -275,11 +288,18 @@ module kcal_ahb (
           state <= STATE_IDLE;
         end
       endcase
-      if (start) begin
-        to_smp   <= (region_q == REGION_SMP);
-        dp_write <= write_q;
-        dp_index <= addr_q[15:2];
-      end
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      to_smp   <= 1'b0;
+      dp_write <= 1'b0;
+      dp_index <= '0;
+    end else if (start) begin
+      to_smp   <= (region_q == REGION_SMP);
+      dp_write <= write_q;
+      dp_index <= addr_q[15:2];
     end
   end
 
@@ -365,7 +385,7 @@ module kcal_ahb (
   // The basis word meets a three-way select ahead of this register so that
   // a table read keeps its two wait states. At hclk the falling-edge data
   // still leaves most of a half period for it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       hrdata <= '0;
     end else if (start_reg_read) begin
@@ -396,6 +416,7 @@ module kcal_ahb (
   kcal_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .write_enable     (reg_write),
     .write_index      (reg_write_index),
     .write_data       (wdata_q[2:0]),
@@ -425,7 +446,7 @@ module kcal_ahb (
   // Stage a basis write for the cycle after its data phase. A table read
   // in its first data-phase cycle takes the port, and the write goes one
   // cycle later while the read waits.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       basis_write       <= 1'b0;
       basis_write_table <= '0;

@@ -5,6 +5,7 @@ module kcal_core
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     smp_in_reset,
   input  logic                     ahb_in_reset,
 
@@ -96,6 +97,11 @@ module kcal_core
   logic        entry_valid;
   logic [15:0] entry;
 
+  logic        load_due;
+  logic        walk_armed;
+  logic        resid_active;
+  logic        walk_active;
+
   // unpack the result bundle
   for (genvar j = 0; j < 7; j++) begin : g_conversion
     assign conversion[j] = result_data[CONV_WIDTH*j +: CONV_WIDTH];
@@ -152,11 +158,18 @@ module kcal_core
     .map_ready           (map_ready)
   );
 
+  // A build can load only while a result is offered.
+  assign load_due     = result_valid;
+  assign resid_active = load_due || resid_step;
+  assign walk_active  = load_due || walk_armed;
+
   // check the residuals
   kcal_fdiff #(
     .DOUBLE_STEP (1'b0)
   ) u_resid_fdiff (
     .clk        (clk),
+    .scan_en    (scan_en),
+    .active     (resid_active),
     .load       (build_load),
     .seed       (conversion[5:0]),
     .step       (resid_step),
@@ -167,6 +180,7 @@ module kcal_core
   kcal_resid u_resid (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (build_load),
     .bank           (result_bank),
     .limit          (result_limit),
@@ -190,6 +204,8 @@ module kcal_core
     .DOUBLE_STEP (1'b1)
   ) u_walk_fdiff (
     .clk        (clk),
+    .scan_en    (scan_en),
+    .active     (walk_active),
     .load       (build_load),
     .seed       (conversion[5:0]),
     .step       (walk_step),
@@ -200,6 +216,8 @@ module kcal_core
   kcal_walker u_walker (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .load_due    (load_due),
     .load        (build_load),
     .grid_origin (conversion[0]),
     .grid_span   (conversion[6]),
@@ -208,6 +226,7 @@ module kcal_core
     .phase_even  (walk_phase_even),
     .phase_odd   (walk_phase_odd),
     .phase_step  (walk_step),
+    .armed       (walk_armed),
     .entry_valid (walk_entry_valid),
     .entry_index (walk_entry_index),
     .entry_grid  (walk_entry_grid),
@@ -218,6 +237,7 @@ module kcal_core
   kcal_divider u_divider (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .flush     (build_flush),
     .in_valid  (walk_entry_valid),
     .in_index  (walk_entry_index),
@@ -231,6 +251,7 @@ module kcal_core
   kcal_map_wr u_map_wr (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (walk_start),
     .bank          (walk_bank),
     .flush         (build_flush),

@@ -3,6 +3,7 @@
 module kcal_divider (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               flush,
   input  logic               in_valid,
   input  logic [9:0]         in_index,
@@ -30,6 +31,11 @@ module kcal_divider (
   logic [STAGES:0]            stage_full;
   logic                       bits_unused;
 
+  logic                       flush_seen;
+  logic                       input_moved;
+  logic [STAGES-1:0]          stage_moved;
+  logic                       stage_clk;
+
   // form num = g - p(e) and den = p(e+1) - p(e) exactly at 37 bits
   assign numerator   = {in_grid[35], in_grid} - {in_low[35], in_low};
   assign denominator = {in_high[35], in_high} - {in_low[35], in_low};
@@ -38,6 +44,28 @@ module kcal_divider (
   assign below_low  = in_grid < in_low;
   assign flat       = in_high <= in_low;
   assign above_high = in_grid >= in_high;
+
+  // Clock the stages while an entry moves through them. The inputs change
+  // with each new entry and also when a flush drops it. Reset opens the gate
+  // because the stages hold no reset and fill from the walker's entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_seen  <= 1'b0;
+      stage_moved <= '0;
+    end else begin
+      flush_seen  <= flush;
+      stage_moved <= {stage_moved[STAGES-2:0], input_moved};
+    end
+  end
+
+  assign input_moved = in_valid || flush_seen;
+
+  kcal_cg u_stage_cg (
+    .clk         (clk),
+    .enable      (input_moved || (|stage_moved) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
 
   // register the first stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -48,7 +76,7 @@ module kcal_divider (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     stage_index[0] <= in_index;
     stage_remainder[0]   <= numerator[35:0];
     stage_divisor[0]   <= denominator[35:0];
@@ -81,7 +109,7 @@ module kcal_divider (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       stage_index[s] <= stage_index[s-1];
       stage_quotient[s]  <= {stage_quotient[s-1][3:0], bit_first, bit_second};
       stage_zero[s]  <= stage_zero[s-1];
@@ -95,7 +123,7 @@ module kcal_divider (
       assign trial_second = {remainder_first[34:0], 1'b0} - stage_divisor[s-1];
       assign remainder_second   = bit_second ? trial_second : {remainder_first[34:0], 1'b0};
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         stage_remainder[s] <= remainder_second;
         stage_divisor[s] <= stage_divisor[s-1];
       end

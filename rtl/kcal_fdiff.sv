@@ -4,6 +4,8 @@ module kcal_fdiff #(
   parameter bit DOUBLE_STEP = 1'b0
 ) (
   input  logic             clk,
+  input  logic             scan_en,
+  input  logic             active,
   input  logic             load,
   input  logic [5:0][47:0] seed,
   input  logic             step,
@@ -18,6 +20,7 @@ module kcal_fdiff #(
   logic [5:0][WIDTH-1:0] diff_next;
   logic [WIDTH-1:0]      phase_sum;
   logic                  bits_unused;
+  logic                  difference_clk;
 
   // align the seeds to 2**-59 cycle, dropping what wraps out of 70 bits
   assign seed_aligned[0] = {seed[0][26:0], 43'b0};
@@ -55,8 +58,15 @@ module kcal_fdiff #(
   // hold the top order
   assign diff_next[5] = diff[5];
 
-  // load the seeds or step
-  always_ff @(posedge clk) begin
+  // load the seeds or step, clocked only while a load or step can come
+  kcal_cg u_difference_cg (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gclk        (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     if (load) begin
       diff <= seed_aligned;
     end else if (step) begin

@@ -5,6 +5,7 @@ module kcal_fit #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   ahead_valid,
   input  logic                   ahead_in_window,
@@ -80,6 +81,11 @@ module kcal_fit #(
   logic [FIT_MACS-1:0][47:0]    span_part;
   logic [FIT_MACS-1:0][SLOTS-1:0][47:0] unit_accumulator;
 
+  logic                         read_taken;
+  logic                         word_clk;
+  logic                         coefficient_clk;
+  logic                         hold_clk;
+
   // read the basis word ahead of the sample, once per product step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,8 +108,23 @@ module kcal_fit #(
   assign basis_addr1 = read_addr;
 
   // Capture the read data with no logic in front, because it arrives after
-  // the falling edge.
-  always_ff @(posedge clk) begin
+  // the falling edge. The capture is clocked only in the cycle after a read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= !read_csb;
+    end
+  end
+
+  kcal_cg u_word_cg (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     basis_word <= basis_dout1;
   end
 
@@ -125,7 +146,15 @@ module kcal_fit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the held sample and the span only when they can load
+  kcal_cg u_hold_cg (
+    .clk         (clk),
+    .enable      (sample_valid || (state == CONVERT_DRAIN)),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (fit_sample) begin
       phi_hold <= sample_phi;
     end
@@ -252,7 +281,14 @@ module kcal_fit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  kcal_cg u_coefficient_cg (
+    .clk         (clk),
+    .enable      (rounded_valid),
+    .test_enable (scan_en),
+    .gclk        (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
     for (int k = 0; k < 6; k++) begin
       if (rounded_valid && (rounded_k == 3'(k))) begin
         coefficient[k] <= saturated;
@@ -334,6 +370,7 @@ module kcal_fit #(
     ) u_mac (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .in_valid    (issue),
       .in_first    (issue_first),
       .in_slot     (issue_slot),
@@ -358,7 +395,7 @@ module kcal_fit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if ((state == CONVERT_DRAIN) && (unit_busy == '0)) begin
       span_out <= span;
     end

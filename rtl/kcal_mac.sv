@@ -6,6 +6,7 @@ module kcal_mac #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         in_valid,
   input  logic                         in_first,
@@ -33,6 +34,8 @@ module kcal_mac #(
   logic signed [47:0]    high_term;
   logic signed [47:0]    low_term;
   logic signed [47:0]    sum;
+
+  logic                  accumulator_clk;
 
   // register the operands
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,7 +87,14 @@ module kcal_mac #(
   assign low_term  = 48'(partial_low);
   assign sum       = base + high_term + low_term;
 
-  always_ff @(posedge clk) begin
+  kcal_cg u_accumulator_cg (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gclk        (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     for (int n = 0; n < SLOTS; n++) begin
       if (partial_valid && (partial_slot == SLOT_WIDTH'(n))) begin
         accumulator[n] <= sum;

@@ -3,6 +3,7 @@
 module kcal_map_wr (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
   input  logic             bank,
   input  logic             flush,
@@ -32,6 +33,9 @@ module kcal_map_wr (
   logic        read_bank_latch;
   logic        read_bank_capture;
   logic [1:0][31:0] captured;
+  logic        read_taken;
+  logic        entry_clk;
+  logic        word_clk;
 
   assign write_word = entry_valid && odd_half && !flush;
 
@@ -59,7 +63,15 @@ module kcal_map_wr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the entry pair and the write data only with a new entry
+  kcal_cg u_entry_cg (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (entry_valid && !odd_half) begin
       even_entry <= entry;
     end
@@ -85,7 +97,7 @@ module kcal_map_wr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (write_word) begin
       map_din0 <= {entry, even_entry};
     end
@@ -93,8 +105,23 @@ module kcal_map_wr (
 
   assign map_wmask0 = 4'hF;
 
-  // capture read data at the macro pins
-  always_ff @(posedge clk) begin
+  // capture read data at the macro pins, clocked only in the cycle after a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= (map_csb0 != 2'b11) && map_web0;
+    end
+  end
+
+  kcal_cg u_word_cg (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     captured <= map_dout0;
   end
 

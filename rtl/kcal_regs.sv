@@ -3,6 +3,7 @@
 module kcal_regs (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic                             write_enable,
   input  logic [3:0]                       write_index,
@@ -66,6 +67,7 @@ module kcal_regs (
   logic                         write_irq_status;
   logic                         write_irq_enable;
   logic                         write_irq_set;
+  logic                         count_clk;
 
   // event bits of this cycle
   assign smp_hits  = smp_event_valid ? smp_event_data : '0;
@@ -106,7 +108,15 @@ module kcal_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock the status, enable and counters only on a write or an event
+  kcal_cg u_count_cg (
+    .clk         (clk),
+    .enable      (write_enable || smp_event_valid || core_event_valid || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= '0;
       irq_enable <= '0;

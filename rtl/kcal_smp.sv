@@ -7,6 +7,7 @@ module kcal_smp
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     core_in_reset,
   input  logic                     ahb_in_reset,
 
@@ -47,6 +48,12 @@ module kcal_smp
   output logic [7:0]               basis_addr1,
   input  logic [2:0][31:0]         basis_dout1
 );
+
+  localparam logic [3:0] FILL_CYCLES = 4'd15;
+
+  // pipeline fill after reset
+  logic [3:0]         fill_count;
+  logic               filling;
 
   // configuration
   logic [10:0]        window_start;
@@ -108,6 +115,18 @@ module kcal_smp
   logic               conversion_done;
   logic [6:0][47:0]   conversion_out;
 
+  // Hold the pipeline gates open for some cycles after reset, because the
+  // stages without reset still take the reset values of the stages ahead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_count <= FILL_CYCLES;
+    end else if (filling) begin
+      fill_count <= fill_count - 4'd1;
+    end
+  end
+
+  assign filling = (fill_count != 4'd0);
+
   kcal_adc_in u_adc_in (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -144,6 +163,8 @@ module kcal_smp
   kcal_hilbert u_hilbert (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .filling    (filling),
     .in_valid   (dc_valid),
     .in_y       (dc_y),
     .in_marker  (dc_marker),
@@ -160,6 +181,8 @@ module kcal_smp
   kcal_cordic u_cordic (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .filling       (filling),
     .in_valid      (hilbert_valid),
     .in_i          (hilbert_i),
     .in_q          (hilbert_q),
@@ -177,6 +200,7 @@ module kcal_smp
   kcal_unwrap u_unwrap (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .window_start         (window_start),
     .slip_step            (slip_step),
     .in_valid             (cordic_valid),
@@ -207,6 +231,7 @@ module kcal_smp
   kcal_phase_wr u_phase_wr (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .bank         (window_bank),
     .in_valid     (window_valid),
     .in_w         (window_w),
@@ -223,6 +248,7 @@ module kcal_smp
   ) u_fit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .ahead_valid     (ahead_valid),
     .ahead_in_window (ahead_in_window),
     .ahead_w         (ahead_w),
@@ -242,6 +268,7 @@ module kcal_smp
   kcal_smp_ctl u_ctl (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .core_in_reset        (core_in_reset),
     .ahb_in_reset         (ahb_in_reset),
     .reg_valid            (reg_valid),

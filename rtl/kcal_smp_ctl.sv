@@ -6,6 +6,7 @@ module kcal_smp_ctl
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     core_in_reset,
   input  logic                     ahb_in_reset,
 
@@ -142,6 +143,11 @@ module kcal_smp_ctl
   logic [EVENT_WIDTH-1:0] event_mask;
   logic [EVENT_WIDTH-1:0] event_all;
 
+  // gated clocks
+  logic               pending_clk;
+  logic               active_clk;
+  logic               result_clk;
+
   // decode the request
   assign request_write = reg_data[REG_REQ_WIDTH-1];
   assign request_addr  = reg_data[45:32];
@@ -183,21 +189,33 @@ module kcal_smp_ctl
     if (!rst_n) begin
       request_held <= 1'b0;
       reg_ack      <= 1'b0;
-      reg_ack_data <= '0;
     end else if (ahb_in_reset) begin
       request_held <= 1'b0;
       reg_ack      <= 1'b0;
     end else begin
       reg_ack      <= serve;
       request_held <= request && !serve;
-      if (serve) begin
-        reg_ack_data <= {read_error, request_write ? 32'd0 : read_data};
-      end
+    end
+  end
+
+  // clock the pending copy and the answer only while a request waits
+  kcal_cg u_pending_cg (
+    .clk         (clk),
+    .enable      (request || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack_data <= '0;
+    end else if (serve && !ahb_in_reset) begin
+      reg_ack_data <= {read_error, request_write ? 32'd0 : read_data};
     end
   end
 
   // write the pending copy
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable               <= 1'b0;
       pending_window_start <= 11'd388;
@@ -246,7 +264,15 @@ module kcal_smp_ctl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock the active copy only when a copy is due
+  kcal_cg u_active_cg (
+    .clk         (clk),
+    .enable      (copy_wanted || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_window_start <= 11'd388;
       active_sweep_last   <= 11'd1799;
@@ -338,14 +364,29 @@ module kcal_smp_ctl
   // judge the completed window once its last sample is in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      complete_seen      <= 1'b0;
+      complete_seen <= 1'b0;
+    end else begin
+      complete_seen <= complete;
+    end
+  end
+
+  // Clock the result registers at the last sample of the window and in the
+  // cycle after it. The enable leaves out the abort term of the completion.
+  kcal_cg u_result_cg (
+    .clk         (clk),
+    .enable      ((window_active && stage_valid && stage_last) || complete_seen || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_bank        <= 1'b0;
       result_sweep       <= '0;
       result_resid_limit <= '0;
       result_gate        <= 1'b0;
       last_quality       <= '0;
     end else begin
-      complete_seen <= complete;
       if (complete) begin
         result_bank        <= window_bank;
         result_sweep       <= window_sweep;

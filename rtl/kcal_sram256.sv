@@ -11,18 +11,37 @@ module kcal_sram256 (
   input  logic        clk1,
   input  logic        csb1,
   input  logic [7:0]  addr1,
-  output logic [31:0] dout1
+  output logic [31:0] dout1,
+  input  logic        scan_en
 );
 
+  logic port0_clk;
+  logic port1_clk;
+
+  // clock each port only in the cycles that select it
+  kcal_cg u_port0_cg (
+    .clk         (clk0),
+    .enable      (!csb0),
+    .test_enable (scan_en),
+    .gclk        (port0_clk)
+  );
+
+  kcal_cg u_port1_cg (
+    .clk         (clk1),
+    .enable      (!csb1),
+    .test_enable (scan_en),
+    .gclk        (port1_clk)
+  );
+
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk0),
+    .clk0   (port0_clk),
     .csb0   (csb0),
     .web0   (web0),
     .wmask0 (wmask0),
     .addr0  (addr0),
     .din0   (din0),
     .dout0  (dout0),
-    .clk1   (clk1),
+    .clk1   (port1_clk),
     .csb1   (csb1),
     .addr1  (addr1),
     .dout1  (dout1)

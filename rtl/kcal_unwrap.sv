@@ -3,6 +3,7 @@
 module kcal_unwrap (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [10:0] window_start,
   input  logic [14:0] slip_step,
@@ -45,15 +46,40 @@ module kcal_unwrap (
   logic [24:0]        accumulator;
   logic               slip;
 
+  logic               stage_clk;
+  logic               window_clk;
+
   // place the sample in the window
   assign offset          = {1'b0, in_index} - {1'b0, window_start};
   assign ahead_valid     = in_valid;
   assign ahead_in_window = (offset[11:10] == 2'b00);
   assign ahead_w         = offset[9:0];
 
+  // clock the stage on valid samples and the window on staged ones
+  kcal_cg u_stage_cg (
+    .clk         (clk),
+    .enable      (in_valid || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  kcal_cg u_window_cg (
+    .clk         (clk),
+    .enable      (stage_valid || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid     <= 1'b0;
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage_marker    <= 1'b0;
       stage_sweep     <= 8'hFF;
       stage_in_window <= 1'b0;
@@ -61,17 +87,14 @@ module kcal_unwrap (
       stage_phase     <= '0;
       stage_amplitude <= '0;
       stage_dphi      <= '0;
-    end else begin
-      stage_valid <= in_valid;
-      if (in_valid) begin
-        stage_marker    <= in_marker;
-        stage_sweep     <= in_sweep;
-        stage_in_window <= ahead_in_window;
-        stage_w         <= ahead_w;
-        stage_phase     <= in_phase;
-        stage_amplitude <= in_amplitude;
-        stage_dphi      <= $signed(in_phase - stage_phase);
-      end
+    end else if (in_valid) begin
+      stage_marker    <= in_marker;
+      stage_sweep     <= in_sweep;
+      stage_in_window <= ahead_in_window;
+      stage_w         <= ahead_w;
+      stage_phase     <= in_phase;
+      stage_amplitude <= in_amplitude;
+      stage_dphi      <= $signed(in_phase - stage_phase);
     end
   end
 
@@ -82,7 +105,7 @@ module kcal_unwrap (
   assign slip = (stage_dphi < 0) || (stage_dphi > $signed({1'b0, slip_step}));
 
   // unwrap within one cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
     end else if (start) begin
@@ -93,7 +116,7 @@ module kcal_unwrap (
   end
 
   // track slips and the smallest amplitude
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_slips         <= '0;
       window_min_amplitude <= '0;
@@ -112,15 +135,19 @@ module kcal_unwrap (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_valid     <= 1'b0;
-      window_w         <= '0;
-      window_amplitude <= '0;
+      window_valid <= 1'b0;
     end else begin
       window_valid <= take;
-      if (take) begin
-        window_w         <= stage_w;
-        window_amplitude <= stage_amplitude;
-      end
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_w         <= '0;
+      window_amplitude <= '0;
+    end else if (take) begin
+      window_w         <= stage_w;
+      window_amplitude <= stage_amplitude;
     end
   end
 

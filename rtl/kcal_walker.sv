@@ -3,6 +3,8 @@
 module kcal_walker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        load_due,
   input  logic        load,
   input  logic [47:0] grid_origin,
   input  logic [47:0] grid_span,
@@ -11,6 +13,7 @@ module kcal_walker (
   input  logic [35:0] phase_even,
   input  logic [35:0] phase_odd,
   output logic        phase_step,
+  output logic        armed,
   output logic        entry_valid,
   output logic [9:0]  entry_index,
   output logic [35:0] entry_grid,
@@ -20,7 +23,6 @@ module kcal_walker (
 
   localparam int DEPTH = 4;
 
-  logic                   armed;
   logic                   walking;
   logic [2:0]             queue_count;
   logic [DEPTH-1:0][35:0] queue_even;
@@ -57,6 +59,7 @@ module kcal_walker (
   logic [3:0][35:0]       candidate;
   logic [35:0]            low_next;
   logic [35:0]            high_next;
+  logic                   walk_clk;
 
   // Only bits 47:0 of the 70-bit grid accumulator reach g_k = G >>> 12 at
   // 36 bits, because carries never run downward, so the upper bits are not kept.
@@ -159,8 +162,16 @@ module kcal_walker (
     end
   end
 
+  // clock the queue, the grid and the entry only for a load or a walk
+  kcal_cg u_walk_cg (
+    .clk         (clk),
+    .enable      (load_due || armed || walking),
+    .test_enable (scan_en),
+    .gclk        (walk_clk)
+  );
+
   // shift the queue on pop and append the new pair behind the last one
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (pop) begin
         if (push && (3'(i) == queue_count - 3'd1)) begin
@@ -178,7 +189,7 @@ module kcal_walker (
   end
 
   // keep the next grid point ready so that the loop only selects
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     if (load) begin
       grid_now   <= {grid_origin[27:0], 20'b0};
       grid_after <= {grid_origin[27:0], 20'b0} + grid_span;
@@ -198,7 +209,7 @@ module kcal_walker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     if (emit) begin
       entry_index <= index_next;
       entry_grid  <= grid;

@@ -19,7 +19,9 @@ module kcal_xchan #(
   output logic                 dst_valid,
   output logic [REQ_WIDTH-1:0] dst_data,
   input  logic                 dst_ack,
-  input  logic [ACK_WIDTH-1:0] dst_ack_data
+  input  logic [ACK_WIDTH-1:0] dst_ack_data,
+
+  input  logic                 scan_en
 );
 
   logic                 request_toggle;
@@ -33,8 +35,53 @@ module kcal_xchan #(
   logic [ACK_WIDTH-1:0] ack_data;
   logic                 dst_pending;
 
+  logic                 request_clk;
+  logic                 response_clk;
+  logic                 capture_clk;
+  logic                 answer_clk;
+
+  // Clock each data bank only in the cycles that can load it. A bank under
+  // eight bits stays on its domain clock.
+  if (REQ_WIDTH >= 8) begin : g_request_gates
+    kcal_cg u_request_cg (
+      .clk         (src_clk),
+      .enable      (src_send || !src_rst_n),
+      .test_enable (scan_en),
+      .gclk        (request_clk)
+    );
+
+    kcal_cg u_capture_cg (
+      .clk         (dst_clk),
+      .enable      ((request_toggle_sync != request_toggle_seen) || !dst_rst_n),
+      .test_enable (scan_en),
+      .gclk        (capture_clk)
+    );
+  end else begin : g_request_clocks
+    assign request_clk = src_clk;
+    assign capture_clk = dst_clk;
+  end
+
+  if (ACK_WIDTH >= 8) begin : g_ack_gates
+    kcal_cg u_answer_cg (
+      .clk         (dst_clk),
+      .enable      (dst_pending || !dst_rst_n),
+      .test_enable (scan_en),
+      .gclk        (answer_clk)
+    );
+
+    kcal_cg u_response_cg (
+      .clk         (src_clk),
+      .enable      ((ack_toggle_sync != ack_toggle_seen) || !src_rst_n),
+      .test_enable (scan_en),
+      .gclk        (response_clk)
+    );
+  end else begin : g_ack_clocks
+    assign answer_clk   = dst_clk;
+    assign response_clk = src_clk;
+  end
+
   // source: hold the data from request to acknowledge
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
+  always_ff @(posedge request_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       request_data <= '0;
     end else if (src_send && !src_busy) begin
@@ -67,7 +114,7 @@ module kcal_xchan #(
   end
 
   // source: acknowledge data, stable since the toggle
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
+  always_ff @(posedge response_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       src_ack_data <= '0;
     end else if (src_busy && (ack_toggle_sync != ack_toggle_seen)) begin
@@ -90,7 +137,7 @@ module kcal_xchan #(
   );
 
   // destination: capture on the synchronized request
-  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+  always_ff @(posedge capture_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       dst_data <= '0;
     end else if (!dst_peer_in_reset && !dst_pending && (request_toggle_sync != request_toggle_seen)) begin
@@ -123,7 +170,7 @@ module kcal_xchan #(
   end
 
   // destination: hold the acknowledge data until the next request
-  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+  always_ff @(posedge answer_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       ack_data <= '0;
     end else if (dst_pending && dst_ack) begin
