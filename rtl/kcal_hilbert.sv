@@ -82,7 +82,8 @@ module kcal_hilbert (
     end
   end
 
-  // shift the delay line on each valid sample
+  // Shift the delay line. Its gate passes only the edges of valid samples,
+  // so the bank needs no hold path.
   always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < TAPS; n++) begin
@@ -93,7 +94,7 @@ module kcal_hilbert (
         line_index[n]  <= 11'd2047;
         line_sweep[n]  <= 8'hFF;
       end
-    end else if (in_valid) begin
+    end else begin
       line[0]        <= in_y;
       line_marker[0] <= in_marker;
       line_index[0]  <= in_index;

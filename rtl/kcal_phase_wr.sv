@@ -34,7 +34,8 @@ module kcal_phase_wr (
     end
   end
 
-  // clock the address and data only for a write
+  // Clock the address and data only for a write. The gate passes only the
+  // edges of valid samples, so the bank needs no hold path.
   kcal_cg u_write_cg (
     .clk         (clk),
     .enable      (in_valid || !rst_n),
@@ -46,7 +47,7 @@ module kcal_phase_wr (
     if (!rst_n) begin
       phase_addr0 <= '0;
       phase_din0  <= '0;
-    end else if (in_valid) begin
+    end else begin
       phase_addr0 <= in_w[8:0];
       phase_din0  <= {in_amplitude, in_phi};
     end

@@ -189,30 +189,26 @@ module kcal_smp_ctl
     if (!rst_n) begin
       request_held <= 1'b0;
       reg_ack      <= 1'b0;
+      reg_ack_data <= '0;
     end else if (ahb_in_reset) begin
       request_held <= 1'b0;
       reg_ack      <= 1'b0;
     end else begin
       reg_ack      <= serve;
       request_held <= request && !serve;
+      if (serve) begin
+        reg_ack_data <= {read_error, request_write ? 32'd0 : read_data};
+      end
     end
   end
 
-  // clock the pending copy and the answer only while a request waits
+  // clock the pending copy only while a request waits
   kcal_cg u_pending_cg (
     .clk         (clk),
     .enable      (request || !rst_n),
     .test_enable (scan_en),
     .gclk        (pending_clk)
   );
-
-  always_ff @(posedge pending_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_ack_data <= '0;
-    end else if (serve && !ahb_in_reset) begin
-      reg_ack_data <= {read_error, request_write ? 32'd0 : read_data};
-    end
-  end
 
   // write the pending copy
   always_ff @(posedge pending_clk or negedge rst_n) begin

@@ -55,7 +55,9 @@ module kcal_unwrap (
   assign ahead_in_window = (offset[11:10] == 2'b00);
   assign ahead_w         = offset[9:0];
 
-  // clock the stage on valid samples and the window on staged ones
+  // Clock the stage on valid samples and the window on staged ones. The
+  // stage gate passes only the edges of valid samples, so the stage needs no
+  // hold path.
   kcal_cg u_stage_cg (
     .clk         (clk),
     .enable      (in_valid || !rst_n),
@@ -87,7 +89,7 @@ module kcal_unwrap (
       stage_phase     <= '0;
       stage_amplitude <= '0;
       stage_dphi      <= '0;
-    end else if (in_valid) begin
+    end else begin
       stage_marker    <= in_marker;
       stage_sweep     <= in_sweep;
       stage_in_window <= ahead_in_window;
