@@ -143,7 +143,8 @@ proc find_macros {pattern} {
   return $found
 }
 
-# Find the clock root that drives a flop, through the buffers of the net
+# Find the clock root that drives a flop, through the buffers and the clock
+# gate of the net
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -155,10 +156,14 @@ proc clock_root {iterm} {
     if {[regexp $::SCAN_ROOT_PATTERN [$inst getName] -> domain]} {
       return $domain
     }
-    if {![regexp {__(clk)?buf|__(clk)?inv} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__sdlclkp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?buf|__(clk)?inv} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
       return ""
     }
-    set net [[$inst findITerm A] getNet]
   }
   return ""
 }
