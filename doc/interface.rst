@@ -608,4 +608,6 @@ Revisions
        ``IRQ_STATUS``. Releases 1.1 and 1.2 carry revision 1.1. Release
        1.3 carries revision 1.2 as a metal-only change of release 1.2, and
        release 1.4 carries it in a layout rebuilt from synthesis, with no
-       change at the ports or registers.
+       change at the ports or registers. Release 1.5 is revision 1.2 with
+       clock gates on idle SRAM ports and register banks, and nothing
+       changes at the ports or registers.

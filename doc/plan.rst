@@ -750,6 +750,253 @@ changes by less than 0.1 ns from func. ``make clock-report`` measures the
 figures on every layout on the SPEF that the flow extracts from the final
 DEF, which is sign-off's, and fails over the limits.
 
+Clock gates
+~~~~~~~~~~~
+
+From release 1.5 the clock of an SRAM port or of a register bank that holds
+its value for most of a sweep passes a clock gate of its own (``kcal_cg``, a
+``sdlclkp`` with ``scan_en`` on its test enable, so that ``shift`` clocks
+every flop). Each gate hangs directly from its domain's root, one level
+below the controller, and no gate stands behind another. The
+synchronizers, reset synchronizers, peer reset status and controllers stay
+on the root, and so does every bank of fewer than 8 flops.
+
+A gate passes an edge in every cycle in which release 1.4 could load its
+bank, so the registers take the same values in the same cycles. Most
+banks keep their own load condition, so the gate only removes edges that
+would have reloaded the old value. Three banks with no other load
+condition (the Hilbert delay line, the unwrap stage and the phase write
+registers) take the gate as their load enable and have no hold path,
+which takes about 1,000 cells off synthesis (36,545 cells, against 37,819
+in release 1.4).
+Every enable is a register or a few gates after registers, latched while
+the clock is low, and it is known from the start of the cycle that ends in
+the gated edge. None comes from a macro's ``dout``.
+
+Two terms recur in the enables. A bank with an asynchronous reset also
+has its gate open while its domain is in reset (``!rst_n``), because the
+simulator applies such a reset only on a clock edge when the reset is low
+from the first instant. In ``hclk`` that term is the ``ahb_hresetn`` pin,
+which is timed as an input and leaves 9 ns to the gate. The Hilbert and CORDIC stages have no reset and
+fill from the reset values of the stages ahead of them, so their gates
+also stay open for 15 ``clk_smp`` cycles after reset (``filling``, a
+counter in ``kcal_smp``).
+
+A port that is not selected gets no edge, so its ``dout`` keeps the last
+word read, where the simulation model of release 1.4 made it unknown. The
+``dout`` capture registers are clocked only in the cycle after a read of
+their port (``read_taken``) and hold that word where release 1.4 took the
+unknown value, as do the residual and its magnitude, which follow the
+capture in every cycle. Each is used only with its valid flag, so no result
+depends on ``dout`` of an unselected cycle.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gate
+     - domain
+     - enable and what it means
+     - known from
+     - sinks
+   * - ``g_phase[i].u_phase.u_port0_cg``
+     - ``clk_smp``
+     - ``!csb0``, a window sample is written to the macro
+     - ``u_smp.u_phase_wr.phase_csb0``
+     - port 0 of ``u_phase[i]``
+   * - ``g_basis[i].u_basis.u_port1_cg``
+     - ``clk_smp``
+     - ``!csb1``, the fit reads the basis
+     - ``u_smp.u_fit.read_csb``
+     - port 1 of ``u_basis[i]``
+   * - ``g_phase[i].u_phase.u_port1_cg``
+     - ``clk_core``
+     - ``!csb1``, a residual or readback read
+     - ``u_core.u_resid.phase_csb1``
+     - port 1 of ``u_phase[i]``
+   * - ``g_map[i].u_map.u_port0_cg``
+     - ``clk_core``
+     - ``!csb0``, an entry write or a readback read
+     - ``u_core.u_map_wr.map_csb0``
+     - port 0 of ``u_map[i]``
+   * - ``g_map[i].u_map.u_port1_cg``
+     - ``clk_core``
+     - ``!csb1``, a resampler read
+     - ``u_core.u_map_port.map_csb1``
+     - port 1 of ``u_map[i]``
+   * - ``g_basis[i].u_basis.u_port0_cg``
+     - ``hclk``
+     - ``!csb0``, a basis write or table read
+     - ``u_ahb`` pin registers, ``hresp``, ``state``, ``basis_write``
+     - port 0 of ``u_basis[i]``
+   * - ``u_smp.u_hilbert.u_line_cg``
+     - ``clk_smp``
+     - ``in_valid``, a sample leaves DC removal
+     - register
+     - 723, delay line and its tags
+   * - ``u_smp.u_hilbert.u_pipeline_cg``
+     - ``clk_smp``
+     - ``shifted``, ``difference_valid``, ``product_valid`` or ``filling``, a sample is in the stages
+     - registers
+     - 446, difference, product and output stages
+   * - ``u_smp.u_cordic.u_stage_cg``
+     - ``clk_smp``
+     - ``in_valid``, ``valid[7:0]`` or ``filling``, a sample is in the stages
+     - registers
+     - 689, nine stages and their tags
+   * - ``u_smp.u_unwrap.u_stage_cg``
+     - ``clk_smp``
+     - ``in_valid``, a CORDIC output
+     - register
+     - 64, unwrap stage
+   * - ``u_smp.u_unwrap.u_window_cg``
+     - ``clk_smp``
+     - ``stage_valid``, a staged sample that the window can take
+     - register
+     - 67, accumulator, slip count, smallest amplitude, window word
+   * - ``u_smp.u_phase_wr.u_write_cg``
+     - ``clk_smp``
+     - ``in_valid``, a window sample
+     - register
+     - 41, port 0 address and data
+   * - ``u_smp.u_fit.u_word_cg``
+     - ``clk_smp``
+     - ``read_taken``, a basis read was latched at the last edge
+     - register
+     - 96, basis word capture
+   * - ``u_smp.u_fit.u_hold_cg``
+     - ``clk_smp``
+     - ``sample_valid`` or state ``CONVERT_DRAIN``
+     - registers
+     - 68, held phase and span
+   * - ``u_smp.u_fit.u_coefficient_cg``
+     - ``clk_smp``
+     - ``rounded_valid``, a coefficient is rounded
+     - register
+     - 144, coefficients
+   * - ``u_smp.u_fit.g_unit[0].u_mac.u_accumulator_cg``
+     - ``clk_smp``
+     - ``partial_valid``, a product reaches the accumulator
+     - register
+     - 336, accumulators
+   * - ``u_smp.u_ctl.u_pending_cg``
+     - ``clk_smp``
+     - ``reg_valid`` or ``request_held``, a register request waits
+     - registers
+     - 864, pending copy and ``CTRL.enable``
+   * - ``u_smp.u_ctl.u_active_cg``
+     - ``clk_smp``
+     - ``copy_wanted``, a marker at the unwrap stage or a deferred copy
+     - ``stage_valid``, ``stage_marker``, ``deferred``
+     - 859, active copy
+   * - ``u_smp.u_ctl.u_result_cg``
+     - ``clk_smp``
+     - the last window sample in an open window, or ``complete_seen``
+     - ``window_active``, ``stage_valid``, ``stage_in_window``, ``stage_w``, ``complete_seen``
+     - 54, result facts and ``LAST_QUALITY``
+   * - ``u_core.u_resid_fdiff.u_difference_cg``
+     - ``clk_core``
+     - ``result_valid`` or ``capture_valid``, a load or a step can come
+     - registers
+     - 420, differences
+   * - ``u_core.u_walk_fdiff.u_difference_cg``
+     - ``clk_core``
+     - ``result_valid`` or the walker's ``armed``
+     - registers
+     - 420, differences
+   * - ``u_core.u_walker.u_walk_cg``
+     - ``clk_core``
+     - ``result_valid``, ``armed`` or ``walking``
+     - registers
+     - 538, pair queue, grid and entry
+   * - ``u_core.u_divider.u_stage_cg``
+     - ``clk_core``
+     - ``in_valid``, ``flush_seen``, ``stage_moved[2:0]`` or reset, an entry is in the stages
+     - registers
+     - 276, division stages
+   * - ``u_core.u_resid.u_word_cg``
+     - ``clk_core``
+     - ``read_taken``, a port 1 read was latched at the last edge
+     - register
+     - 128, read word capture
+   * - ``u_core.u_map_wr.u_entry_cg``
+     - ``clk_core``
+     - ``entry_valid``, a new entry
+     - register
+     - 48, entry pair and write data
+   * - ``u_core.u_map_wr.u_word_cg``
+     - ``clk_core``
+     - ``read_taken``, a port 0 read was latched at the last edge
+     - register
+     - 64, read word capture
+   * - ``u_ahb.u_access_cg``
+     - ``hclk``
+     - a transfer in its first data-phase cycle, ``state`` not idle, or ``basis_write``
+     - pin registers, ``slave_ready_q``, ``state``, ``basis_write``
+     - 91, write data, read data, data-phase index, staged basis write
+   * - ``u_ahb.u_regs.u_count_cg``
+     - ``hclk``
+     - ``write_enable`` or an event from either domain
+     - registers
+     - 86, ``IRQ_STATUS``, ``IRQ_ENABLE`` and counters
+   * - ``*_chan.g_request_gates.u_request_cg``
+     - source
+     - ``src_send``, a transfer starts
+     - the source's send register (``send`` and ``to_smp`` in ``u_ahb``)
+     - held data: 45 and 15 (``hclk``), 329 and 8 (``clk_smp``)
+   * - ``*_chan.g_request_gates.u_capture_cg``
+     - destination
+     - the synchronized request toggle differs from the one seen
+     - registers
+     - captured data: 45 (``clk_smp``), 15, 329 and 8 (``clk_core``)
+   * - ``*_chan.g_ack_gates.u_answer_cg``
+     - destination
+     - ``dst_pending``
+     - register
+     - answer data: 33 (``clk_smp``), 33 (``clk_core``)
+   * - ``*_chan.g_ack_gates.u_response_cg``
+     - source
+     - the synchronized acknowledge toggle differs from the one seen
+     - registers
+     - response data: 33 and 33 (``hclk``)
+
+The gates cover 7,448 of the 8,441 flops at synthesis and all 18 SRAM
+ports, and synthesis keeps every gate (54 ``sdlclkp`` cells with the two of
+the controllers):
+
+.. list-table:: Gated sinks by domain
+   :header-rows: 1
+
+   * - domain
+     - bank gates
+     - flops
+     - SRAM port gates
+     - flops left on the root
+   * - ``clk_smp``
+     - 17
+     - 4,866
+     - 7
+     - 489
+   * - ``clk_core``
+     - 11
+     - 2,279
+     - 8
+     - 425
+   * - ``hclk``
+     - 6
+     - 303
+     - 3
+     - 79
+
+The flops left on the root are the control flops (valid flags, states,
+counters), the pin registers of the ADC, AHB and map ports with the map
+port's output register, DC removal, which must see every sample, the
+channel toggles and synchronizers, and datapath registers that load in
+every cycle from a source that can change without a valid flag (the
+multiplier's operand and partial-product registers, the fit's rounding
+register, and the residual and its magnitude). No exact enable from
+registers exists for those. The register answers of ``clk_smp`` and
+``clk_core`` (33 flops each) also stay on the root.
+
 Power grid
 ----------
 
