@@ -312,9 +312,13 @@ def check_chains(check, design, directions, settings):
             found = root.match(source)
             if found:
                 return found.group(1)
-            if not re.search(r"__(clk)?(buf|inv)", components[source][0]):
+            # step back through a clock gate as through a buffer
+            if re.search(r"__sdlclkp", components[source][0]):
+                net = pin_net.get((source, "CLK"))
+            elif re.search(r"__(clk)?(buf|inv)", components[source][0]):
+                net = pin_net.get((source, "A"))
+            else:
                 return None
-            net = pin_net.get((source, "A"))
         return None
 
     def output_port(inst):
