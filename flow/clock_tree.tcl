@@ -168,6 +168,58 @@ proc span_at {spans distance} {
   lindex $spans end
 }
 
+# Stand a clock gate at the centre of its sinks and drive them through
+# leaves of its own. A gate whose leaves would not fit under one branch is
+# copied, each copy serving a part of the sinks. Returns each part as
+# {x y gate}; the gates' clock inputs are left for the trunk.
+proc place_gate {gate domain index} {
+  set master [[ord::get_db] findMaster $::GATE_CELL]
+  $gate swapMaster $master
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [concat [sink_location $iterm] [list $iterm]]
+    }
+  }
+  set leaves [split_groups $sinks $::LEAF_SINKS [ord::microns_to_dbu $::LEAF_REACH]]
+  set leaf_points [lmap leaf $leaves {concat [centre_of $leaf] [list $leaf]}]
+  set parts {}
+  set part_index 0
+  foreach part [split_groups $leaf_points $::BRANCH_LEAVES [ord::microns_to_dbu $::BRANCH_REACH]] {
+    if {$part_index == 0} {
+      set inst $gate
+      set out $gated_net
+    } else {
+      set inst [odb::dbInst_create $::block $master [$gate getName]_part$part_index]
+      foreach pin {GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set out [odb::dbNet_create $::block [$gate getName]_part${part_index}_out]
+      $out setSigType CLOCK
+      [$inst findITerm GCLK] connect $out
+    }
+    lassign [centre_of $part] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    set leaf_index 0
+    foreach leaf $part {
+      lassign $leaf leaf_x leaf_y members
+      set leaf_net [add_driver $::LEAF_BUFFER clock_leaf_${domain}_g${index}_${part_index}_[incr leaf_index] \
+        $leaf_x $leaf_y $out]
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+    }
+    lappend parts [list $x $y $inst [llength $part] [llength [concat {*}[lmap leaf $part {lindex $leaf 2}]]]]
+    incr part_index
+  }
+  return $parts
+}
+
 # Build each domain's tree. Sinks form leaf clusters, each under one
 # driver. Leaf drivers form branches, each under one driver that stands on
 # the trunk. The trunk is a spine east along the south edge and teeth north
@@ -187,14 +239,28 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
 
   # Cluster the sinks into leaves and the leaves into branches
   set sinks {}
+  set gate_parts {}
   foreach iterm [$root_net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp $CLOCK_GATE_MASTER [[$inst getMaster] getName]]} {
+      $iterm disconnect
+      lappend gate_parts {*}[place_gate $inst $domain [llength $gate_parts]]
+    } else {
       lappend sinks [concat [sink_location $iterm] [list $iterm]]
     }
   }
   set leaves [split_groups $sinks $LEAF_SINKS [ord::microns_to_dbu $LEAF_REACH]]
   set leaf_points [lmap leaf $leaves {concat [centre_of $leaf] [list $leaf]}]
   set branches [split_groups $leaf_points $BRANCH_LEAVES [ord::microns_to_dbu $BRANCH_REACH]]
+
+  # Each gate hangs on the trunk as a branch of its own
+  set plain_branches [llength $branches]
+  foreach part $gate_parts {
+    lappend branches [list [lrange $part 0 1]]
+  }
 
   # Pick the trunk point of each branch: the spine for branches near the
   # south edge, the tooth of the nearest channel for branches in it, else a
@@ -317,8 +383,26 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
       set distance [expr {[lindex $run 0] - $root_x + [lindex $run 1] - $path_y + abs($x - [lindex $run 0])}]
     }
     lassign [span_at $spans $distance] from to net parity
-    set leaf_master [expr {$parity ^ [inverting $BRANCH_CELL] ? $LEAF_INVERTER : $LEAF_BUFFER}]
     incr index
+
+    # A gate takes the clock in its true sense, through an inverter at the
+    # trunk where the trunk carries it inverted
+    if {$index > $plain_branches} {
+      lassign [lindex $gate_parts [expr {$index - $plain_branches - 1}]] gate_x gate_y gate leaf_count sink_count
+      set gate_name [$gate getName]
+      if {$parity} {
+        set net [add_driver $GATE_FEED_INVERTER clock_branch_${domain}_$index $x $y $net]
+        set gate_name clock_branch_${domain}_$index
+      }
+      [$gate findITerm CLK] connect $net
+      lappend branch_drivers $gate_name
+      dict set branch_domains $gate_name $domain
+      puts $report [format "%-5s gate   %-22s on %-6s at %7.1f %7.1f leaves %3d sinks %4d %s" $domain \
+        $gate_name [expr {$run eq "spine" ? "spine" : ([llength $run] == 1 ? "tooth" : "lane")}] \
+        [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] $leaf_count $sink_count [$gate getName]]
+      continue
+    }
+    set leaf_master [expr {$parity ^ [inverting $BRANCH_CELL] ? $LEAF_INVERTER : $LEAF_BUFFER}]
     set branch_net [add_driver $BRANCH_CELL clock_branch_${domain}_$index $x $y $net]
     lappend branch_drivers clock_branch_${domain}_$index
     dict set branch_domains clock_branch_${domain}_$index $domain
@@ -338,8 +422,9 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
       clock_branch_${domain}_$index [expr {$run eq "spine" ? "spine" : ([llength $run] == 1 ? "tooth" : "lane")}] \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $branch] $sink_count]
   }
-  puts $report [format "%-5s spine to %.1f um, %d teeth, %d lanes, %d branches, %d leaves, %d sinks" $domain \
-    [ord::dbu_to_microns $spine_end] [dict size $tooth_tops] [dict size $lane_ends] [llength $branches] [llength $leaves] [llength $sinks]]
+  puts $report [format "%-5s spine to %.1f um, %d teeth, %d lanes, %d branches, %d gates, %d leaves, %d sinks" $domain \
+    [ord::dbu_to_microns $spine_end] [dict size $tooth_tops] [dict size $lane_ends] $plain_branches \
+    [llength $gate_parts] [llength $leaves] [llength $sinks]]
 }
 close $report
 set trunk_nets [lsort -unique $trunk_nets]

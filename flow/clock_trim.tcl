@@ -11,14 +11,8 @@ read_spef -corner slow $BUILD_DIR/route/${DESIGN_NAME}_ss_100C_1v60.spef
 source [file join [file dirname [info script]] clock_pad.tcl]
 
 set block [ord::get_db_block]
-set branch_drivers {}
-set branch_domains {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_branch_([a-z]+)_\d+$} [$inst getName] -> domain]} {
-    lappend branch_drivers [$inst getName]
-    dict set branch_domains [$inst getName] $domain
-  }
-}
+set branch_domains [find_branches]
+set branch_drivers [dict keys $branch_domains]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -53,7 +47,8 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
   set padded 0
   dict for {branch spread} $spreads {
     set branch_inst [$block findInst $branch]
-    set input [[$branch_inst findITerm A] getNet]
+    set pin [clock_input_pin $branch_inst]
+    set input [[$branch_inst findITerm $pin] getNet]
     set driver [[$input getFirstOutput] getInst]
     set room [pad_room $spread [dict get $targets [dict get $branch_domains $branch]] $TRIM_BELOW_LATEST 0.0]
     foreach {least cell} $PAD_CELLS {
@@ -66,9 +61,9 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
         }
         unset_dont_touch [get_cells $cells]
         unset_dont_touch [get_nets [$input getName]]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $branch/A] \
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $branch/$pin] \
           -buffer_name ${branch}_pad_trim -net_name ${branch}_pad_trim_in
-        set pad [[[[$branch_inst findITerm A] getNet] getFirstOutput] getInst]
+        set pad [[[[$branch_inst findITerm $pin] getNet] getFirstOutput] getInst]
         $pad setLocation {*}[$branch_inst getLocation]
         $pad setPlacementStatus PLACED
         set_dont_touch [get_cells [concat $cells [list [$pad getName]]]]

@@ -65,6 +65,15 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 detailed_placement
 set_dont_touch [get_cells $tree_cells]
 
+# Hold the clock gates as the tree placed and sized them
+set gate_names {}
+foreach inst [$block getInsts] {
+  if {[regexp $CLOCK_GATE_MASTER [[$inst getMaster] getName]] && ![string match u_occ_* [$inst getName]]} {
+    lappend gate_names [$inst getName]
+  }
+}
+set_dont_touch [get_cells $gate_names]
+
 # Keep the trunk and branch nets on met3 and met4 at double spacing. Their
 # drivers' resistance outweighs the wire's, so the width stays single and
 # the spacing takes off the coupling.
@@ -101,14 +110,15 @@ for {set round 1} {$round <= $PAD_ROUNDS} {incr round} {
     set room [pad_room $spread [dict get $targets [dict get $branch_domains $branch]] $PAD_BELOW_LATEST $PAD_ROOM_MARGIN]
     foreach {least cell} $PAD_CELLS {
       if {$room > $least} {
+        set branch_inst [$block findInst $branch]
+        set pin [clock_input_pin $branch_inst]
         unset_dont_touch [get_cells $branch]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $branch/A] \
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $branch/$pin] \
           -buffer_name ${branch}_pad -net_name ${branch}_pad_in
         set_dont_touch [get_cells $branch]
 
         # Stand the delay cell at its branch driver, so that it drives no wire
-        set branch_inst [$block findInst $branch]
-        set pad [[[[$branch_inst findITerm A] getNet] getFirstOutput] getInst]
+        set pad [[[[$branch_inst findITerm $pin] getNet] getFirstOutput] getInst]
         $pad setLocation {*}[$branch_inst getLocation]
         $pad setPlacementStatus PLACED
         incr padded
@@ -125,10 +135,12 @@ for {set round 1} {$round <= $PAD_ROUNDS} {incr round} {
 }
 
 set_dont_touch [get_cells -quiet clock_branch_*_pad*]
+set_dont_touch [get_cells -quiet *_pad]
 
 # Keep the repairs off the tree's nets, which are sized by their drivers
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_|tck_gate_match)} [$inst getName]] || [$inst getName] in $root_muxes} {
+  if {[regexp {^(clock_|tck_gate_match)} [$inst getName]] || [$inst getName] in $root_muxes
+      || [regexp $CLOCK_GATE_MASTER [[$inst getMaster] getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set_dont_touch [get_nets [[$iterm getNet] getName]]

@@ -155,6 +155,11 @@ proc clock_root {iterm} {
     if {[regexp $::SCAN_ROOT_PATTERN [$inst getName] -> domain]} {
       return $domain
     }
+    # Follow a clock gate to its clock input
+    if {[regexp $::CLOCK_GATE_MASTER [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![regexp {__(clk)?buf|__(clk)?inv} [[$inst getMaster] getName]]} {
       return ""
     }
