@@ -168,9 +168,53 @@ proc span_at {spans distance} {
   lindex $spans end
 }
 
+# Move a point out of the macros' keep-outs, to the nearest point that
+# lies outside all of them
+proc in_keepout {x y} {
+  foreach macro $::macros {
+    set box [$macro getBBox]
+    if {$x > [$box xMin] - $::halo && $x < [$box xMax] + $::halo
+        && $y > [$box yMin] - $::halo && $y < [$box yMax] + $::halo} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc outside_keepouts {x y} {
+  set margin [ord::microns_to_dbu 2]
+  set box [in_keepout $x $y]
+  set best [list $x $y]
+  set best_distance ""
+  for {set pass 0} {$box ne "" && $pass < 4} {incr pass} {
+    set choices [list \
+      [list [expr {[$box xMin] - $::halo - $margin}] $y] [list [expr {[$box xMax] + $::halo + $margin}] $y] \
+      [list $x [expr {[$box yMin] - $::halo - $margin}]] [list $x [expr {[$box yMax] + $::halo + $margin}]]]
+    set box ""
+    foreach choice $choices {
+      set distance [expr {abs([lindex $choice 0] - $x) + abs([lindex $choice 1] - $y)}]
+      if {$best_distance ne "" && $distance >= $best_distance} {
+        continue
+      }
+      set other [in_keepout {*}$choice]
+      if {$other eq ""} {
+        set best $choice
+        set best_distance $distance
+      } elseif {$box eq ""} {
+        set box $other
+      }
+    }
+    if {$best_distance ne ""} {
+      break
+    }
+  }
+  return $best
+}
+
 # Stand a clock gate at the centre of its sinks and drive them through
-# leaves of its own. A gate whose leaves would not fit under one branch is
-# copied, each copy serving a part of the sinks. Returns each part as
+# leaves of its own. A gate drives fewer leaves than a branch driver, so a
+# gate with more leaves, or leaves further apart, is copied, each copy
+# serving a part of the sinks. Returns each part as
 # {x y gate}; the gates' clock inputs are left for the trunk.
 proc place_gate {gate domain index} {
   set master [[ord::get_db] findMaster $::GATE_CELL]
@@ -187,7 +231,7 @@ proc place_gate {gate domain index} {
   set leaf_points [lmap leaf $leaves {concat [centre_of $leaf] [list $leaf]}]
   set parts {}
   set part_index 0
-  foreach part [split_groups $leaf_points $::BRANCH_LEAVES [ord::microns_to_dbu $::BRANCH_REACH]] {
+  foreach part [split_groups $leaf_points $::GATE_LEAVES [ord::microns_to_dbu $::GATE_REACH]] {
     if {$part_index == 0} {
       set inst $gate
       set out $gated_net
@@ -200,14 +244,19 @@ proc place_gate {gate domain index} {
       $out setSigType CLOCK
       [$inst findITerm GCLK] connect $out
     }
-    lassign [centre_of $part] x y
+    lassign [outside_keepouts {*}[centre_of $part]] x y
     $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
+    # A part of one leaf drives its sinks itself, as a leaf driver would
     set leaf_index 0
     foreach leaf $part {
       lassign $leaf leaf_x leaf_y members
-      set leaf_net [add_driver $::LEAF_BUFFER clock_leaf_${domain}_g${index}_${part_index}_[incr leaf_index] \
-        $leaf_x $leaf_y $out]
+      if {[llength $part] == 1} {
+        set leaf_net $out
+      } else {
+        set leaf_net [add_driver $::LEAF_BUFFER clock_leaf_${domain}_g${index}_${part_index}_[incr leaf_index] \
+          $leaf_x $leaf_y $out]
+      }
       foreach member $members {
         set iterm [lindex $member 2]
         $iterm disconnect

@@ -162,6 +162,8 @@ set LEAF_INVERTER sky130_fd_sc_hd__clkinv_8
 set CLOCK_GATE_MASTER {__sdlclkp_\d+$}
 set GATE_CELL sky130_fd_sc_hd__sdlclkp_4
 set GATE_FEED_INVERTER sky130_fd_sc_hd__clkinv_8
+set GATE_LEAVES 4
+set GATE_REACH 200
 set LEAF_BUFFER sky130_fd_sc_hd__clkbuf_8
 set LEAF_SINKS 14
 set LEAF_REACH 120

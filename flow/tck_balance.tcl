@@ -16,7 +16,7 @@ proc tree_sinks {inst} {
       }
       set load [$iterm getInst]
       set master [$load getMaster]
-      if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$} [$master getName]]} {
+      if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$|__sdlclkp_\d+$} [$master getName]]} {
         foreach output [$load getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

@@ -50,7 +50,7 @@ proc tree_sinks {root} {
         continue
       }
       set load [$iterm getInst]
-      if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$} [[$load getMaster] getName]]} {
+      if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$|__sdlclkp_\d+$} [[$load getMaster] getName]]} {
         foreach output [$load getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
