@@ -211,12 +211,12 @@ proc outside_keepouts {x y} {
   return $best
 }
 
-# Stand a clock gate at the centre of its sinks and drive them through
-# leaves of its own. A gate drives fewer leaves than a branch driver, so a
-# gate with more leaves, or leaves further apart, is copied, each copy
-# serving a part of the sinks. Returns each part as
-# {x y gate}; the gates' clock inputs are left for the trunk.
-proc place_gate {gate domain index} {
+# Split a clock gate's sinks into clusters and give each cluster a copy of
+# the gate at its centre, which drives the cluster as a leaf driver would.
+# A gate is about 0.2 ns slower than a leaf buffer with the same load, so
+# its clusters are smaller than a leaf's. Returns the copies as leaf points {x y {GATE gate sinks}}, their
+# clock inputs left for a branch.
+proc place_gate {gate} {
   set master [[ord::get_db] findMaster $::GATE_CELL]
   $gate swapMaster $master
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -227,46 +227,32 @@ proc place_gate {gate domain index} {
       lappend sinks [concat [sink_location $iterm] [list $iterm]]
     }
   }
-  set leaves [split_groups $sinks $::LEAF_SINKS [ord::microns_to_dbu $::LEAF_REACH]]
-  set leaf_points [lmap leaf $leaves {concat [centre_of $leaf] [list $leaf]}]
-  set parts {}
-  set part_index 0
-  foreach part [split_groups $leaf_points $::GATE_LEAVES [ord::microns_to_dbu $::GATE_REACH]] {
-    if {$part_index == 0} {
+  set points {}
+  set copy 0
+  foreach leaf [split_groups $sinks $::GATE_SINKS [ord::microns_to_dbu $::GATE_REACH]] {
+    if {$copy == 0} {
       set inst $gate
-      set out $gated_net
     } else {
-      set inst [odb::dbInst_create $::block $master [$gate getName]_part$part_index]
+      set inst [odb::dbInst_create $::block $master [$gate getName]_part$copy]
       foreach pin {GATE SCE} {
         [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set out [odb::dbNet_create $::block [$gate getName]_part${part_index}_out]
+      set out [odb::dbNet_create $::block [$gate getName]_part${copy}_out]
       $out setSigType CLOCK
       [$inst findITerm GCLK] connect $out
-    }
-    lassign [outside_keepouts {*}[centre_of $part]] x y
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $inst setPlacementStatus PLACED
-    # A part of one leaf drives its sinks itself, as a leaf driver would
-    set leaf_index 0
-    foreach leaf $part {
-      lassign $leaf leaf_x leaf_y members
-      if {[llength $part] == 1} {
-        set leaf_net $out
-      } else {
-        set leaf_net [add_driver $::LEAF_BUFFER clock_leaf_${domain}_g${index}_${part_index}_[incr leaf_index] \
-          $leaf_x $leaf_y $out]
-      }
-      foreach member $members {
+      foreach member $leaf {
         set iterm [lindex $member 2]
         $iterm disconnect
-        $iterm connect $leaf_net
+        $iterm connect $out
       }
     }
-    lappend parts [list $x $y $inst [llength $part] [llength [concat {*}[lmap leaf $part {lindex $leaf 2}]]]]
-    incr part_index
+    lassign [outside_keepouts {*}[centre_of $leaf]] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    lappend points [list $x $y [list GATE $inst [llength $leaf]]]
+    incr copy
   }
-  return $parts
+  return $points
 }
 
 # Build each domain's tree. Sinks form leaf clusters, each under one
@@ -288,7 +274,7 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
 
   # Cluster the sinks into leaves and the leaves into branches
   set sinks {}
-  set gate_parts {}
+  set gate_points {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -296,20 +282,14 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
     set inst [$iterm getInst]
     if {[regexp $CLOCK_GATE_MASTER [[$inst getMaster] getName]]} {
       $iterm disconnect
-      lappend gate_parts {*}[place_gate $inst $domain [llength $gate_parts]]
+      lappend gate_points {*}[place_gate $inst]
     } else {
       lappend sinks [concat [sink_location $iterm] [list $iterm]]
     }
   }
   set leaves [split_groups $sinks $LEAF_SINKS [ord::microns_to_dbu $LEAF_REACH]]
   set leaf_points [lmap leaf $leaves {concat [centre_of $leaf] [list $leaf]}]
-  set branches [split_groups $leaf_points $BRANCH_LEAVES [ord::microns_to_dbu $BRANCH_REACH]]
-
-  # Each gate hangs on the trunk as a branch of its own
-  set plain_branches [llength $branches]
-  foreach part $gate_parts {
-    lappend branches [list [lrange $part 0 1]]
-  }
+  set branches [split_groups [concat $leaf_points $gate_points] $BRANCH_LEAVES [ord::microns_to_dbu $BRANCH_REACH]]
 
   # Pick the trunk point of each branch: the spine for branches near the
   # south edge, the tooth of the nearest channel for branches in it, else a
@@ -434,31 +414,29 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
     lassign [span_at $spans $distance] from to net parity
     incr index
 
-    # A gate takes the clock in its true sense, through an inverter at the
-    # trunk where the trunk carries it inverted
-    if {$index > $plain_branches} {
-      lassign [lindex $gate_parts [expr {$index - $plain_branches - 1}]] gate_x gate_y gate leaf_count sink_count
-      set gate_name [$gate getName]
-      if {$parity} {
-        set net [add_driver $GATE_FEED_INVERTER clock_branch_${domain}_$index $x $y $net]
-        set gate_name clock_branch_${domain}_$index
-      }
-      [$gate findITerm CLK] connect $net
-      lappend branch_drivers $gate_name
-      dict set branch_domains $gate_name $domain
-      puts $report [format "%-5s gate   %-22s on %-6s at %7.1f %7.1f leaves %3d sinks %4d %s" $domain \
-        $gate_name [expr {$run eq "spine" ? "spine" : ([llength $run] == 1 ? "tooth" : "lane")}] \
-        [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y] $leaf_count $sink_count [$gate getName]]
-      continue
+    # A branch that feeds clock gates gives them the clock in its true
+    # sense. Where the trunk span carries it inverted, a small inverter
+    # stands ahead of the branch driver, which keeps the span's load that
+    # of a buffer's input.
+    if {[lsearch -exact -index {2 0} $branch GATE] >= 0 && $parity ^ [inverting $BRANCH_CELL]} {
+      set net [add_driver $SENSE_INVERTER clock_sense_${domain}_$index $x $y $net]
+      set parity [expr {!$parity}]
     }
     set leaf_master [expr {$parity ^ [inverting $BRANCH_CELL] ? $LEAF_INVERTER : $LEAF_BUFFER}]
     set branch_net [add_driver $BRANCH_CELL clock_branch_${domain}_$index $x $y $net]
     lappend branch_drivers clock_branch_${domain}_$index
     dict set branch_domains clock_branch_${domain}_$index $domain
     set sink_count 0
+    set gate_count 0
     set leaf_index 0
     foreach leaf $branch {
       lassign $leaf leaf_x leaf_y members
+      if {[lindex $members 0] eq "GATE"} {
+        [[lindex $members 1] findITerm CLK] connect $branch_net
+        incr sink_count [lindex $members 2]
+        incr gate_count
+        continue
+      }
       set leaf_net [add_driver $leaf_master clock_leaf_${domain}_${index}_[incr leaf_index] $leaf_x $leaf_y $branch_net]
       foreach member $members {
         set iterm [lindex $member 2]
@@ -467,13 +445,13 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
         incr sink_count
       }
     }
-    puts $report [format "%-5s branch %-22s on %-6s at %7.1f %7.1f leaves %3d sinks %4d" $domain \
+    puts $report [format "%-5s branch %-22s on %-6s at %7.1f %7.1f leaves %3d gates %3d sinks %4d" $domain \
       clock_branch_${domain}_$index [expr {$run eq "spine" ? "spine" : ([llength $run] == 1 ? "tooth" : "lane")}] \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $branch] $sink_count]
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $leaf_index $gate_count $sink_count]
   }
-  puts $report [format "%-5s spine to %.1f um, %d teeth, %d lanes, %d branches, %d gates, %d leaves, %d sinks" $domain \
-    [ord::dbu_to_microns $spine_end] [dict size $tooth_tops] [dict size $lane_ends] $plain_branches \
-    [llength $gate_parts] [llength $leaves] [llength $sinks]]
+  puts $report [format "%-5s spine to %.1f um, %d teeth, %d lanes, %d branches, %d leaves, %d gates, %d sinks" $domain \
+    [ord::dbu_to_microns $spine_end] [dict size $tooth_tops] [dict size $lane_ends] [llength $branches] \
+    [llength $leaves] [llength $gate_points] [expr {[llength $sinks] + [tcl::mathfunc::int [::tcl::mathop::+ 0 {*}[lmap point $gate_points {lindex $point 2 2}]]]}]]
 }
 close $report
 set trunk_nets [lsort -unique $trunk_nets]

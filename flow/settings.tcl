@@ -154,6 +154,7 @@ set TRUNK_PATH_Y 60
 set SPINE_REACH 250
 set LANE_REACH 300
 set BRANCH_CELL sky130_fd_sc_hd__clkbuf_16
+set SENSE_INVERTER sky130_fd_sc_hd__clkinv_2
 set BRANCH_LEAVES 8
 set BRANCH_REACH 350
 set SEGMENT_BRANCHES 12
@@ -161,9 +162,8 @@ set FEED_LANES 4
 set LEAF_INVERTER sky130_fd_sc_hd__clkinv_8
 set CLOCK_GATE_MASTER {__sdlclkp_\d+$}
 set GATE_CELL sky130_fd_sc_hd__sdlclkp_4
-set GATE_FEED_INVERTER sky130_fd_sc_hd__clkinv_8
-set GATE_LEAVES 4
-set GATE_REACH 200
+set GATE_SINKS 6
+set GATE_REACH 60
 set LEAF_BUFFER sky130_fd_sc_hd__clkbuf_8
 set LEAF_SINKS 14
 set LEAF_REACH 120
