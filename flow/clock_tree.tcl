@@ -168,6 +168,93 @@ proc span_at {spans distance} {
   lindex $spans end
 }
 
+# Move a point out of the macros' keep-outs, to the nearest point that
+# lies outside all of them
+proc in_keepout {x y} {
+  foreach macro $::macros {
+    set box [$macro getBBox]
+    if {$x > [$box xMin] - $::halo && $x < [$box xMax] + $::halo
+        && $y > [$box yMin] - $::halo && $y < [$box yMax] + $::halo} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc outside_keepouts {x y} {
+  set margin [ord::microns_to_dbu 2]
+  set box [in_keepout $x $y]
+  set best [list $x $y]
+  set best_distance ""
+  for {set pass 0} {$box ne "" && $pass < 4} {incr pass} {
+    set choices [list \
+      [list [expr {[$box xMin] - $::halo - $margin}] $y] [list [expr {[$box xMax] + $::halo + $margin}] $y] \
+      [list $x [expr {[$box yMin] - $::halo - $margin}]] [list $x [expr {[$box yMax] + $::halo + $margin}]]]
+    set box ""
+    foreach choice $choices {
+      set distance [expr {abs([lindex $choice 0] - $x) + abs([lindex $choice 1] - $y)}]
+      if {$best_distance ne "" && $distance >= $best_distance} {
+        continue
+      }
+      set other [in_keepout {*}$choice]
+      if {$other eq ""} {
+        set best $choice
+        set best_distance $distance
+      } elseif {$box eq ""} {
+        set box $other
+      }
+    }
+    if {$best_distance ne ""} {
+      break
+    }
+  }
+  return $best
+}
+
+# Split a clock gate's sinks into clusters and give each cluster a copy of
+# the gate at its centre, which drives the cluster as a leaf driver would.
+# A gate is about 0.2 ns slower than a leaf buffer with the same load, so
+# its clusters are smaller than a leaf's. Returns the copies as leaf points {x y {GATE gate sinks}}, their
+# clock inputs left for a branch.
+proc place_gate {gate} {
+  set master [[ord::get_db] findMaster $::GATE_CELL]
+  $gate swapMaster $master
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [concat [sink_location $iterm] [list $iterm]]
+    }
+  }
+  set points {}
+  set copy 0
+  foreach leaf [split_groups $sinks $::GATE_SINKS [ord::microns_to_dbu $::GATE_REACH]] {
+    if {$copy == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $::block $master [$gate getName]_part$copy]
+      foreach pin {GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set out [odb::dbNet_create $::block [$gate getName]_part${copy}_out]
+      $out setSigType CLOCK
+      [$inst findITerm GCLK] connect $out
+      foreach member $leaf {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+    lassign [outside_keepouts {*}[centre_of $leaf]] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    lappend points [list $x $y [list GATE $inst [llength $leaf]]]
+    incr copy
+  }
+  return $points
+}
+
 # Build each domain's tree. Sinks form leaf clusters, each under one
 # driver. Leaf drivers form branches, each under one driver that stands on
 # the trunk. The trunk is a spine east along the south edge and teeth north
@@ -187,14 +274,22 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
 
   # Cluster the sinks into leaves and the leaves into branches
   set sinks {}
+  set gate_points {}
   foreach iterm [$root_net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp $CLOCK_GATE_MASTER [[$inst getMaster] getName]]} {
+      $iterm disconnect
+      lappend gate_points {*}[place_gate $inst]
+    } else {
       lappend sinks [concat [sink_location $iterm] [list $iterm]]
     }
   }
   set leaves [split_groups $sinks $LEAF_SINKS [ord::microns_to_dbu $LEAF_REACH]]
   set leaf_points [lmap leaf $leaves {concat [centre_of $leaf] [list $leaf]}]
-  set branches [split_groups $leaf_points $BRANCH_LEAVES [ord::microns_to_dbu $BRANCH_REACH]]
+  set branches [split_groups [concat $leaf_points $gate_points] $BRANCH_LEAVES [ord::microns_to_dbu $BRANCH_REACH]]
 
   # Pick the trunk point of each branch: the spine for branches near the
   # south edge, the tooth of the nearest channel for branches in it, else a
@@ -317,15 +412,31 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
       set distance [expr {[lindex $run 0] - $root_x + [lindex $run 1] - $path_y + abs($x - [lindex $run 0])}]
     }
     lassign [span_at $spans $distance] from to net parity
-    set leaf_master [expr {$parity ^ [inverting $BRANCH_CELL] ? $LEAF_INVERTER : $LEAF_BUFFER}]
     incr index
+
+    # A branch that feeds clock gates gives them the clock in its true
+    # sense. Where the trunk span carries it inverted, a small inverter
+    # stands ahead of the branch driver, which keeps the span's load that
+    # of a buffer's input.
+    if {[lsearch -exact -index {2 0} $branch GATE] >= 0 && $parity ^ [inverting $BRANCH_CELL]} {
+      set net [add_driver $SENSE_INVERTER clock_sense_${domain}_$index $x $y $net]
+      set parity [expr {!$parity}]
+    }
+    set leaf_master [expr {$parity ^ [inverting $BRANCH_CELL] ? $LEAF_INVERTER : $LEAF_BUFFER}]
     set branch_net [add_driver $BRANCH_CELL clock_branch_${domain}_$index $x $y $net]
     lappend branch_drivers clock_branch_${domain}_$index
     dict set branch_domains clock_branch_${domain}_$index $domain
     set sink_count 0
+    set gate_count 0
     set leaf_index 0
     foreach leaf $branch {
       lassign $leaf leaf_x leaf_y members
+      if {[lindex $members 0] eq "GATE"} {
+        [[lindex $members 1] findITerm CLK] connect $branch_net
+        incr sink_count [lindex $members 2]
+        incr gate_count
+        continue
+      }
       set leaf_net [add_driver $leaf_master clock_leaf_${domain}_${index}_[incr leaf_index] $leaf_x $leaf_y $branch_net]
       foreach member $members {
         set iterm [lindex $member 2]
@@ -334,12 +445,13 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
         incr sink_count
       }
     }
-    puts $report [format "%-5s branch %-22s on %-6s at %7.1f %7.1f leaves %3d sinks %4d" $domain \
+    puts $report [format "%-5s branch %-22s on %-6s at %7.1f %7.1f leaves %3d gates %3d sinks %4d" $domain \
       clock_branch_${domain}_$index [expr {$run eq "spine" ? "spine" : ([llength $run] == 1 ? "tooth" : "lane")}] \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $branch] $sink_count]
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $leaf_index $gate_count $sink_count]
   }
-  puts $report [format "%-5s spine to %.1f um, %d teeth, %d lanes, %d branches, %d leaves, %d sinks" $domain \
-    [ord::dbu_to_microns $spine_end] [dict size $tooth_tops] [dict size $lane_ends] [llength $branches] [llength $leaves] [llength $sinks]]
+  puts $report [format "%-5s spine to %.1f um, %d teeth, %d lanes, %d branches, %d leaves, %d gates, %d sinks" $domain \
+    [ord::dbu_to_microns $spine_end] [dict size $tooth_tops] [dict size $lane_ends] [llength $branches] \
+    [llength $leaves] [llength $gate_points] [expr {[llength $sinks] + [tcl::mathfunc::int [::tcl::mathop::+ 0 {*}[lmap point $gate_points {lindex $point 2 2}]]]}]]
 }
 close $report
 set trunk_nets [lsort -unique $trunk_nets]
