@@ -588,11 +588,26 @@ the root mux:
   centre, or a ``clkinv_8`` where the trunk span above it is inverted. A
   leaf then drives about 0.05 pF, and its delay is 0.12 to 0.30 ns at
   ``ss_100C_1v60``.
+
+  A clock gate takes the place of leaf drivers. Its sinks are split into
+  clusters of at most 6 sinks within 60 um, and each cluster gets a copy of
+  the gate (``sdlclkp_4``, with the same enable and test enable) at its
+  centre, moved out of any macro keep-out, which drives the cluster
+  directly. A gate copy is slower than a leaf buffer with the same load
+  (0.34 ns with one or two sinks, 0.41 ns with six, against 0.12 to
+  0.30 ns for a leaf of 14), so its clusters are smaller. A gate with
+  more sinks than one cluster is therefore a set of copies, which share the
+  enable net.
 * Branches. Leaves are split the same way into branches of at most 8 leaves
   within 350 um. Each branch has one ``clkbuf_16`` that stands on the trunk
   at the point nearest its leaves, so a trunk span carries 7.5 fF for each
   branch and never the branch's own wire, and a branch drives 0.10 to
-  0.15 pF.
+  0.15 pF. Gate copies join branches as leaves do. A gate needs its clock
+  in its true sense, so a branch that feeds gates from an inverted trunk
+  span has a ``clkinv_2`` ahead of its ``clkbuf_16``, which keeps the
+  span's load at that of a buffer's input. A ``clkinv_16`` as the branch
+  driver loaded the span with 38 fF, and with one for each such branch the
+  latest estimate rose from 3.38 to 3.53 ns.
 * Trunk. Every node is a ``clkinv_16``, which has two thirds of the drive
   resistance of ``clkbuf_16`` and half its intrinsic delay. The root mux
   drives only the first nodes, 30 um east of it: one for the spine, which
