@@ -289,7 +289,11 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
   }
   set leaves [split_groups $sinks $LEAF_SINKS [ord::microns_to_dbu $LEAF_REACH]]
   set leaf_points [lmap leaf $leaves {concat [centre_of $leaf] [list $leaf]}]
-  set branches [split_groups [concat $leaf_points $gate_points] $BRANCH_LEAVES [ord::microns_to_dbu $BRANCH_REACH]]
+  set branches [split_groups $leaf_points $BRANCH_LEAVES [ord::microns_to_dbu $BRANCH_REACH]]
+
+  # Gate copies form branches of their own, smaller than a leaf branch, so
+  # that the branch's shorter delay makes up for the gate's longer one
+  lappend branches {*}[split_groups $gate_points $GATE_BRANCH_GATES [ord::microns_to_dbu $GATE_BRANCH_REACH]]
 
   # Pick the trunk point of each branch: the spine for branches near the
   # south edge, the tooth of the nearest channel for branches in it, else a

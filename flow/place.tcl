@@ -3,6 +3,36 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_stage scan
 
+# Hold the clk_core datapath in channel B, between the phase column's
+# read ports and the map column. Left free, the residual pass and the
+# sequencer were drawn into channel A by the register channels, and their
+# read data crossed the phase column through a read gap, which overflowed.
+# Registers that capture SRAM read data stay out of the group, since they
+# stand at their pins in the gaps.
+set block [ord::get_db_block]
+set phase_box [[dict get [find_macros {^g_phase\\?\[(\d+)\\?\]}] 0] getBBox]
+set map_box [[dict get [find_macros {^g_map\\?\[(\d+)\\?\]}] 0] getBBox]
+set halo [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 0]]
+set region [odb::dbRegion_create $block core_datapath]
+odb::dbBox_create $region [expr {[$phase_box xMax] + $halo}] [[$block getCoreArea] yMin] \
+  [expr {[$map_box xMin] - $halo}] [[$block getCoreArea] yMax]
+set group [odb::dbGroup_create $region core_datapath]
+set members 0
+foreach inst [$block getInsts] {
+  if {![regexp $CORE_DATAPATH_PATTERN [$inst getName]]} {
+    continue
+  }
+  set d [$inst findITerm D]
+  if {$d ne "NULL" && [$d getNet] ne "NULL" && [[$d getNet] getFirstOutput] ne "NULL"} {
+    if {[[[[[$d getNet] getFirstOutput] getInst] getMaster] isBlock]} {
+      continue
+    }
+  }
+  $group addInst $inst
+  incr members
+}
+puts "place: $members cells of the clk_core datapath held in channel B"
+
 # Place globally against the clocks
 global_placement -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
 

@@ -119,6 +119,7 @@ set PLACE_DENSITY 0.50
 # 114 tracks once the ports were buffered
 set GLOBAL_PLACEMENT_ARGS {-random_seed 3}
 set PLACE_REPAIR_TIMING 1
+set CORE_DATAPATH_PATTERN {^u_core\.u_(resid|resid_fdiff|walk_fdiff|walker|divider)\.}
 set FEED_PINS {^(din0|addr0|wmask0)\[}
 set FEED_BUFFER sky130_fd_sc_hd__buf_16
 set FEED_OFFSET 10
@@ -162,8 +163,10 @@ set FEED_LANES 4
 set LEAF_INVERTER sky130_fd_sc_hd__clkinv_8
 set CLOCK_GATE_MASTER {__sdlclkp_\d+$}
 set GATE_CELL sky130_fd_sc_hd__sdlclkp_4
-set GATE_SINKS 6
-set GATE_REACH 60
+set GATE_SINKS 10
+set GATE_REACH 90
+set GATE_BRANCH_GATES 4
+set GATE_BRANCH_REACH 200
 set LEAF_BUFFER sky130_fd_sc_hd__clkbuf_8
 set LEAF_SINKS 14
 set LEAF_REACH 120
@@ -276,6 +279,8 @@ set SPARE_CELLS {
   sky130_fd_sc_hd__buf_4 1
   sky130_fd_sc_hd__sdfrtp_1 2
 }
+# Registers that a group takes where its region holds none of its domain's
+set SPARE_NEAREST 64
 # Groups by region and domain, as region, domain and count
 set SPARE_GROUPS {
   corner smp 1

@@ -14,6 +14,10 @@ set corner_north [$basis_box yMin]
 set channel_a_east [expr {([$phase_box xMin] + [$phase_box xMax]) / 2}]
 set channel_b_east [$map_box xMin]
 
+set region_spans [dict create corner [list [[[ord::get_db_block] getCoreArea] xMin] $corner_east] \
+  a [list $corner_east $channel_a_east] b [list $channel_a_east $channel_b_east] \
+  east [list $channel_b_east [[[ord::get_db_block] getCoreArea] xMax]]]
+
 proc spare_region {x y} {
   if {$x < $::corner_east && $y < $::corner_north} {
     return corner
@@ -25,16 +29,24 @@ proc spare_region {x y} {
   return east
 }
 
-# Sort the registers on each domain's clock root by region
+# Sort the registers on each domain's clock root, directly or behind a
+# clock gate, by region
 set registers {}
 set root_nets {}
 dict for {domain pin_name} $CLOCK_ROOT_PINS {
   lassign [split $pin_name /] inst_name term_name
   set root_net [[[$block findInst $inst_name] findITerm $term_name] getNet]
   dict set root_nets $domain $root_net
+  set iterms [$root_net getITerms]
   foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+    if {![$iterm isOutputSignal] && [regexp $CLOCK_GATE_MASTER [[$inst getMaster] getName]]} {
+      lappend iterms {*}[[[$inst findITerm GCLK] getNet] getITerms]
+    }
+  }
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [regexp $CLOCK_GATE_MASTER [[$inst getMaster] getName]]} {
       continue
     }
     set box [$inst getBBox]
@@ -95,10 +107,30 @@ set group_count 0
 file mkdir $BUILD_DIR/place
 set report [open $BUILD_DIR/place/spares.rpt w]
 foreach {region domain count} $SPARE_GROUPS {
-  if {![dict exists $registers "$region $domain"]} {
-    error "spares: no $domain registers in region $region"
+  # A region that holds none of the domain's registers takes the
+  # domain's registers nearest to it, so that each group still serves its
+  # domain on its side of the phase column
+  if {[dict exists $registers "$region $domain"]} {
+    set members [dict get $registers "$region $domain"]
+  } else {
+    lassign [dict get $region_spans $region] west east
+    set nearest {}
+    dict for {key found} $registers {
+      if {[lindex $key 1] ne $domain} {
+        continue
+      }
+      foreach member $found {
+        set x [lindex $member 0]
+        lappend nearest [list [expr {$x < $west ? $west - $x : ($x > $east ? $x - $east : 0)}] $member]
+      }
+    }
+    if {![llength $nearest]} {
+      error "spares: no $domain registers"
+    }
+    set members [lmap item [lrange [lsort -integer -index 0 $nearest] 0 [expr {$SPARE_NEAREST - 1}]] {lindex $item 1}]
+    puts "spares: no $domain registers in region $region, the nearest [llength $members] taken"
   }
-  set members [lsort -integer -index 1 [dict get $registers "$region $domain"]]
+  set members [lsort -integer -index 1 $members]
   for {set group 1} {$group <= $count} {incr group} {
     set slice [lrange $members [expr {[llength $members] * ($group - 1) / $count}] \
       [expr {[llength $members] * $group / $count - 1}]]
