@@ -17,18 +17,32 @@ module kcal_sram256 (
 
   logic port0_clk;
   logic port1_clk;
+  logic port0_was_selected;
+  logic port1_was_selected;
 
-  // clock each port only in the cycles that select it
+  // Give each port one edge after its last selected cycle as well. The
+  // macro registers its select on the rising edge and keeps the word line
+  // of its last access on while its clock stays low, so the extra edge
+  // registers the deselect before the clock stops.
+  always_ff @(posedge clk0) begin
+    port0_was_selected <= !csb0;
+  end
+
+  always_ff @(posedge clk1) begin
+    port1_was_selected <= !csb1;
+  end
+
+  // clock each port only in the cycles that select it, and the one after
   kcal_cg u_port0_cg (
     .clk         (clk0),
-    .enable      (!csb0),
+    .enable      (!csb0 || port0_was_selected),
     .test_enable (scan_en),
     .gclk        (port0_clk)
   );
 
   kcal_cg u_port1_cg (
     .clk         (clk1),
-    .enable      (!csb1),
+    .enable      (!csb1 || port1_was_selected),
     .test_enable (scan_en),
     .gclk        (port1_clk)
   );
