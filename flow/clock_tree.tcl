@@ -170,33 +170,36 @@ proc span_at {spans distance} {
 
 # Move a point out of the macros' keep-outs, to the nearest point that
 # lies outside all of them
-proc in_keepout {x y} {
+proc in_keepout {x y halo} {
   foreach macro $::macros {
     set box [$macro getBBox]
-    if {$x > [$box xMin] - $::halo && $x < [$box xMax] + $::halo
-        && $y > [$box yMin] - $::halo && $y < [$box yMax] + $::halo} {
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo
+        && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
       return $box
     }
   }
   return ""
 }
 
-proc outside_keepouts {x y} {
+proc outside_keepouts {x y {halo ""}} {
+  if {$halo eq ""} {
+    set halo $::halo
+  }
   set margin [ord::microns_to_dbu 2]
-  set box [in_keepout $x $y]
+  set box [in_keepout $x $y $halo]
   set best [list $x $y]
   set best_distance ""
   for {set pass 0} {$box ne "" && $pass < 4} {incr pass} {
     set choices [list \
-      [list [expr {[$box xMin] - $::halo - $margin}] $y] [list [expr {[$box xMax] + $::halo + $margin}] $y] \
-      [list $x [expr {[$box yMin] - $::halo - $margin}]] [list $x [expr {[$box yMax] + $::halo + $margin}]]]
+      [list [expr {[$box xMin] - $halo - $margin}] $y] [list [expr {[$box xMax] + $halo + $margin}] $y] \
+      [list $x [expr {[$box yMin] - $halo - $margin}]] [list $x [expr {[$box yMax] + $halo + $margin}]]]
     set box ""
     foreach choice $choices {
       set distance [expr {abs([lindex $choice 0] - $x) + abs([lindex $choice 1] - $y)}]
       if {$best_distance ne "" && $distance >= $best_distance} {
         continue
       }
-      set other [in_keepout {*}$choice]
+      set other [in_keepout {*}$choice $halo]
       if {$other eq ""} {
         set best $choice
         set best_distance $distance
@@ -246,7 +249,15 @@ proc place_gate {gate} {
         $iterm connect $out
       }
     }
-    lassign [outside_keepouts {*}[centre_of $leaf]] x y
+    # A gate of an SRAM port stands out of the macros' keep-outs, away from
+    # the mouth of the read gap where the port's bus leaves. Any other gate
+    # only leaves the macros themselves.
+    lassign [centre_of $leaf] x y
+    if {[[[[lindex $leaf 0 2] getInst] getMaster] isBlock]} {
+      lassign [outside_keepouts $x $y] x y
+    } else {
+      lassign [outside_keepouts $x $y 0] x y
+    }
     $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
     lappend points [list $x $y [list GATE $inst [llength $leaf]]]

@@ -119,7 +119,7 @@ set PLACE_DENSITY 0.50
 # 114 tracks once the ports were buffered
 set GLOBAL_PLACEMENT_ARGS {-random_seed 3}
 set PLACE_REPAIR_TIMING 1
-set CORE_DATAPATH_PATTERN {^u_core\.u_(resid|resid_fdiff|walk_fdiff|walker|divider)\.}
+set CORE_DATAPATH_PATTERN {^u_core\.u_resid\.}
 set FEED_PINS {^(din0|addr0|wmask0)\[}
 set FEED_BUFFER sky130_fd_sc_hd__buf_16
 set FEED_OFFSET 10
