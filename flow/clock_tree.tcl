@@ -232,6 +232,9 @@ proc place_gate {gate} {
   }
   set points {}
   set copy 0
+  if {![llength $sinks]} {
+    return $points
+  }
   foreach leaf [split_groups $sinks $::GATE_SINKS [ord::microns_to_dbu $::GATE_REACH]] {
     if {$copy == 0} {
       set inst $gate
@@ -249,15 +252,9 @@ proc place_gate {gate} {
         $iterm connect $out
       }
     }
-    # A gate of an SRAM port stands out of the macros' keep-outs, away from
-    # the mouth of the read gap where the port's bus leaves. Any other gate
-    # only leaves the macros themselves.
-    lassign [centre_of $leaf] x y
-    if {[[[[lindex $leaf 0 2] getInst] getMaster] isBlock]} {
-      lassign [outside_keepouts $x $y] x y
-    } else {
-      lassign [outside_keepouts $x $y 0] x y
-    }
+    # Stand each copy out of the macros' keep-outs, whose rows the gaps'
+    # buses need
+    lassign [outside_keepouts {*}[centre_of $leaf]] x y
     $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
     lappend points [list $x $y [list GATE $inst [llength $leaf]]]
@@ -304,7 +301,9 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
 
   # Gate copies form branches of their own, smaller than a leaf branch, so
   # that the branch's shorter delay makes up for the gate's longer one
-  lappend branches {*}[split_groups $gate_points $GATE_BRANCH_GATES [ord::microns_to_dbu $GATE_BRANCH_REACH]]
+  if {[llength $gate_points]} {
+    lappend branches {*}[split_groups $gate_points $GATE_BRANCH_GATES [ord::microns_to_dbu $GATE_BRANCH_REACH]]
+  }
 
   # Pick the trunk point of each branch: the spine for branches near the
   # south edge, the tooth of the nearest channel for branches in it, else a
