@@ -170,33 +170,36 @@ proc span_at {spans distance} {
 
 # Move a point out of the macros' keep-outs, to the nearest point that
 # lies outside all of them
-proc in_keepout {x y} {
+proc in_keepout {x y halo} {
   foreach macro $::macros {
     set box [$macro getBBox]
-    if {$x > [$box xMin] - $::halo && $x < [$box xMax] + $::halo
-        && $y > [$box yMin] - $::halo && $y < [$box yMax] + $::halo} {
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo
+        && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
       return $box
     }
   }
   return ""
 }
 
-proc outside_keepouts {x y} {
+proc outside_keepouts {x y {halo ""}} {
+  if {$halo eq ""} {
+    set halo $::halo
+  }
   set margin [ord::microns_to_dbu 2]
-  set box [in_keepout $x $y]
+  set box [in_keepout $x $y $halo]
   set best [list $x $y]
   set best_distance ""
   for {set pass 0} {$box ne "" && $pass < 4} {incr pass} {
     set choices [list \
-      [list [expr {[$box xMin] - $::halo - $margin}] $y] [list [expr {[$box xMax] + $::halo + $margin}] $y] \
-      [list $x [expr {[$box yMin] - $::halo - $margin}]] [list $x [expr {[$box yMax] + $::halo + $margin}]]]
+      [list [expr {[$box xMin] - $halo - $margin}] $y] [list [expr {[$box xMax] + $halo + $margin}] $y] \
+      [list $x [expr {[$box yMin] - $halo - $margin}]] [list $x [expr {[$box yMax] + $halo + $margin}]]]
     set box ""
     foreach choice $choices {
       set distance [expr {abs([lindex $choice 0] - $x) + abs([lindex $choice 1] - $y)}]
       if {$best_distance ne "" && $distance >= $best_distance} {
         continue
       }
-      set other [in_keepout {*}$choice]
+      set other [in_keepout {*}$choice $halo]
       if {$other eq ""} {
         set best $choice
         set best_distance $distance
@@ -229,6 +232,9 @@ proc place_gate {gate} {
   }
   set points {}
   set copy 0
+  if {![llength $sinks]} {
+    return $points
+  }
   foreach leaf [split_groups $sinks $::GATE_SINKS [ord::microns_to_dbu $::GATE_REACH]] {
     if {$copy == 0} {
       set inst $gate
@@ -246,6 +252,8 @@ proc place_gate {gate} {
         $iterm connect $out
       }
     }
+    # Stand each copy out of the macros' keep-outs, whose rows the gaps'
+    # buses need
     lassign [outside_keepouts {*}[centre_of $leaf]] x y
     $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
@@ -289,7 +297,13 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
   }
   set leaves [split_groups $sinks $LEAF_SINKS [ord::microns_to_dbu $LEAF_REACH]]
   set leaf_points [lmap leaf $leaves {concat [centre_of $leaf] [list $leaf]}]
-  set branches [split_groups [concat $leaf_points $gate_points] $BRANCH_LEAVES [ord::microns_to_dbu $BRANCH_REACH]]
+  set branches [split_groups $leaf_points $BRANCH_LEAVES [ord::microns_to_dbu $BRANCH_REACH]]
+
+  # Gate copies form branches of their own, smaller than a leaf branch, so
+  # that the branch's shorter delay makes up for the gate's longer one
+  if {[llength $gate_points]} {
+    lappend branches {*}[split_groups $gate_points $GATE_BRANCH_GATES [ord::microns_to_dbu $GATE_BRANCH_REACH]]
+  }
 
   # Pick the trunk point of each branch: the spine for branches near the
   # south edge, the tooth of the nearest channel for branches in it, else a
