@@ -64,7 +64,7 @@ crossing_run = CROSSING_DEF=$(1) CROSSING_SDC=$(2) CROSSING_SPEF=$(CHECK_SPEF) C
 	BUILD_DIR=$(BUILD) timeout $(CHECK_TIMEOUT) $(STA_RUN) scripts/crossing_bounds.tcl
 
 .PHONY: checks check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings \
-	check-spares checks-bad
+	check-spares check-spares-bad checks-bad
 
 checks: check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings check-spares
 
@@ -152,7 +152,7 @@ BAD_SPARES = python3 scripts/spare_table.py $(SPARE_CASES)/$(1).def --settings f
 	$(if $(2),--used $(SPARE_CASES)/$(2).txt)
 BAD_CROSSINGS = $(call crossing_run,$(CHECK_DEF),$(CHECK_BAD)/constraints/$(notdir $(CHECK_SDC)),$(CHECK_BAD)/crossings.rpt)
 
-checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
+checks-bad: $(CHECK_DEPS) $(CHECK_SDF) check-spares-bad
 	@mkdir -p $(CHECK_BAD)
 	@python3 scripts/bad_inputs.py chain $(CHECK_NETLIST) $(CHECK_BAD)/chain_break.v $(CHECK_LEFS) --chain 3
 	$(call expect_failure,scan,$(BAD_SCAN),^FAIL chain 3[ :])
@@ -171,8 +171,15 @@ checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
 	$(call expect_failure,reset,$(BAD_RESET),^FAIL map_ready)
 	@python3 scripts/bad_inputs.py bound constraints $(CHECK_BAD)/constraints --pattern u_result_chan.u_request_sync.stage1
 	$(call expect_failure,crossings,$(BAD_CROSSINGS),u_result_chan.u_request_sync.stage1.* has no bound)
+
+# The spare cases need no layout. In the delay-tied case the tie is reached
+# only through the hold delay cells ahead of the scan input.
+DELAY_TIED_FAULT := ^FAIL spare_b_core_1_sdfrtp_2 is not stitched: SCD is on spare_b_core_1_tie LO
+check-spares-bad:
+	@mkdir -p $(CHECK_BAD)
 	$(call expect_failure,spares,$(call BAD_SPARES,missing_group),^FAIL spare_b_core_2 missing)
 	$(call expect_failure,spares_unstitched,$(call BAD_SPARES,unstitched),^FAIL spare_east_core_1_sdfrtp_1 is not stitched)
+	$(call expect_failure,spares_delay_tied,$(call BAD_SPARES,delay_tied),$(DELAY_TIED_FAULT))
 	$(call expect_failure,spares_unlisted,$(call BAD_SPARES,eco_used,used_unlisted),^FAIL spare_a_ahb_1_inv_2 is used but not listed)
 	$(call expect_failure,spares_tied,$(call BAD_SPARES,eco_used,used_tied),^FAIL spare_a_ahb_1_or2_1 is listed as used but still tied)
 	$(call expect_failure,spares_flop_tied,$(call BAD_SPARES,eco_used,used_flop_tied),^FAIL spare_a_ahb_1_sdfrtp_2 is listed as used but still tied)

@@ -15,6 +15,8 @@ import spare_table  # noqa: E402
 GENERATOR = "tests/cases/spares/make_cases.py"
 MISSING_GROUP = "spare_b_core_2"
 UNSTITCHED_FLOP = "spare_east_core_1_sdfrtp_1"
+DELAY_TIED_FLOP = "spare_b_core_1_sdfrtp_2"
+HOLD_DELAY_CELL = "sky130_fd_sc_hd__dlygate4sd3_1"
 ECO_GROUP = "spare_a_ahb_1"
 ECO_DOMAIN_PREFIX = "u_ahb."
 
@@ -122,6 +124,32 @@ def main():
     names = spare_table.excerpt_names(editor.design, settings, keep)
     write_case(os.path.join(args.out, "unstitched.def"), editor.design, names, source,
                f"Spare cells and the cells that their rules reach, with {UNSTITCHED_FLOP} left out of its chain")
+
+    # Take a second spare flop out of its chain, with its scan input on the
+    # tie through two hold delay cells, as a hold repair of the scan path
+    # would pad it. The tie is found only through the delay cells.
+    editor = Editor(design)
+    components = dict(design["components"])
+    group = DELAY_TIED_FLOP.rsplit("_", 2)[0]
+    scan_net = editor.net_of(DELAY_TIED_FLOP, "SCD")
+    output_net = editor.net_of(DELAY_TIED_FLOP, "Q")
+    _, status, x, y, orient = components[DELAY_TIED_FLOP]
+    delays = [f"hold_{DELAY_TIED_FLOP}_{index}" for index in (1, 2)]
+    net = f"{group}_low"
+    for delay in delays:
+        components[delay] = (HOLD_DELAY_CELL, status, x, y, orient)
+        editor.move(delay, "A", net)
+        net = f"{delay}_out"
+        editor.move(delay, "X", net)
+    editor.move(DELAY_TIED_FLOP, "SCD", net)
+    for inst, pin in list(editor.nets[output_net]):
+        if (inst, pin) != (DELAY_TIED_FLOP, "Q"):
+            editor.move(inst, pin, scan_net)
+    editor.design["components"] = components
+    names = spare_table.excerpt_names(editor.design, settings, keep) | set(delays)
+    write_case(os.path.join(args.out, "delay_tied.def"), editor.design, names, source,
+               f"Spare cells and the cells that their rules reach, with {DELAY_TIED_FLOP} left out of its chain "
+               f"and its scan input on the tie through two hold delay cells")
 
     # Make a small ECO in one group: a buffer and an inverter pair ahead of
     # two logic pins, and a nand2 feeding a spare flop whose output takes
