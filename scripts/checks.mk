@@ -64,7 +64,7 @@ crossing_run = CROSSING_DEF=$(1) CROSSING_SDC=$(2) CROSSING_SPEF=$(CHECK_SPEF) C
 	BUILD_DIR=$(BUILD) timeout $(CHECK_TIMEOUT) $(STA_RUN) scripts/crossing_bounds.tcl
 
 .PHONY: checks check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings \
-	check-spares check-spares-bad checks-bad
+	check-spares check-spares-bad check-tie-nets check-tie-nets-bad checks-bad
 
 checks: check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings check-spares
 
@@ -184,3 +184,22 @@ check-spares-bad:
 	$(call expect_failure,spares_tied,$(call BAD_SPARES,eco_used,used_tied),^FAIL spare_a_ahb_1_or2_1 is listed as used but still tied)
 	$(call expect_failure,spares_flop_tied,$(call BAD_SPARES,eco_used,used_flop_tied),^FAIL spare_a_ahb_1_sdfrtp_2 is listed as used but still tied)
 	$(call expect_failure,spares_off_chain,$(call BAD_SPARES,eco_off_chain,used),^FAIL spare_a_ahb_1_sdfrtp_1 is not stitched)
+
+# Nets driven by tie cells on the routed layout, each held to TIE_NET_MAX um
+# of wire, and once on a case with a long and an unrouted tie net
+TIE_NET_MAX ?= 100
+TIE_NETS_DEF ?= $(BUILD)/final/$(TOP).def
+TIE_NET_CASE := tests/cases/tie_nets/long_tie.def
+tie_nets_run = TIE_NETS_DEF=$(1) TIE_NETS_REPORT=$(2) TIE_NET_MAX=$(TIE_NET_MAX) BUILD_DIR=$(BUILD) \
+	$(PNR_RUN) scripts/tie_nets.tcl
+PROJECT_CHECKS += check-tie-nets check-tie-nets-bad
+
+check-tie-nets: $(TIE_NETS_DEF) $(BUILD)/kit/views.sha
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/tie_nets.rpt
+	@$(call tie_nets_run,$(TIE_NETS_DEF),$(CHECK_DIR)/tie_nets.rpt) > $(CHECK_DIR)/tie_nets.log 2>&1; status=$$?; \
+	grep -E "^(tie_nets|FAIL)" $(CHECK_DIR)/tie_nets.log; head -6 $(CHECK_DIR)/tie_nets.rpt || status=1; exit $$status
+
+check-tie-nets-bad: $(BUILD)/kit/views.sha
+	@mkdir -p $(CHECK_BAD)
+	$(call expect_failure,tie_nets,$(call tie_nets_run,$(TIE_NET_CASE),$(CHECK_BAD)/tie_nets.rpt),^FAIL tie net far_low .*420.0 um)
