@@ -49,6 +49,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "place: $captures read-data registers moved to their SRAM pins"
 
+# Give every constant input a tie cell of its own beside it. One tie for a
+# whole net ran a constant over 1.4 mm to 35 loads. The spare groups come
+# later with their own ties, which this must not split.
+set ties_before [llength [get_cells -quiet -filter "ref_name == $TIE_CELL" *]]
+foreach port {LO HI} {
+  repair_tie_fanout -separation $TIE_SEPARATION -dont_touch_loads [get_lib_pins */$TIE_CELL/$port]
+}
+puts "place: [llength [get_cells -quiet -filter "ref_name == $TIE_CELL" *]] tie cells, $ties_before before"
+
 # Feed the write port of the last phase macro from the north end of channel
 # A, so that its bus runs east along the north edge. Left on the shared nets,
 # it crosses the phase column through the narrow gap between the port-0
@@ -61,6 +70,12 @@ set feeds {}
 set fed_pins {}
 foreach iterm [$feed_macro getITerms] {
   if {![regexp $FEED_PINS [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+
+  # Leave a tied pin on its own tie cell
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $TIE_CELL} {
     continue
   }
   set pin "[$feed_macro getName]/[[$iterm getMTerm] getName]"

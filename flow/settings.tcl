@@ -122,6 +122,10 @@ set PLACE_REPAIR_TIMING 1
 set FEED_PINS {^(din0|addr0|wmask0)\[}
 set FEED_BUFFER sky130_fd_sc_hd__buf_16
 set FEED_OFFSET 10
+# Each constant input gets a tie cell of its own. Placed a few microns off
+# the load, ties are no longer merged by later repairs.
+set TIE_CELL sky130_fd_sc_hd__conb_1
+set TIE_SEPARATION 4
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
