@@ -345,3 +345,53 @@ pass says so.
        1.2, Results.
      - :doc:`verification`, Revision 1.2, Results, and the function row of
        the README
+   * - CR-21
+     - Release 1.4: one ``conb_1`` drove the constant net ``_31246_`` to 35
+       loads (``SCE`` of both clock gates and constant registers of the
+       CORDIC and the Hilbert filter) over 1,398.9 um of routed wire, and
+       another fed the four ``wmask0`` pins of ``g_phase[3]`` through the
+       feed buffers over 1,220.7 um. Ten tie nets were over 100 um, and no
+       check measured them.
+     - moderate
+     - After global placement every constant input gets a tie cell of its
+       own 4 um from it, before the spare groups bring their own ties, and
+       the feed of ``g_phase[3]`` leaves tied pins on their ties. The
+       longest tie net is now 155.8 um. The eight ``wmask0`` ties of
+       ``g_phase[1]`` and ``g_phase[2]`` stay at 117 to 156 um, because the
+       port-0 gap between them has no rows and the ties stand at its west
+       mouth. They are listed in ``signoff/pending``.
+     - ``make check-tie-nets`` (100 um) in ``make signoff``, which fails on
+       those eight, and ``check-tie-nets-bad``; ``runs/findings-1``
+   * - CR-22
+     - Release 1.4: the latest ``clk_core`` pin,
+       ``u_core.u_divider.stage_remainder[101]`` at 3.369 ns against the
+       plan's 3.40 ns, stands in the rows north of ``g_phase[3]``, the
+       farthest corner from the clock roots. The divider talks only to the
+       walker in channel B and the map writer in the gap under
+       ``g_phase[3]``. Channel B is full, and the global placer puts its
+       overflow into those rows (48 divider registers there).
+     - minor
+     - None yet. Holding the divider's registers in a region beside
+       ``g_phase[3]`` kept every other cell out of the region, and global
+       routing then ended 130 tracks over at the crossing between the two
+       port-0 gaps. A density cap of 5% and 15% on the rows north of
+       ``g_phase[3]`` left 64 and 48 tracks over at the first global route,
+       and at 15% residual-pass registers still stood there. The divider is
+       the cell group that overflows channel B, not a placement fault, so
+       the fix needs room in channel B. ``clk_core`` now reaches the same
+       pin at 3.306 ns.
+     - ``make clock-report`` (latest pin of each domain in its log);
+       ``runs/findings-1``
+   * - CR-23
+     - Release 1.4: ``check-spares`` follows scan inputs, scan outputs and
+       clocks through hold delay cells (``dlygate``, ``dlymetal``,
+       ``clkdlybuf``), but no bad case reached a delay cell, so a check
+       that stopped at them passed every bad case.
+     - minor
+     - ``delay_tied.def`` puts the scan input of
+       ``spare_b_core_1_sdfrtp_2`` on its tie through two
+       ``dlygate4sd3_1``. The check names the tie only through the delay
+       cells. Without that walk it reports the delay cell as the source,
+       and the bad target fails because the case then fails on another
+       fault.
+     - ``make check-spares-bad`` (also run by ``make checks-bad``)

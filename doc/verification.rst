@@ -681,6 +681,30 @@ The bad inputs of ``check-spares`` are made from a layout by
    * - ``eco_off_chain.def`` with ``used.txt``
      - a used spare flop taken off its chain
      - ``spare_a_ahb_1_sdfrtp_1 is not stitched``
+   * - ``delay_tied.def``
+     - ``SCD`` of ``spare_b_core_1_sdfrtp_2`` on the tie through two hold
+       delay cells (``dlygate4sd3_1``), its ``Q`` unloaded
+     - ``spare_b_core_1_sdfrtp_2 is not stitched: SCD is on
+       spare_b_core_1_tie LO``
+
+The last case holds the check's walk through hold delay cells, which the
+other cases never reach. Without that walk the check stops at the second
+delay cell and reports it as the source, so the case fails on another
+fault and ``make check-spares-bad`` fails. The spare cases need no layout,
+and ``make check-spares-bad`` runs them alone (``make checks-bad`` runs
+it too).
+
+Tie nets
+--------
+
+``make check-tie-nets`` lists every net driven by a tie cell (a cell whose
+signal pins are all outputs) in the routed DEF of the final layout, with
+its loads and routed wire length, and fails on a net longer than
+``TIE_NET_MAX`` (100 um) or one that has loads and no wire. Its report is
+``build/checks/tie_nets.rpt``, longest first. ``make check-tie-nets-bad``
+runs it on ``tests/cases/tie_nets/long_tie.def``, which has one tie net
+of 9 um, one of 420 um and one left unrouted, and passes only when the
+check fails on the 420 um net. Both run in ``make signoff``.
 
 The gate-level ``overrun`` run first failed on the netlist where the
 simulator's run of the RTL passed: the search for the interrupt's rising

@@ -253,3 +253,12 @@ estimates.
      - 0
      - 0 router, 0 KLayout
      - 531,397 (49,728 cells)
+   * - :doc:`findings-1`
+     - ``bd96610``
+     - routed (``make layout``), tie cells at their loads; placement trials for the divider, none kept
+     - +0.852 (flow's timing, all modes)
+     - 0
+     - +0.088 (flow's timing, all modes and corners)
+     - 0; 48 to 130 in the divider trials
+     - 0 router, sign-off not run
+     - 531,211 (49,531 cells)

@@ -106,6 +106,7 @@ estimates (see the integration notes).
 | `make record` | writes the figures of the last `make signoff` into `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of each domain in each mode, on the final layout's extraction |
 | `make long-nets` | the ten longest signal nets of the final layout with driver, receivers, load and far-end slew |
+| `make check-tie-nets` | every net driven by a tie cell in the final layout with its routed length, failing above 100 um |
 | `make clock-estimate` | the clock tree stage's estimate against the routed extraction, branch by branch |
 | `make handoff` | the hand-off views, GDS, LEF, Liberty per mode and corner, SPEF per corner, netlists, SDC per mode, and their read-back |
 
