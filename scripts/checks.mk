@@ -64,7 +64,7 @@ crossing_run = CROSSING_DEF=$(1) CROSSING_SDC=$(2) CROSSING_SPEF=$(CHECK_SPEF) C
 	BUILD_DIR=$(BUILD) timeout $(CHECK_TIMEOUT) $(STA_RUN) scripts/crossing_bounds.tcl
 
 .PHONY: checks check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings \
-	check-spares checks-bad power-report power-report-bad
+	check-spares check-spares-bad check-tie-nets check-tie-nets-bad checks-bad power-report power-report-bad
 
 checks: check-scan check-occ check-occ-delays check-test-mode check-overrun check-reset check-crossings check-spares
 
@@ -152,7 +152,7 @@ BAD_SPARES = python3 scripts/spare_table.py $(SPARE_CASES)/$(1).def --settings f
 	$(if $(2),--used $(SPARE_CASES)/$(2).txt)
 BAD_CROSSINGS = $(call crossing_run,$(CHECK_DEF),$(CHECK_BAD)/constraints/$(notdir $(CHECK_SDC)),$(CHECK_BAD)/crossings.rpt)
 
-checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
+checks-bad: $(CHECK_DEPS) $(CHECK_SDF) check-spares-bad
 	@mkdir -p $(CHECK_BAD)
 	@python3 scripts/bad_inputs.py chain $(CHECK_NETLIST) $(CHECK_BAD)/chain_break.v $(CHECK_LEFS) --chain 3
 	$(call expect_failure,scan,$(BAD_SCAN),^FAIL chain 3[ :])
@@ -171,8 +171,15 @@ checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
 	$(call expect_failure,reset,$(BAD_RESET),^FAIL map_ready)
 	@python3 scripts/bad_inputs.py bound constraints $(CHECK_BAD)/constraints --pattern u_result_chan.u_request_sync.stage1
 	$(call expect_failure,crossings,$(BAD_CROSSINGS),u_result_chan.u_request_sync.stage1.* has no bound)
+
+# The spare cases need no layout. In the delay-tied case the tie is reached
+# only through the hold delay cells ahead of the scan input.
+DELAY_TIED_FAULT := ^FAIL spare_b_core_1_sdfrtp_2 is not stitched: SCD is on spare_b_core_1_tie LO
+check-spares-bad:
+	@mkdir -p $(CHECK_BAD)
 	$(call expect_failure,spares,$(call BAD_SPARES,missing_group),^FAIL spare_b_core_2 missing)
 	$(call expect_failure,spares_unstitched,$(call BAD_SPARES,unstitched),^FAIL spare_east_core_1_sdfrtp_1 is not stitched)
+	$(call expect_failure,spares_delay_tied,$(call BAD_SPARES,delay_tied),$(DELAY_TIED_FAULT))
 	$(call expect_failure,spares_unlisted,$(call BAD_SPARES,eco_used,used_unlisted),^FAIL spare_a_ahb_1_inv_2 is used but not listed)
 	$(call expect_failure,spares_tied,$(call BAD_SPARES,eco_used,used_tied),^FAIL spare_a_ahb_1_or2_1 is listed as used but still tied)
 	$(call expect_failure,spares_flop_tied,$(call BAD_SPARES,eco_used,used_flop_tied),^FAIL spare_a_ahb_1_sdfrtp_2 is listed as used but still tied)
@@ -197,3 +204,21 @@ power-report-bad:
 	@mkdir -p $(CHECK_BAD)
 	@python3 tests/cases/power/make_case.py $(CHECK_BAD)/power_case
 	$(call expect_failure,power,$(BAD_POWER),^FAIL _00004_ .*cannot be placed in a row)
+# Nets driven by tie cells on the routed layout, each held to TIE_NET_MAX um
+# of wire, and once on a case with a long and an unrouted tie net
+TIE_NET_MAX ?= 100
+TIE_NETS_DEF ?= $(BUILD)/final/$(TOP).def
+TIE_NET_CASE := tests/cases/tie_nets/long_tie.def
+tie_nets_run = TIE_NETS_DEF=$(1) TIE_NETS_REPORT=$(2) TIE_NET_MAX=$(TIE_NET_MAX) BUILD_DIR=$(BUILD) \
+	$(PNR_RUN) scripts/tie_nets.tcl
+PROJECT_CHECKS += check-tie-nets check-tie-nets-bad
+
+check-tie-nets: $(TIE_NETS_DEF) $(BUILD)/kit/views.sha
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/tie_nets.rpt
+	@$(call tie_nets_run,$(TIE_NETS_DEF),$(CHECK_DIR)/tie_nets.rpt) > $(CHECK_DIR)/tie_nets.log 2>&1; status=$$?; \
+	grep -E "^(tie_nets|FAIL)" $(CHECK_DIR)/tie_nets.log; head -6 $(CHECK_DIR)/tie_nets.rpt || status=1; exit $$status
+
+check-tie-nets-bad: $(BUILD)/kit/views.sha
+	@mkdir -p $(CHECK_BAD)
+	$(call expect_failure,tie_nets,$(call tie_nets_run,$(TIE_NET_CASE),$(CHECK_BAD)/tie_nets.rpt),^FAIL tie net far_low .*420.0 um)
