@@ -8,6 +8,7 @@ import shutil
 import sys
 
 import gate_netlist
+import occ_capture
 import scan_shift
 
 
@@ -48,6 +49,22 @@ def force_gate(args):
     text = rewire(open(args.netlist).read(), cell, "GATE", "1'b1")
     open(args.output, "w").write(text)
     print(f"bad input: enable of {cell} tied high")
+
+
+def open_bank(args):
+    # Put the test enable of the gate that the capture check picks on one
+    # root onto test_mode, which stays high in capture
+    netlist = gate_netlist.Netlist(args.netlist)
+    outputs = gate_netlist.read_lef_pins(args.lef)
+    netlist.index(outputs)
+    bank = occ_capture.gated_flop(netlist, outputs, f"{args.controller}.u_root_mux.u_cell")
+    if bank is None:
+        raise SystemExit(f"no functional clock gate on the root of {args.controller}")
+    if netlist.ports.get("test_mode") != "input":
+        raise SystemExit("no test_mode input in the netlist")
+    text = rewire(open(args.netlist).read(), bank["copy"], "SCE", "test_mode")
+    open(args.output, "w").write(text)
+    print(f"bad input: test enable of {bank['copy']} on test_mode in place of scan_en")
 
 
 def clear_wins(args):
@@ -167,6 +184,13 @@ def main():
     gate.add_argument("output")
     gate.add_argument("--controller", default="u_occ_core")
     gate.set_defaults(make=force_gate)
+
+    bank = kinds.add_parser("bank", help="a netlist whose gated bank stays open in capture")
+    bank.add_argument("netlist")
+    bank.add_argument("output")
+    bank.add_argument("--lef", action="append", required=True)
+    bank.add_argument("--controller", default="u_occ_core")
+    bank.set_defaults(make=open_bank)
 
     w1c = kinds.add_parser("w1c", help="a netlist whose W1C bit loses a set to a clear in the same cycle")
     w1c.add_argument("netlist")

@@ -143,6 +143,9 @@ BAD_SCAN = python3 scripts/scan_shift.py $(CHECK_BAD)/chain_break.v --chains $(C
 BAD_OCC = python3 scripts/occ_capture.py $(CHECK_BAD)/gate_forced.v $(CHECK_GATE_ARGS) --build $(CHECK_BAD)/occ
 BAD_OCC_TIMED = python3 scripts/occ_capture.py $(CHECK_BAD)/gate_forced.v $(CHECK_GATE_ARGS) $(CHECK_TIMED_ARGS) \
 	--sdf $(CHECK_DIR)/sdf/$(TOP)_$(1).sdf --build $(CHECK_BAD)/occ_$(1)
+BAD_BANK = python3 scripts/occ_capture.py $(CHECK_BAD)/bank_open.v $(CHECK_GATE_ARGS) --build $(CHECK_BAD)/bank
+BAD_BANK_TIMED = python3 scripts/occ_capture.py $(CHECK_BAD)/bank_open.v $(CHECK_GATE_ARGS) $(CHECK_TIMED_ARGS) \
+	--sdf $(CHECK_DIR)/sdf/$(TOP)_$(1).sdf --build $(CHECK_BAD)/bank_$(1)
 BAD_TEST_MODE = python3 scripts/occ_test_mode.py $(CHECK_NETLIST) $(TEST_MODE_ARGS) --break-rule $(2) \
 	--sdf $(CHECK_DIR)/sdf/$(TOP)_$(1).sdf --build $(CHECK_BAD)/test_mode_$(2)_$(1)
 BAD_OVERRUN = python3 scripts/overrun_gate.py $(CHECK_BAD)/w1c_clear_wins.v $(OVERRUN_ARGS) --build $(CHECK_BAD)/overrun
@@ -160,6 +163,10 @@ checks-bad: $(CHECK_DEPS) $(CHECK_SDF)
 	$(call expect_failure,occ,$(BAD_OCC),^FAIL clk_core root)
 	$(call expect_failure,occ_ss,$(call BAD_OCC_TIMED,ss),^FAIL clk_core root)
 	$(call expect_failure,occ_ff,$(call BAD_OCC_TIMED,ff),^FAIL clk_core root)
+	@python3 scripts/bad_inputs.py bank $(CHECK_NETLIST) $(CHECK_BAD)/bank_open.v $(CHECK_LEFS) --controller u_occ_core
+	$(call expect_failure,occ_bank,$(BAD_BANK),^FAIL clk_core gated flop with the enable at 0)
+	$(call expect_failure,occ_bank_ss,$(call BAD_BANK_TIMED,ss),^FAIL clk_core gated flop with the enable at 0)
+	$(call expect_failure,occ_bank_ff,$(call BAD_BANK_TIMED,ff),^FAIL clk_core gated flop with the enable at 0)
 	$(call expect_failure,test_mode_clocks_ss,$(call BAD_TEST_MODE,ss,clocks),^FAIL timing check .* at clock gate u_occ_)
 	$(call expect_failure,test_mode_clocks_ff,$(call BAD_TEST_MODE,ff,clocks),^FAIL timing check .* at clock gate u_occ_)
 	$(call expect_failure,test_mode_gap_ss,$(call BAD_TEST_MODE,ss,gap),^FAIL timing check .* at clock gate u_occ_)

@@ -1,4 +1,4 @@
-// Root clock pulse monitor
+// Capture pulse monitor
 
 `timescale 1ns/1ps
 
@@ -10,7 +10,8 @@ module kcal_occ_monitor #(
 ) (
   input logic root,
   input logic scan_en,
-  input logic active
+  input logic active,
+  input int   expected
 );
 
   realtime rise_time = 0.0;
@@ -85,7 +86,7 @@ module kcal_occ_monitor #(
   always @(posedge scan_en) begin
     if (active) begin
       captures++;
-      if (capture_pulses != 2) begin
+      if (capture_pulses != expected) begin
         fault($sformatf("%0d pulses in capture %0d", capture_pulses, captures));
       end
     end

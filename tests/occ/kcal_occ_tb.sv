@@ -103,9 +103,10 @@ module kcal_occ_tb;
     .HALF_PERIOD (SMP_PERIOD / 2),
     .TOLERANCE   (`OCC_TOLERANCE)
   ) u_smp_monitor (
-    .root    (smp_root),
-    .scan_en (scan_en),
-    .active  (active)
+    .root     (smp_root),
+    .scan_en  (scan_en),
+    .active   (active),
+    .expected (2)
   );
 
   kcal_occ_monitor #(
@@ -113,10 +114,56 @@ module kcal_occ_tb;
     .HALF_PERIOD (CORE_PERIOD / 2),
     .TOLERANCE   (`OCC_TOLERANCE)
   ) u_core_monitor (
-    .root    (core_root),
-    .scan_en (scan_en),
-    .active  (active)
+    .root     (core_root),
+    .scan_en  (scan_en),
+    .active   (active),
+    .expected (2)
   );
+
+  // watch one flop behind a functional clock gate in each fast domain
+  int   gate_enable = -1;
+  int   gated_pulses;
+  logic smp_gated_clock;
+  logic core_gated_clock;
+  assign smp_gated_clock = `OCC_SMP_GATED_CLOCK;
+  assign core_gated_clock = `OCC_CORE_GATED_CLOCK;
+  assign gated_pulses = (gate_enable == 1) ? 2 : 0;
+
+  kcal_occ_monitor #(
+    .NAME        ("clk_smp gated flop"),
+    .HALF_PERIOD (SMP_PERIOD / 2),
+    .TOLERANCE   (`OCC_TOLERANCE)
+  ) u_smp_gated_monitor (
+    .root     (smp_gated_clock),
+    .scan_en  (scan_en),
+    .active   (active),
+    .expected (gated_pulses)
+  );
+
+  kcal_occ_monitor #(
+    .NAME        ("clk_core gated flop"),
+    .HALF_PERIOD (CORE_PERIOD / 2),
+    .TOLERANCE   (`OCC_TOLERANCE)
+  ) u_core_gated_monitor (
+    .root     (core_gated_clock),
+    .scan_en  (scan_en),
+    .active   (active),
+    .expected (gated_pulses)
+  );
+
+  // The functional enables of both gates are forced for the whole run, in
+  // shift as well, because loading them through scan would need the values
+  // of their logic cones
+  initial begin
+    void'($value$plusargs("gate_enable=%d", gate_enable));
+    if (gate_enable == 1) begin
+      force `OCC_SMP_GATE_ENABLE = 1'b1;
+      force `OCC_CORE_GATE_ENABLE = 1'b1;
+    end else if (gate_enable == 0) begin
+      force `OCC_SMP_GATE_ENABLE = 1'b0;
+      force `OCC_CORE_GATE_ENABLE = 1'b0;
+    end
+  end
 
   // levels of the functional clocks seen at the scan_en edges
   int   level_count [2][2][2];
@@ -193,7 +240,21 @@ module kcal_occ_tb;
     $display("%s %s: %0d captures, %0d pulses, widths %0.3f to %0.3f ns, %0d shift pulses",
              u_core_monitor.errors ? "FAIL" : "PASS", "clk_core root", u_core_monitor.captures,
              u_core_monitor.pulses_total, u_core_monitor.narrowest, u_core_monitor.widest, u_core_monitor.shift_pulses);
-    failures = errors + u_smp_monitor.errors + u_core_monitor.errors;
+    // report the flop behind each gate
+    if (gate_enable != 0 && gate_enable != 1) begin
+      errors++;
+      $display("FAIL no gate enable given (+gate_enable=0 or 1)");
+    end
+    $display("%s %s: %0d captures, %0d pulses, widths %0.3f to %0.3f ns, %0d shift pulses, enable %0d",
+             u_smp_gated_monitor.errors ? "FAIL" : "PASS", "clk_smp gated flop", u_smp_gated_monitor.captures,
+             u_smp_gated_monitor.pulses_total, u_smp_gated_monitor.pulses_total ? u_smp_gated_monitor.narrowest : 0.0,
+             u_smp_gated_monitor.widest, u_smp_gated_monitor.shift_pulses, gate_enable);
+    $display("%s %s: %0d captures, %0d pulses, widths %0.3f to %0.3f ns, %0d shift pulses, enable %0d",
+             u_core_gated_monitor.errors ? "FAIL" : "PASS", "clk_core gated flop", u_core_gated_monitor.captures,
+             u_core_gated_monitor.pulses_total, u_core_gated_monitor.pulses_total ? u_core_gated_monitor.narrowest : 0.0,
+             u_core_gated_monitor.widest, u_core_gated_monitor.shift_pulses, gate_enable);
+    failures = errors + u_smp_monitor.errors + u_core_monitor.errors + u_smp_gated_monitor.errors
+               + u_core_gated_monitor.errors;
     $display("capture done: %0d faults at %0t", failures, $time);
     $finish;
   end
