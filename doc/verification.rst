@@ -691,6 +691,95 @@ search now starts at the oldest edge held. Other callers of ``irq_at`` ask
 only for recent edges, but the function still returns an unknown for an
 old one, so a new caller must keep to the trace's depth.
 
+Gated banks in capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 places functional clock gates (``kcal_cg``, a
+``sky130_fd_sc_hd__sdlclkp`` cell) ahead of idle register banks and SRAM
+ports. Each gate has ``scan_en`` on its test enable ``SCE``, so every flop
+is clocked in ``shift``. In ``capture`` the gates follow their functional
+enables on ``GATE``, and the two at-speed pulses reach a bank only while
+its enable is asserted.
+
+``check-occ`` and ``check-occ-delays`` therefore also count the pulses at
+one clock pin behind a functional gate on each fast root. The script takes
+every ``sdlclkp`` cell whose ``CLK`` traces back through buffers and
+inverters to a controller's root mux, which leaves out the controllers'
+own gates. A gate and the copies that the layout makes of it
+(``<gate>_partN``) count as one gate, and the gate with the most flop and
+SRAM clock pins behind it is checked. Its ``GCLK`` is followed through
+buffers, inverters and delay cells, and the non-inverted clock pin at the
+end of the longest chain is watched. The output tells you which gate, copy
+and pin were taken and which cells lie between them. A netlist with no
+functional gate on a fast root, such as one of release 1.4, fails the
+check.
+
+The enable is not loaded through scan, because that would need values for
+its whole logic cone. The testbench forces the net on the ``GATE`` pin of
+the chosen copy for a whole run instead, and the script says so and names
+the net. Note that the force also reaches any other load of that net. Two
+runs are made, and the roots are held to their usual rules in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - the watched clock pin must see
+   * - enable forced to 1
+     - the root's two pulses in every capture, each within the roots'
+       tolerance of the half period (5 ps without delays, 0.5 ns with
+       them), within 5 ps of each other, and no runt
+   * - enable forced to 0
+     - no pulse in any capture
+   * - both
+     - every shift pulse that the root gives, which shows that the probe
+       sits on a live clock pin
+
+In ``make checks-bad``, ``scripts/bad_inputs.py bank`` moves ``SCE`` of the
+chosen ``clk_core`` gate copy from ``scan_en`` to ``test_mode``, which stays
+at 1 in ``capture``. The run with the enable at 0 must fail on that copy,
+without delays and with the ss and ff delays.
+
+The figures below are from a routed layout of the clock tree with the gates
+in place (40 gate cells, 13 of them the result channel's gate and its
+copies), copied to ``build/gates/final``. The checked gates are
+``u_result_chan.u_request_cg.u_cell`` on ``clk_smp`` (329 clock pins, pin
+``CLK`` of ``u_result_chan.request_data[0]`` behind copy ``_part11`` and
+one ``clkbuf_8``) and ``u_core_event_chan.u_request_cg.u_cell`` on
+``clk_core`` (5 clock pins, ``u_core_event_chan.request_data[0]`` straight
+from ``GCLK``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - roots, ``clk_smp`` and ``clk_core``
+     - flops, enable at 1
+     - flops, enable at 0
+   * - no delays
+     - 5.556 and 6.250 ns
+     - 96 pulses in 48 captures, 5.556 and 6.250 ns
+     - no pulse, 145 shift pulses each
+   * - ss delays
+     - 5.843 and 6.537 ns
+     - 96 pulses, 5.619 and 6.517 ns
+     - no pulse, 145 shift pulses each
+   * - ff delays
+     - 5.636 and 6.331 ns
+     - 96 pulses, 5.585 and 6.350 ns
+     - no pulse, 145 shift pulses each
+   * - bad input, no delays, ss and ff
+     - as above
+     - as above
+     - ``clk_core``: 96 pulses in 48 captures, a fail
+
+Every pulse width within one run was equal to 1 ps. The timed runs matched
+all 48,572 cells of the SDF, applied every path and timing check, left no
+interconnect unresolved, and saw one violation at a ``scan_en``
+synchronizer input and none elsewhere in the controllers. On the same
+layout ``make checks-bad`` saw each of its 21 bad inputs fail, the three
+above included, in 163 s with four threads.
+
 Revision 1.1
 ------------
 
