@@ -395,3 +395,66 @@ pass says so.
        and the bad target fails because the case then fails on another
        fault.
      - ``make check-spares-bad`` (also run by ``make checks-bad``)
+   * - GR-1
+     - Release 1.5, Power: on the plan's own figures the aims are out of
+       reach. The best case is 153.65 − 47.86 = 105.79 mW. The evaluator
+       gates stay open through the whole residual pass and walk, which
+       takes 2.26 mW off that row, and about 1,270 gate copies of at most
+       6 sinks cost 41.2 fJ a cycle each (4.46 mW), which the plan did not
+       deduct. That gives at least 112.5 mW against 110 mW, and 55.95 mW of
+       logic against the 55.82 mW aim.
+     - serious
+     - Open. The gate copies are now clusters of at most 10 sinks, about
+       780 copies (about 2.7 mW by the same pricing). The expected figures
+       were not measured, because no gated layout has routed yet
+       (``runs/gating-1``). The Power section states the expected miss.
+     - ``make power-report`` on a sign-off run of a routed gated layout
+       (not yet run)
+   * - GR-2
+     - Release 1.5, Power: the front-end pipeline is not stopped outside
+       the window. With ``WINDOW_START`` 388, sample 1,500 of a sweep still
+       clocks the Hilbert difference, product and output stages (446 flops)
+       and the nine CORDIC stages (689 flops), and the unwrap stage drops
+       it. That is 776 of 1,800 samples a sweep, about 2.5 mW of clock.
+     - moderate
+     - Open. Clock the datapath stages on the valid gate and an
+       in-window bit taken from the centre sample's index tag, and keep
+       the tags on the valid gate.
+     - the bench at ``WINDOW_START`` 15, 388 and 761, and a count of
+       CORDIC edges outside the window (not yet written)
+   * - GR-3
+     - Release 1.5, clock tree: branches mixed gate copies (0.41 ns with 6
+       sinks) and plain leaves (0.12 ns with 1 or 2), a spread of 0.29 ns
+       inside one branch. Padding acts on whole branches, so the domain
+       skew could reach 0.56 ns against 0.50 ns.
+     - moderate
+     - Gate copies form branches of their own, of at most 4 copies within
+       200 um, and plain leaves keep theirs (``flow/clock_tree.tcl``).
+     - ``make clock-report`` on a routed gated layout (not yet run); the
+       tree report lists leaves and gates of each branch
+   * - GR-4
+     - Release 1.5, clock tree: the plan gave no insertion budget with a
+       gate copy in the path. Release 1.4's latest ``clk_core`` path, now
+       behind the divider's gate, reads 3.46 ns with a 6-sink copy, over
+       the 3.40 ns budget, and over the 3.5 ns limit once a copy is
+       0.14 ns slower than a leaf.
+     - moderate
+     - Open. Gate branches are smaller than leaf branches, which gave a
+       placement estimate of 3.31 to 3.41 ns for the latest pin in the
+       trials, but no gated layout has routed, so no routed figure exists.
+     - ``cts: latest`` in the clock tree stage's log and ``make
+       clock-report`` (routed figure not yet available)
+   * - GR-5
+     - Release 1.5, SRAM ports: the macro registers its select on the
+       rising edge and keeps the word line of its last access on while its
+       clock is low. With only selected edges passed, ``g_phase[0]``
+       port 1 held the row of addresses 508 to 511 on for two sweeps, while
+       port 0 wrote that row. The plan also left out what the gates do in
+       ``shift`` and ``capture``.
+     - minor
+     - Each port gate passes one more edge after its last selected cycle
+       (``port0_was_selected``, ``port1_was_selected`` in the SRAM
+       wrappers), which registers the deselect. The Clock gates subsection
+       describes the macros in the test modes.
+     - the bench of record (12 of 12) and the four-state reset check; the
+       word-line state itself is not simulated

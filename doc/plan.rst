@@ -590,19 +590,21 @@ the root mux:
   ``ss_100C_1v60``.
 
   A clock gate takes the place of leaf drivers. Its sinks are split into
-  clusters of at most 6 sinks within 60 um, and each cluster gets a copy of
-  the gate (``sdlclkp_4``, with the same enable and test enable) at its
+  clusters of at most 10 sinks within 90 um, and each cluster gets a copy
+  of the gate (``sdlclkp_4``, with the same enable and test enable) at its
   centre, moved out of any macro keep-out, which drives the cluster
   directly. A gate copy is slower than a leaf buffer with the same load
-  (0.34 ns with one or two sinks, 0.41 ns with six, against 0.12 to
-  0.30 ns for a leaf of 14), so its clusters are smaller. A gate with
-  more sinks than one cluster is therefore a set of copies, which share the
-  enable net.
+  (0.34 ns with one or two sinks, 0.41 ns with six, 0.55 ns with 14,
+  against 0.12 to 0.30 ns for a leaf of 14), so its clusters are smaller.
+  A gate with more sinks than one cluster is therefore a set of copies,
+  which share the enable net.
 * Branches. Leaves are split the same way into branches of at most 8 leaves
   within 350 um. Each branch has one ``clkbuf_16`` that stands on the trunk
   at the point nearest its leaves, so a trunk span carries 7.5 fF for each
   branch and never the branch's own wire, and a branch drives 0.10 to
-  0.15 pF. Gate copies join branches as leaves do. A gate needs its clock
+  0.15 pF. Gate copies form branches of their own, of at most 4 copies
+  within 200 um, whose shorter delay makes up for part of the gate's
+  longer one, and no branch mixes copies with leaves. A gate needs its clock
   in its true sense, so a branch that feeds gates from an inverted trunk
   span has a ``clkinv_2`` ahead of its ``clkbuf_16``, which keeps the
   span's load at that of a buffer's input. A ``clkinv_16`` as the branch
@@ -797,13 +799,25 @@ fill from the reset values of the stages ahead of them, so their gates
 also stay open for 15 ``clk_smp`` cycles after reset (``filling``, a
 counter in ``kcal_smp``).
 
-A port that is not selected gets no edge, so its ``dout`` keeps the last
-word read, where the simulation model of release 1.4 made it unknown. The
+A port gets an edge in each cycle that selects it and in the cycle after
+its last selected one. The macro registers its select on the rising edge
+and keeps the word line of its last access on while its clock stays low,
+so that extra edge registers the deselect before the clock stops
+(``port0_was_selected`` and ``port1_was_selected`` in the SRAM wrappers).
+Between bursts the port gets no edge, so its ``dout`` keeps the last word
+read, where the simulation model of release 1.4 made it unknown. The
 ``dout`` capture registers are clocked only in the cycle after a read of
 their port (``read_taken``) and hold that word where release 1.4 took the
 unknown value, as do the residual and its magnitude, which follow the
 capture in every cycle. Each is used only with its valid flag, so no result
 depends on ``dout`` of an unselected cycle.
+
+In ``shift`` every gate is open, so every flop and every macro port takes
+each ``tck`` edge, and the macros are written at the addresses that the
+shifting flops give, as in release 1.4. In ``capture`` the gates follow
+their enables, which the scan load sets, so a port or bank takes the two
+capture pulses only if its enable was loaded as 1. The macros are not on
+the chains.
 
 .. list-table:: Clock gates
    :header-rows: 1
