@@ -3,8 +3,6 @@
 module kcal_cordic (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic               filling,
 
   input  logic               in_valid,
   input  logic signed [15:0] in_i,
@@ -41,22 +39,11 @@ module kcal_cordic (
   logic signed [19:0] i_scaled;
   logic signed [19:0] q_scaled;
 
-  logic               stage_clk;
-
-  // Clock the stages while a sample moves through them, and in the fill
-  // after reset. A stage changes only in the cycle after the one ahead of it.
-  kcal_cg u_stage_cg (
-    .clk         (clk),
-    .enable      (in_valid || (|valid[STAGES-2:0]) || filling),
-    .test_enable (scan_en),
-    .gclk        (stage_clk)
-  );
-
   // rotate by half a cycle when I is negative
   assign i_scaled = 20'(in_i) <<< 2;
   assign q_scaled = 20'(in_q) <<< 2;
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge clk) begin
     if (in_i < 0) begin
       x[0] <= -i_scaled;
       y[0] <= -q_scaled;
@@ -97,7 +84,7 @@ module kcal_cordic (
       end
     end
 
-    always_ff @(posedge stage_clk) begin
+    always_ff @(posedge clk) begin
       x[s] <= x_next;
       y[s] <= y_next;
       z[s] <= z_next;
@@ -107,24 +94,19 @@ module kcal_cordic (
   // carry the tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= {valid[STAGES-2:0], in_valid};
-    end
-  end
-
-  always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
       for (int s = 0; s < STAGES; s++) begin
+        valid[s]  <= 1'b0;
         marker[s] <= 1'b0;
         index[s]  <= 11'd2047;
         sweep[s]  <= 8'hFF;
       end
     end else begin
+      valid[0]  <= in_valid;
       marker[0] <= in_marker;
       index[0]  <= in_index;
       sweep[0]  <= in_sweep;
       for (int s = 1; s < STAGES; s++) begin
+        valid[s]  <= valid[s - 1];
         marker[s] <= marker[s - 1];
         index[s]  <= index[s - 1];
         sweep[s]  <= sweep[s - 1];

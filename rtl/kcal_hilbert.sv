@@ -3,8 +3,6 @@
 module kcal_hilbert (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic               filling,
 
   input  logic               in_valid,
   input  logic signed [12:0] in_y,
@@ -52,39 +50,8 @@ module kcal_hilbert (
   logic signed [29:0] sum;
   logic signed [20:0] sum_shifted;
 
-  logic               line_clk;
-  logic               pipeline_clk;
-
-  // clock the delay line on valid samples
-  kcal_cg u_line_cg (
-    .clk         (clk),
-    .enable      (in_valid || !rst_n),
-    .test_enable (scan_en),
-    .gclk        (line_clk)
-  );
-
-  // Clock the later stages while a sample moves through them. Each stage
-  // changes only in the cycle after the one ahead of it, and in the fill
-  // after reset.
-  kcal_cg u_pipeline_cg (
-    .clk         (clk),
-    .enable      (shifted || difference_valid || product_valid || filling),
-    .test_enable (scan_en),
-    .gclk        (pipeline_clk)
-  );
-
-  // mark the cycle after a shift
+  // shift the delay line on each valid sample
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shifted <= 1'b0;
-    end else begin
-      shifted <= in_valid;
-    end
-  end
-
-  // Shift the delay line. Its gate passes only the edges of valid samples,
-  // so the bank needs no hold path.
-  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < TAPS; n++) begin
         line[n] <= '0;
@@ -94,24 +61,28 @@ module kcal_hilbert (
         line_index[n]  <= 11'd2047;
         line_sweep[n]  <= 8'hFF;
       end
+      shifted <= 1'b0;
     end else begin
-      line[0]        <= in_y;
-      line_marker[0] <= in_marker;
-      line_index[0]  <= in_index;
-      line_sweep[0]  <= in_sweep;
-      for (int n = 1; n < TAPS; n++) begin
-        line[n] <= line[n - 1];
-      end
-      for (int n = 1; n <= CENTRE; n++) begin
-        line_marker[n] <= line_marker[n - 1];
-        line_index[n]  <= line_index[n - 1];
-        line_sweep[n]  <= line_sweep[n - 1];
+      shifted <= in_valid;
+      if (in_valid) begin
+        line[0]        <= in_y;
+        line_marker[0] <= in_marker;
+        line_index[0]  <= in_index;
+        line_sweep[0]  <= in_sweep;
+        for (int n = 1; n < TAPS; n++) begin
+          line[n] <= line[n - 1];
+        end
+        for (int n = 1; n <= CENTRE; n++) begin
+          line_marker[n] <= line_marker[n - 1];
+          line_index[n]  <= line_index[n - 1];
+          line_sweep[n]  <= line_sweep[n - 1];
+        end
       end
     end
   end
 
   // form the antisymmetric differences around the centre
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
       pair_difference[p] <= 14'(line[CENTRE + 2 * p + 1]) - 14'(line[CENTRE - 2 * p - 1]);
     end
@@ -120,18 +91,12 @@ module kcal_hilbert (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_valid <= 1'b0;
-    end else begin
-      difference_valid <= shifted;
-    end
-  end
-
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      difference_valid  <= 1'b0;
       difference_marker <= 1'b0;
       difference_index  <= 11'd2047;
       difference_sweep  <= 8'hFF;
     end else begin
+      difference_valid  <= shifted;
       difference_marker <= line_marker[CENTRE];
       difference_index  <= line_index[CENTRE];
       difference_sweep  <= line_sweep[CENTRE];
@@ -139,7 +104,7 @@ module kcal_hilbert (
   end
 
   // multiply by the coefficients
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
       product[p] <= 27'(pair_difference[p]) * 27'($signed({1'b0, COEF[p]}));
     end
@@ -148,18 +113,12 @@ module kcal_hilbert (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= difference_valid;
-    end
-  end
-
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      product_valid  <= 1'b0;
       product_marker <= 1'b0;
       product_index  <= 11'd2047;
       product_sweep  <= 8'hFF;
     end else begin
+      product_valid  <= difference_valid;
       product_marker <= difference_marker;
       product_index  <= difference_index;
       product_sweep  <= difference_sweep;
@@ -176,7 +135,7 @@ module kcal_hilbert (
 
   assign sum_shifted = 21'(sum >>> 9);
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge clk) begin
     if (sum_shifted > 21'sd32767) begin
       out_q <= 16'sh7FFF;
     end else if (sum_shifted < -21'sd32768) begin
@@ -189,18 +148,12 @@ module kcal_hilbert (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= product_valid;
-    end
-  end
-
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      out_valid  <= 1'b0;
       out_marker <= 1'b0;
       out_index  <= 11'd2047;
       out_sweep  <= 8'hFF;
     end else begin
+      out_valid  <= product_valid;
       out_marker <= product_marker;
       out_index  <= product_index;
       out_sweep  <= product_sweep;

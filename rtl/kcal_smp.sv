@@ -49,12 +49,6 @@ module kcal_smp
   input  logic [2:0][31:0]         basis_dout1
 );
 
-  localparam logic [3:0] FILL_CYCLES = 4'd15;
-
-  // pipeline fill after reset
-  logic [3:0]         fill_count;
-  logic               filling;
-
   // configuration
   logic [10:0]        window_start;
   logic [10:0]        sweep_last;
@@ -115,18 +109,6 @@ module kcal_smp
   logic               conversion_done;
   logic [6:0][47:0]   conversion_out;
 
-  // Hold the pipeline gates open for some cycles after reset, because the
-  // stages without reset still take the reset values of the stages ahead.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_count <= FILL_CYCLES;
-    end else if (filling) begin
-      fill_count <= fill_count - 4'd1;
-    end
-  end
-
-  assign filling = (fill_count != 4'd0);
-
   kcal_adc_in u_adc_in (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -163,8 +145,6 @@ module kcal_smp
   kcal_hilbert u_hilbert (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .filling    (filling),
     .in_valid   (dc_valid),
     .in_y       (dc_y),
     .in_marker  (dc_marker),
@@ -181,8 +161,6 @@ module kcal_smp
   kcal_cordic u_cordic (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .filling       (filling),
     .in_valid      (hilbert_valid),
     .in_i          (hilbert_i),
     .in_q          (hilbert_q),
