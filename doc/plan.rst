@@ -776,28 +776,26 @@ its value for most of a sweep passes a clock gate of its own (``kcal_cg``, a
 every flop). Each gate hangs directly from its domain's root, one level
 below the controller, and no gate stands behind another. The
 synchronizers, reset synchronizers, peer reset status and controllers stay
-on the root, and so does every bank of fewer than 8 flops.
+on the root, and so does every bank of fewer than 8 flops. The DC
+removal, Hilbert filter and CORDIC stay on the root too: they take a
+sample in nearly every cycle of a sweep, so a gate on their valid flags
+would seldom close.
 
 A gate passes an edge in every cycle in which release 1.4 could load its
 bank, so the registers take the same values in the same cycles. Most
 banks keep their own load condition, so the gate only removes edges that
-would have reloaded the old value. Three banks with no other load
-condition (the Hilbert delay line, the unwrap stage and the phase write
-registers) take the gate as their load enable and have no hold path,
-which takes about 1,000 cells off synthesis (36,545 cells, against 37,819
-in release 1.4).
+would have reloaded the old value. Two banks with no other load
+condition (the unwrap stage and the phase write registers) take the gate
+as their load enable and have no hold path.
 Every enable is a register or a few gates after registers, latched while
 the clock is low, and it is known from the start of the cycle that ends in
 the gated edge. None comes from a macro's ``dout``.
 
-Two terms recur in the enables. A bank with an asynchronous reset also
+One term recurs in the enables. A bank with an asynchronous reset also
 has its gate open while its domain is in reset (``!rst_n``), because the
 simulator applies such a reset only on a clock edge when the reset is low
 from the first instant. In ``hclk`` that term is the ``ahb_hresetn`` pin,
-which is timed as an input and leaves 9 ns to the gate. The Hilbert and CORDIC stages have no reset and
-fill from the reset values of the stages ahead of them, so their gates
-also stay open for 15 ``clk_smp`` cycles after reset (``filling``, a
-counter in ``kcal_smp``).
+which is timed as an input and leaves 9 ns to the gate.
 
 A port gets an edge in each cycle that selects it and in the cycle after
 its last selected one. The macro registers its select on the rising edge
@@ -857,21 +855,6 @@ the chains.
      - ``!csb0``, a basis write or table read
      - ``u_ahb`` pin registers, ``hresp``, ``state``, ``basis_write``
      - port 0 of ``u_basis[i]``
-   * - ``u_smp.u_hilbert.u_line_cg``
-     - ``clk_smp``
-     - ``in_valid``, a sample leaves DC removal
-     - register
-     - 723, delay line and its tags
-   * - ``u_smp.u_hilbert.u_pipeline_cg``
-     - ``clk_smp``
-     - ``shifted``, ``difference_valid``, ``product_valid`` or ``filling``, a sample is in the stages
-     - registers
-     - 446, difference, product and output stages
-   * - ``u_smp.u_cordic.u_stage_cg``
-     - ``clk_smp``
-     - ``in_valid``, ``valid[7:0]`` or ``filling``, a sample is in the stages
-     - registers
-     - 689, nine stages and their tags
    * - ``u_smp.u_unwrap.u_stage_cg``
      - ``clk_smp``
      - ``in_valid``, a CORDIC output
@@ -988,11 +971,11 @@ the chains.
      - registers
      - response data: 33 and 33 (``hclk``)
 
-The gates cover 7,448 of the 8,441 flops at synthesis and all 18 SRAM
-ports, and synthesis keeps every gate (54 ``sdlclkp`` cells with the two of
-the controllers):
+The gates cover 5,590 of the 8,481 flops of the placed netlist and all 18
+SRAM ports, and synthesis keeps every gate (51 ``sdlclkp`` cells with the
+two of the controllers):
 
-.. list-table:: Gated sinks by domain
+.. list-table:: Gated sinks by domain, placed netlist
    :header-rows: 1
 
    * - domain
@@ -1001,24 +984,25 @@ the controllers):
      - SRAM port gates
      - flops left on the root
    * - ``clk_smp``
-     - 17
-     - 4,866
+     - 14
+     - 3,008
      - 7
-     - 489
+     - 2,355
    * - ``clk_core``
      - 11
      - 2,279
      - 8
-     - 425
+     - 440
    * - ``hclk``
      - 6
      - 303
      - 3
-     - 79
+     - 86
 
 The flops left on the root are the control flops (valid flags, states,
 counters), the pin registers of the ADC, AHB and map ports with the map
-port's output register, DC removal, which must see every sample, the
+port's output register, DC removal, the Hilbert filter and the CORDIC,
+the SRAM ports' closing-edge flops, the
 channel toggles and synchronizers, and datapath registers that load in
 every cycle from a source that can change without a valid flag (the
 multiplier's operand and partial-product registers, the fit's rounding
