@@ -271,3 +271,12 @@ estimates.
      - 0; 48 to 130 in the divider trials
      - 0 router, sign-off not run
      - 531,211 (49,531 cells)
+   * - :doc:`gating-1`
+     - ``488db11`` to ``482eab2`` (trial settings not committed)
+     - global route of the gated netlist, twelve trials of the clock tree through the gates; none routed
+     - not reached
+     - not reached
+     - not reached
+     - 24 (trial 2) to 186,392 (trial 6); 1,893 at best with the gated RTL (trial 8)
+     - not reached
+     - not reached

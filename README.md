@@ -35,8 +35,22 @@ survivors of the mutant draws are answered in
 draw is caught by a bench check that the mutant check cannot see (it
 flattens the RTL).
 
+**Release 1.5** is in progress and not signed off. It recovers power by
+clock gating on the frozen bench of release 1.4: the RTL gates every SRAM
+port (with one closing edge after each burst) and 31 idle register banks,
+with `scan_en` on every gate's test enable, and passes the bench of record
+12 of 12 with coverage held ([doc/plan.rst](doc/plan.rst), Clock gates and
+Power; [doc/design_review.rst](doc/design_review.rst), GR-1 to GR-5). The
+clock tree takes the gates as copies at their clusters, but no gated layout
+has routed with zero global-route overflow yet
+([gating-1](runs/gating-1.rst)), so no power, timing or clock figure of
+release 1.5 exists, and the table below is release 1.4's. Release 1.4's
+power (153.65 mW on the workload) splits by domain, unit, SRAM port and
+idle bank in [power-1](runs/power-1.rst).
+
 Earlier releases rebuild from their commits:
 
+    git checkout bb289ad && make signoff THREADS=8   # release 1.4
     git checkout 009e38b && make signoff THREADS=8   # release 1.3 (revision 1.2 as an ECO on release 1.2)
     git checkout 3ca12ba && make signoff THREADS=8   # release 1.2
     git checkout f40db4f && make signoff THREADS=8   # releases 1.0 and 1.1, each signed off
@@ -80,7 +94,7 @@ Figures are those of release 1.4's release run
 | routing | met1 to met4, no overflow | global route 0 tracks over the adjusted capacity (4 were allowed); nothing on met5; 0 DRC | release-5 |
 | static IR drop | 3% per rail | VDD 1.90%, VSS 2.51% (2.47%) | release-5 |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | all met | release-5 |
-| power | none set | 153.7 mW on the workload run, `func` mode, at `tt_025C_1v80` (153.0); an estimate, since 83.9 mW of it is the SRAMs' stated allowance | release-5 |
+| power | none set | 153.7 mW on the workload run, `func` mode, at `tt_025C_1v80` (153.0); an estimate, since 83.9 mW of it is the SRAMs' (35.9 mW from their typical-only Liberty, which charges an idle clock edge like an access, and 48.0 mW that the specification states for them and sign-off adds whatever the activity; [power-1](runs/power-1.rst)) | release-5 |
 | size | about 38,000 cells | 37,819 at synthesis of revision 1.2, 49,728 placed (46,017), 208 of them spare cells; cell area 531,397 um2, 60.5% of the 0.879 mm2 left for cells (516,527 um2, 58.8%) | release-5 |
 | function | bench, gate-level runs, mutants, coverage | the bench of record (revision 1.2) passes 12 of 12 runs, and sign-off's gate-level check passes (24 of 24); mutants 30/30 and 19/20; a second draw (`--seed 2`, run on commit `37ccdb1`) 29/30 and 18/20; coverage 99.6% of lines and 99.3% of branches by the design's bench (99.5% with the extra overrun bench) | release-5, [verification](doc/verification.rst) |
 | spare cells | groups in each channel, for metal-only fixes | 13 groups, 208 cells, all present and tied; the 26 spare flops are scan flops on their domain's chains (`make check-spares`) | release-5 |
