@@ -1359,3 +1359,69 @@ or observe it. The stuck-at faults of its ``D``, ``Q``, ``RESET_B`` and
 functional patterns. The revision 1.2 bench writes and reads ``CTRL`` and
 checks ``ahb_irq`` to the cycle, at RTL and, in sign-off's gate-level
 check, on the ECO's netlist.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the clock gates of the plan (Clock gates) to the RTL of
+revision 1.2, and the bench of record is unchanged. Every command below ran
+with four threads on the RTL of commit ``8241c21``, which the later commits
+of the release leave as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make bench THREADS=4``
+     - 12 of 12 runs pass, ``FIGURE swap_cycles`` 1,165 as before
+   * - ``signoff run signoff/kcal.toml --only
+       lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci``
+     - 12 of 12 runs pass. Mutants 28 of 30 (bar 26) and 20 of 20 in
+       control logic (bar 14), survivors 1 and 30. Lines 99.7%, branches
+       99.3% by ``design.json`` alone
+   * - the same with ``--seed 2 --out build/signoff/ci2``
+     - 12 of 12 runs pass. Mutants 29 of 30 and 18 of 20, survivors 24, 90
+       and 102. The same coverage
+   * - ``signoff run signoff/kcal.toml --only gatesim -j 4``
+     - the 12 runs pass on the synthesized netlist from three random
+       power-up states and from all ones. The final layout's part has no
+       layout to run on
+   * - ``make check-reset``
+     - no output unknown after reset in the four-state simulation
+
+Both draws hold other mutants than those of revision 1.2, because the RTL
+text changed. Mutant 24 of the second draw is survivor 22 of revision 1.2
+and mutant 90 is survivor 90, both answered there. The new survivors are
+answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, number
+     - mutant
+     - answer
+   * - 1, 1
+     - ``u_smp.u_ctl.active_sweep_last`` never reset
+     - Before its first load the active copy is read only from the first
+       marker after reset until that marker reaches the unwrap stage,
+       where ``kcal_adc_in`` compares it with the sample index. Only a
+       power-up value below that delay (a few tens of samples) reports an
+       early sweep end. A later bench needs a check of the first sweep end
+       after reset
+   * - 1, 30
+     - ``u_smp.u_ctl.active_slip_limit[1]`` stuck at 1
+     - Raises a limit with bit 1 clear by 2. No run has a window whose slip
+       count lies one or two above such a limit, so a later bench needs one
+   * - 2, 102
+     - ``basis_write`` inverted in the enable of ``u_ahb.u_access_cg``
+     - A staged basis write that finds the bus idle then keeps its flag,
+       and writes the same word with the same data again in every cycle
+       until the next transfer opens the gate. The table holds the same
+       data, so no port can tell it apart
+
+A gate's enable may be wider than the loads behind it, so a mutant that
+only widens an enable changes no register, and the draws can meet
+survivors of that kind. Mutant 102 widens the enable while no write is
+staged and narrows it only where the bank behind it repeats an identical
+write.
