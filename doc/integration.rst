@@ -327,6 +327,22 @@ If your met5 pitch is wider than 200 um or your straps lie elsewhere, the
 block's figure no longer holds and the analysis must be run again with your
 crossings.
 
+On the workload, release 1.4 takes 153.65 mW at ``tt_025C_1v80``
+(``runs/power-1``). Of that, 48.0 mW is the macros' power that the
+specification states for the drop analysis, which sign-off adds whatever
+the activity, and 35.9 mW comes from the macros' typical-only Liberty,
+which charges a clock edge of an unselected port like an access. Both are
+estimates, and the macros' power in silicon depends on their idle power,
+which their views do not give.
+
+Release 1.5, which is not yet delivered, stops the clocks of idle SRAM
+ports and register banks with clock gates (``sdlclkp``) whose test enable
+is ``scan_en``. In ``func`` a gate passes an edge only in a cycle that can
+load its bank, and an SRAM port's gate in each selected cycle and the one
+after it. In ``shift`` every gate is open, so every flop and macro port
+takes each ``tck`` edge, as in release 1.4. In ``capture`` the gates follow
+the enables that the scan load sets. Nothing at the ports changes.
+
 Spare cells
 -----------
 
