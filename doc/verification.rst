@@ -1533,6 +1533,41 @@ answered as follows.
        until the next transfer opens the gate. The table holds the same
        data, so no port can tell it apart
 
+The RTL of record then changed twice: the Hilbert filter and the CORDIC
+went back to their ungated registers, and each SRAM port gate passes one
+closing edge after its last selected cycle (commits ``26629ca`` and
+``482eab2``). The draws on commit ``086eb7a`` gave these figures. Seed 1
+ran in CI (``.ci/run`` on a clean clone with an empty home folder, which
+passed in 8 minutes, equivalence of the placed netlist included), and
+seed 2 ran as ``signoff run signoff/kcal.toml --only
+lock,design,bench,mutants --seed 2 -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all mutants
+     - control logic
+     - survivors
+   * - seed 1
+     - 28 of 30
+     - 19 of 20
+     - 1 and 29 (the two of mutants 1 and 30 above)
+   * - seed 2
+     - 27 of 30
+     - 18 of 20
+     - 23, 24, 35; control 90 and 101
+
+Coverage stays at 99.7% of lines and 99.3% of branches. Seed 2's survivors
+are not yet caught. Mutant 23 inverts the clock into the response gate of
+``u_smp_reg_chan``, so the register answers load on the falling edge, half
+a cycle early, and the bench cannot see it because the answer is held
+until the handshake takes it. Mutants 24 (``u_smp.u_dc.out_valid`` never
+reset) and 35 (``u_smp.u_ctl.active_coef_shift`` never reset) differ only
+before the first sweep after reset. Mutant 90 is survivor 90 of revision
+1.2, and 101 is mutant 102 above. A later bench needs a check of the
+register answer's timing and of the first sweep after reset.
+
 A gate's enable may be wider than the loads behind it, so a mutant that
 only widens an enable changes no register, and the draws can meet
 survivors of that kind. Mutant 102 widens the enable while no write is
