@@ -180,7 +180,6 @@ module kcal_core
   kcal_resid u_resid (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .start          (build_load),
     .bank           (result_bank),
     .limit          (result_limit),

@@ -81,8 +81,6 @@ module kcal_fit #(
   logic [FIT_MACS-1:0][47:0]    span_part;
   logic [FIT_MACS-1:0][SLOTS-1:0][47:0] unit_accumulator;
 
-  logic                         read_taken;
-  logic                         word_clk;
   logic                         coefficient_clk;
   logic                         hold_clk;
 
@@ -108,23 +106,10 @@ module kcal_fit #(
   assign basis_addr1 = read_addr;
 
   // Capture the read data with no logic in front, because it arrives after
-  // the falling edge. The capture is clocked only in the cycle after a read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_taken <= 1'b0;
-    end else begin
-      read_taken <= !read_csb;
-    end
-  end
-
-  kcal_cg u_word_cg (
-    .clk         (clk),
-    .enable      (read_taken),
-    .test_enable (scan_en),
-    .gclk        (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
+  // the falling edge. The capture stands at the macro pins in the column's
+  // gaps and stays on the free clock: a gate there would run its enable
+  // along a gap that the read buses already fill.
+  always_ff @(posedge clk) begin
     basis_word <= basis_dout1;
   end
 

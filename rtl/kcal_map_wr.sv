@@ -33,9 +33,7 @@ module kcal_map_wr (
   logic        read_bank_latch;
   logic        read_bank_capture;
   logic [1:0][31:0] captured;
-  logic        read_taken;
   logic        entry_clk;
-  logic        word_clk;
 
   assign write_word = entry_valid && odd_half && !flush;
 
@@ -105,23 +103,10 @@ module kcal_map_wr (
 
   assign map_wmask0 = 4'hF;
 
-  // capture read data at the macro pins, clocked only in the cycle after a read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_taken <= 1'b0;
-    end else begin
-      read_taken <= (map_csb0 != 2'b11) && map_web0;
-    end
-  end
-
-  kcal_cg u_word_cg (
-    .clk         (clk),
-    .enable      (read_taken),
-    .test_enable (scan_en),
-    .gclk        (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
+  // capture read data at the macro pins, on the free clock: the registers
+  // stand in the gaps between the macros, where a gate's enable would add a
+  // net along a gap that the read buses already fill
+  always_ff @(posedge clk) begin
     captured <= map_dout0;
   end
 

@@ -3,7 +3,6 @@
 module kcal_resid (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             start,
   input  logic             bank,
   input  logic [15:0]      limit,
@@ -47,8 +46,6 @@ module kcal_resid (
   logic        magnitude_last;
   logic [22:0] magnitude;
   logic        bits_unused;
-  logic        read_taken;
-  logic        word_clk;
 
   assign read_next = read_index + 10'd1;
 
@@ -112,23 +109,10 @@ module kcal_resid (
     end
   end
 
-  // capture read data at the macro pins, clocked only in the cycle after a read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_taken <= 1'b0;
-    end else begin
-      read_taken <= (phase_csb1 != 4'hF);
-    end
-  end
-
-  kcal_cg u_word_cg (
-    .clk         (clk),
-    .enable      (read_taken),
-    .test_enable (scan_en),
-    .gclk        (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
+  // capture read data at the macro pins, on the free clock: the registers
+  // stand in the gaps between the macros, where a gate's enable would add a
+  // net along a gap that the read buses already fill
+  always_ff @(posedge clk) begin
     captured <= phase_dout1;
   end
 
