@@ -3,35 +3,45 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_stage scan
 
-# Hold the clk_core datapath in channel B, between the phase column's
-# read ports and the map column. Left free, the residual pass and the
-# sequencer were drawn into channel A by the register channels, and their
-# read data crossed the phase column through a read gap, which overflowed.
-# Registers that capture SRAM read data stay out of the group, since they
-# stand at their pins in the gaps.
+# Hold the clock controllers beside the clock pins, where the trees'
+# roots stand. Left free, they followed the clock gates' test enables,
+# which their scan_en synchronizers drive, to the foot of channel A; the
+# pins then drove 0.5 mm of wire to them, and tck in shift reached the
+# roots 0.46 ns later than the functional clocks. The fence keeps every
+# other cell out, so it is only as large as its cells need at
+# CLOCK_CONTROL_DENSITY, and it serves global placement alone.
 set block [ord::get_db_block]
-set phase_box [[dict get [find_macros {^g_phase\\?\[(\d+)\\?\]}] 0] getBBox]
-set map_box [[dict get [find_macros {^g_map\\?\[(\d+)\\?\]}] 0] getBBox]
-set halo [ord::microns_to_dbu [lindex $MACRO_PLACE_HALO 0]]
-set region [odb::dbRegion_create $block core_datapath]
-odb::dbBox_create $region [expr {[$phase_box xMax] + $halo}] [[$block getCoreArea] yMin] \
-  [expr {[$map_box xMin] - $halo}] [[$block getCoreArea] yMax]
-set group [odb::dbGroup_create $region core_datapath]
-set members 0
+set members {}
+set area 0.0
 foreach inst [$block getInsts] {
-  if {![regexp $CORE_DATAPATH_PATTERN [$inst getName]]} {
-    continue
+  if {[regexp $CLOCK_CONTROL_PATTERN [$inst getName]]} {
+    lappend members $inst
+    set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
   }
-  set d [$inst findITerm D]
-  if {$d ne "NULL" && [$d getNet] ne "NULL" && [[$d getNet] getFirstOutput] ne "NULL"} {
-    if {[[[[[$d getNet] getFirstOutput] getInst] getMaster] isBlock]} {
-      continue
-    }
-  }
-  $group addInst $inst
-  incr members
 }
-puts "place: $members cells of the clk_core datapath held in channel B"
+if {![llength $members]} {
+  error "place: no cell matches the clock controllers' pattern $CLOCK_CONTROL_PATTERN"
+}
+set pin_y {}
+foreach port $CLOCK_CONTROL_PINS {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "place: no clock pin $port"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set core [$block getCoreArea]
+set height [ord::microns_to_dbu [expr {$area / $CLOCK_CONTROL_DENSITY / $CLOCK_CONTROL_WIDTH}]]
+set y0 [expr {max([$core yMin], [tcl::mathop::+ {*}$pin_y] / [llength $pin_y] - $height / 2)}]
+set region [odb::dbRegion_create $block clock_control]
+odb::dbBox_create $region [$core xMin] $y0 [expr {[$core xMin] + [ord::microns_to_dbu $CLOCK_CONTROL_WIDTH]}] [expr {$y0 + $height}]
+set group [odb::dbGroup_create $region clock_control]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "place: %d cells of the clock controllers held from y %.1f to %.1f um" [llength $members] \
+  [ord::dbu_to_microns $y0] [ord::dbu_to_microns [expr {$y0 + $height}]]]
 
 # Place globally against the clocks
 global_placement -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
@@ -45,13 +55,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # Move each register that captures SRAM read data to the first row beside
 # its pin. The SRAM outputs drive 27.56 fF at most, so the wire must stay
-# within the gap band.
+# within the gap band. Timing-driven global placement buffers the nets that
+# it finds long, the read data among them, so a register may stand behind a
+# chain of buffers or inverters: a chain that keeps the sense is removed,
+# and the register takes the pin's net again, with no logic in front.
 set keepout [ord::microns_to_dbu [expr {$GAP_ROW_KEEPOUT + 0.5}]]
 set captures 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
+set unchained 0
+set macros [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macros {
   set macro_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -59,12 +71,41 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set sinks [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    set chain {}
+    set inversions 0
+    while {[llength $sinks] == 1 && [regexp $READ_CHAIN_CELLS [[[[lindex $sinks 0] getInst] getMaster] getName] -> kind]} {
+      set cell [[lindex $sinks 0] getInst]
+      lappend chain $cell
+      incr inversions [string match *inv $kind]
+      set output [lindex [lmap pin [$cell getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      if {[$output getNet] eq "NULL"} {
+        set sinks {}
+        break
+      }
+      set sinks [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+    }
     if {[llength $sinks] != 1} {
       continue
     }
     set register [[lindex $sinks 0] getInst]
-    if {![regexp {__s?df} [[$register getMaster] getName]] || [$register getPlacementStatus] in {FIRM LOCKED COVER}} {
+    if {![regexp {__s?df} [[$register getMaster] getName]] || [$register getPlacementStatus] in {FIRM LOCKED COVER}
+        || $inversions % 2} {
       continue
+    }
+    if {[llength $chain]} {
+      set d_pin [lindex $sinks 0]
+      $d_pin disconnect
+      $d_pin connect $net
+      set chain_nets [lmap cell $chain {[lindex [lmap pin [$cell getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet}]
+      foreach cell $chain {
+        odb::dbInst_destroy $cell
+      }
+      foreach chain_net $chain_nets {
+        if {[llength [$chain_net getITerms]] == 0 && [llength [$chain_net getBTerms]] == 0} {
+          odb::dbNet_destroy $chain_net
+        }
+      }
+      incr unchained
     }
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
@@ -77,7 +118,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr captures
   }
 }
-puts "place: $captures read-data registers moved to their SRAM pins"
+puts "place: $captures read-data registers moved to their SRAM pins, $unchained of them taken off a chain of buffers"
 
 # Give every constant input a tie cell of its own beside it. One tie for a
 # whole net ran a constant over 1.4 mm to 35 loads. The spare groups come
@@ -160,6 +201,14 @@ if {$PLACE_REPAIR_TIMING} {
 }
 check_placement -verbose
 optimize_mirroring
+
+# The fence served global placement only: the tree's cells and later
+# repairs join no group, and the legalizer would push them out of it
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # Join the supplies of the cells that placement and repair added
 global_connect

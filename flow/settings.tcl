@@ -94,6 +94,9 @@ set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
 set TAPCELL_DISTANCE 14
 # Rows come within this of a macro's port edge, beyond the ring bars
 set GAP_ROW_KEEPOUT 16
+# Cells that global placement may have put between a macro's read pin and
+# its capture register, and whether each inverts
+set READ_CHAIN_CELLS {__(?:clk)?(buf|inv)_\d+$}
 set PDN_RAIL_WIDTH 0.48
 set PDN_STRAP_LAYER met4
 set PDN_STRAP_WIDTH 1.6
@@ -116,10 +119,16 @@ set SCAN_BAND_HEIGHT 40
 # Placement
 set PLACE_DENSITY 0.50
 # Seed 2 overflowed the gap between the second and third phase macros by
-# 114 tracks once the ports were buffered
-set GLOBAL_PLACEMENT_ARGS {-random_seed 3}
+# 114 tracks once the ports were buffered. With the clock gates, timing-
+# driven placement alone left 7 tracks over in channel B and the gap between
+# the second and third phase macros; swelling the cells where the routes
+# crowd cleared them (runs/gating-2).
+set GLOBAL_PLACEMENT_ARGS {-random_seed 3 -routability_driven}
 set PLACE_REPAIR_TIMING 1
-set CORE_DATAPATH_PATTERN {^u_core\.u_resid\.}
+set CLOCK_CONTROL_PATTERN {^u_occ_(smp|core)\.}
+set CLOCK_CONTROL_PINS {clk_smp clk_core tck}
+set CLOCK_CONTROL_WIDTH 60
+set CLOCK_CONTROL_DENSITY 0.3
 set FEED_PINS {^(din0|addr0|wmask0)\[}
 set FEED_BUFFER sky130_fd_sc_hd__buf_16
 set FEED_OFFSET 10
