@@ -40,6 +40,24 @@ proc nearest {value choices} {
   return $best
 }
 
+# Heights of the gaps over the macros that span x. A point beyond the last
+# column's edge, between a macro and the core's edge, takes the gaps of the
+# nearest column.
+proc gaps_at {x} {
+  set distance ""
+  foreach gap $::gaps {
+    lassign $gap gap_y x0 x1
+    set d [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+    }
+  }
+  lmap gap $::gaps {
+    lassign $gap gap_y x0 x1
+    expr {($x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)) == $distance ? $gap_y : [continue]}
+  }
+}
+
 # Location of a sink: a macro's pin shape, or a cell's centre
 proc sink_location {iterm} {
   set inst [$iterm getInst]
@@ -323,7 +341,7 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
       dict set tooth_tops $tooth [expr {max($y, [expr {[dict exists $tooth_tops $tooth] ? [dict get $tooth_tops $tooth] : 0}])}]
       lappend attachments [list $tooth $tooth $y]
     } else {
-      set gap_y [nearest $y [lmap gap $gaps {expr {[lindex $gap 1] <= $x && $x <= [lindex $gap 2] ? [lindex $gap 0] : [continue]}}]]
+      set gap_y [nearest $y [gaps_at $x]]
       set lane [list $tooth $gap_y [expr {$x > $tooth ? 1 : -1}]]
       set spine_end [expr {max($spine_end, $tooth)}]
       set reach [expr {abs($x - $tooth)}]
@@ -429,15 +447,16 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
     incr index
 
     # A branch that feeds clock gates gives them the clock in its true
-    # sense. Where the trunk span carries it inverted, a small inverter
-    # stands ahead of the branch driver, which keeps the span's load that
-    # of a buffer's input.
+    # sense. Where the trunk span carries it inverted, the branch driver is
+    # an inverter small enough to load the span about as a buffer's input
+    # does. An inverter ahead of a buffer took 0.53 ns there, and the gates
+    # behind it were the latest sinks.
+    set branch_master $BRANCH_CELL
     if {[lsearch -exact -index {2 0} $branch GATE] >= 0 && $parity ^ [inverting $BRANCH_CELL]} {
-      set net [add_driver $SENSE_INVERTER clock_sense_${domain}_$index $x $y $net]
-      set parity [expr {!$parity}]
+      set branch_master $GATE_BRANCH_INVERTER
     }
     set leaf_master [expr {$parity ^ [inverting $BRANCH_CELL] ? $LEAF_INVERTER : $LEAF_BUFFER}]
-    set branch_net [add_driver $BRANCH_CELL clock_branch_${domain}_$index $x $y $net]
+    set branch_net [add_driver $branch_master clock_branch_${domain}_$index $x $y $net]
     lappend branch_drivers clock_branch_${domain}_$index
     dict set branch_domains clock_branch_${domain}_$index $domain
     set sink_count 0

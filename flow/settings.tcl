@@ -168,7 +168,7 @@ set TRUNK_PATH_Y 60
 set SPINE_REACH 250
 set LANE_REACH 300
 set BRANCH_CELL sky130_fd_sc_hd__clkbuf_16
-set SENSE_INVERTER sky130_fd_sc_hd__clkinv_2
+set GATE_BRANCH_INVERTER sky130_fd_sc_hd__clkinv_4
 set BRANCH_LEAVES 8
 set BRANCH_REACH 350
 set SEGMENT_BRANCHES 12
@@ -176,8 +176,8 @@ set FEED_LANES 4
 set LEAF_INVERTER sky130_fd_sc_hd__clkinv_8
 set CLOCK_GATE_MASTER {__sdlclkp_\d+$}
 set GATE_CELL sky130_fd_sc_hd__sdlclkp_4
-set GATE_SINKS 10
-set GATE_REACH 90
+set GATE_SINKS 14
+set GATE_REACH 120
 set GATE_BRANCH_GATES 4
 set GATE_BRANCH_REACH 200
 set LEAF_BUFFER sky130_fd_sc_hd__clkbuf_8
