@@ -102,7 +102,7 @@ $(BUILD)/groute/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
 	$(call run_stage,groute,groute)
 	@$(LOG_EXCERPT) groute $(BUILD)/groute/groute.log > $(BUILD)/groute/congestion.txt
-	@python3 scripts/congestion_map.py $(BUILD)/groute/congestion.rpt $(BUILD)/place/$(TOP).def \
+	@python3 scripts/congestion_map.py $(BUILD)/groute/congestion.rpt $(BUILD)/place/$(TOP).def --full \
 	  --png $(BUILD)/groute/congestion.png >> $(BUILD)/groute/congestion.txt
 	@cat $(BUILD)/groute/congestion.txt
 
@@ -163,6 +163,9 @@ $(BUILD)/route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(call run_stage,route,route)
 	@grep -E "^route:" $(BUILD)/route/route.log
+	@python3 scripts/congestion_map.py $(BUILD)/route/congestion.rpt $(BUILD)/place/$(TOP).def --full \
+	  > $(BUILD)/route/congestion.txt
+	@cat $(BUILD)/route/congestion.txt
 
 # Parasitics of a routed stage at one corner, extracted from its DEF as
 # sign-off extracts the final layout

@@ -10,11 +10,22 @@ from collections import defaultdict
 
 
 def read_report(path):
-    # Each entry of the router's report: direction, overflow and gcell box
+    # Each entry of the router's report over capacity: direction, tracks
+    # over and gcell box. The report also lists edges filled exactly to
+    # capacity, whose congestion field reads 1 but which are no overflow.
     text = open(path).read()
     pattern = re.compile(r"violation type: (\w+) congestion.*?comment: capacity:(\d+) usage:(\d+) congestion:(\d+)"
                          r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
-    return [(m.group(1), int(m.group(4)), *map(float, m.groups()[4:])) for m in pattern.finditer(text)]
+    entries = [(m.group(1), int(m.group(3)) - int(m.group(2)), *map(float, m.groups()[4:])) for m in pattern.finditer(text)]
+    return [entry for entry in entries if entry[1] > 0]
+
+
+def read_full_edges(path):
+    # Entries of the router's report that are filled exactly to capacity
+    text = open(path).read()
+    pattern = re.compile(r"comment: capacity:(\d+) usage:(\d+) congestion:\d+"
+                         r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
+    return [tuple(map(float, m.groups()[2:])) for m in pattern.finditer(text) if m.group(1) == m.group(2)]
 
 
 def read_layout(path):
@@ -91,6 +102,7 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--png", help="picture of the overflow")
     parser.add_argument("--halo", type=float, default=20.0)
+    parser.add_argument("--full", action="store_true", help="also count the edges filled exactly to capacity by region")
     args = parser.parse_args()
 
     boxes = read_report(args.report)
@@ -102,6 +114,13 @@ def main():
     print(f"congestion_map: {len(boxes)} gcells over capacity, {total} tracks in all")
     for name, value in sorted(regions.items(), key=lambda item: -item[1])[:15]:
         print(f"{value:8d} {100.0 * value / max(total, 1):5.1f}%  {name}")
+    if args.full:
+        full = defaultdict(int)
+        for x0, y0, x1, y1 in read_full_edges(args.report):
+            full[region_of((x0 + x1) / 2, (y0 + y1) / 2, die, macros, args.halo)] += 1
+        print(f"congestion_map: {sum(full.values())} gcell edges filled to capacity")
+        for name, value in sorted(full.items(), key=lambda item: -item[1]):
+            print(f"{value:8d}  {name}")
     if args.png:
         write_png(args.png, boxes, die, macros, 3.45)
         print(f"congestion_map: picture in {args.png}")
