@@ -84,6 +84,100 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
   set targets [domain_targets $spreads]
 }
 
+# Pad the leaves that stay early inside a branch. tck clocks all three
+# trees in shift, so its skew runs from the earliest leaf of one tree to
+# the latest sink of another, and a branch whose latest sink is near that
+# latest cannot take a cell for its early leaves. A leaf driver or gate copy
+# whose earliest sink is more than LEAF_TRIM_BELOW under the latest sink of
+# all domains takes the least delay cell that brings it there, ahead of its
+# input, while its own latest sink stays LEAF_TRIM_MARGIN under that latest
+# with the cell's delay taken TRIM_PAD_FACTOR times.
+proc leaf_spread {leaf} {
+  set earliest ""
+  set latest ""
+  foreach iterm [[clock_output_net $leaf] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || (![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential])} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $::PAD_SCENE -digits 4 [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]}
+    if {[regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+      set earliest [expr {$earliest eq "" ? $late : min($earliest, $late)}]
+      set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
+    }
+  }
+  list $earliest $latest
+}
+set latest_all [tcl::mathfunc::max {*}[lmap spread [dict values $spreads] {lindex $spread 1}]]
+set leaf_report [open $BUILD_DIR/trim/leaves.rpt w]
+puts $leaf_report [format "%-56s %9s %9s %9s %s" leaf earliest latest need cell]
+# The tree cells below the root muxes, and not the port buffers or
+# controllers ahead of them, whose sinks are the controllers' own
+set tree_cells {}
+foreach root_pin [dict values $CLOCK_ROOT_PINS] {
+  set nets [list [clock_output_net [$block findInst [lindex [split $root_pin /] 0]]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$|__sdlclkp_\d+$} [[$inst getMaster] getName]]} {
+        lappend tree_cells $inst
+        lappend nets [clock_output_net $inst]
+      }
+    }
+  }
+}
+set leaf_pads 0
+foreach inst $tree_cells {
+  set name [$inst getName]
+  if {[dict exists $branch_domains $name] || [regexp {_pad(_trim)?\d*$} $name]} {
+    continue
+  }
+  set output [clock_output_net $inst]
+  if {$output eq "NULL"} {
+    continue
+  }
+  lassign [leaf_spread $inst] earliest latest
+  if {$earliest eq ""} {
+    continue
+  }
+  set need [expr {$latest_all - $LEAF_TRIM_BELOW - $earliest}]
+  if {$need <= 0} {
+    continue
+  }
+  set chosen ""
+  foreach {least cell} [lsort -real -index 0 -stride 2 $PAD_CELLS] {
+    if {$latest + $least * $TRIM_PAD_FACTOR > $latest_all - $LEAF_TRIM_MARGIN} {
+      break
+    }
+    set chosen $cell
+    if {$least >= $need} {
+      break
+    }
+  }
+  puts $leaf_report [format "%-56s %9.3f %9.3f %9.3f %s" $name $earliest $latest $need [expr {$chosen eq "" ? "none" : $chosen}]]
+  if {$chosen eq ""} {
+    continue
+  }
+  set pin [clock_input_pin $inst]
+  set input [[$inst findITerm $pin] getNet]
+  lappend rerouted [$input getName]
+  unset_dont_touch [get_cells [list $name]]
+  unset_dont_touch [get_nets [list [$input getName]]]
+  insert_buffer -buffer_cell $chosen -load_pins [get_pins [list $name/$pin]] \
+    -buffer_name ${name}_pad_trim -net_name ${name}_pad_trim_in
+  set pad [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+  $pad setLocation {*}[$inst getLocation]
+  $pad setPlacementStatus PLACED
+  set_dont_touch [get_cells [list $name [$pad getName]]]
+  set_dont_touch [get_nets [list [$input getName]]]
+  incr leaf_pads
+}
+close $leaf_report
+puts [format "trim: %d leaves padded, latest sink of all %.3f ns" $leaf_pads $latest_all]
+incr added $leaf_pads
+
 # Legalize only the new cells, then route their nets
 set held {}
 foreach inst [$block getInsts] {

@@ -197,6 +197,10 @@ set TRIM_ROUNDS 3
 set TRIM_BELOW_LATEST 0.08
 set TRIM_PAD_FACTOR 1.25
 set TRIM_MOVE_MAX 25
+# Leaves still early after the branch padding, against the latest sink of
+# all domains, and the room a padded leaf keeps under that latest
+set LEAF_TRIM_BELOW 0.42
+set LEAF_TRIM_MARGIN 0.03
 # Delay cells for tck's branches into the root muxes, and how far a padded
 # tree's latest sink may pass the latest of all
 set TCK_BALANCE_CELLS {
