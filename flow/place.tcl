@@ -129,6 +129,231 @@ foreach port {LO HI} {
 }
 puts "place: [llength [get_cells -quiet -filter "ref_name == $TIE_CELL" *]] tie cells, $ties_before before"
 
+# A gap between stacked macros with no row in it, and with tied pins on
+# its faces, gets one short row at its middle under those pins, for their
+# tie cells alone. Without it the ties of the port-0 faces' wmask0 pins
+# stood at the gap's mouth, up to 156 um of wire from their pins. The row,
+# its taps and its rails come after global placement: rails drawn by the
+# grid stage changed global placement's routing estimate, and with it the
+# whole placement.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set tap_master [[ord::get_db] findMaster $TAP_CELL_NAME]
+set tap_pitch [ord::microns_to_dbu $TAPCELL_DISTANCE]
+set tie_boxes {}
+foreach lower $macros {
+  set a [$lower getBBox]
+  set upper ""
+  foreach inst $macros {
+    set b [$inst getBBox]
+    if {$inst ne $lower && [$b yMin] >= [$a yMax] && [$b xMin] < [$a xMax] && [$b xMax] > [$a xMin]
+        && ($upper eq "" || [$b yMin] < [[$upper getBBox] yMin])} {
+      set upper $inst
+    }
+  }
+  if {$upper eq ""} {
+    continue
+  }
+  set b [$upper getBBox]
+  set x_low [expr {max([$a xMin], [$b xMin])}]
+  set x_high [expr {min([$a xMax], [$b xMax])}]
+  set has_row 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$a yMax] && [$box yMax] <= [$b yMin] && [$box xMin] < $x_high && [$box xMax] > $x_low} {
+      set has_row 1
+      break
+    }
+  }
+  if {$has_row} {
+    continue
+  }
+  set pins_x {}
+  foreach {inst face} [list $lower [$a yMax] $upper [$b yMin]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      if {[[[[$net getFirstOutput] getInst] getMaster] getName] ne $TIE_CELL} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[$box yMin] <= $face && [$box yMax] >= $face} {
+        lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  if {![llength $pins_x]} {
+    continue
+  }
+  set middle [expr {([$a yMax] + [$b yMin]) / 2 - $row_height / 2}]
+  set index [expr {int(round(double($middle - [$core yMin]) / $row_height))}]
+  set y [expr {[$core yMin] + $index * $row_height}]
+  set clearance [ord::microns_to_dbu $TIE_ROW_CLEARANCE]
+  if {$y - [$a yMax] < $clearance || [$b yMin] - $y - $row_height < $clearance} {
+    error "place: the gap between [$lower getName] and [$upper getName] has no row slot $TIE_ROW_CLEARANCE um clear of both faces"
+  }
+  set margin [ord::microns_to_dbu $TIE_ROW_MARGIN]
+  set x0 [expr {max($x_low, [tcl::mathfunc::min {*}$pins_x] - $margin)}]
+  set x1 [expr {min($x_high, [tcl::mathfunc::max {*}$pins_x] + $margin)}]
+  set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
+  set x1 [expr {[$core xMin] + (($x1 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+  lappend tie_boxes [list $x0 $y $x1 [expr {$index % 2 ? "MX" : "R0"}] [llength $pins_x] [$lower getName] [$upper getName]]
+}
+
+set tie_rows {}
+if {[llength $tie_boxes]} {
+  set met1 [[ord::get_db_tech] findLayer met1]
+  set rail_half [expr {[ord::microns_to_dbu $PDN_RAIL_WIDTH] / 2}]
+  foreach tie_box $tie_boxes {
+    lassign $tie_box x0 y x1 orient pins lower upper
+    set index [llength $tie_rows]
+    set row [odb::dbRow_create $block TIE_ROW_$index $site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $site_width}] $site_width]
+    lappend tie_rows $row
+    set taps [list $x0 [expr {$x1 - [$tap_master getWidth]}]]
+    for {set x [expr {$x0 + $tap_pitch}]} {$x < $x1 - [$tap_master getWidth]} {incr x $tap_pitch} {
+      lappend taps [expr {$x - ($x - $x0) % $site_width}]
+    }
+    foreach x [lsort -unique -integer $taps] {
+      set tap [odb::dbInst_create $block $tap_master TAP_TIE_${index}_$x]
+      $tap setOrient $orient
+      $tap setLocation $x $y
+      $tap setPlacementStatus FIRM
+    }
+
+    # Rails on both edges, run west out of the gap to the rails of the row
+    # at the same height in the channel, which the grid joins to its straps.
+    # The gap holds no strap of its own: a strap between the two port faces
+    # would meet nothing but these rails.
+    set west ""
+    foreach other [$block getRows] {
+      set box [$other getBBox]
+      if {$other ne $row && [$box yMin] == $y && [$box xMax] <= $x0 && ($west eq "" || [$box xMax] > $west)} {
+        set west [$box xMax]
+      }
+    }
+    if {$west eq ""} {
+      error "place: no row west of the tie row between $lower and $upper at its height"
+    }
+    foreach {net_name rail_y} [list VDD [expr {$orient eq "MX" ? $y : $y + $row_height}] \
+        VSS [expr {$orient eq "MX" ? $y + $row_height : $y}]] {
+      set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+      odb::dbSBox_create $swire $met1 [expr {$west - $site_width}] [expr {$rail_y - $rail_half}] $x1 [expr {$rail_y + $rail_half}] FOLLOWPIN
+    }
+
+    # The keep-out of the macro below reaches a little into the row: stop it there
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {!([$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100) && [$box xMin] < $x1 && [$box xMax] > $x0
+          && [$box yMin] < $y && [$box yMax] > $y && [$box yMax] < $y + $row_height} {
+        set clipped [list [$box xMin] [$box yMin] [$box xMax] $y]
+        odb::dbBlockage_destroy $blockage
+        odb::dbBlockage_create $block {*}$clipped
+      }
+    }
+    puts [format "place: tie row %d between %s and %s, x %.2f to %.2f um at y %.2f um, %d tied pins, rails from x %.2f um" \
+      $index $lower $upper [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y] $pins [ord::dbu_to_microns $west]]
+  }
+}
+
+# Set the ties of macro pins that face a tie row on that row, as near under
+# their pins as the taps and the other ties leave room, two sites apart for
+# the ties' padding
+set row_ties 0
+set taken [dict create]
+foreach row $tie_rows {
+  set box [$row getBBox]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ibox [$inst getBBox]
+    if {[$inst isPlaced] && [$ibox yMin] == [$box yMin] && [$ibox xMin] < [$box xMax] && [$ibox xMax] > [$box xMin]} {
+      dict lappend taken $row [list [$ibox xMin] [$ibox xMax]]
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $TIE_CELL} {
+    continue
+  }
+  set loads {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      set loads [concat $loads [lsearch -all -inline -not -exact [[$pin getNet] getITerms] $pin]]
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin_box [[lindex $loads 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  foreach row $tie_rows {
+    set box [$row getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$pin_x > [$box xMin] && $pin_x < [$box xMax] && $distance < [ord::microns_to_dbu $GAP_BLOCKAGE_MAX]
+        && ($best eq "" || $distance < [lindex $best 1])} {
+      set best [list $row $distance]
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  set row [lindex $best 0]
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set home [expr {[$box xMin] + (($pin_x - $width / 2 - [$box xMin]) / $site) * $site}]
+  set spot ""
+  for {set step 0} {$step < 200 && $spot eq ""} {incr step} {
+    foreach x [list [expr {$home + $step * $site}] [expr {$home - $step * $site}]] {
+      if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}] {
+        lassign $span x0 x1
+        if {$x < $x1 + 2 * $site && $x + $width > $x0 - 2 * $site} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set spot $x
+        break
+      }
+    }
+  }
+  if {$spot eq ""} {
+    error "place: no room on [$row getName] for the tie [$inst getName]"
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $spot [$box yMin]
+  $inst setPlacementStatus FIRM
+  dict lappend taken $row [list $spot [expr {$spot + $width}]]
+  incr row_ties
+}
+# Close the rest of each tie row to the legalizer, clear of the padding
+foreach row $tie_rows {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set x [$box xMin]
+  foreach span [lsort -integer -index 0 [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]] {
+    lassign $span x0 x1
+    if {$x0 - $site > $x} {
+      odb::dbBlockage_create [ord::get_db_block] $x [$box yMin] [expr {$x0 - $site}] [$box yMax]
+    }
+    set x [expr {max($x, $x1 + $site)}]
+  }
+  if {$x < [$box xMax]} {
+    odb::dbBlockage_create [ord::get_db_block] $x [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+puts "place: $row_ties ties set on [llength $tie_rows] tie rows under their pins"
+
 # Feed the write port of the last phase macro from the north end of channel
 # A, so that its bus runs east along the north edge. Left on the shared nets,
 # it crosses the phase column through the narrow gap between the port-0

@@ -136,6 +136,11 @@ set FEED_OFFSET 10
 # the load, ties are no longer merged by later repairs.
 set TIE_CELL sky130_fd_sc_hd__conb_1
 set TIE_SEPARATION 4
+# A tie row in a gap without rows stands this far clear of both macro faces
+# (the ring bars reach 9.6 um), and reaches this far beyond the outer tied
+# pins
+set TIE_ROW_CLEARANCE 12
+set TIE_ROW_MARGIN 10
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
