@@ -91,7 +91,9 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
 # whose earliest sink is more than LEAF_TRIM_BELOW under the latest sink of
 # all domains takes the least delay cell that brings it there, ahead of its
 # input, while its own latest sink stays LEAF_TRIM_MARGIN under that latest
-# with the cell's delay taken TRIM_PAD_FACTOR times.
+# with the cell's delay taken TRIM_PAD_FACTOR times. A padded leaf loads its
+# branch less than the leaf did, so its unpadded neighbours come earlier:
+# the leaves are measured and padded again, up to TRIM_ROUNDS times.
 proc leaf_spread {leaf} {
   set earliest ""
   set latest ""
@@ -129,50 +131,60 @@ foreach root_pin [dict values $CLOCK_ROOT_PINS] {
   }
 }
 set leaf_pads 0
-foreach inst $tree_cells {
-  set name [$inst getName]
-  if {[dict exists $branch_domains $name] || [regexp {_pad(_trim)?\d*$} $name]} {
-    continue
-  }
-  set output [clock_output_net $inst]
-  if {$output eq "NULL"} {
-    continue
-  }
-  lassign [leaf_spread $inst] earliest latest
-  if {$earliest eq ""} {
-    continue
-  }
-  set need [expr {$latest_all - $LEAF_TRIM_BELOW - $earliest}]
-  if {$need <= 0} {
-    continue
-  }
-  set chosen ""
-  foreach {least cell} [lsort -real -index 0 -stride 2 $PAD_CELLS] {
-    if {$latest + $least * $TRIM_PAD_FACTOR > $latest_all - $LEAF_TRIM_MARGIN} {
-      break
+set padded_leaves {}
+for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
+  set round_pads 0
+  foreach inst $tree_cells {
+    set name [$inst getName]
+    if {[dict exists $branch_domains $name] || [regexp {_pad(_trim)?\d*$} $name] || $name in $padded_leaves} {
+      continue
     }
-    set chosen $cell
-    if {$least >= $need} {
-      break
+    set output [clock_output_net $inst]
+    if {$output eq "NULL"} {
+      continue
     }
+    lassign [leaf_spread $inst] earliest latest
+    if {$earliest eq ""} {
+      continue
+    }
+    set need [expr {$latest_all - $LEAF_TRIM_BELOW - $earliest}]
+    if {$need <= 0} {
+      continue
+    }
+    set chosen ""
+    foreach {least cell} [lsort -real -index 0 -stride 2 $PAD_CELLS] {
+      if {$latest + $least * $TRIM_PAD_FACTOR > $latest_all - $LEAF_TRIM_MARGIN} {
+        break
+      }
+      set chosen $cell
+      if {$least >= $need} {
+        break
+      }
+    }
+    puts $leaf_report [format "%-56s %9.3f %9.3f %9.3f %s" $name $earliest $latest $need [expr {$chosen eq "" ? "none" : $chosen}]]
+    if {$chosen eq ""} {
+      continue
+    }
+    set pin [clock_input_pin $inst]
+    set input [[$inst findITerm $pin] getNet]
+    lappend rerouted [$input getName]
+    unset_dont_touch [get_cells [list $name]]
+    unset_dont_touch [get_nets [list [$input getName]]]
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins [list $name/$pin]] \
+      -buffer_name ${name}_pad_trim -net_name ${name}_pad_trim_in
+    set pad [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+    $pad setLocation {*}[$inst getLocation]
+    $pad setPlacementStatus PLACED
+    set_dont_touch [get_cells [list $name [$pad getName]]]
+    set_dont_touch [get_nets [list [$input getName]]]
+    incr leaf_pads
+    incr round_pads
+    lappend padded_leaves $name
   }
-  puts $leaf_report [format "%-56s %9.3f %9.3f %9.3f %s" $name $earliest $latest $need [expr {$chosen eq "" ? "none" : $chosen}]]
-  if {$chosen eq ""} {
-    continue
+  puts "trim: leaf round $round, $round_pads leaves padded"
+  if {!$round_pads} {
+    break
   }
-  set pin [clock_input_pin $inst]
-  set input [[$inst findITerm $pin] getNet]
-  lappend rerouted [$input getName]
-  unset_dont_touch [get_cells [list $name]]
-  unset_dont_touch [get_nets [list [$input getName]]]
-  insert_buffer -buffer_cell $chosen -load_pins [get_pins [list $name/$pin]] \
-    -buffer_name ${name}_pad_trim -net_name ${name}_pad_trim_in
-  set pad [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
-  $pad setLocation {*}[$inst getLocation]
-  $pad setPlacementStatus PLACED
-  set_dont_touch [get_cells [list $name [$pad getName]]]
-  set_dont_touch [get_nets [list [$input getName]]]
-  incr leaf_pads
 }
 close $leaf_report
 puts [format "trim: %d leaves padded, latest sink of all %.3f ns" $leaf_pads $latest_all]
