@@ -132,6 +132,7 @@ foreach root_pin [dict values $CLOCK_ROOT_PINS] {
 }
 set leaf_pads 0
 set padded_leaves {}
+set leaf_of {}
 for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
   set round_pads 0
   foreach inst $tree_cells {
@@ -170,9 +171,11 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
     lappend rerouted [$input getName]
     unset_dont_touch [get_cells [list $name]]
     unset_dont_touch [get_nets [list [$input getName]]]
+    # Named apart from the leaf, whose name may hold escaped brackets
     insert_buffer -buffer_cell $chosen -load_pins [get_pins [list $name/$pin]] \
-      -buffer_name ${name}_pad_trim -net_name ${name}_pad_trim_in
+      -buffer_name clock_leaf_pad -net_name clock_leaf_pad_in
     set pad [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+    dict set leaf_of [$pad getName] $name
     $pad setLocation {*}[$inst getLocation]
     $pad setPlacementStatus PLACED
     set_dont_touch [get_cells [list $name [$pad getName]]]
@@ -213,10 +216,13 @@ foreach inst [$block getInsts] {
   }
 
   # A delay cell placed away from its branch driver would drive a wire
-  if {![regexp {_pad_trim\d*$} $name]} {
+  if {[dict exists $leaf_of $name]} {
+    set branch_inst [$block findInst [dict get $leaf_of $name]]
+  } elseif {[regexp {_pad_trim\d*$} $name]} {
+    set branch_inst [$block findInst [regsub {_pad_trim\d*$} $name ""]]
+  } else {
     continue
   }
-  set branch_inst [$block findInst [regsub {_pad_trim\d*$} $name ""]]
   set distance [expr {abs([lindex [$inst getLocation] 0] - [lindex [$branch_inst getLocation] 0])
     + abs([lindex [$inst getLocation] 1] - [lindex [$branch_inst getLocation] 1])}]
   if {$distance > [ord::microns_to_dbu $TRIM_MOVE_MAX]} {
