@@ -62,6 +62,57 @@ if {$markers} {
 }
 
 # Fill the rows and join the fill to the supplies
+# Fill the tie rows that placement closed with blockages: the blockages
+# go, and tap cells take every site but the one on each side of a tie,
+# which the filler takes, so that the n-well runs whole and tied under the
+# ties. Left empty, the row held n-well pieces closer than the spacing
+# rule and untied. Placed after routing, as the fillers are: placed with
+# the ties, they changed the legalizer's result and the route.
+set tap_master [[ord::get_db] findMaster $TAP_CELL_NAME]
+set row_taps 0
+foreach row [[ord::get_db_block] getRows] {
+  if {![string match TIE_ROW_* [$row getName]]} {
+    continue
+  }
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set bbox [$blockage getBBox]
+    if {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] == [$box yMin] && [$bbox yMax] == [$box yMax]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ibox [$inst getBBox]
+    if {[$inst isPlaced] && [$ibox yMin] == [$box yMin] && [$ibox xMin] < [$box xMax] && [$ibox xMax] > [$box xMin]} {
+      if {[[$inst getMaster] getName] eq $TIE_CELL} {
+        lappend spans [list [expr {[$ibox xMin] - $site}] [expr {[$ibox xMax] + $site}]]
+      } else {
+        lappend spans [list [$ibox xMin] [$ibox xMax]]
+      }
+    }
+  }
+  for {set x [$box xMin]} {$x + [$tap_master getWidth] <= [$box xMax]} {incr x $site} {
+    set free 1
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$x < $x1 && $x + [$tap_master getWidth] > $x0} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set tap [odb::dbInst_create [ord::get_db_block] $tap_master TAP_TIE_FILL_$row_taps]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $x [$box yMin]
+      $tap setPlacementStatus FIRM
+      lappend spans [list $x [expr {$x + [$tap_master getWidth]}]]
+      incr row_taps
+    }
+  }
+}
+puts "route: $row_taps taps fill the tie rows"
 filler_placement $FILL_CELLS
 global_connect
 check_supplies
