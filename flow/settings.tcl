@@ -181,8 +181,12 @@ set FEED_LANES 4
 set LEAF_INVERTER sky130_fd_sc_hd__clkinv_8
 set CLOCK_GATE_MASTER {__sdlclkp_\d+$}
 set GATE_CELL sky130_fd_sc_hd__sdlclkp_4
-set GATE_SINKS 14
-set GATE_REACH 120
+# A gate copy drives its cluster itself, and its drive sets the slew at
+# the sinks: 14 sinks within 120 um reached 384 ps at ss and 231 ps at tt
+# against the 150 ps limit, 8 sinks 176 ps at ss (runs/gating-2). Copies of
+# 6 sinks within 90 um added 19 full global-route edges and left a track over
+set GATE_SINKS 8
+set GATE_REACH 90
 set GATE_BRANCH_GATES 4
 set GATE_BRANCH_REACH 200
 set LEAF_BUFFER sky130_fd_sc_hd__clkbuf_8
@@ -203,8 +207,10 @@ set TRIM_BELOW_LATEST 0.08
 set TRIM_PAD_FACTOR 1.25
 set TRIM_MOVE_MAX 25
 # Leaves still early after the branch padding, against the latest sink of
-# all domains, and the room a padded leaf keeps under that latest
-set LEAF_TRIM_BELOW 0.42
+# all domains, and the room a padded leaf keeps under that latest. With
+# 0.42 ns, tck over the trees in shift ended at 0.460 ns after the routed
+# repair
+set LEAF_TRIM_BELOW 0.40
 set LEAF_TRIM_MARGIN 0.03
 # Delay cells for tck's branches into the root muxes, and how far a padded
 # tree's latest sink may pass the latest of all
