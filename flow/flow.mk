@@ -146,6 +146,12 @@ check-floorplan-bad:
 	  --settings flow/settings.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	  cat $(BUILD)/check_floorplan_bad.log; echo "the floorplan check passed a bad layout"; exit 1; \
 	else grep FAIL $(BUILD)/check_floorplan_bad.log; echo "the floorplan check failed the bad layout, as it must"; fi
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_tie_row.def \
+	  --settings flow/settings.tcl > $(BUILD)/check_floorplan_bad_tie_row.log 2>&1; then \
+	  cat $(BUILD)/check_floorplan_bad_tie_row.log; echo "the floorplan check passed a cell on a tie row"; exit 1; \
+	elif grep -E "^FAIL keep-outs: .*buffer_on_row \(sky130_fd_sc_hd__buf_2\) on a tie row" $(BUILD)/check_floorplan_bad_tie_row.log; then \
+	  echo "the floorplan check failed a buffer on a tie row, as it must"; \
+	else cat $(BUILD)/check_floorplan_bad_tie_row.log; echo "the floorplan check did not judge the tie row"; exit 1; fi
 
 # Clock trees: trunk, branches and leaves from the roots, then repair
 cts: $(BUILD)/cts/$(TOP).odb

@@ -91,6 +91,8 @@ def read_def(path):
         elif stripped.startswith("ROW "):
             words = stripped.split()
             design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
+            if words[1].startswith("TIE_ROW_"):
+                design.setdefault("tie_rows", []).append(design["rows"][-1])
         match = re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS)\s+\d+\s*;", stripped)
         if match:
             section = match.group(1)
@@ -234,18 +236,29 @@ def check_keepouts(check, design, sizes, settings):
         if orient in ("W", "E", "FW", "FE"):
             w, h = h, w
         boxes.append((name, x - halo, y - edge, x + w * dbu + halo, y + h * dbu + edge))
+    # A tie row in a narrow gap holds the ties of the pins there and the taps
+    # beside them, and nothing else
+    allowed = {settings["TIE_CELL"], settings["TAP_CELL_NAME"]}
+    tie_rows = design.get("tie_rows", [])
     inside = []
     for name, (master, status, x, y, orient) in design["components"].items():
         if master.startswith("sky130_sram_") or master not in sizes:
             continue
         w, h = sizes[master]
+        on_tie_row = any(y == ry and rx <= x and x + w * dbu <= rx + count * step for rx, ry, count, step in tie_rows)
+        if on_tie_row and master in allowed:
+            continue
+        if on_tie_row:
+            inside.append(f"{name} ({master}) on a tie row")
+            continue
         for macro, bx0, by0, bx1, by1 in boxes:
             if x < bx1 and x + w * dbu > bx0 and y < by1 and y + h * dbu > by0:
                 inside.append(f"{name} by {macro}")
                 break
     check.result("keep-outs", not inside,
                  f"no cell within {halo / dbu:.0f} um of a macro side or {edge / dbu:.0f} um of a port edge" if not inside
-                 else f"{len(inside)} cells inside, such as {inside[0]}")
+                 else f"{len(inside)} cells inside, such as "
+                 + "; ".join(sorted(inside, key=lambda entry: "on a tie row" not in entry)[:3]))
 
 
 def check_pins(check, design, settings):
