@@ -338,7 +338,7 @@ $(BUILD)/final/clock_estimate.rpt: $(BUILD)/cts/$(TOP).odb $(BUILD)/final/$(TOP)
 # PROJECT_CHECKS. A release runs with SIGNOFF_ARGS=--release, which fails on
 # any open item, and make record then writes the run's figures into
 # runs/signoff.csv.
-PROJECT_CHECKS := clock-report-bad clock-report long-nets
+PROJECT_CHECKS := clock-report-bad clock-report long-nets check-floorplan check-floorplan-bad
 -include scripts/checks.mk
 SIGNOFF_ARGS ?=
 signoff: layout
