@@ -1568,6 +1568,16 @@ before the first sweep after reset. Mutant 90 is survivor 90 of revision
 1.2, and 101 is mutant 102 above. A later bench needs a check of the
 register answer's timing and of the first sweep after reset.
 
+The RTL of record changed once more after that (``b5a77a6``: the read-data
+capture registers at the SRAM pins went back on the free clock), and no
+RTL file changed after it. Both draws were taken again on it with
+``signoff run signoff/kcal.toml --only lock,design,bench,mutants,coverage
+-j 3`` (seed 1) and ``--only lock,design,bench,mutants -j 3 --seed 2``,
+and gave the same figures and the same survivors as the table above:
+seed 1 28 of 30 and 19 of 20 (survivors 1, 29; control 102), seed 2 27 of
+30 and 18 of 20 (23, 24, 35; control 90, 101), with coverage at 99.7% of
+lines and 99.3% of branches and the bench at 18 of 18 items.
+
 A gate's enable may be wider than the loads behind it, so a mutant that
 only widens an enable changes no register, and the draws can meet
 survivors of that kind. Mutant 102 widens the enable while no write is
