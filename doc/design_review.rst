@@ -356,12 +356,16 @@ pass says so.
      - After global placement every constant input gets a tie cell of its
        own 4 um from it, before the spare groups bring their own ties, and
        the feed of ``g_phase[3]`` leaves tied pins on their ties. The
-       longest tie net is now 155.8 um. The eight ``wmask0`` ties of
-       ``g_phase[1]`` and ``g_phase[2]`` stay at 117 to 156 um, because the
-       port-0 gap between them has no rows and the ties stand at its west
-       mouth. They are listed in ``signoff/pending``.
-     - ``make check-tie-nets`` (100 um) in ``make signoff``, which fails on
-       those eight, and ``check-tie-nets-bad``; ``runs/findings-1``
+       longest tie net was then 155.8 um: the eight ``wmask0`` ties of
+       ``g_phase[1]`` and ``g_phase[2]`` stood at the west mouth of the
+       port-0 gap between them, which has no rows, 117 to 156 um from
+       their pins. From release 1.5 such a gap gets one short tie row at
+       its middle, built with its taps and rails after global placement
+       (whose result it leaves unchanged), and the ties stand on it under
+       their pins. The longest tie net is 70.7 um, a spare group's own,
+       and no other is over 23.3 um.
+     - ``make check-tie-nets`` (100 um) in ``make signoff`` and
+       ``check-tie-nets-bad``; ``runs/findings-1``, ``runs/gating-2``
    * - CR-22
      - Release 1.4: the latest ``clk_core`` pin,
        ``u_core.u_divider.stage_remainder[101]`` at 3.369 ns against the
@@ -379,9 +383,15 @@ pass says so.
        and at 15% residual-pass registers still stood there. The divider is
        the cell group that overflows channel B, not a placement fault, so
        the fix needs room in channel B. ``clk_core`` now reaches the same
-       pin at 3.306 ns.
+       pin at 3.306 ns. Release 1.5 tried once more: a 5% density cap on
+       those rows moved the divider into channel B and overflowed it by 44
+       tracks (trial F3 of ``runs/gating-2``). The divider stays bounded by
+       the clock budget instead: 35 of its 284 flops stand there, and its
+       ``stage_divisor[74]`` is again the latest ``clk_core`` pin, at
+       3.348 ns behind a copy of the divider's gate, 0.052 ns inside the
+       3.40 ns budget.
      - ``make clock-report`` (latest pin of each domain in its log);
-       ``runs/findings-1``
+       ``runs/findings-1``, ``runs/gating-2``
    * - CR-23
      - Release 1.4: ``check-spares`` follows scan inputs, scan outputs and
        clocks through hold delay cells (``dlygate``, ``dlymetal``,
@@ -404,12 +414,15 @@ pass says so.
        deduct. That gives at least 112.5 mW against 110 mW, and 55.95 mW of
        logic against the 55.82 mW aim.
      - serious
-     - Open. The gate copies are now clusters of at most 10 sinks, about
-       780 copies (about 2.7 mW by the same pricing). The expected figures
-       were not measured, because no gated layout has routed yet
-       (``runs/gating-1``). The Power section states the expected miss.
-     - ``make power-report`` on a sign-off run of a routed gated layout
-       (not yet run)
+     - Measured, and the aims are met: 109.70 mW on the workload, logic
+       52.12 mW against 69.77 mW (25.3% less), no group up (clock network
+       22.66 mW against 23.63 mW), with 897 copies of at most 8 sinks. The
+       plan's pricing overstated the copies' cost: the copies stand in for
+       the leaf buffers that the gated registers had, and the registers'
+       clock pins fell from 34.95 to 18.99 mW. The read-data captures stay
+       on the free clock.
+     - ``make power-report`` on the whole run of ``37a2bcf``'s layout
+       (``runs/power-2``) and on the release run (``runs/release-6``)
    * - GR-2
      - Release 1.5, Power: the front-end pipeline is not stopped outside
        the window. With ``WINDOW_START`` 388, sample 1,500 of a sweep still
@@ -417,9 +430,12 @@ pass says so.
        and the nine CORDIC stages (689 flops), and the unwrap stage drops
        it. That is 776 of 1,800 samples a sweep, about 2.5 mW of clock.
      - moderate
-     - Open. Clock the datapath stages on the valid gate and an
-       in-window bit taken from the centre sample's index tag, and keep
-       the tags on the valid gate.
+     - Open, not done in release 1.5: the Hilbert filter and the CORDIC
+       stay on the root (7.56 and 6.01 mW on the workload), since their
+       gates opened on 78% of the cycles and their copies crowded channel
+       A (``runs/gating-1``). The fix stays as planned: clock the datapath
+       stages on the valid gate and an in-window bit taken from the centre
+       sample's index tag, and keep the tags on the valid gate.
      - the bench at ``WINDOW_START`` 15, 388 and 761, and a count of
        CORDIC edges outside the window (not yet written)
    * - GR-3
@@ -430,8 +446,10 @@ pass says so.
      - moderate
      - Gate copies form branches of their own, of at most 4 copies within
        200 um, and plain leaves keep theirs (``flow/clock_tree.tcl``).
-     - ``make clock-report`` on a routed gated layout (not yet run); the
-       tree report lists leaves and gates of each branch
+     - ``make clock-report`` on the routed gated layout of ``37a2bcf``:
+       skew 0.368, 0.419 and 0.267 ns by domain in every mode
+       (``runs/gating-2``); the tree report lists leaves and gates of each
+       branch
    * - GR-4
      - Release 1.5, clock tree: the plan gave no insertion budget with a
        gate copy in the path. Release 1.4's latest ``clk_core`` path, now
@@ -439,11 +457,16 @@ pass says so.
        the 3.40 ns budget, and over the 3.5 ns limit once a copy is
        0.14 ns slower than a leaf.
      - moderate
-     - Open. Gate branches are smaller than leaf branches, which gave a
-       placement estimate of 3.31 to 3.41 ns for the latest pin in the
-       trials, but no gated layout has routed, so no routed figure exists.
+     - Gate branches are smaller than leaf branches, their driver on an
+       inverted span is one ``clkinv_4``, copies drive at most 8 sinks
+       within 90 um, and the clock trim pads the early leaves. The routed
+       layout of ``37a2bcf`` reads 3.402 ns at the latest ``clk_core`` pin
+       (a crossing register behind a copy of its capture gate), 2 ps over
+       the budget and inside the 3.5 ns limit; the layout before the last
+       step read 3.389 ns with ``tck`` 0.460 ns over the trees. Open by
+       those 2 ps (``runs/gating-2``).
      - ``cts: latest`` in the clock tree stage's log and ``make
-       clock-report`` (routed figure not yet available)
+       clock-report``; ``runs/gating-2``
    * - GR-5
      - Release 1.5, SRAM ports: the macro registers its select on the
        rising edge and keeps the word line of its last access on while its

@@ -335,13 +335,26 @@ which charges a clock edge of an unselected port like an access. Both are
 estimates, and the macros' power in silicon depends on their idle power,
 which their views do not give.
 
-Release 1.5, which is not yet delivered, stops the clocks of idle SRAM
-ports and register banks with clock gates (``sdlclkp``) whose test enable
-is ``scan_en``. In ``func`` a gate passes an edge only in a cycle that can
-load its bank, and an SRAM port's gate in each selected cycle and the one
-after it. In ``shift`` every gate is open, so every flop and macro port
-takes each ``tck`` edge, as in release 1.4. In ``capture`` the gates follow
-the enables that the scan load sets. Nothing at the ports changes.
+Release 1.5 stops the clocks of idle SRAM ports and register banks with
+clock gates (``sdlclkp``) whose test enable is ``scan_en``: 28 bank gates
+and 18 SRAM port gates, built in the layout as 897 copies, with 5,302 of
+the 8,452 flops and every SRAM clock pin behind a gate. In ``func`` a gate
+passes an edge only in a cycle that can load its bank, and an SRAM port's
+gate in each selected cycle and the one after it. In ``shift`` every gate
+is open, so every flop and macro port takes each ``tck`` edge, as in
+release 1.4. In ``capture`` the gates follow the enables that the scan
+load sets, so a bank or port takes the two capture pulses only if its
+enable was loaded as 1. Nothing at the ports or registers changes.
+
+On the workload release 1.5 takes 109.70 mW at ``tt_025C_1v80`` against
+release 1.4's 153.65 mW (``runs/power-2``). The SRAM macro group is 57.58
+mW of it: the 48.0 mW that the specification states for the macros, which
+sign-off adds whatever the activity, and 9.58 mW from their typical-only
+Liberty, which charges an edge of an unselected port like an access. The
+gates remove most of those edges, so the Liberty part fell from 35.88 mW.
+What the gating saves in silicon depends on the macros' idle power, which
+their views do not give: a macro that draws little on an unselected edge
+saves less than these figures say.
 
 Spare cells
 -----------
@@ -357,6 +370,14 @@ netlist and the GDS hold them as they are. Do not remove them, and expect a
 netlist lint at the chip level to report the unconnected outputs of the
 gates. The plan's sections on spare cells and on the ECO method say what
 they hold and how a fix uses them.
+
+Release 1.5 is an all-layer respin as well: every mask changes, and the
+die, the LEF footprint and the pins stay release 1.3's (the pin table
+check of ``make handoff``). Every register is on a scan chain, every gated
+flop included (``make check-scan`` shifts through them); the chains are
+longer than release 1.4's by 22 flops, 18 of them the SRAM port gates'
+closing-edge flops (8,468 scan flops against 8,446), so the tester's
+pattern length changes with them.
 
 Release 1.4 is an all-layer respin. It carries revision 1.2 of the
 registers, the same as release 1.3, with no change at the ports or

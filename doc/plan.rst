@@ -574,6 +574,13 @@ are both 1. Both mux inputs are low whenever the select changes, because
 runt pulse reaches the tree. The ``hclk`` root is a mux between ``hclk`` and
 ``tck`` selected by ``test_mode``.
 
+From release 1.5 global placement holds the two controllers in a fence of
+60 um by their area at 30% density beside the clock pins (14 cells, at
+y = 73 to 91 um), which it removes before the tree. Left free, they
+followed the clock gates' test enables, which their ``scan_en``
+synchronizers drive, 0.5 mm up channel A, and ``tck`` in ``shift`` reached
+the roots 0.46 ns after the functional clocks.
+
 The two pulses take three ``clk_core`` cycles to arm and two to issue after
 ``scan_en`` falls, 62.5 ns in the slower fast domain, so ``scan_en`` must stay
 low for at least 100 ns in capture (:doc:`integration`).
@@ -590,14 +597,19 @@ the root mux:
   ``ss_100C_1v60``.
 
   A clock gate takes the place of leaf drivers. Its sinks are split into
-  clusters of at most 10 sinks within 90 um, and each cluster gets a copy
+  clusters of at most 8 sinks within 90 um, and each cluster gets a copy
   of the gate (``sdlclkp_4``, with the same enable and test enable) at its
   centre, moved out of any macro keep-out, which drives the cluster
-  directly. A gate copy is slower than a leaf buffer with the same load
-  (0.34 ns with one or two sinks, 0.41 ns with six, 0.55 ns with 14,
-  against 0.12 to 0.30 ns for a leaf of 14), so its clusters are smaller.
-  A gate with more sinks than one cluster is therefore a set of copies,
-  which share the enable net.
+  directly. A gate copy is slower and weaker than a leaf buffer with the
+  same load (0.34 ns with one or two sinks, 0.41 ns with six, 0.55 ns with
+  14, against 0.12 to 0.30 ns for a leaf of 14), and its drive sets the
+  slew at its sinks: copies of 14 sinks within 120 um reached 231 ps at
+  ``tt_025C_1v80`` against the 150 ps limit, copies of 8 within 90 um
+  148 ps. Copies of 6 added 19 full global-route edges and left a track
+  over, and a leaf buffer behind each copy of more than 4 sinks added
+  0.14 ns to the latest pin (``runs/gating-2``). A gate with more sinks
+  than one cluster is therefore a set of copies, which share the enable
+  net.
 * Branches. Leaves are split the same way into branches of at most 8 leaves
   within 350 um. Each branch has one ``clkbuf_16`` that stands on the trunk
   at the point nearest its leaves, so a trunk span carries 7.5 fF for each
@@ -606,10 +618,12 @@ the root mux:
   within 200 um, whose shorter delay makes up for part of the gate's
   longer one, and no branch mixes copies with leaves. A gate needs its clock
   in its true sense, so a branch that feeds gates from an inverted trunk
-  span has a ``clkinv_2`` ahead of its ``clkbuf_16``, which keeps the
-  span's load at that of a buffer's input. A ``clkinv_16`` as the branch
-  driver loaded the span with 38 fF, and with one for each such branch the
-  latest estimate rose from 3.38 to 3.53 ns.
+  span is driven by a ``clkinv_4``, which loads the span about as a
+  buffer's input does. A ``clkinv_16`` as the branch driver loaded the
+  span with 38 fF, and with one for each such branch the latest estimate
+  rose from 3.38 to 3.53 ns; a ``clkinv_2`` ahead of a ``clkbuf_16`` took
+  0.53 ns, and the gates behind it were the latest sinks of their domain
+  (``runs/gating-2``).
 * Trunk. Every node is a ``clkinv_16``, which has two thirds of the drive
   resistance of ``clkbuf_16`` and half its intrinsic delay. The root mux
   drives only the first nodes, 30 um east of it: one for the spine, which
@@ -660,6 +674,17 @@ called the latest below. This is done twice:
    branch was never routed again, which left an early branch on the same
    lane unpadded (``g_phase[3]``'s clock pin 0.48 ns before the latest
    ``clk_smp`` pin in a trial of release 1.4).
+   Then the same stage pads leaves. A branch whose latest sink is near the
+   latest cannot take a cell for its early leaves, and ``tck`` in
+   ``shift`` sees the earliest leaf of one tree against the latest sink of
+   another, so a leaf driver or gate copy below a root mux whose earliest
+   sink is more than 0.40 ns before the latest (``LEAF_TRIM_BELOW``) takes
+   the least delay cell that brings it there, ahead of its input, if its own
+   latest sink then stays 0.03 ns (``LEAF_TRIM_MARGIN``) before the latest
+   with the cell's delay raised by a quarter. A padded leaf loads its branch
+   less than before, so its neighbours come earlier, and the leaves are
+   measured and padded again, up to three rounds. About 100 leaves take a
+   ``clkbuf_2``; without them ``tck`` read 0.559 ns over the trees.
    The stage fails if a new cell stands more than 25 um from its branch
    driver, or if the router leaves a marker or an antenna violation.
 
@@ -804,11 +829,15 @@ so that extra edge registers the deselect before the clock stops
 (``port0_was_selected`` and ``port1_was_selected`` in the SRAM wrappers).
 Between bursts the port gets no edge, so its ``dout`` keeps the last word
 read, where the simulation model of release 1.4 made it unknown. The
-``dout`` capture registers are clocked only in the cycle after a read of
-their port (``read_taken``) and hold that word where release 1.4 took the
-unknown value, as do the residual and its magnitude, which follow the
-capture in every cycle. Each is used only with its valid flag, so no result
-depends on ``dout`` of an unselected cycle.
+``dout`` capture registers (the fit's basis word, the residual pass's and
+the map writer's read words, 288 flops) stay on the free clock and take
+that word in every cycle, where release 1.4 took the unknown value, as do
+the residual and its magnitude, which follow the capture. Each is used
+only with its valid flag, so no result depends on ``dout`` of an
+unselected cycle. Their gates, clocked in the cycle after a read, stood
+in the gaps between the macros beside the registers, and their enables
+and copies ran along gaps that the read buses already fill
+(``runs/gating-2``).
 
 In ``shift`` every gate is open, so every flop and every macro port takes
 each ``tck`` edge, and the macros are written at the addresses that the
@@ -870,11 +899,6 @@ the chains.
      - ``in_valid``, a window sample
      - register
      - 41, port 0 address and data
-   * - ``u_smp.u_fit.u_word_cg``
-     - ``clk_smp``
-     - ``read_taken``, a basis read was latched at the last edge
-     - register
-     - 96, basis word capture
    * - ``u_smp.u_fit.u_hold_cg``
      - ``clk_smp``
      - ``sample_valid`` or state ``CONVERT_DRAIN``
@@ -925,21 +949,11 @@ the chains.
      - ``in_valid``, ``flush_seen``, ``stage_moved[2:0]`` or reset, an entry is in the stages
      - registers
      - 276, division stages
-   * - ``u_core.u_resid.u_word_cg``
-     - ``clk_core``
-     - ``read_taken``, a port 1 read was latched at the last edge
-     - register
-     - 128, read word capture
    * - ``u_core.u_map_wr.u_entry_cg``
      - ``clk_core``
      - ``entry_valid``, a new entry
      - register
      - 48, entry pair and write data
-   * - ``u_core.u_map_wr.u_word_cg``
-     - ``clk_core``
-     - ``read_taken``, a port 0 read was latched at the last edge
-     - register
-     - 64, read word capture
    * - ``u_ahb.u_access_cg``
      - ``hclk``
      - a transfer in its first data-phase cycle, ``state`` not idle, or ``basis_write``
@@ -971,33 +985,37 @@ the chains.
      - registers
      - response data: 33 and 33 (``hclk``)
 
-The gates cover 5,590 of the 8,481 flops of the placed netlist and all 18
-SRAM ports, and synthesis keeps every gate (51 ``sdlclkp`` cells with the
+The gates cover 5,302 of the 8,452 flops of the routed netlist of release
+1.5 (62.7%) and all 18 SRAM ports (``runs/power-2``), and synthesis keeps
+every gate (48 ``sdlclkp`` cells with the
 two of the controllers):
 
-.. list-table:: Gated sinks by domain, placed netlist
+.. list-table:: Gated sinks by domain, routed netlist of release 1.5
    :header-rows: 1
 
    * - domain
      - bank gates
-     - flops
+     - flops behind a gate
      - SRAM port gates
      - flops left on the root
    * - ``clk_smp``
-     - 14
-     - 3,008
+     - 13
+     - 2,912 of 5,357
      - 7
-     - 2,355
+     - 2,445
    * - ``clk_core``
-     - 11
-     - 2,279
+     - 9
+     - 2,087 of 2,710
      - 8
-     - 440
+     - 623
    * - ``hclk``
      - 6
-     - 303
+     - 303 of 385
      - 3
-     - 86
+     - 82
+
+In the layout each gate is a set of copies, one for each cluster of at most
+8 sinks: 897 copies in all.
 
 The flops left on the root are the control flops (valid flags, states,
 counters), the pin registers of the ADC, AHB and map ports with the map
@@ -1173,6 +1191,16 @@ the registers and SRAM clock pins behind each.
 
 The clock gates that are built from this table, with what each one clocks,
 are listed in the Clock gates table under Clock structure.
+
+Measured on release 1.5's layout (``runs/power-2``, the whole run of
+``37a2bcf``'s layout, ``make power-report``), the block takes 109.70 mW on
+the same workload: clock network 22.66 mW (23.63), registers 18.99 mW
+(34.95), logic 10.48 mW (11.20), SRAM macros 57.58 mW (83.88, of which the
+stated 48.0 mW), leakage 0.135 mW (0.135). The logic part, the total less
+the macro group, falls from 69.77 to 52.12 mW, 25.3%. The gate copies and
+the clock trim's delay cells cost about what the held clocks would have,
+so the clock network moves little; the saving is in the registers' clock
+pins and the macros' clock edges.
 
 Spare cells
 -----------

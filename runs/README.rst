@@ -280,3 +280,12 @@ estimates.
      - 24 (trial 2) to 186,392 (trial 6); 1,893 at best with the gated RTL (trial 8)
      - not reached
      - not reached
+   * - :doc:`gating-2`
+     - ``b5a77a6`` to ``37a2bcf`` (trial settings of trials A to K2 not committed)
+     - why the gated layout did not route (a fence that emptied channel B, buffers ahead of the read-data registers, the controllers drawn away from the clock pins), the fixes, the tie row, the leaf padding and the gate copies' slew; routed and signed off in whole runs
+     - +0.857 (flow's timing, layout of ``37a2bcf``)
+     - 0
+     - +0.092 (flow's timing)
+     - 46 (trial A) to 0 (K1 on); 0 in every whole layout kept, 22 edges full
+     - 0 router; sign-off's DRC passed from the second whole run
+     - see :doc:`release-6`
