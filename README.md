@@ -37,16 +37,24 @@ flattens the RTL).
 
 **Release 1.5** is in progress and not signed off. It recovers power by
 clock gating on the frozen bench of release 1.4: the RTL gates every SRAM
-port (with one closing edge after each burst) and 31 idle register banks,
+port (with one closing edge after each burst) and 28 idle register banks,
 with `scan_en` on every gate's test enable, and passes the bench of record
 12 of 12 with coverage held ([doc/plan.rst](doc/plan.rst), Clock gates and
 Power; [doc/design_review.rst](doc/design_review.rst), GR-1 to GR-5). The
-clock tree takes the gates as copies at their clusters, but no gated layout
-has routed with zero global-route overflow yet
-([gating-1](runs/gating-1.rst)), so no power, timing or clock figure of
-release 1.5 exists, and the table below is release 1.4's. Release 1.4's
-power (153.65 mW on the workload) splits by domain, unit, SRAM port and
-idle bank in [power-1](runs/power-1.rst).
+gated layout now routes with no global-route overflow
+([gating-2](runs/gating-2.rst)): on the whole run of commit `37a2bcf`'s
+layout (`make signoff THREADS=8`), sign-off passed every check but the
+record, which `make record` then wrote (`f930111`), and the block takes
+**109.70 mW** on the workload against 153.65 mW, with every power aim of
+the release met ([power-2](runs/power-2.rst)). It is not signed off
+because the project's test mode entry and exit check fails at the slow
+corner: 354 setup violations at the functional clock gates' copies, at
+start-up and about 79 ns after each fall of `test_mode`, which the check
+counts at every clock gate; with release 1.4's two gates it had none. Its
+bad case also fails at the fast corner, but not on the fault put in. Both
+stay open, and `clk_core` insertion reads 3.402 ns, 2 ps over the plan's
+3.40 ns. The table below therefore stays release 1.4's, and release 1.5's
+own figures follow it.
 
 Earlier releases rebuild from their commits:
 
@@ -102,6 +110,23 @@ Figures are those of release 1.4's release run
 | controllers, scan, reset | two pulses per capture, chains intact, no unknown output | `make checks` passes on the routed netlist, the controllers also with the routed delays at ss and ff | release-5 |
 | hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | built from the final database and read back as the chip top reads them | release-5 |
 | sign-off | SIGNOFF PASS in all three modes | SIGNOFF PASS | release-5 |
+
+Release 1.5, whole run of the layout of `37a2bcf` (`make signoff
+THREADS=8`, run folder `build/signoff/full`, not a release run), and
+`make clock-report` and `make power-report` on it:
+
+| target | release 1.5 measured | release 1.4 |
+|---|---|---|
+| sign-off | every check of the sign-off command passed but the record (then written by `make record`, `f930111`); own checks: the test mode entry and exit check fails at ss (above), every other passed | SIGNOFF PASS |
+| setup at ss, hold at ff | +0.858 ns, +0.092 ns over all modes and corners | +0.864 ns, +0.091 ns |
+| insertion (plan 3.40 ns) | `func`/`capture`: `clk_smp` 3.338, `clk_core` 3.402, `hclk` 3.247 ns; `shift` 3.265 / 3.335 / 3.253 ns | 3.249 / 3.369 / 3.232 ns |
+| skew (plan 0.50 ns; `tck` 0.45 ns) | 0.368 / 0.419 / 0.267 ns; `tck` over the three trees in `shift` 0.438 ns | 0.323 / 0.362 / 0.285; 0.437 ns |
+| clock-pin slew | within 150 ps at tt (sign-off's clock check; gate copies 148 ps at most on the flow's extraction) | 116 ps |
+| routing | 0 tracks over at global route, 22 edges full, none in the port-0 gap (50 in release 1.4); 0 DRC | 0 over |
+| tie nets | longest 70.7 um (a spare group's own), the port-0 gap's ties 23 um at most (`make check-tie-nets`) | 1,398.9 um |
+| power on the workload at tt | 109.70 mW (aim 110); logic 52.12 mW, 25.3% less; no group up; 5,302 of 8,452 flops and all 18 SRAM clock pins behind 897 gate copies ([power-2](runs/power-2.rst)) | 153.65 mW; logic 69.77 mW |
+| size | 36,896 cells at synthesis, 542,425 um2 of cells | 37,819, 531,397 um2 |
+| function | bench of record 12 of 12 (18 of 18 items), mutants 28/30 and 19/20, second draw 27/30 and 18/20, coverage 99.7% / 99.3% (RTL of `b5a77a6`, unchanged since) | 30/30, 19/20; 99.6% / 99.3% |
 
 Flat timing across a hierarchy does not apply: the block is implemented flat
 as one level. Figures that rest on the SRAMs' typical-only views are
