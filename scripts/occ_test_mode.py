@@ -52,7 +52,26 @@ def ahb_root_net(netlist):
     return pins["X"]
 
 
-def timing_violations(path, edges, gates):
+def reset_windows(text):
+    # Times in which the bench holds every domain in reset: from the start
+    # to the first release, and from each later assertion to its release
+    events = [(kind, float(at)) for kind, at in re.findall(r"^reset: (assert|release) at ([\d.]+) ns", text, re.M)]
+    if not events or events[0][0] != "release":
+        raise gate_sim.CheckError("the bench reported no release of the resets after the start")
+    windows = []
+    start = 0.0
+    for kind, at in events:
+        if kind == "assert" and start is None:
+            start = at
+        elif kind == "release" and start is not None:
+            windows.append((start, at))
+            start = None
+        else:
+            raise gate_sim.CheckError(f"reset {kind} at {at} ns out of order in the bench's report")
+    return windows
+
+
+def timing_violations(path, edges, gates, resets=()):
     # Sort the violations into the expected ones at the scan_en synchronizer
     # inputs, faults, and the rest, which is only counted. A fault lies at a
     # clock gate, elsewhere in the controllers, or anywhere in the block
@@ -62,6 +81,7 @@ def timing_violations(path, edges, gates):
     expected = []
     faults = []
     others = {}
+    in_reset = []
     with open(path) as handle:
         reader = csv.DictReader(handle, delimiter="\t")
         missing = [column for column in TABLE_COLUMNS if column not in (reader.fieldnames or [])]
@@ -82,6 +102,12 @@ def timing_violations(path, edges, gates):
                 continue
             before = [(kind, at) for kind, at in edges if at <= time_ns]
             after_edge = time_ns - before[-1][1] if before else None
+            if (name in gates or CLOCK_GATE.search(row["cell"] or "")) and not name.startswith("u_occ_") \
+                    and any(start <= time_ns <= end for start, end in resets):
+                # A functional gate's enable takes its domain's reset, which
+                # asserts at once; the gate only clocks registers held in reset
+                in_reset.append(name)
+                continue
             if name in gates or CLOCK_GATE.search(row["cell"] or ""):
                 place = "clock gate"
             elif re.match(r"u_occ_(smp|core)\.", name):
@@ -93,9 +119,10 @@ def timing_violations(path, edges, gates):
                 others[key] = others.get(key, 0) + 1
                 continue
             where = f", {after_edge:.3f} ns after a test_mode {before[-1][0]}" if before else ""
-            faults.append((PLACES.index(place), time_ns,
+            # the controllers' own gates are listed first among the gates
+            faults.append((PLACES.index(place), 0 if name.startswith("u_occ_") else 1, time_ns,
                            f"{row['check']} at {place} {name} at {time_ns:.3f} ns, short by {short_by} ps{where}"))
-    return expected, sorted(faults), others
+    return expected, sorted(faults), others, in_reset
 
 
 def block_id(path):
@@ -180,14 +207,17 @@ def main():
                 print(line)
         edges = [(kind, float(at)) for kind, at in
                  re.findall(r"^edge: test_mode (rise|fall) at ([\d.]+) ns", text, re.M)]
-        expected, faults, others = timing_violations(checks, edges, gates)
-        counts = [sum(1 for place, _, _ in faults if place == index) for index in range(len(PLACES))]
+        resets = reset_windows(text)
+        expected, faults, others, in_reset = timing_violations(checks, edges, gates, resets)
+        counts = [sum(1 for place, _, _, _ in faults if place == index) for index in range(len(PLACES))]
         print(f"timing checks: {len(expected)} violations at the scan_en synchronizer inputs, {counts[0]} at the "
               f"clock gates, {counts[1]} elsewhere in the controllers, {counts[2]} elsewhere in the block within "
               f"{EDGE_WINDOW:.0f} ns after a test_mode edge, {sum(others.values())} later (not checked)")
+        print(f"timing checks: {len(in_reset)} at functional clock gates while the resets were asserted "
+              f"({len(resets)} reset windows), not faults")
         for (block, check), count in sorted(others.items()):
             print(f"timing checks: {count} {check} in {block}, not checked")
-        for _, _, fault in faults[:20]:
+        for _, _, _, fault in faults[:20]:
             failures.append(f"timing check {fault}")
         if len(faults) > 20:
             failures.append(f"{len(faults) - 20} more timing check violations of the kinds above")

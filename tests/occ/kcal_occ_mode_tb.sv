@@ -269,6 +269,7 @@ module kcal_occ_mode_tb;
     ahb_hresetn = 1'b1;
     smp_rst_n = 1'b1;
     core_rst_n = 1'b1;
+    $display("reset: release at %0.3f ns", $realtime);
   endtask
 
   // Wait for a time after a rising edge of the chosen clock at its port,
@@ -378,6 +379,7 @@ module kcal_occ_mode_tb;
     ahb_hresetn = 1'b0;
     smp_rst_n = 1'b0;
     core_rst_n = 1'b0;
+    $display("reset: assert at %0.3f ns", $realtime);
     #(60.0);
     release_resets();
     #(250.0);
