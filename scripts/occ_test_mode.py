@@ -23,6 +23,7 @@ SUMMARY = re.compile(r"^(PASS|FAIL) (clk_smp root|clk_core root|hclk root): (\d+
                      r"half period, (\d+) at the tck half period, (\d+) runts at test_mode edges, (\d+) runts "
                      r"elsewhere, (\d+) unknown", re.M)
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+SRAM_PORT_GATE = re.compile(r"\.u_port\d_cg\.")
 TABLE_COLUMNS = ("t", "instance", "cell", "check", "short_by")
 BENCH_SCOPE = f"{TOP}.dut."
 
@@ -103,9 +104,11 @@ def timing_violations(path, edges, gates, resets=()):
             before = [(kind, at) for kind, at in edges if at <= time_ns]
             after_edge = time_ns - before[-1][1] if before else None
             if (name in gates or CLOCK_GATE.search(row["cell"] or "")) and not name.startswith("u_occ_") \
-                    and any(start <= time_ns <= end for start, end in resets):
-                # A functional gate's enable takes its domain's reset, which
-                # asserts at once; the gate only clocks registers held in reset
+                    and not SRAM_PORT_GATE.search(name) and any(start <= time_ns <= end for start, end in resets):
+                # A register bank's gate takes its domain's reset in its
+                # enable, which asserts at once, and clocks only registers
+                # held in reset then. An SRAM port's gate is judged in reset
+                # too, since the macro keeps its words through a reset.
                 in_reset.append(name)
                 continue
             if name in gates or CLOCK_GATE.search(row["cell"] or ""):
@@ -213,7 +216,7 @@ def main():
         print(f"timing checks: {len(expected)} violations at the scan_en synchronizer inputs, {counts[0]} at the "
               f"clock gates, {counts[1]} elsewhere in the controllers, {counts[2]} elsewhere in the block within "
               f"{EDGE_WINDOW:.0f} ns after a test_mode edge, {sum(others.values())} later (not checked)")
-        print(f"timing checks: {len(in_reset)} at functional clock gates while the resets were asserted "
+        print(f"timing checks: {len(in_reset)} at register banks' clock gates while the resets were asserted "
               f"({len(resets)} reset windows), not faults")
         for (block, check), count in sorted(others.items()):
             print(f"timing checks: {count} {check} in {block}, not checked")
