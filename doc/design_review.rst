@@ -481,3 +481,24 @@ pass says so.
        describes the macros in the test modes.
      - the bench of record (12 of 12) and the four-state reset check; the
        word-line state itself is not simulated
+   * - GR-6
+     - Release 1.5, test mode check: with the functional gates the check
+       failed at ss on 354 setup checks at gate copies, all while the
+       bench held every domain in reset, and its bad case with the rule
+       broken failed at ff on functional gates listed ahead of the
+       controllers' gate, so the check read "not on the fault put in".
+     - moderate
+     - The three gates that failed take ``!rst_n`` in their enable
+       (``dst_pending || !dst_rst_n``, ``request || !rst_n``,
+       ``copy_wanted || !rst_n``), which asserts at once, and in reset they
+       clock registers held in reset. The check counts a register bank
+       gate's violations inside the bench's reset windows apart and judges
+       the controllers' and the SRAM port gates everywhere; the
+       controllers' gates are listed first. Open: the window applies to
+       every bank gate, and that a bank without the reset term cannot be
+       left wrong by a clipped pulse in reset is reasoned (its registers
+       are loaded again before use), not proven; no bad case puts a
+       violation at a bank gate outside a reset window on purpose (the
+       broken-rule case at ff shows such violations failing).
+     - ``make check-test-mode`` and ``make checks-bad`` on the layout of
+       ``37a2bcf`` and in the release run (``runs/release-6``)

@@ -542,7 +542,17 @@ that ``make signoff`` builds, with the SPEF beside the layout's DEF.
        the functional half period. Every SDF entry applied, no timing check
        violation at a clock gate, in the controllers (except at the first
        flop of each ``scan_en`` synchronizer) or anywhere in the block
-       within 50 ns after a ``test_mode`` edge, the bench's own record of
+       within 50 ns after a ``test_mode`` edge. From release 1.5 a register
+       bank's clock gate is not judged while the bench holds the domains
+       in reset (at start-up and in the 60 ns reset after each exit, which
+       the bench reports): the gates that failed there take their domain's
+       reset in their enable, which asserts at once, and clock registers
+       held in reset then (review GR-6).
+       The controllers' gates and the SRAM port gates are judged there as
+       everywhere. On release 1.5's layout 354 setup checks at ss fall in
+       those windows (the answer gate of ``u_smp_reg_chan`` and the
+       active and pending gates of ``u_smp.u_ctl``) and none outside. The
+       bench's own record of
        the gaps, edges, entries and exits complete, and ``ID`` read back
        after every exit. A violation table or log that cannot be read fails
        the check
