@@ -289,3 +289,21 @@ estimates.
      - 46 (trial A) to 0 (K1 on); 0 in every whole layout kept, 22 edges full
      - 0 router; sign-off's DRC passed from the second whole run
      - see :doc:`release-6`
+   * - :doc:`power-2`
+     - ``37a2bcf`` (report of ``f46c947``)
+     - power of release 1.5's layout by group, domain, unit, SRAM port and clock gate: 109.70 mW, every aim met
+     - not re-run (the layout of release-6)
+     -
+     -
+     -
+     -
+     - 542,425 (49,027 cells)
+   * - :doc:`release-6`
+     - ``f46c947``
+     - release 1.5: ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, SIGNOFF PASS, every own check passing; hand-off built and read back
+     - +0.858
+     - 0
+     - +0.092
+     - 0 (22 edges full)
+     - 0 router, 0 KLayout
+     - 542,425 (49,027 cells)
