@@ -157,3 +157,6 @@ Open
 * Clock-pin slew 147.9 ps against 150 ps: the gate copies of 8 sinks.
 * Review GR-2 (the front end's window gating) and GR-6 (the test mode
   check's reset windows) stay open as written in ``doc/design_review.rst``.
+
+CI (``.ci/run`` on a clean clone of ``9e95da4``, which differs from
+``f46c947`` in documents only, with an empty home folder) passed in 796 s.
