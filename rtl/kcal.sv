@@ -169,11 +169,11 @@ module kcal #(
   logic                     result_ack;
 
   logic                     sweep_end_send;
-  logic [7:0]               sweep_end_request;
+  logic [SWEEP_END_WIDTH-1:0] sweep_end_request;
   logic                     sweep_end_busy;
   logic                     sweep_end_done;
   logic                     sweep_end_valid;
-  logic [7:0]               sweep_end_data;
+  logic [SWEEP_END_WIDTH-1:0] sweep_end_data;
   logic                     sweep_end_ack;
 
   logic                     release_send;
@@ -436,7 +436,7 @@ module kcal #(
   );
 
   kcal_xchan #(
-    .REQ_WIDTH (8),
+    .REQ_WIDTH (SWEEP_END_WIDTH),
     .ACK_WIDTH (1)
   ) u_sweep_end_chan (
     .src_clk           (smp_clk),

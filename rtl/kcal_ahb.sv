@@ -314,8 +314,10 @@ module kcal_ahb (
   assign chan_response = to_smp ? smp_reg_ack_data : core_reg_ack_data;
   assign chan_in_reset = to_smp ? smp_in_reset : core_in_reset;
 
-  // An access ends in ERROR as soon as its domain is seen in reset. The
-  // channel drops the request at the same edge and clears its busy flag.
+  // An access ends in ERROR as soon as its domain is seen in reset, also in
+  // the cycle in which its answer arrives, so that no access ends OKAY once
+  // the slave has seen the reset. The channel drops the request at the same
+  // edge and clears its busy flag.
   always_comb begin
     finish = 1'b0;
     fail   = 1'b0;
@@ -330,8 +332,8 @@ module kcal_ahb (
         fail = chan_in_reset;
       end
       STATE_WAIT: begin
-        finish = chan_done && !chan_response[ACK_ERROR];
-        fail   = chan_done ? chan_response[ACK_ERROR] : chan_in_reset;
+        finish = chan_done && !chan_response[ACK_ERROR] && !chan_in_reset;
+        fail   = chan_in_reset || (chan_done && chan_response[ACK_ERROR]);
       end
       default: begin
       end

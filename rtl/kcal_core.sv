@@ -22,7 +22,7 @@ module kcal_core
   output logic                     result_ack,
 
   input  logic                     sweep_end_valid,
-  input  logic [7:0]               sweep_end_data,
+  input  logic [SWEEP_END_WIDTH-1:0] sweep_end_data,
   output logic                     sweep_end_ack,
 
   output logic                     release_send,

@@ -15,7 +15,7 @@ module kcal_core_ctl
   output logic                     result_ack,
 
   input  logic                     sweep_end_valid,
-  input  logic [7:0]               sweep_end_data,
+  input  logic [SWEEP_END_WIDTH-1:0] sweep_end_data,
   output logic                     sweep_end_ack,
 
   output logic                     release_send,
@@ -56,6 +56,7 @@ module kcal_core_ctl
   input  logic                     map_ready
 );
 
+  localparam int TIMERS      = 3;
   localparam int TIMER_WIDTH = 11;
   localparam logic [TIMER_WIDTH-1:0] TIMER_START = TIMER_WIDTH'(SWAP_DELAY - 2);
 
@@ -76,12 +77,18 @@ module kcal_core_ctl
   logic       pending_bank;
 
   // swap timers
-  logic [1:0]                  timer_valid;
-  logic [1:0][7:0]             timer_sweep;
-  logic [1:0][TIMER_WIDTH-1:0] timer_count;
-  logic [1:0]                  timer_expire;
-  logic [1:0]                  timer_keep;
-  logic                        expire;
+  logic                             end_start;
+  logic                             end_cancel;
+  logic [7:0]                       end_sweep;
+  logic [TIMERS-1:0]                timer_valid;
+  logic [TIMERS-1:0][7:0]           timer_sweep;
+  logic [TIMERS-1:0][TIMER_WIDTH-1:0] timer_count;
+  logic [TIMERS-1:0]                timer_expire;
+  logic [TIMERS-1:0]                timer_keep;
+  logic [TIMERS-1:0]                timer_start;
+  logic [TIMERS-1:0]                timer_stop;
+  logic                             timer_free;
+  logic                             expire;
   logic [7:0]                  expire_sweep;
   logic                        expired_valid;
   logic [7:0]                  expired_sweep;
@@ -127,12 +134,20 @@ module kcal_core_ctl
   assign sweep_end_ack = sweep_end_valid;
 
   // flag an expiring timer
-  for (genvar e = 0; e < 2; e++) begin : g_timer
+  for (genvar e = 0; e < TIMERS; e++) begin : g_timer
     assign timer_expire[e] = timer_valid[e] && (timer_count[e] == '0);
   end
 
-  assign expire       = |timer_expire;
-  assign expire_sweep = timer_expire[0] ? timer_sweep[0] : timer_sweep[1];
+  assign expire = |timer_expire;
+
+  always_comb begin
+    expire_sweep = timer_sweep[0];
+    for (int e = TIMERS - 1; e >= 0; e--) begin
+      if (timer_expire[e]) begin
+        expire_sweep = timer_sweep[e];
+      end
+    end
+  end
 
   // decide at the swap time of a sweep
   assign pending_hit   = pending_valid && (pending_sweep == expire_sweep);
@@ -158,8 +173,15 @@ module kcal_core_ctl
   assign resid_reject = build_valid && resid_end && resid_fail && !overrun_build;
 
   // drop an unfinished build and an untimed map in a peer reset
-  assign pending_timed = (timer_valid[0] && (timer_sweep[0] == pending_sweep))
-                       || (timer_valid[1] && (timer_sweep[1] == pending_sweep));
+  always_comb begin
+    pending_timed = 1'b0;
+    for (int e = 0; e < TIMERS; e++) begin
+      if (timer_valid[e] && (timer_sweep[e] == pending_sweep)) begin
+        pending_timed = 1'b1;
+      end
+    end
+  end
+
   assign abort_build   = smp_in_reset && build_valid && !build_complete;
   assign abort_pending = smp_in_reset && pending_valid && !pending_timed;
 
@@ -235,39 +257,56 @@ module kcal_core_ctl
 
   // Start a timer at each sweep end. During a peer reset only the timer of a
   // finished map is kept, because sweep numbers restart after that reset.
+  // A cancel stops the timer of a sweep too short to complete a window.
   assign keep_valid = pending_valid || (build_valid && build_complete);
   assign keep_sweep = pending_valid ? pending_sweep : build_sweep;
 
-  for (genvar e = 0; e < 2; e++) begin : g_keep
+  assign end_sweep  = sweep_end_data[7:0];
+  assign end_start  = sweep_end_valid && !sweep_end_data[SWEEP_END_WIDTH-1] && !smp_in_reset;
+  assign end_cancel = sweep_end_valid && sweep_end_data[SWEEP_END_WIDTH-1];
+
+  for (genvar e = 0; e < TIMERS; e++) begin : g_keep
     assign timer_keep[e] = keep_valid && (timer_sweep[e] == keep_sweep);
+    assign timer_stop[e] = timer_expire[e]
+                        || (end_cancel && timer_valid[e] && (timer_sweep[e] == end_sweep))
+                        || (smp_in_reset && !timer_keep[e]);
+  end
+
+  // take the first timer that is idle or expires now
+  always_comb begin
+    timer_start = '0;
+    timer_free  = 1'b0;
+    for (int e = 0; e < TIMERS; e++) begin
+      if (!timer_free && (!timer_valid[e] || timer_expire[e])) begin
+        timer_start[e] = end_start;
+        timer_free     = 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      timer_valid <= 2'b00;
+      timer_valid <= '0;
       timer_sweep <= '0;
       timer_count <= '0;
     end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (timer_expire[e] || (smp_in_reset && !timer_keep[e])) begin
+      for (int e = 0; e < TIMERS; e++) begin
+        if (timer_start[e]) begin
+          timer_valid[e] <= 1'b1;
+          timer_sweep[e] <= end_sweep;
+          timer_count[e] <= TIMER_START;
+        end else if (timer_stop[e]) begin
           timer_valid[e] <= 1'b0;
         end else if (timer_valid[e]) begin
           timer_count[e] <= timer_count[e] - 1'b1;
         end
       end
-      if (sweep_end_valid && !smp_in_reset) begin
-        if (!timer_valid[0] || timer_expire[0]) begin
-          timer_valid[0] <= 1'b1;
-          timer_sweep[0] <= sweep_end_data;
-          timer_count[0] <= TIMER_START;
-        end else if (!timer_valid[1] || timer_expire[1]) begin
-          timer_valid[1] <= 1'b1;
-          timer_sweep[1] <= sweep_end_data;
-          timer_count[1] <= TIMER_START;
-        end
-      end
     end
   end
+
+  // timer checks
+  timer_available: assert property (@(posedge clk) disable iff (!rst_n) end_start |-> timer_free);
+  timer_single_expiry: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(timer_expire));
 
   // remember a swap time that passed without a build, so a late result is dropped
   always_ff @(posedge clk or negedge rst_n) begin

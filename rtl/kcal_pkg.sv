@@ -19,6 +19,9 @@ package kcal_pkg;
   localparam int EVENT_OVERRUN = 4;
   localparam int EVENT_WIDTH   = 5;
 
+  // sweep end message: {cancel, sweep}
+  localparam int SWEEP_END_WIDTH = 1 + 8;
+
   // swap decision after the synchronized sweep-end event, in clk_core cycles
   localparam int SWAP_DELAY = 1160;
 

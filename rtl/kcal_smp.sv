@@ -1,7 +1,8 @@
 // Sample clock domain
 
 module kcal_smp
-  import kcal_pkg::REG_REQ_WIDTH, kcal_pkg::REG_ACK_WIDTH, kcal_pkg::RESULT_WIDTH, kcal_pkg::EVENT_WIDTH;
+  import kcal_pkg::REG_REQ_WIDTH, kcal_pkg::REG_ACK_WIDTH, kcal_pkg::RESULT_WIDTH, kcal_pkg::EVENT_WIDTH,
+         kcal_pkg::SWEEP_END_WIDTH;
 #(
   parameter int FIT_MACS = 2
 ) (
@@ -26,7 +27,7 @@ module kcal_smp
   input  logic                     result_done,
 
   output logic                     sweep_end_send,
-  output logic [7:0]               sweep_end_data,
+  output logic [SWEEP_END_WIDTH-1:0] sweep_end_data,
   input  logic                     sweep_end_busy,
 
   input  logic                     release_valid,
@@ -51,7 +52,7 @@ module kcal_smp
 
   // configuration
   logic [10:0]        window_start;
-  logic [10:0]        sweep_last;
+  logic [10:0]        pending_sweep_last;
   logic [3:0]         dc_shift;
   logic [14:0]        slip_step;
   logic [5:0][4:0]    coef_shift;
@@ -115,7 +116,7 @@ module kcal_smp
     .adc_data       (adc_data),
     .adc_valid      (adc_valid),
     .adc_marker     (adc_marker),
-    .sweep_last     (sweep_last),
+    .pending_sweep_last (pending_sweep_last),
     .sweep_end_send (sweep_end_send),
     .sweep_end_data (sweep_end_data),
     .sweep_end_busy (sweep_end_busy),
@@ -254,7 +255,7 @@ module kcal_smp
     .reg_ack              (reg_ack),
     .reg_ack_data         (reg_ack_data),
     .window_start         (window_start),
-    .sweep_last           (sweep_last),
+    .pending_sweep_last   (pending_sweep_last),
     .dc_shift             (dc_shift),
     .slip_step            (slip_step),
     .coef_shift           (coef_shift),

@@ -16,7 +16,7 @@ module kcal_smp_ctl
   output logic [REG_ACK_WIDTH-1:0] reg_ack_data,
 
   output logic [10:0]              window_start,
-  output logic [10:0]              sweep_last,
+  output logic [10:0]              pending_sweep_last,
   output logic [3:0]               dc_shift,
   output logic [14:0]              slip_step,
   output logic [5:0][4:0]          coef_shift,
@@ -73,7 +73,6 @@ module kcal_smp_ctl
   // configuration, pending and active copies
   logic               enable;
   logic [10:0]        pending_window_start;
-  logic [10:0]        pending_sweep_last;
   logic [3:0]         pending_dc_shift;
   logic [11:0]        pending_amp_floor;
   logic [7:0]         pending_slip_limit;
@@ -83,7 +82,6 @@ module kcal_smp_ctl
   logic [41:0][17:0]  pending_matrix;
 
   logic [10:0]        active_window_start;
-  logic [10:0]        active_sweep_last;
   logic [11:0]        active_amp_floor;
   logic [7:0]         active_slip_limit;
   logic [14:0]        active_slip_step;
@@ -271,7 +269,6 @@ module kcal_smp_ctl
   always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_window_start <= 11'd388;
-      active_sweep_last   <= 11'd1799;
       active_amp_floor    <= 12'd64;
       active_slip_limit   <= 8'd0;
       active_slip_step    <= 15'h6000;
@@ -280,7 +277,6 @@ module kcal_smp_ctl
       active_matrix       <= '0;
     end else if (copy_now) begin
       active_window_start <= pending_window_start;
-      active_sweep_last   <= pending_sweep_last;
       active_amp_floor    <= pending_amp_floor;
       active_slip_limit   <= pending_slip_limit;
       active_slip_step    <= pending_slip_step;
@@ -293,7 +289,6 @@ module kcal_smp_ctl
   // The pending copy is stable while the copy is deferred, so the window
   // position of new samples already follows it.
   assign window_start = deferred ? pending_window_start : active_window_start;
-  assign sweep_last   = active_sweep_last;
   assign dc_shift     = pending_dc_shift;
   assign slip_step    = active_slip_step;
   assign coef_shift   = active_coef_shift;

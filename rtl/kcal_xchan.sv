@@ -80,11 +80,11 @@ module kcal_xchan #(
     assign response_clk = src_clk;
   end
 
-  // source: hold the data from request to acknowledge
-  always_ff @(posedge request_clk or negedge src_rst_n) begin
-    if (!src_rst_n) begin
-      request_data <= '0;
-    end else if (src_send && !src_busy) begin
+  // Hold the data from request to acknowledge. The bank has no reset: the
+  // destination reads it only after a toggle, and a reset of this domain
+  // must not change it while the other domain takes it.
+  always_ff @(posedge request_clk) begin
+    if (src_send && !src_busy) begin
       request_data <= src_data;
     end
   end
@@ -169,11 +169,10 @@ module kcal_xchan #(
     end
   end
 
-  // destination: hold the acknowledge data until the next request
-  always_ff @(posedge answer_clk or negedge dst_rst_n) begin
-    if (!dst_rst_n) begin
-      ack_data <= '0;
-    end else if (dst_pending && dst_ack) begin
+  // Hold the acknowledge data until the next request, with no reset for the
+  // same reason as the request data.
+  always_ff @(posedge answer_clk) begin
+    if (dst_pending && dst_ack) begin
       ack_data <= dst_ack_data;
     end
   end
