@@ -59,8 +59,8 @@ routed stage timed on sign-off's extraction ([release-3](runs/release-3.rst)).
 Release 1.1 was an ECO on release 1.0 ([eco-1](runs/eco-1.rst)); both miss
 the clock insertion target on sign-off's parasitics
 ([release-2](runs/release-2.rst)), which release 1.2 closed. The ECO
-scripts and patches of releases 1.1 and 1.3 are in those commits, not in
-this checkout, because their start is no longer built from this RTL.
+scripts and patches of releases 1.1 and 1.3 are kept in [eco/](eco/README.rst),
+outside the build and CI; they run at commit `009e38b`.
 
 **RTL freeze** is declared at commit `7a7a379`, and the outline is frozen
 with it (2,420.98 x 1,523.2 um); the pins keep the positions of
