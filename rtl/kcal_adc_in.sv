@@ -19,7 +19,8 @@ module kcal_adc_in
   output logic [11:0]                out_data,
   output logic                       out_marker,
   output logic [10:0]                out_index,
-  output logic [7:0]                 out_sweep
+  output logic [7:0]                 out_sweep,
+  output logic                       out_end_found
 );
 
   localparam logic [10:0] INDEX_LAST   = 11'd2047;
@@ -137,6 +138,8 @@ module kcal_adc_in
       end_sent <= end_sent_next;
     end
   end
+
+  assign out_end_found = end_sent;
 
   // withdraw a queued end that its cancel would follow
   assign withdraw = close_cancel

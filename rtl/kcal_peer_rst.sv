@@ -9,7 +9,7 @@ module kcal_peer_rst (
   logic stage1;
   logic stage2;
 
-  // Catch a reset pulse of any width on the first two stages, then assert
+  // Catch a reset pulse of the pin's minimum width on the first two stages, then assert
   // the status on this domain's own edge so that no channel flop is cleared
   // asynchronously.
   always_ff @(posedge clk or negedge peer_rst_n) begin

@@ -29,7 +29,7 @@ module kcal_rst_sync #(
   end
 
   // Keep the domain in reset a few more cycles so that both peers have
-  // cleared their channel ends, however short the reset pulse was. The hold
+  // cleared their channel ends, for any pulse of the pin's minimum width. The hold
   // takes the synchronized reset, so that in func mode the raw one reaches
   // only the two stages; in test modes the pin drives it, as for scan.
   assign hold_rst_n = test_mode ? rst_in_n : stage2;

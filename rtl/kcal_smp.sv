@@ -64,6 +64,7 @@ module kcal_smp
   logic               input_marker;
   logic [10:0]        input_index;
   logic [7:0]         input_sweep;
+  logic               input_end_found;
 
   logic               dc_valid;
   logic signed [12:0] dc_y;
@@ -124,7 +125,8 @@ module kcal_smp
     .out_data       (input_data),
     .out_marker     (input_marker),
     .out_index      (input_index),
-    .out_sweep      (input_sweep)
+    .out_sweep      (input_sweep),
+    .out_end_found  (input_end_found)
   );
 
   kcal_dc u_dc (
@@ -263,6 +265,8 @@ module kcal_smp
     .stage_valid          (stage_valid),
     .stage_marker         (stage_marker),
     .stage_sweep          (stage_sweep),
+    .input_sweep          (input_sweep),
+    .input_end_found      (input_end_found),
     .stage_in_window      (stage_in_window),
     .stage_first          (stage_first),
     .stage_last           (stage_last),

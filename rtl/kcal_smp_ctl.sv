@@ -25,6 +25,8 @@ module kcal_smp_ctl
   input  logic                     stage_valid,
   input  logic                     stage_marker,
   input  logic [7:0]               stage_sweep,
+  input  logic [7:0]               input_sweep,
+  input  logic                     input_end_found,
   input  logic                     stage_in_window,
   input  logic                     stage_first,
   input  logic                     stage_last,
@@ -118,6 +120,13 @@ module kcal_smp_ctl
   logic               overrun;
   logic               complete;
   logic               complete_seen;
+  logic               lost_valid;
+  logic [7:0]         lost_sweep;
+  logic [7:0]         lost_stage_distance;
+  logic [7:0]         lost_window_distance;
+  logic               lost_stage;
+  logic               lost_window;
+  logic               lost_start;
 
   // copy and conversion
   logic               converting;
@@ -294,13 +303,35 @@ module kcal_smp_ctl
   assign coef_shift   = active_coef_shift;
   assign coef_matrix  = active_matrix;
 
+  // A sweep whose end was found before or during a clk_core reset lost its
+  // swap timer with that reset, so its window is aborted or not started and
+  // the sweep counts as aborted. The newest such sweep is kept until the
+  // unwrap stage has passed it.
+  assign lost_stage_distance  = lost_sweep - stage_sweep;
+  assign lost_window_distance = lost_sweep - window_sweep;
+  assign lost_stage           = lost_valid && !lost_stage_distance[7];
+  assign lost_window          = lost_valid && !lost_window_distance[7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_valid <= 1'b0;
+      lost_sweep <= '0;
+    end else if (core_in_reset) begin
+      lost_valid <= 1'b1;
+      lost_sweep <= input_end_found ? input_sweep : input_sweep - 8'd1;
+    end else if (lost_valid && stage_valid && lost_stage_distance[7]) begin
+      lost_valid <= 1'b0;
+    end
+  end
+
   // decide on the sample at the unwrap stage
   assign samples_enough = (samples_since == SAMPLES_BETWEEN);
-  assign abort          = window_active && (marker_now || !enable);
+  assign abort          = window_active && (marker_now || !enable || lost_window);
   assign start_try      = stage_valid && stage_first && !window_active;
-  assign start_ok       = enable && samples_enough && !bank_owned[next_bank] && !converting && !holding;
+  assign start_ok       = enable && samples_enough && !bank_owned[next_bank] && !converting && !holding && !lost_stage;
   assign start          = start_try && start_ok;
-  assign overrun        = start_try && enable && !start_ok;
+  assign lost_start     = start_try && enable && lost_stage;
+  assign overrun        = start_try && enable && !start_ok && !lost_stage;
   assign take           = start || (window_active && !abort && stage_valid && stage_in_window);
   assign complete       = window_active && !abort && stage_valid && stage_last;
 
@@ -439,7 +470,7 @@ module kcal_smp_ctl
   // gather events and send them when the channel is free
   always_comb begin
     new_events                = '0;
-    new_events[EVENT_ABORT]   = abort || drop;
+    new_events[EVENT_ABORT]   = abort || drop || lost_start;
     new_events[EVENT_OVERRUN] = overrun;
   end
 
