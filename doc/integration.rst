@@ -23,8 +23,8 @@ Clocks and resets
    * - ``tck``
      - 25 MHz test clock, held low at every edge of ``scan_en``
    * - ``smp_rst_n``, ``core_rst_n``
-     - asynchronous, any width; each domain leaves reset 10 of its own
-       cycles after the release
+     - asynchronous, low for at least 2 ns. Each domain leaves reset 11 of
+       its own cycles after the release and takes input from the 12th edge.
    * - ``ahb_hresetn``
      - released synchronously to ``hclk`` as AHB requires, and held low for
        at least 4 ``hclk`` cycles, so that both peers have cleared their ends
@@ -33,6 +33,15 @@ Clocks and resets
 All four clocks are mutually asynchronous. Every functional clock must run
 while its domain is used, because register accesses and the sweep result
 cross between domains by handshake.
+
+Each of ``smp_rst_n`` and ``core_rst_n`` clears its own domain's reset
+synchronizer and the peer status chains in the two other domains on
+separate branches. A pulse near the flops' minimum reset pulse width
+(0.37 ns for ``sky130_fd_sc_hd__dfrtp_1`` at ``ss_100C_1v60``) can clear
+some of them and not others, which leaves the two ends of a channel out of
+step and can repeat the last register write. The 2 ns minimum leaves margin
+over that width and over the spread of the reset branches in the layout,
+so a reset pulse at the pins must never be shorter, glitches included.
 
 The three resets may be asserted and released in any order, and each may be
 asserted alone. What a reset of one domain does to the others is given in

@@ -41,12 +41,12 @@ Ports
      - in
      - 1
      - async
-     - ``clk_smp`` domain reset, active low
+     - ``clk_smp`` domain reset, active low, at least 2 ns wide
    * - ``core_rst_n``
      - in
      - 1
      - async
-     - ``clk_core`` domain reset, active low
+     - ``clk_core`` domain reset, active low, at least 2 ns wide
    * - ``adc_data``
      - in
      - 12
@@ -579,8 +579,11 @@ Reset of one domain alone
        event channels and keep their registers and their sweep in flight;
        events during the reset are not counted
 
-The ``clk_smp`` and ``clk_core`` domains stay in reset for 8 of their own
-cycles after the two-flop synchronizer releases them.
+After the two-flop synchronizer releases it, the ``clk_smp`` or
+``clk_core`` domain stays in reset for a hold of 9 of its own cycles. It
+leaves reset 11 of its own cycles after the pin rises and takes input from
+the 12th edge, so that edge takes the first ADC sample or map request, and
+the 11th is ignored.
 
 Revisions
 ---------

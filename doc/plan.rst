@@ -72,21 +72,37 @@ Clocks, resets and modes
 The four clocks are mutually asynchronous.
 
 Each domain has its own active-low reset. ``smp_rst_n`` and ``core_rst_n``
-assert asynchronously, are released through a two-flop reset synchronizer,
-and the released reset is then held for 8 more cycles of the domain's clock.
-The hold makes sure that both peers have cleared their ends of every channel
-before the domain acts again, whatever the width of the reset pulse.
+assert asynchronously and are released through a two-flop reset synchronizer
+and a hold. The hold counts to 8 after the synchronizer releases it and
+releases the domain one edge later, so it lasts 9 cycles of the domain's
+clock. The domain therefore leaves reset 11 of its own cycles after the pin
+rises, just after the 11th edge, which it ignores, and takes input from the
+12th edge. A ``clk_smp`` domain takes its first sample, and a ``clk_core``
+domain its first map request, at that 12th edge. The count starts at the
+first edge that sees the pin high, which can be one edge later when the pin
+rises within the setup time of an edge. The hold makes sure that both peers
+have cleared their ends of every channel before the domain acts again.
 ``ahb_hresetn`` is used as it arrives, because the chip releases it
 synchronously to ``hclk``, so the slave answers the first transfer after the
 release.
 
 A domain's state is reset only by its own reset. Each domain also takes every
 peer's raw reset into a "peer in reset" status: two flops that the peer reset
-clears asynchronously, so that a pulse of any width is caught, followed by a
-plain flop, so that the status asserts and releases on the domain's own clock
-edge. The status clears the domain's end of each channel to that peer
-(request, acknowledge and toggle flops) and never the held data or a
-register. The effect of each reset alone is in :doc:`interface`.
+clears asynchronously, so that the pulse is caught wherever it falls against
+the clock, followed by a plain flop, so that the status asserts and releases
+on the domain's own clock edge. The status clears the domain's end of each
+channel to that peer (request, acknowledge and toggle flops) and never the
+held data or a register. The effect of each reset alone is in
+:doc:`interface`.
+
+``smp_rst_n`` and ``core_rst_n`` must each stay low for at least 2 ns. Each
+pin clears its own domain's reset synchronizer and the peer status chains in
+the two other domains, on separate branches of the reset net. A pulse near
+the flops' minimum reset pulse width (0.37 ns for
+``sky130_fd_sc_hd__dfrtp_1`` at ``ss_100C_1v60``) can clear some of them and
+not others. The two ends of a channel are then out of step, and the last
+register write can be carried out again. The 2 ns leave margin over that
+width and over the spread of the reset branches in the layout.
 
 .. list-table::
    :header-rows: 1
