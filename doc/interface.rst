@@ -188,6 +188,10 @@ Ports
      - ``tck``
      - scan chain outputs, 0 unless ``scan_en`` is 1
 
+The asynchronous reset pins are counted in edges of the clock that
+receives them. The count starts at the first edge that sees the change, and
+a change within the setup time of an edge can be seen one edge later.
+
 ADC stream
 ----------
 
@@ -321,7 +325,7 @@ read-only register are ignored with OKAY.
      - R
      - 0x0000_0001
      - 0 ``idle``, 1 ``clk_smp`` domain in reset, 2 ``clk_core`` domain in
-       reset; ``idle`` reads 0 for the first 4 cycles after reset
+       reset (see below); ``idle`` reads 0 for the first 4 cycles after reset
    * - 0x0008
      - ``IRQ_STATUS``
      - R, W1C
@@ -413,8 +417,8 @@ read-only register are ignored with OKAY.
      - ``LAST_QUALITY``
      - R
      - 0
-     - 11:0 smallest amplitude, 19:12 slip count, 27:20 sweep number, of the
-       last completed window
+     - 11:0 smallest amplitude, 19:12 slip count, 27:20 sweep number (see
+       below), of the last completed window
    * - 0x0100 + 4 (6 j + k)
      - ``D[j][k]``
      - RW
@@ -424,13 +428,25 @@ read-only register are ignored with OKAY.
      - ``CORE_STATUS``
      - R
      - 0
-     - 0 busy, 1 ``map_ready``, 2 ``map_bank``, 15:8 sweep number of the
-       active map
+     - 0 busy (a result is held in ``clk_core`` whose residual pass or map
+       is not finished), 1 ``map_ready``, 2 ``map_bank``, 15:8 sweep number
+       of the active map
    * - 0x0204
      - ``LAST_RESID``
      - R
      - 0
-     - 22:0 largest residual magnitude of the last residual pass
+     - 22:0 largest residual magnitude of the last residual pass that ran
+       to its end; a pass stopped at the swap time or by a ``clk_smp`` reset
+       leaves it unchanged
+
+The sweep number is the count of markers taken since the ``clk_smp`` reset,
+modulo 256, and the first sweep after the reset is 0.
+
+``STATUS`` bits 1 and 2 follow ``smp_rst_n`` and ``core_rst_n`` through a
+synchronizer in ``hclk``. Each bit is set at the first ``hclk`` edge after
+its pin falls and cleared at the third after it rises. The bits do not
+include the domain's reset hold, so a domain can still be in reset for some
+of its own cycles after its bit has cleared.
 
 ``ahb_irq`` is a register in ``hclk``. At each ``hclk`` edge it takes 1 if
 ``IRQ_STATUS & IRQ_ENABLE`` is not zero and ``CTRL.irq_mask`` is 0, from the
@@ -577,7 +593,8 @@ Reset of one domain alone
        release is served
      - ``clk_smp`` and ``clk_core`` clear their ends of the register and
        event channels and keep their registers and their sweep in flight;
-       events during the reset are not counted
+       events during the reset and in the first 3 ``clk_smp`` or
+       ``clk_core`` cycles after its release are not counted
 
 After the two-flop synchronizer releases it, the ``clk_smp`` or
 ``clk_core`` domain stays in reset for a hold of 9 of its own cycles. It

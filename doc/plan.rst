@@ -465,10 +465,11 @@ Phase buffer
 The phase buffer has two banks of 1,024 words. Bank A is ``u_phase[0]``
 (window samples 0 to 511) and ``u_phase[1]`` (512 to 1023), bank B is
 ``u_phase[2]`` and ``u_phase[3]``. Port 0 of each macro is written on
-``clk_smp`` and port 1 is read on ``clk_core``. The first window after reset
-uses bank A, and the bank changes after every completed window. A bank
-belongs to ``clk_core`` from the completed window until the residual pass has
-read it, or until the result is dropped.
+``clk_smp`` and port 1 is read on ``clk_core``. The first window after a
+``clk_smp`` reset uses bank A, and the bank changes after every completed
+window. A ``clk_core`` reset does not change the order. A bank belongs to
+``clk_core`` from the completed window until the residual pass has read it,
+or until the result is dropped.
 
 Map deadline
 ------------
