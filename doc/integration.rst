@@ -246,8 +246,12 @@ the previous map stays active. A read issued in the cycle of ``map_swap``
 already returns the new map.
 
 The AHB slave answers IDLE transfers with zero wait states, serves the
-first transfer after ``ahb_hresetn`` rises, and ends with ERROR an access
-that meets a reset of the domain it addresses.
+first transfer after ``ahb_hresetn`` rises, and ends with ERROR an access to
+a domain that it sees in reset. It sees ``smp_rst_n`` or ``core_rst_n`` from
+the first ``hclk`` edge after the pin falls, or the second when the fall
+comes within the setup time of the first. An access that the domain
+answered before its reset can still end OKAY in that cycle, with the value
+that the register held (:doc:`interface`, AHB-Lite slave).
 
 Test
 ----

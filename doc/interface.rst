@@ -264,8 +264,19 @@ These accesses end with an ERROR:
   read-back region;
 * a size other than a word;
 * a basis write or read, or any read-back, while ``STATUS.idle`` is 0;
-* an access to a register or read-back of a domain that is in reset,
-  including one that is waiting on that domain when its reset asserts.
+* an access to a register or read-back of a domain that the slave sees in
+  reset (``STATUS`` bit 1 or 2), including one that is waiting on that
+  domain, also when the domain's answer arrives in the cycle in which the
+  slave starts to see the reset.
+
+The slave sees a reset of ``clk_smp`` or ``clk_core`` through its
+synchronizer, from the first ``hclk`` edge after the pin falls. An access
+that the domain answered before its reset can therefore still end with
+OKAY in the first ``hclk`` cycle after the pin falls: ``ahb_hreadyout`` can
+rise with OKAY at the first edge after the fall, or at the second when the
+fall comes within the setup time of the first. A read that ends so returns
+the value that the register or word held when the domain answered, and a
+write that ends so was carried out before the reset.
 
 Address map
 -----------
@@ -577,16 +588,21 @@ Reset of one domain alone
        are free
      - ``clk_core`` drops a map it is still building and counts it as
        aborted, while a complete map that passed its residual pass swaps on
-       time; the AHB slave ends a waiting
-       ``clk_smp`` access with ERROR and answers new ones with ERROR while it
-       sees the domain in reset; an access after that waits until the
-       domain's reset hold has ended
+       time; the AHB slave ends a waiting ``clk_smp`` access with ERROR,
+       except one that ends in the first ``hclk`` cycle after the
+       assertion (the first two with the synchronizer), which ends OKAY
+       with the register's value, and answers new ones with ERROR while it sees the
+       domain in reset; an access after that waits until the domain's reset
+       hold has ended
    * - ``core_rst_n``
      - the evaluators, walker and map port return to their reset values;
        ``map_ready`` and ``map_bank`` are 0 and the map contents are kept
      - ``clk_smp`` takes back both phase banks and drops a result not yet
        acknowledged, counting it as aborted; the AHB slave ends a waiting
-       ``clk_core`` access or read-back with ERROR
+       ``clk_core`` access or read-back with ERROR, except one that ends
+       in the first ``hclk`` cycle after the assertion (the first two with
+       the synchronizer), which ends OKAY with the value of the register or
+       word
    * - ``ahb_hresetn``
      - every ``hclk`` register, counter and interrupt, ``CTRL.irq_mask``
        included, returns to its reset value; the first transfer after the

@@ -1521,9 +1521,13 @@ Every crossing uses a request and acknowledge handshake with toggle pulse
 synchronizers, as in the thesis *跨时钟域信号同步技术研究* (Research on signal
 synchronization across clock domains), Chapter 3.
 The source holds the data from request to acknowledge, and the destination
-captures it on the synchronized request. Data bits are bounded by
-``set_max_delay`` of one destination period with ``-ignore_clock_latency``,
-and their hold checks are cut.
+captures it on the synchronized request. The held data (the request data at
+the source and the acknowledge data at the destination) has no reset,
+because it is read only after a toggle and a reset of one domain must not
+change it while the other domain takes it. A read that a domain answered
+just before its reset therefore returns the register's value. Data bits are
+bounded by ``set_max_delay`` of one destination period with
+``-ignore_clock_latency``, and their hold checks are cut.
 
 .. list-table::
    :header-rows: 1
