@@ -239,7 +239,12 @@ has 8.4 ns inside the block after the 11 ns input delay. In ``func`` and
 chain's first flop, and its path is bounded to 20 ns from the pin instead.
 
 A map becomes active 1,163 to 1,165 ``clk_core`` cycles after the last sample
-of its sweep, marked by a one-cycle ``map_swap``. The resampler must read one
+of its sweep, marked by a one-cycle ``map_swap``. The last sample is the one
+whose index equals the sweep's ``SWEEP_LAST``. For a sweep that the next
+marker ends before that index, the block knows the end only when it takes
+the marker, so the map becomes active 1,163 to 1,165 cycles after that
+marker, one sample later than the sweep's last sample and later still after
+a gap in ``adc_valid`` before the marker. The resampler must read one
 sweep's map between two swaps, that is within 1,600 ``clk_core`` cycles of a
 swap at 1,800 samples per sweep. A sweep that is rejected gives no swap, and
 the previous map stays active. A read issued in the cycle of ``map_swap``

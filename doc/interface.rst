@@ -217,10 +217,14 @@ Before ``map_ready`` rises a read returns whatever bank 0 holds. While the
 ``clk_core`` domain is in reset, ``map_rd_valid``, ``map_swap``,
 ``map_ready`` and ``map_bank`` are 0 and requests are ignored.
 
-The swap of the map of a sweep takes place 1,163 to 1,165 ``clk_core`` cycles
-after the sweep's last sample (:doc:`plan`, Map deadline), or not at all if
-the sweep is rejected. A resampler pass over one map must fit between two
-swaps.
+``map_swap`` for the map of a sweep pulses 1,163 to 1,165 ``clk_core``
+cycles after the sweep's last sample, the valid sample whose index equals
+the sweep's own ``SWEEP_LAST``. For a sweep that the next marker ends before
+it reaches that index, it pulses 1,163 to 1,165 cycles after that marker is
+taken. A sweep that is rejected, or that has fewer than 1,024 valid
+samples, gives no swap. :doc:`plan` (Map deadline) gives the latencies that
+decide whether a map is complete at its swap. A resampler pass over one map
+must fit between two swaps.
 
 AHB-Lite slave
 --------------
@@ -393,7 +397,8 @@ read-only register are ignored with OKAY.
      - ``SWEEP_LAST``
      - RW
      - 1799
-     - 10:0 index of the sweep's last sample
+     - 10:0 index of the sweep's last sample, 0 to 2,047, taken for each
+       sweep when its marker is taken (see below)
    * - 0x004C
      - ``DC_SHIFT``
      - RW
@@ -503,7 +508,13 @@ from ``hclk``. Only ``ahb_hresetn`` resets ``irq_mask``; resets of
 
 The ``clk_smp`` registers from ``WINDOW_START`` to ``D`` are read and written
 in a pending copy, which the sweep takes over at its marker (:doc:`plan`,
-Configuration). A read returns the pending copy.
+Configuration). A read returns the pending copy. ``SWEEP_LAST`` is taken
+when the input stage takes the marker, 31 ``clk_smp`` cycles before the
+other registers are taken at the unwrap stage (more with gaps in
+``adc_valid``), so each value applies to its own sweep from the marker
+sample on. A value that lies far enough before the end of the sweep's
+window makes the swap come before the map can be complete, and the sweep is
+then counted as an overrun (:doc:`plan`, Map deadline, gives the bound).
 
 Requests that meet
 ------------------
@@ -526,6 +537,11 @@ Requests that meet
    * - configuration write against a sweep in flight
      - the write lands in the pending copy, and the sweep in flight keeps its
        active copy until its swap decision; the next marker takes it over
+   * - ``SWEEP_LAST`` write against a marker
+     - a write that lands before the input stage takes the marker applies
+       to that sweep and a later one to the next sweep, also in the 31
+       cycles in which other registers written then still apply to that
+       sweep
    * - configuration write during a deferred copy
      - waits, with AHB wait states, until the copy is done
    * - clearing ``CTRL.enable`` during a window

@@ -405,13 +405,14 @@ rejected for one of these reasons, each with its own counter:
        complete at the swap time
 
 A sweep whose window never starts, because ``CTRL.enable`` is 0 at the
-window start or the next marker comes first, is not counted. Each sweep is
-counted once, and the gate is judged before an overrun. The 64-sample rule
-counts from the last sample of the previous completed window, including one
-that the gate rejected or a reset dropped, and not from an aborted or skipped
-one. The phase banks alternate strictly, so a window whose bank is still
-owned by ``clk_core`` is skipped as an overrun even when the other bank is
-free.
+window start or the next marker comes first, is not counted. A sweep with
+fewer than 1,024 valid samples gets no swap decision (Map deadline). Each
+sweep is counted once, and the gate is judged before an overrun. The
+64-sample rule counts from the last sample of the previous completed window,
+including one that the gate rejected or a reset dropped, and not from an
+aborted or skipped one. The phase banks alternate strictly, so a window
+whose bank is still owned by ``clk_core`` is skipped as an overrun even when
+the other bank is free.
 
 A sweep in flight when a domain is reset is lost without a count if the
 reset domain held it: a ``clk_smp`` reset before its result crossed, or a
@@ -425,7 +426,8 @@ In ``clk_core`` the outcome of each result is decided as follows.
 * A result that fails the gate is counted as such at once, even while a map
   is being built, and its bank is released.
 * A result that arrives while a map is being built, or after its own swap
-  time, is counted as an overrun and its bank is released.
+  time, is counted as an overrun and its bank is released. Map deadline
+  gives the edges that decide both.
 * The residual pass reports a failure when it ends and stops the walk.
 * A map not complete at its swap time is stopped and counted as an overrun.
 * With a small ``WINDOW_START`` the next result can arrive before the swap of
@@ -443,18 +445,37 @@ Configuration
 Configuration registers in ``clk_smp`` are written into a pending copy. The
 pending copy becomes active when the marker of the next sweep reaches the
 unwrap stage, and the sweep then uses that active copy until its swap
-decision. ``RESID_LIMIT`` is sent with the result for that reason.
-``DC_SHIFT`` is the one exception: it is taken over when the marker enters
-the DC removal, because the front end runs across sweeps.
+decision. ``RESID_LIMIT`` is sent with the result for that reason. Two
+registers are taken earlier, because the stages that use them run ahead of
+the unwrap stage:
+
+* ``DC_SHIFT`` is taken over when the marker enters the DC removal, because
+  the front end runs across sweeps.
+* ``SWEEP_LAST`` is taken when the marker is taken at the input stage, where
+  the sweep's end is found. A sweep's ``SWEEP_LAST`` is the value that the
+  register holds then, so every value from 0 to 2,047 applies to its own
+  sweep from the marker sample on, and 0 makes the marker sample the
+  sweep's last. The marker reaches the unwrap stage 31 ``clk_smp`` cycles
+  later (more with gaps in ``adc_valid``). A ``SWEEP_LAST`` write that
+  lands in between applies to the next sweep, while the other registers
+  written then apply to this one.
+
+A small ``SWEEP_LAST`` makes its sweep end early, and the swap is timed from
+that end. If it lies far enough before the window's last sample (57 samples
+or more with one unit, Map deadline), the map may not be complete at the
+swap, and the sweep is then counted as an overrun. If the sweep has fewer
+than 1,024 samples, the end sent at ``SWEEP_LAST`` is cancelled at its
+marker.
 
 Seed conversion ends within 64 ``clk_smp`` cycles of the window's last
-sample. If it is still running at the marker, which happens when the
-previous window ended near its sweep's end, the copy waits until conversion
-ends, and register writes to ``clk_smp`` wait as well, so the copy still
-holds what was written before the marker. A window may start only 64 valid
-samples or more after the previous window's last sample, so conversion and
-the copy are always done by then. The rule is counted in samples at the
-unwrap stage, which keeps the outcome independent of gaps in ``adc_valid``.
+sample at the unwrap stage. If it is still running at the marker, which
+happens when the previous window ended near its sweep's end, the copy waits
+until conversion ends, and register writes to ``clk_smp`` wait as well, so
+the copy still holds what was written before the marker. A window may start
+only 64 valid samples or more after the previous window's last sample, so
+conversion and the copy are always done by then. The rule is counted in
+samples at the unwrap stage, which keeps the outcome independent of gaps in
+``adc_valid``.
 
 ``CTRL.enable`` acts at once. A window starts only while it is 1, and
 clearing it aborts an unfinished window.
@@ -476,42 +497,145 @@ Map deadline
 
 The bank swap takes place at a fixed time after the sweep's last sample, so
 that the resampler knows when each map becomes active whatever
-``WINDOW_START`` is. The sweep's last sample is the valid sample with index
-``SWEEP_LAST`` (1,799 after reset), or the sample before the next marker if
-that comes first. An event crosses to ``clk_core`` and starts a timer there,
-and the swap decision is taken 1,160 ``clk_core`` cycles after the event is
-seen. With the synchronizer, ``map_swap`` pulses 1,163 to 1,165 cycles after
-the sweep's last sample, inside the limit of 1,200.
+``WINDOW_START`` is. The input stage (the ADC pin register) finds the end
+of each sweep. It is the valid sample whose index equals the sweep's own
+``SWEEP_LAST`` (Configuration), or, if the sweep does not reach that index,
+the marker that ends it. In the second case the sweep's last sample is the
+sample before that marker, but the block knows the end only when it takes
+the marker, so the swap is timed from the marker.
 
-The latest result is that of a window at ``WINDOW_START`` 761, whose last
-sample is 15 samples (14 ``clk_core`` cycles) before the sweep's end:
+The input stage sends each end to ``clk_core`` over the sweep end channel.
+``clk_core`` starts a swap timer when it takes the end and takes the swap
+decision 1,160 of its cycles later. With the synchronizer, ``map_swap``
+pulses 1,163 to 1,165 ``clk_core`` cycles after the sweep's last sample,
+inside the limit of 1,200. For a sweep that the next marker ends, it pulses
+1,163 to 1,165 cycles after that marker is taken, one sample later than the
+sweep's last sample, and later still when ``adc_valid`` has a gap before
+the marker.
+
+A sweep with fewer than 1,024 valid samples cannot complete a window, so it
+can deliver no map and gets no swap timer. If such a sweep ends at a marker
+without having reached ``SWEEP_LAST``, no end is sent for it. If its end
+was already sent at ``SWEEP_LAST``, a cancel for that sweep is sent when its
+marker is taken, or the end is withdrawn if it is still queued. Ends and
+cancels wait in a two-entry queue in ``clk_smp`` while the channel carries
+the previous message, and none is dropped. Only a message that follows the
+previous one within one handshake waits, which happens only to a sweep
+whose end index lies a few samples from its marker. Such a sweep cannot
+meet its deadline anyway, and its timer starts when ``clk_core`` takes the
+delayed end.
+
+``clk_core`` has three swap timers. An end starts a free timer, and a
+cancel stops the timer of its sweep. Every timed sweep has at least 1,024
+samples, so at most three timers run at once. Any two older timers belong
+to sweeps whose ends lie within one timer life (1,160 ``clk_core`` cycles,
+about 1,305 ``clk_smp`` cycles) of the new end, and a fourth would need two
+sweeps of 1,024 samples in between. A sweep end therefore always finds a
+free timer, which an assertion in the RTL checks. Every sweep that can
+still deliver a map gets its swap decision, and every sweep is counted once.
+
+Whether a map is complete at its swap decision, and whether a result meets
+a map that is still being built, follows from the latencies below. They are
+counted from the taking of a sample at the ADC pins, with a valid sample in
+every ``clk_smp`` cycle. The Hilbert filter needs the 15 valid samples that
+follow the window, so a gap in ``adc_valid`` there delays the result by the
+length of the gap. A crossing is taken at the third ``clk_core`` edge after
+the source's request, or at the fourth when the first synchronizer stage
+misses the toggle (Crossings).
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - ``clk_core`` cycles
-   * - front-end, unwrap and fit drain (about 40 ``clk_smp``)
-     - 36
-   * - seed conversion, 42 products on two units and a drain (25 ``clk_smp``)
-     - 23
-   * - result handshake
-     - 4
-   * - evaluator and walker fill
-     - 8
-   * - 1,024 entries at one a cycle
-     - 1,024
-   * - divider and write drain
-     - 12
-   * - total after the window's last sample
-     - 1,107
-   * - less the 14 cycles to the sweep's end
-     - 1,093
+     - clock
+     - ``FIT_MACS`` 1
+     - ``FIT_MACS`` 2
+     - ``FIT_MACS`` 3
+   * - window's last sample to the window complete at the unwrap stage
+     - ``clk_smp``
+     - 32
+     - 32
+     - 32
+   * - window complete to the result request (rounding, seed conversion,
+       drain and hand-over)
+     - ``clk_smp``
+     - 53
+     - 33
+     - 25
+   * - window's last sample to the result request
+     - ``clk_core``
+     - 75.6
+     - 57.8
+     - 50.7
+   * - result request to the result taken
+     - ``clk_core``
+     - 3rd or 4th edge
+     - 3rd or 4th edge
+     - 3rd or 4th edge
+   * - result taken to the end of the residual pass (1,024 reads from the
+       next edge)
+     - ``clk_core``
+     - 1,029
+     - 1,029
+     - 1,029
+   * - result taken to the map complete (first entry at the 5th edge, then
+       one a cycle)
+     - ``clk_core``
+     - 1,034
+     - 1,034
+     - 1,034
+   * - sweep's last sample, or the marker that ends it, to the end request
+     - ``clk_smp``
+     - 2
+     - 2
+     - 2
+   * - end request to the end taken
+     - ``clk_core``
+     - 3rd or 4th edge
+     - 3rd or 4th edge
+     - 3rd or 4th edge
+   * - end taken to the swap decision
+     - ``clk_core``
+     - 1,160
+     - 1,160
+     - 1,160
 
-The swap time of 1,163 cycles leaves 70 cycles of margin (51 with one unit,
-whose conversion takes 46 ``clk_smp`` cycles). The resampler must read a map
-between two swaps, a window of one sweep period (1,600 ``clk_core`` cycles)
-that starts 1,163 cycles after each sweep's end.
+The walk takes one more cycle for each step in which the walker only
+advances (Map generation), and these counts hold for none. With the result
+taken at edge ``R``, the end taken at edge ``E`` and the swap decision at
+edge ``E`` + 1,160, the outcome in ``clk_core`` is as follows.
+
+* The map swaps if the decision comes at ``R`` + 1,035 or later and the
+  residual pass, which ends at ``R`` + 1,029, found no residual over the
+  limit.
+* A result taken at ``E`` + 1,159 or later is late and is counted as an
+  overrun when it arrives. One taken earlier whose map is not complete at
+  the decision is stopped there and counted as an overrun.
+* A result taken while the previous result's build still runs, that is
+  before that result's ``R`` + 1,035 (``R`` + 1,030 after a residual
+  failure), is counted as an overrun when it arrives.
+* A result taken while the previous complete map waits for its swap starts
+  its residual pass at once and its walk at the edge after that map's
+  decision. Its map is complete for a decision 1,032 cycles or more after
+  the previous one.
+
+The two takes each fall 2 to 4 ``clk_core`` cycles after their request, so
+these rules fix the outcome except within 2 cycles of each boundary, where
+it depends on the phase of the clocks and is free. For a sweep whose
+``SWEEP_LAST`` lies ``k`` samples before its window's last sample, the map
+is complete at the swap for ``k`` up to 56 with one unit (76 with two, 84
+with three) and never for ``k`` of 60 or more (80, 88), and the outcome
+between is free. With ``WINDOW_START`` 761 and ``SWEEP_LAST`` 1,799 (``k``
+of -15), the latest window of a sweep of 1,800 samples, the swap leaves 63
+to 66 cycles of margin with one unit (81 to 84 with two, 88 to 91 with
+three). In the same way, a result whose window ends 1,166 samples or more
+after the previous result's window never finds that build running, and one
+whose window ends 1,162 samples or less after it always does, unless that
+build was stopped before its end.
+
+The resampler must read a map between two swaps, a window of one sweep
+period (1,600 ``clk_core`` cycles) that starts 1,163 cycles after each
+sweep's end.
 
 Floorplan
 ---------
@@ -1547,7 +1671,7 @@ bounded by ``set_max_delay`` of one destination period with
        ``RESID_LIMIT`` (362 bits)
    * - sweep end
      - ``clk_smp`` to ``clk_core``
-     - sweep number
+     - sweep number and a cancel flag
    * - bank release
      - ``clk_core`` to ``clk_smp``
      - bank
