@@ -188,9 +188,9 @@ Ports
      - ``tck``
      - scan chain outputs, 0 unless ``scan_en`` is 1
 
-The asynchronous reset pins are counted in edges of the clock that
-receives them. The count starts at the first edge that sees the change, and
-a change within the setup time of an edge can be seen one edge later.
+Where this page counts clock edges after a change of an asynchronous reset
+pin, the count starts at the first edge that sees the change. A change
+within the setup time of an edge can be seen one edge later.
 
 ADC stream
 ----------
@@ -605,11 +605,11 @@ Reset of one domain alone
      - ``clk_core`` drops a map it is still building and counts it as
        aborted, while a complete map that passed its residual pass swaps on
        time; the AHB slave ends a waiting ``clk_smp`` access with ERROR,
-       except one that ends in the first ``hclk`` cycle after the
-       assertion (the first two with the synchronizer), which ends OKAY
-       with the register's value, and answers new ones with ERROR while it sees the
-       domain in reset; an access after that waits until the domain's reset
-       hold has ended
+       except one that ends in the first ``hclk`` cycle after the assertion
+       (the first two with the synchronizer), which ends OKAY with the
+       register's value, and answers new ones with ERROR while it sees the
+       domain in reset; an access after that waits until the domain's
+       reset hold has ended
    * - ``core_rst_n``
      - the evaluators, walker and map port return to their reset values;
        ``map_ready`` and ``map_bank`` are 0 and the map contents are kept
