@@ -23,8 +23,8 @@ Clocks and resets
    * - ``tck``
      - 25 MHz test clock, held low at every edge of ``scan_en``
    * - ``smp_rst_n``, ``core_rst_n``
-     - asynchronous, any width; each domain leaves reset 10 of its own
-       cycles after the release
+     - asynchronous, low for at least 2 ns. Each domain leaves reset 11 of
+       its own cycles after the release and takes input from the 12th edge.
    * - ``ahb_hresetn``
      - released synchronously to ``hclk`` as AHB requires, and held low for
        at least 4 ``hclk`` cycles, so that both peers have cleared their ends
@@ -33,6 +33,15 @@ Clocks and resets
 All four clocks are mutually asynchronous. Every functional clock must run
 while its domain is used, because register accesses and the sweep result
 cross between domains by handshake.
+
+Each of ``smp_rst_n`` and ``core_rst_n`` clears its own domain's reset
+synchronizer and the peer status chains in the two other domains on
+separate branches. A pulse near the flops' minimum reset pulse width
+(0.37 ns for ``sky130_fd_sc_hd__dfrtp_1`` at ``ss_100C_1v60``) can clear
+some of them and not others, which leaves the two ends of a channel out of
+step and can repeat the last register write. The 2 ns minimum leaves margin
+over that width and over the spread of the reset branches in the layout,
+so a reset pulse at the pins must never be shorter, glitches included.
 
 The three resets may be asserted and released in any order, and each may be
 asserted alone. What a reset of one domain does to the others is given in
@@ -230,15 +239,24 @@ has 8.4 ns inside the block after the 11 ns input delay. In ``func`` and
 chain's first flop, and its path is bounded to 20 ns from the pin instead.
 
 A map becomes active 1,163 to 1,165 ``clk_core`` cycles after the last sample
-of its sweep, marked by a one-cycle ``map_swap``. The resampler must read one
+of its sweep, marked by a one-cycle ``map_swap``. The last sample is the one
+whose index equals the sweep's ``SWEEP_LAST``. For a sweep that the next
+marker ends before that index, the block knows the end only when it takes
+the marker, so the map becomes active 1,163 to 1,165 cycles after that
+marker, one sample later than the sweep's last sample and later still after
+a gap in ``adc_valid`` before the marker. The resampler must read one
 sweep's map between two swaps, that is within 1,600 ``clk_core`` cycles of a
 swap at 1,800 samples per sweep. A sweep that is rejected gives no swap, and
 the previous map stays active. A read issued in the cycle of ``map_swap``
 already returns the new map.
 
 The AHB slave answers IDLE transfers with zero wait states, serves the
-first transfer after ``ahb_hresetn`` rises, and ends with ERROR an access
-that meets a reset of the domain it addresses.
+first transfer after ``ahb_hresetn`` rises, and ends with ERROR an access to
+a domain that it sees in reset. It sees ``smp_rst_n`` or ``core_rst_n`` from
+the first ``hclk`` edge after the pin falls, or the second when the fall
+comes within the setup time of the first. An access that the domain
+answered before its reset can still end OKAY in that cycle, with the value
+that the register held (:doc:`interface`, AHB-Lite slave).
 
 Test
 ----

@@ -41,12 +41,12 @@ Ports
      - in
      - 1
      - async
-     - ``clk_smp`` domain reset, active low
+     - ``clk_smp`` domain reset, active low, at least 2 ns wide
    * - ``core_rst_n``
      - in
      - 1
      - async
-     - ``clk_core`` domain reset, active low
+     - ``clk_core`` domain reset, active low, at least 2 ns wide
    * - ``adc_data``
      - in
      - 12
@@ -188,6 +188,10 @@ Ports
      - ``tck``
      - scan chain outputs, 0 unless ``scan_en`` is 1
 
+Where this page counts clock edges after a change of an asynchronous reset
+pin, the count starts at the first edge that sees the change. A change
+within the setup time of an edge can be seen one edge later.
+
 ADC stream
 ----------
 
@@ -213,10 +217,14 @@ Before ``map_ready`` rises a read returns whatever bank 0 holds. While the
 ``clk_core`` domain is in reset, ``map_rd_valid``, ``map_swap``,
 ``map_ready`` and ``map_bank`` are 0 and requests are ignored.
 
-The swap of the map of a sweep takes place 1,163 to 1,165 ``clk_core`` cycles
-after the sweep's last sample (:doc:`plan`, Map deadline), or not at all if
-the sweep is rejected. A resampler pass over one map must fit between two
-swaps.
+``map_swap`` for the map of a sweep pulses 1,163 to 1,165 ``clk_core``
+cycles after the sweep's last sample, the valid sample whose index equals
+the sweep's own ``SWEEP_LAST``. For a sweep that the next marker ends before
+it reaches that index, it pulses 1,163 to 1,165 cycles after that marker is
+taken. A sweep that is rejected, or that has fewer than 1,024 valid
+samples, gives no swap. :doc:`plan` (Map deadline) gives the latencies that
+decide whether a map is complete at its swap. A resampler pass over one map
+must fit between two swaps.
 
 AHB-Lite slave
 --------------
@@ -260,8 +268,19 @@ These accesses end with an ERROR:
   read-back region;
 * a size other than a word;
 * a basis write or read, or any read-back, while ``STATUS.idle`` is 0;
-* an access to a register or read-back of a domain that is in reset,
-  including one that is waiting on that domain when its reset asserts.
+* an access to a register or read-back of a domain that the slave sees in
+  reset (``STATUS`` bit 1 or 2), including one that is waiting on that
+  domain, also when the domain's answer arrives in the cycle in which the
+  slave starts to see the reset.
+
+The slave sees a reset of ``clk_smp`` or ``clk_core`` through its
+synchronizer, from the first ``hclk`` edge after the pin falls. An access
+that the domain answered before its reset can therefore still end with
+OKAY in the first ``hclk`` cycle after the pin falls: ``ahb_hreadyout`` can
+rise with OKAY at the first edge after the fall, or at the second when the
+fall comes within the setup time of the first. A read that ends so returns
+the value that the register or word held when the domain answered, and a
+write that ends so was carried out before the reset.
 
 Address map
 -----------
@@ -321,7 +340,7 @@ read-only register are ignored with OKAY.
      - R
      - 0x0000_0001
      - 0 ``idle``, 1 ``clk_smp`` domain in reset, 2 ``clk_core`` domain in
-       reset; ``idle`` reads 0 for the first 4 cycles after reset
+       reset (see below); ``idle`` reads 0 for the first 4 cycles after reset
    * - 0x0008
      - ``IRQ_STATUS``
      - R, W1C
@@ -378,7 +397,8 @@ read-only register are ignored with OKAY.
      - ``SWEEP_LAST``
      - RW
      - 1799
-     - 10:0 index of the sweep's last sample
+     - 10:0 index of the sweep's last sample, 0 to 2,047, taken for each
+       sweep when its marker is taken (see below)
    * - 0x004C
      - ``DC_SHIFT``
      - RW
@@ -413,8 +433,8 @@ read-only register are ignored with OKAY.
      - ``LAST_QUALITY``
      - R
      - 0
-     - 11:0 smallest amplitude, 19:12 slip count, 27:20 sweep number, of the
-       last completed window
+     - 11:0 smallest amplitude, 19:12 slip count, 27:20 sweep number (see
+       below), of the last completed window
    * - 0x0100 + 4 (6 j + k)
      - ``D[j][k]``
      - RW
@@ -424,13 +444,25 @@ read-only register are ignored with OKAY.
      - ``CORE_STATUS``
      - R
      - 0
-     - 0 busy, 1 ``map_ready``, 2 ``map_bank``, 15:8 sweep number of the
-       active map
+     - 0 busy (a result is held in ``clk_core`` whose residual pass or map
+       is not finished), 1 ``map_ready``, 2 ``map_bank``, 15:8 sweep number
+       of the active map
    * - 0x0204
      - ``LAST_RESID``
      - R
      - 0
-     - 22:0 largest residual magnitude of the last residual pass
+     - 22:0 largest residual magnitude of the last residual pass that ran
+       to its end; a pass stopped at the swap time or by a ``clk_smp`` reset
+       leaves it unchanged
+
+The sweep number is the count of markers taken since the ``clk_smp`` reset,
+modulo 256, and the first sweep after the reset is 0.
+
+``STATUS`` bits 1 and 2 follow ``smp_rst_n`` and ``core_rst_n`` through a
+synchronizer in ``hclk``. Each bit is set at the first ``hclk`` edge after
+its pin falls and cleared at the third after it rises. The bits do not
+include the domain's reset hold, so a domain can still be in reset for some
+of its own cycles after its bit has cleared.
 
 ``ahb_irq`` is a register in ``hclk``. At each ``hclk`` edge it takes 1 if
 ``IRQ_STATUS & IRQ_ENABLE`` is not zero and ``CTRL.irq_mask`` is 0, from the
@@ -476,7 +508,13 @@ from ``hclk``. Only ``ahb_hresetn`` resets ``irq_mask``; resets of
 
 The ``clk_smp`` registers from ``WINDOW_START`` to ``D`` are read and written
 in a pending copy, which the sweep takes over at its marker (:doc:`plan`,
-Configuration). A read returns the pending copy.
+Configuration). A read returns the pending copy. ``SWEEP_LAST`` is taken
+when the input stage takes the marker, 31 ``clk_smp`` cycles before the
+other registers are taken at the unwrap stage (more with gaps in
+``adc_valid``), so each value applies to its own sweep from the marker
+sample on. A value that lies far enough before the end of the sweep's
+window makes the swap come before the map can be complete, and the sweep is
+then counted as an overrun (:doc:`plan`, Map deadline, gives the bound).
 
 Requests that meet
 ------------------
@@ -499,6 +537,11 @@ Requests that meet
    * - configuration write against a sweep in flight
      - the write lands in the pending copy, and the sweep in flight keeps its
        active copy until its swap decision; the next marker takes it over
+   * - ``SWEEP_LAST`` write against a marker
+     - a write that lands before the input stage takes the marker applies
+       to that sweep and a later one to the next sweep, also in the 31
+       cycles in which other registers written then still apply to that
+       sweep
    * - configuration write during a deferred copy
      - waits, with AHB wait states, until the copy is done
    * - clearing ``CTRL.enable`` during a window
@@ -561,26 +604,35 @@ Reset of one domain alone
        are free
      - ``clk_core`` drops a map it is still building and counts it as
        aborted, while a complete map that passed its residual pass swaps on
-       time; the AHB slave ends a waiting
-       ``clk_smp`` access with ERROR and answers new ones with ERROR while it
-       sees the domain in reset; an access after that waits until the
-       domain's reset hold has ended
+       time; the AHB slave ends a waiting ``clk_smp`` access with ERROR,
+       except one that ends in the first ``hclk`` cycle after the assertion
+       (the first two with the synchronizer), which ends OKAY with the
+       register's value, and answers new ones with ERROR while it sees the
+       domain in reset; an access after that waits until the domain's
+       reset hold has ended
    * - ``core_rst_n``
      - the evaluators, walker and map port return to their reset values;
        ``map_ready`` and ``map_bank`` are 0 and the map contents are kept
      - ``clk_smp`` takes back both phase banks and drops a result not yet
        acknowledged, counting it as aborted; the AHB slave ends a waiting
-       ``clk_core`` access or read-back with ERROR
+       ``clk_core`` access or read-back with ERROR, except one that ends
+       in the first ``hclk`` cycle after the assertion (the first two with
+       the synchronizer), which ends OKAY with the value of the register or
+       word
    * - ``ahb_hresetn``
      - every ``hclk`` register, counter and interrupt, ``CTRL.irq_mask``
        included, returns to its reset value; the first transfer after the
        release is served
      - ``clk_smp`` and ``clk_core`` clear their ends of the register and
        event channels and keep their registers and their sweep in flight;
-       events during the reset are not counted
+       events during the reset and in the first 3 ``clk_smp`` or
+       ``clk_core`` cycles after its release are not counted
 
-The ``clk_smp`` and ``clk_core`` domains stay in reset for 8 of their own
-cycles after the two-flop synchronizer releases them.
+After the two-flop synchronizer releases it, the ``clk_smp`` or
+``clk_core`` domain stays in reset for a hold of 9 of its own cycles. It
+leaves reset 11 of its own cycles after the pin rises and takes input from
+the 12th edge, so that edge takes the first ADC sample or map request, and
+the 11th is ignored.
 
 Revisions
 ---------
