@@ -614,7 +614,10 @@ Reset of one domain alone
      - the evaluators, walker and map port return to their reset values;
        ``map_ready`` and ``map_bank`` are 0 and the map contents are kept
      - ``clk_smp`` takes back both phase banks and drops a result not yet
-       acknowledged, counting it as aborted; the AHB slave ends a waiting
+       acknowledged, counting it as aborted; a sweep whose end ``clk_smp``
+       found before or while it saw the reset has lost its swap timer, so
+       its window is aborted or not started and it counts as aborted; the
+       AHB slave ends a waiting
        ``clk_core`` access or read-back with ERROR, except one that ends
        in the first ``hclk`` cycle after the assertion (the first two with
        the synchronizer), which ends OKAY with the value of the register or

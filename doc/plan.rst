@@ -416,10 +416,14 @@ the other bank is free.
 
 A sweep in flight when a domain is reset is lost without a count if the
 reset domain held it: a ``clk_smp`` reset before its result crossed, or a
-``clk_core`` reset between the result and the swap. When the ``clk_smp``
-domain is reset, ``clk_core`` drops a map that it is still building and
-counts it as aborted, while a complete map that passed its residual pass
-keeps its timer and swaps on time.
+``clk_core`` reset between the result and the swap. A ``clk_core`` reset
+also clears the swap timers, so ``clk_smp`` aborts, or does not start, the
+window of every sweep whose end it found before or while it saw
+``clk_core`` in reset, and counts that sweep as aborted. A sweep whose end
+is found after the reset is not affected. When the ``clk_smp`` domain is
+reset, ``clk_core`` drops a map that it is still building and counts it as
+aborted, while a complete map that passed its residual pass keeps its timer
+and swaps on time.
 
 In ``clk_core`` the outcome of each result is decided as follows.
 
