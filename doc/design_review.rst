@@ -491,7 +491,8 @@ pass says so.
      - The three gates that failed take ``!rst_n`` in their enable
        (``dst_pending || !dst_rst_n``, ``request || !rst_n``,
        ``copy_wanted || !rst_n``), which asserts at once, and in reset they
-       clock registers held in reset. The check counts a register bank
+       clock registers that are held in reset or, for a channel's held
+       data, whose load condition is false, so they keep their value. The check counts a register bank
        gate's violations inside the bench's reset windows apart and judges
        the controllers' and the SRAM port gates everywhere; the
        controllers' gates are listed first. Open: the window applies to
@@ -502,3 +503,43 @@ pass says so.
        broken-rule case at ff shows such violations failing).
      - ``make check-test-mode`` and ``make checks-bad`` on the layout of
        ``37a2bcf`` and in the release run (``runs/release-6``)
+   * - FR-1
+     - Release 1.6, sweep ends: a ``clk_core`` reset clears the swap
+       timers. With ``WINDOW_START`` 761 a sweep's end reaches ``clk_core``
+       about 50 ``clk_smp`` cycles before its result. A ``core_rst_n``
+       pulse in between loses the timer, the result still completes and is
+       built after the reset, the map never swaps, the next sweep's walk
+       waits behind it and that sweep is counted as an overrun, while the
+       first is counted nowhere.
+     - serious
+     - ``clk_smp`` keeps the newest sweep whose end it found before or
+       while it saw ``clk_core`` in reset, and aborts, or does not start,
+       the window of every such sweep, which counts as aborted.
+     - bench: a ``core_rst_n`` pulse between a sweep's end and its result
+       (not yet written)
+   * - FR-2
+     - Release 1.6, configuration: ``SWEEP_LAST`` is taken when the marker
+       is taken at the input stage and the other registers when it reaches
+       the unwrap stage, 31 ``clk_smp`` cycles later. Firmware that writes
+       ``SWEEP_LAST`` and then ``WINDOW_START`` with a marker between the
+       two instants runs one sweep with the old end and the new window, a
+       spurious overrun.
+     - minor
+     - Not changed: holding ``clk_smp`` writes while a marker travels to
+       the unwrap stage would hold the bus for as long as ``adc_valid``
+       stays low behind the marker. The plan's Configuration section states
+       both instants and which sweep a write between them reaches.
+     - documents only
+   * - FR-3
+     - Release 1.6, map deadline: a sweep that the next marker ends is
+       timed from that marker. With a gap of about 41 ``clk_smp`` cycles or
+       more in ``adc_valid`` before the marker, ``map_swap`` comes more
+       than 1,200 ``clk_core`` cycles after the sweep's last sample.
+     - minor
+     - Not changed: the block learns the end only from the marker. The
+       plan, the interface and the integration notes give the swap of such
+       a sweep as 1,163 to 1,165 cycles after the marker is taken, and the
+       1,200-cycle bound then holds only for a gap of less than about 40
+       ``clk_smp`` cycles before the marker. Open against the
+       specification's deadline for that input.
+     - documents only
