@@ -1113,12 +1113,12 @@ the chains.
      - source
      - ``src_send``, a transfer starts
      - the source's send register (``send`` and ``to_smp`` in ``u_ahb``)
-     - held data: 45 and 15 (``hclk``), 329 and 8 (``clk_smp``)
+     - held data: 45 and 15 (``hclk``), 329 and 9 (``clk_smp``)
    * - ``*_chan.g_request_gates.u_capture_cg``
      - destination
      - the synchronized request toggle differs from the one seen
      - registers
-     - captured data: 45 (``clk_smp``), 15, 329 and 8 (``clk_core``)
+     - captured data: 45 (``clk_smp``), 15, 329 and 9 (``clk_core``)
    * - ``*_chan.g_ack_gates.u_answer_cg``
      - destination
      - ``dst_pending``
