@@ -44,6 +44,18 @@ def expect_lines(sweeps):
     return lines + ["F" * 8]
 
 
+def decide_lines(sweeps):
+    # first and last time at which each sweep's outcome can be counted, in ns
+    # after the first sample, or all ones for a sweep that is never counted
+    lines = []
+    for sweep in sweeps:
+        if sweep.decided is None:
+            lines.append("F" * 16)
+        else:
+            lines.append("%08X%08X" % tuple(int(round(t)) for t in sweep.decided))
+    return lines + ["F" * 16]
+
+
 def phase_lines(sweeps):
     lines = []
     for sweep in sweeps:
@@ -82,8 +94,11 @@ def main():
 
     for make in scenarios.SCENARIOS:
         scenario = make(firmware)
+        timing = kcal_stream.Timing(fit_macs=fit_macs)
+        if scenario.margin is not None:
+            timing.margin = scenario.margin * kcal_stream.T_CORE
         sweeps, counts = kcal_stream.simulate(scenario.stream, scenario.config, scenario.config2,
-                                              firmware.basis, fit_macs)
+                                              firmware.basis, fit_macs, timing)
         print("gen_cases: %s, %d samples, %d sweeps" % (scenario.name, len(scenario.stream.samples),
                                                           len(sweeps)))
         describe(scenario, sweeps, counts)
@@ -97,6 +112,7 @@ def main():
               ["%04X" % w for w in scenario.stream.words()] + ["FFFF"])
         write(os.path.join(folder, "expect.hex"), expect_lines(sweeps))
         write(os.path.join(folder, "phase.hex"), phase_lines(sweeps))
+        write(os.path.join(folder, "decide.hex"), decide_lines(sweeps))
         write(os.path.join(folder, "counts.hex"), ["%08X" % c for c in counts])
     print("gen_cases: done")
 

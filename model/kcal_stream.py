@@ -24,6 +24,7 @@ ACTION_AHB_RESET = 3
 ACTION_DISABLE = 4
 ACTION_ENABLE = 5
 ACTION_CONFIG2 = 6
+ACTION_CONFIG1 = 7
 
 T_SMP = 1000.0 / 90.0
 T_CORE = 12.5
@@ -70,8 +71,11 @@ class Stream:
         return start
 
     def words(self):
-        return [(a << 13) | (int(m) << 12) | s
-                for s, m, a in zip(self.samples, self.markers, self.actions)]
+        words = [(a << 13) | (int(m) << 12) | s
+                 for s, m, a in zip(self.samples, self.markers, self.actions)]
+        if 0xFFFF in words:
+            raise ValueError("a stream word equals the end mark 0xFFFF")
+        return words
 
 
 @dataclass
@@ -86,6 +90,7 @@ class Sweep:
     calibration: model.Calibration = None
     times: dict = field(default_factory=dict)
     margins: dict = field(default_factory=dict)
+    decided: tuple = None
 
     @property
     def phase_words(self):
@@ -166,15 +171,16 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
     times = times_of(stream, timing)
     samples = np.array(stream.samples, dtype=np.int64)
     actions = stream.actions
-    positions = {a: [p for p, v in enumerate(actions) if v == a] for a in range(1, 7)}
+    positions = {a: [p for p, v in enumerate(actions) if v == a] for a in range(1, 8)}
     resets = positions[ACTION_SMP_RESET]
     bounds = [0] + resets + [len(samples)]
     sweeps = []
     events = []
     core_resets = [times[p] for p in positions[ACTION_CORE_RESET]]
 
-    def event(kind, time):
+    def event(sweep, kind, time):
         events.append((time, kind))
+        sweep.decided = time if isinstance(time, tuple) else (time, time)
 
     for start, stop in zip(bounds[:-1], bounds[1:]):
         cut_by_reset = stop < len(samples)
@@ -184,9 +190,11 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
         for address, data in config:
             pending.write(address, data)
         writes = Writes()
-        for p in positions[ACTION_CONFIG2]:
-            if start <= p < stop:
+        for p in range(start, stop):
+            if actions[p] == ACTION_CONFIG2:
                 writes.add(times[p], config2, timing)
+            elif actions[p] == ACTION_CONFIG1:
+                writes.add(times[p], config, timing)
         switches = [(times[p], actions[p] == ACTION_ENABLE) for p in range(start, stop)
                     if actions[p] in (ACTION_DISABLE, ACTION_ENABLE)]
 
@@ -234,11 +242,11 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
             sweep.window_start = begin
             if previous_end is not None and begin - previous_end < model.WINDOW_GAP:
                 sweep.outcome = OVERRUN
-                event(OVERRUN, at_unwrap)
+                event(sweep, OVERRUN, at_unwrap)
                 continue
             if not decide("bank free", sweep, at_unwrap, bank_free[next_bank], timing):
                 sweep.outcome = OVERRUN
-                event(OVERRUN, at_unwrap)
+                event(sweep, OVERRUN, at_unwrap)
                 continue
 
             # complete or abort the window
@@ -248,7 +256,7 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                     sweep.outcome = LOST
                 else:
                     sweep.outcome = ABORT
-                    event(ABORT, times[following] + timing.front_end)
+                    event(sweep, ABORT, times[following] + timing.front_end)
                 continue
             if end >= complete:
                 if not cut_by_reset:
@@ -261,7 +269,7 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                 if not value and landed("disable at end", sweep, when, end_at_unwrap, timing):
                     if not landed("disable at start", sweep, when, at_unwrap, timing):
                         aborted = True
-                        event(ABORT, when + timing.write_max)
+                        event(sweep, ABORT, when + timing.write_max)
             if aborted:
                 sweep.outcome = ABORT
                 continue
@@ -295,7 +303,7 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                 decide("core reset before result", sweep, result, dropped[0], timing,
                        timing.conversion_margin)
                 sweep.outcome = ABORT
-                event(ABORT, dropped[0])
+                event(sweep, ABORT, dropped[0])
                 bank_free = [dropped[0] + timing.release] * 2
                 core_free = dropped[0]
                 continue
@@ -303,12 +311,12 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
             if not window.gate_ok:
                 sweep.outcome = GATE
                 bank_free[bank] = result + timing.release
-                event(GATE, result)
+                event(sweep, GATE, result)
                 continue
             if core_free is not None and decide("core busy", sweep, core_free, result, timing):
                 sweep.outcome = OVERRUN
                 bank_free[bank] = result + timing.release
-                event(OVERRUN, result)
+                event(sweep, OVERRUN, result)
                 continue
             done = result + timing.map_build
             sweep.times["map"] = done
@@ -332,19 +340,20 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                 ended = following < stop or marker + registers.sweep_last < stop - 1
                 if not ended or not decide("map before smp reset", sweep, reset_time, done, timing):
                     sweep.outcome = ABORT
-                    event(ABORT, reset_time)
+                    event(sweep, ABORT, reset_time)
                     continue
 
             if not sweep.calibration.residual_ok:
                 sweep.outcome = RESIDUAL
-                event(RESIDUAL, (done, swap))
+                event(sweep, RESIDUAL, (done, swap))
                 continue
+            # A late result is counted when it arrives, an unfinished map at its swap time.
             if not decide("map before swap", sweep, swap, done, timing, timing.deadline_margin):
                 sweep.outcome = OVERRUN
-                event(OVERRUN, swap)
+                event(sweep, OVERRUN, (swap, result) if result > swap else swap)
                 continue
             sweep.outcome = ACCEPTED
-            event(ACCEPTED, swap)
+            event(sweep, ACCEPTED, swap)
 
     # count events since the last AHB reset
     ahb_resets = [times[p] for p in positions[ACTION_AHB_RESET]]

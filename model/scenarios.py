@@ -8,8 +8,8 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 import kcal_model as model
-from kcal_stream import (ACTION_AHB_RESET, ACTION_CONFIG2, ACTION_CORE_RESET, ACTION_DISABLE,
-                         ACTION_ENABLE, ACTION_SMP_RESET, Stream)
+from kcal_stream import (ACTION_AHB_RESET, ACTION_CONFIG1, ACTION_CONFIG2, ACTION_CORE_RESET,
+                         ACTION_DISABLE, ACTION_ENABLE, ACTION_SMP_RESET, Stream)
 
 SWEEP = 1800
 MEMS_HALF_PERIOD = 1800.0
@@ -164,6 +164,7 @@ class Scenario:
     config: list
     config2: list = field(default_factory=list)
     labels: list = field(default_factory=list)
+    margin: int = None
 
 
 class Builder:
@@ -187,9 +188,9 @@ class Builder:
         self.stream.add(synthesize(self.noise, fringe), actions=actions)
         self.labels.append(label)
 
-    def scenario(self, config, config2=()):
+    def scenario(self, config, config2=(), margin=None):
         return Scenario(self.name, self.stream, model.register_writes(config), list(config2),
-                        self.labels)
+                        self.labels, margin)
 
 
 def workload(firmware):
@@ -381,5 +382,48 @@ def test_mode(firmware):
     return build.scenario(configuration(firmware))
 
 
+# clk_core cycles that the model keeps from each boundary in the short-sweep case
+SHORT_SWEEP_MARGIN = 30
+
+
+def short_sweep(firmware):
+    # A marker glitch makes a sweep too short for a window, and the sweep
+    # after it is ended by the next marker, so the ends of the first three
+    # sweeps fall within one swap delay. The third sweep's map must still
+    # swap. The fourth sweep's result arrives while that map is built.
+    build = Builder("short_sweep", 29)
+    build.preamble()
+    build.sweep("good")
+    build.sweep("marker glitch, window aborted by the next marker", length=90)
+    build.sweep("good, ended by the next marker", length=1139)
+    build.sweep("result while the previous map is built")
+    for _ in range(3):
+        build.sweep("good")
+
+    # The fourth result comes about 38 clk_core cycles before the third map
+    # is complete, nearer than the model's usual margin of 60.
+    return build.scenario(firmware.registers(model.Registers(window_start=29)),
+                          margin=SHORT_SWEEP_MARGIN)
+
+
+# SWEEP_LAST that the first samples of the next sweep would already pass
+SMALL_SWEEP_LAST = 18
+
+
+def small_sweep_last(firmware):
+    # Each sweep ends by the SWEEP_LAST that the register held at its marker.
+    # The sweep that takes the small value ends at that sample, so its result
+    # comes after its swap time. The next sweep takes 1,799 again.
+    config = firmware.registers()
+    build = Builder("small_sweep_last", config.window_start)
+    build.preamble()
+    build.sweep("good, SWEEP_LAST %d written" % SMALL_SWEEP_LAST, actions={900: ACTION_CONFIG2})
+    build.sweep("result after its own swap time, first configuration written again",
+                actions={100: ACTION_CONFIG1})
+    build.sweep("good")
+    build.sweep("good")
+    return build.scenario(config, [(model.REG_SWEEP_LAST, SMALL_SWEEP_LAST)])
+
+
 SCENARIOS = (workload, limits, reject, overrun, smp_reset, core_reset, ahb_reset, ahb, disable,
-             test_mode, round_trip, saturate)
+             test_mode, round_trip, saturate, short_sweep, small_sweep_last)
