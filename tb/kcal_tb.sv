@@ -21,6 +21,11 @@ module kcal_tb;
   localparam int SWAP_MIN = 1130;
   localparam int SWAP_MAX = 1200;
 
+  // The plan's swap time: clk_core edges from the clk_smp edge that takes the
+  // sweep's last sample, or the marker that ends it, to the edge of map_swap.
+  localparam int SWAP_PLAN_FIRST = 1163;
+  localparam int SWAP_PLAN_LAST = 1165;
+
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
@@ -183,6 +188,7 @@ module kcal_tb;
   logic [31:0] expect_mem [0:EXPECT_LINES-1];
   logic [31:0] phase_mem [0:PHASE_LINES-1];
   logic [31:0] counts_mem [0:4];
+  logic [63:0] decide_mem [0:MAX_SWEEPS];
   int          stream_length;
 
   // sweeps from expect.hex
@@ -331,6 +337,8 @@ module kcal_tb;
   logic [17:0] sweep_matrix [0:MAX_SWEEPS-1][0:41];
   logic        sweep_config_known [0:MAX_SWEEPS-1];
   int          window_end_line [0:MAX_SWEEPS-1];
+  int          sweep_marker_line [0:MAX_SWEEPS-1];
+  int          sweep_own_last [0:MAX_SWEEPS-1];
   int          markers_seen = 0;
   real         marker_ns = -1.0e9;
   real         config_ns = -1.0e9;
@@ -349,6 +357,8 @@ module kcal_tb;
     marker_ns = $realtime;
     if (sweep < MAX_SWEEPS) begin
       window_end_line[sweep] = line + int'(smp_shadow[ADDR_WINDOW_START[8:2]][10:0]) + 1023;
+      sweep_marker_line[sweep] = line;
+      sweep_own_last[sweep] = int'(smp_shadow[ADDR_SWEEP_LAST[8:2]][10:0]);
       sweep_coef_shift[sweep] = smp_shadow[ADDR_COEF_SHIFT[8:2]][29:0];
       for (int i = 0; i < 42; i++)
         sweep_matrix[sweep][i] = smp_shadow[ADDR_D[8:2] + i][17:0];
@@ -1532,6 +1542,7 @@ module kcal_tb;
           4: disable_action();
           5: wr(ADDR_CTRL, 32'h1);
           6: apply_config(2);
+          7: apply_config(1);
           default: ;
         endcase
         action_busy = 1'b0;
@@ -1582,7 +1593,7 @@ module kcal_tb;
             core_reset_pulse(pos);
           join_none
         end
-        3'd3, 3'd4, 3'd5, 3'd6: action_queue.push_back(pos * 8 + int'(word[15:13]));
+        3'd3, 3'd4, 3'd5, 3'd6, 3'd7: action_queue.push_back(pos * 8 + int'(word[15:13]));
         default: ;
       endcase
 
@@ -1631,9 +1642,9 @@ module kcal_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_cases();
+  task automatic load_cases(input string name);
     string path;
-    string names [0:6];
+    string names [0:7];
     names[0] = "basis.hex";
     names[1] = "config.hex";
     names[2] = "config2.hex";
@@ -1641,8 +1652,9 @@ module kcal_tb;
     names[4] = "expect.hex";
     names[5] = "phase.hex";
     names[6] = "counts.hex";
-    for (int i = 0; i < 7; i++) begin
-      path = {case_dir, "/", test_name, "/", names[i]};
+    names[7] = "decide.hex";
+    for (int i = 0; i < 8; i++) begin
+      path = {case_dir, "/", name, "/", names[i]};
       if (!file_exists(path)) begin
         $display("BENCH FAIL: case file %s is missing", path);
         $finish;
@@ -1658,13 +1670,16 @@ module kcal_tb;
       expect_mem[i] = 32'hFFFF_FFFF;
     for (int i = 0; i < PHASE_LINES; i++)
       phase_mem[i] = 32'hFFFF_FFFF;
-    $readmemh({case_dir, "/", test_name, "/basis.hex"}, basis_mem);
-    $readmemh({case_dir, "/", test_name, "/config.hex"}, config_mem);
-    $readmemh({case_dir, "/", test_name, "/config2.hex"}, config2_mem);
-    $readmemh({case_dir, "/", test_name, "/stream.hex"}, stream_mem);
-    $readmemh({case_dir, "/", test_name, "/expect.hex"}, expect_mem);
-    $readmemh({case_dir, "/", test_name, "/phase.hex"}, phase_mem);
-    $readmemh({case_dir, "/", test_name, "/counts.hex"}, counts_mem);
+    for (int i = 0; i <= MAX_SWEEPS; i++)
+      decide_mem[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+    $readmemh({case_dir, "/", name, "/basis.hex"}, basis_mem);
+    $readmemh({case_dir, "/", name, "/config.hex"}, config_mem);
+    $readmemh({case_dir, "/", name, "/config2.hex"}, config2_mem);
+    $readmemh({case_dir, "/", name, "/stream.hex"}, stream_mem);
+    $readmemh({case_dir, "/", name, "/expect.hex"}, expect_mem);
+    $readmemh({case_dir, "/", name, "/phase.hex"}, phase_mem);
+    $readmemh({case_dir, "/", name, "/counts.hex"}, counts_mem);
+    $readmemh({case_dir, "/", name, "/decide.hex"}, decide_mem);
 
     stream_length = 0;
     while (stream_length < MAX_SAMPLES && stream_mem[stream_length] !== 16'hFFFF)
@@ -1681,7 +1696,7 @@ module kcal_tb;
                        sweep_outcome[sweep_count]));
       sweep_count++;
     end
-    $display("case %s: %0d samples, %0d sweeps", test_name, stream_length, sweep_count);
+    $display("case %s: %0d samples, %0d sweeps", name, stream_length, sweep_count);
     for (int s = 0; s < sweep_count; s++)
       $display("  sweep %0d: number %0d, outcome %0d, last sample at line %0d", s, sweep_number[s],
                sweep_outcome[s], sweep_last[s]);
@@ -4717,6 +4732,223 @@ module kcal_tb;
     wr(ADDR_WINDOW_START, 32'd388);
   endtask
 
+  // cases played after the run's own
+
+  // time for an outcome to reach the counters, and the model's uncertainty
+  localparam real COUNT_SETTLE = 1500.0;
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      OUTCOME_ACCEPT:  return "accepted";
+      OUTCOME_GATE:    return "gate";
+      OUTCOME_RESID:   return "residual";
+      OUTCOME_ABORT:   return "abort";
+      OUTCOME_OVERRUN: return "overrun";
+      OUTCOME_NONE:    return "no window";
+      default:         return "lost";
+    endcase
+  endfunction
+
+  // Read the five counters a little after each sweep's outcome is due and
+  // compare them with the outcomes of every sweep due by then. The model
+  // gives the first and last time at which each outcome can be counted. A
+  // read that may meet another sweep's outcome is left out.
+  task automatic check_outcome_counts();
+    real  origin_ns;
+    real  first_ns [0:MAX_SWEEPS-1];
+    real  last_ns [0:MAX_SWEEPS-1];
+    logic due [0:MAX_SWEEPS-1];
+    logic covered [0:MAX_SWEEPS-1];
+    int   expected [0:4];
+    logic [31:0] counts [0:4];
+    real  start_ns;
+    real  end_ns;
+    logic clear;
+    int   next;
+    string text;
+
+    // take the model's times from the clk_smp edge of the first sample
+    wait (stream_active === 1'b1);
+    origin_ns = stream_start_ns - DRIVE_DELAY + smp_period;
+    for (int s = 0; s < sweep_count; s++) begin
+      due[s] = decide_mem[s] !== 64'hFFFF_FFFF_FFFF_FFFF;
+      covered[s] = !due[s];
+      first_ns[s] = origin_ns + real'(decide_mem[s][63:32]);
+      last_ns[s] = origin_ns + real'(decide_mem[s][31:0]);
+    end
+
+    forever begin
+      next = -1;
+      for (int s = 0; s < sweep_count; s++)
+        if (!covered[s] && (next < 0 || last_ns[s] < last_ns[next]))
+          next = s;
+      if (next < 0)
+        break;
+      if ($realtime < last_ns[next] + COUNT_SETTLE)
+        #(last_ns[next] + COUNT_SETTLE - $realtime + 1.0);
+
+      // read, then judge which outcomes the reads could have seen
+      start_ns = $realtime;
+      for (int i = 0; i < 5; i++)
+        rd(16'(ADDR_COUNT + 4 * i), counts[i]);
+      end_ns = $realtime;
+      clear = 1'b1;
+      for (int i = 0; i < 5; i++)
+        expected[i] = 0;
+      for (int s = 0; s < sweep_count; s++) begin
+        if (!due[s])
+          continue;
+        if (last_ns[s] + COUNT_SETTLE <= start_ns) begin
+          expected[sweep_outcome[s]]++;
+          covered[s] = 1'b1;
+        end else if (first_ns[s] - COUNT_SETTLE < end_ns) begin
+          clear = 1'b0;
+        end
+      end
+      covered[next] = 1'b1;
+      if (!clear) begin
+        $display("[%0.1f ns] counters after sweep %0d left unread: another outcome is due at the same time",
+                 $realtime, next);
+        continue;
+      end
+
+      text = $sformatf("accept %0d, gate %0d, residual %0d, abort %0d, overrun %0d", counts[0], counts[1],
+                       counts[2], counts[3], counts[4]);
+      if (counts[0] !== expected[0] || counts[1] !== expected[1] || counts[2] !== expected[2]
+          || counts[3] !== expected[3] || counts[4] !== expected[4])
+        fail($sformatf("counters after sweep %0d (%0s): %0s, expected accept %0d, gate %0d, residual %0d, abort %0d, overrun %0d",
+                       next, outcome_name(sweep_outcome[next]), text, expected[0], expected[1], expected[2],
+                       expected[3], expected[4]));
+      else
+        $display("[%0.1f ns] counters after sweep %0d (%0s): %0s, as expected", $realtime, next,
+                 outcome_name(sweep_outcome[next]), text);
+    end
+  endtask
+
+  // Each accepted sweep must swap at the plan's time after its last sample,
+  // or after the marker that ends it before its SWEEP_LAST.
+  task automatic check_swap_times();
+    int line;
+    int cycles;
+    logic by_marker;
+    for (int s = 0; s < sweep_count; s++) begin
+      if (sweep_outcome[s] != OUTCOME_ACCEPT || sweep_swap_cycles[s] < 0)
+        continue;
+      line = sweep_last[s];
+      by_marker = s < markers_seen && line + 1 < stream_length
+               && line - sweep_marker_line[s] < sweep_own_last[s];
+      cycles = sweep_swap_cycles[s];
+      if (by_marker)
+        cycles -= sample_cycle[line + 1] - sample_cycle[line];
+      if (cycles < SWAP_PLAN_FIRST || cycles > SWAP_PLAN_LAST)
+        fail($sformatf("sweep %0d swapped %0d clk_core cycles after its %0s, expected %0d to %0d", s, cycles,
+                       by_marker ? "ending marker" : "last sample", SWAP_PLAN_FIRST, SWAP_PLAN_LAST));
+      else
+        $display("[%0.1f ns] sweep %0d swapped %0d clk_core cycles after its %0s, as planned", $realtime, s,
+                 cycles, by_marker ? "ending marker" : "last sample");
+    end
+  endtask
+
+  // Play another case of the model after the run's own, from a clk_smp reset,
+  // so that the front end and the sweep numbers start as the model's do. The
+  // map port and LAST_RESID checks of the run's own case apply. The counters
+  // are read after each sweep's outcome, and each accepted sweep must swap at
+  // the plan's time.
+  task automatic play_case(input string name);
+    logic [31:0] data;
+    int polls;
+    int swaps_before;
+    int accepted;
+
+    // stop and let the last map swap
+    map_checks_on = 1'b0;
+    wr(ADDR_CTRL, 32'h0);
+    data = 32'h0;
+    polls = 0;
+    while (data[0] !== 1'b1 && polls < 400) begin
+      rd(ADDR_STATUS, data);
+      polls++;
+    end
+    if (data[0] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h before case %0s, not idle", data, name));
+    repeat (SWAP_MAX + 100) @(posedge clk_core);
+
+    // restart the front end and the sweep numbers
+    @(posedge clk_smp);
+    #(0.2);
+    smp_rst_n = 1'b0;
+    repeat (4) @(posedge clk_smp);
+    smp_rst_n = 1'b1;
+    reset_shadow();
+    repeat (20) @(posedge clk_smp);
+
+    // take up the case and the map port as it stands
+    load_cases(name);
+    samples_presented = 0;
+    stream_done = 1'b0;
+    markers_seen = 0;
+    marker_ns = -1.0e9;
+    active_sweep = -1;
+    bank_sweep[0] = -1;
+    bank_sweep[1] = -1;
+    probe_sweep = -1;
+    full_read = 1'b0;
+    entries_read = 0;
+    for (int i = 0; i < 1024; i++)
+      entry_read[i] = 1'b0;
+    rd(ADDR_CORE_STATUS, data);
+    track_bank = data[2];
+    track_ready = data[1];
+
+    // configure, clear the counters and start
+    apply_config(1);
+    for (int i = 0; i < 5; i++)
+      wr(16'(ADDR_COUNT + 4 * i), 32'h0);
+    wr(ADDR_IRQ_STATUS, 32'h7);
+    wr(ADDR_IRQ_ENABLE, 32'h7);
+    irq_enable_value = 3'b111;
+    overrun_base = 0;
+    overrun_base_known = 1'b1;
+    wr(ADDR_CTRL, 32'h1);
+    overrun_checks_on = 1'b1;
+    map_checks_on = 1'b1;
+    swaps_before = swaps_seen;
+    $display("[%0.1f ns] case %0s played after the run's own", $realtime, name);
+
+    fork
+      play_stream();
+      check_outcome_counts();
+    join
+    wait_for_outcomes();
+    while (action_busy || action_queue.size() > 0)
+      @(posedge hclk);
+    overrun_checks_on = 1'b0;
+    while (overrun_check_busy)
+      @(posedge hclk);
+
+    // swap times, final counters and the active map
+    check_swap_times();
+    accepted = 0;
+    for (int s = 0; s < sweep_count; s++)
+      if (sweep_outcome[s] == OUTCOME_ACCEPT)
+        accepted++;
+    if (swaps_seen - swaps_before != accepted)
+      fail($sformatf("case %0s: %0d map swaps, expected %0d", name, swaps_seen - swaps_before, accepted));
+    for (int i = 0; i < 5; i++)
+      rd_check(16'(ADDR_COUNT + 4 * i), {16'h0, counts_mem[i][15:0]}, $sformatf("counter after case %0s", name));
+    rd(ADDR_CORE_STATUS, data);
+    if (data[2:0] !== {track_bank, track_ready, 1'b0})
+      fail($sformatf("CORE_STATUS 0x%08h after case %0s, expected bank %b, ready %b and not busy", data, name,
+                     track_bank, track_ready));
+    else if (active_sweep >= 0 && data[15:8] !== 8'(sweep_number[active_sweep]))
+      fail($sformatf("CORE_STATUS gives sweep number %0d for the active map after case %0s, expected %0d",
+                     data[15:8], name, sweep_number[active_sweep]));
+    $display("[%0.1f ns] case %0s ended with %0d map swaps for %0d accepted sweeps", $realtime, name,
+             swaps_seen - swaps_before, accepted);
+    map_checks_on = 1'b0;
+    wr(ADDR_CTRL, 32'h0);
+  endtask
+
   // run
 
   initial begin
@@ -4755,7 +4987,7 @@ module kcal_tb;
     ahb_hresetn = 1'b0;
     stream_idle();
 
-    load_cases();
+    load_cases(test_name);
     one_resets = 0;
     for (int i = 0; i < stream_length; i++)
       if (stream_mem[i][15:13] == 3'd1)
@@ -4772,7 +5004,7 @@ module kcal_tb;
     if (test_name == "ahb_reset")
       limit_ns += 200000.0;
     if (test_name == "overrun")
-      limit_ns += 300000.0;
+      limit_ns += 800000.0;
     fork
       begin
         #(limit_ns);
@@ -4858,6 +5090,8 @@ module kcal_tb;
       make_overruns(9);
       check_set_against_overrun();
       check_set_against_accept();
+      play_case("short_sweep");
+      play_case("small_sweep_last");
     end
 
     // IRQ_STATUS bit 2 is left set through the short peer resets
