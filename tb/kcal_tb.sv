@@ -4949,6 +4949,157 @@ module kcal_tb;
     wr(ADDR_CTRL, 32'h0);
   endtask
 
+  // reads that meet a domain reset
+
+  localparam logic [31:0] AMP_FLOOR_TRIAL = 32'h0000_02B3;
+  localparam logic [15:0] ADDR_MAP_TRIAL = 16'h8EA8;
+
+  // Read addr with the domain's reset asserted a given time after the edge
+  // that samples the address phase, and hold the reset until the slave has
+  // seen it after the read. The read must end with ERROR, or with OKAY and
+  // the word's value. Outcome 0 is OKAY before the reset, 1 OKAY after it
+  // and 2 ERROR.
+  task automatic read_against_reset(input logic in_core, input logic [15:0] addr, input logic [31:0] value,
+                                    input real offset_ns, output int outcome);
+    string domain;
+    real address_ns;
+    real reset_ns;
+    int id;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    domain = in_core ? "clk_core" : "clk_smp";
+    outcome = 2;
+
+    // address phase at the next edge, reset from its time
+    @(posedge hclk);
+    address_ns = $realtime + HCLK_PERIOD;
+    #(0.5);
+    id = ahb_push_read_after(addr, $realtime);
+    reset_ns = address_ns + offset_ns;
+    #(reset_ns - $realtime);
+    if (in_core)
+      core_rst_n = 1'b0;
+    else
+      smp_rst_n = 1'b0;
+    ahb_wait(id, resp, data, waits);
+    if (accept_id[id % 4096] != id || accept_time[id % 4096] < address_ns - 0.1
+        || accept_time[id % 4096] > address_ns + 0.1)
+      fail($sformatf("bench: read of 0x%04h not sampled at %0.1f ns", addr, address_ns));
+
+    if (resp == RESP_OKAY && data !== value)
+      fail($sformatf("%s reset %0.1f ns after the address phase: read of 0x%04h ended OKAY with 0x%08h, the word holds 0x%08h",
+                     domain, offset_ns, addr, data, value));
+    else if (resp == RESP_ERROR && result_time[id % 4096] < reset_ns)
+      fail($sformatf("%s reset %0.1f ns after the address phase: read of 0x%04h ended with ERROR before the reset",
+                     domain, offset_ns, addr));
+    else if (resp != RESP_OKAY && resp != RESP_ERROR)
+      fail($sformatf("%s reset %0.1f ns after the address phase: read of 0x%04h ended with response %0d",
+                     domain, offset_ns, addr, resp));
+    if (resp == RESP_OKAY)
+      outcome = result_time[id % 4096] < reset_ns ? 0 : 1;
+
+    // release once the slave shows the reset
+    repeat (4) @(posedge hclk);
+    rd(ADDR_STATUS, data);
+    if (data[in_core ? 2 : 1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h while %s is in reset", data, domain));
+    if (in_core)
+      core_rst_n = 1'b1;
+    else
+      smp_rst_n = 1'b1;
+  endtask
+
+  // Read a clk_smp register, or a map read-back word, with the domain's
+  // reset asserted in each hclk cycle of the access in turn, from the address
+  // phase on, at three points of the cycle, until the read ends before the
+  // reset. The domain is brought back after each reset: the register is
+  // written again, or the block is left to become idle.
+  task automatic check_reads_against_reset(input logic in_core);
+    string domain;
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    int polls;
+    int outcome;
+    int totals [0:2];
+    int outcomes [0:2];
+    int cycles_after;
+    int errors_before;
+    domain = in_core ? "clk_core" : "clk_smp";
+    map_checks_on = 1'b0;
+    wr(ADDR_CTRL, 32'h0);
+    data = 32'h0;
+    polls = 0;
+    while (data[0] !== 1'b1 && polls < 400) begin
+      rd(ADDR_STATUS, data);
+      polls++;
+    end
+    if (data[0] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h before the reads against a %s reset, not idle", data, domain));
+
+    // the word and its value, read without a reset
+    if (in_core) begin
+      addr = ADDR_MAP_TRIAL;
+      rd(addr, value);
+      for (int i = 1; i < 512 && value === 32'h0; i++) begin
+        addr = 16'(ADDR_MAP1 + 4 * ((int'(ADDR_MAP_TRIAL - ADDR_MAP1) / 4 + 7 * i) % 512));
+        rd(addr, value);
+      end
+      if (value === 32'h0)
+        fail("bench: map bank 1 holds no word other than 0 for the reads against a clk_core reset");
+    end else begin
+      addr = ADDR_AMP_FLOOR;
+      value = AMP_FLOOR_TRIAL;
+      wr(addr, value);
+      rd_check(addr, value, "AMP_FLOOR before the reads against a clk_smp reset");
+    end
+    $display("[%0.1f ns] reads of 0x%04h (0x%08h) against a %s reset in each cycle of the access", $realtime, addr,
+             value, domain);
+
+    for (int i = 0; i < 3; i++)
+      totals[i] = 0;
+    cycles_after = 0;
+    errors_before = errors;
+    for (int cycle = -1; cycle < 40 && cycles_after < 2; cycle++) begin
+      for (int i = 0; i < 3; i++)
+        outcomes[i] = 0;
+      for (int point = 0; point < 3; point++) begin
+        read_against_reset(in_core, addr, value, (cycle + 0.15 + 0.35 * point) * HCLK_PERIOD, outcome);
+        outcomes[outcome]++;
+        totals[outcome]++;
+
+        // bring the domain back
+        if (in_core) begin
+          data = 32'h0;
+          polls = 0;
+          while (data[2:0] !== 3'b001 && polls < 400) begin
+            rd(ADDR_STATUS, data);
+            polls++;
+          end
+          if (data[2:0] !== 3'b001)
+            fail($sformatf("STATUS 0x%08h after a clk_core reset, not idle", data));
+        end else begin
+          repeat (30) @(posedge hclk);
+          reset_shadow();
+          wr(addr, value);
+        end
+      end
+      if (outcomes[0] == 3)
+        cycles_after++;
+      $display("[%0.1f ns] %s reset in cycle %0d of the access: %0d OKAY before the reset, %0d OKAY after it, %0d ERROR",
+               $realtime, domain, cycle, outcomes[0], outcomes[1], outcomes[2]);
+    end
+    if (cycles_after < 2)
+      fail($sformatf("bench: reads of 0x%04h still met the %s reset 40 cycles into the access", addr, domain));
+    rd_check(addr, value, $sformatf("0x%04h after the %s resets", addr, domain));
+    $display("[%0.1f ns] %0d reads against a %s reset: %0d OKAY before it, %0d OKAY after it, %0d ERROR, %0d checks failed",
+             $realtime, totals[0] + totals[1] + totals[2], domain, totals[0], totals[1], totals[2],
+             errors - errors_before);
+    if (!in_core)
+      apply_config(1);
+  endtask
+
   // run
 
   initial begin
@@ -5000,7 +5151,7 @@ module kcal_tb;
     if (test_name == "saturate")
       limit_ns += 1.5 * 65600.0 * 16.0 * smp_period;
     if (test_name == "smp_reset" || test_name == "core_reset")
-      limit_ns += 250000.0;
+      limit_ns += 400000.0;
     if (test_name == "ahb_reset")
       limit_ns += 200000.0;
     if (test_name == "overrun")
@@ -5104,11 +5255,13 @@ module kcal_tb;
       long_peer_reset(1'b0);
       short_ahb_reset();
       check_irq_across_peer_reset(1'b0);
+      check_reads_against_reset(1'b0);
     end
     if (test_name == "core_reset") begin
       short_resets(1'b1);
       long_peer_reset(1'b1);
       check_irq_across_peer_reset(1'b1);
+      check_reads_against_reset(1'b1);
     end
 
     if (test_name == "workload") begin
