@@ -412,12 +412,18 @@ SMALL_SWEEP_LAST = 18
 
 def small_sweep_last(firmware):
     # Each sweep ends by the SWEEP_LAST that the register held at its marker.
-    # The sweep that takes the small value ends at that sample, so its result
-    # comes after its swap time. The next sweep takes 1,799 again.
+    # A sweep that takes the small value ends at that sample, so its result
+    # comes after its swap time. Three sweeps too short for a window then
+    # send their ends at that sample, and their markers must cancel them, or
+    # the long sweep after them finds no free timer and is never counted.
+    # The sweep after that takes 1,799 again.
     config = firmware.registers()
     build = Builder("small_sweep_last", config.window_start)
     build.preamble()
     build.sweep("good, SWEEP_LAST %d written" % SMALL_SWEEP_LAST, actions={900: ACTION_CONFIG2})
+    build.sweep("result after its own swap time")
+    for _ in range(3):
+        build.sweep("too short for a window, its end sent and cancelled", length=90)
     build.sweep("result after its own swap time, first configuration written again",
                 actions={100: ACTION_CONFIG1})
     build.sweep("good")
