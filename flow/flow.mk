@@ -84,7 +84,7 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
 # Global placement, chain stitching and detailed placement
 place: $(BUILD)/place/$(TOP).odb
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(TOP).odb FORCE
-	$(call content_stamp,$(BUILD)/scan/$(TOP).odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(FLOW_COMMON))
+	$(call content_stamp,$(BUILD)/scan/$(TOP).odb flow/place.tcl flow/placement_seed.txt flow/spares.tcl flow/scan_stitch.tcl flow/timing_report.tcl $(FLOW_COMMON))
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(call run_stage,place,place)
 	@cat $(BUILD)/place/timing.rpt

@@ -43,8 +43,49 @@ foreach inst $members {
 puts [format "place: %d cells of the clock controllers held from y %.1f to %.1f um" [llength $members] \
   [ord::dbu_to_microns $y0] [ord::dbu_to_microns [expr {$y0 + $height}]]]
 
-# Place globally against the clocks
+# Hold the registers where the seed layout placed them, while global
+# placement places the logic between them. Unseeded, global placement of
+# the sweep-end repair's netlist put the map generator in the south passage
+# and the residual pass in channel A, which crowded the read gap and made
+# the clk_core tree 0.15 ns later. The seed keeps the units where the plan
+# puts them; registers that the seed lacks are placed freely.
+set seeded {}
+set handle [open $PLACEMENT_SEED]
+while {[gets $handle line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign [split $line " "] name x y orient
+  dict set seed $name [list $x $y $orient]
+}
+close $handle
+set unseeded 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$inst isFixed]} {
+    continue
+  }
+  set name [regsub {\$_[A-Z0-9_]+$} [$inst getName] ""]
+  if {![dict exists $seed $name]} {
+    incr unseeded
+    continue
+  }
+  lassign [dict get $seed $name] x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend seeded $inst
+}
+puts "place: [llength $seeded] registers held at the seed's places, $unseeded placed freely"
+
+# Place globally against the clocks, then let the registers go and spread
+# every cell again from there, since the logic placed between held
+# registers crowded channel A by 375 tracks
 global_placement -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
+global_placement -incremental -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
 
 # Drop the partial blockages of the gaps, which served the global placer only
 foreach blockage [[ord::get_db_block] getBlockages] {

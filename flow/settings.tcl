@@ -94,6 +94,7 @@ set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
 set TAPCELL_DISTANCE 14
 # Rows come within this of a macro's port edge, beyond the ring bars
 set GAP_ROW_KEEPOUT 16
+set GAP_ROW_PIN_REACH 20
 # Cells that global placement may have put between a macro's read pin and
 # its capture register, and whether each inverts
 set READ_CHAIN_CELLS {__(?:clk)?(buf|inv)_\d+$}
@@ -118,6 +119,7 @@ set SCAN_BAND_HEIGHT 40
 
 # Placement
 set PLACE_DENSITY 0.50
+set PLACEMENT_SEED flow/placement_seed.txt
 # Seed 2 overflowed the gap between the second and third phase macros by
 # 114 tracks once the ports were buffered. With the clock gates, timing-
 # driven placement alone left 7 tracks over in channel B and the gap between
