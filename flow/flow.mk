@@ -12,7 +12,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/checks.tcl tools/pnr_hooks.
 
 .PHONY: FORCE kit synth floorplan grid scan place groute layout-image flow flow-ci \
 	cts route trim eco final gds final-image layout power-sources clock-report clock-report-bad clock-estimate signoff \
-	check-floorplan check-floorplan-bad equivalence record long-nets
+	check-floorplan check-floorplan-bad equivalence record long-nets placement-seed
 
 # A stage runs again when the hash of its inputs changes, not their dates.
 # Each stage compares a fresh list of hashes with the last one and touches
@@ -353,3 +353,9 @@ signoff: layout
 # The record of figures, from the sign-off run of make signoff
 record:
 	python3 scripts/record_figures.py $(BUILD)/signoff/full/report.json
+
+# The register places that global placement starts from, written from a
+# placed layout and committed (flow/place.tcl)
+placement-seed:
+	@test -n "$(SEED_DB)" -a -n "$(SEED_SOURCE)" || { echo "placement-seed: give SEED_DB (a placed database) and SEED_SOURCE (where it comes from)"; exit 1; }
+	SEED_DB=$(SEED_DB) SEED_FILE=flow/placement_seed.txt SEED_SOURCE="$(SEED_SOURCE)" BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/placement_seed.tcl
