@@ -114,6 +114,8 @@ def main():
         write(os.path.join(folder, "phase.hex"), phase_lines(sweeps))
         write(os.path.join(folder, "decide.hex"), decide_lines(sweeps))
         write(os.path.join(folder, "counts.hex"), ["%08X" % c for c in counts])
+        write(os.path.join(folder, "pulses.hex"),
+              ["%08X" % int(round(w)) for w in scenario.stream.pulse_widths()] + ["F" * 8])
     print("gen_cases: done")
 
 

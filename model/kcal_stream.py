@@ -29,6 +29,9 @@ ACTION_CONFIG1 = 7
 T_SMP = 1000.0 / 90.0
 T_CORE = 12.5
 
+# core_rst_n low time of a core reset action, unless the scenario gives one
+CORE_PULSE = 100.0
+
 
 @dataclass
 class Timing:
@@ -38,6 +41,8 @@ class Timing:
     map_build: float = 1050 * T_CORE
     swap_delay: float = 1163 * T_CORE
     release: float = 4 * T_SMP
+    # clk_smp still sees clk_core in reset for up to three of its edges after the pin rises
+    peer_view: float = 3 * T_SMP
     write_min: float = 120.0
     write_max: float = 400.0
     reset_stop: float = 40000.0
@@ -58,8 +63,9 @@ class Stream:
     samples: list = field(default_factory=list)
     markers: list = field(default_factory=list)
     actions: list = field(default_factory=list)
+    pulses: dict = field(default_factory=dict)
 
-    def add(self, samples, marker_first=True, actions=None):
+    def add(self, samples, marker_first=True, actions=None, pulses=None):
         start = len(self.samples)
         self.samples.extend(int(v) for v in samples)
         self.markers.extend([False] * len(samples))
@@ -68,7 +74,18 @@ class Stream:
             self.markers[start] = True
         for offset, action in (actions or {}).items():
             self.actions[start + offset] = action
+        for offset, width in (pulses or {}).items():
+            if self.actions[start + offset] != ACTION_CORE_RESET:
+                raise ValueError("a pulse width at %d without a core reset" % offset)
+            self.pulses[start + offset] = width
         return start
+
+    def pulse(self, position):
+        return self.pulses.get(position, CORE_PULSE)
+
+    def pulse_widths(self):
+        """core_rst_n low time in ns of each core reset, in stream order."""
+        return [self.pulse(p) for p, a in enumerate(self.actions) if a == ACTION_CORE_RESET]
 
     def words(self):
         words = [(a << 13) | (int(m) << 12) | s
@@ -107,6 +124,15 @@ class Sweep:
 
 class TimingError(Exception):
     pass
+
+
+def side(value, boundary, margin):
+    """1 when value lies clearly after boundary, -1 clearly before it, 0 near it."""
+    if value > boundary + margin:
+        return 1
+    if value < boundary - margin:
+        return -1
+    return 0
 
 
 def decide(name, sweep, value, boundary, timing, margin=None):
@@ -176,7 +202,7 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
     bounds = [0] + resets + [len(samples)]
     sweeps = []
     events = []
-    core_resets = [times[p] for p in positions[ACTION_CORE_RESET]]
+    core_resets = [(times[p], stream.pulse(p)) for p in positions[ACTION_CORE_RESET]]
 
     def event(sweep, kind, time):
         events.append((time, kind))
@@ -212,7 +238,7 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
         complete = start + len(phase)
 
         reset_time = times[stop - 1] + T_SMP if cut_by_reset else None
-        previous_end = None
+        previous_ends = []
         next_bank = 0
         bank_free = [0.0, 0.0]
         core_free = None
@@ -225,6 +251,13 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
             sweep = Sweep(number % 256, marker, last, registers)
             sweeps.append(sweep)
             sweep_end = times[last]
+
+            # The input stage flags the end one edge after it takes the last
+            # sample, or the marker that ends the sweep.
+            if last < marker + registers.sweep_last:
+                found = times[following] + T_SMP if following < len(times) else float("inf")
+            else:
+                found = times[last] + T_SMP
 
             # start the window
             begin = marker + registers.window_start
@@ -240,7 +273,28 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                 sweep.outcome = NO_WINDOW
                 continue
             sweep.window_start = begin
-            if previous_end is not None and begin - previous_end < model.WINDOW_GAP:
+
+            # A sweep whose end clk_smp found before or while it saw a core
+            # reset has no swap timer, so its window does not start.
+            if found < at_unwrap:
+                lost = [(reset, reset + width + timing.peer_view) for reset, width in core_resets
+                        if reset < at_unwrap and side(reset + width + timing.peer_view, found,
+                                                      timing.reset_margin) >= 0]
+                if lost:
+                    reset, seen_until = lost[0]
+                    decide("core reset seen after sweep end", sweep, seen_until, found, timing,
+                           timing.reset_margin)
+                    sweep.outcome = ABORT
+                    event(sweep, ABORT, (at_unwrap, at_unwrap + timing.peer_view))
+                    bank_free = [reset + timing.release] * 2
+                    core_free = reset
+                    continue
+
+            gap_rule = {begin - previous < model.WINDOW_GAP for previous in previous_ends}
+            if len(gap_rule) > 1:
+                raise TimingError("sweep at %d: the 64-sample rule depends on whether a core reset "
+                                  "aborted the previous window before it completed" % marker)
+            if True in gap_rule:
                 sweep.outcome = OVERRUN
                 event(sweep, OVERRUN, at_unwrap)
                 continue
@@ -275,8 +329,9 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                 continue
 
             # fit and build the map
+            earlier_ends = previous_ends
             sweep.window_end = end
-            previous_end = end
+            previous_ends = [end]
             bank = next_bank
             next_bank ^= 1
             offset = begin - start
@@ -293,19 +348,51 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
                 sweep.outcome = LOST
                 continue
 
-            # A core reset between the window's end and the result's crossing
-            # makes clk_smp drop the result and count it as aborted.
+            # A core reset before the result is taken aborts the sweep if
+            # clk_smp sees it at or after the sweep's end, which clears the
+            # swap timer, or after the window completed, which drops the
+            # result. Otherwise the sweep goes on.
             completion = times[end] + timing.front_end
-            dropped = [t for t in core_resets if completion - timing.margin < t < result + timing.margin]
-            if dropped:
-                decide("core reset after window end", sweep, dropped[0], completion, timing,
-                       timing.conversion_margin)
-                decide("core reset before result", sweep, result, dropped[0], timing,
-                       timing.conversion_margin)
+            abort = None
+            for reset, width in core_resets:
+                seen_until = reset + width + timing.peer_view
+                if reset > result + timing.margin:
+                    continue
+                if seen_until < found - timing.margin and reset < completion - timing.margin:
+                    continue
+                if not decide("core reset before result", sweep, result, reset, timing,
+                              timing.conversion_margin):
+                    continue
+                timer_lost = side(seen_until, found, timing.reset_margin)
+                dropped = side(reset, completion, timing.conversion_margin)
+                if dropped > 0:
+                    abort = (reset, reset)
+                elif timer_lost > 0:
+                    abort = (reset, max(reset, found))
+                elif timer_lost < 0 and dropped < 0:
+                    continue
+                else:
+                    raise TimingError("sweep at %d: a core reset lies near the sweep's end or its "
+                                      "window's completion" % marker)
+                break
+            if abort is not None:
+                reset, when = abort
+                sweep.margins["core reset after sweep end"] = (reset - found) / T_CORE
+
+                # A window aborted before it completed leaves the 64-sample
+                # rule and the bank order as they were. Both banks are free
+                # after the reset, so an unknown bank order changes nothing.
+                finished = side(when, completion, timing.reset_margin)
+                if finished < 0:
+                    sweep.window_end = None
+                    previous_ends = earlier_ends
+                    next_bank = bank
+                elif finished == 0:
+                    previous_ends = earlier_ends + [end]
                 sweep.outcome = ABORT
-                event(sweep, ABORT, dropped[0])
-                bank_free = [dropped[0] + timing.release] * 2
-                core_free = dropped[0]
+                event(sweep, ABORT, (when, when) if when == reset else (when, when + timing.peer_view))
+                bank_free = [reset + timing.release] * 2
+                core_free = reset
                 continue
 
             if not window.gate_ok:
@@ -324,7 +411,7 @@ def simulate(stream, config, config2, basis, fit_macs, timing=None):
             bank_free[bank] = done + timing.release
 
             # lose a map that a core reset meets
-            hit = [t for t in core_resets if times[end] - timing.margin < t < swap + timing.margin]
+            hit = [t for t, _ in core_resets if result < t < swap + timing.margin]
             if hit:
                 decide("core reset after result", sweep, hit[0], result, timing)
                 decide("core reset before swap", sweep, swap, hit[0], timing)

@@ -182,10 +182,10 @@ class Builder:
         fringe = random_fringe(self.noise, window_start=self.window_start)
         self.stream.add(synthesize(self.noise, fringe)[-count:], marker_first=False)
 
-    def sweep(self, label, actions=None, **fixed):
+    def sweep(self, label, actions=None, pulses=None, **fixed):
         fixed.setdefault("window_start", self.window_start)
         fringe = random_fringe(self.noise, **fixed)
-        self.stream.add(synthesize(self.noise, fringe), actions=actions)
+        self.stream.add(synthesize(self.noise, fringe), actions=actions, pulses=pulses)
         self.labels.append(label)
 
     def scenario(self, config, config2=(), margin=None):
@@ -431,5 +431,38 @@ def small_sweep_last(firmware):
     return build.scenario(config, [(model.REG_SWEEP_LAST, SMALL_SWEEP_LAST)])
 
 
+# Core resets around a sweep's end at WINDOW_START 761, in samples from the
+# next marker: 8 is just after clk_core takes the end (about sample 5), 29 is
+# midway to the result, and 44 is 5 samples before the result's request
+# (sample 49). A pulse at sample 1794 of the sweep itself covers the end,
+# and one at 1782 is seen only until about 1788, before the end is found.
+END_RESET_AFTER = (8, 29, 44)
+END_RESET_COVERING = 1794
+END_RESET_BEFORE = 1782
+SHORT_PULSE = 20.0
+LONG_PULSE = 150.0
+
+
+def core_reset_end(firmware):
+    # Every reset falls while clk_core is idle, so that only the sweep whose
+    # end it meets is touched, and the sweep after it must swap on time.
+    build = Builder("core_reset_end", 761)
+    build.preamble()
+    build.sweep("good")
+    for offset in END_RESET_AFTER:
+        build.sweep("good, core reset %d samples after its end" % (offset + 1))
+        build.sweep("good", actions={offset: ACTION_CORE_RESET}, pulses={offset: SHORT_PULSE})
+    build.sweep("good, core reset over its end",
+                actions={END_RESET_COVERING: ACTION_CORE_RESET},
+                pulses={END_RESET_COVERING: LONG_PULSE})
+    build.sweep("good")
+    build.sweep("good, core reset ending before its end is found",
+                actions={END_RESET_BEFORE: ACTION_CORE_RESET},
+                pulses={END_RESET_BEFORE: SHORT_PULSE})
+    build.sweep("good")
+    build.sweep("good")
+    return build.scenario(configuration(firmware, window_start=761))
+
+
 SCENARIOS = (workload, limits, reject, overrun, smp_reset, core_reset, ahb_reset, ahb, disable,
-             test_mode, round_trip, saturate, short_sweep, small_sweep_last)
+             test_mode, round_trip, saturate, short_sweep, small_sweep_last, core_reset_end)
