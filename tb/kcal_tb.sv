@@ -10,6 +10,7 @@ module kcal_tb;
   localparam int EXPECT_LINES = 514 * MAX_SWEEPS + 1;
   localparam int PHASE_LINES = 1024 * MAX_SWEEPS + 1;
   localparam int CONFIG_LINES = 512;
+  localparam int MAX_PULSES = 64;
 
   // clock periods in ns; clk_smp comes from +period_ns
   localparam real CORE_PERIOD = 12.5;
@@ -189,6 +190,7 @@ module kcal_tb;
   logic [31:0] phase_mem [0:PHASE_LINES-1];
   logic [31:0] counts_mem [0:4];
   logic [63:0] decide_mem [0:MAX_SWEEPS];
+  logic [31:0] pulse_mem [0:MAX_PULSES];
   int          stream_length;
 
   // sweeps from expect.hex
@@ -1352,21 +1354,21 @@ module kcal_tb;
   endtask
 
   // core reset pulse at the sample's clk_smp edge, stream running
-  task automatic core_reset_pulse(input int pos);
+  task automatic core_reset_pulse(input int pos, input real width_ns);
     int first;
     real release_ns;
     @(posedge clk_smp);
     core_rst_n = 1'b0;
     core_reset_ns = $realtime;
-    release_ns = core_reset_ns + 100.0;
-    $display("[%0.1f ns] core reset at stream line %0d", $realtime, pos);
+    release_ns = core_reset_ns + width_ns;
+    $display("[%0.1f ns] core reset at stream line %0d for %0.1f ns", $realtime, pos, width_ns);
     if (core_probe_id >= 0) begin
       fork
         check_probe(core_probe_id, core_reset_ns, "core reset");
       join_none
     end
     first = ahb_push_read_after(ADDR_CORE_STATUS, release_ns);
-    #(100.0);
+    #(width_ns);
     core_rst_n = 1'b1;
     check_first(first, release_ns, 32'h0, 32'h6, "core reset");
   endtask
@@ -1556,8 +1558,10 @@ module kcal_tb;
     logic [31:0] gap;
     int length;
     int idle_cycles;
+    int pulses;
     pos = 0;
     idle_cycles = 0;
+    pulses = 0;
     @(posedge clk_smp);
     #(DRIVE_DELAY);
     stream_start_ns = $realtime;
@@ -1589,9 +1593,13 @@ module kcal_tb;
       case (word[15:13])
         3'd1: smp_reset_action(pos);
         3'd2: begin
+          if (pulse_mem[pulses] === 32'hFFFF_FFFF)
+            fail($sformatf("pulses.hex: no width for the core reset at stream line %0d", pos));
           fork
-            core_reset_pulse(pos);
+            automatic real width = real'(pulse_mem[pulses]);
+            core_reset_pulse(pos, width);
           join_none
+          pulses++;
         end
         3'd3, 3'd4, 3'd5, 3'd6, 3'd7: action_queue.push_back(pos * 8 + int'(word[15:13]));
         default: ;
@@ -1644,7 +1652,7 @@ module kcal_tb;
 
   task automatic load_cases(input string name);
     string path;
-    string names [0:7];
+    string names [0:8];
     names[0] = "basis.hex";
     names[1] = "config.hex";
     names[2] = "config2.hex";
@@ -1653,7 +1661,8 @@ module kcal_tb;
     names[5] = "phase.hex";
     names[6] = "counts.hex";
     names[7] = "decide.hex";
-    for (int i = 0; i < 8; i++) begin
+    names[8] = "pulses.hex";
+    for (int i = 0; i < 9; i++) begin
       path = {case_dir, "/", name, "/", names[i]};
       if (!file_exists(path)) begin
         $display("BENCH FAIL: case file %s is missing", path);
@@ -1672,6 +1681,8 @@ module kcal_tb;
       phase_mem[i] = 32'hFFFF_FFFF;
     for (int i = 0; i <= MAX_SWEEPS; i++)
       decide_mem[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+    for (int i = 0; i <= MAX_PULSES; i++)
+      pulse_mem[i] = 32'hFFFF_FFFF;
     $readmemh({case_dir, "/", name, "/basis.hex"}, basis_mem);
     $readmemh({case_dir, "/", name, "/config.hex"}, config_mem);
     $readmemh({case_dir, "/", name, "/config2.hex"}, config2_mem);
@@ -1680,6 +1691,7 @@ module kcal_tb;
     $readmemh({case_dir, "/", name, "/phase.hex"}, phase_mem);
     $readmemh({case_dir, "/", name, "/counts.hex"}, counts_mem);
     $readmemh({case_dir, "/", name, "/decide.hex"}, decide_mem);
+    $readmemh({case_dir, "/", name, "/pulses.hex"}, pulse_mem);
 
     stream_length = 0;
     while (stream_length < MAX_SAMPLES && stream_mem[stream_length] !== 16'hFFFF)
@@ -5152,6 +5164,8 @@ module kcal_tb;
       limit_ns += 1.5 * 65600.0 * 16.0 * smp_period;
     if (test_name == "smp_reset" || test_name == "core_reset")
       limit_ns += 400000.0;
+    if (test_name == "core_reset")
+      limit_ns += 400000.0;
     if (test_name == "ahb_reset")
       limit_ns += 200000.0;
     if (test_name == "overrun")
@@ -5262,6 +5276,7 @@ module kcal_tb;
       long_peer_reset(1'b1);
       check_irq_across_peer_reset(1'b1);
       check_reads_against_reset(1'b1);
+      play_case("core_reset_end");
     end
 
     if (test_name == "workload") begin
