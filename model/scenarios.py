@@ -432,11 +432,12 @@ def small_sweep_last(firmware):
 
 
 # Core resets around a sweep's end at WINDOW_START 761, in samples from the
-# next marker: 8 is just after clk_core takes the end (about sample 5), 29 is
-# midway to the result, and 44 is 5 samples before the result's request
-# (sample 49). A pulse at sample 1794 of the sweep itself covers the end,
-# and one at 1782 is seen only until about 1788, before the end is found.
-END_RESET_AFTER = (8, 29, 44)
+# next marker: 8 is just after clk_core takes the end (about sample 5), 39 is
+# midway to the result's take (about 73 with one fit unit), and 64 is 5
+# samples before the result's request (69). A pulse at sample 1794 of the
+# sweep itself covers the end, and one at 1782 is seen only until about
+# 1787, before the end is found.
+END_RESET_AFTER = (8, 39, 64)
 END_RESET_COVERING = 1794
 END_RESET_BEFORE = 1782
 SHORT_PULSE = 20.0
