@@ -12,12 +12,22 @@ Reference model and cases
 ``model/kcal_model.py`` computes every step of :doc:`plan` bit for bit, from
 ADC sample to map entry. ``model/kcal_stream.py`` adds the stream sequencing
 (markers, windows, the 64-sample rule, configuration copies, resets) and a
-timing estimate that decides overruns, with every decision kept at least 60
-cycles from its boundary except where the plan's own deadline is tighter.
+timing estimate that decides overruns. Every decision is kept at least 60
+``clk_core`` cycles from its boundary, except where the plan's own deadline
+is tighter (20 cycles), for a reset against a sweep's end, a window's
+completion or a result (8 to 12 cycles), and in the ``short_sweep`` case
+(30 cycles). A case that would need a decision closer than that is refused.
 ``model/kcal_firmware.py`` computes the basis tables, ``COEF_SHIFT`` and
 ``D``. ``make model`` writes the cases into ``tests/cases/``, byte for byte
 the same on every run, and ``python3 model/check_model.py`` checks known
 values and fails on a corrupted constant (``--corrupt cordic``).
+
+Each case folder holds the ADC stream with its markers and actions, both
+register sets, the expected outcome, phase words and map of every sweep,
+the final counters, the earliest and latest time at which each sweep's
+outcome can reach the counters (``decide.hex``), and the time for which
+``core_rst_n`` is held low at each ``clk_core`` reset of the stream
+(``pulses.hex``, 100 ns unless the case gives another).
 
 Testbench runs
 --------------
@@ -48,19 +58,23 @@ on every cycle of every run.
        pauses ``adc_valid`` at random
    * - ``overrun``
      - short sweeps: results during a build, a window without a free bank,
-       both swap timers in use; nine clears of ``IRQ_STATUS`` bit 2 timed
+       two swap timers in use; nine clears of ``IRQ_STATUS`` bit 2 timed
        around overruns; ``IRQ_SET`` raced against an overrun and against an
-       accepted sweep
+       accepted sweep; then the ``short_sweep`` and ``small_sweep_last``
+       cases (Release 1.6)
    * - ``smp_reset``
      - ``clk_smp`` reset mid-window, during conversion, during a build and
        between map completion and swap; an AHB access waiting on the domain
        ends with ERROR; an access in the first cycle after release; two
        windows at ``WINDOW_START`` 2 right after a reset, compared word by
-       word; a reset held for 2,000 cycles in mid-traffic
+       word; a reset held for 2,000 cycles in mid-traffic; a register read
+       with the reset in each cycle of the access (Release 1.6)
    * - ``core_reset``
      - ``clk_core`` reset during a residual pass and during conversion;
        map-port outputs low in reset; a read in the first cycles after; a
-       reset held for 2,000 cycles in mid-traffic
+       reset held for 2,000 cycles in mid-traffic; a map word read with the
+       reset in each cycle of the access; the ``core_reset_end`` case, with
+       resets around five sweep ends (Release 1.6)
    * - ``ahb_reset``
      - an AHB reset with an access in flight and a transfer in the first
        cycle after release; ``clk_smp`` registers unchanged; ``STATUS.idle``
@@ -1593,3 +1607,301 @@ only widens an enable changes no register, and the draws can meet
 survivors of that kind. Mutant 102 widens the enable while no write is
 staged and narrows it only where the bank behind it repeats an identical
 write.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the sweep ends of :doc:`plan` (Map deadline): a sweep of
+fewer than 1,024 samples gets no swap timer, each sweep takes its own
+``SWEEP_LAST`` at the input stage, ``clk_core`` has three timers, the held
+data of every channel has no reset, and ``clk_smp`` aborts the sweeps whose
+swap timer a ``clk_core`` reset cleared. The bench of record gained the
+checks below. Each sits in a run of ``design.json``, so all of them bind at
+a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - runs
+   * - the ``short_sweep`` case: a marker glitch whose 90-sample sweep is
+       aborted, a sweep of 1,139 samples ended by the next marker whose map
+       must still swap, and a result that arrives 38 ``clk_core`` cycles
+       before the previous map is complete (an overrun), then three
+       accepted sweeps
+     - ``overrun``
+   * - the ``small_sweep_last`` case: ``SWEEP_LAST`` written 18 during
+       sweep 0, so that sweep 1 ends at its sample 18 and its result comes
+       after its swap time (an overrun). Three sweeps of 90 samples send
+       their ends at sample 18 and their markers must cancel them. The long
+       sweep after them, still at 18, must find a free timer and count as
+       an overrun, and 1,799 is written again in it, so two accepted sweeps
+       follow
+     - ``overrun``
+   * - a ``clk_smp`` register (``AMP_FLOOR``) read with ``smp_rst_n``
+       asserted in each ``hclk`` cycle of the access, at three points of
+       the cycle
+     - ``smp_reset``
+   * - a map read-back word read with ``core_rst_n`` asserted in each
+       ``hclk`` cycle of the access, at three points of the cycle
+     - ``core_reset``
+   * - the ``core_reset_end`` case: ``core_rst_n`` pulses around the ends
+       of five sweeps at ``WINDOW_START`` 761
+     - ``core_reset``
+
+Cases played after a run's own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run can play another case of the model after its own. The bench clears
+``CTRL.enable``, waits for ``STATUS.idle`` and one swap time, and resets
+``clk_smp`` for 4 cycles so that the front end and the sweep numbers start
+as in the model. It then loads the case, takes ``map_bank`` and
+``map_ready`` from ``CORE_STATUS``, writes the case's configuration,
+clears the counters and ``IRQ_STATUS``, and plays the stream through the
+same map port, swap and ``LAST_RESID`` checks as the run's own case.
+Beside them it does the following.
+
+* It reads all five counters 1.5 us after the latest time at which each
+  sweep's outcome can be counted (``decide.hex``) and compares them with
+  the outcomes of every sweep due by then. A read that the outcome of
+  another sweep may meet is left out, and the log says so.
+* Every accepted sweep must swap 1,163 to 1,165 ``clk_core`` cycles after
+  the ``clk_smp`` edge that takes its last sample, or after the marker
+  that ends it before its own ``SWEEP_LAST``.
+* At the end the number of swaps must equal the number of accepted
+  sweeps, the counters must equal the model's, and ``CORE_STATUS`` must
+  give the bank, ``map_ready`` and the sweep number of the active map.
+
+``overrun`` plays ``short_sweep`` and ``small_sweep_last`` this way and
+``core_reset`` plays ``core_reset_end``.
+
+Reads against a domain reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of ``smp_reset``, ``AMP_FLOOR`` is written 0x2B3 and read with
+``smp_rst_n`` asserted in each ``hclk`` cycle of the access in turn, from
+the address phase on, at 15, 50 and 85% of the cycle, until the read ends
+before the reset in two whole cycles. The register is written again after
+each reset. ``core_reset`` does the same with ``core_rst_n`` and the map
+read-back word at 0x8EA8 (bank 1, word 426), read once without a reset
+for its value, and waits for ``STATUS.idle`` after each reset. Each read
+must end with ERROR, or with OKAY and the word's value, as
+:doc:`interface` gives for an access that meets a reset of one domain
+alone. An ERROR before the reset, another response, or an OKAY with
+another value fails, and ``STATUS`` must show the domain in reset before it
+is released. The log gives the three outcomes of each cycle::
+
+   [446994.3 ns] clk_core reset in cycle 8 of the access: 0 OKAY before the reset, 0 OKAY after it, 3 ERROR
+   [448794.3 ns] clk_core reset in cycle 9 of the access: 0 OKAY before the reset, 3 OKAY after it, 0 ERROR
+   [454334.3 ns] 42 reads against a clk_core reset: 6 OKAY before it, 6 OKAY after it, 30 ERROR, 0 checks failed
+
+Core resets at a sweep's end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``WINDOW_START`` 761, ``SWEEP_LAST`` 1,799 and sweeps of 1,800
+samples, the window's last sample is sample 1,784, and the input stage
+finds the sweep's end at sample 1,799. With one fit unit the result is
+requested 85 samples after the window's last sample, at sample 1,869, and
+``clk_core`` takes it at about 1,873, so the end reaches ``clk_core``
+about 68 ``clk_smp`` cycles before the result. :doc:`plan` (Sweep
+outcome) and :doc:`interface` (Reset of one domain alone) give the
+outcome of a ``clk_core`` reset in that interval. The reset clears the swap timers, so ``clk_smp`` aborts, or
+does not start, the window of every sweep whose end it found before or
+while it saw ``clk_core`` in reset, and counts that sweep as aborted. A
+sweep whose end is found after the reset is not affected.
+
+``core_reset_end`` plays twelve sweeps and places each reset while
+``clk_core`` is idle, after the previous map has swapped, so that only the
+sweep whose end it meets is touched. The reset falls at the ``clk_smp``
+edge that takes the sample named below. Sample numbers count from the
+marker of the sweep whose end is met, so 1,800 is the next marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - ``core_rst_n`` low
+     - where
+     - expected
+   * - 1
+     - 20 ns from sample 1,808
+     - just after ``clk_core`` takes the end (about sample 1,805) and
+       before the window completes at the unwrap stage (sample 1,816)
+     - aborted, no swap
+   * - 3
+     - 20 ns from sample 1,839
+     - during seed conversion, midway between the two takes
+     - aborted, no swap
+   * - 5
+     - 20 ns from sample 1,864
+     - 5 samples before the result's request
+     - aborted, no swap
+   * - 7
+     - 150 ns from sample 1,794
+     - over the end: ``clk_smp`` sees the reset from sample 1,795 to about
+       1,811
+     - aborted, no swap
+   * - 9
+     - 20 ns from sample 1,782
+     - before the end: ``clk_smp`` sees the reset until about sample
+       1,787
+     - accepted
+   * - 0, 2, 4, 6, 8, 10, 11
+     - none
+     -
+     - accepted
+
+Each sweep after a reset, whose marker and end both come after it, must
+be accepted, swap 1,163 to 1,165 ``clk_core`` cycles after its last sample
+and read back the model's map entry by entry. The counters are read after
+every sweep and must end at 8 accepted and 4 aborted, with no overrun. As
+with the run's own resets, a ``CORE_STATUS`` read waiting at each reset
+must end with ERROR, and a read issued at the release must end with ERROR
+or read ``map_ready`` and ``map_bank`` as 0.
+
+The model places each reset at least 8 ``clk_core`` cycles from the end
+found and 12 from its estimate of the result, well away from the cycle or
+two in which :doc:`plan` leaves the outcome free. In scratch runs of the
+same case on the RTL of record, with the resets moved, a 20 ns reset from
+sample 1,795 left the sweep accepted and one from 1,796 aborted it, where
+the model puts that boundary. A reset from sample 1,872 aborted the sweep
+and one from 1,874 lost its map without a count. That boundary lies about
+8 samples before the model's estimate of the result, inside the margin
+that the model keeps.
+
+::
+
+   [538682.7 ns] core reset at stream line 5008 for 20.0 ns
+   [540594.3 ns] counters after sweep 1 (abort): accept 1, gate 0, residual 0, abort 1, overrun 0, as expected
+   [553596.7 ns] sweep 1 (number 1): no swap, outcome 3 as expected
+   [573146.7 ns] sweep 2 (number 2): map_swap 1164 cycles after its last sample, bank 1
+   [767934.3 ns] case core_reset_end ended with 8 map swaps for 8 accepted sweeps
+
+Results
+~~~~~~~
+
+Every command below ran on commit ``1730afa``, with four threads on a
+machine that other jobs loaded. Simulation time is the CPU time that
+Verilator reports for the twelve runs of ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``signoff run signoff/kcal.toml --only lock,design,bench -j 4
+       --out build/signoff/bench-new``
+     - 12 of 12 runs pass, 18 of 18 items, ``FIGURE swap_cycles`` 1,165,
+       11.1 s of simulation. ``core_reset`` simulates 768 us in 1.3 s
+   * - ``signoff run signoff/kcal.toml --only
+       lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci``
+     - 12 of 12 runs pass, 12.9 s of simulation. Mutants 28 of 30 (bar
+       26) and 18 of 20 in control logic (bar 14), survivors 2 and 5, and
+       90 and 106 in control logic. Lines 99.7% (1,490 of 1,495),
+       branches 99.5% (592 of 595), and 99.7% and 99.3% by
+       ``design.json`` alone
+
+The draw holds other mutants than that of release 1.5, because the RTL
+text changed. Mutant 98 holds ``lost_window`` in ``kcal_smp_ctl.sv`` at 0,
+so that an open window is not aborted when a reset has cleared its timer,
+and ``core_reset`` catches it in ``core_reset_end``. Survivors 2, 5 and 90
+are not yet answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - mutant
+   * - 2
+     - ``u_smp.u_ctl.active_slip_limit[1]`` stuck at 1, as survivor 30 of
+       release 1.5
+   * - 5
+     - a constant inverted in ``ordered_valid[count] = 1'b1`` of the sweep
+       end queue in ``kcal_adc_in.sv``
+   * - 90
+     - ``u_core.u_ctl.timer_expire[2]`` stuck at 1 where a free timer is
+       chosen, so the third timer counts as free while it runs
+   * - 106
+     - ``u_smp.u_hilbert.in_valid`` stuck at 1 as the enable of
+       ``line_sweep``, answered by the proof of survivor 101 under Mutant
+       draws
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run on an RTL without the repair that it tests, with the
+bench of commit ``1730afa``. Release 1.5 is the RTL of commit
+``4d625e3``, built in the build folder and run in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - RTL
+     - failures
+   * - ``short_sweep``
+     - release 1.5
+     - the sweep ended by the next marker and two of the three after it
+       never swap, and the counters end at accept 2 and overrun 3 where 5
+       and 1 are due
+   * - ``small_sweep_last``
+     - release 1.5
+     - sweep 1 swaps as if accepted, sweeps 6 and 7 never swap, and the
+       counters end at accept 2 where 3 are due
+   * - ``small_sweep_last``, the three short sweeps
+     - release 1.6 with the cancels taken out of the input stage (commit
+       ``6b3daaa``)
+     - ``counters after sweep 5 (overrun): ... overrun 1, expected ...
+       overrun 2`` and ``no map_swap for accepted sweep 6``
+   * - reads against a domain reset
+     - release 1.5
+     - a reset in cycle 6 of the access for ``AMP_FLOOR`` and in cycle 8
+       for the map word, just before the slave takes the answer, ends the
+       read OKAY with 0x00000000, at all three points
+   * - ``core_reset_end``
+     - release 1.6 with ``kcal_smp_ctl.sv``, ``kcal_smp.sv`` and
+       ``kcal_adc_in.sv`` of commit ``c746e83``, and release 1.5
+     - ``core_reset`` fails with 17 checks (20 on release 1.5), every other
+       run of ``build/signoff/bench-old`` passes
+
+On the RTL of ``c746e83`` the sweeps whose end comes 9 samples before the
+reset and inside the reset are counted nowhere, and the sweep after each
+never swaps and is counted as an overrun. The resets during conversion and
+before the result's request are counted as aborts there too, because the
+result is dropped, and the reset that ends before the end is found leaves
+its sweep accepted. The first failures in
+``build/signoff/bench-old``::
+
+   FAIL at 540594.3 ns: counters after sweep 1 (abort): accept 1, gate 0, residual 0, abort 0, overrun 0, expected accept 1, gate 0, residual 0, abort 1, overrun 0
+   FAIL at 573609.2 ns: no map_swap for accepted sweep 2
+   FAIL at 575034.3 ns: counters after sweep 2 (accepted): accept 1, gate 0, residual 0, abort 0, overrun 1, expected accept 2, gate 0, residual 0, abort 1, overrun 0
+   FAIL at 693609.2 ns: no map_swap for accepted sweep 8
+   FAIL at 767314.3 ns: case core_reset_end: 6 map swaps, expected 8
+
+Weaknesses
+~~~~~~~~~~
+
+* Each reset of ``core_reset_end`` falls at one place and one phase of
+  the clocks, with ``WINDOW_START`` 761, one fit unit, a valid sample in
+  every cycle and ``clk_core`` idle. A sweep ended by a marker, a reset
+  while a map is built, and a sweep whose end is found before its window
+  starts (a small ``SWEEP_LAST``, whose window must then not start) are
+  not played. The model covers the last case, but no case uses it.
+* No reset of the case falls where ``clk_smp`` no longer sees the reset
+  when it finds the end but ``clk_core`` is still in its reset hold when
+  the end is requested, because the end is then taken late. In the
+  scratch runs above, 20 ns resets from samples 1,789 to 1,795 left the
+  sweep accepted, as :doc:`plan` gives, but its swap came 1,167 to 1,172
+  ``clk_core`` cycles after the last sample, inside the limit of 1,200
+  but after the plan's 1,163 to 1,165. The plan does not give the swap
+  time of an end taken late in this way. The reset from sample 1,782 of
+  the case ends its hold before the end is requested.
+* The ``short_sweep`` case keeps its decisions 30 cycles from their
+  boundaries, because its fourth result comes 38 cycles before the
+  previous map is complete.
+* The reads against a domain reset use one register and one map word,
+  and each reset is held until the slave has seen it.
+* Counters are read only where no other outcome may meet the read, and
+  the log names each read that was left out.
+* These checks have run on RTL in Verilator only, not at gate level and
+  not in the four-state simulator.
