@@ -515,8 +515,10 @@ pass says so.
      - ``clk_smp`` keeps the newest sweep whose end it found before or
        while it saw ``clk_core`` in reset, and aborts, or does not start,
        the window of every such sweep, which counts as aborted.
-     - bench: a ``core_rst_n`` pulse between a sweep's end and its result
-       (not yet written)
+     - bench run ``core_reset``, case ``core_reset_end``: pulses just after
+       ``clk_core`` takes the end, in the middle, just before the result
+       crosses and over the end abort the sweep, one before the end leaves
+       it accepted (fails on the RTL of ``c746e83``)
    * - FR-2
      - Release 1.6, configuration: ``SWEEP_LAST`` is taken when the marker
        is taken at the input stage and the other registers when it reaches
@@ -543,3 +545,16 @@ pass says so.
        ``clk_smp`` cycles before the marker. Open against the
        specification's deadline for that input.
      - documents only
+   * - FR-4
+     - Release 1.6, map deadline: a short ``core_rst_n`` pulse that
+       ``clk_smp`` has stopped seeing when it finds a sweep's end, while
+       ``clk_core`` is still in its reset hold, leaves the sweep accepted,
+       but ``clk_core`` takes the end only after its hold. Pulses at samples
+       1,789 to 1,795 of a 1,800-sample sweep gave swaps 1,167 to 1,172
+       cycles after the last sample.
+     - minor
+     - Not changed: the swap stays inside the specification's 1,200 cycles,
+       and the interface gives the 1,163 to 1,165 cycles for a sweep whose
+       end ``clk_core`` takes outside its own reset. Open.
+     - found in trial runs of the ``core_reset_end`` case, which keeps out
+       of that window
