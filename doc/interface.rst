@@ -224,7 +224,9 @@ it reaches that index, it pulses 1,163 to 1,165 cycles after that marker is
 taken. Both hold for an end that ``clk_core`` takes outside its own
 reset. After a ``core_rst_n`` pulse that ends just before a sweep's end,
 ``clk_core`` can take the end only when its reset hold is over, and the
-swap then comes up to 9 cycles later (1,172 cycles at most). A sweep that
+swap then comes later by as much as the hold has left to run, at most
+about 10 cycles (1,172 cycles after the last sample in the bench's trials),
+inside the limit of 1,200. A sweep that
 is rejected, or that has fewer than 1,024 valid samples, gives no swap. :doc:`plan` (Map deadline) gives the latencies that
 decide whether a map is complete at its swap. A resampler pass over one map
 must fit between two swaps.
