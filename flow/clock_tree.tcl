@@ -40,6 +40,21 @@ proc nearest {value choices} {
   return $best
 }
 
+# The channels on either side of x, as the key of the column between them
+proc columns_at {x choices} {
+  set left ""
+  set right ""
+  foreach choice $choices {
+    if {$choice <= $x && ($left eq "" || $choice > $left)} {
+      set left $choice
+    }
+    if {$choice >= $x && ($right eq "" || $choice < $right)} {
+      set right $choice
+    }
+  }
+  list $left $right
+}
+
 # Heights of the gaps over the macros that span x. A point beyond the last
 # column's edge, between a macro and the core's edge, takes the gaps of the
 # nearest column.
@@ -330,9 +345,37 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
   set tooth_tops {}
   set lane_ends {}
   set attachments {}
+
+  # Give each gap one lane, from the channel that most of the gap's sinks
+  # lie nearest to. A second lane into the same gap from the other channel
+  # loaded that channel's feeders: in release 1.6's first layout two lanes
+  # from channel B into the phase gaps put 0.525 pF on a clk_core feeder
+  # and made the latest sinks 3.548 ns.
+  set gap_votes {}
   foreach branch $branches {
     lassign [centre_of $branch] x y
     set tooth [nearest $x $channels]
+    if {$y - $path_y > $spine_reach && abs($x - $tooth) > $lane_reach} {
+      set gap [list [nearest $y [gaps_at $x]] {*}[columns_at $x $channels]]
+      set weight 0
+      foreach point $branch {
+        incr weight [expr {[llength $point] > 2 ? [llength [lindex $point 2]] : 1}]
+      }
+      dict set gap_votes $gap $tooth [expr {$weight + ([dict exists $gap_votes $gap $tooth] ? [dict get $gap_votes $gap $tooth] : 0)}]
+    }
+  }
+
+  foreach branch $branches {
+    lassign [centre_of $branch] x y
+    set tooth [nearest $x $channels]
+    if {$y - $path_y > $spine_reach && abs($x - $tooth) > $lane_reach} {
+      set votes [dict get $gap_votes [list [nearest $y [gaps_at $x]] {*}[columns_at $x $channels]]]
+      dict for {choice count} $votes {
+        if {$count > [dict get $votes $tooth]} {
+          set tooth $choice
+        }
+      }
+    }
     if {$y - $path_y <= $spine_reach} {
       set spine_end [expr {max($spine_end, $x)}]
       lappend attachments [list spine $x $path_y]

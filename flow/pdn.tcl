@@ -31,34 +31,6 @@ foreach inst [$block getInsts] {
       [expr {[$box yMax] + [ord::microns_to_dbu $GAP_ROW_KEEPOUT]}]]
   }
 }
-# Find the pins on each macro face. A row between two stacked macros stops
-# GAP_ROW_PIN_REACH beyond the outermost pin of the faces around it: past
-# it the row would hold only taps, and its rails would take met1 tracks
-# from the routes that leave the gap at its mouths.
-set faces {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach edge {bottom top} y [list [$box yMin] [$box yMax]] {
-    set xs {}
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x pin_y
-      if {$found && abs($pin_y - $y) <= [ord::microns_to_dbu 1]} {
-        lappend xs $x
-      }
-    }
-    if {[llength $xs]} {
-      lappend faces [list $y [$box xMin] [$box xMax] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
-    }
-  }
-}
-set pin_reach [ord::microns_to_dbu $GAP_ROW_PIN_REACH]
-
 set rows_at {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -109,43 +81,6 @@ for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $row_height}
     }
     set spans $left
   }
-  # Keep a span between stacked macros to the reach of their faces' pins
-  set below {}
-  set above {}
-  foreach face $faces {
-    lassign $face face_y face_x0 face_x1 pin_x0 pin_x1
-    if {$face_y <= $y} {
-      lappend below $face
-    } elseif {$face_y >= $y + $row_height} {
-      lappend above $face
-    }
-  }
-  set trimmed {}
-  foreach span $spans {
-    lassign $span x0 x1
-    set reach {}
-    foreach side [list $below $above] pick {max min} {
-      set nearest {}
-      foreach face $side {
-        lassign $face face_y face_x0 face_x1
-        if {$face_x0 < $x1 && $face_x1 > $x0 && ($nearest eq {} || abs($face_y - $y) < abs([lindex $nearest 0] - $y))} {
-          set nearest $face
-        }
-      }
-      lappend reach $nearest
-    }
-    lassign $reach lower upper
-    if {$lower ne {} && $upper ne {} && [lindex $lower 1] == [lindex $upper 1]
-        && [lindex $upper 0] - [lindex $lower 0] <= [ord::microns_to_dbu $GAP_BLOCKAGE_MAX]} {
-      set x0 [expr {max($x0, min([lindex $lower 3], [lindex $upper 3]) - $pin_reach)}]
-      set x1 [expr {min($x1, max([lindex $lower 4], [lindex $upper 4]) + $pin_reach)}]
-    }
-    if {$x1 > $x0} {
-      lappend trimmed [list $x0 $x1]
-    }
-  }
-  set spans $trimmed
-
   # Snap each span to the sites and fill it with a row and taps
   foreach span $spans {
     lassign $span x0 x1

@@ -94,7 +94,6 @@ set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
 set TAPCELL_DISTANCE 14
 # Rows come within this of a macro's port edge, beyond the ring bars
 set GAP_ROW_KEEPOUT 16
-set GAP_ROW_PIN_REACH 20
 # Cells that global placement may have put between a macro's read pin and
 # its capture register, and whether each inverts
 set READ_CHAIN_CELLS {__(?:clk)?(buf|inv)_\d+$}
@@ -207,7 +206,10 @@ set PAD_CELLS {
 set TRIM_ROUNDS 3
 set TRIM_BELOW_LATEST 0.08
 set TRIM_PAD_FACTOR 1.25
-set TRIM_MOVE_MAX 25
+# A pad that the legalizer puts this far from its branch driver adds at
+# most about 8 fF of wire, a few ps that the next stage's extraction times;
+# the seeded placement of release 1.6 left the nearest free site 26 um away
+set TRIM_MOVE_MAX 40
 # Leaves still early after the branch padding, against the latest sink of
 # all domains, and the room a padded leaf keeps under that latest. With
 # 0.42 ns, tck over the trees in shift ended at 0.460 ns after the routed
