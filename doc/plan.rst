@@ -777,8 +777,11 @@ the root mux:
   each feeder drives a node of its own for each of at most four tooth
   segments (up the channel, at most 12 branches each) and lanes (up the
   channel to a gap between macros and along that gap, for branches more
-  than 300 um from the channel). A node drives only its own span, and a run
-  longer than 1,600 um takes another node.
+  than 300 um from the channel). Each gap gets its lanes from one channel,
+  the one that most of the gap's sinks lie nearest to, so that no
+  channel's feeders also drive a lane into a gap that the other channel
+  serves. A node drives only its own span, and a run longer than 1,600 um
+  takes another node.
 
 At the slow corner a trunk stage is priced by its load more than by its
 wire. On sign-off's extraction of release 1.1, scaling the trunk wires'
@@ -1937,6 +1940,33 @@ skew at most 0.50 ns for every domain and mode.
 
 The spare flops are scan flops on their domain's chains, and
 ``CTRL.irq_mask`` is an ordinary scanned register (Spare cells).
+
+Release 1.6
+-----------
+
+Release 1.6 repairs three function faults of release 1.5: a sweep end that
+found both swap timers running, a sweep ended by the previous sweep's
+``SWEEP_LAST``, and channel data cleared by a reset while the other domain
+took it. It also aborts the sweeps whose swap timer a ``clk_core`` reset
+cleared (review FR-1). Map deadline, Configuration, Sweep outcome and
+Crossings give the behaviour. It is an all-layer respin with the die, the
+pins and the LEF footprint of release 1.3.
+
+Placed freely, the repaired netlist put the residual pass in channel A and
+the divider and the walker in the south passage. Bank A's read data then
+left the read gap by its west mouth, which went a track over the
+global-route capacity, and the ``clk_core`` tree reached its sinks 0.15 ns
+later (``runs/repair-1``). Global placement therefore starts from the
+registers' places in the placed layout of release 1.5. It first holds
+every register there while it places the logic, then lets them go and
+spreads every cell again from there. ``flow/placement_seed.txt`` holds the
+places and ``make placement-seed`` writes it from a placed database. A
+register that the seed lacks is placed freely, so a small netlist change
+keeps the seed, while a change of the floorplan needs a new one.
+
+The tree gives each gap between macros its lanes from one channel (Clock
+structure). With both changes ``clk_core`` reaches its latest sink at
+3.449 ns, inside the specification's 3.5 ns and over this plan's 3.40 ns.
 
 ECO method
 ----------
