@@ -389,6 +389,19 @@ netlist lint at the chip level to report the unconnected outputs of the
 gates. The plan's sections on spare cells and on the ECO method say what
 they hold and how a fix uses them.
 
+Release 1.6 is an all-layer respin too: every mask changes, and the die,
+the LEF footprint and the pins stay release 1.3's. It repairs the function
+at the ports where release 1.5 lost a sweep's swap, ended a sweep on the
+previous sweep's ``SWEEP_LAST``, or returned a read that a domain's reset
+had cleared (:doc:`interface`). Expect a changed order of events in three
+places: a sweep of fewer than 1,024 samples never gets a swap, a
+``clk_core`` reset also aborts a sweep whose end was found before or
+during it, and an access that meets a reset of its domain can end OKAY
+only with the value that the register held. The chains hold 8,511 scan
+flops (release 1.5: 8,468), so the tester's pattern length changes again.
+On the workload release 1.6 takes 110.91 mW at ``tt_025C_1v80``, of which
+23.66 mW is the clock network (release 1.5: 109.70 and 22.66 mW).
+
 Release 1.5 is an all-layer respin as well: every mask changes, and the
 die, the LEF footprint and the pins stay release 1.3's (the pin table
 check of ``make handoff``). Every register is on a scan chain, every gated

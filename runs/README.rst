@@ -307,3 +307,21 @@ estimates.
      - 0 (22 edges full)
      - 0 router, 0 KLayout
      - 542,425 (49,027 cells)
+   * - :doc:`repair-1`
+     - ``c746e83`` to ``eb32693``
+     - layout of the repaired RTL: placed freely it overflowed the read gap's west mouth and slowed the ``clk_core`` tree; fences failed; placement seeded from release 1.5's registers and one clock lane per gap route it with ``clk_core`` at 3.449 ns
+     - +1.032 (sign-off, working build of ``eb32693``)
+     - 0
+     - +0.110
+     - 1 to 3 (trials 1 to 3), up to 11,771 with fences; 0 from trial 9 on (2 edges full at the end)
+     - 0 router
+     - 545,050 (37,230 cells at synthesis)
+   * - :doc:`release-7`
+     - ``7928c6f``
+     - release 1.6: ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout; hand-off built and read back
+     - see :doc:`release-7`
+     -
+     -
+     -
+     -
+     -
