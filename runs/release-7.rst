@@ -34,7 +34,7 @@ must.
 Then ``make -j3 handoff THREADS=2`` built release 1.6's views and read
 them back as a chip top would: the top's global route reaches all 168
 signal pins, and the port figures of every mode and corner's Liberty view
-match the routed block within 7 ps. ``doc/pins.rst``, which the hand-off
+match the routed block within 8 ps. ``doc/pins.rst``, which the hand-off
 checks against the new LEF, did not change, so the die, the pins and the
 LEF footprint are release 1.5's (and release 1.3's). ``make
 handoff-readback-bad handoff-check-bad`` failed every bad view as it
