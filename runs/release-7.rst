@@ -104,3 +104,11 @@ Not met
   rose by 1.0 mW with this layout's tree; no attempt was made.
 - Mutant survivors 2 and 5 (all) and 90, 98 or 106 (control) are answered
   or listed in ``doc/verification.rst``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``07ff6c4`` with an empty home folder
+passed in 461 s: model check, lock, design, bench, mutants and coverage,
+the flow through placement, equivalence of the placed netlist, the early
+sign-off, the floorplan check and the power report's bad case.
