@@ -553,8 +553,10 @@ pass says so.
        1,789 to 1,795 of a 1,800-sample sweep gave swaps 1,167 to 1,172
        cycles after the last sample.
      - minor
-     - Not changed: the swap stays inside the specification's 1,200 cycles,
-       and the interface gives the 1,163 to 1,165 cycles for a sweep whose
-       end ``clk_core`` takes outside its own reset. Open.
+     - Not changed: the swap stays inside the specification's 1,200 cycles.
+       :doc:`interface` (Map port) gives the bound that follows from the
+       reset hold and the synchronizers: at most 9 cycles later than for
+       an end taken outside the reset, and at most 1,173 cycles after the
+       last sample.
      - found in trial runs of the ``core_reset_end`` case, which keeps out
        of that window

@@ -223,10 +223,15 @@ the sweep's own ``SWEEP_LAST``. For a sweep that the next marker ends before
 it reaches that index, it pulses 1,163 to 1,165 cycles after that marker is
 taken. Both hold for an end that ``clk_core`` takes outside its own
 reset. After a ``core_rst_n`` pulse that ends just before a sweep's end,
-``clk_core`` can take the end only when its reset hold is over, and the
-swap then comes later by as much as the hold has left to run, at most
-about 10 cycles (1,172 cycles after the last sample in the bench's trials),
-inside the limit of 1,200. A sweep that
+``clk_core`` can take the end only when its reset hold is over. The sweep
+keeps its swap only if ``clk_smp`` took its last sample at the third of its
+edges that see ``core_rst_n`` high or later, once its peer status has
+released, and ``clk_core`` then takes the end at the 14th of its edges that
+see the pin high at the latest: 11 cycles of reset synchronizer and hold,
+then the channel's two synchronizer flops and the take. The swap then
+comes at most 9 cycles later than for an end taken outside the reset, and
+at most 1,173 cycles after the last sample, inside the limit of 1,200. A
+sweep that
 is rejected, or that has fewer than 1,024 valid samples, gives no swap. :doc:`plan` (Map deadline) gives the latencies that
 decide whether a map is complete at its swap. A resampler pass over one map
 must fit between two swaps.

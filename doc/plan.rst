@@ -635,7 +635,12 @@ to 66 cycles of margin with one unit (81 to 84 with two, 88 to 91 with
 three). In the same way, a result whose window ends 1,166 samples or more
 after the previous result's window never finds that build running, and one
 whose window ends 1,162 samples or less after it always does, unless that
-build was stopped before its end.
+build was stopped before its end. These figures hold for a walk with no
+step in which the walker only advances. Each such step ends the map's build
+one ``clk_core`` cycle later and moves every figure of this paragraph by
+that cycle: the bounds on ``k`` fall by 1.125 samples, the margins shrink
+by one cycle, and the bounds on the distance between two results' windows
+rise by 1.125 samples for each such step in the earlier result's walk.
 
 The resampler must read a map between two swaps, a window of one sweep
 period (1,600 ``clk_core`` cycles) that starts 1,163 cycles after each

@@ -1893,8 +1893,9 @@ Weaknesses
   scratch runs above, 20 ns resets from samples 1,789 to 1,795 left the
   sweep accepted, as :doc:`plan` gives, but its swap came 1,167 to 1,172
   ``clk_core`` cycles after the last sample, inside the limit of 1,200
-  but after the plan's 1,163 to 1,165. The plan does not give the swap
-  time of an end taken late in this way. The reset from sample 1,782 of
+  but after the plan's 1,163 to 1,165. :doc:`interface` (Map port) bounds
+  the swap of an end taken late in this way at 1,173 cycles, from the
+  reset hold and the synchronizers; no case of the bench checks that bound. The reset from sample 1,782 of
   the case ends its hold before the end is requested.
 * The ``short_sweep`` case keeps its decisions 30 cycles from their
   boundaries, because its fourth result comes 38 cycles before the
