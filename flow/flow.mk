@@ -281,10 +281,12 @@ flow/power_sources.toml: $(BUILD)/final/$(TOP).odb scripts/power_sources.py
 
 # Insertion delay and skew of each domain in each mode at the slow corner
 # on the extraction of the final DEF, and of tck over the trees that it
-# drives in the test modes. The bad runs judge func against a skew limit
-# that no tree meets, with the insertion limit lifted so that the skew alone
-# fails it, and tck over the three trees in shift against a skew limit of
-# 0.1 ns, with each tree judged against the usual one.
+# drives in the test modes. Each mode fails where clk_smp passes 3.40 ns or
+# clk_core 3.402 ns. The bad runs judge func against a skew limit that no
+# tree meets, with the insertion limit lifted so that the skew alone fails
+# it, tck over the three trees in shift against a skew limit of 0.1 ns,
+# with each tree judged against the usual one, and capture with clk_smp and
+# clk_core held to 1.0 ns.
 MODES := func shift capture
 clock-report: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	@status=0; for mode in $(MODES); do \
@@ -312,6 +314,16 @@ clock-report-bad: $(BUILD)/final/$(TOP).odb scripts/clock_report.tcl
 	elif grep -E "^shift +tck .*FAIL limits" $(HANDOFF_SOURCE)/clock_bad_shift.rpt; then \
 	  echo "the clock report failed tck over all trees in shift against a skew limit of 0.1 ns, as it must"; \
 	else tail -5 $(HANDOFF_SOURCE)/clock_bad_shift.log; echo "the clock report did not judge tck over all trees in shift"; exit 1; fi
+	@rm -f $(HANDOFF_SOURCE)/clock_bad_domain.rpt
+	@if CLOCK_DB=$(HANDOFF_SOURCE)/$(TOP).odb CLOCK_MODE=capture CLOCK_SPEF=$(HANDOFF_SOURCE)/$(TOP)_ss_100C_1v60.spef \
+	  CLOCK_DOMAIN_INSERTION_MAX="smp 1.0 core 1.0" CLOCK_REPORT=$(HANDOFF_SOURCE)/clock_bad_domain.rpt \
+	  BUILD_DIR=$(BUILD) $(PNR_RUN) scripts/clock_report.tcl > $(HANDOFF_SOURCE)/clock_bad_domain.log 2>&1; then \
+	  cat $(HANDOFF_SOURCE)/clock_bad_domain.rpt; echo "the clock report passed clk_smp and clk_core against an insertion limit of 1.0 ns"; exit 1; \
+	elif [ "$$(grep -c -E '^capture +(smp|core) .*FAIL insertion over 1.0 ns' $(HANDOFF_SOURCE)/clock_bad_domain.rpt)" = 2 ] \
+	  && grep -q -E '^capture +ahb .*PASS' $(HANDOFF_SOURCE)/clock_bad_domain.rpt; then \
+	  grep -E "FAIL insertion" $(HANDOFF_SOURCE)/clock_bad_domain.rpt; \
+	  echo "the clock report failed clk_smp and clk_core against an insertion limit of 1.0 ns, and only them, as it must"; \
+	else tail -5 $(HANDOFF_SOURCE)/clock_bad_domain.log; echo "the clock report did not judge the domains' insertion limits"; exit 1; fi
 
 # The longest signal nets of the final layout with their driver, receivers,
 # load and far-end slew at the slow corner, for the run record

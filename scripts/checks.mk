@@ -193,7 +193,9 @@ check-spares-bad:
 	$(call expect_failure,spares_off_chain,$(call BAD_SPARES,eco_off_chain,used),^FAIL spare_a_ahb_1_sdfrtp_1 is not stitched)
 
 # Power of a sign-off run by group, clock domain and unit, from its power
-# table, activity and routed netlist
+# table, activity and routed netlist. The report fails above release 1.5's
+# aim on the workload, which no later layout may pass.
+POWER_MAX_MW := 110
 POWER_RUN ?= $(BUILD)/signoff/full
 POWER_REPORT ?= $(BUILD)/power/power_report.rst
 POWER_SRAM_LEF := $(dir $(CHECK_PDK))sky130_sram_macros/lef
@@ -203,14 +205,20 @@ POWER_ARGS := --lef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 PROJECT_CHECKS += power-report power-report-bad
 
 power-report:
-	python3 scripts/power_report.py $(POWER_RUN) $(POWER_ARGS) --out $(POWER_REPORT)
+	python3 scripts/power_report.py $(POWER_RUN) $(POWER_ARGS) --total-max $(POWER_MAX_MW) --out $(POWER_REPORT)
 
-# A run whose power table holds a cell that drives nothing and is driven by nothing
-BAD_POWER = python3 scripts/power_report.py $(CHECK_BAD)/power_case $(POWER_ARGS) --out $(CHECK_BAD)/power_report.rst
+# A run whose power table holds a cell that drives nothing and is driven by
+# nothing, and the same run without that cell against a limit of 0.1 mW
+BAD_POWER = python3 scripts/power_report.py $(CHECK_BAD)/power_case $(POWER_ARGS) --total-max $(POWER_MAX_MW) \
+	--out $(CHECK_BAD)/power_report.rst
+BAD_POWER_LIMIT = python3 scripts/power_report.py $(CHECK_BAD)/power_limit_case $(POWER_ARGS) --total-max 0.1 \
+	--out $(CHECK_BAD)/power_limit_report.rst
 power-report-bad:
 	@mkdir -p $(CHECK_BAD)
 	@python3 tests/cases/power/make_case.py $(CHECK_BAD)/power_case
 	$(call expect_failure,power,$(BAD_POWER),^FAIL _00004_ .*cannot be placed in a row)
+	@python3 tests/cases/power/make_case.py $(CHECK_BAD)/power_limit_case --sound
+	$(call expect_failure,power_limit,$(BAD_POWER_LIMIT),^FAIL power: 0.455 mW on the workload, over the limit of 0.1 mW)
 # Nets driven by tie cells on the routed layout, each held to TIE_NET_MAX um
 # of wire, and once on a case with a long and an unrouted tie net
 TIE_NET_MAX ?= 100

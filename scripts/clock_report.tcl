@@ -10,6 +10,14 @@ set insertion_max [expr {[info exists ::env(CLOCK_INSERTION_MAX)] ? $::env(CLOCK
 set skew_max [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.6}]
 set shared_skew_max [expr {[info exists ::env(CLOCK_SHARED_SKEW_MAX)] ? $::env(CLOCK_SHARED_SKEW_MAX) : $skew_max}]
 
+# Insertion that a domain's row may not pass in any mode: the plan's
+# 3.40 ns for clk_smp, and release 1.5's 3.402 ns for clk_core, which the
+# layout of a function repair may not make worse
+set domain_insertion_max {smp 3.40 core 3.402}
+if {[info exists ::env(CLOCK_DOMAIN_INSERTION_MAX)]} {
+  set domain_insertion_max $::env(CLOCK_DOMAIN_INSERTION_MAX)
+}
+
 # The plan's own figures, which a row may miss with its limits still met
 set insertion_plan 3.40
 set skew_plan 0.50
@@ -115,6 +123,9 @@ foreach {domain root} $roots {
   set verdict PASS
   if {$latest > $insertion_max || $skew > $skew_max} {
     set verdict "FAIL limits $insertion_max and $skew_max ns"
+    incr failed
+  } elseif {[dict exists $domain_insertion_max $domain] && $latest > [dict get $domain_insertion_max $domain]} {
+    set verdict "FAIL insertion over [dict get $domain_insertion_max $domain] ns"
     incr failed
   } elseif {$latest > $insertion_plan || $skew > $skew_plan} {
     set verdict "PASS over the plan's $insertion_plan and $skew_plan ns"

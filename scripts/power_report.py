@@ -648,6 +648,7 @@ def main():
     parser.add_argument("--spare-prefix", default="spare", help="name prefix of the spare cells")
     parser.add_argument("--banks", type=int, default=25, help="register groups to list")
     parser.add_argument("--out", required=True, help="report to write (reStructuredText)")
+    parser.add_argument("--total-max", type=float, required=True, help="power on the workload that fails the report, in mW")
     args = parser.parse_args()
 
     try:
@@ -660,6 +661,11 @@ def main():
         stream.write(text)
     print(text)
     progress(f"wrote {args.out}")
+    total = read_report(os.path.join(args.run.rstrip("/"), "report.json"))[0]["power_mw"]
+    if total > args.total_max:
+        print(f"FAIL power: {total:.3f} mW on the workload, over the limit of {args.total_max} mW", flush=True)
+        return 1
+    progress(f"{total:.3f} mW on the workload, within the limit of {args.total_max} mW")
     return 0
 
 

@@ -41,13 +41,27 @@ endmodule
 
 def main():
     target = sys.argv[1]
-    print(f"power case: writing {target}")
+    # With --sound, the case leaves out the cell that no row holds, so that
+    # the report reaches its power limit
+    sound = sys.argv[2:] == ["--sound"]
+    print(f"power case: writing {target}" + (" without the unplaced cell" if sound else ""))
     if os.path.isdir(target):
         shutil.rmtree(target)
     shutil.copytree(os.path.join(HERE, "bad"), target)
     os.makedirs(os.path.join(target, "layout"), exist_ok=True)
+    netlist = NETLIST
+    if sound:
+        netlist = netlist.replace(""" sky130_fd_sc_hd__nand2_1 _00004_ (.A(_00003_),
+    .B(_00003_),
+    .Y(_00005_));
+""", "")
+        table = os.path.join(target, "power", "instances.tsv")
+        with open(table) as handle:
+            rows = [row for row in handle if not row.startswith("_00004_\t")]
+        with open(table, "w") as handle:
+            handle.writelines(rows)
     with open(os.path.join(target, "layout", "final.v"), "w") as handle:
-        handle.write(NETLIST)
+        handle.write(netlist)
     return 0
 
 
