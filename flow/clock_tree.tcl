@@ -438,14 +438,35 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
         lappend lanes $lane
       }
     }
-    set count [expr {max(1, int(ceil(double([llength $lanes]) / $FEED_LANES)))}]
+    # A lane that runs farther from the tooth's foot than LONE_LANE_RUN has
+    # a feeder of its own. A feeder's 1.5 mm wire carries each lane node's
+    # 41 fF input, and a shared feeder's slew at the far lane's node comes
+    # on top of that lane's own long run. The others share feeders, at most
+    # FEED_LANES each.
+    set groups {}
+    set shared {}
+    foreach lane $lanes {
+      set run [expr {[lindex $lane 1] - $path_y + [dict get $lane_ends $lane]}]
+      puts $report [format "%-5s lane   %-22s run %7.1f um" $domain "[expr {$tooth / 1000}] [expr {[lindex $lane 1] / 1000}] [lindex $lane 2]" [ord::dbu_to_microns $run]]
+      if {$run > [ord::microns_to_dbu $LONE_LANE_RUN]} {
+        lappend groups [list $lane]
+      } else {
+        lappend shared $lane
+      }
+    }
+    set count [expr {int(ceil(double([llength $shared]) / $FEED_LANES))}]
     for {set feed 0} {$feed < $count} {incr feed} {
+      lappend groups [lrange $shared [expr {[llength $shared] * $feed / $count}] [expr {[llength $shared] * ($feed + 1) / $count - 1}]]
+    }
+    set feed 0
+    foreach group $groups {
       set spans [add_run clock_feed_${domain}_[expr {$tooth / 1000}]_$feed \
         [list $root_x $path_y $tooth $path_y] $root_net $root_parity [list $root_span]]
-      foreach lane [lrange $lanes [expr {[llength $lanes] * $feed / $count}] [expr {[llength $lanes] * ($feed + 1) / $count - 1}]] {
+      foreach lane $group {
         dict set feeds $lane [lindex $spans end]
       }
       lappend trunk_nets {*}[lmap run_span $spans {[lindex $run_span 2] getName}]
+      incr feed
     }
   }
 

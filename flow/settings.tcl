@@ -179,6 +179,11 @@ set BRANCH_LEAVES 8
 set BRANCH_REACH 350
 set SEGMENT_BRANCHES 12
 set FEED_LANES 4
+# A lane that runs farther than this from its channel's foot (up the
+# channel and along its gap) has a feeder of its own. Only clk_core's lane
+# to the north-east corner does (2,210 um); it carries the latest sinks of
+# all trees, and every other tree is padded to it.
+set LONE_LANE_RUN 2100
 set LEAF_INVERTER sky130_fd_sc_hd__clkinv_8
 set CLOCK_GATE_MASTER {__sdlclkp_\d+$}
 set GATE_CELL sky130_fd_sc_hd__sdlclkp_4
