@@ -43,6 +43,44 @@ remove_fillers
 global_route -start_incremental
 set added 0
 set rerouted {}
+
+# A branch driver with room to spare first takes a smaller cell, which
+# delays its branch as a delay cell would and takes less power than the
+# driver it replaces. Each size is timed in place on the extracted wires
+# and kept while the branch stays inside its room and its output slew under
+# BRANCH_SLEW_MAX.
+set resized {}
+dict for {branch spread} $spreads {
+  set branch_inst [$block findInst $branch]
+  set master [[$branch_inst getMaster] getName]
+  if {$master ne $BRANCH_CELL} {
+    continue
+  }
+  set target [dict get $targets [dict get $branch_domains $branch]]
+  if {[pad_room $spread $target $TRIM_BELOW_LATEST 0.0] <= 0} {
+    continue
+  }
+  set kept $master
+  foreach smaller $BRANCH_SMALLER_CELLS {
+    unset_dont_touch [get_cells [list $branch]]
+    replace_cell [get_cells [list $branch]] [get_lib_cells */$smaller]
+    set trial [branch_spread $branch]
+    set output [get_pins [list $branch/X]]
+    if {[pad_room $trial $target $TRIM_BELOW_LATEST 0.0] < 0 || [get_property $output slew_max] > $BRANCH_SLEW_MAX} {
+      replace_cell [get_cells [list $branch]] [get_lib_cells */$kept]
+      break
+    }
+    set kept $smaller
+    dict set spreads $branch $trial
+  }
+  set_dont_touch [get_cells [list $branch]]
+  if {$kept ne $master} {
+    dict set resized $branch $kept
+    set input [[$branch_inst findITerm A] getNet]
+    lappend rerouted [$input getName] [[[$branch_inst findITerm X] getNet] getName]
+  }
+}
+puts "trim: [dict size $resized] branch drivers resized"
 for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
   set padded 0
   dict for {branch spread} $spreads {
@@ -51,7 +89,7 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
     set input [[$branch_inst findITerm $pin] getNet]
     set driver [[$input getFirstOutput] getInst]
     set room [pad_room $spread [dict get $targets [dict get $branch_domains $branch]] $TRIM_BELOW_LATEST 0.0]
-    foreach {least cell} $PAD_CELLS {
+    foreach {least cell} $TRIM_PAD_CELLS {
       if {$room > $least * $TRIM_PAD_FACTOR} {
         set cells [list $branch]
         if {[string match ${branch}_pad* [$driver getName]]} {
@@ -131,6 +169,7 @@ foreach root_pin [dict values $CLOCK_ROOT_PINS] {
   }
 }
 set leaf_pads 0
+set leaf_resizes 0
 set padded_leaves {}
 set leaf_of {}
 for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
@@ -151,6 +190,39 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
     set need [expr {$latest_all - $LEAF_TRIM_BELOW - $earliest}]
     if {$need <= 0} {
       continue
+    }
+
+    # An early leaf driver first takes a smaller cell, as a branch driver
+    # does, while its latest sink keeps the margin and its output slew stays
+    # under LEAF_SLEW_MAX
+    set master [[$inst getMaster] getName]
+    if {[dict exists $LEAF_SMALLER_CELLS $master] && ![dict exists $resized $name]} {
+      set out_pin [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]
+      set kept $master
+      unset_dont_touch [get_cells [list $name]]
+      foreach smaller [dict get $LEAF_SMALLER_CELLS $master] {
+        replace_cell [get_cells [list $name]] [get_lib_cells */$smaller]
+        lassign [leaf_spread $inst] trial_earliest trial_latest
+        if {$trial_latest > $latest_all - $LEAF_TRIM_MARGIN || [get_property [get_pins [list $name/$out_pin]] slew_max] > $LEAF_SLEW_MAX} {
+          replace_cell [get_cells [list $name]] [get_lib_cells */$kept]
+          break
+        }
+        set kept $smaller
+        set earliest $trial_earliest
+        set latest $trial_latest
+      }
+      set_dont_touch [get_cells [list $name]]
+      if {$kept ne $master} {
+        dict set resized $name $kept
+        lappend rerouted [[[$inst findITerm [clock_input_pin $inst]] getNet] getName] [[clock_output_net $inst] getName]
+        incr leaf_resizes
+        incr round_pads
+        puts $leaf_report [format "%-56s %9.3f %9.3f %9.3f %s" $name $earliest $latest $need $kept]
+      }
+      set need [expr {$latest_all - $LEAF_TRIM_BELOW - $earliest}]
+      if {$need <= 0} {
+        continue
+      }
     }
     set chosen ""
     foreach {least cell} [lsort -real -index 0 -stride 2 $PAD_CELLS] {
@@ -190,7 +262,7 @@ for {set round 1} {$round <= $TRIM_ROUNDS} {incr round} {
   }
 }
 close $leaf_report
-puts [format "trim: %d leaves padded, latest sink of all %.3f ns" $leaf_pads $latest_all]
+puts [format "trim: %d leaves padded, %d leaf drivers resized, latest sink of all %.3f ns" $leaf_pads $leaf_resizes $latest_all]
 incr added $leaf_pads
 
 # Legalize only the new cells, then route their nets
@@ -209,7 +281,11 @@ set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
-    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $resized $name]} {
+      set now [lreplace $now 1 1 [lindex [dict get $before $name] 1]]
+    }
+    if {[dict get $before $name] ne $now} {
       incr moved
     }
     continue

@@ -208,6 +208,16 @@ set PAD_CELLS {
   0.42 sky130_fd_sc_hd__clkdlybuf4s15_2
   0.22 sky130_fd_sc_hd__clkbuf_2
 }
+# Delay cells of the clock trim ahead of a branch driver, by nominal delay.
+# A clkbuf_1 gives the most delay for its power (3.7 uW against 4.2 uW for a
+# clkbuf_2 on the workload); a clkbuf_2 takes a shortfall too small for it.
+set TRIM_PAD_CELLS {
+  1.0 sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.58 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.42 sky130_fd_sc_hd__clkdlybuf4s15_2
+  0.25 sky130_fd_sc_hd__clkbuf_1
+  0.22 sky130_fd_sc_hd__clkbuf_2
+}
 set TRIM_ROUNDS 3
 set TRIM_BELOW_LATEST 0.08
 set TRIM_PAD_FACTOR 1.25
@@ -215,12 +225,25 @@ set TRIM_PAD_FACTOR 1.25
 # most about 8 fF of wire, a few ps that the next stage's extraction times;
 # the seeded placement of release 1.6 left the nearest free site 26 um away
 set TRIM_MOVE_MAX 40
+# Smaller branch drivers that the clock trim tries, in order, before any
+# delay cell, and the slew at the slow corner that a resized branch driver
+# may leave at its leaves and gate copies
+set BRANCH_SMALLER_CELLS {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set BRANCH_SLEW_MAX 0.20
 # Leaves still early after the branch padding, against the latest sink of
 # all domains, and the room a padded leaf keeps under that latest. With
 # 0.42 ns, tck over the trees in shift ended at 0.460 ns after the routed
 # repair
 set LEAF_TRIM_BELOW 0.40
 set LEAF_TRIM_MARGIN 0.03
+# Smaller leaf drivers that the clock trim tries before a delay cell, and
+# the slew at the slow corner that a resized leaf driver may leave at its
+# registers
+set LEAF_SMALLER_CELLS {
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+}
+set LEAF_SLEW_MAX 0.20
 # Delay cells for tck's branches into the root muxes, and how far a padded
 # tree's latest sink may pass the latest of all
 set TCK_BALANCE_CELLS {
