@@ -86,16 +86,34 @@ if {$round == 1} {
   set tck_cells [balance_tck $BUILD_DIR/eco/tck.rpt eco]
 }
 
-# Take setup up to its goal in the first rounds too, though a shortfall
-# alone does not fail the stage
+# Pad the leaves that the extraction shows early, in the rounds that take
+# setup to its goal, starting the edit when the first pad goes in
+proc start_edit {} {
+  if {!$::edited} {
+    remove_fillers
+    global_route -start_incremental {*}$::GLOBAL_ROUTE_ARGS
+    set ::edited 1
+  }
+}
+set skew_pads 0
+if {$round <= $ECO_SETUP_ROUNDS} {
+  set skew_pads [pad_early_leaves $BUILD_DIR/eco/leaves_$round.rpt "eco: round $round"]
+}
+
+# Take setup and hold up to their goals in the first rounds too, though a
+# shortfall alone does not fail the stage
 set setup_short [expr {$setup_worst < $ECO_SETUP_GOAL && $round <= $ECO_SETUP_ROUNDS}]
 if {$setup_short} {
   puts "eco: round $round, setup [format %.3f $setup_worst] ns is short of the goal of $ECO_SETUP_GOAL ns"
 }
+set hold_short [expr {$hold_worst < $ECO_HOLD_GOAL && $round <= $ECO_SETUP_ROUNDS}]
+if {$hold_short} {
+  puts "eco: round $round, hold [format %.3f $hold_worst] ns is short of the goal of $ECO_HOLD_GOAL ns"
+}
 
 # Repair the limits, then setup in the same round, since a slew repair can
 # slow the paths that it buffers. Hold comes last and only where short.
-if {($timing_misses || $misses || $setup_short) && $repairs} {
+if {($timing_misses || $misses || $setup_short || $hold_short) && $repairs} {
   if {!$edited} {
     remove_fillers
     global_route -start_incremental {*}$GLOBAL_ROUTE_ARGS
@@ -138,7 +156,7 @@ if {$test_misses && $repairs} {
 # Keep a layout that meets every check as it is. A miss in the last round
 # fails the stage.
 set verdict [open $BUILD_DIR/eco/verdict.txt w]
-if {!$timing_misses && !$misses && !$test_misses && !$setup_short && ![llength $tck_cells]} {
+if {!$timing_misses && !$misses && !$test_misses && !$setup_short && !$hold_short && !$skew_pads && ![llength $tck_cells]} {
   puts $verdict met
   close $verdict
   puts "eco: round $round meets every check on the $stage parasitics"

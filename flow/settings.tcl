@@ -252,6 +252,16 @@ set TCK_BALANCE_CELLS {
   sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_1
 }
 set TCK_LATEST_RISE 0.05
+# Skew that the routed repair holds each domain to in func, and tck to over
+# the three trees in shift, on the extraction of each of its first rounds,
+# by padding early leaves (flow/tck_balance.tcl). The skews must not pass
+# release 1.6's, which were 0.383 ns in clk_smp, 0.372 ns in clk_core and
+# 0.405 ns for tck over the trees; the trim's own estimate, which times its
+# new cells without wires, left them up to 0.036 ns over that.
+set SKEW_SCENE slow
+set SKEW_GOAL 0.35
+set TCK_SKEW_GOAL 0.385
+set SKEW_PAD_MARGIN 0.03
 # Sign-off's extraction read slews up to 3% above the flow's on the routed
 # wires, so repairs aim 10% under the slew and capacitance limits
 set DESIGN_REPAIR_MARGINS {-slew_margin 10 -cap_margin 10}
@@ -287,19 +297,22 @@ set EXTRACTION_CORNERS {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 set EXTRACTION_RULES $EXTRACTION_RULES_DIR/rules.openrcx.sky130A.max.calibre
 set VIA_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # The ECO judges setup at zero and the limits as they stand, on that
-# extraction, and repairs setup towards a goal of 0.85 ns in its first
-# four rounds, since the release aims at 0.8 ns on sign-off's own timer. Hold must keep a floor, because on the same SPEF the router
-# read hold at ff_n40C_1v95 3 ps above sign-off's timer. The repairs aim
+# extraction, and repairs setup towards a goal of 1.05 ns and hold towards
+# 0.115 ns in its first four rounds, since no layout may pass below release
+# 1.6's +1.032 ns and +0.110 ns on sign-off's own timer. Hold must keep a
+# floor, because on the same SPEF the router read hold at ff_n40C_1v95 3 ps
+# above sign-off's timer. The repairs aim
 # above these because the nets that they change are timed on global-route
 # estimates until the next round extracts them: with placement estimates,
 # slews of 1.05 to 1.20 ns against the 1.0 ns limit were left at the far
 # end of the repaired long nets.
 set ECO_ROUNDS 6
 set ECO_HOLD_FLOOR 0.01
-set ECO_SETUP_MARGIN 0.85
-set ECO_SETUP_GOAL 0.85
+set ECO_SETUP_MARGIN 1.06
+set ECO_SETUP_GOAL 1.05
 set ECO_SETUP_ROUNDS 4
-set ECO_HOLD_MARGIN 0.05
+set ECO_HOLD_MARGIN 0.12
+set ECO_HOLD_GOAL 0.115
 # The repairs aim 20% under the slew and load limits, since the nets that
 # they add are timed on global routes, and those of release 1.2 came out of
 # detailed routing up to 0.4 ns slower than estimated. Long nets are cut at

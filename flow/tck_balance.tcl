@@ -1,4 +1,4 @@
-# Balance of tck over the trees
+# Balance of tck over the trees, and delay cells for early leaves
 
 set TCK_SCENE shift_slow
 
@@ -186,4 +186,158 @@ proc balance_tck {report_file prefix} {
   puts "$prefix: tck in shift [format %.3f $skew] ns over the trees after [llength $cells] delay cells"
   set_mode func
   return $cells
+}
+
+# Late arrival of the domain clock's rising edge at a pin in func
+proc func_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene $::SKEW_SCENE -digits 4 [get_pins $pin]}
+  set late ""
+  foreach {match value} [regexp -all -inline "\\($clock \\^\\) r \[-\\d.\]+:(\[-\\d.\]+)" $text] {
+    if {$late eq "" || $value > $late} {
+      set late $value
+    }
+  }
+  return $late
+}
+
+# The leaf drivers and gate copies of a tree, each with the pins of the
+# registers and macros that it clocks
+proc tree_leaves {mux} {
+  set nets [list [[$mux findITerm X] getNet]]
+  set leaves {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[regexp {__(clk)?(buf|inv|dlybuf\w*)_\d+$|__sdlclkp_\d+$} [$master getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $pins]} {
+      dict set leaves [[$net getFirstOutput] getInst] $pins
+    }
+  }
+  return $leaves
+}
+
+# Pad the leaves that the extracted layout shows early: a leaf whose
+# earliest register is more than SKEW_GOAL before its domain's latest in
+# func, or more than TCK_SKEW_GOAL before the latest of all trees on tck in
+# shift, takes the least delay cell of PAD_CELLS that brings it there,
+# ahead of its input, while its own latest register stays under its
+# domain's latest in func and SKEW_PAD_MARGIN under the latest on tck, with
+# the cell's delay raised by a quarter.
+# Returns the number of leaves padded.
+proc pad_early_leaves {report_file prefix} {
+  set block [ord::get_db_block]
+  set clocks {smp clk_smp core clk_core ahb hclk}
+  set entries {}
+  set domain_latest {}
+  set tck_latest ""
+  set trees {}
+  dict for {domain pin_name} $::CLOCK_ROOT_PINS {
+    dict set trees $domain [tree_leaves [$block findInst [lindex [split $pin_name /] 0]]]
+  }
+  set func_arrivals {}
+  set_mode func
+  dict for {domain leaves} $trees {
+    dict for {leaf pins} $leaves {
+      foreach pin $pins {
+        set late [func_arrival $pin [dict get $clocks $domain]]
+        if {$late eq ""} {
+          error "$prefix: $pin has no [dict get $clocks $domain] arrival in func"
+        }
+        dict set func_arrivals $pin $late
+      }
+    }
+  }
+  set tck_arrivals {}
+  set_mode shift
+  dict for {domain leaves} $trees {
+    dict for {leaf pins} $leaves {
+      foreach pin $pins {
+        set late [tck_arrival $pin]
+        if {$late eq ""} {
+          set_mode func
+          error "$prefix: $pin has no tck arrival in shift"
+        }
+        dict set tck_arrivals $pin $late
+      }
+    }
+  }
+  dict for {domain leaves} $trees {
+    dict for {leaf pins} $leaves {
+      set func [lmap pin $pins {dict get $func_arrivals $pin}]
+      set shift [lmap pin $pins {dict get $tck_arrivals $pin}]
+      set entry [list $leaf $domain [tcl::mathfunc::min {*}$func] [tcl::mathfunc::max {*}$func] \
+        [tcl::mathfunc::min {*}$shift] [tcl::mathfunc::max {*}$shift]]
+      lappend entries $entry
+      set late [lindex $entry 3]
+      if {![dict exists $domain_latest $domain] || $late > [dict get $domain_latest $domain]} {
+        dict set domain_latest $domain $late
+      }
+      set tck_late [lindex $entry 5]
+      set tck_latest [expr {$tck_latest eq "" ? $tck_late : max($tck_latest, $tck_late)}]
+    }
+  }
+  set_mode func
+  set report [open $report_file w]
+  puts $report [format "%-56s %-5s %8s %8s %8s %8s %8s  %s" leaf domain early late tck_early tck_late need cell]
+  set padded 0
+  set missed 0
+  foreach entry $entries {
+    lassign $entry leaf domain early late tck_early tck_late
+    set latest [dict get $domain_latest $domain]
+    set need [expr {max($latest - $::SKEW_GOAL - $early, $tck_latest - $::TCK_SKEW_GOAL - $tck_early)}]
+    if {$need <= 0} {
+      continue
+    }
+    set room [expr {min($latest - $late, $tck_latest - $::SKEW_PAD_MARGIN - $tck_late)}]
+    set chosen ""
+    foreach {least cell} [lsort -real -index 0 -stride 2 $::PAD_CELLS] {
+      if {$least * $::TRIM_PAD_FACTOR > $room} {
+        break
+      }
+      set chosen $cell
+      if {$least >= $need} {
+        break
+      }
+    }
+    set name [$leaf getName]
+    puts $report [format "%-56s %-5s %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $name $domain $early $late $tck_early $tck_late $need \
+      [expr {$chosen eq "" ? "none" : $chosen}]]
+    if {$chosen eq ""} {
+      incr missed
+      continue
+    }
+    start_edit
+    set pin [expr {[$leaf findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set input [[$leaf findITerm $pin] getNet]
+    unset_dont_touch [get_cells [list $name]]
+    unset_dont_touch [get_nets [list [$input getName]]]
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins [list $name/$pin]] \
+      -buffer_name clock_leaf_pad_eco -net_name clock_leaf_pad_eco_in
+    set pad [[[[$leaf findITerm $pin] getNet] getFirstOutput] getInst]
+    $pad setLocation {*}[$leaf getLocation]
+    $pad setPlacementStatus PLACED
+    set_dont_touch [get_cells [list $name [$pad getName]]]
+    set_dont_touch [get_nets [list [$input getName]]]
+    incr padded
+  }
+  close $report
+  puts [format "%s: %d leaves padded, %d early leaves without room; latest %s, tck %.3f ns" $prefix $padded $missed \
+    [join [lmap {domain late} $domain_latest {format "%s %.3f" $domain $late}] ", "] $tck_latest]
+  return $padded
 }
