@@ -328,7 +328,7 @@ proc pad_early_leaves {report_file prefix} {
     unset_dont_touch [get_cells [list $name]]
     unset_dont_touch [get_nets [list [$input getName]]]
     insert_buffer -buffer_cell $chosen -load_pins [get_pins [list $name/$pin]] \
-      -buffer_name clock_leaf_pad_eco -net_name clock_leaf_pad_eco_in
+      -buffer_name clock_leaf_pad -net_name clock_leaf_pad_in
     set pad [[[[$leaf findITerm $pin] getNet] getFirstOutput] getInst]
     $pad setLocation {*}[$leaf getLocation]
     $pad setPlacementStatus PLACED
