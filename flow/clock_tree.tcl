@@ -441,8 +441,7 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
     # A lane that runs farther from the tooth's foot than LONE_LANE_RUN has
     # a feeder of its own. A feeder's 1.5 mm wire carries each lane node's
     # 41 fF input, and a shared feeder's slew at the far lane's node comes
-    # on top of that lane's own long run. The others share feeders, at most
-    # FEED_LANES each.
+    # on top of that lane's own long run.
     set groups {}
     set shared {}
     foreach lane $lanes {
@@ -454,7 +453,13 @@ dict for {domain pin_name} $CLOCK_ROOT_PINS {
         lappend shared $lane
       }
     }
-    set count [expr {int(ceil(double([llength $shared]) / $FEED_LANES))}]
+    # The tooth keeps as many feeders as its lanes need at FEED_LANES each,
+    # a lone lane's among them, and the shared feeders take the other lanes,
+    # the longest on the emptier feeder
+    set count [expr {max(1, int(ceil(double([llength $lanes]) / $FEED_LANES)) - [llength $groups])}]
+    set shared [lsort -decreasing -command [list apply {{ends path_y a b} {
+      expr {([lindex $a 1] + [dict get $ends $a]) - ([lindex $b 1] + [dict get $ends $b])}
+    }} $lane_ends $path_y] $shared]
     for {set feed 0} {$feed < $count} {incr feed} {
       lappend groups [lrange $shared [expr {[llength $shared] * $feed / $count}] [expr {[llength $shared] * ($feed + 1) / $count - 1}]]
     }

@@ -180,9 +180,10 @@ set BRANCH_REACH 350
 set SEGMENT_BRANCHES 12
 set FEED_LANES 4
 # A lane that runs farther than this from its channel's foot (up the
-# channel and along its gap) has a feeder of its own. Only clk_core's lane
-# to the north-east corner does (2,210 um); it carries the latest sinks of
-# all trees, and every other tree is padded to it.
+# channel and along its gap) has a feeder of its own, one of the tooth's
+# feeders. Only clk_core's lane to the north-east corner does (2,210 um);
+# with a shared feeder it carried the latest sinks of all trees, and every
+# other tree is padded to the latest.
 set LONE_LANE_RUN 2100
 set LEAF_INVERTER sky130_fd_sc_hd__clkinv_8
 set CLOCK_GATE_MASTER {__sdlclkp_\d+$}
