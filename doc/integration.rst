@@ -389,6 +389,16 @@ netlist lint at the chip level to report the unconnected outputs of the
 gates. The plan's sections on spare cells and on the ECO method say what
 they hold and how a fix uses them.
 
+Release 1.7 is release 1.6's RTL and netlist with a new clock tree, clock
+trim and routed repair: every mask changes again, and the die, the LEF
+footprint and the pins stay release 1.3's. The function at the ports is
+release 1.6's, and so are the scan chains (8,511 flops). The clock arrives
+earlier at the registers (insertion at ``ss_100C_1v60`` in ``func``:
+``clk_smp`` 3.257 ns, ``clk_core`` 3.283 ns, ``hclk`` 3.151 ns, against
+3.436, 3.449 and 3.364 ns), so the Liberty views' port figures change; time
+the chip top again with the new views. On the workload release 1.7 takes
+109.28 mW at ``tt_025C_1v80``, of which 21.76 mW is the clock network.
+
 Release 1.6 is an all-layer respin too: every mask changes, and the die,
 the LEF footprint and the pins stay release 1.3's. It repairs the function
 at the ports where release 1.5 lost a sweep's swap, ended a sweep on the

@@ -779,21 +779,32 @@ the root mux:
   drives only the first nodes, 30 um east of it: one for the spine, which
   runs east along the south edge and takes the branches within 250 um of
   it, and feeders along the spine to the foot of each channel. At the foot
-  each feeder drives a node of its own for each of at most four tooth
+  each feeder drives a node of its own for each of a few tooth
   segments (up the channel, at most 12 branches each) and lanes (up the
   channel to a gap between macros and along that gap, for branches more
   than 300 um from the channel). Each gap gets its lanes from one channel,
   the one that most of the gap's sinks lie nearest to, so that no
   channel's feeders also drive a lane into a gap that the other channel
   serves. A node drives only its own span, and a run longer than 1,600 um
-  takes another node.
+  takes another node. A feeder carries 41 fF for each node that it ends
+  in, on top of its 1.5 mm of wire, so a lane that runs more than 2,100 um
+  from its channel's foot (``LONE_LANE_RUN``) has a feeder of its own. Only
+  ``clk_core``'s lane up channel B and east to the north-east corner does
+  (2,210 um); its sinks are the farthest from the root, and with a shared
+  feeder they were the latest of all trees, to which every other tree is
+  padded. A channel keeps as many feeders as its lanes need at four each,
+  the lone lane's among them, so ``clk_core``'s other nine lanes in channel
+  B share two feeders, the four longest one and the five shortest the
+  other. Every feeder at the root draws its current 450 um from
+  ``g_basis[0]``'s supply pins, the worst node of the drop analysis.
 
 At the slow corner a trunk stage is priced by its load more than by its
 wire. On sign-off's extraction of release 1.1, scaling the trunk wires'
 resistance by one half took 0.10 ns off the latest ``clk_core`` pin, while
 scaling their capacitance by 0.8 took off 0.18 ns, and a ``clkinv_16`` node
 loads its span with 38 fF against 7.5 fF for a ``clkbuf_16`` branch driver.
-The feeders therefore end in at most four nodes, and the trunk and branch
+The feeders therefore end in at most four nodes (five for the shared
+feeder beside a lone lane), and the trunk and branch
 nets are routed on met3 and met4 at single width with double spacing,
 which lowers their capacitance.
 
@@ -816,10 +827,17 @@ called the latest below. This is done twice:
    once it is routed.
 #. After routing, on sign-off's extraction of the routed layout at
    ``ss_100C_1v60`` (``flow/clock_trim.tcl``), a branch whose earliest sink
-   is more than 0.08 ns before the latest gets a further delay cell, the
-   largest whose nominal delay, raised by a quarter, fits both the shortfall
-   and the room left before its latest sink passes the latest. The smallest
-   cell (``clkbuf_2``) therefore needs 0.28 ns of shortfall and room, and a
+   is more than 0.08 ns before the latest first takes a smaller driver
+   (``clkbuf_8``, then ``clkbuf_4``), timed in place and kept while the
+   branch stays inside that shortfall and its room and the driver's output
+   slew stays under 0.20 ns, since a smaller driver delays the branch as a
+   delay cell would and takes less power. A branch still short then gets a
+   further delay cell (``TRIM_PAD_CELLS``), the largest whose nominal delay,
+   raised by a quarter, fits both the shortfall and the room left before
+   its latest sink passes the latest: ``clkdlybuf4s50_2``, ``s25_2``,
+   ``s15_2``, ``clkbuf_1`` or ``clkbuf_2`` (1.0, 0.58, 0.42, 0.25 and
+   0.22 ns). A ``clkbuf_1`` gives the most delay for its power. The
+   smallest cell therefore needs 0.28 ns of shortfall and room, and a
    branch short by less keeps its shortfall. A padded branch gets the cell
    behind its last one, so that only the short net to its driver is routed
    again. An unpadded branch gets it at its driver and the trunk span is
@@ -831,19 +849,35 @@ called the latest below. This is done twice:
    latest cannot take a cell for its early leaves, and ``tck`` in
    ``shift`` sees the earliest leaf of one tree against the latest sink of
    another, so a leaf driver or gate copy below a root mux whose earliest
-   sink is more than 0.40 ns before the latest (``LEAF_TRIM_BELOW``) takes
-   the least delay cell that brings it there, ahead of its input, if its own
-   latest sink then stays 0.03 ns (``LEAF_TRIM_MARGIN``) before the latest
-   with the cell's delay raised by a quarter. A padded leaf loads its branch
+   sink is more than 0.40 ns before the latest (``LEAF_TRIM_BELOW``) first
+   takes a smaller driver (``clkbuf_4`` for a ``clkbuf_8``, ``clkinv_4`` for
+   a ``clkinv_8``) while its latest sink stays 0.03 ns
+   (``LEAF_TRIM_MARGIN``) before the latest and its output slew under
+   0.20 ns, and then the least delay cell that brings it there, ahead of its
+   input, if its own latest sink then stays 0.03 ns before the latest with
+   the cell's delay raised by a quarter. A padded leaf loads its branch
    less than before, so its neighbours come earlier, and the leaves are
-   measured and padded again, up to three rounds. About 100 leaves take a
-   ``clkbuf_2``; without them ``tck`` read 0.559 ns over the trees.
-   The stage fails if a new cell stands more than 25 um from its branch
-   driver, or if the router leaves a marker or an antenna violation.
+   measured and padded again, up to three rounds. About 200 leaves take a
+   ``clkbuf_2`` and about 50 a smaller driver; without them ``tck`` read
+   0.559 ns over the trees. The stage fails if a new cell stands more than
+   40 um from its branch driver, or if the router leaves a marker or an
+   antenna violation.
 
 The trim moves clock arrivals after the placement's hold repair, so the
 routed repair (``flow/eco.tcl``) follows it and repairs setup and hold in
-every mode at both corners on the extraction of the trimmed layout.
+every mode at both corners on the extraction of the trimmed layout. In its
+first four rounds it takes setup to 1.05 ns and hold to 0.115 ns, above
+release 1.6's +1.032 and +0.110 ns, and it pads the leaves that the round's
+extraction shows early, since the trim times its new cells without wires
+and read the earliest leaves up to 0.04 ns late: a leaf whose earliest
+register is more than 0.35 ns (``SKEW_GOAL``) before its domain's latest
+in func, or more than 0.385 ns (``TCK_SKEW_GOAL``) before the latest of
+all trees on ``tck`` in shift, takes the least delay cell that brings it
+there, if its latest register then stays under its domain's latest and
+0.03 ns under the latest on ``tck``, with the cell's delay raised by a
+quarter. Each round measures the pads of the round before on its
+extraction; on release 1.7's layout the first two rounds padded 20 and 8
+leaves.
 
 Every clock port gets a ``clkbuf_16``, ``hclk`` included, and the ``tck``
 input of the ``clk_smp`` and ``clk_core`` root muxes passes a ``clkbuf_2``
@@ -934,7 +968,9 @@ The budget for every domain in every mode was 3.35 ns of insertion and
 0.50 ns of skew up to release 1.3, macro clock pins included, against the
 limits of 3.5 ns and 0.6 ns. From release 1.4 it is 3.40 ns and 0.50 ns,
 and 0.45 ns for ``tck`` over the three trees in ``shift``. ``make
-clock-report`` marks a row over these figures. The margin is for a later ECO or the new placement of a leaf, which
+clock-report`` marks a row over these figures, and fails a row in which
+``clk_smp`` passes 3.40 ns or ``clk_core`` 3.402 ns, release 1.5's figure,
+which no later layout may pass. The margin is for a later ECO or the new placement of a leaf, which
 moved the latest pin by up to 0.1 ns in the trials (``runs/clock-5``).
 Release 1.2 reads 3.20 ns and 0.39 ns at most. ``clk_smp`` has the same
 stages with a feeder to channel A, and ``hclk`` has no clock gate and is
@@ -1354,6 +1390,12 @@ the macro group, falls from 69.77 to 52.12 mW, 25.3%. The gate copies and
 the clock trim's delay cells cost about what the held clocks would have,
 so the clock network moves little; the saving is in the registers' clock
 pins and the macros' clock edges.
+
+Release 1.7's layout (``runs/clock-6``) takes 109.28 mW on the same
+workload: clock network 21.76 mW, registers 19.16 mW, logic 10.79 mW, SRAM
+macros 57.58 mW, leakage 0.135 mW. The logic part falls to 51.70 mW, 25.9%
+under release 1.4's. ``make power-report`` fails a run over 110 mW, release
+1.5's aim, which no later layout may pass.
 
 Spare cells
 -----------

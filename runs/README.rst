@@ -325,3 +325,12 @@ estimates.
      -
      -
      -
+   * - :doc:`clock-6`
+     - ``735c073`` to ``3e1d209``
+     - insertion and clock power of the repaired RTL: a feeder of its own for clk_core's lane to the north-east corner, smaller branch and leaf drivers before delay cells, leaves padded on the routed repair's extraction; ``clk_core`` 3.283 ns, 109.28 mW
+     - +1.067 (sign-off, working build of ``3e1d209``)
+     - 0
+     - +0.157
+     - 0 (1 edge full)
+     - 0 router
+     - 547,610 (37,230 cells at synthesis)
