@@ -334,3 +334,12 @@ estimates.
      - 0 (1 edge full)
      - 0 router
      - 547,610 (37,230 cells at synthesis)
+   * - :doc:`release-8`
+     - ``99bc071``
+     - release 1.7: ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout; hand-off built and read back
+     - see :doc:`release-8`
+     -
+     -
+     -
+     -
+     -

@@ -9,34 +9,39 @@ reads on its own port. Four asynchronous clocks (`clk_smp` 90 MHz,
 38,000 cells, three modes (`func`, `shift`, `capture`). The block is one flat
 level, `kcal`.
 
-![release 1.6 layout](runs/route-11.png)
+![release 1.7 layout](runs/route-12.png)
 
-**Release 1.6** repairs three function faults of release 1.5 and a fourth
-that their review found: a sweep end that found both swap timers running
-and started none, a sweep ended by the previous sweep's `SWEEP_LAST`,
-crossing data cleared by one domain's reset while the other took it, and a
-map built after a `clk_core` reset had cleared its sweep's timer. The
-registers, the ports, the die, the pins and the LEF footprint are
-unchanged; it is an all-layer respin, so every mask changes. What the
-repaired design does is in [doc/interface.rst](doc/interface.rst) and the
-plan's Map deadline, Configuration and Crossings sections; the tests that
-fail on release 1.5 and pass now are in
-[doc/verification.rst](doc/verification.rst). Placed freely, the repaired
-netlist no longer routed, so global placement now starts from release
-1.5's register places ([repair-1](runs/repair-1.rst)). `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit `7928c6f` gave
-**SIGNOFF PASS** for `kcal` ([release-7](runs/release-7.rst)).
+**Release 1.7** is release 1.6's RTL with a new clock tree, clock trim
+and routed repair, which bring the clock insertion and the workload power
+back under release 1.5's figures: `clk_smp` 3.257 ns and `clk_core`
+3.283 ns in `func` and `capture` (release 1.6: 3.436 and 3.449 ns),
+109.28 mW on the workload (110.91 mW). `clk_core`'s lane to the north-east
+corner has a feeder of its own, the trim gives an early branch or leaf a
+smaller driver before a delay cell, and the routed repair pads the leaves
+that its own extraction shows early ([clock-6](runs/clock-6.rst)). `make
+clock-report` now fails a layout where `clk_smp` passes 3.40 ns or
+`clk_core` 3.402 ns, and `make power-report` one over 110 mW; both fail on
+release 1.6's layout. The function, the registers, the ports, the die, the
+pins and the LEF footprint are release 1.6's; it is an all-layer respin, so
+every mask changes. `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of commit `99bc071` gave **SIGNOFF PASS** for `kcal`
+([release-8](runs/release-8.rst)).
 
-Open: `clk_core` insertion reads 3.449 ns, inside the specification's
-3.5 ns and 49 ps over the plan's 3.40 ns; the workload takes 110.91 mW,
-0.91 mW over release 1.5's aim of 110 mW, from the clock network; a
-sweep that the next marker ends after a gap of more than about 40
-`clk_smp` cycles in `adc_valid` swaps more than 1,200 `clk_core` cycles
-after its last sample (review FR-3); the front end's
-window gating (review GR-2) was not done; the test mode check counts a
-register bank gate's timing checks in the bench's reset windows apart
-(GR-6); survivors of the mutant draws are answered in
+Open: two figures come out slightly worse than release 1.6's. The static IR
+drop reads 1.9546% at the worst rail, 1.95% as release 1.6's 1.9520% but
+0.05 mV more at `g_basis[0]`'s `VSS` pin, where the cells within 300 um of
+the clock roots take 0.05 mW more; the longest tie net, a spare group's, is
+69.7 um against 69.4 um (limit 100 um). A sweep that the next marker
+ends after a gap of more than about 40 `clk_smp` cycles in `adc_valid`
+swaps more than 1,200 `clk_core` cycles after its last sample (review
+FR-3); the front end's window gating (review GR-2) was not done; the test
+mode check counts a register bank gate's timing checks in the bench's reset
+windows apart (GR-6); survivors of the mutant draws are answered in
 [doc/verification.rst](doc/verification.rst).
+
+**Release 1.6** (`7928c6f`, [release-7](runs/release-7.rst)) stays
+buildable and signed off: the function repairs, with `clk_smp` at 3.436 ns,
+`clk_core` at 3.449 ns and 110.91 mW on the workload.
 
 **Release 1.5** (`f46c947`, [release-6](runs/release-6.rst)) stays
 buildable and signed off: clock gating, 109.70 mW on the workload, with
@@ -48,6 +53,7 @@ gates, 153.65 mW on the workload.
 
 Earlier releases rebuild from their commits:
 
+    git checkout 7928c6f && make signoff THREADS=8   # release 1.6
     git checkout f46c947 && make signoff THREADS=8   # release 1.5
     git checkout bb289ad && make signoff THREADS=8   # release 1.4
     git checkout 009e38b && make signoff THREADS=8   # release 1.3 (revision 1.2 as an ECO on release 1.2)
@@ -73,38 +79,38 @@ with it (2,420.98 x 1,523.2 um); the pins keep the positions of
 
 ## Targets and measured results
 
-Figures are those of release 1.6's release run ([release-7](runs/release-7.rst),
-commit `7928c6f`, run folder `build/signoff/full`) and of `make clock-report`,
+Figures are those of release 1.7's release run ([release-8](runs/release-8.rst),
+commit `99bc071`, run folder `build/signoff/full`) and of `make clock-report`,
 `make power-report` and `make check-tie-nets` in that checkout, unless
-another run is named. Release 1.5's figure ([release-6](runs/release-6.rst))
+another run is named. Release 1.6's figure ([release-7](runs/release-7.rst))
 is given in brackets.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clocks at ss 1.60 V 100 C with OCV, hold at ff | 11.111 / 12.5 / 20 / 40 ns | routed, extracted: worst setup +1.032 ns (+0.858), the gates' enables included; worst hold +0.110 ns (+0.092), over all modes and corners | release-7 |
-| setup uncertainty, hold margin | 3% of period, 50 ps | in the SDC of every mode; sign-off's sdc check passes | release-7 |
-| port budgets | ADC 4.4 ns, map 6.0 ns, AHB 11 ns, scan 16 ns | met in every mode and corner; port-register skew at most 0.16 ns (limit 0.5 and 0.6 ns; 0.18) | release-7 |
-| map read latency | data 3 `clk_core` cycles after the address | exactly 3 on every read of every bench run, RTL and gate level | release-7 |
-| map bank swap | at most 1,200 `clk_core` cycles after the sweep's last sample | 1,165 (worst of the workload; 1,165); the repair's cases swap at 1,164 or 1,165; open for a marker-ended sweep after a gap in `adc_valid` (review FR-3) | release-7, [verification](doc/verification.rst) |
-| function: sweep ends, `SWEEP_LAST`, channel data in a reset | every sweep that can deliver a map gets its swap decision and is counted once; each sweep's own `SWEEP_LAST`; no access ends OKAY with a value the word did not hold | the bench's `short_sweep`, `small_sweep_last`, `core_reset_end` cases and the reads against a domain reset in every `hclk` cycle of the access pass, and fail on the RTL before the repair | release-7, [verification](doc/verification.rst) |
-| insertion delay | 3.5 ns per domain and mode (plan: 3.40 ns) | `func` and `capture`: `clk_smp` 3.436, `clk_core` 3.449, `hclk` 3.364 ns (3.380 on `tck` in `capture`); `shift`: 3.377 / 3.399 / 3.380 ns (3.338 / 3.402 / 3.247); `clk_smp` and `clk_core` over the plan, see Open | release-7 |
-| skew | 0.6 ns per domain and mode (plan: 0.50 ns; `tck` over the three trees in `shift`: 0.45 ns) | 0.383 / 0.372 / 0.323 ns in every mode; `tck` in `shift` over all three trees 0.405 ns (0.438) | release-7 |
-| clock-pin slew | 150 ps at tt | 147.7 ps (147.9) | release-7 |
-| crossing data bits | one destination period | every crossing within its bound on the routed layout (`make check-crossings`); sign-off's crossings check passes with the channels' held data unreset | release-7 |
-| outline | 1.6:1, 45% starting utilization, die at most 3,690,000 um2 | 1.600:1, 44.9%, 3,687,637 um2 (frozen); pins and LEF footprint unchanged (`doc/pins.rst` check of `make handoff`) | release-7 |
-| routing | met1 to met4, no overflow | global route 0 tracks over the adjusted capacity, 2 edges full (22); nothing on met5; 0 DRC | release-7 |
-| tie nets | none over 100 um of routed wire | longest 69.4 um (70.7) | release-7 |
-| static IR drop | 3% per rail | 1.95% at the worst rail (1.94%) | release-7 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | all met | release-7 |
-| power | at most 110 mW on the workload; logic at least 20% below release 1.4; no other group up by more than 1 mW | 110.91 mW (109.70) at `tt_025C_1v80`, `func`, 0.91 mW over the aim, see Open; logic (total less the macro group) 53.33 mW (52.12; release 1.4 69.77, 23.6% less); clock 23.66 (22.66; release 1.4 23.63), registers 19.11 (18.99), combinational 10.56 (10.47), leakage 0.135 mW (0.135); an estimate, since 57.58 mW of it is the SRAMs' | release-7 |
-| clock gating | gates on idle banks and SRAM ports | 46 gates, 911 copies; 5,293 of 8,495 flops (62.3%) and all 18 SRAM clock pins behind a gate | release-7 |
-| size | about 38,000 cells | 37,230 at synthesis (36,896); cell area 545,050 um2, 59.2% of the 0.879 mm2 left for cells at placement | release-7 |
-| function | bench, gate-level runs, mutants, coverage | the bench passes 12 of 12 runs (18 of 18 items) and sign-off's gate-level check passes; mutants 28/30 and 18/20; coverage 99.7% of lines and 99.5% of branches (99.7% and 99.3% by the design's own bench) | release-7, [verification](doc/verification.rst) |
-| spare cells | groups in each channel, for metal-only fixes | 13 groups, 208 cells, all present and tied; the 26 spare flops are scan flops on their domain's chains (`make check-spares`) | release-7 |
-| scan | every register on a chain | 8 chains of 389 to 1,349 flops, 8,511 in all (8,468), every gated flop included; `make check-scan` shifts every chain | release-7 |
-| controllers, scan, reset, test mode | two pulses per capture, a gated bank's flops take both when enabled, chains intact, no unknown output, no runt at a test mode change | `make checks` passes on the routed netlist, the controllers also with the routed delays at ss and ff | release-7 |
-| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | built from the final database and read back as the chip top reads them | release-7 |
-| sign-off | SIGNOFF PASS in all three modes | SIGNOFF PASS | release-7 |
+| clocks at ss 1.60 V 100 C with OCV, hold at ff | 11.111 / 12.5 / 20 / 40 ns | routed, extracted: worst setup +1.067 ns (+1.032), the gates' enables included; worst hold +0.157 ns (+0.110), over all modes and corners | release-8 |
+| setup uncertainty, hold margin | 3% of period, 50 ps | in the SDC of every mode; sign-off's sdc check passes | release-8 |
+| port budgets | ADC 4.4 ns, map 6.0 ns, AHB 11 ns, scan 16 ns | met in every mode and corner; port-register skew at most 0.14 ns (limit 0.5, 0.6 and 1.2 ns; 0.16) | release-8 |
+| map read latency | data 3 `clk_core` cycles after the address | exactly 3 on every read of every bench run, RTL and gate level | release-8 |
+| map bank swap | at most 1,200 `clk_core` cycles after the sweep's last sample | 1,165 (worst of the workload; 1,165); the repair's cases swap at 1,164 or 1,165; open for a marker-ended sweep after a gap in `adc_valid` (review FR-3) | release-8, [verification](doc/verification.rst) |
+| function: sweep ends, `SWEEP_LAST`, channel data in a reset | every sweep that can deliver a map gets its swap decision and is counted once; each sweep's own `SWEEP_LAST`; no access ends OKAY with a value the word did not hold | the bench's `short_sweep`, `small_sweep_last`, `core_reset_end` cases and the reads against a domain reset in every `hclk` cycle of the access pass, and fail on the RTL of release 1.5 | release-8, [verification](doc/verification.rst) |
+| insertion delay | 3.5 ns per domain and mode (plan: 3.40 ns; `clk_smp` at most 3.40 and `clk_core` at most 3.402 ns, release 1.5's figure) | `func` and `capture`: `clk_smp` 3.257, `clk_core` 3.283, `hclk` 3.151 ns (3.164 on `tck` in `capture`); `shift`: 3.196 / 3.228 / 3.164 ns (3.436 / 3.449 / 3.364; `shift` 3.377 / 3.399 / 3.380) | release-8 |
+| skew | 0.6 ns per domain and mode (plan: 0.50 ns; `tck` over the three trees in `shift`: 0.45 ns) | 0.344 / 0.342 / 0.266 ns in every mode (0.383 / 0.372 / 0.323); `tck` in `shift` over all three trees 0.376 ns (0.405) | release-8 |
+| clock-pin slew | 150 ps at tt | 147.1 ps (147.7) | release-8 |
+| crossing data bits | one destination period | every crossing within its bound on the routed layout (`make check-crossings`); sign-off's crossings check passes with the channels' held data unreset | release-8 |
+| outline | 1.6:1, 45% starting utilization, die at most 3,690,000 um2 | 1.600:1, 44.9%, 3,687,637 um2 (frozen); pins and LEF footprint unchanged (`doc/pins.rst` check of `make handoff`) | release-8 |
+| routing | met1 to met4, no overflow | global route 0 tracks over the adjusted capacity, 1 edge full (2); nothing on met5; 0 DRC | release-8 |
+| tie nets | none over 100 um of routed wire | longest 69.7 um (69.4) | release-8 |
+| static IR drop | 3% per rail | 1.95% at the worst rail (1.95%): 1.9546% against 1.9520%, see Open | release-8 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | all met | release-8 |
+| power | at most 110 mW on the workload; logic at least 20% below release 1.4; no other group up by more than 1 mW | 109.28 mW (110.91) at `tt_025C_1v80`, `func`; logic (total less the macro group) 51.70 mW (53.33; release 1.4 69.77, 25.9% less); clock 21.76 (23.66; release 1.4 23.63), registers 19.16 (19.11), combinational 10.79 (10.56), leakage 0.135 mW (0.135); an estimate, since 57.58 mW of it is the SRAMs'; `make power-report` fails over 110 mW | release-8 |
+| clock gating | gates on idle banks and SRAM ports | 46 gates, 911 copies; 5,293 of 8,495 flops (62.3%) and all 18 SRAM clock pins behind a gate | release-8 |
+| size | about 38,000 cells | 37,230 at synthesis (37,230); cell area 547,610 um2 (545,050), 59.2% of the 0.879 mm2 left for cells at placement | release-8 |
+| function | bench, gate-level runs, mutants, coverage | the bench passes 12 of 12 runs (18 of 18 items) and sign-off's gate-level check passes; mutants 28/30 and 18/20; coverage 99.7% of lines and 99.3% of branches by the design's own bench, which binds at a release (99.5% of branches with the extra bench in the working build) | release-8, [verification](doc/verification.rst) |
+| spare cells | groups in each channel, for metal-only fixes | 13 groups, 208 cells, all present and tied; the 26 spare flops are scan flops on their domain's chains (`make check-spares`) | release-8 |
+| scan | every register on a chain | 8 chains of 389 to 1,349 flops, 8,511 in all (8,511), every gated flop included; `make check-scan` shifts every chain | release-8 |
+| controllers, scan, reset, test mode | two pulses per capture, a gated bank's flops take both when enabled, chains intact, no unknown output, no runt at a test mode change | `make checks` passes on the routed netlist, the controllers also with the routed delays at ss and ff | release-8 |
+| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC | built from the final database and read back as the chip top reads them | release-8 |
+| sign-off | SIGNOFF PASS in all three modes | SIGNOFF PASS | release-8 |
 
 Flat timing across a hierarchy does not apply: the block is implemented flat
 as one level. Figures that rest on the SRAMs' typical-only views are
