@@ -143,3 +143,7 @@ Figures, before (release 1.6, :doc:`release-7`) and after
 Not met: the IR drop is 0.05 mV higher at its worst node, and the longest
 tie net 0.3 um longer, than release 1.6's; :doc:`clock-6` gives what was
 tried for the drop.
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed in
+571 s on ``f3b1a82`` and in 493 s on ``12df670``, which differs from it in
+records only.
