@@ -554,9 +554,8 @@ pass says so.
        cycles after the last sample.
      - minor
      - Not changed: the swap stays inside the specification's 1,200 cycles.
-       :doc:`interface` (Map port) gives the bound that follows from the
-       reset hold and the synchronizers: at most 9 cycles later than for
-       an end taken outside the reset, and at most 1,173 cycles after the
-       last sample.
+       :doc:`interface` (Map port) gives which such sweeps keep their swap
+       and the bound on it that follows from the reset hold and the
+       synchronizers.
      - found in trial runs of the ``core_reset_end`` case, which keeps out
        of that window

@@ -244,7 +244,9 @@ whose index equals the sweep's ``SWEEP_LAST``. For a sweep that the next
 marker ends before that index, the block knows the end only when it takes
 the marker, so the map becomes active 1,163 to 1,165 cycles after that
 marker, one sample later than the sweep's last sample and later still after
-a gap in ``adc_valid`` before the marker. The resampler must read one
+a gap in ``adc_valid`` before the marker. Both hold for an end that
+``clk_core`` takes outside its own reset; :doc:`interface` (Map port) gives
+the swap after a ``core_rst_n`` pulse. The resampler must read one
 sweep's map between two swaps, that is within 1,600 ``clk_core`` cycles of a
 swap at 1,800 samples per sweep. A sweep that is rejected gives no swap, and
 the previous map stays active. A read issued in the cycle of ``map_swap``

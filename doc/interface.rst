@@ -222,17 +222,29 @@ cycles after the sweep's last sample, the valid sample whose index equals
 the sweep's own ``SWEEP_LAST``. For a sweep that the next marker ends before
 it reaches that index, it pulses 1,163 to 1,165 cycles after that marker is
 taken. Both hold for an end that ``clk_core`` takes outside its own
-reset. After a ``core_rst_n`` pulse that ends just before a sweep's end,
-``clk_core`` can take the end only when its reset hold is over. The sweep
-keeps its swap only if ``clk_smp`` took its last sample at the third of its
-edges that see ``core_rst_n`` high or later, once its peer status has
-released, and ``clk_core`` then takes the end at the 14th of its edges that
-see the pin high at the latest: 11 cycles of reset synchronizer and hold,
-then the channel's two synchronizer flops and the take. The swap then
-comes at most 9 cycles later than for an end taken outside the reset, and
-at most 1,173 cycles after the last sample, inside the limit of 1,200. A
-sweep that
-is rejected, or that has fewer than 1,024 valid samples, gives no swap. :doc:`plan` (Map deadline) gives the latencies that
+reset.
+
+After a ``core_rst_n`` pulse that ends just before a sweep's end,
+``clk_core`` can take the end only when its reset hold is over. ``clk_smp``
+still sees the reset at the second and third of its edges that see the pin
+high (two synchronizer flops, then its status flop). It finds a sweep's end
+at the edge after the last sample and requests it at the next edge, and it
+aborts the sweep if that request edge, or a later one, sees the reset. The
+sweep therefore keeps its swap only if ``clk_smp`` took its last sample at
+the second of its edges that see ``core_rst_n`` high or later. ``clk_core``
+then takes the end at the 14th of its edges that see the pin high at the
+latest: 11 cycles of reset synchronizer and hold, then the channel's two
+synchronizer flops and the take. The last sample comes after the pin
+rises, so no more than those 14 edges lie between it and the take, and the
+swap comes at most 1,174 cycles after the last sample, inside the limit of
+1,200. The end's request comes at least three ``clk_smp`` cycles after the
+rise, after the first two of the 14 edges, so at most 12 of them lie
+between the request and the take, where an end taken outside the reset has
+3 or 4: the swap comes at most 9 cycles later than for an end taken
+outside the reset.
+
+A sweep that is rejected, or that has fewer than 1,024 valid samples,
+gives no swap. :doc:`plan` (Map deadline) gives the latencies that
 decide whether a map is complete at its swap. A resampler pass over one map
 must fit between two swaps.
 
@@ -610,8 +622,13 @@ Reset of one domain alone
      - the other domains
    * - ``smp_rst_n``
      - front end, window, fit and every ``clk_smp`` register return to their
-       reset values (``CTRL.irq_mask``, held in ``hclk``, is kept), a result not yet acknowledged is lost, both phase banks
-       are free
+       reset values (``CTRL.irq_mask``, held in ``hclk``, is kept), a
+       result not yet acknowledged is lost, both phase banks are free; an
+       abort or overrun that ``clk_smp`` has decided but ``hclk`` has not
+       yet taken from the event channel is lost with its count and its
+       ``IRQ_STATUS`` bit, which a fall up to 1 ``clk_smp`` and 2 ``hclk``
+       cycles after the decision can do, or up to 5 and 6 while the channel
+       still carries an earlier event (:doc:`plan`, Sweep outcome)
      - ``clk_core`` drops a map it is still building and counts it as
        aborted, while a complete map that passed its residual pass swaps on
        time; the AHB slave ends a waiting ``clk_smp`` access with ERROR,
@@ -622,10 +639,18 @@ Reset of one domain alone
        reset hold has ended
    * - ``core_rst_n``
      - the evaluators, walker and map port return to their reset values;
-       ``map_ready`` and ``map_bank`` are 0 and the map contents are kept
+       ``map_ready`` and ``map_bank`` are 0 and the map contents are kept;
+       an outcome that ``clk_core`` has decided but ``hclk`` has not yet
+       taken from the event channel is lost with its count and its
+       ``IRQ_STATUS`` bit, also for a sweep whose map has swapped, which a
+       fall up to 1 ``clk_core`` and 2 ``hclk`` cycles after the decision
+       (after ``map_swap`` rises, for an accepted sweep) can do, or up to 4
+       and 6 while the channel still carries an earlier event (:doc:`plan`,
+       Sweep outcome)
      - ``clk_smp`` takes back both phase banks and drops a result not yet
        acknowledged, counting it as aborted; a sweep whose end ``clk_smp``
-       found before or while it saw the reset has lost its swap timer, so
+       found before the last of its edges that see the reset has lost its
+       swap timer (Map port), so
        its window is aborted or not started and it counts as aborted; the
        AHB slave ends a waiting
        ``clk_core`` access or read-back with ERROR, except one that ends

@@ -407,7 +407,8 @@ rejected for one of these reasons, each with its own counter:
 A sweep whose window never starts, because ``CTRL.enable`` is 0 at the
 window start or the next marker comes first, is not counted. A sweep with
 fewer than 1,024 valid samples gets no swap decision (Map deadline). Each
-sweep is counted once, and the gate is judged before an overrun. The
+sweep is counted at most once, and once unless a reset loses its outcome
+(below); the gate is judged before an overrun. The
 64-sample rule counts from the last sample of the previous completed window,
 including one that the gate rejected or a reset dropped, and not from an
 aborted or skipped one. The phase banks alternate strictly, so a window
@@ -418,17 +419,37 @@ A sweep in flight when a domain is reset is lost without a count if the
 reset domain held it: a ``clk_smp`` reset before its result crossed, or a
 ``clk_core`` reset between the result and the swap. A ``clk_core`` reset
 also clears the swap timers, so ``clk_smp`` aborts, or does not start, the
-window of every sweep whose end it found before or while it saw
-``clk_core`` in reset, and counts that sweep as aborted. A sweep whose end
-is found after the reset is not affected. When the ``clk_smp`` domain is
+window of every sweep whose end it found before the last of its edges that
+see ``clk_core`` in reset, and counts that sweep as aborted. A sweep whose
+end is found at that edge or later is not affected (:doc:`interface`, Map
+port, gives the swap of such a sweep). When the ``clk_smp`` domain is
 reset, ``clk_core`` drops a map that it is still building and counts it as
 aborted, while a complete map that passed its residual pass keeps its timer
 and swaps on time.
 
+An outcome is counted, and sets its ``IRQ_STATUS`` bit, when ``hclk``
+takes its event from the event channel of the domain that decided it. A
+reset of that domain clears its pending events and its end of the channel,
+and ``hclk`` drops an event that it has not taken once it sees that reset,
+so a reset that falls before the take loses both the count and the bit,
+also for a sweep whose map has swapped. The domain requests the event at
+its edge after the decision, and ``hclk`` takes it at the third of its
+edges after the request unless the reset falls before the second. A fall
+can therefore lose the outcome up to 1 cycle of the deciding domain and 2
+``hclk`` cycles after the decision, which for an accepted sweep is the
+``clk_core`` edge at which ``map_swap`` rises: 52.5 ns for ``clk_core`` and
+51.1 ns for ``clk_smp`` with ``clk_core`` at 80 MHz, ``clk_smp`` at 90 MHz
+and ``hclk`` at 50 MHz. While the channel still
+carries an earlier event, the new one waits in the domain until that
+event's acknowledge has returned, and the time grows to 4 ``clk_core``
+cycles (5 ``clk_smp`` cycles) and 6 ``hclk`` cycles, 170 ns (175.6 ns).
+Each synchronizer flop that misses its toggle adds a cycle of its clock.
+
 In ``clk_core`` the outcome of each result is decided as follows.
 
-* A result that fails the gate is counted as such at once, even while a map
-  is being built, and its bank is released.
+* A result that fails the gate is rejected at once, even while a map is
+  being built, and its bank is released; it is counted as such when its
+  event reaches ``hclk``.
 * A result that arrives while a map is being built, or after its own swap
   time, is counted as an overrun and its bank is released. Map deadline
   gives the edges that decide both.
@@ -536,7 +557,8 @@ to sweeps whose ends lie within one timer life (1,160 ``clk_core`` cycles,
 about 1,305 ``clk_smp`` cycles) of the new end, and a fourth would need two
 sweeps of 1,024 samples in between. A sweep end therefore always finds a
 free timer, which an assertion in the RTL checks. Every sweep that can
-still deliver a map gets its swap decision, and every sweep is counted once.
+still deliver a map gets its swap decision, and every sweep is counted at
+most once, and once unless a reset loses its outcome (Sweep outcome).
 
 Whether a map is complete at its swap decision, and whether a result meets
 a map that is still being built, follows from the latencies below. They are

@@ -1705,10 +1705,11 @@ requested 85 samples after the window's last sample, at sample 1,869, and
 ``clk_core`` takes it at about 1,873, so the end reaches ``clk_core``
 about 68 ``clk_smp`` cycles before the result. :doc:`plan` (Sweep
 outcome) and :doc:`interface` (Reset of one domain alone) give the
-outcome of a ``clk_core`` reset in that interval. The reset clears the swap timers, so ``clk_smp`` aborts, or
-does not start, the window of every sweep whose end it found before or
-while it saw ``clk_core`` in reset, and counts that sweep as aborted. A
-sweep whose end is found after the reset is not affected.
+outcome of a ``clk_core`` reset in that interval. The reset clears the
+swap timers, so ``clk_smp`` aborts, or does not start, the window of every
+sweep whose end it found before the last of its edges that see
+``clk_core`` in reset, and counts that sweep as aborted. A sweep whose end
+is found at that edge or later is not affected.
 
 ``core_reset_end`` plays twelve sweeps and places each reset while
 ``clk_core`` is idle, after the previous map has swapped, so that only the
@@ -1887,16 +1888,19 @@ Weaknesses
   while a map is built, and a sweep whose end is found before its window
   starts (a small ``SWEEP_LAST``, whose window must then not start) are
   not played. The model covers the last case, but no case uses it.
-* No reset of the case falls where ``clk_smp`` no longer sees the reset
-  when it finds the end but ``clk_core`` is still in its reset hold when
-  the end is requested, because the end is then taken late. In the
-  scratch runs above, 20 ns resets from samples 1,789 to 1,795 left the
-  sweep accepted, as :doc:`plan` gives, but its swap came 1,167 to 1,172
-  ``clk_core`` cycles after the last sample, inside the limit of 1,200
-  but after the plan's 1,163 to 1,165. :doc:`interface` (Map port) bounds
-  the swap of an end taken late in this way at 1,173 cycles, from the
-  reset hold and the synchronizers; no case of the bench checks that bound. The reset from sample 1,782 of
-  the case ends its hold before the end is requested.
+* No reset of the case falls where ``clk_smp`` keeps the sweep but
+  ``clk_core`` is still in its reset hold when the end is requested, so
+  that the end is taken late. In the scratch runs above, 20 ns resets from
+  samples 1,789 to 1,795 left the sweep accepted, as :doc:`plan` gives,
+  but its swap came 1,167 to 1,172 ``clk_core`` cycles after the last
+  sample, after the plan's 1,163 to 1,165. :doc:`interface` (Map port)
+  gives which such sweeps keep their swap and the bound on it; no case of
+  the bench checks either. The reset from sample 1,782 of the case ends
+  its hold before the end is requested.
+* No case of the bench is built to let a domain reset fall between an
+  outcome's decision and the take of its event in ``hclk``, where
+  :doc:`plan` (Sweep outcome) gives that the outcome is lost with its
+  count and its ``IRQ_STATUS`` bit; no case checks the times given there.
 * The ``short_sweep`` case keeps its decisions 30 cycles from their
   boundaries, because its fourth result comes 38 cycles before the
   previous map is complete.

@@ -92,7 +92,7 @@ is given in brackets.
 | port budgets | ADC 4.4 ns, map 6.0 ns, AHB 11 ns, scan 16 ns | met in every mode and corner; port-register skew at most 0.14 ns (limit 0.5, 0.6 and 1.2 ns; 0.16) | release-8 |
 | map read latency | data 3 `clk_core` cycles after the address | exactly 3 on every read of every bench run, RTL and gate level | release-8 |
 | map bank swap | at most 1,200 `clk_core` cycles after the sweep's last sample | 1,165 (worst of the workload; 1,165); the repair's cases swap at 1,164 or 1,165; open for a marker-ended sweep after a gap in `adc_valid` (review FR-3) | release-8, [verification](doc/verification.rst) |
-| function: sweep ends, `SWEEP_LAST`, channel data in a reset | every sweep that can deliver a map gets its swap decision and is counted once; each sweep's own `SWEEP_LAST`; no access ends OKAY with a value the word did not hold | the bench's `short_sweep`, `small_sweep_last`, `core_reset_end` cases and the reads against a domain reset in every `hclk` cycle of the access pass, and fail on the RTL of release 1.5 | release-8, [verification](doc/verification.rst) |
+| function: sweep ends, `SWEEP_LAST`, channel data in a reset | every sweep that can deliver a map gets its swap decision and is counted at most once, and once unless a domain reset loses its outcome as the [interface](doc/interface.rst) reset table states; each sweep's own `SWEEP_LAST`; no access ends OKAY with a value the word did not hold | the bench's `short_sweep`, `small_sweep_last`, `core_reset_end` cases and the reads against a domain reset in every `hclk` cycle of the access pass, and fail on the RTL of release 1.5 | release-8, [verification](doc/verification.rst) |
 | insertion delay | 3.5 ns per domain and mode (plan: 3.40 ns; `clk_smp` at most 3.40 and `clk_core` at most 3.402 ns, release 1.5's figure) | `func` and `capture`: `clk_smp` 3.257, `clk_core` 3.283, `hclk` 3.151 ns (3.164 on `tck` in `capture`); `shift`: 3.196 / 3.228 / 3.164 ns (3.436 / 3.449 / 3.364; `shift` 3.377 / 3.399 / 3.380) | release-8 |
 | skew | 0.6 ns per domain and mode (plan: 0.50 ns; `tck` over the three trees in `shift`: 0.45 ns) | 0.344 / 0.342 / 0.266 ns in every mode (0.383 / 0.372 / 0.323); `tck` in `shift` over all three trees 0.376 ns (0.405) | release-8 |
 | clock-pin slew | 150 ps at tt | 147.1 ps (147.7) | release-8 |
