@@ -1963,6 +1963,61 @@ module kcal_tb;
     rd_check(16'(ADDR_BASIS + 4 * 11), basis_mem[11], "basis word after a rewrite");
   endtask
 
+  // A read right behind a basis write takes the port first, and the write
+  // waits a cycle, so the read of the word being written must return the
+  // write's data and no other read may. For offsets 36 and 164 (bit 7 of the
+  // word address clear and set) and each table, a write is followed by a read
+  // of the same word, then of the word at that offset in each other table.
+  task automatic check_basis_forwarding();
+    int offsets [0:1];
+    int ids [0:7];
+    int words [0:7];
+    logic [31:0] expected [0:7];
+    logic [1:0] resp;
+    logic [31:0] data;
+    int waits;
+    int written;
+    int errors;
+    offsets[0] = 36;
+    offsets[1] = 164;
+    errors = 0;
+    for (int o = 0; o < 2; o++) begin
+      for (int t = 0; t < 3; t++) begin
+        written = 256 * t + offsets[o];
+        for (int s = 0; s < 4; s++) begin
+          // s = 3 writes the word back and reads it right behind
+          words[2 * s] = written;
+          words[2 * s + 1] = (s == 3) ? written : 256 * ((t + s) % 3) + offsets[o];
+          expected[2 * s] = (s == 3) ? basis_mem[written] : (32'h5A00_0000 | (s << 16) | written);
+          expected[2 * s + 1] = (s == 0 || s == 3) ? expected[2 * s] : basis_mem[words[2 * s + 1]];
+          // a test word must differ from every word that a wrong read could return
+          if (s < 3 && (expected[2 * s] == basis_mem[written] || expected[2 * s] == basis_mem[words[2 * s + 1]]))
+            fail($sformatf("bench: basis test word 0x%08h equals a stored word", expected[2 * s]));
+          ids[2 * s] = ahb_push_write(16'(ADDR_BASIS + 4 * words[2 * s]), expected[2 * s]);
+          ids[2 * s + 1] = ahb_push_read(16'(ADDR_BASIS + 4 * words[2 * s + 1]));
+        end
+        for (int i = 0; i < 8; i++) begin
+          ahb_wait(ids[i], resp, data, waits);
+          if (resp != RESP_OKAY) begin
+            errors++;
+            fail($sformatf("basis %s of word %0d behind a write to word %0d ended with response %0d",
+                           (i % 2 == 1) ? "read" : "write", words[i], written, resp));
+          end else if (i % 2 == 1 && data !== expected[i]) begin
+            errors++;
+            fail($sformatf("basis word %0d read behind a write to word %0d gave 0x%08h, expected 0x%08h",
+                           words[i], written, data, expected[i]));
+          end
+          if (i % 2 == 1 && (accept_id[ids[i] % 4096] != ids[i]
+                             || accept_time[ids[i] % 4096] - accept_time[ids[i - 1] % 4096] > HCLK_PERIOD + 0.1))
+            fail($sformatf("bench: the read of basis word %0d did not follow the write to word %0d at once",
+                           words[i], written));
+        end
+      end
+    end
+    $display("[%0.1f ns] basis reads behind writes in each table at offsets 36 and 164, %0d errors",
+             $realtime, errors);
+  endtask
+
   task automatic start_calibration();
     apply_config(1);
     wr(ADDR_CTRL, 32'h1);
@@ -5209,6 +5264,7 @@ module kcal_tb;
       check_bus_patterns();
       load_basis(1'b1);
       check_basis_hazards();
+      check_basis_forwarding();
       read_basis(1'b1);
       start_calibration();
       check_busy_errors();
