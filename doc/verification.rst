@@ -82,8 +82,9 @@ on every cycle of every run.
        result that arrives after its own swap time
    * - ``ahb``
      - reset values, IDLE, BUSY, parked and back-to-back transfers, exact
-       wait states, every ERROR cause, basis load, read-back of phase
-       buffer, maps and basis while idle
+       wait states, every ERROR cause, basis load, basis reads right behind
+       basis writes in each table (Basis reads behind writes), read-back of
+       phase buffer, maps and basis while idle
    * - ``disable``
      - clearing ``CTRL.enable`` mid-window, ``STATUS.idle`` returning, a
        basis write then served
@@ -1909,4 +1910,70 @@ Weaknesses
 * Counters are read only where no other outcome may meet the read, and
   the log names each read that was left out.
 * These checks have run on RTL in Verilator only, not at gate level and
+  not in the four-state simulator.
+
+Basis reads behind writes
+-------------------------
+
+A basis write is staged for the cycle after its data phase, and a basis
+read in its first data-phase cycle takes the SRAM port ahead of it, so the
+write waits one cycle. The slave then answers the read with the waiting
+write's data if the read is of the same word (table and word address),
+and with the word the SRAM returned otherwise. The ``ahb`` run checks
+this at the ports of ``kcal`` in ``check_basis_forwarding`` of
+``tb/kcal_tb.sv``, after the earlier hazard check on words 10 to 12 of
+table 0. For word offsets 36 and 164 (bit 7 of the word address clear and
+set) and each of the three tables, it writes a test word and reads the
+same word right behind it, then writes again and reads the word at that
+offset in each of the other two tables, then writes the stored word back
+and reads it right behind. The same-word reads must return the word just
+written and the other reads the other tables' stored words, all with
+OKAY. The bench fails if a read did not enter its data phase one
+``hclk`` cycle after its write, or if a test word equals a word that a
+wrong read could return; the stored words at these offsets are all
+different and not 0. ``read_basis`` then reads all 768 words back.
+
+The earlier hazard check used words of table 0 below 128 only, so a slave
+that compared the table number with bits 9 to 7 of the word index instead
+of bits 9 to 8 passed every run: it forwards correctly there, misses every
+same-word read in tables 1 and 2 and above word 127 of table 0, and
+forwards a write to table 1 at an offset of 128 or more into a read of
+table 0 at that offset, and a write to table 2 below 128 into a read of
+table 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command, on commit ``24eca22`` or the copy named
+     - result
+   * - ``make bench THREADS=6``, bench of record
+     - 12 of 12 runs pass, 18 of 18 items; ``ahb`` prints ``basis reads
+       behind writes in each table at offsets 36 and 164, 0 errors``
+   * - ``make bench-ci THREADS=8``
+     - 12 of 12 runs pass; mutants 28 of 30 and 18 of 20 in control logic,
+       survivors 2 and 5, and 90 and 106 in control logic, the same draw
+       and survivors as under Release 1.6; lines 99.7% and branches 99.3%
+       by ``design.json`` alone
+   * - ``make bench THREADS=6`` on a copy whose ``rtl/kcal_ahb.sv`` line
+       385 compares ``basis_write_table`` with ``dp_index[9:7]``, bench of
+       record
+     - ``ahb`` fails with 12 checks, first ``FAIL at 105114.3 ns: basis
+       word 292 read behind a write to word 292 gave 0xdeeadaa6, expected
+       0x5a000124``; the other eleven runs pass
+   * - the same faulty copy with the bench of ``60c82d3``, the commit before
+     - 12 of 12 runs pass, 18 of 18 items
+   * - a copy of the bench of record that holds the reads of each group to
+       3 to 9 ``hclk`` cycles after the group is queued, so that the first
+       read of each group comes late
+     - ``ahb`` fails with 6 checks, first ``FAIL at 104794.3 ns: bench:
+       the read of basis word 36 did not follow the write to word 36 at
+       once``
+
+The copies were built outside the project and are not committed.
+
+Weaknesses:
+
+* Two word offsets are checked in each table, and only while the block is
+  idle, since a basis access is refused otherwise.
+* The check has run on RTL in the simulator only, not at gate level and
   not in the four-state simulator.
