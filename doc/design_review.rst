@@ -542,7 +542,10 @@ pass says so.
        plan, the interface and the integration notes give the swap of such
        a sweep as 1,163 to 1,165 cycles after the marker is taken, and the
        1,200-cycle bound then holds only for a gap of less than about 40
-       ``clk_smp`` cycles before the marker. Open against the
+       ``clk_smp`` cycles before the marker. When a ``core_rst_n`` pulse
+       ends just before the marker, the swap comes up to 1,174 cycles
+       after it and the bound holds only for a gap of less than about 30
+       cycles (:doc:`interface`, Map port). Open against the
        specification's deadline for that input.
      - documents only
    * - FR-4
@@ -553,9 +556,11 @@ pass says so.
        1,789 to 1,795 of a 1,800-sample sweep gave swaps 1,167 to 1,172
        cycles after the last sample.
      - minor
-     - Not changed: the swap stays inside the specification's 1,200 cycles.
-       :doc:`interface` (Map port) gives which such sweeps keep their swap
-       and the bound on it that follows from the reset hold and the
-       synchronizers.
+     - Not changed: for an end at ``SWEEP_LAST`` the swap stays inside
+       the specification's 1,200 cycles. :doc:`interface` (Map port) gives
+       which such sweeps keep their swap and the bound on it that follows
+       from the reset hold and the synchronizers, counted from the marker
+       for a sweep that the next marker ends; after a gap in ``adc_valid``
+       before that marker the swap can pass 1,200 cycles (FR-3).
      - found in trial runs of the ``core_reset_end`` case, which keeps out
        of that window

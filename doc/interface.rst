@@ -228,20 +228,28 @@ After a ``core_rst_n`` pulse that ends just before a sweep's end,
 ``clk_core`` can take the end only when its reset hold is over. ``clk_smp``
 still sees the reset at the second and third of its edges that see the pin
 high (two synchronizer flops, then its status flop). It finds a sweep's end
-at the edge after the last sample and requests it at the next edge, and it
-aborts the sweep if that request edge, or a later one, sees the reset. The
-sweep therefore keeps its swap only if ``clk_smp`` took its last sample at
+at the edge after the last sample, or after the marker for a sweep that the
+next marker ends, and requests it at the next edge, and it aborts the sweep
+if that request edge, or a later one, sees the reset. The sweep therefore
+keeps its swap only if ``clk_smp`` took its last sample, or that marker, at
 the second of its edges that see ``core_rst_n`` high or later. ``clk_core``
 then takes the end at the 14th of its edges that see the pin high at the
 latest: 11 cycles of reset synchronizer and hold, then the channel's two
-synchronizer flops and the take. The last sample comes after the pin
-rises, so no more than those 14 edges lie between it and the take, and the
-swap comes at most 1,174 cycles after the last sample, inside the limit of
-1,200. The end's request comes at least three ``clk_smp`` cycles after the
-rise, after the first two of the 14 edges, so at most 12 of them lie
-between the request and the take, where an end taken outside the reset has
-3 or 4: the swap comes at most 9 cycles later than for an end taken
-outside the reset.
+synchronizer flops and the take. The last sample, or that marker, comes
+after the pin rises, so no more than those 14 edges lie between it and the
+take, and the swap comes at most 1,174 cycles after the last sample, or
+after that marker for a sweep that the next marker ends. For an end at
+``SWEEP_LAST`` this is inside the limit of 1,200. For a sweep that the next
+marker ends, the swap therefore comes at most 1,174 cycles after the last
+sample plus 8/9 of a cycle for each ``clk_smp`` cycle between the last
+sample and the marker, so a gap of about 30 ``clk_smp`` cycles in
+``adc_valid`` before the marker takes it past 1,200 cycles, against about 40
+for an end taken outside the reset; this case is open against the limit
+(:doc:`design_review`, FR-3). The end's request comes at least three
+``clk_smp`` cycles after the rise, after the first two of the 14 edges, so
+at most 12 of them lie between the request and the take, where an end taken
+outside the reset has 3 or 4: the swap comes at most 9 cycles later than for
+an end taken outside the reset.
 
 A sweep that is rejected, or that has fewer than 1,024 valid samples,
 gives no swap. :doc:`plan` (Map deadline) gives the latencies that

@@ -33,9 +33,10 @@ drop reads 1.9546% at the worst rail, 1.95% as release 1.6's 1.9520% but
 the clock roots take 0.05 mW more; the longest tie net, a spare group's, is
 69.7 um against 69.4 um (limit 100 um). A sweep that the next marker
 ends after a gap of more than about 40 `clk_smp` cycles in `adc_valid`
-swaps more than 1,200 `clk_core` cycles after its last sample (review
-FR-3); the front end's window gating (review GR-2) was not done; the test
-mode check counts a register bank gate's timing checks in the bench's reset
+(about 30 when a `core_rst_n` pulse ends just before that marker) swaps
+more than 1,200 `clk_core` cycles after its last sample (review FR-3);
+the front end's window gating (review GR-2) was not done; the test mode
+check counts a register bank gate's timing checks in the bench's reset
 windows apart (GR-6); survivors of the mutant draws are answered in
 [doc/verification.rst](doc/verification.rst).
 
